@@ -1,0 +1,596 @@
+BOLIDE-VCU interface
+====================
+
+BOLIDE-VCU sits between the socket link layer, the home pipeline, the memory
+controller and the APB configuration bus of one home agent slice. This guide
+gives what you see at its ports and registers: transfer rules, message and word
+formats, the register map, and the outcome wherever two requests meet on one
+address or resource. The timing budgets of each interface are in the
+constraints guide (BOLIDE-VCU constraints).
+
+Every port has a register beside it. All ports but the APB and test ports
+belong to ``clk_core``. All resets are synchronous and active low.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk_core``
+     - in
+     - 1
+     - Core clock, 1.0 GHz (10 ns in scan shift)
+   * - ``clk_apb``
+     - in
+     - 1
+     - APB clock, 100 MHz, asynchronous to ``clk_core``
+   * - ``rst_core_n``
+     - in
+     - 1
+     - Core domain reset, synchronized inside the block
+   * - ``rst_apb_n``
+     - in
+     - 1
+     - APB domain reset, synchronized inside the block
+   * - ``link_valid``
+     - in
+     - 1
+     - A link message is present on ``link_data`` this cycle
+   * - ``link_data``
+     - in
+     - 128
+     - Link message (see `Link messages`_)
+   * - ``link_credit``
+     - out
+     - 1
+     - One pulse returns one intake buffer credit to the link
+   * - ``link_rst_n``
+     - out
+     - 1
+     - Synchronized core reset for the link intake channel
+   * - ``viral_active``
+     - out
+     - 1
+     - Any viral flag or any failed socket is set
+   * - ``viral_sockets``
+     - out
+     - 8
+     - Viral flag of each socket
+   * - ``viral_failed``
+     - out
+     - 8
+     - Failed-socket mask
+   * - ``hp_req_valid``
+     - in
+     - 1
+     - Home pipeline request valid
+   * - ``hp_req_data``
+     - in
+     - 128
+     - Home pipeline request (see `Home pipeline requests`_)
+   * - ``hp_req_ready``
+     - out
+     - 1
+     - The block accepts a request this cycle
+   * - ``hp_rsp_valid``
+     - out
+     - 1
+     - Response valid
+   * - ``hp_rsp_data``
+     - out
+     - 128
+     - Response (see `Responses`_)
+   * - ``hp_rsp_ready``
+     - in
+     - 1
+     - The home pipeline accepts a response this cycle
+   * - ``hp_rst_n``
+     - out
+     - 1
+     - Synchronized core reset for the home pipeline slice
+   * - ``poison_valid``
+     - out
+     - 1
+     - A poison write is present on ``poison_data``
+   * - ``poison_data``
+     - out
+     - 64
+     - Poison write (see `Poison writes`_)
+   * - ``poison_credit``
+     - in
+     - 1
+     - One pulse grants one poison write credit
+   * - ``poison_rst_n``
+     - out
+     - 1
+     - Synchronized core reset for the memory controller's poison channel
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - APB control, on ``clk_apb``
+   * - ``apb_paddr``
+     - in
+     - 12
+     - APB byte address; bits 1:0 are ignored
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - APB write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - APB read data, valid with ``apb_pready``
+   * - ``apb_pready``
+     - out
+     - 1
+     - The access ends this cycle
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - The access ends with an error and had no effect
+   * - ``test_mode``
+     - in
+     - 1
+     - Scan mode: bypasses the reset synchronizers
+   * - ``test_se``
+     - in
+     - 1
+     - Scan shift enable; also the clock gates' test enable
+   * - ``test_mbist``
+     - in
+     - 1
+     - Run BIST after the core reset ends
+   * - ``test_si``, ``test_so``
+     - in, out
+     - 16
+     - Scan chain inputs and outputs (15 chains on ``clk_core``, chain 15 on ``clk_apb``)
+   * - ``test_mbist_done``, ``test_mbist_fail``
+     - out
+     - 1
+     - Result of the last BIST pass
+
+Handshakes
+----------
+
+Link intake
+~~~~~~~~~~~
+
+The link sends a message by holding ``link_valid`` high for one cycle with the
+message on ``link_data``. It may send only while it holds a credit, and each
+message uses one. The block owns 16 intake buffer entries. It returns a credit
+with a one-cycle pulse on ``link_credit`` each time a message leaves the
+buffer, at most one per cycle. A message that arrives with no credit
+outstanding is outside the contract.
+
+After a core reset the link holds no credits. The block returns all 16, one per
+cycle, when its initialization sweep has finished.
+
+Home pipeline ports
+~~~~~~~~~~~~~~~~~~~
+
+Both home pipeline ports use valid and ready. A transfer takes place at every
+rising edge of ``clk_core`` at which valid and ready are both high. Valid must
+not wait for ready, and data is held while valid is high and ready low.
+``hp_req_ready`` is low during a core reset and the initialization sweep that
+follows it, and while BIST runs.
+
+The home pipeline must accept responses whether or not its own request is
+being accepted. A tracker allocation is accepted only when a response queue
+slot is free for the response that it may need, so ``hp_req_ready`` can fall
+while ``hp_rsp_ready`` is low.
+
+Poison port
+~~~~~~~~~~~
+
+The memory controller grants a credit with a one-cycle pulse on
+``poison_credit``. The block sends one poison write per credit by holding
+``poison_valid`` high for one cycle. The controller may hold at most 16 granted
+but unused credits. The block's credit counter is zero while ``poison_rst_n``
+is low, and every pulse from the first cycle after ``poison_rst_n`` rises is
+counted. To sustain one poison write per cycle the controller must keep at
+least two credits in its loop when it returns each credit in the cycle after
+the write.
+
+Channel resets
+~~~~~~~~~~~~~~
+
+``link_rst_n``, ``hp_rst_n`` and ``poison_rst_n`` are the block's own
+synchronized core reset, driven from one register each. The link intake channel,
+the home pipeline slice and the memory controller's poison channel must be held
+in reset by them. A partner therefore holds no credits and has no request or
+snoop outstanding while the block is in reset, and the block's counters are
+released in the same cycle as its partners. The home pipeline slice also drops
+its outstanding snoops and remote-ownership state in this reset. Its requesters
+recover as after any home agent reset, and that recovery is outside this block.
+
+Link messages
+-------------
+
+Bits 127:124 of ``link_data`` give the type. Fields not listed are ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Type
+     - Code
+     - Fields
+   * - Snoop response
+     - ``4'h1``
+     - ``[123:116]`` tracker entry, ``[115:113]`` responding socket,
+       ``[112:0]`` payload, forwarded unchanged
+   * - Failure
+     - ``4'h2``
+     - ``[115:113]`` failed socket
+   * - Viral
+     - ``4'h3``
+     - ``[115:113]`` socket that raised viral
+   * - Any other
+     - 
+     - Dropped. Sets ``ERR_STATUS.link_bad`` and returns its credit.
+
+A message leaves the intake buffer into the intake stage register (edge L) when
+the stage can take it. A snoop response needs a free response queue slot. A
+failure or viral message always leaves at once. In the cycle after L the
+message is decoded and acted on.
+
+* A snoop response reads and clears its socket's live pending bit of its
+  tracker entry. If the bit was set, the response is forwarded. If it was
+  already clear, the walk has answered that socket, so the response is dropped
+  and ``CNT_RSP_DROPPED`` counts it.
+* A failure message adds its socket to the failed-socket mask and starts a
+  walk, or extends a running one (see `Walks`_).
+* A viral message sets the socket's viral flag.
+
+Home pipeline requests
+----------------------
+
+Bits 127:124 of ``hp_req_data`` give the operation. Fields not listed are
+ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Operation
+     - Code
+     - Fields
+   * - Directory write
+     - ``4'h1``
+     - ``[123:121]`` bank, ``[120:113]`` index, ``[112:111]`` state,
+       ``[110:103]`` owner vector, ``[46:0]`` line address
+   * - Tracker allocation
+     - ``4'h2``
+     - ``[123:116]`` tracker entry, ``[115:104]`` transaction ID,
+       ``[103:101]`` requester socket, ``[100:93]`` pending vector,
+       ``[39:0]`` line address
+   * - Any other
+     - 
+     - Accepted and dropped. Sets ``ERR_STATUS.hp_bad``.
+
+A directory entry is addressed by bank and index (``WALK_LANES`` banks of 256
+entries). Its state is ``2'b00`` invalid, ``2'b01`` valid or ``2'b10``
+poisoned. A write of state ``2'b11`` is stored as invalid and sets
+``ERR_STATUS.hp_bad``.
+
+A tracker entry is numbered 0 to 255. Bit 7 selects the tracker lane and bits
+6:0 the record in it. The home pipeline allocates an entry only when every
+pending bit of its previous snoop has been answered.
+
+Directory write
+~~~~~~~~~~~~~~~
+
+The owner vector is compared with the failed-socket mask in the cycle in which
+the bank arbiter grants the write. If the state is valid and an owner has
+failed, the entry is stored poisoned and a poison write with source 1 is sent
+for it. Otherwise the entry is stored as written. The word is stored with
+SEC-DED check bits.
+
+Tracker allocation
+~~~~~~~~~~~~~~~~~~
+
+Pending bits of sockets that are in the failed-socket mask in the cycle of the
+allocation's map write are removed before the write. If any were removed, one
+synthesized response of kind allocation answers exactly those sockets. The
+remaining bits become the entry's live pending bits, and the record is written
+to its tracker bank.
+
+Responses
+---------
+
+Bits 127:124 of ``hp_rsp_data`` give the kind.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - Kind
+     - Code
+     - Fields
+   * - Forwarded
+     - ``4'h1``
+     - ``[123:0]`` as received on ``link_data``
+   * - Synthesized by the walk
+     - ``4'h2``
+     - ``[123:116]`` tracker entry, ``[112:105]`` answered sockets,
+       ``[104:93]`` transaction ID, ``[92:90]`` requester socket,
+       ``[39:0]`` line address, other bits zero
+   * - Synthesized at allocation
+     - ``4'h3``
+     - As kind ``4'h2``
+
+A synthesized response answers every socket of its vector for that snoop. Each
+pending (snoop, socket) pair is answered exactly once, by one forwarded or one
+synthesized response. The order of responses between different tracker
+entries is free. For one entry, a forwarded response leaves before any
+synthesized response that was decided after it.
+
+Poison writes
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - ``[46:0]``
+     - Line address of the poisoned entry
+   * - ``[54:47]``
+     - Owner vector of the entry
+   * - ``[62:55]``
+     - Directory index
+   * - ``[63]``
+     - Source: 0 for a walk hit, 1 for a home pipeline write that named a
+       failed owner
+
+Walks
+-----
+
+A walk starts when the failed-socket mask gains a socket. Each directory lane
+reads one entry of its bank per cycle, and each tracker lane one record per
+cycle. The walk ends when every directory entry and every tracker record has
+been examined once since the last change of the mask. A failure message during
+a walk therefore extends it to 256 directory indices after that change.
+
+A directory entry hits when its state is valid and its owner vector meets the
+mask. A hit is rewritten poisoned with the same owner vector and address, and
+produces one poison write with source 0. A poisoned entry is never poisoned
+again. A word with a single-bit error is corrected and counted in
+``CNT_CORR``. A word with an uncorrectable error is never rewritten and sends
+no poison write. Its bank and index go to ``ERR_LOG``, it is counted in
+``CNT_UNCORR`` and it sets ``ERR_STATUS.dir_uncorr``.
+
+A tracker record is orphaned when its live pending bits meet the mask. The walk
+clears those bits and sends one synthesized response of kind walk that answers
+them.
+
+A walk that starts from an idle block begins at index 0 of every bank and
+record 0 of both tracker lanes. The walk reads a tracker record at most five
+cycles before its synthesized response appears on ``hp_rsp_valid`` when the
+response queue is empty. So a failure message that reaches an idle block with
+tracker entry 0 pending on that socket produces its synthesized response on
+``hp_rsp_valid`` at most 12 cycles after its ``link_valid`` cycle.
+
+Meeting on one address or resource
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Outcome
+   * - Response and walk, same entry and socket, same cycle
+     - The response wins and is forwarded. The walk leaves that socket out of
+       its synthesized response, and sends none if no socket remains.
+   * - Response after the walk cleared its bit
+     - Dropped and counted in ``CNT_RSP_DROPPED``.
+   * - Allocation and walk on one tracker entry
+     - An allocation written while the entry is in flight in its tracker lane
+       replaces the in-flight record and live bits, so the walk answers only
+       from the new snoop.
+   * - Allocation and mask change
+     - The mask of the map write's cycle decides. Bits of sockets that fail
+       later are answered by the walk, which examines every record once after
+       the change.
+   * - Home directory write and walk read, same index
+     - A write granted while the index is in flight before its compare replaces
+       the in-flight copy, so the walk decides on the new data. A write granted
+       after the compare cancels the pending write-back, and the home
+       pipeline's word stays stored. The poison write of the old line is sent.
+   * - Home directory write and mask change
+     - The mask of the grant cycle decides. A write granted before the change
+       is examined by the walk that the change starts.
+   * - Home directory writes and walk reads, one bank
+     - Walk write-backs go first, then home writes and walk reads take turns,
+       so neither starves.
+   * - BIST and traffic
+     - BIST starts only while the block is idle (see ``STATUS.idle``), and is
+       refused with PSLVERR otherwise. While it runs, ``hp_req_ready`` is low.
+       Link messages are still taken. Failure messages set the mask, and their
+       walk runs after BIST and the initialization sweep that follows it.
+   * - APB access and core reset
+     - An access made while the core is in reset, or in flight when the core
+       enters reset, ends with PSLVERR, returns zero and is never carried out.
+   * - Two APB writes to one register
+     - Carried out in bus order.
+
+Resets
+------
+
+A reset of one domain leaves the other running.
+
+A core reset clears the failed-socket mask, the viral flags, the counters, the
+error log, the BIST result, every queue and the pending map. It holds the
+partners in reset through the channel reset outputs. After it ends, the block
+runs its initialization sweep, which writes every directory entry invalid and
+every tracker record invalid in 256 cycles, then returns its 16 link credits and
+raises ``hp_req_ready``. If ``test_mbist`` is high when the core reset ends, BIST
+runs first with the solid background.
+
+An APB reset ends any access in progress and leaves every core register as it
+is. An access made in the first cycle after ``rst_apb_n`` rises completes
+normally.
+
+An APB access in flight when either domain enters reset is never carried out
+later. An access made while only the core is in reset ends with PSLVERR within
+eight ``clk_apb`` cycles, however short the core reset.
+
+Registers
+---------
+
+Addresses are byte offsets. Reads of undefined addresses and writes to
+read-only registers end with PSLVERR and have no effect. Counters are 16 bits,
+saturate at ``16'hffff`` and are cleared only by a core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 16 8 67
+
+   * - Offset
+     - Name
+     - Access
+     - Fields
+   * - ``0x000``
+     - ``ID``
+     - RO
+     - ``32'h5643_0100``
+   * - ``0x004``
+     - ``CONFIG``
+     - RO
+     - ``[7:0]`` directory lanes, ``[15:8]`` tracker lanes (2),
+       ``[31:16]`` directory entries
+   * - ``0x008``
+     - ``STATUS``
+     - RO
+     - ``[0]`` init_busy, ``[1]`` walk_busy, ``[2]`` bist_busy, ``[3]`` idle
+       (no initialization, walk or BIST, no live pending bit, every queue and
+       the intake buffer empty), ``[15:8]`` failed mask, ``[23:16]`` viral
+       flags
+   * - ``0x00C``
+     - ``FAIL_SET``
+     - RW1S
+     - ``[7:0]`` failed mask; writing a one adds that socket as a failure
+       message would
+   * - ``0x010``
+     - ``FAIL_CLR``
+     - W1C
+     - ``[7:0]`` failed mask; writing a one removes that socket. Refused with
+       PSLVERR while a walk or the initialization sweep runs
+   * - ``0x014``
+     - ``VIRAL``
+     - W1C
+     - ``[7:0]`` viral flags
+   * - ``0x018``
+     - ``ERR_STATUS``
+     - W1C
+     - ``[0]`` dir_corr, ``[1]`` dir_uncorr, ``[2]`` link_bad, ``[3]`` hp_bad
+   * - ``0x01C``
+     - ``ERR_LOG``
+     - RO
+     - Last uncorrectable word: ``[2:0]`` bank, ``[15:8]`` index, ``[31]``
+       valid
+   * - ``0x020``
+     - ``CNT_CORR``
+     - RO
+     - Corrected single-bit errors
+   * - ``0x024``
+     - ``CNT_UNCORR``
+     - RO
+     - Uncorrectable words found by walks
+   * - ``0x028``
+     - ``CNT_RSP_DROPPED``
+     - RO
+     - Snoop responses dropped because their bit was clear
+   * - ``0x02C``
+     - ``CNT_POISON``
+     - RO
+     - Poison writes sent
+   * - ``0x030``
+     - ``CNT_SYNTH``
+     - RO
+     - Synthesized responses sent
+   * - ``0x034``
+     - ``CNT_SWEEPS``
+     - RO
+     - Walks completed
+   * - ``0x038``
+     - ``SWEEP_CYCLES``
+     - RO
+     - ``[15:0]`` cycles from the first to the last walk read of the last
+       completed walk, both included (saturating)
+   * - ``0x040``
+     - ``INJECT``
+     - RW
+     - ``[5:0]`` bit A, ``[13:8]`` bit B, ``[16]`` flip A, ``[17]`` flip B,
+       ``[18]`` armed. While armed, the next directory write from the home
+       pipeline is stored with the chosen bits of its 64-bit word inverted,
+       and armed clears.
+   * - ``0x050``
+     - ``BIST_CTRL``
+     - RW
+     - ``[0]`` start (reads 0), ``[6:4]`` background. Writing start is refused
+       with PSLVERR unless ``STATUS.idle`` is set
+   * - ``0x054``
+     - ``BIST_STATUS``
+     - RO
+     - ``[0]`` running, ``[1]`` done, ``[2]`` fail, ``[25:16]`` failing
+       macros (bits 0 to 7 the directory banks, 8 and 9 the tracker banks)
+
+BIST
+----
+
+BIST runs March AB, the 22-operation test of "A Unique March Test Algorithm for
+the Wide Spread of Realistic Memory Faults in SRAMs" (section 4), on all ten
+macros in parallel:
+⇕(w1) ⇓(r1,w0,r0,w0,r0) ⇓(r0,w1,r1,w1,r1) ⇑(r1,w0,r0,w0,r0) ⇑(r0,w1,r1,w1,r1)
+⇕(r1). A 0 is the chosen background and a 1 its complement. The 128-word
+macros skip the upper half of the address range.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Background
+     - 64-bit word for 0
+   * - 0
+     - ``64'h0000_0000_0000_0000`` (solid)
+   * - 1
+     - ``64'h5555_5555_5555_5555``
+   * - 2
+     - ``64'h3333_3333_3333_3333``
+   * - 3
+     - ``64'h0f0f_0f0f_0f0f_0f0f``
+   * - 4
+     - ``64'h00ff_00ff_00ff_00ff``
+   * - 5
+     - ``64'h0000_ffff_0000_ffff``
+   * - 6
+     - ``64'h0000_0000_ffff_ffff``
+
+The solid background never puts two bits of one word at different values, so
+it does not sensitize coupling faults between bits of one word. Run a pass
+with each other background to cover them. After BIST the initialization sweep
+runs, so the directory, tracker records and pending map are as after a core
+reset, while the failed mask, viral flags and counters are kept.
+``test_mbist_done`` and ``test_mbist_fail`` copy ``BIST_STATUS.done`` and
+``BIST_STATUS.fail``.
+
+Throughput figures
+------------------
+
+``sweep_clean_cycles`` counts the cycles from the first walk read of a sweep
+with no hits to its last walk read, both included, with no other traffic. Its
+goal is 256. Walk reads are not visible at the ports, so the block measures
+it in ``SWEEP_CYCLES``, and the testbench reads that register.
+
+``sweep_full_cycles`` counts the cycles from the first to the last poison write
+of a sweep in which every entry hits, both included, with every poison credit
+returned in the next cycle. Its goal is one cycle for each directory entry.
