@@ -1,0 +1,198 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, and
+again when later work changed the architecture. Each finding was shown with a
+concrete failing case. The plan was then fixed, and the result is the table
+below. A run written as ``+test=NAME`` is a run of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - An 11 um lane channel leaves 7 um rows between the 2 um halos. Those
+       rows take no tap cells, and two lanes' registers, check logic, hit
+       FIFOs and hold buffers need more than their 294 um2.
+     - high
+     - Channels are 18 um wide (14 um rows) and hold only the macro-input and
+       read registers with their hold buffers. The rest of each lane moves to
+       the middle band, and facing pairs stand back to back.
+     - First placement with taps, and ``signoff run --early`` on the placed
+       DEF
+   * - DR-2
+     - The core alone is reset while the link holds 10 of its 16 credits. The
+       link can send into the reset block and lose a failure message, and
+       afterwards it holds 26 credits for 16 buffer entries. The poison credit
+       counter overcounts in the same way.
+     - high
+     - The partners' channels are reset with the core, so they hold no credits
+       in reset. The block returns its 16 intake credits after the
+       initialization sweep, and its poison counter restarts at zero.
+     - ``+test=core_reset``
+   * - DR-3
+     - After an odd number of APB accesses both handshake toggles are 1. A core
+       reset alone clears the core's copy and replays the last write, and an
+       APB reset alone clears the request toggle and creates an access that
+       was never made.
+     - high
+     - During its own reset each side loads its received toggle from its
+       synchronized partner. Each domain's reset is carried into the other,
+       and an access ended with PSLVERR is never carried out.
+     - ``+test=core_reset``, ``+test=apb_reset``
+   * - DR-4
+     - The walk reads tracker entry 0 just before an allocation of entry 0
+       with socket 3 pending, and socket 3 then fails. The walk answers socket
+       3 with the old transaction ID, so the new snoop never completes.
+     - high
+     - An allocation is checked against the mask in the cycle its bits enter
+       the pending map, and one written to an entry in flight replaces the
+       in-flight record.
+     - Tracker pipeline model in BOLIDE-VCU protocol models,
+       ``+test=alloc_mask``
+   * - DR-5
+     - With all 256 snoops pending on the failed socket, the two tracker lanes
+       make 256 responses in 128 cycles, while the response port drains at
+       most 128 and the queue holds 16. Stalling after the read would move the
+       fixed race cycle.
+     - high
+     - A tracker read is granted only with a response slot reserved for every
+       tracker read in flight, and a directory read only with hit FIFO room
+       reserved in the same way. Nothing stalls after the grant.
+     - ``+test=backpressure``
+   * - DR-6
+     - BIST started over APB in mid-walk overwrites every macro. The
+       initialization sweep that follows erases the entries the walk had not
+       reached, so their lines are never poisoned, and later responses come
+       from overwritten records.
+     - high
+     - APB starts BIST only while the block is idle and refuses it with
+       PSLVERR otherwise. ``test_mbist`` is sampled when the core reset ends.
+     - ``+test=bist``
+   * - DR-7
+     - With the solid background two bits of one word only ever hold 00 or
+       11, so a state coupling fault between them is never sensitized and a
+       faulty macro passes.
+     - medium
+     - The 22-operation pass stays as required, and APB chooses one of seven
+       backgrounds for each pass. The specification states what the solid
+       pass leaves out.
+     - ``+test=bist`` with an injected coupling fault between bits of one word
+   * - DR-8
+     - Each hit's write-back takes a read slot of its bank, so at one hit in
+       eight a lane needs 288 cycles for 256 entries and the poison port is
+       busy 89% of cycles. Power and IR figures from that run fall below peak.
+     - medium
+     - The workload hits one entry in seven and prints the poison port's busy
+       cycles and each macro's access count. Sign-off's macro power is at
+       least 2 mW per 256x64 macro and 1.5 mW per 128x64 macro.
+     - ``+test=workload``
+   * - DR-9
+     - An estimate of 42,000 cells at 8 lanes makes the sizing rule choose 10
+       lanes, with 12 macros and 2,560 entries, and an odd lane count leaves a
+       directory macro without a facing partner.
+     - medium
+     - ``WALK_LANES`` takes only 6, 8 or 10, and the floorplan derives its
+       pairs and rows from it. A value other than 8 is recorded with its
+       counts in the specification's table "Sizing record" and in this table.
+     - First synthesis, at 8 and at the chosen value
+   * - DR-10
+     - Counted from the grant, the tracker path to the response register
+       already takes five cycles, so a spare stage breaks the bound. A decode
+       stage of its own would put the race comparison two cycles after the
+       input register.
+     - medium
+     - Counts start at the grant and there is no spare stage. Decode, race
+       comparison and the pending map's read and clear share the cycle after
+       the input register, estimated at about 790 of 1,000 ps at SS.
+     - ``+test=race``
+   * - DR-11
+     - A peak of 35 to 40 mW (19 mW in macros) is fed by six bumps per rail,
+       three of them on the boundary. A macro row beyond the last bump row and
+       thinned M5 to M7 straps in the middle band push the drop past 3%.
+     - medium
+     - Macro rows stand over bump rows, M8 and M9 carry alternating straps over
+       the whole block, M5 to M7 stay dense near the bumps, and the buses run
+       between bump columns. The grid is analysed on the floorplan before the
+       outline is frozen.
+     - Floorplan IR run with the twelve bump sources, and sign-off's IR check
+   * - DR-12
+     - Queue pointers behind a clock gate enabled only by push or pop keep
+       their random start state through a synchronous reset, so
+       ``poison_valid`` or ``hp_rsp_valid`` can rise with garbage.
+     - medium
+     - The synchronized reset is ORed into every clock gate's enable.
+     - Gate-level simulation from random starts, four-state check after reset
+   * - DR-13
+     - A walk hit with a double error in its address field is rewritten with
+       fresh check bits, and its poison write goes to the wrong line.
+     - medium
+     - An uncorrectable word is never re-encoded or poisoned. Its bank and
+       index are logged and counted, and it sets an error status.
+     - ``+test=ecc``
+   * - DR-14
+     - An allocation answered at once needs a response slot, so request
+       acceptance depends on response acceptance. A home pipeline that waits
+       for its request before taking responses then deadlocks.
+     - medium
+     - The home pipeline must accept responses independently of its requests,
+       and an allocation is accepted only with a response slot free.
+     - ``+test=backpressure``
+   * - R2-1
+     - A directory write whose owner vector was checked before a mask change
+       could be stored after the walk had passed its index, so a line owned by
+       the newly failed socket was never poisoned.
+     - high
+     - The owner vector is checked against the mask in the cycle in which the
+       bank arbiter grants the write.
+     - ``+test=alloc_mask``, ``+test=second_failure``
+   * - R2-2
+     - A new snoop to a socket that had already failed could be answered
+       twice, once by the allocation check and once by the walk.
+     - high
+     - Failed-socket bits are removed from an allocation before its pending
+       map write, and only the allocation path answers them.
+     - ``+test=alloc_mask``
+   * - R2-3
+     - Poison credits granted just after the raw reset rose were lost, because
+       the block's synchronized reset still held its credit counter.
+     - high
+     - The block drives ``link_rst_n``, ``hp_rst_n`` and ``poison_rst_n`` from
+       its own synchronized reset, so the partners leave reset in the same
+       cycle as its counters.
+     - ``+test=core_reset``
+   * - R2-4
+     - A core reset shorter than an APB clock period could pass unseen by the
+       APB side, which then waited for an acknowledge that never came and held
+       PREADY low.
+     - high
+     - Each domain holds its reset flag until the other has synchronized and
+       acknowledged it, and the waiting access ends with PSLVERR.
+     - ``+test=core_reset``
+   * - R2-5
+     - After a core reset alone, genuine responses to snoops that the home
+       pipeline still waited for were dropped, because the pending map had
+       been cleared.
+     - medium
+     - The home pipeline slice is reset by ``hp_rst_n`` and drops its
+       outstanding snoops and remote-ownership state with the block.
+     - ``+test=core_reset``
+   * - L-1
+     - The first outline left out scan flip-flops and hold buffers, and did not
+       say whether 56% applied before or after placement.
+     - low
+     - The outline was recomputed to about 26,900 um2 (180 by 150 um) with
+       both, and 56% binds the final placed figure.
+     - First synthesis, first placement
+   * - L-2
+     - Tracker macros placed apart need two pin channels, and the pending map
+       crowds the west third.
+     - low
+     - The tracker macros are stacked with their pins facing one channel, and
+       the density of the west third is checked.
+     - First placement

@@ -1,0 +1,17 @@
+BOLIDE-VCU
+==========
+
+BOLIDE-VCU is the viral and poison containment unit of one home agent slice,
+built as one flat block on ASAP7 at 1.0 GHz.
+
+.. toctree::
+   :maxdepth: 1
+
+   spec
+   interface
+   constraints
+   model
+   testbench
+   models
+   design_review
+   integration

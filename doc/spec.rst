@@ -1,0 +1,604 @@
+BOLIDE-VCU specification
+========================
+
+BOLIDE-VCU is the viral and poison containment unit of one home agent slice.
+It keeps the slice's directory of remote-owned lines and its table of
+outstanding snoops. When a socket fails, the block sweeps both, sends a poison
+write for every line that the failed socket owned, and answers with a
+synthesized response every snoop that the failed socket will never answer. It
+is one flat block (``bolide_vcu``) on ASAP7 at 1.0 GHz, with about 50,000
+instances and ten SRAM macros at the planned size, and its power grid is fed
+only from its own bumps.
+
+What you see at the ports and registers, including the outcome wherever two
+requests meet, is given in BOLIDE-VCU interface. This specification gives the
+design that produces it.
+
+Function and data flow
+----------------------
+
+Messages from the link layer arrive on the north edge and pass through a
+16-entry intake buffer into the intake stage register. A snoop response reads
+and clears its socket's bit in the pending map and is forwarded through the
+response queue to the home pipeline on the west edge. A failure message adds
+its socket to the failed-socket mask and starts or extends a walk. A viral
+message sets that socket's viral flag, which leaves on the viral wires. The
+home pipeline writes directory entries and allocates tracker entries over its
+request port on the west edge.
+
+During a walk, each directory lane reads one entry of its own bank per cycle,
+checks and corrects it, and compares its owner vector with the mask. A hit is
+rewritten as poisoned in the same bank and queued as a 64-bit poison write,
+which leaves on the south edge against the memory controller's credits. Each
+of the two tracker lanes reads one record per cycle. A record whose live
+pending bits include a failed socket is an orphaned snoop, and it produces one
+synthesized response on the west edge. APB on the east edge reaches control,
+status, error injection and BIST.
+
+The live pending bits are kept in flip-flops (the pending map, 256 entries of 8
+bits), because a response must read and clear its bit in the cycle after its
+input register, at one response per cycle. Two single-port macros cannot serve
+that read-modify-write beside allocations and the walk. The tracker macros
+keep the rest of each record, with the pending vector as it was allocated.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Unit
+     - Module
+     - Function
+   * - Link intake
+     - ``vcu_link_intake``
+     - Input register, decode, 16-entry intake buffer, credit return
+   * - Walk control
+     - ``vcu_walk_ctrl``
+     - Failed-socket mask, sweep sequencing and extension, initialization
+       sweep
+   * - Directory lane (``WALK_LANES``)
+     - ``vcu_dir_lane``
+     - Bank arbiter, macro, read register, SEC-DED check and correction, hit
+       compare, write-back, hit FIFO
+   * - Tracker lane (2)
+     - ``vcu_trk_lane``
+     - Bank arbiter, macro, record read, replacement of in-flight records,
+       orphan detection
+   * - Pending map
+     - ``vcu_pending_map``
+     - 256 x 8 live pending bits in flip-flops
+   * - Race window
+     - ``vcu_race_window``
+     - Compares each incoming response with every in-flight tracker walk entry
+   * - Response queue
+     - ``vcu_rsp_queue``
+     - Merges forwarded and synthesized responses, 16 entries, drives ``hp_rsp``
+   * - Poison gather and queue
+     - ``vcu_poison_queue``
+     - Pairwise lane gather, round-robin arbiter, 16-entry queue, credit counter
+   * - Home pipeline request
+     - ``vcu_hp_req``
+     - Request register, decode, mask check, ECC encode, routing to banks
+   * - Viral
+     - ``vcu_viral``
+     - Viral and failed flags of each socket, viral wires
+   * - APB and registers
+     - ``vcu_apb``, ``vcu_regs``
+     - APB slave on ``clk_apb``, handshake crossing, register file on
+       ``clk_core``
+   * - Memory BIST
+     - ``vcu_mbist``
+     - March AB on all ten macros in parallel
+   * - Wrappers
+     - ``vcu_sram_256x64``, ``vcu_sram_128x64``, ``vcu_clock_gate``,
+       ``vcu_sync``
+     - Macros, clock gates and synchronizers
+
+Pipeline
+--------
+
+Each lane reaches its macro through a bank arbiter. The grant is registered
+next to the macro, so every macro input pin is driven by a flip-flop. The macro
+samples the address at the read edge R, and its read data is registered at R+1
+with no logic between the macro pin and the flip-flop. Cycle counts start at
+the grant edge G, which is R-1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Edge
+     - Directory lane
+     - Tracker lane
+   * - G
+     - Grant registered at the macro inputs
+     - Grant registered at the macro inputs
+   * - R
+     - Macro samples the read address
+     - Macro samples the read address
+   * - R+1
+     - Read register
+     - Read register
+   * - R+2
+     - Syndrome, correction and hit compare registered
+     - Live bits ANDed with the mask, race result applied, orphan bits cleared
+       in the map
+   * - R+3
+     - Write-back request and hit FIFO write
+     - Synthesized response written to the response queue
+   * - R+4
+     -
+     - Response in the ``hp_rsp`` output register
+
+A tracker read thus reaches the ``hp_rsp`` output register at R+4, five edges
+after G, which meets the specification's bound of five cycles without
+contention. No spare stage is left, so the response queue passes an entry to
+its output register in one cycle when it is empty. Nothing after G stalls. A tracker read is granted only when a response
+queue slot is reserved for every tracker read in flight, and a directory read
+only when hit FIFO room is reserved for every directory read in flight. Poison
+writes have no latency bound and are paced by the poison port.
+
+Each incoming message is registered in the intake stage at edge L. In the cycle
+after L, a response is decoded, compared with every in-flight tracker walk
+entry (those between R+1 and R+2 in both tracker lanes), and its bit in the
+pending map is read and cleared. This cycle is fixed and carries the whole path,
+estimated at about 790 of 1,000 ps at SS. The outcome of each race is given in
+BOLIDE-VCU interface, section "Meeting on one address or resource".
+
+Each directory bank has one access per cycle. The arbiter serves BIST first
+(exclusive while it runs), then walk write-backs, then takes home pipeline
+writes and walk reads in turn, so neither starves. The owner vector of a home
+pipeline write is compared with the mask in the cycle in which the arbiter
+grants the write. A write that names a failed owner is stored poisoned and
+produces a poison write, so no line owned by a failed socket escapes, even when
+the mask changes while the write waits. A write granted while its index is in
+flight before the compare replaces the in-flight copy. One granted after the
+compare cancels that index's write-back.
+
+A tracker allocation is checked against the mask in the cycle of its pending
+map write. Bits of failed sockets are removed before the write and answered by
+one synthesized response from the allocation path alone, so the walk never
+sees them. An allocation written to an entry that is in flight in its tracker
+lane replaces the in-flight record and live bits.
+
+A failure message during a walk adds its socket to the mask, and the walk
+continues until every entry has been examined once under the new mask, that is
+256 indices after the last change. A poisoned entry is never poisoned again. A
+word with an uncorrectable error is never re-encoded, because its owner and
+address cannot be trusted. It is logged and counted as BOLIDE-VCU interface,
+section "Walks", describes.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 18 36
+
+   * - Instance
+     - Macro
+     - Count
+     - Contents
+   * - ``u_lane[i].u_bank``
+     - ``fakeram_256x64``
+     - ``WALK_LANES`` (8)
+     - Directory words, 256 per bank
+   * - ``u_trk[i].u_bank``
+     - ``fakeram7_128x64``
+     - 2
+     - Tracker records, 128 per bank
+
+A directory word holds 57 payload bits and 7 check bits. The payload is the
+state (2 bits), the owner vector of the eight sockets (8 bits) and the line
+address (47 bits), 2 + 8 + 47 = 57 bits. The check bits form an extended
+Hamming (64,57) code, six Hamming parity bits and one overall parity bit,
+57 + 7 = 64 bits. Any single-bit error, check bits included, is corrected and
+any double-bit error is detected. The all-zero word is a correct code word
+for an invalid entry.
+The payload fields keep the positions that they have in a poison write.
+
+.. list-table:: Directory word
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - ``[46:0]``
+     - Line address
+   * - ``[54:47]``
+     - Owner vector
+   * - ``[56:55]``
+     - State, encoded as in BOLIDE-VCU interface, section "Home pipeline
+       requests"
+   * - ``[62:57]``
+     - Hamming parity bits
+   * - ``[63]``
+     - Overall parity of bits 62:0
+
+A tracker record holds the line address (40 bits), the transaction ID (12
+bits), the requester socket (3 bits), the pending vector as allocated (8 bits)
+and a valid bit, 40 + 12 + 3 + 8 + 1 = 64 bits. It fills the word, so the
+tracker records carry no check bits.
+
+.. list-table:: Tracker record
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - ``[39:0]``
+     - Line address
+   * - ``[51:40]``
+     - Transaction ID
+   * - ``[54:52]``
+     - Requester socket
+   * - ``[62:55]``
+     - Pending vector as allocated
+   * - ``[63]``
+     - Valid
+
+The kit's model of ``fakeram7_128x64`` is an empty stub and its model of
+``fakeram_256x64`` ORs written data into the word, so the project keeps its own
+behavioural model of each macro. The kit's model drives X on ``rd_out``
+whenever ``ce_in`` is low, so read data is used only in the cycle after a read.
+The macros have only a typical Liberty view. Their timing carries a 10% derate,
+and every figure that rests on them is an estimate. Their inputs need about
+50 ps of hold at every corner, so each input pin gets room for hold buffers.
+
+Throughput
+----------
+
+The throughput figures ``sweep_clean_cycles`` and ``sweep_full_cycles`` are
+defined in BOLIDE-VCU interface, section "Throughput figures". Their goals
+follow from the lanes.
+
+A sweep with no hits takes 256 cycles, because every lane reads one entry of
+its own 256-word bank per cycle and no write-back takes a slot. The tracker
+lanes finish their 128 records each within that time. The figure does not
+depend on ``WALK_LANES``.
+
+In a sweep in which every entry hits, each hit's write-back takes a read slot
+of its single-port bank, so a lane needs 512 cycles for its 256 entries. Eight
+lanes then make four hits a cycle. The poison port sends one write a cycle, so
+it paces the sweep at one cycle per directory entry, 2,048 cycles at the
+planned size, and the lanes wait for hit FIFO room.
+
+The peak workload must keep the poison port busy every cycle. At one hit in
+eight, a lane needs 256 + 32 = 288 cycles for 256 entries, and eight lanes make
+256 hits in 288 cycles, so the port is busy 89% of cycles. At one hit in seven,
+a lane makes 1/8 of a hit per cycle and eight lanes make exactly one, so the
+peak workload uses one hit in seven. For another lane count the rate is one
+hit in ``WALK_LANES`` minus one. Home pipeline writes take slots from the same
+banks, so the busy share that the workload actually reaches is the one that its
+run prints.
+
+Sizing
+------
+
+``WALK_LANES`` sets the number of directory lanes and banks. It is planned at 8
+and may take the even values 6, 8 and 10, because the floorplan places
+directory macros in facing pairs and derives its pairs and rows from this
+parameter. Each lane owns one 256-word bank, so the directory holds 256 x
+``WALK_LANES`` entries (1,536, 2,048 or 2,560) and a clean sweep takes 256
+cycles at any setting.
+
+The cells are counted at the first synthesis at 8, and ``WALK_LANES`` is then
+set to the allowed value that comes nearest to 50,000 instances. A value other
+than 8 changes the entry and macro counts, the full sweep goal and the
+outline, so these figures are derived again for it. No logic is added to reach
+a size. The first synthesis count and the chosen value are recorded in the
+table "Sizing record".
+
+.. list-table:: Sizing record
+   :header-rows: 1
+   :widths: 34 14 18 18 16
+
+   * - Run
+     - ``WALK_LANES``
+     - Instances
+     - Cell area (um2)
+     - Macros
+   * - First synthesis
+     - 8
+     - not yet run
+     - not yet run
+     - 10
+   * - Synthesis at the chosen value
+     - not yet chosen
+     - not yet run
+     - not yet run
+     - not yet run
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 56
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk_core``
+     - 1.0 ns (10 ns in shift)
+     - Everything but the APB slave
+   * - ``clk_apb``
+     - 10 ns
+     - APB slave, asynchronous to ``clk_core``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Mode
+     - Case analysis
+     - Clocks
+   * - ``func``
+     - ``test_mode`` = 0, ``test_se`` = 0, ``test_mbist`` = 0
+     - ``clk_core`` 1.0 ns, ``clk_apb`` 10 ns
+   * - ``shift``
+     - ``test_mode`` = 1, ``test_se`` = 1
+     - Both at 10 ns
+   * - ``mbist``
+     - ``test_mode`` = 0, ``test_se`` = 0, ``test_mbist`` = 1
+     - ``clk_core`` 1.0 ns, ``clk_apb`` 10 ns
+
+Both domains use synchronous reset, because no ASAP7 scan flip-flop has an
+asynchronous reset. ``rst_core_n`` and ``rst_apb_n`` each pass through a
+two-stage synchronizer in their own domain. You must hold each raw reset low
+for at least three cycles of its own clock while that clock runs. In scan mode
+(``test_mode`` = 1) both synchronizers are bypassed, so the tester controls
+reset directly. The synchronized reset is ORed into every clock gate's enable,
+so gated registers are reset from any start state.
+
+The channel resets ``link_rst_n``, ``hp_rst_n`` and ``poison_rst_n`` are each
+driven by a register loaded from the same synchronizer stage as the block's
+own reset. The link intake channel, the home pipeline slice and the memory
+controller's poison channel are held in reset by them and leave it in the
+same cycle as the block's counters, so no credit granted after the raw reset
+rises is lost.
+
+A reset of one domain leaves the other running, with the results given in
+BOLIDE-VCU interface, section "Resets". A core reset alone also resets the
+partners through the channel resets. The home pipeline slice drops its
+outstanding snoops and remote-ownership state in it, so no snoop waits for a
+response that the cleared pending map would drop. After the reset the
+initialization sweep takes 256 cycles before the 16 intake credits are
+returned.
+
+APB accesses to core registers cross the domains by a toggle handshake. During
+its own reset, each side loads its received toggle from its synchronized
+partner, so a reset of either side creates no request and no acknowledge. Each
+domain also sets a reset flag in its reset and holds it until the other domain
+has synchronized the flag and acknowledged it. A core reset shorter than an
+APB clock period is therefore still seen by the APB side, and the access that
+waits on it ends with PSLVERR.
+
+Clock gating uses the kit's ICG cells behind ``vcu_clock_gate``, with
+``test_se`` as test enable. The lanes, queues, BIST engine and register file
+are gated. The macros' clock pins hang on the register tree of ``clk_core``,
+which is built from LVT buffers with its wire RC taken from M5.
+
+Derived sizes and margins
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 48 22
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - Standard cells
+     - 8,200 um2 estimated with scan flip-flops, plus 500 um2 of hold
+       buffers
+     - 8,700 um2
+   * - Macros
+     - 8 x 16.72 x 42.0 + 2 x 16.72 x 21.6 = 5,617.9 + 722.3
+     - 6,340 um2
+   * - Core area
+     - (8,700 + 6,340) / 0.56
+     - 26,860 um2
+   * - Width and height
+     - 1.2 to 1 over 26,860 um2
+     - 179.5 x 149.6 um
+   * - Lane channel
+     - 14 um of rows + 2 x 2 um row halos
+     - 18 um
+   * - Bumps
+     - 50 um grid over the outline
+     - 12 (6 per rail)
+   * - IR limit at workload power
+     - 3% / 1.25
+     - 2.4%
+   * - Macro power at peak
+     - 8 x 2 mW + 2 x 1.5 mW
+     - 19 mW
+   * - Peak power
+     - Macros plus an estimate of the cells
+     - 35 to 40 mW
+
+The utilization of 56% is the final placed figure (cells, taps and macros over
+the core). The outline is set from the first full pass and frozen at RTL
+freeze.
+
+The lane channel is 18 um wide. Its rows hold only the two lanes' macro-input
+registers (74 per lane) and read registers (64 per lane), 276 scan flip-flops
+or about 100 um2, and their hold buffers. Rows of 14 um give 588 um2 beside a
+42 um macro, enough for that at a density that leaves room for hold buffer
+detours and tap cells. The 7 um rows of an 11 um channel give 294 um2 and take
+no tap cells. With their check, write-back and hit FIFO logic, two lanes need
+450 to 590 um2, which would fill even 14 um rows, so that logic stands in the
+middle band.
+
+The bumps stand on a 50 um grid from the block's lower-left corner, with VDD
+at the corner and the nets alternating along both axes. The outline is kept
+below 150 um tall, so the grid has four columns (x = 0, 50, 100 and 150) and
+three rows (y = 0, 50 and 100).
+
+Static drop is linear in current, and current in power at a fixed supply, so
+the specification's limit of 3% at 1.25 times the peak workload's power is
+2.4% at the workload's own power. The macro part of that power uses the
+specification's 2 mW per 256x64 macro and 1.5 mW per 128x64 macro. The cell
+part is an estimate until the workload run gives activity, so the peak power
+and every figure built on it are estimates.
+
+Floorplan
+---------
+
+::
+
+                link_*                clk_core          viral_*
+       +-------------------------------------------------------------+
+       | intake  |  T0  |  D0 >| lane |< D1 D2 >| lane |< D3         |
+       | race    |------|                                             |
+     W | pending |  T1  |  ECC, hit FIFOs, walk control, fan-out      | E apb_*, test_*
+       | map     |      |                                             |
+       | hp_req  |      |                                             |
+       | rsp q   |     D4 >| lane |< D5   P   D6 >| lane |< D7         |
+       +-------------------------------------------------------------+
+                                       poison_*   (P: poison queue)
+
+The directory macros stand in two rows, each of two facing pairs placed back
+to back. In each pair the left macro is mirrored (MY), so both macros' pins
+face the lane channel between them. The check, write-back and hit FIFOs sit in
+the middle band at the channel's mouth. Hits merge pairwise, so four 64-bit
+buses cross the middle band to the poison queue, which stands at the south
+edge between the two pairs of the south row, beside its pins. The macro rows
+are placed over the bump rows at y = 0 and y = 100, so no macro row lies
+beyond the last bump row. The tracker macros are stacked in the north-west
+with their pins facing east onto one channel beside the intake, the race
+window and the pending map. The west third holds the home pipeline request
+decode and the response queue. APB, the register file and BIST sit at the east
+end of the middle band. No standard-cell row narrower than 14 um is left
+beside a macro.
+
+.. list-table:: Pin edges
+   :header-rows: 1
+   :widths: 12 64 24
+
+   * - Edge
+     - Ports
+     - Pins
+   * - North
+     - ``link_*`` (131), ``viral_*`` (17), ``clk_core`` and ``rst_core_n`` at
+       the centre
+     - 150
+   * - West
+     - ``hp_req_*`` (130), ``hp_rsp_*`` (130), ``hp_rst_n``
+     - 261
+   * - South
+     - ``poison_*``
+     - 67
+   * - East
+     - ``apb_*`` (81), ``test_*`` (37), ``clk_apb``, ``rst_apb_n``
+     - 120
+
+Signals route on M1 to M7. M8 and M9 carry power only, as alternating VDD and
+VSS straps over the whole block with a strap of the bump's own net under every
+bump. Each bump is one feed point at its centre, and the bumps are the only
+feed points. The M5 to M7 straps and the M1 and M2 rails are sized by the IR
+analysis at 1.25 times the peak workload's power. They are kept dense near the
+bumps and over the macros, and the gather buses are routed between bump
+columns. The grid is analysed on the floorplan with estimated currents before
+the outline is frozen.
+
+BIST
+----
+
+BIST runs March AB, the 22-operation test of "A Unique March Test Algorithm for
+the Wide Spread of Realistic Memory Faults in SRAMs" (section 4), which covers
+static, dynamic and linked faults. One engine drives all ten macros in
+parallel at one operation per cycle through the bank arbiters, so a pass takes
+22 x 256 = 5,632 cycles. The 128-word macros skip the upper half of the
+address range. The march elements and the seven data backgrounds are listed in
+BOLIDE-VCU interface, section "BIST".
+
+The seven backgrounds are the solid word and the six words in which the value
+of bit i depends only on bit k of i (k = 0 to 5). Any two bits of one word take
+different values in at least one of those six, and each pass writes both a
+background and its complement. The solid background, which ``test_mbist`` runs after a core reset,
+never puts two bits of one word at different values. It therefore leaves out
+coupling faults between bits of one word. You cover them with a pass at each
+other background.
+
+Timing budgets
+--------------
+
+The clock definitions, uncertainties, port budgets and every timing
+exception with its reason are given in BOLIDE-VCU constraints.
+
+Verification
+------------
+
+The specification, a reference model in SystemVerilog and the protocol models
+(BOLIDE-VCU protocol models) come before the RTL of the walk, the tracker lanes
+and the race window. The top-level testbench is self-checking against the
+reference model and is written from this specification and the interface guide
+by an engineer other than the RTL's author. Its link, home pipeline and memory
+controller models are reset by ``link_rst_n``, ``hp_rst_n`` and
+``poison_rst_n``. Each run is selected with ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Case and check
+   * - ``sweep_clean``
+     - A sweep with no hits and no other traffic. ``sweep_clean_cycles`` is at
+       most 256.
+   * - ``sweep_full``
+     - A sweep in which every entry hits, with each poison credit returned in
+       the next cycle. ``sweep_full_cycles`` is at most one per directory entry.
+   * - ``workload``
+     - One hit in seven, one link message per cycle, home pipeline requests as
+       often as the port allows. Prints the poison port's busy cycles and each
+       macro's access count, and gives the activity for power.
+   * - ``race``
+     - Responses injected from L = R-1 to R+3 around the walk's read of their
+       entry. Every pending (snoop, socket) pair is answered exactly once, and
+       the cycles from tracker grant to ``hp_rsp_valid`` are printed and are at
+       most five.
+   * - ``alloc_mask``
+     - An allocation and a directory write next to a mask change, at each
+       offset from two cycles before to two after. No failed owner escapes and
+       no snoop is answered twice.
+   * - ``backpressure``
+     - Every snoop orphaned with ``hp_rsp_ready`` low for 100 cycles, and
+       allocations to failed sockets while ``hp_rsp_ready`` is low. No
+       transfer is lost and traffic resumes.
+   * - ``core_reset``
+     - A core reset alone at the peak workload, one after an odd number of APB
+       writes, one while a write awaits its acknowledge, and one shorter than
+       an APB clock period. Credits are conserved, the APB access ends with
+       PSLVERR, and a failure message sent in the first cycle after the
+       credits return reaches the mask.
+   * - ``apb_reset``
+     - An APB reset alone in mid-traffic. No access is replayed or created,
+       and an access in the first cycle after the reset completes normally.
+   * - ``ecc``
+     - Single and double errors injected through ``INJECT``, including double
+       errors in the address and owner fields. Counters, ``ERR_LOG`` and
+       ``ERR_STATUS`` match, and no poison write is sent for an uncorrectable
+       word.
+   * - ``bist``
+     - BIST on every macro, BIST requested in mid-walk (refused, state
+       unchanged), and a macro model with one coupling fault between bits of
+       one word, missed with the solid background and caught with background 1.
+   * - ``second_failure``
+     - A second failure message during a walk. The walk runs 256 indices past
+       the change and every line of both sockets is poisoned.
+
+The project's own scripts cover the scan shift through every chain, the
+four-state check after reset, BIST on the final netlist, the SLVT share (at
+most 32% of instances), utilization and outline, pin edges, and the IR map at
+1.25 times the peak workload's power.
+
+Protocol model findings
+-----------------------
+
+The decisions taken in writing the protocol models, and what the models found,
+are listed in BOLIDE-VCU protocol models.
