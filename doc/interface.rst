@@ -372,9 +372,9 @@ clears those bits and sends one synthesized response of kind walk that answers
 them.
 
 A walk that starts from an idle block begins at index 0 of every bank and
-record 0 of both tracker lanes. The walk reads a tracker record at most five
-cycles before its synthesized response appears on ``hp_rsp_valid`` when the
-response queue is empty. So a failure message that reaches an idle block with
+record 0 of both tracker lanes. When the response queue is empty, the
+synthesized response of a tracker record is in the ``hp_rsp`` output register
+five edges after the edge that registered the record's read grant. So a failure message that reaches an idle block with
 tracker entry 0 pending on that socket produces its synthesized response on
 ``hp_rsp_valid`` at most 12 cycles after its ``link_valid`` cycle.
 
