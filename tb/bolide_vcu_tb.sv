@@ -1,0 +1,1800 @@
+// BOLIDE-VCU testbench
+
+`timescale 1ns / 1ps
+
+module bolide_vcu_tb;
+
+  import vcu_ref_pkg::*;
+
+  // run settings
+  string test_name = "sweep_clean";
+  real period_ns = 1.0;
+  real apb_period_ns = 10.0;
+  int seed = 1;
+  real watchdog_ns = 200000.0;
+
+  // clocks, resets and test inputs
+  logic clk_core = 1'b0;
+  logic clk_apb = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_apb_n = 1'b0;
+  logic test_mode = 1'b0;
+  logic test_se = 1'b0;
+  logic test_mbist = 1'b0;
+  logic [15:0] test_si = '0;
+
+  // port nets
+  logic link_valid;
+  logic [127:0] link_data;
+  logic link_credit;
+  logic link_rst_n;
+  logic viral_active;
+  logic [7:0] viral_sockets;
+  logic [7:0] viral_failed;
+  logic hp_req_valid;
+  logic [127:0] hp_req_data;
+  logic hp_req_ready;
+  logic hp_rsp_valid;
+  logic [127:0] hp_rsp_data;
+  logic hp_rsp_ready;
+  logic hp_rst_n;
+  logic poison_valid;
+  logic [63:0] poison_data;
+  logic poison_credit;
+  logic poison_rst_n;
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic [15:0] test_so;
+  logic test_mbist_done;
+  logic test_mbist_fail;
+
+  // design
+  bolide_vcu dut (
+    .clk_core        (clk_core),
+    .clk_apb         (clk_apb),
+    .rst_core_n      (rst_core_n),
+    .rst_apb_n       (rst_apb_n),
+    .link_valid      (link_valid),
+    .link_data       (link_data),
+    .link_credit     (link_credit),
+    .link_rst_n      (link_rst_n),
+    .viral_active    (viral_active),
+    .viral_sockets   (viral_sockets),
+    .viral_failed    (viral_failed),
+    .hp_req_valid    (hp_req_valid),
+    .hp_req_data     (hp_req_data),
+    .hp_req_ready    (hp_req_ready),
+    .hp_rsp_valid    (hp_rsp_valid),
+    .hp_rsp_data     (hp_rsp_data),
+    .hp_rsp_ready    (hp_rsp_ready),
+    .hp_rst_n        (hp_rst_n),
+    .poison_valid    (poison_valid),
+    .poison_data     (poison_data),
+    .poison_credit   (poison_credit),
+    .poison_rst_n    (poison_rst_n),
+    .apb_psel        (apb_psel),
+    .apb_penable     (apb_penable),
+    .apb_pwrite      (apb_pwrite),
+    .apb_paddr       (apb_paddr),
+    .apb_pwdata      (apb_pwdata),
+    .apb_prdata      (apb_prdata),
+    .apb_pready      (apb_pready),
+    .apb_pslverr     (apb_pslverr),
+    .test_mode       (test_mode),
+    .test_se         (test_se),
+    .test_mbist      (test_mbist),
+    .test_si         (test_si),
+    .test_so         (test_so),
+    .test_mbist_done (test_mbist_done),
+    .test_mbist_fail (test_mbist_fail)
+  );
+
+  // partners
+  vcu_link_model u_link (
+    .clk           (clk_core),
+    .channel_rst_n (link_rst_n),
+    .valid         (link_valid),
+    .data          (link_data),
+    .credit        (link_credit)
+  );
+
+  vcu_hp_model u_hp (
+    .clk           (clk_core),
+    .channel_rst_n (hp_rst_n),
+    .req_valid     (hp_req_valid),
+    .req_data      (hp_req_data),
+    .req_ready     (hp_req_ready),
+    .rsp_valid     (hp_rsp_valid),
+    .rsp_ready     (hp_rsp_ready)
+  );
+
+  vcu_mc_model u_mc (
+    .clk           (clk_core),
+    .channel_rst_n (poison_rst_n),
+    .poison_valid  (poison_valid),
+    .poison_credit (poison_credit)
+  );
+
+  vcu_apb_master u_apb (
+    .clk     (clk_apb),
+    .rst_n   (rst_apb_n),
+    .psel    (apb_psel),
+    .penable (apb_penable),
+    .pwrite  (apb_pwrite),
+    .paddr   (apb_paddr),
+    .pwdata  (apb_pwdata),
+    .prdata  (apb_prdata),
+    .pready  (apb_pready),
+    .pslverr (apb_pslverr)
+  );
+
+  vcu_ref_model model;
+
+  // bench state
+  longint cycle = 0;
+  bit judge = 1'b0;
+  bit in_reset = 1'b1;
+  longint line_serial = 1;
+  int expected_sweeps = 0;
+  bit sweeps_known = 1'b1;
+  bit corr_known = 1'b1;
+  logic [3:0] err_status_known = 4'hf;
+  logic [2:0] bist_background = '0;
+  bit bist_done_expected = 1'b0;
+  bit bist_fail_expected = 1'b0;
+  logic [9:0] bist_failing_expected = '0;
+  bit bist_running = 1'b0;
+
+  // observed events
+  longint last_failure_cycle [8];
+  longint first_poison_cycle = -1;
+  longint last_poison_cycle = -1;
+  logic [63:0] poison_log [$];
+  longint poison_log_cycle [$];
+  logic [127:0] response_log [$];
+  longint response_log_cycle [$];
+  bit log_events = 1'b0;
+  longint req_ready_low_cycles = 0;
+  longint rsp_stall_cycles = 0;
+  bit prev_rsp_valid = 1'b0;
+  bit prev_rsp_ready = 1'b0;
+  logic [127:0] prev_rsp_data = '0;
+  logic [7:0] prev_viral_sockets = '0;
+  logic [7:0] prev_viral_failed = '0;
+
+  // background traffic
+  bit auto_respond = 1'b0;
+  int respond_min = 3;
+  int respond_max = 24;
+  logic [7:0] respond_sockets = 8'hff;
+  int alloc_percent = 0;
+  int write_percent = 0;
+  logic [7:0] alloc_sockets = 8'hff;
+  int alloc_failed_percent = 0;
+  logic [7:0] write_owners = 8'h80;
+  bit write_any_entry = 1'b0;
+  bit alloc_single = 1'b0;
+  bit link_filler = 1'b0;
+  logic [7:0] filler_sockets = 8'h80;
+
+  typedef struct {
+    longint due;
+    int entry;
+    int socket;
+  } scheduled_t;
+
+  scheduled_t scheduled [$];
+
+  // clocks
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "sweep_clean";
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    forever #(period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  // start the APB clock at a phase that is no multiple of the core period
+  initial begin
+    #(0.37);
+    forever #(apb_period_ns / 2.0) clk_apb = ~clk_apb;
+  end
+
+  // watchdog
+  initial begin
+    #(watchdog_ns);
+    $display("BENCH FAIL watchdog expired at %0t in test %s", $time, test_name);
+    $finish;
+  end
+
+  // observe the ports
+  always @(posedge clk_core) begin
+    cycle++;
+    now_cycle = cycle;
+    if (model != null) model.cycle = cycle;
+    if (!judge && link_rst_n === 1'b0 && hp_rst_n === 1'b0 && poison_rst_n === 1'b0) judge = 1'b1;
+    if (judge && model != null) observe();
+  end
+
+  function automatic void observe();
+    // control outputs known
+    if ($isunknown({link_credit, link_rst_n, viral_active, viral_sockets, viral_failed, hp_req_ready,
+                    hp_rsp_valid, hp_rst_n, poison_valid, poison_rst_n})) begin
+      report($sformatf("control output unknown: credit %b rst %b%b%b valid %b%b ready %b viral %b %h %h",
+                       link_credit, link_rst_n, hp_rst_n, poison_rst_n, hp_rsp_valid, poison_valid,
+                       hp_req_ready, viral_active, viral_sockets, viral_failed));
+    end
+    if (!in_reset && !bist_running && $isunknown({test_mbist_done, test_mbist_fail})) report("BIST outputs unknown");
+    if (hp_rsp_valid === 1'b1 && $isunknown(hp_rsp_data)) report("hp_rsp_data unknown while valid");
+    if (poison_valid === 1'b1 && $isunknown(poison_data)) report("poison_data unknown while valid");
+
+    // channel resets leave together
+    if (!(link_rst_n === hp_rst_n && hp_rst_n === poison_rst_n)) begin
+      report($sformatf("channel resets differ: link %b home %b poison %b", link_rst_n, hp_rst_n, poison_rst_n));
+    end
+
+    // no transfer while a channel is in reset
+    if (link_rst_n !== 1'b1 || hp_rst_n !== 1'b1 || poison_rst_n !== 1'b1) begin
+      if (link_rst_n === 1'b0 && link_credit === 1'b1) report("link_credit pulses while link_rst_n is low");
+      if (hp_rst_n === 1'b0 && hp_rsp_valid === 1'b1) report("hp_rsp_valid high while hp_rst_n is low");
+      if (hp_rst_n === 1'b0 && hp_req_ready === 1'b1) report("hp_req_ready high while hp_rst_n is low");
+      if (poison_rst_n === 1'b0 && poison_valid === 1'b1) report("poison_valid high while poison_rst_n is low");
+      model.core_reset();
+      scheduled.delete();
+      prev_rsp_valid = 1'b0;
+      return;
+    end
+
+    // response held while not taken
+    if (prev_rsp_valid && !prev_rsp_ready) begin
+      if (hp_rsp_valid !== 1'b1) report("hp_rsp_valid fell before the response was taken");
+      else if (hp_rsp_data !== prev_rsp_data) report("hp_rsp_data changed before the response was taken");
+    end
+    prev_rsp_valid = hp_rsp_valid === 1'b1;
+    prev_rsp_ready = hp_rsp_ready === 1'b1;
+    prev_rsp_data = hp_rsp_data;
+    if (hp_rsp_valid === 1'b1 && hp_rsp_ready !== 1'b1) rsp_stall_cycles++;
+    if (hp_req_ready !== 1'b1) req_ready_low_cycles++;
+
+    // responses
+    if (hp_rsp_valid === 1'b1 && hp_rsp_ready === 1'b1) begin
+      model.hp_response(hp_rsp_data);
+      if (log_events) begin
+        response_log.push_back(hp_rsp_data);
+        response_log_cycle.push_back(cycle);
+      end
+    end
+
+    // poison writes
+    if (poison_valid === 1'b1) begin
+      model.poison_write(poison_data);
+      if (first_poison_cycle < 0) first_poison_cycle = cycle;
+      last_poison_cycle = cycle;
+      if (log_events) begin
+        poison_log.push_back(poison_data);
+        poison_log_cycle.push_back(cycle);
+      end
+    end
+
+    // link messages
+    if (link_valid === 1'b1) begin
+      if (link_data[127:124] == 4'h2) last_failure_cycle[int'(link_data[115:113])] = cycle;
+      model.link_message(link_data);
+    end
+
+    // home pipeline requests
+    if (hp_req_valid === 1'b1 && hp_req_ready === 1'b1) begin
+      model.hp_request(hp_req_data);
+      if (hp_req_data[127:124] == 4'h2) schedule_responses(int'(hp_req_data[123:116]), hp_req_data[100:93]);
+    end
+
+    // viral wires
+    model.observe_failed(viral_failed);
+    model.observe_viral(viral_sockets);
+    if (viral_sockets == prev_viral_sockets && viral_failed == prev_viral_failed) begin
+      if (viral_active !== (|viral_sockets || |viral_failed)) report("viral_active disagrees with the flags");
+    end
+    prev_viral_sockets = viral_sockets;
+    prev_viral_failed = viral_failed;
+  endfunction
+
+  // snoop responses from live sockets
+  function automatic void schedule_responses(int entry, logic [7:0] pending);
+    scheduled_t item;
+    if (!auto_respond) return;
+    for (int s = 0; s < SOCKETS; s++) begin
+      if (pending[s] && !model.mask[s] && respond_sockets[s]) begin
+        item.due = cycle + longint'($urandom_range(respond_max, respond_min));
+        item.entry = entry;
+        item.socket = s;
+        scheduled.push_back(item);
+      end
+    end
+  endfunction
+
+  // answer every pair of a live socket that is still open
+  function automatic void respond_all(logic [7:0] sockets);
+    scheduled_t item;
+    for (int e = 0; e < TRACKER_ENTRIES; e++) begin
+      logic [7:0] open;
+      open = model.unanswered(e) & sockets & ~model.mask;
+      for (int s = 0; s < SOCKETS; s++) begin
+        if (open[s] && !model.trk_link_sent[e][s] && !is_scheduled(e, s)) begin
+          item.due = cycle + longint'($urandom_range(8, 1));
+          item.entry = e;
+          item.socket = s;
+          scheduled.push_back(item);
+        end
+      end
+    end
+  endfunction
+
+  function automatic bit is_scheduled(int entry, int socket);
+    foreach (scheduled[i]) begin
+      if (scheduled[i].entry == entry && scheduled[i].socket == socket) return 1'b1;
+    end
+    foreach (u_link.queue[i]) begin
+      if (u_link.queue[i][127:124] == 4'h1 && int'(u_link.queue[i][123:116]) == entry
+          && int'(u_link.queue[i][115:113]) == socket) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic logic [112:0] random_payload();
+    return {$urandom(), $urandom(), $urandom(), 17'($urandom())};
+  endfunction
+
+  function automatic logic [127:0] random_filler();
+    return {$urandom(), $urandom(), $urandom(), $urandom()};
+  endfunction
+
+  // release due responses and generate background traffic
+  always @(posedge clk_core) begin
+    if (judge && model != null && link_rst_n === 1'b1) begin
+      scheduled_t kept [$];
+      foreach (scheduled[i]) begin
+        if (scheduled[i].due <= cycle) begin
+          if (!model.mask[scheduled[i].socket] && model.unanswered(scheduled[i].entry)[scheduled[i].socket]) begin
+            u_link.push(link_response(scheduled[i].entry, scheduled[i].socket, random_payload()));
+          end
+        end else begin
+          kept.push_back(scheduled[i]);
+        end
+      end
+      scheduled = kept;
+      if (link_filler && u_link.queue.size() == 0) begin
+        u_link.push(link_viral(pick_socket(filler_sockets), random_filler()));
+      end
+    end
+    if (judge && model != null && hp_rst_n === 1'b1 && u_hp.queue.size() < 2) begin
+      int draw;
+      draw = int'($urandom_range(99, 0));
+      if (draw < alloc_percent) push_random_allocation();
+      else if (draw < alloc_percent + write_percent) push_random_write();
+    end
+  end
+
+  function automatic int pick_socket(logic [7:0] sockets);
+    int choices [$];
+    for (int s = 0; s < SOCKETS; s++) begin
+      if (sockets[s]) choices.push_back(s);
+    end
+    if (choices.size() == 0) return 7;
+    return choices[$urandom_range(choices.size() - 1, 0)];
+  endfunction
+
+  function automatic logic [7:0] pick_sockets(logic [7:0] sockets);
+    logic [7:0] chosen;
+    chosen = 8'($urandom()) & sockets;
+    if (chosen == 0) chosen = 8'(1 << pick_socket(sockets));
+    return chosen;
+  endfunction
+
+  function automatic int free_entry();
+    for (int tries = 0; tries < 16; tries++) begin
+      int e;
+      e = int'($urandom_range(TRACKER_ENTRIES - 1, 0));
+      if (model.entry_free(e)) return e;
+    end
+    return -1;
+  endfunction
+
+  function automatic void push_allocation(int entry, logic [7:0] pending);
+    model.trk_reserved[entry] = 1'b1;
+    u_hp.push(hp_allocation(entry, 12'($urandom()), 3'($urandom()), pending, {$urandom(), 8'($urandom())},
+                            random_filler()));
+  endfunction
+
+  function automatic void push_random_allocation();
+    int entry;
+    logic [7:0] pending;
+    entry = free_entry();
+    if (entry < 0) return;
+    pending = alloc_single ? 8'(1 << pick_socket(alloc_sockets & ~model.mask))
+                           : pick_sockets(alloc_sockets & ~model.mask);
+    if (int'($urandom_range(99, 0)) < alloc_failed_percent && model.mask != 0) pending |= pick_sockets(model.mask);
+    push_allocation(entry, pending);
+  endfunction
+
+  function automatic logic [46:0] new_line(int id);
+    line_serial++;
+    return {36'(line_serial), 11'(id)};
+  endfunction
+
+  function automatic void push_write(int id, logic [1:0] state, logic [7:0] owner);
+    u_hp.push(hp_directory_write(id / 256, id % 256, state, owner, new_line(id), random_filler()));
+  endfunction
+
+  function automatic void push_random_write();
+    for (int tries = 0; tries < 8; tries++) begin
+      int id;
+      id = int'($urandom_range(DIR_ENTRIES - 1, 0));
+      if (write_any_entry || model.dir_state[id] != DIR_VALID) begin
+        push_write(id, DIR_VALID, pick_sockets(write_owners));
+        return;
+      end
+    end
+  endfunction
+
+  // send a failure message and drop the socket's responses that have not left
+  function automatic void send_failure(int socket);
+    scheduled_t kept [$];
+    u_link.purge_socket(socket);
+    foreach (scheduled[i]) begin
+      if (scheduled[i].socket != socket) kept.push_back(scheduled[i]);
+    end
+    scheduled = kept;
+    u_link.push(link_failure(socket, random_filler()));
+  endfunction
+
+  // waits
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic wait_hp_empty(int limit);
+    for (int n = 0; u_hp.queue.size() > 0; n++) begin
+      if (n > limit) begin
+        report($sformatf("home pipeline requests not accepted in %0d cycles", limit));
+        break;
+      end
+      @(posedge clk_core);
+    end
+  endtask
+
+  task automatic wait_link_empty(int limit);
+    for (int n = 0; u_link.queue.size() > 0 || scheduled.size() > 0; n++) begin
+      if (n > limit) begin
+        report($sformatf("link messages not sent in %0d cycles", limit));
+        break;
+      end
+      @(posedge clk_core);
+    end
+  endtask
+
+  task automatic wait_poison(int limit);
+    for (int n = 0; model.poison_outstanding() > 0; n++) begin
+      if (n > limit) begin
+        report($sformatf("%0d poison writes missing after %0d cycles", model.poison_outstanding(), limit));
+        break;
+      end
+      @(posedge clk_core);
+    end
+  endtask
+
+  task automatic wait_pairs(int limit);
+    for (int n = 0; model.pairs_outstanding() > 0; n++) begin
+      if (n > limit) begin
+        report($sformatf("%0d snoop pairs unanswered after %0d cycles", model.pairs_outstanding(), limit));
+        break;
+      end
+      if (n % 64 == 0) respond_all(8'hff);
+      @(posedge clk_core);
+    end
+  endtask
+
+  // start up and core reset
+  task automatic start_up();
+    $display("[%0d] phase: reset", cycle);
+    rst_core_n = 1'b0;
+    rst_apb_n = 1'b0;
+    u_link.enabled = 1'b1;
+    u_hp.enabled = 1'b1;
+    u_mc.enabled = 1'b1;
+    repeat (4) @(posedge clk_apb);
+    rst_apb_n <= 1'b1;
+    for (int n = 0; !judge; n++) begin
+      if (n > 100) begin
+        report("channel resets never fell while rst_core_n was low");
+        break;
+      end
+      @(posedge clk_core);
+    end
+    core_cycles(8);
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    wait_ready(test_mbist ? 20000 : 2000);
+  endtask
+
+  task automatic wait_ready(int limit);
+    for (int n = 0; !(link_rst_n === 1'b1 && hp_rst_n === 1'b1 && poison_rst_n === 1'b1); n++) begin
+      if (n > 100) begin
+        report("channel resets did not rise after the core reset");
+        break;
+      end
+      @(posedge clk_core);
+    end
+    in_reset = 1'b0;
+    for (int n = 0; u_link.credits_returned < 16 || hp_req_ready !== 1'b1; n++) begin
+      if (n > limit) begin
+        report($sformatf("initialization did not end in %0d cycles: %0d credits, hp_req_ready %b", limit,
+                         u_link.credits_returned, hp_req_ready));
+        break;
+      end
+      @(posedge clk_core);
+    end
+    $display("[%0d] phase: ready after reset", cycle);
+  endtask
+
+  task automatic core_reset_pulse(int low_cycles);
+    $display("[%0d] phase: core reset for %0d cycles", cycle, low_cycles);
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    in_reset = 1'b1;
+    repeat (low_cycles) @(negedge clk_core);
+    rst_core_n = 1'b1;
+    expected_sweeps = 0;
+    sweeps_known = 1'b1;
+    corr_known = 1'b1;
+    err_status_known = 4'hf;
+    bist_done_expected = 1'b0;
+    bist_fail_expected = 1'b0;
+    bist_failing_expected = '0;
+    bist_background = '0;
+  endtask
+
+  // register access
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit error);
+    int cycles;
+    bit completed;
+    u_apb.access(write, address, wdata, 1'b0, rdata, error, cycles, completed);
+    if (!completed) report($sformatf("APB access to %h cut short", address));
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    apb_access(1'b0, address, '0, data, error);
+    if (error) report($sformatf("read of %h ends with PSLVERR", address));
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit error;
+    if (address == REG_FAIL_SET) begin
+      for (int s = 0; s < SOCKETS; s++) begin
+        if (data[s]) model.fail_socket(s);
+      end
+    end
+    apb_access(1'b1, address, data, unused, error);
+    if (error) report($sformatf("write of %h to %h ends with PSLVERR", data, address));
+    if (address == REG_FAIL_CLR && !error) begin
+      for (int s = 0; s < SOCKETS; s++) begin
+        if (data[s]) model.clear_socket(s);
+      end
+    end
+    if (address == REG_VIRAL && !error) model.viral &= ~data[7:0];
+    if (address == REG_ERR_STATUS && !error) model.err_status &= ~data[3:0];
+    if (address == REG_INJECT && !error) model.inject = data & 32'h0007_3f3f;
+    if (address == REG_BIST_CTRL && !error) bist_background = data[6:4];
+  endtask
+
+  task automatic reg_write_refused(input logic [11:0] address, input logic [31:0] data, input string why);
+    logic [31:0] unused;
+    bit error;
+    apb_access(1'b1, address, data, unused, error);
+    if (!error) report($sformatf("write of %h to %h accepted, expected PSLVERR (%s)", data, address, why));
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] bits,
+                            input string name);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & bits) !== (expected & bits)) begin
+      report($sformatf("%s reads %h, expected %h (bits %h)", name, data, expected, bits));
+    end
+  endtask
+
+  task automatic reg_value(input logic [11:0] address, output logic [31:0] data);
+    reg_read(address, data);
+  endtask
+
+  // every register against the model at a quiet point
+  task automatic check_registers(input string where);
+    logic [31:0] data;
+    bit error;
+    $display("[%0d] phase: register check (%s)", cycle, where);
+    reg_expect(REG_ID, ID_VALUE, '1, "ID");
+    reg_expect(REG_CONFIG, CONFIG_VALUE, '1, "CONFIG");
+    reg_expect(REG_STATUS, {8'h00, model.viral, model.mask, 4'b1000}, 32'h00ff_ff0f, "STATUS");
+    reg_expect(REG_FAIL_SET, {24'h0, model.mask}, 32'hff, "FAIL_SET");
+    reg_expect(REG_FAIL_CLR, {24'h0, model.mask}, 32'hff, "FAIL_CLR");
+    reg_expect(REG_VIRAL, {24'h0, model.viral}, 32'hff, "VIRAL");
+    reg_expect(REG_ERR_STATUS, {28'h0, model.err_status}, {28'h0, err_status_known}, "ERR_STATUS");
+    reg_expect(REG_ERR_LOG, model.err_log, 32'h8000_ff07, "ERR_LOG");
+    if (corr_known) reg_expect(REG_CNT_CORR, model.count_value(model.expect_corr), 32'hffff, "CNT_CORR");
+    reg_expect(REG_CNT_UNCORR, model.count_value(model.expect_uncorr), 32'hffff, "CNT_UNCORR");
+    reg_expect(REG_CNT_RSP_DROPPED, model.count_value(model.count_link_responses - model.count_forwarded), 32'hffff,
+               "CNT_RSP_DROPPED");
+    reg_expect(REG_CNT_POISON, model.count_value(model.count_poison), 32'hffff, "CNT_POISON");
+    reg_expect(REG_CNT_SYNTH, model.count_value(model.count_synth), 32'hffff, "CNT_SYNTH");
+    if (sweeps_known) reg_expect(REG_CNT_SWEEPS, 32'(expected_sweeps), 32'hffff, "CNT_SWEEPS");
+    reg_expect(REG_INJECT, model.inject, 32'h0007_3f3f, "INJECT");
+    reg_expect(REG_BIST_CTRL, {25'h0, bist_background, 4'h0}, 32'h71, "BIST_CTRL");
+    reg_expect(REG_BIST_STATUS, {6'h0, bist_failing_expected, 13'h0, bist_fail_expected, bist_done_expected, 1'b0},
+               32'h03ff_0007, "BIST_STATUS");
+    if (test_mbist_done !== bist_done_expected || test_mbist_fail !== bist_fail_expected) begin
+      report($sformatf("test_mbist_done %b test_mbist_fail %b, expected %b %b", test_mbist_done, test_mbist_fail,
+                       bist_done_expected, bist_fail_expected));
+    end
+
+    // undefined offsets refuse reads
+    apb_access(1'b0, 12'h03c, '0, data, error);
+    if (!error) report("read of undefined offset 03c accepted");
+    apb_access(1'b0, 12'h058, '0, data, error);
+    if (!error) report("read of undefined offset 058 accepted");
+  endtask
+
+  // poll STATUS until no walk, sweep or BIST runs
+  task automatic wait_walk_done(int limit_reads);
+    logic [31:0] data;
+    for (int n = 0; 1; n++) begin
+      reg_read(REG_STATUS, data);
+      if (data[2:0] == 3'b000) break;
+      if (n > limit_reads) begin
+        report($sformatf("walk still busy after %0d STATUS reads (%h)", limit_reads, data));
+        break;
+      end
+    end
+  endtask
+
+  // let traffic settle, then answer every open pair
+  task automatic settle(input string where);
+    $display("[%0d] phase: settle (%s)", cycle, where);
+    wait_hp_empty(20000);
+    wait_link_empty(20000);
+    wait_poison(40000);
+    wait_walk_done(400);
+    wait_pairs(20000);
+    wait_link_empty(20000);
+    core_cycles(40);
+    wait_poison(1000);
+  endtask
+
+  task automatic traffic_off();
+    alloc_percent = 0;
+    write_percent = 0;
+    link_filler = 1'b0;
+  endtask
+
+  // end of run
+  task automatic finish_run();
+    traffic_off();
+    settle("end of run");
+    check_registers("end of run");
+    if (u_link.credits != 16) report($sformatf("link holds %0d credits at the end, expected 16", u_link.credits));
+    model.final_check();
+    if (errors == 0) begin
+      $display("[%0d] BENCH PASS %s", cycle, test_name);
+    end else begin
+      $display("[%0d] %0d mismatches, first: %s", cycle, errors, first_error);
+      $display("BENCH FAIL %s: %s", test_name, first_error);
+    end
+    $finish;
+  endtask
+
+  // window counters for the workload
+  bit window_on = 1'b0;
+  longint window_cycles = 0;
+  longint window_link = 0;
+  longint window_requests = 0;
+  longint window_poison = 0;
+  longint window_responses = 0;
+
+  always @(posedge clk_core) begin
+    if (window_on) begin
+      window_cycles++;
+      if (link_valid === 1'b1) window_link++;
+      if (hp_req_valid === 1'b1 && hp_req_ready === 1'b1) window_requests++;
+      if (poison_valid === 1'b1) window_poison++;
+      if (hp_rsp_valid === 1'b1 && hp_rsp_ready === 1'b1) window_responses++;
+    end
+  end
+
+  // sweep with no hits and no other traffic
+  task automatic test_sweep_clean();
+    logic [31:0] data;
+    check_registers("after reset");
+
+    // start the walk with a failure message
+    $display("[%0d] phase: clean sweep from a failure message", cycle);
+    send_failure(3);
+    expected_sweeps++;
+    core_cycles(400);
+    wait_walk_done(100);
+    reg_value(REG_SWEEP_CYCLES, data);
+    $display("FIGURE sweep_clean_cycles %0d", data[15:0]);
+    if (data[15:0] > 256) report($sformatf("clean sweep took %0d cycles, goal 256", data[15:0]));
+    if (data[15:0] < 256) report($sformatf("clean sweep read for only %0d cycles, fewer than 256 indices", data[15:0]));
+    check_registers("after the clean sweep");
+
+    // start a second walk from FAIL_SET
+    $display("[%0d] phase: clean sweep from FAIL_SET", cycle);
+    reg_write(REG_FAIL_SET, 32'h20);
+    expected_sweeps++;
+    core_cycles(400);
+    wait_walk_done(100);
+    reg_value(REG_SWEEP_CYCLES, data);
+    $display("[%0d] second clean sweep took %0d cycles", cycle, data[15:0]);
+    if (data[15:0] != 256) report($sformatf("second clean sweep took %0d cycles, expected 256", data[15:0]));
+
+    // a socket already in the mask starts no walk
+    send_failure(5);
+    core_cycles(300);
+    check_registers("after a repeated failure");
+
+    // clear both sockets
+    reg_write(REG_FAIL_CLR, 32'h28);
+    check_registers("after FAIL_CLR");
+  endtask
+
+  // sweep in which every entry hits
+  task automatic test_sweep_full();
+    logic [31:0] data;
+    int sweep_cycles;
+
+    // every entry valid and owned by socket 5
+    $display("[%0d] phase: fill the directory", cycle);
+    for (int id = 0; id < DIR_ENTRIES; id++) push_write(id, DIR_VALID, 8'h20 | (8'($urandom()) & 8'h9b));
+    wait_hp_empty(20000);
+    core_cycles(20);
+
+    // fail socket 5 and time the poison writes
+    $display("[%0d] phase: full sweep", cycle);
+    first_poison_cycle = -1;
+    send_failure(5);
+    expected_sweeps++;
+    wait_poison(20000);
+    sweep_cycles = int'(last_poison_cycle - first_poison_cycle + 1);
+    $display("FIGURE sweep_full_cycles %0d", sweep_cycles);
+    $display("FIGURE directory_entries %0d", DIR_ENTRIES);
+    if (model.count_poison != DIR_ENTRIES || model.count_poison_walk != DIR_ENTRIES) begin
+      report($sformatf("%0d poison writes (%0d from the walk), expected %0d", model.count_poison,
+                       model.count_poison_walk, DIR_ENTRIES));
+    end
+    wait_walk_done(200);
+    reg_value(REG_SWEEP_CYCLES, data);
+    $display("[%0d] SWEEP_CYCLES reads %0d", cycle, data[15:0]);
+    if (data[15:0] < sweep_cycles - 16) report($sformatf("SWEEP_CYCLES %0d is shorter than the poison writes", data[15:0]));
+    check_registers("after the full sweep");
+
+    // a second failure finds only poisoned lines
+    $display("[%0d] phase: sweep over poisoned lines", cycle);
+    send_failure(0);
+    expected_sweeps++;
+    core_cycles(400);
+    wait_walk_done(100);
+    check_registers("after the sweep over poisoned lines");
+  endtask
+
+  // peak workload for power
+  task automatic test_workload();
+    longint start_ns;
+    real busy_share;
+    real link_share;
+
+    // one line in seven owned by each of sockets 0 to 6
+    $display("[%0d] phase: fill the directory", cycle);
+    for (int id = 0; id < DIR_ENTRIES; id++) push_write(id, DIR_VALID, 8'(1 << (id % 7)));
+    wait_hp_empty(20000);
+    core_cycles(20);
+
+    // traffic on every port
+    $display("[%0d] phase: workload", cycle);
+    auto_respond = 1'b1;
+    respond_min = 2;
+    respond_max = 12;
+    alloc_single = 1'b1;
+    alloc_percent = 30;
+    write_percent = 70;
+    alloc_failed_percent = 10;
+    write_owners = 8'h80;
+    link_filler = 1'b1;
+    filler_sockets = 8'h80;
+    core_cycles(50);
+    start_ns = longint'($realtime);
+    $display("FIGURE workload_start_ns %0d", start_ns);
+    window_on = 1'b1;
+    snapshot_macro_accesses();
+    first_poison_cycle = -1;
+
+    // fail sockets 0 to 6 in turn, each extending the walk
+    for (int s = 0; s < 7; s++) begin
+      send_failure(s);
+      core_cycles(280);
+    end
+    wait_poison(4000);
+    window_on = 1'b0;
+    $display("FIGURE workload_end_ns %0d", longint'($realtime));
+    sweeps_known = 1'b0;
+
+    // busy shares
+    busy_share = real'(window_poison) / real'(last_poison_cycle - first_poison_cycle + 1);
+    link_share = real'(window_link) / real'(window_cycles);
+    $display("FIGURE poison_busy_cycles %0d", window_poison);
+    $display("FIGURE poison_window_cycles %0d", last_poison_cycle - first_poison_cycle + 1);
+    $display("FIGURE workload_cycles %0d", window_cycles);
+    $display("FIGURE link_messages %0d", window_link);
+    $display("FIGURE hp_requests %0d", window_requests);
+    $display("FIGURE hp_responses %0d", window_responses);
+    $display("[%0d] poison port busy %0.3f of its window, link %0.3f of cycles", cycle, busy_share, link_share);
+    if (busy_share < 0.85) report($sformatf("poison port busy only %0.3f of the sweep", busy_share));
+    if (link_share < 0.90) report($sformatf("link carried a message in only %0.3f of cycles", link_share));
+    if (window_requests < window_cycles * 6 / 10) begin
+      report($sformatf("home pipeline transferred %0d requests in %0d cycles", window_requests, window_cycles));
+    end
+    if (model.count_poison < DIR_ENTRIES * 9 / 10) report($sformatf("only %0d lines poisoned", model.count_poison));
+    report_macro_accesses(window_cycles);
+    traffic_off();
+  endtask
+
+  // failure-to-response bound and the race window
+  task automatic test_race();
+    int latency;
+    int first_response;
+    string pattern [2];
+    int kinds [2][3];
+
+    // latency on an idle block
+    $display("[%0d] phase: failure to response on an idle block", cycle);
+    push_allocation(0, 8'h02);
+    wait_hp_empty(200);
+    core_cycles(40);
+    log_events = 1'b1;
+    response_log.delete();
+    response_log_cycle.delete();
+    send_failure(1);
+    expected_sweeps++;
+    for (int n = 0; model.trk_busy[0]; n++) begin
+      if (n > 200) break;
+      @(posedge clk_core);
+    end
+    first_response = -1;
+    foreach (response_log[i]) begin
+      if (first_response < 0 && response_log[i][123:116] == 8'd0) first_response = i;
+    end
+    if (first_response < 0) begin
+      report("no response for entry 0 after the failure");
+    end else begin
+      latency = int'(response_log_cycle[first_response] - last_failure_cycle[1]);
+      $display("FIGURE failure_to_response_cycles %0d", latency);
+      if (response_log[first_response][127:124] != 4'h2) report("entry 0 not answered by a walk response");
+      if (latency > 12) report($sformatf("response %0d cycles after the failure message, bound 12", latency));
+    end
+    log_events = 1'b0;
+    wait_walk_done(100);
+    reg_write(REG_FAIL_CLR, 32'h02);
+
+    // snoops pending on sockets 1 and 5 in records 16 to 46 of both lanes
+    $display("[%0d] phase: responses racing the walk", cycle);
+    for (int n = 0; n <= 30; n++) begin
+      push_allocation(16 + n, 8'h22);
+      push_allocation(144 + n, 8'h22);
+    end
+    wait_hp_empty(500);
+    core_cycles(40);
+
+    // failure, then socket 1's responses one cycle apart, each record two cycles later than the last
+    @(posedge clk_core);
+    send_failure(1);
+    for (int n = 0; n <= 30; n++) begin
+      @(posedge clk_core);
+      u_link.push(link_response(16 + n, 1, random_payload()));
+      @(posedge clk_core);
+      u_link.push(link_response(144 + n, 1, random_payload()));
+    end
+    expected_sweeps++;
+    wait_link_empty(500);
+    wait_walk_done(100);
+    core_cycles(50);
+
+    // each pair answered once, by the response early and by the walk late
+    for (int lane = 0; lane < 2; lane++) begin
+      pattern[lane] = "";
+      for (int k = 0; k < 3; k++) kinds[lane][k] = 0;
+      for (int n = 0; n <= 30; n++) begin
+        int kind;
+        kind = model.trk_kind[lane * 128 + 16 + n][1];
+        pattern[lane] = {pattern[lane], kind == 1 ? "F" : kind == 2 ? "W" : "?"};
+        if (kind == 1) kinds[lane][1]++;
+        else if (kind == 2) kinds[lane][2]++;
+        else kinds[lane][0]++;
+      end
+      $display("[%0d] lane %0d records 16 to 46: %s (F forwarded, W walk)", cycle, lane, pattern[lane]);
+      if (kinds[lane][0] != 0) report($sformatf("lane %0d: %0d racing pairs unanswered", lane, kinds[lane][0]));
+      if (kinds[lane][1] == 0 || kinds[lane][2] == 0) begin
+        report($sformatf("lane %0d: the responses did not straddle the walk's reads (%s)", lane, pattern[lane]));
+      end
+    end
+
+    // socket 5 answers afterwards
+    respond_all(8'h20);
+    wait_pairs(2000);
+    check_registers("after the race");
+
+    // the same race with the response port stalling half the time
+    $display("[%0d] phase: race with a stalling response port", cycle);
+    reg_write(REG_FAIL_CLR, 32'h02);
+    for (int n = 0; n <= 30; n++) begin
+      push_allocation(16 + n, 8'h22);
+      push_allocation(144 + n, 8'h22);
+    end
+    wait_hp_empty(500);
+    core_cycles(40);
+    u_hp.ready_percent = 50;
+    @(posedge clk_core);
+    send_failure(1);
+    for (int n = 0; n <= 30; n++) begin
+      @(posedge clk_core);
+      u_link.push(link_response(144 + n, 1, random_payload()));
+      @(posedge clk_core);
+      u_link.push(link_response(16 + n, 1, random_payload()));
+    end
+    expected_sweeps++;
+    wait_link_empty(2000);
+    wait_walk_done(100);
+    u_hp.ready_percent = 100;
+    respond_all(8'h20);
+    wait_pairs(2000);
+  endtask
+
+  // allocations and directory writes next to a mask change
+  task automatic test_alloc_mask();
+    string pattern;
+    int kind_count [4];
+    bit seen_alloc;
+    int entry;
+
+    // old records in records 0 to 16 of both lanes
+    $display("[%0d] phase: old records", cycle);
+    auto_respond = 1'b1;
+    respond_min = 2;
+    respond_max = 10;
+    for (int k = 0; k <= 16; k++) begin
+      push_allocation(k, 8'h08);
+      push_allocation(128 + k, 8'h08);
+    end
+    wait_hp_empty(500);
+    wait_pairs(2000);
+    core_cycles(40);
+    auto_respond = 1'b0;
+
+    // allocations with sockets 3 and 6 pending, one a cycle, around socket 3's failure
+    $display("[%0d] phase: allocations next to a mask change", cycle);
+    for (int j = 0; j <= 32; j++) begin
+      @(posedge clk_core);
+      push_allocation((j % 2) * 128 + j / 2, 8'h48);
+      if (j == 8) send_failure(3);
+    end
+    expected_sweeps++;
+    wait_hp_empty(500);
+    wait_walk_done(100);
+    core_cycles(40);
+    pattern = "";
+    seen_alloc = 1'b0;
+    for (int k = 0; k < 4; k++) kind_count[k] = 0;
+    for (int j = 0; j <= 32; j++) begin
+      int kind;
+      kind = model.trk_kind[(j % 2) * 128 + j / 2][3];
+      pattern = {pattern, kind == 2 ? "W" : kind == 3 ? "A" : "?"};
+      kind_count[kind]++;
+      if (kind == 3) seen_alloc = 1'b1;
+      if (kind == 2 && seen_alloc) report($sformatf("allocation %0d answered by the walk after a later one was answered at allocation", j));
+    end
+    $display("[%0d] allocation offsets -8 to +24: %s (W walk, A allocation)", cycle, pattern);
+    if (kind_count[0] != 0) report($sformatf("%0d allocations near the mask change unanswered", kind_count[0]));
+    if (kind_count[2] == 0 || kind_count[3] == 0) report("the allocations did not straddle the mask change");
+    respond_all(8'h40);
+    wait_pairs(2000);
+
+    // lines that socket 4 owns, with the outcome of their successors decided later
+    $display("[%0d] phase: directory writes next to a mask change", cycle);
+    for (int b = 0; b < LANES; b++) begin
+      for (int index = 8; index < 16; index++) push_write(b * 256 + index, DIR_VALID, 8'h10);
+    end
+    wait_hp_empty(500);
+    core_cycles(20);
+    log_events = 1'b1;
+    poison_log.delete();
+    for (int j = 0; j <= 48; j++) begin
+      @(posedge clk_core);
+      if (j <= 16) push_write((j % 8) * 256 + j / 8, DIR_VALID, 8'h10);
+      else push_write((j % 8) * 256 + 8 + (j - 17) / 4, DIR_VALID, 8'h80);
+      if (j == 8) send_failure(4);
+    end
+    expected_sweeps++;
+    wait_hp_empty(500);
+    wait_walk_done(100);
+    wait_poison(2000);
+    pattern = "";
+    for (int j = 0; j <= 16; j++) begin
+      int id;
+      int found;
+      id = (j % 8) * 256 + j / 8;
+      found = 0;
+      foreach (poison_log[i]) begin
+        if (poison_log[i][62:55] == 8'(j / 8) && poison_log[i][10:0] == 11'(id)
+            && poison_log[i][46:11] == model.dir_address[id][46:11]) begin
+          pattern = {pattern, poison_log[i][63] ? "H" : "W"};
+          found++;
+        end
+      end
+      if (found != 1) begin
+        pattern = {pattern, "?"};
+        report($sformatf("write %0d next to the mask change poisoned %0d times", j, found));
+      end
+    end
+    $display("[%0d] write offsets -8 to +8: %s (W walk hit, H home write)", cycle, pattern);
+    log_events = 1'b0;
+
+    // the replacing lines of socket 7 must all be stored
+    $display("[%0d] phase: lines written over walk hits", cycle);
+    send_failure(7);
+    expected_sweeps++;
+    wait_walk_done(100);
+    wait_poison(2000);
+    $display("[%0d] %0d of 32 replaced lines of socket 4 were poisoned before replacement", cycle,
+             32 - count_optional());
+    model.drop_optional_poison();
+
+    // new snoops to failed sockets
+    $display("[%0d] phase: new snoops to failed sockets", cycle);
+    auto_respond = 1'b1;
+    entry = free_entry();
+    push_allocation(entry, 8'h50);
+    wait_hp_empty(100);
+    entry = free_entry();
+    push_allocation(entry, 8'h18);
+    wait_hp_empty(100);
+    for (int n = 0; model.trk_busy[entry] && n < 100; n++) @(posedge clk_core);
+    if (model.trk_busy[entry]) report("allocation to failed sockets 3 and 4 not answered");
+    push_allocation(entry, 8'h48);
+    wait_hp_empty(100);
+    wait_pairs(2000);
+
+    // mixed traffic with failures and clears
+    $display("[%0d] phase: mixed traffic", cycle);
+    wait_walk_done(100);
+    reg_write(REG_FAIL_CLR, 32'h98);
+    sweeps_known = 1'b0;
+    respond_min = 3;
+    respond_max = 30;
+    alloc_percent = 45;
+    write_percent = 45;
+    alloc_failed_percent = 25;
+    write_owners = 8'hff;
+    write_any_entry = 1'b1;
+    link_filler = 1'b1;
+    filler_sockets = 8'h0f;
+    core_cycles(500);
+    send_failure(0);
+    core_cycles(700);
+    send_failure(1);
+    core_cycles(150);
+    reg_write(REG_FAIL_SET, 32'h04);
+    core_cycles(800);
+    wait_walk_done(200);
+    reg_write(REG_FAIL_CLR, 32'h01);
+    core_cycles(600);
+    traffic_off();
+    write_any_entry = 1'b0;
+  endtask
+
+  function automatic int count_optional();
+    int count;
+    count = 0;
+    foreach (model.poison_expected[address]) begin
+      if (model.poison_expected[address].optional) count++;
+    end
+    return count;
+  endfunction
+
+  // response back-pressure and request coupling
+  task automatic test_backpressure();
+    int accepted_before;
+    longint low_before;
+
+    // every snoop pending on socket 2, some also on 5 and 6
+    $display("[%0d] phase: every snoop orphaned", cycle);
+    auto_respond = 1'b1;
+    respond_sockets = 8'h60;
+    respond_min = 3;
+    respond_max = 60;
+    for (int e = 0; e < TRACKER_ENTRIES; e++) push_allocation(e, 8'h04 | (8'($urandom()) & 8'h60));
+    wait_hp_empty(5000);
+    core_cycles(10);
+
+    // hold the response port for 100 cycles after the failure
+    u_hp.ready_percent = 0;
+    send_failure(2);
+    expected_sweeps++;
+    for (int n = 0; last_failure_cycle[2] < 0 && n < 200; n++) @(posedge clk_core);
+    core_cycles(100);
+    $display("[%0d] phase: release the response port", cycle);
+    u_hp.ready_percent = 100;
+    wait_walk_done(200);
+    wait_pairs(5000);
+    for (int e = 0; e < TRACKER_ENTRIES; e++) begin
+      if (model.trk_kind[e][2] != 2) report($sformatf("entry %0d socket 2 answered by kind %0d", e, model.trk_kind[e][2]));
+    end
+    $display("[%0d] response port stalled %0d cycles", cycle, rsp_stall_cycles);
+
+    // allocations to the failed socket while responses are held
+    $display("[%0d] phase: allocations to a failed socket with the response port held", cycle);
+    u_hp.ready_percent = 0;
+    core_cycles(4);
+    accepted_before = u_hp.accepted;
+    low_before = req_ready_low_cycles;
+    for (int n = 0; n < 48; n++) push_allocation(n, 8'h04 | (8'($urandom()) & 8'h20));
+    core_cycles(100);
+    $display("[%0d] %0d allocations accepted while responses were held, hp_req_ready low %0d cycles", cycle,
+             u_hp.accepted - accepted_before, req_ready_low_cycles - low_before);
+    if (u_hp.accepted - accepted_before == 0) report("no allocation accepted while responses were held");
+    if (u_hp.accepted - accepted_before >= 48) report("all 48 allocations accepted with no response slot free");
+    u_hp.ready_percent = 100;
+    wait_hp_empty(2000);
+    wait_pairs(5000);
+
+    // poison port back-pressure against a walk with one hit in eight
+    $display("[%0d] phase: slow poison credits", cycle);
+    for (int id = 0; id < DIR_ENTRIES; id += 8) push_write(id, DIR_VALID, 8'h02);
+    wait_hp_empty(5000);
+    u_mc.return_delay = 12;
+    send_failure(1);
+    expected_sweeps++;
+    wait_poison(20000);
+    u_mc.return_delay = 0;
+    wait_walk_done(100);
+    check_registers("after back-pressure");
+
+    // random stalls with mixed traffic
+    $display("[%0d] phase: random response stalls", cycle);
+    sweeps_known = 1'b0;
+    u_hp.ready_percent = 40;
+    respond_sockets = 8'hff;
+    alloc_percent = 50;
+    write_percent = 30;
+    alloc_failed_percent = 30;
+    write_owners = 8'h38;
+    link_filler = 1'b1;
+    filler_sockets = 8'h01;
+    core_cycles(600);
+    send_failure(3);
+    core_cycles(900);
+    traffic_off();
+    u_hp.ready_percent = 100;
+  endtask
+
+  // core resets alone: at peak traffic, after odd APB writes, while a write waits, and short ones
+  task automatic test_core_reset();
+    logic [31:0] data;
+    bit error;
+    int cycles;
+    bit completed;
+    int stale_entry;
+
+    // peak traffic with a walk running
+    $display("[%0d] phase: traffic before the reset", cycle);
+    for (int id = 0; id < DIR_ENTRIES; id++) push_write(id, DIR_VALID, id % 7 == 0 ? 8'h04 : 8'h40);
+    wait_hp_empty(20000);
+    auto_respond = 1'b1;
+    respond_sockets = 8'hbb;
+    alloc_single = 1'b1;
+    alloc_percent = 40;
+    write_percent = 60;
+    alloc_failed_percent = 20;
+    write_owners = 8'h80;
+    write_any_entry = 1'b1;
+    link_filler = 1'b1;
+    filler_sockets = 8'h80;
+    core_cycles(200);
+    send_failure(2);
+    core_cycles(150);
+    stale_entry = -1;
+    for (int e = 0; e < TRACKER_ENTRIES && stale_entry < 0; e++) begin
+      if (model.trk_busy[e] && (model.unanswered(e) & 8'h40) != 0) stale_entry = e;
+    end
+
+    // reset the core alone; the memory controller grants six credits and returns none
+    traffic_off();
+    u_mc.loop_credits = 6;
+    u_mc.returns = 1'b0;
+    fork
+      core_reset_pulse(12);
+      begin
+        // access in the first APB cycle after the raw reset rises
+        for (int n = 0; rst_core_n !== 1'b0 && n < 1000; n++) #0.1;
+        for (int n = 0; rst_core_n !== 1'b1 && n < 1000; n++) #0.1;
+        @(posedge clk_apb);
+        u_apb.access(1'b0, REG_ID, '0, 1'b1, data, error, cycles, completed);
+        $display("[%0d] read of ID in the first APB cycle after the core reset: %h, PSLVERR %b", cycle, data, error);
+        if (!(error && data == 0) && !(!error && data == ID_VALUE)) begin
+          report($sformatf("read of ID after the core reset returns %h with PSLVERR %b", data, error));
+        end
+      end
+    join
+    for (int n = 0; link_rst_n !== 1'b1 && n < 100; n++) @(posedge clk_core);
+
+    // failure message as soon as the first credit returns, then a response to a snoop from before the reset
+    send_failure(4);
+    if (stale_entry >= 0) u_link.push(link_response(stale_entry, 6, random_payload()));
+    wait_ready(2000);
+    core_cycles(4);
+    if (last_failure_cycle[4] != u_link.first_credit_cycle + 1) begin
+      report($sformatf("failure message sent at %0d, first credit at %0d", last_failure_cycle[4], u_link.first_credit_cycle));
+    end
+    for (int n = 0; viral_failed[4] !== 1'b1 && n < 40; n++) @(posedge clk_core);
+    if (viral_failed[4] !== 1'b1) report("failure message sent with the first credit did not reach the mask");
+    expected_sweeps++;
+    wait_walk_done(100);
+
+    // six lines of socket 5 need all six credits granted after the reset
+    $display("[%0d] phase: poison credits granted from the first cycle after the reset", cycle);
+    for (int k = 0; k < 6; k++) push_write(k * 300 + 7, DIR_VALID, 8'h20);
+    wait_hp_empty(200);
+    core_cycles(10);
+    send_failure(5);
+    expected_sweeps++;
+    wait_poison(2000);
+    if (u_mc.granted != 6 || u_mc.written != 6) report($sformatf("%0d credits granted, %0d poison writes", u_mc.granted, u_mc.written));
+    u_mc.returns = 1'b1;
+    u_mc.loop_credits = 4;
+    u_mc.grant(4);
+    wait_walk_done(100);
+    check_registers("after the core reset at peak traffic");
+
+    // a second reset with the response port stalling
+    $display("[%0d] phase: core reset with the response port stalling", cycle);
+    u_hp.ready_percent = 50;
+    alloc_percent = 50;
+    write_percent = 50;
+    link_filler = 1'b1;
+    core_cycles(300);
+    send_failure(1);
+    core_cycles(60);
+    traffic_off();
+    core_reset_pulse(5);
+    u_hp.ready_percent = 100;
+    wait_ready(2000);
+    settle("after the second core reset");
+    check_registers("after the second core reset");
+
+    // core reset after an odd number of APB accesses, the last a write to FAIL_SET
+    $display("[%0d] phase: core reset after an odd number of APB accesses", cycle);
+    reg_write(REG_INJECT, 32'h0000_0305);
+    reg_write(REG_VIRAL, 32'h0);
+    if (u_apb.accesses % 2 == 1) reg_value(REG_ID, data);
+    reg_write(REG_FAIL_SET, 32'h02);
+    expected_sweeps++;
+    core_cycles(400);
+    core_reset_pulse(20);
+    wait_ready(2000);
+    core_cycles(100);
+    check_registers("after the reset following an odd number of accesses");
+
+    // core reset while a write waits for its acknowledge
+    $display("[%0d] phase: core reset while a write waits", cycle);
+    fork
+      u_apb.access(1'b1, REG_FAIL_SET, 32'h04, 1'b0, data, error, cycles, completed);
+      begin
+        @(posedge clk_apb);
+        #12.0;
+        rst_core_n = 1'b0;
+        in_reset = 1'b1;
+        #20.0;
+        rst_core_n = 1'b1;
+      end
+    join
+    $display("[%0d] write in flight at the core reset: PSLVERR %b after %0d cycles", cycle, error, cycles);
+    if (!error) report("write in flight when the core entered reset did not end with PSLVERR");
+    wait_ready(2000);
+    core_cycles(200);
+    check_registers("after the reset during a write");
+
+    // core reset of 6 ns around the start of an access
+    $display("[%0d] phase: 6 ns core reset as an access starts", cycle);
+    @(posedge clk_apb);
+    #7.0;
+    rst_core_n = 1'b0;
+    in_reset = 1'b1;
+    fork
+      begin
+        @(posedge clk_apb);
+        u_apb.access(1'b1, REG_FAIL_SET, 32'h08, 1'b1, data, error, cycles, completed);
+      end
+      begin
+        #6.0;
+        rst_core_n = 1'b1;
+      end
+    join
+    $display("[%0d] write made in a 6 ns core reset: PSLVERR %b after %0d cycles", cycle, error, cycles);
+    if (!error) report("write made while the core was in reset did not end with PSLVERR");
+    if (cycles > 8) report($sformatf("write made in a short core reset ended after %0d APB cycles", cycles));
+    wait_ready(2000);
+    core_cycles(200);
+    check_registers("after the 6 ns reset at an access start");
+
+    // core reset of 6 ns in the middle of a read
+    $display("[%0d] phase: 6 ns core reset during a read", cycle);
+    fork
+      u_apb.access(1'b0, REG_ID, '0, 1'b0, data, error, cycles, completed);
+      begin
+        @(posedge clk_apb);
+        #12.0;
+        rst_core_n = 1'b0;
+        in_reset = 1'b1;
+        #6.0;
+        rst_core_n = 1'b1;
+      end
+    join
+    $display("[%0d] read during a 6 ns core reset: %h, PSLVERR %b after %0d cycles", cycle, data, error, cycles);
+    if (!error || data != 0) report($sformatf("read during a 6 ns core reset returned %h with PSLVERR %b", data, error));
+    if (cycles > 8) report($sformatf("read during a short core reset ended after %0d APB cycles", cycles));
+    wait_ready(2000);
+    core_cycles(100);
+    check_registers("after the 6 ns reset during a read");
+  endtask
+
+  // APB reset alone
+  task automatic test_apb_reset();
+    logic [31:0] data;
+    logic [31:0] status_before;
+    logic [31:0] status_after;
+    bit error;
+    int cycles;
+    bit completed;
+
+    check_registers("after reset");
+
+    // read-only registers refuse writes
+    $display("[%0d] phase: register access rules", cycle);
+    reg_write_refused(REG_ID, 32'h1, "read-only");
+    reg_write_refused(REG_CONFIG, 32'h1, "read-only");
+    reg_write_refused(REG_STATUS, 32'hffff_ffff, "read-only");
+    reg_write_refused(REG_ERR_LOG, 32'hffff_ffff, "read-only");
+    reg_write_refused(REG_CNT_POISON, 32'h5, "read-only");
+    reg_write_refused(REG_CNT_SWEEPS, 32'h5, "read-only");
+    reg_write_refused(REG_SWEEP_CYCLES, 32'h5, "read-only");
+    reg_write_refused(REG_BIST_STATUS, 32'h7, "read-only");
+    reg_write(REG_INJECT, 32'h0003_0a05);
+    reg_write(REG_INJECT, 32'h0000_2a15);
+    reg_write(REG_BIST_CTRL, 32'h0000_0060);
+    u_link.push(link_viral(1, random_filler()));
+    u_link.push(link_viral(6, random_filler()));
+    wait_link_empty(100);
+    core_cycles(20);
+    reg_write(REG_VIRAL, 32'h02);
+    check_registers("after register writes");
+
+    // FAIL_CLR refused while a walk runs
+    $display("[%0d] phase: FAIL_CLR during a walk", cycle);
+    for (int id = 0; id < DIR_ENTRIES; id += 4) push_write(id, DIR_VALID, 8'h01);
+    wait_hp_empty(2000);
+    send_failure(0);
+    expected_sweeps++;
+    core_cycles(30);
+    reg_write_refused(REG_FAIL_CLR, 32'h01, "walk running");
+    wait_walk_done(200);
+    wait_poison(2000);
+    reg_write(REG_FAIL_CLR, 32'h01);
+    check_registers("after the walk");
+
+    // traffic on the core ports while APB is reset
+    $display("[%0d] phase: APB reset in mid-traffic", cycle);
+    auto_respond = 1'b1;
+    alloc_percent = 40;
+    write_percent = 50;
+    write_owners = 8'h70;
+    alloc_failed_percent = 0;
+    link_filler = 1'b1;
+    filler_sockets = 8'h08;
+    if (u_apb.accesses % 2 == 1) reg_value(REG_ID, data);
+    reg_write(REG_INJECT, 32'h0005_0005);
+    for (int n = 0; model.inject[18] && n < 1000; n++) @(posedge clk_core);
+    corr_known = 1'b0;
+    err_status_known = 4'b1110;
+    @(posedge clk_apb);
+    rst_apb_n <= 1'b0;
+    repeat (4) @(posedge clk_apb);
+    rst_apb_n <= 1'b1;
+    u_apb.access(1'b0, REG_INJECT, '0, 1'b1, data, error, cycles, completed);
+    $display("[%0d] read of INJECT in the first cycle after the APB reset: %h, PSLVERR %b", cycle, data, error);
+    if (!completed || error) report("access in the first cycle after the APB reset did not complete normally");
+    else if ((data & 32'h0007_3f3f) != model.inject) report($sformatf("INJECT reads %h after the APB reset, expected %h", data, model.inject));
+    core_cycles(300);
+    check_registers("after the APB reset in mid-traffic");
+
+    // APB reset during a write: the write may have happened before, never after
+    $display("[%0d] phase: APB reset during a write", cycle);
+    fork
+      u_apb.access(1'b1, REG_FAIL_SET, 32'h40, 1'b0, data, error, cycles, completed);
+      begin
+        @(posedge clk_apb);
+        @(posedge clk_apb);
+        rst_apb_n <= 1'b0;
+        repeat (3) @(posedge clk_apb);
+        rst_apb_n <= 1'b1;
+      end
+    join
+    core_cycles(200);
+    reg_value(REG_STATUS, status_before);
+    core_cycles(2000);
+    reg_value(REG_STATUS, status_after);
+    if (status_before[15:8] != status_after[15:8]) begin
+      report($sformatf("mask changed from %h to %h after an APB reset", status_before[15:8], status_after[15:8]));
+    end
+    if (status_after[14]) begin
+      model.fail_socket(6);
+      expected_sweeps++;
+    end
+    $display("[%0d] write cut by the APB reset %s carried out before it", cycle, status_after[14] ? "was" : "was not");
+
+    // APB reset while idle, access in its first cycle
+    $display("[%0d] phase: APB reset while idle", cycle);
+    traffic_off();
+    settle("before the idle APB reset");
+    if (u_apb.accesses % 2 == 0) reg_value(REG_ID, data);
+    @(posedge clk_apb);
+    rst_apb_n <= 1'b0;
+    repeat (3) @(posedge clk_apb);
+    rst_apb_n <= 1'b1;
+    u_apb.access(1'b0, REG_STATUS, '0, 1'b1, data, error, cycles, completed);
+    if (!completed || error) report("access in the first cycle after the idle APB reset did not complete normally");
+    check_registers("after the idle APB reset");
+  endtask
+
+  // store one line with an injected error
+  task automatic write_with_error(int id, logic [7:0] owner, int bit_a, int bit_b, bit flip_a, bit flip_b);
+    logic [31:0] value;
+    value = {13'h0, 1'b1, flip_b, flip_a, 2'b00, 6'(bit_b), 2'b00, 6'(bit_a)};
+    reg_write(REG_INJECT, value);
+    push_write(id, DIR_VALID, owner);
+    wait_hp_empty(200);
+    core_cycles(4);
+    reg_expect(REG_INJECT, model.inject, 32'h0007_3f3f, "INJECT after the injected write");
+  endtask
+
+  // error injection and error status
+  task automatic test_ecc();
+    int single_hit [13] = '{0, 7, 13, 29, 46, 47, 50, 54, 55, 56, 57, 62, 63};
+    int single_miss [4] = '{3, 33, 52, 60};
+    int double_a [8] = '{0, 12, 46, 47, 50, 20, 55, 30};
+    int double_b [8] = '{1, 45, 47, 54, 63, 57, 56, 31};
+    logic [31:0] data;
+
+    // bad link and home pipeline messages
+    $display("[%0d] phase: malformed messages", cycle);
+    u_link.push({4'h7, 124'h0});
+    u_hp.push({4'hf, 124'h0});
+    push_write(100, 2'b11, 8'h80);
+    wait_link_empty(100);
+    wait_hp_empty(100);
+    core_cycles(20);
+    check_registers("after malformed messages");
+
+    // single errors on lines of socket 2 and socket 6, double errors on lines of socket 2
+    $display("[%0d] phase: inject errors", cycle);
+    foreach (single_hit[k]) write_with_error((k % 8) * 256 + 10 + k, 8'h04, single_hit[k], 0, 1'b1, 1'b0);
+    foreach (single_miss[k]) write_with_error((k % 8) * 256 + 40 + k, 8'h40, 0, single_miss[k], 1'b0, 1'b1);
+    foreach (double_a[k]) write_with_error((k % 8) * 256 + 80 + k, 8'h04, double_a[k], double_b[k], 1'b1, 1'b1);
+    write_with_error(5 * 256 + 200, 8'h04, 5, 40, 1'b1, 1'b1);
+    push_write(3 * 256 + 150, DIR_VALID, 8'h04);
+    wait_hp_empty(100);
+
+    // walk for socket 2
+    $display("[%0d] phase: walk over injected errors", cycle);
+    send_failure(2);
+    expected_sweeps++;
+    core_cycles(400);
+    wait_walk_done(100);
+    wait_poison(1000);
+    check_registers("after the walk over injected errors");
+    reg_write(REG_ERR_STATUS, 32'h1);
+    check_registers("after clearing dir_corr");
+
+    // uncorrectable words stay uncorrectable at the next walk
+    $display("[%0d] phase: second walk", cycle);
+    corr_known = 1'b0;
+    err_status_known = 4'b1110;
+    send_failure(6);
+    expected_sweeps++;
+    core_cycles(400);
+    wait_walk_done(100);
+    wait_poison(1000);
+    reg_value(REG_CNT_CORR, data);
+    $display("[%0d] CNT_CORR reads %0d after the second walk (%0d if corrected words are not written back)", cycle,
+             data[15:0], model.expect_corr);
+    check_registers("after the second walk");
+
+    // fresh writes replace two uncorrectable words
+    $display("[%0d] phase: uncorrectable words rewritten", cycle);
+    push_write(5 * 256 + 200, DIR_VALID, 8'h80);
+    push_write(0 * 256 + 80, DIR_VALID, 8'h80);
+    wait_hp_empty(100);
+    core_cycles(10);
+    send_failure(7);
+    expected_sweeps++;
+    core_cycles(400);
+    wait_walk_done(100);
+    wait_poison(1000);
+    check_registers("after rewriting uncorrectable words");
+  endtask
+
+  // BIST
+  task automatic run_bist(logic [2:0] background, bit expect_fail, logic [9:0] failing, string why);
+    logic [31:0] data;
+    $display("[%0d] phase: BIST with background %0d (%s)", cycle, background, why);
+    reg_write(REG_BIST_CTRL, {25'h0, background, 4'h1});
+    bist_running = 1'b1;
+    model.clear_directory();
+    reg_value(REG_BIST_STATUS, data);
+    if (!data[0]) report("BIST_STATUS.running not set after start");
+    for (int n = 0; n < 8; n++) begin
+      @(posedge clk_core);
+      if (hp_req_ready !== 1'b0) report("hp_req_ready high while BIST runs");
+    end
+    for (int n = 0; 1; n++) begin
+      reg_value(REG_BIST_STATUS, data);
+      if (!data[0]) break;
+      if (hp_req_ready !== 1'b0 && data[0]) report("hp_req_ready high while BIST runs");
+      if (n > 2000) begin
+        report("BIST did not finish");
+        break;
+      end
+      core_cycles(100);
+    end
+    bist_running = 1'b0;
+    bist_done_expected = 1'b1;
+    bist_fail_expected = expect_fail;
+    bist_failing_expected = failing;
+    if (data[2:1] != {expect_fail, 1'b1} || data[25:16] != failing) begin
+      report($sformatf("BIST with background %0d ends with status %h, expected fail %b macros %b", background, data,
+                       expect_fail, failing));
+    end
+    core_cycles(300);
+  endtask
+
+  task automatic test_bist();
+    logic [31:0] data;
+    longint released;
+
+    // BIST at the end of the core reset
+    test_mbist = 1'b0;
+    bist_done_expected = 1'b1;
+    if (test_mbist_done !== 1'b1 || test_mbist_fail !== 1'b0) begin
+      report($sformatf("BIST after reset: done %b fail %b", test_mbist_done, test_mbist_fail));
+    end
+    $display("[%0d] BIST after reset done, initialization ended at cycle %0d", cycle, cycle);
+    if (cycle < 22 * 256) report($sformatf("BIST and initialization took only %0d cycles", cycle));
+    check_registers("after BIST at reset");
+
+    // BIST refused while a walk runs
+    $display("[%0d] phase: BIST requested in mid-walk", cycle);
+    for (int id = 0; id < DIR_ENTRIES; id += 4) push_write(id, DIR_VALID, 8'h08);
+    for (int id = 2; id < DIR_ENTRIES; id += 64) push_write(id, DIR_VALID, 8'h80);
+    for (int e = 0; e < 20; e++) push_allocation(e * 11, 8'h28);
+    wait_hp_empty(2000);
+    send_failure(3);
+    expected_sweeps++;
+    core_cycles(40);
+    reg_write_refused(REG_BIST_CTRL, 32'h11, "walk running");
+    reg_expect(REG_BIST_STATUS, 32'h2, 32'h7, "BIST_STATUS after a refused start");
+    wait_walk_done(200);
+    wait_poison(2000);
+
+    // refused while pending bits are live
+    reg_expect(REG_STATUS, 32'h0, 32'h8, "STATUS.idle with live pending bits");
+    reg_write_refused(REG_BIST_CTRL, 32'h11, "live pending bits");
+    respond_all(8'h20);
+    wait_pairs(1000);
+    core_cycles(40);
+    reg_expect(REG_STATUS, 32'h8, 32'hf, "STATUS when idle");
+
+    // BIST over APB with traffic arriving during it
+    fork
+      run_bist(3'd1, 1'b0, '0, "alternating");
+      begin
+        core_cycles(300);
+        u_link.push(link_viral(2, random_filler()));
+        send_failure(6);
+        push_allocation(77, 8'h01);
+      end
+    join
+    expected_sweeps++;
+    wait_hp_empty(2000);
+    wait_walk_done(200);
+    auto_respond = 1'b1;
+    respond_all(8'h01);
+    wait_pairs(1000);
+    check_registers("after BIST over APB");
+
+    // the directory was cleared, so socket 7 owns nothing
+    send_failure(7);
+    expected_sweeps++;
+    core_cycles(400);
+    wait_walk_done(200);
+    check_registers("after a walk over the cleared directory");
+
+    // coupling fault between two bits of one word
+    test_coupling_fault();
+
+    // the other backgrounds on fault-free macros
+    run_bist(3'd2, 1'b0, '0, "fault-free");
+    run_bist(3'd6, 1'b0, '0, "fault-free");
+    check_registers("after every BIST");
+  endtask
+
+  // second failure during a walk
+  task automatic test_second_failure();
+    logic [31:0] data;
+    longint gap;
+
+    // lines of sockets 1, 2, both, and 5
+    $display("[%0d] phase: fill the directory", cycle);
+    for (int id = 0; id < DIR_ENTRIES; id++) begin
+      case (id % 4)
+        0: push_write(id, DIR_VALID, 8'h02);
+        1: push_write(id, DIR_VALID, 8'h04);
+        2: push_write(id, DIR_VALID, 8'h06);
+        default: push_write(id, DIR_VALID, 8'h20);
+      endcase
+    end
+    auto_respond = 1'b1;
+    respond_sockets = 8'h20;
+    for (int e = 0; e < 64; e++) begin
+      case (e % 4)
+        0: push_allocation(e * 4, 8'h02);
+        1: push_allocation(e * 4, 8'h04);
+        2: push_allocation(e * 4, 8'h06);
+        default: push_allocation(e * 4, 8'h22);
+      endcase
+    end
+    wait_hp_empty(20000);
+    core_cycles(20);
+
+    // socket 2 fails 100 cycles into socket 1's walk
+    $display("[%0d] phase: second failure during a walk", cycle);
+    send_failure(1);
+    for (int n = 0; last_failure_cycle[1] < 0 && n < 100; n++) @(posedge clk_core);
+    core_cycles(100);
+    send_failure(2);
+    expected_sweeps++;
+    reg_expect(REG_STATUS, 32'h2, 32'h2, "STATUS.walk_busy during the walk");
+    reg_write_refused(REG_FAIL_CLR, 32'h02, "walk running");
+    wait_poison(20000);
+    wait_walk_done(200);
+    gap = last_failure_cycle[2] - last_failure_cycle[1];
+    reg_value(REG_SWEEP_CYCLES, data);
+    $display("[%0d] extended walk: SWEEP_CYCLES %0d, second failure %0d cycles after the first", cycle, data[15:0], gap);
+    if (longint'(data[15:0]) < 256 + gap - 8) report($sformatf("walk of %0d cycles did not run 256 indices past the change", data[15:0]));
+    if (model.count_poison != DIR_ENTRIES * 3 / 4) report($sformatf("%0d lines poisoned, expected %0d", model.count_poison, DIR_ENTRIES * 3 / 4));
+    check_registers("after the extended walk");
+
+    // a failure after the walk starts a new one
+    $display("[%0d] phase: third failure after the walk", cycle);
+    send_failure(5);
+    expected_sweeps++;
+    wait_poison(20000);
+    wait_walk_done(200);
+    reg_write(REG_FAIL_CLR, 32'h02);
+    check_registers("after the third failure");
+  endtask
+
+  // macro access counts from the macro models
+  longint unsigned window_start_accesses [vcu_macro_pkg::MAX_MACROS];
+
+  function automatic void snapshot_macro_accesses();
+    for (int id = 0; id < vcu_macro_pkg::macro_total; id++) window_start_accesses[id] = vcu_macro_pkg::macro_accesses[id];
+  endfunction
+
+  function automatic string macro_name(int id);
+    string path;
+    int dots;
+    path = vcu_macro_pkg::macro_path[id];
+    dots = 0;
+    for (int i = path.len() - 1; i > 0; i--) begin
+      if (path[i] == ".") dots++;
+      if (dots == 3) return path.substr(i + 1, path.len() - 1);
+    end
+    return path;
+  endfunction
+
+  function automatic bit is_tracker_macro(int id);
+    string path;
+    path = vcu_macro_pkg::macro_path[id];
+    for (int i = 0; i + 5 <= path.len(); i++) begin
+      if (path.substr(i, i + 4) == "u_trk") return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic report_macro_accesses(longint window);
+    int directory_macros;
+    int tracker_macros;
+    directory_macros = 0;
+    tracker_macros = 0;
+    for (int id = 0; id < vcu_macro_pkg::macro_total; id++) begin
+      longint unsigned accesses;
+      real share;
+      accesses = vcu_macro_pkg::macro_accesses[id] - window_start_accesses[id];
+      share = real'(accesses) / real'(window);
+      $display("FIGURE macro_accesses_%0d %0d", id, accesses);
+      $display("[%0d] macro %0d (%s): %0d accesses in %0d cycles (%0.3f)", cycle, id, macro_name(id), accesses, window, share);
+      if (is_tracker_macro(id)) begin
+        tracker_macros++;
+        if (share < 0.4) report($sformatf("tracker macro %s accessed in only %0.3f of cycles", macro_name(id), share));
+      end else begin
+        directory_macros++;
+        if (share < 0.8) report($sformatf("directory macro %s accessed in only %0.3f of cycles", macro_name(id), share));
+      end
+    end
+    if (directory_macros != LANES || tracker_macros != 2) begin
+      report($sformatf("%0d directory and %0d tracker macros counted, expected %0d and 2", directory_macros,
+                       tracker_macros, LANES));
+    end
+  endtask
+
+  // coupling fault between two bits of one directory word, missed by the solid background
+  task automatic test_coupling_fault();
+    vcu_macro_pkg::fault_macro = "u_lane[3].u_bank.u_macro";
+    vcu_macro_pkg::fault_word = 17;
+    vcu_macro_pkg::fault_aggressor = 9;
+    vcu_macro_pkg::fault_victim = 8;
+    vcu_macro_pkg::fault_enable = 1'b1;
+    run_bist(3'd0, 1'b0, '0, "coupling fault, solid background");
+    run_bist(3'd1, 1'b1, 10'h008, "coupling fault, alternating background");
+    vcu_macro_pkg::fault_enable = 1'b0;
+    run_bist(3'd1, 1'b0, '0, "fault removed");
+  endtask
+
+  // run
+  initial begin
+    model = new();
+    for (int s = 0; s < SOCKETS; s++) last_failure_cycle[s] = -1;
+    void'($urandom(seed));
+    $display("[0] phase: test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+    if (test_name == "bist") test_mbist = 1'b1;
+    start_up();
+    case (test_name)
+      "sweep_clean": test_sweep_clean();
+      "sweep_full": test_sweep_full();
+      "workload": test_workload();
+      "race": test_race();
+      "alloc_mask": test_alloc_mask();
+      "backpressure": test_backpressure();
+      "core_reset": test_core_reset();
+      "apb_reset": test_apb_reset();
+      "ecc": test_ecc();
+      "bist": test_bist();
+      "second_failure": test_second_failure();
+      default: report($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

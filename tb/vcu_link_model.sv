@@ -1,0 +1,64 @@
+// Link intake partner
+
+module vcu_link_model (
+  input  logic         clk,
+  input  logic         channel_rst_n,
+  output logic         valid,
+  output logic [127:0] data,
+  input  logic         credit
+);
+
+  import vcu_ref_pkg::*;
+
+  logic [127:0] queue [$];
+  bit enabled = 0;
+  int credits = 0;
+  int sent = 0;
+  int credits_returned = 0;
+  longint first_credit_cycle = -1;
+
+  initial begin
+    valid = 1'b0;
+    data = '0;
+  end
+
+  // count returned credits
+  always @(posedge clk) begin
+    if (!channel_rst_n) begin
+      credits = 0;
+      credits_returned = 0;
+      first_credit_cycle = -1;
+      queue.delete();
+    end else if (enabled && credit === 1'b1) begin
+      credits++;
+      credits_returned++;
+      if (first_credit_cycle < 0) first_credit_cycle = now_cycle;
+      if (credits > 16) report($sformatf("link holds %0d credits, more than the 16 buffer entries", credits));
+    end
+  end
+
+  // send one message per cycle while a credit is held
+  always @(negedge clk) begin
+    valid <= 1'b0;
+    if (enabled && channel_rst_n === 1'b1 && credits > 0 && queue.size() > 0) begin
+      valid <= 1'b1;
+      data <= queue.pop_front();
+      credits--;
+      sent++;
+    end
+  end
+
+  function automatic void push(logic [127:0] message);
+    queue.push_back(message);
+  endfunction
+
+  // drop responses of a socket that has just failed
+  function automatic void purge_socket(int socket);
+    logic [127:0] kept [$];
+    foreach (queue[i]) begin
+      if (!(queue[i][127:124] == 4'h1 && int'(queue[i][115:113]) == socket)) kept.push_back(queue[i]);
+    end
+    queue = kept;
+  endfunction
+
+endmodule
