@@ -1,0 +1,217 @@
+// Home pipeline request
+
+module vcu_hp_req
+  import vcu_ecc_pkg::*;
+#(
+  parameter int WALK_LANES = 8
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  test_se,
+
+  // home pipeline port
+  input  logic                  hp_req_valid,
+  input  logic [127:0]          hp_req_data,
+  output logic                  hp_req_ready,
+
+  input  logic                  hold,
+  input  logic [7:0]            mask,
+
+  // error injection
+  input  logic                  inject_armed,
+  input  logic                  inject_flip_a,
+  input  logic [5:0]            inject_bit_a,
+  input  logic                  inject_flip_b,
+  input  logic [5:0]            inject_bit_b,
+  output logic                  inject_used,
+
+  // directory writes to the lanes
+  input  logic [WALK_LANES-1:0] home_busy,
+  output logic [WALK_LANES-1:0] home_load,
+  output logic [7:0]            home_index,
+  output logic [63:0]           home_word,
+  output logic                  home_flip_a,
+  output logic [5:0]            home_bit_a,
+  output logic                  home_flip_b,
+  output logic [5:0]            home_bit_b,
+
+  // tracker allocation
+  output logic [1:0]            alloc_valid,
+  output logic [6:0]            alloc_index,
+  output logic [63:0]           alloc_record,
+  input  logic [1:0]            alloc_grant,
+
+  // pending map write
+  output logic                  map_valid,
+  output logic [7:0]            map_entry,
+  output logic [7:0]            map_bits,
+
+  // allocation response
+  output logic                  synth_valid,
+  output logic [7:0]            synth_entry,
+  output logic [7:0]            synth_sockets,
+  output logic [11:0]           synth_txn,
+  output logic [2:0]            synth_requester,
+  output logic [39:0]           synth_addr,
+  output logic                  slot_release,
+
+  output logic                  hp_bad,
+  output logic                  busy
+);
+
+  localparam logic [3:0] OP_DIR_WRITE = 4'h1;
+  localparam logic [3:0] OP_ALLOC     = 4'h2;
+
+  logic         push;
+  logic         head_valid;
+  logic [127:0] head;
+  logic [1:0]   buffer_count;
+  logic [1:0]   count_next;
+  logic         pop;
+
+  logic [3:0]   op;
+  logic [2:0]   bank;
+  logic         bank_ok;
+  logic [1:0]   state;
+  logic         dir_write;
+  logic         alloc;
+  logic         dispatch_write;
+  logic         dispatch_alloc;
+  logic         drop;
+  logic [56:0]  payload;
+
+  logic         alloc_held;
+  logic [7:0]   alloc_entry;
+  logic         alloc_clk;
+  logic         granted;
+  logic [7:0]   alloc_pending;
+  logic [7:0]   alloc_failed;
+
+  // Buffer two requests behind a registered ready
+  assign push = hp_req_valid && hp_req_ready;
+
+  vcu_fifo #(
+    .WIDTH (128),
+    .DEPTH (2)
+  ) u_buffer (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_se    (test_se),
+    .push       (push),
+    .push_data  (hp_req_data),
+    .pop        (pop),
+    .head_valid (head_valid),
+    .head_data  (head),
+    .full       (),
+    .count      (buffer_count)
+  );
+
+  assign count_next = buffer_count + 2'(push) - 2'(pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hp_req_ready <= 1'b0;
+    end else begin
+      hp_req_ready <= !hold && (count_next != 2'd2);
+    end
+  end
+
+  // Decode the head
+  assign op        = head[127:124];
+  assign bank      = head[123:121];
+  assign bank_ok   = (32'(bank) < WALK_LANES);
+  assign state     = head[112:111];
+  assign dir_write = (op == OP_DIR_WRITE) && bank_ok;
+  assign alloc     = (op == OP_ALLOC);
+
+  assign dispatch_write = head_valid && !hold && dir_write && !home_busy[bank];
+  assign dispatch_alloc = head_valid && !hold && alloc && !alloc_held;
+  assign drop           = head_valid && !hold && !dir_write && !alloc;
+  assign pop            = dispatch_write || dispatch_alloc || drop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hp_bad <= 1'b0;
+    end else begin
+      hp_bad <= drop || (dispatch_write && state == 2'b11);
+    end
+  end
+
+  // Encode a directory write for its lane; state 11 is stored invalid
+  assign payload = {(state == 2'b11) ? STATE_INVALID : state, head[110:103], head[46:0]};
+
+  vcu_ecc_encode u_encode (
+    .payload (payload),
+    .word    (home_word)
+  );
+
+  for (genvar lane = 0; lane < WALK_LANES; lane++) begin : g_load
+    assign home_load[lane] = dispatch_write && (bank == 3'(lane));
+  end
+
+  assign home_index  = head[120:113];
+  assign home_flip_a = inject_armed && inject_flip_a;
+  assign home_bit_a  = inject_bit_a;
+  assign home_flip_b = inject_armed && inject_flip_b;
+  assign home_bit_b  = inject_bit_b;
+  assign inject_used = dispatch_write && inject_armed;
+
+  // Hold one allocation until its tracker lane grants it
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alloc_held <= 1'b0;
+    end else if (dispatch_alloc) begin
+      alloc_held <= 1'b1;
+    end else if (granted) begin
+      alloc_held <= 1'b0;
+    end
+  end
+
+  vcu_clock_gate u_alloc_gate (
+    .clk         (clk),
+    .enable      (dispatch_alloc || !rst_n),
+    .test_enable (test_se),
+    .gated_clk   (alloc_clk)
+  );
+
+  // Record: valid, pending vector, requester, transaction ID, line address
+  always_ff @(posedge alloc_clk) begin
+    alloc_entry  <= head[123:116];
+    alloc_record <= {1'b1, head[100:93], head[103:101], head[115:104], head[39:0]};
+  end
+
+  assign alloc_valid[0] = alloc_held && !alloc_entry[7];
+  assign alloc_valid[1] = alloc_held && alloc_entry[7];
+  assign alloc_index    = alloc_entry[6:0];
+  assign granted        = (alloc_grant != 2'b00);
+
+  // Write live bits without failed sockets and answer those at once
+  assign alloc_pending = alloc_record[62:55];
+  assign alloc_failed  = alloc_pending & mask;
+  assign map_valid     = granted;
+  assign map_entry     = alloc_entry;
+  assign map_bits      = alloc_pending & ~mask;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      synth_valid  <= 1'b0;
+      slot_release <= 1'b0;
+    end else begin
+      synth_valid  <= granted && (alloc_failed != 8'd0);
+      slot_release <= granted && (alloc_failed == 8'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (granted) begin
+      synth_entry     <= alloc_entry;
+      synth_sockets   <= alloc_failed;
+      synth_txn       <= alloc_record[51:40];
+      synth_requester <= alloc_record[54:52];
+      synth_addr      <= alloc_record[39:0];
+    end
+  end
+
+  assign busy = head_valid || alloc_held || synth_valid;
+
+endmodule
