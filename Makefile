@@ -1,0 +1,111 @@
+# BOLIDE-VCU build
+
+DESIGN_TOP := bolide_vcu
+THREADS ?= 8
+BUILD := build/flow
+STAMPS := $(BUILD)/stamps
+REPORTS := $(BUILD)/reports
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+include tools/tools.mk
+-include model/model.mk
+-include tb/tb.mk
+
+export TMPDIR := /tmp
+
+# Sources, as design.json lists them
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+# Synthesis at the slow corner, LVT, with the macros' views last
+SYNTH_LIBS := $(foreach group,AO_LVT_SS_nldm_211120.lib.gz INVBUF_LVT_SS_nldm_220122.lib.gz \
+                OA_LVT_SS_nldm_211120.lib.gz SIMPLE_LVT_SS_nldm_211120.lib.gz SEQ_LVT_SS_nldm_220123.lib, \
+                $(LIB_DIR)/asap7sc7p5t_$(group)) \
+              $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_128x64.lib
+SYNTH_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+              $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASR* DHL* DLL*
+SYNTH_DIR := $(BUILD)/synth
+NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
+
+# Layout flow
+ORFS_WORK := $(abspath $(BUILD)/orfs)
+RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN_TOP)/base
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+        WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) $(ORFS_TOOL_VARS) VCU_FLOW_SDC=$(RESULTS)/1_2_yosys.sdc
+STAGE := flow/stage.sh
+FLOORPLAN_SCRIPTS := flow/config.mk flow/geometry.tcl flow/pins.tcl flow/macros.tcl flow/scan_swap.tcl \
+                     flow/taps.tcl flow/pdn.tcl flow/bumps.tcl flow/bump_pins.tcl
+SIGNOFF_CONFIG := signoff/bolide_vcu.toml
+
+.PHONY: all synth floorplan place place-global cts route eco final views ci-flow early equiv \
+        floorplan-check ir-floorplan signoff clean-flow
+
+all: final
+
+synth:
+	@$(STAGE) $(STAMPS)/synth.sha $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/bolide_vcu.sdc \
+	  constraints/flow.sdc -- $(MAKE) --no-print-directory do-synth
+
+do-synth:
+	mkdir -p $(SYNTH_DIR) $(RESULTS)
+	$(call synth_netlist,$(abspath $(NETLIST)),$(abspath $(SYNTH_DIR)/stages),constraints/flow.sdc)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	(echo "set vcu_mode flow"; cat constraints/bolide_vcu.sdc) > $(RESULTS)/1_2_yosys.sdc
+
+floorplan: synth
+	@$(STAGE) $(STAMPS)/floorplan.sha $(STAMPS)/synth.sha $(FLOORPLAN_SCRIPTS) -- \
+	  sh -c '$(ORFS) do-1_synth do-floorplan && $(MAKE) --no-print-directory stage-def STAGE_NAME=2_floorplan'
+
+# Global placement and scan stitching, the end of the CI flow
+place-global: floorplan
+	@$(STAGE) $(STAMPS)/place_global.sha $(STAMPS)/floorplan.sha flow/scan_stitch.tcl -- \
+	  sh -c '$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && \
+	         $(MAKE) --no-print-directory stage-def STAGE_NAME=3_3_place_gp STAGE_SDC=2_floorplan.sdc && \
+	         $(MAKE) --no-print-directory stage-timing STAGE_NAME=3_3_place_gp STAGE_SDC=2_floorplan.sdc'
+
+place: place-global
+	@$(STAGE) $(STAMPS)/place.sha $(STAMPS)/place_global.sha -- \
+	  sh -c '$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && \
+	         $(MAKE) --no-print-directory stage-def STAGE_NAME=3_place && \
+	         $(MAKE) --no-print-directory stage-timing STAGE_NAME=3_place'
+
+cts: place
+	@$(STAGE) $(STAMPS)/cts.sha $(STAMPS)/place.sha flow/cts_pre.tcl flow/cts_post.tcl -- \
+	  sh -c '$(ORFS) do-cts && $(MAKE) --no-print-directory stage-timing STAGE_NAME=4_cts'
+
+route: cts
+	@$(STAGE) $(STAMPS)/route.sha $(STAMPS)/cts.sha -- $(ORFS) do-route
+
+eco: route
+	@$(STAGE) $(STAMPS)/eco.sha $(STAMPS)/route.sha flow/eco.tcl $(wildcard flow/eco/*.tcl) -- \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+
+final: eco
+	@$(STAGE) $(STAMPS)/final.sha $(STAMPS)/eco.sha flow/layer_rc.tcl -- \
+	  sh -c '$(ORFS) do-final do-gds && $(MAKE) --no-print-directory stage-def STAGE_NAME=6_final STAGE_SDC=6_final.sdc'
+
+views: final
+	@$(STAGE) $(STAMPS)/views.sha $(STAMPS)/final.sha flow/views.tcl constraints/func.sdc -- \
+	  $(MAKE) --no-print-directory do-views
+
+# DEF and timing of a saved stage
+STAGE_SDC ?= $(STAGE_NAME).sdc
+stage-def:
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/write_def.tcl) RUN_LOG_NAME_STEM=$(STAGE_NAME)_def \
+	  VCU_STAGE_ODB=$(STAGE_NAME).odb VCU_STAGE_SDC=$(STAGE_SDC) VCU_DEF=$(abspath $(BUILD))/$(STAGE_NAME).def
+
+stage-timing:
+	mkdir -p $(REPORTS)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/report_timing.tcl) RUN_LOG_NAME_STEM=$(STAGE_NAME)_timing \
+	  VCU_STAGE_ODB=$(STAGE_NAME).odb VCU_STAGE_SDC=$(STAGE_SDC) VCU_REPORT=$(abspath $(REPORTS))/$(STAGE_NAME)
+
+clean-flow:
+	rm -rf $(BUILD)
+
+# Layout picture, for runs/ and the README
+IMAGE_DEF ?= $(BUILD)/3_place.def
+IMAGE ?= $(BUILD)/layout.png
+picture:
+	QT_QPA_PLATFORM=offscreen VCU_DEF=$(IMAGE_DEF) VCU_IMAGE=$(abspath $(IMAGE)) VCU_WIDTH=640 \
+	  $(OPENROAD_VIEW_EXE) -gui -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail $(BUILD)/picture.log; exit 1; }

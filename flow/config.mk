@@ -1,0 +1,70 @@
+# BOLIDE-VCU layout settings
+
+export DESIGN_NAME = bolide_vcu
+export DESIGN_NICKNAME = bolide_vcu
+export PLATFORM = asap7
+
+FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+
+# Netlist and constraints come from the project's own synthesis step
+export VERILOG_FILES = $(RESULTS_DIR)/1_2_yosys.v
+export SDC_FILE = $(RESULTS_DIR)/1_2_yosys.sdc
+
+# Cells and macros
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASR* DHL* DLL*
+
+# Repair at the slow and the fast corner
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan
+# The outline is 1.2 wide to 1 tall, on the site grid (0.054 by 0.27 um), with the core 1.08 um inside
+export VCU_DIE_WIDTH ?= 179.28
+export VCU_DIE_HEIGHT ?= 149.04
+export VCU_CORE_MARGIN = 1.08
+export DIE_AREA = 0 0 $(VCU_DIE_WIDTH) $(VCU_DIE_HEIGHT)
+export CORE_AREA = $(VCU_CORE_MARGIN) $(VCU_CORE_MARGIN) \
+  $(shell echo "$(VCU_DIE_WIDTH) - $(VCU_CORE_MARGIN)" | bc) \
+  $(shell echo "$(VCU_DIE_HEIGHT) - $(VCU_CORE_MARGIN)" | bc)
+export FOOTPRINT_TCL = $(FLOW_DIR)pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export TAPCELL_TCL = $(FLOW_DIR)taps.tcl
+export PDN_TCL = $(FLOW_DIR)pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)bump_pins.tcl
+
+# Bumps on a 50 um grid from the lower-left corner of the die
+export VCU_BUMP_PITCH = 50
+
+# Placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan_stitch.tcl
+export VCU_SCAN_CHAINS_CORE = 15
+export VCU_SYNC_PATTERN = *sync*stage*
+
+# Clock tree
+export PRE_CTS_TCL = $(FLOW_DIR)cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 24
+export CTS_CLUSTER_DIAMETER = 40
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# Routing: signals on M2 to M7, M8 and M9 carry power only
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)layer_rc.tcl
+
+export SKIP_REPORT_METRICS = 1
