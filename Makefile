@@ -1,5 +1,6 @@
 # BOLIDE-VCU build
 
+SHELL := /bin/bash
 DESIGN_TOP := bolide_vcu
 THREADS ?= 8
 BUILD := build/flow
@@ -109,3 +110,26 @@ IMAGE ?= $(BUILD)/layout.png
 picture:
 	QT_QPA_PLATFORM=offscreen VCU_DEF=$(IMAGE_DEF) VCU_IMAGE=$(abspath $(IMAGE)) VCU_WIDTH=640 \
 	  $(OPENROAD_VIEW_EXE) -gui -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail $(BUILD)/picture.log; exit 1; }
+
+# Floorplan and scan check on the placed design, and its own failing case
+CHECK_DEF ?= $(BUILD)/3_3_place_gp.def
+CHECK_ENV = VCU_CONFIG=flow/config.mk VCU_LIMITS=signoff/bolide_vcu.limits.toml
+floorplan-check:
+	$(CHECK_ENV) VCU_DEF=$(CHECK_DEF) $(OPENROAD_VIEW_EXE) -exit -no_splash scripts/ci_floorplan_check.tcl \
+	  2>&1 | tee $(BUILD)/floorplan_check.log | grep -E "^check"; test $${PIPESTATUS[0]} -eq 0
+
+floorplan-check-case:
+	@if $(CHECK_ENV) VCU_DEF=$(CHECK_DEF) VCU_CASE=tests/cases/floorplan_pin_wrong_edge.tcl \
+	    $(OPENROAD_VIEW_EXE) -exit -no_splash scripts/ci_floorplan_check.tcl > $(BUILD)/floorplan_case.log 2>&1; then \
+	  echo "floorplan check passed a pin on the wrong edge"; exit 1; \
+	elif grep -q "pin_sides .*FAIL.*hp_req_valid on east" $(BUILD)/floorplan_case.log; then \
+	  echo "floorplan check caught the pin on the wrong edge"; \
+	else \
+	  tail -5 $(BUILD)/floorplan_case.log; exit 1; \
+	fi
+
+# IR drop of the floorplan's grid at 1.25 times the estimated peak power
+PEAK_MW ?= 40
+ir-floorplan: place-global
+	$(ORFS) run RUN_SCRIPT=$(abspath scripts/ir_floorplan.tcl) RUN_LOG_NAME_STEM=ir_floorplan \
+	  VCU_PEAK_MW=$(PEAK_MW) VCU_IR_OUT=$(abspath $(REPORTS))/ir_floorplan

@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 set m9 [[ord::get_db_tech] findLayer M9]
 set half [ord::microns_to_dbu 0.8]
 
-# Put one M9 pin for each bump on its own net's nearest strap, so that the bumps are the only feed points
+# Put one M9 pin for each bump where its own net's straps cross, so that the bumps are the only feed points
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set bterm [odb::dbBTerm_create $net $net_name]

@@ -25,15 +25,15 @@ add_pdn_stripe -grid core -layer M5 -width [lindex $m5 0] -spacing 0.072 -pitch 
 add_pdn_stripe -grid core -layer M6 -width [lindex $m6 0] -spacing 0.096 -pitch [lindex $m6 1] -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width [lindex $m7 0] -spacing 0.128 -pitch [lindex $m7 1] -offset 1.0
 
-# Alternate VDD and VSS every 5 um on M8 and M9, so that each bump has a strap of its own net within 2.5 um
+# Alternate VDD and VSS every 5 um on M8 and M9 (pdngen offsets reach the strap's centre line), so that each bump has a strap of its own net within 2.5 um
 # of its centre (7.5 um at the west and south edges)
 set half [expr {$top_pitch / 2}]
 set centre [expr {$half / 2}]
 set spacing [expr {$half - $top_width}]
 add_pdn_stripe -grid core -layer M8 -width $top_width -spacing $spacing -pitch $top_pitch \
-  -offset [expr {$centre - $top_width / 2 - $core_ly}] -starts_with POWER
+  -offset [expr {$centre - $core_ly}] -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width $top_width -spacing $spacing -pitch $top_pitch \
-  -offset [expr {$centre - $top_width / 2 - $core_lx}] -starts_with POWER
+  -offset [expr {$centre - $core_lx}] -starts_with POWER
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
