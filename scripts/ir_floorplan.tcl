@@ -1,0 +1,100 @@
+# Floorplan IR drop at 1.25 times the estimated peak power
+
+# Reads the first placed database, whose grid is the floorplan's, gives every instance an estimated
+# power and feeds each supply at its bump pins only. Environment: VCU_PEAK_MW (peak power estimate),
+# VCU_IR_OUT (folder for reports), and the flow's own variables.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_3_place_gp.odb 2_floorplan.sdc
+source [file join [file dirname [info script]] .. flow layer_rc.tcl]
+
+# Legalize in memory only, so that every cell sits on a rail
+detailed_placement
+
+set block [ord::get_db_block]
+set out $::env(VCU_IR_OUT)
+file mkdir $out
+set corner slow
+set supply 0.7
+set factor 1.25
+set peak_mw $::env(VCU_PEAK_MW)
+set limit_pct 3.0
+set macro_mw {fakeram_256x64 2.0 fakeram7_128x64 1.5}
+
+# Give each macro its figure, and share the rest of the peak among the cells by area
+set macro_total 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[dict exists $macro_mw [$master getName]]} {
+    set macro_total [expr {$macro_total + [dict get $macro_mw [$master getName]]}]
+  } elseif {![$master isFiller] && [$master getType] eq "CORE"} {
+    set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
+  }
+}
+set cell_mw [expr {$peak_mw - $macro_total}]
+puts [format "ir: peak %.1f mW, macros %.1f mW, cells %.1f mW, all times %.2f" $peak_mw $macro_total $cell_mw $factor]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[dict exists $macro_mw [$master getName]]} {
+    set mw [dict get $macro_mw [$master getName]]
+  } elseif {![$master isFiller] && [$master getType] eq "CORE"} {
+    set mw [expr {$cell_mw * [$master getWidth] * double([$master getHeight]) / $cell_area}]
+  } else {
+    continue
+  }
+  set_pdnsim_inst_power -inst [$inst getName] -power [expr {$mw * $factor * 1e-3}] -corner $corner
+}
+
+# Write each net's bump pins as its only sources
+proc write_sources {net_name file volts} {
+  set handle [open $file w]
+  set count 0
+  foreach bterm [[[ord::get_db_block] findNet $net_name] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+      puts $handle "$x, $y, 1.6, $volts"
+      incr count
+    }
+  }
+  close $handle
+  if {!$count} {
+    error "$net_name has no bump pins"
+  }
+  puts "ir: $count $net_name sources"
+}
+
+set failed 0
+foreach {net volts} [list VDD $supply VSS 0.0] {
+  write_sources $net $out/$net.src $volts
+  set_pdnsim_net_voltage -net $net -voltage $volts -corner $corner
+  analyze_power_grid -net $net -corner $corner -vsrc $out/$net.src -voltage_file $out/$net.voltage.csv
+
+  # Take the worst pin from the voltage file
+  set handle [open $out/$net.voltage.csv]
+  gets $handle
+  set worst 0.0
+  set pins 0
+  while {[gets $handle line] >= 0} {
+    set fields [split $line ,]
+    set voltage [lindex $fields end]
+    if {![string is double -strict $voltage]} {
+      error "unparsed line in $net.voltage.csv: $line"
+    }
+    set worst [expr {max($worst, abs($voltage - $volts))}]
+    incr pins
+  }
+  close $handle
+  if {!$pins} {
+    error "no pins in $net.voltage.csv"
+  }
+  set pct [expr {100.0 * $worst / $supply}]
+  set ok [expr {$pct <= $limit_pct}]
+  puts [format "ir: %s worst drop %.1f mV, %.2f%% of %.2f V over %d pins, limit %.1f%%: %s" \
+          $net [expr {$worst * 1000}] $pct $supply $pins $limit_pct [expr {$ok ? "PASS" : "FAIL"}]]
+  if {!$ok} {
+    incr failed
+  }
+}
+exit [expr {$failed ? 1 : 0}]
