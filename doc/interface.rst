@@ -483,7 +483,10 @@ saturate at ``16'hffff`` and are cleared only by a core reset.
      - ``FAIL_CLR``
      - W1C
      - ``[7:0]`` failed mask; writing a one removes that socket. Refused with
-       PSLVERR while a walk or the initialization sweep runs
+       PSLVERR while a walk or the initialization sweep runs. Clear a socket
+       only when no message that it sent before it failed can still arrive,
+       because a late response would otherwise be taken as an answer from a
+       live socket
    * - ``0x014``
      - ``VIRAL``
      - W1C
