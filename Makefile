@@ -107,8 +107,9 @@ clean-flow:
 # Layout picture, for runs/ and the README
 IMAGE_DEF ?= $(BUILD)/3_place.def
 IMAGE ?= $(BUILD)/layout.png
+IMAGE_WIDTH ?= 400
 picture:
-	QT_QPA_PLATFORM=offscreen VCU_DEF=$(IMAGE_DEF) VCU_IMAGE=$(abspath $(IMAGE)) VCU_WIDTH=640 \
+	QT_QPA_PLATFORM=offscreen VCU_DEF=$(IMAGE_DEF) VCU_IMAGE=$(abspath $(IMAGE)) VCU_WIDTH=$(IMAGE_WIDTH) \
 	  $(OPENROAD_VIEW_EXE) -gui -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail $(BUILD)/picture.log; exit 1; }
 
 # Floorplan and scan check on the placed design, and its own failing case
@@ -133,3 +134,36 @@ PEAK_MW ?= 40
 ir-floorplan: place-global
 	$(ORFS) run RUN_SCRIPT=$(abspath scripts/ir_floorplan.tcl) RUN_LOG_NAME_STEM=ir_floorplan \
 	  VCU_PEAK_MW=$(PEAK_MW) VCU_IR_OUT=$(abspath $(REPORTS))/ir_floorplan
+
+# Equivalence of the placed netlist with the RTL
+EQUIV_LIBS := $(wildcard $(LIB_DIR)/asap7sc7p5t_*_LVT_SS_*.lib* $(LIB_DIR)/asap7sc7p5t_*_SLVT_SS_*.lib*) \
+              $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_128x64.lib
+equiv: place-global
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/write_netlist.tcl) RUN_LOG_NAME_STEM=3_3_place_gp_netlist \
+	  VCU_STAGE_ODB=3_3_place_gp.odb VCU_STAGE_SDC=2_floorplan.sdc VCU_VERILOG=$(abspath $(BUILD))/3_3_place_gp.v
+	$(call equiv_check,$(BUILD)/equiv,$(BUILD)/3_3_place_gp.v,$(SYNTH_DIR)/stages)
+
+# Flow checks: unconstrained endpoints, legal macros, connected supplies, constraints that match nothing
+flow-checks: place-global
+	mkdir -p $(REPORTS)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/ci_checks.tcl) RUN_LOG_NAME_STEM=ci_checks \
+	  VCU_REPORT=$(abspath $(REPORTS))/ci 2>&1 | grep "^flow check"; test $${PIPESTATUS[0]} -eq 0
+	@if grep -hE "STA-[0-9]+.*(not found|matches nothing|no match)" $(ORFS_WORK)/logs/asap7/$(DESIGN_TOP)/base/1_synth.log; then \
+	  echo "flow check sdc_matches             FAIL"; exit 1; \
+	else echo "flow check sdc_matches             PASS  every SDC name matched"; fi
+
+# Sign-off's early checks on the placed DEF
+early: place-global
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_3_place_gp.def
+
+# The CI path: synthesis through global placement, then its checks
+ci-flow: place-global
+	$(MAKE) --no-print-directory flow-checks
+	$(MAKE) --no-print-directory equiv
+	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory floorplan-check
+	$(MAKE) --no-print-directory floorplan-check-case
+
+# The whole sign-off, from the routed and merged layout
+signoff: views
+	signoff run $(SIGNOFF_CONFIG)

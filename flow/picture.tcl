@@ -9,9 +9,11 @@ read_lef $platform/lef/fakeram_256x64.lef
 read_lef $platform/lef/fakeram7_128x64.lef
 read_def $::env(VCU_DEF)
 
-# Hide the rails and lower straps, so that cells, macros and the top grid read at a small size
-gui::fit
-foreach layer {M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6 V7 V8} {
+# Hide the grid and the upper layers, so that cells and macros read at a small size
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Misc/Detailed view" visible true
+foreach layer {M3 M4 M5 M6 M7 M8 M9 V3 V4 V5 V6 V7 V8} {
   gui::set_display_controls "Layers/$layer" visible false
 }
 set die [[ord::get_db_block] getDieArea]

@@ -220,7 +220,7 @@ proc next_flop {net} {
       if {[[$iterm getMTerm] getName] eq "SI"} {
         return $inst
       }
-      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
+      if {[regexp {^(?:CK)?(BUF|INV)} [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
         lappend buffers $inst
       }
     }
@@ -240,7 +240,7 @@ proc reaches_port {net port} {
     }
     set next ""
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      if {[$iterm isInputSignal] && [regexp {^(?:CK)?(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
         set next [[[$iterm getInst] findITerm Y] getNet]
       }
     }
@@ -304,7 +304,7 @@ foreach inst [$block getInsts] {
   set inversions 0
   for {set depth 0} {$depth < 16 && $net ne $enable_net} {incr depth} {
     set driver [driver_of $net]
-    if {$driver eq "" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName] kind]} break
+    if {$driver eq "" || ![regexp {^(?:CK)?(BUF|INV)} [[[$driver getInst] getMaster] getName] -> kind]} break
     if {$kind eq "INV"} {
       incr inversions
     }
