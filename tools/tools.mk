@@ -15,12 +15,11 @@ VCU_DONT_USE="$(SYNTH_DONT_USE)" VCU_RTL="$(RTL_FILES)" \
 $(SYNTH_EXE) tools/synth.tcl > $(basename $(1)).log 2>&1 || { tail -30 $(basename $(1)).log; exit 1; }
 endef
 
-# Reference for the equivalence checker, with the scan outputs taken off
-# $(1): reference file
-define equiv_reference
-$(SYNTH_EXE) ref --top $(DESIGN_TOP) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
-  --remove-port test_so --findings $(1).findings -o $(1) $(RTL_FILES)
-endef
-
 # The router and its flow read OpenROAD's commands
 ORFS_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE)
+
+# Equivalence of a netlist with the RTL, scan held off
+# $(1): work folder, $(2): netlist, $(3): synthesis stages
+define equiv_check
+tools/equiv.sh $(1) $(2) $(3) $(DESIGN_TOP) "$(EQUIV_LIBS)" $(RTL_FILES)
+endef
