@@ -441,7 +441,12 @@ normally.
 
 An APB access in flight when either domain enters reset is never carried out
 later. An access made while only the core is in reset ends with PSLVERR within
-eight ``clk_apb`` cycles, however short the core reset.
+eight ``clk_apb`` cycles, however short the core reset. The APB side learns
+that the core reset has ended through the crossing, so an access made in the
+first four ``clk_apb`` cycles after ``rst_core_n`` rises can also end with
+PSLVERR and no effect. Retry such an access. An access that the core has
+already carried out when its reset begins can end normally, and the reset then
+undoes its effect.
 
 Registers
 ---------
@@ -540,7 +545,8 @@ saturate at ``16'hffff`` and are cleared only by a core reset.
      - ``BIST_CTRL``
      - RW
      - ``[0]`` start (reads 0), ``[6:4]`` background. Writing start is refused
-       with PSLVERR unless ``STATUS.idle`` is set
+       with PSLVERR unless ``STATUS.idle`` is set, and so is a write of
+       background 7
    * - ``0x054``
      - ``BIST_STATUS``
      - RO
