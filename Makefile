@@ -136,7 +136,7 @@ ir-floorplan: place-global
 	  VCU_PEAK_MW=$(PEAK_MW) VCU_IR_OUT=$(abspath $(REPORTS))/ir_floorplan
 
 # Equivalence of the placed netlist with the RTL
-EQUIV_LIBS := $(wildcard $(LIB_DIR)/asap7sc7p5t_*_LVT_SS_*.lib* $(LIB_DIR)/asap7sc7p5t_*_SLVT_SS_*.lib*) \
+EQUIV_LIBS := $(filter-out %FAKE.lib,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_LVT_SS_*.lib* $(LIB_DIR)/asap7sc7p5t_*_SLVT_SS_*.lib*)) \
               $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_128x64.lib
 equiv: place-global
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/write_netlist.tcl) RUN_LOG_NAME_STEM=3_3_place_gp_netlist \
