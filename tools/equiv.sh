@@ -30,7 +30,9 @@ PY
 cp -r "$stages" "$folder/in/stages"
 
 cat > "$folder/job.yaml" <<YAML
-input_paths: [['in/ref.v', 'in/ref.v.boxes'], ['in/net.v', 'in/ref.v.boxes']]
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
 verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [$(echo $libs | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")]
