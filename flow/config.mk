@@ -26,8 +26,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
 # The outline is 1.2 wide to 1 tall, on the site grid (0.054 by 0.27 um), with the core 1.08 um inside
-export VCU_DIE_WIDTH ?= 191.16
-export VCU_DIE_HEIGHT ?= 159.30
+export VCU_DIE_WIDTH ?= 193.752
+export VCU_DIE_HEIGHT ?= 161.46
 export VCU_CORE_MARGIN = 1.08
 export DIE_AREA = 0 0 $(VCU_DIE_WIDTH) $(VCU_DIE_HEIGHT)
 export CORE_AREA = $(VCU_CORE_MARGIN) $(VCU_CORE_MARGIN) \
@@ -59,7 +59,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 40
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
 
 # Routing: signals on M2 to M7, M8 and M9 carry power only

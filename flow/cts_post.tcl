@@ -60,6 +60,9 @@ foreach item $::vcu_macro_clocks {
   puts "Clock tree: [$inst getName] on [$best getName]"
 }
 
+# Put each chain in order of clock leaf before hold repair
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 # Time the port budgets from the built tree, then repair
 set ::clock_tree_built 1
 source $::env(VCU_FLOW_SDC)
