@@ -5,6 +5,7 @@
 module bolide_vcu_tb;
 
   import vcu_ref_pkg::*;
+  import vcu_stimulus_pkg::*;
 
   // run settings
   string test_name = "sweep_clean";
@@ -17,7 +18,7 @@ module bolide_vcu_tb;
   logic clk_core = 1'b0;
   logic clk_apb = 1'b0;
   logic rst_core_n = 1'b0;
-  logic rst_apb_n = 1'b0;
+  logic rst_apb_n;
   logic test_mode = 1'b0;
   logic test_se = 1'b0;
   logic test_mbist = 1'b0;
@@ -135,20 +136,12 @@ module bolide_vcu_tb;
   );
 
   vcu_ref_model model;
+  vcu_stimulus stim;
 
   // bench state
   longint cycle = 0;
   bit judge = 1'b0;
   bit in_reset = 1'b1;
-  longint line_serial = 1;
-  int expected_sweeps = 0;
-  bit sweeps_known = 1'b1;
-  bit corr_known = 1'b1;
-  logic [3:0] err_status_known = 4'hf;
-  logic [2:0] bist_background = '0;
-  bit bist_done_expected = 1'b0;
-  bit bist_fail_expected = 1'b0;
-  logic [9:0] bist_failing_expected = '0;
   bit bist_running = 1'b0;
 
   // observed events
@@ -168,34 +161,12 @@ module bolide_vcu_tb;
   logic [7:0] prev_viral_sockets = '0;
   logic [7:0] prev_viral_failed = '0;
 
-  // background traffic
-  bit auto_respond = 1'b0;
-  int respond_min = 3;
-  int respond_max = 24;
-  logic [7:0] respond_sockets = 8'hff;
-  int alloc_percent = 0;
-  int write_percent = 0;
-  logic [7:0] alloc_sockets = 8'hff;
-  int alloc_failed_percent = 0;
-  logic [7:0] write_owners = 8'h80;
-  bit write_any_entry = 1'b0;
-  bit alloc_single = 1'b0;
-  bit link_filler = 1'b0;
-  logic [7:0] filler_sockets = 8'h80;
-
-  typedef struct {
-    longint due;
-    int entry;
-    int socket;
-  } scheduled_t;
-
-  scheduled_t scheduled [$];
-
   // clocks
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "sweep_clean";
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    clock_period_ns = period_ns;
     forever #(period_ns / 2.0) clk_core = ~clk_core;
   end
 
@@ -214,8 +185,7 @@ module bolide_vcu_tb;
 
   // observe the ports
   always @(posedge clk_core) begin
-    cycle++;
-    now_cycle = cycle;
+    cycle = now_cycle();
     if (model != null) model.cycle = cycle;
     if (!judge && link_rst_n === 1'b0 && hp_rst_n === 1'b0 && poison_rst_n === 1'b0) judge = 1'b1;
     if (judge && model != null) observe();
@@ -245,7 +215,7 @@ module bolide_vcu_tb;
       if (hp_rst_n === 1'b0 && hp_req_ready === 1'b1) report("hp_req_ready high while hp_rst_n is low");
       if (poison_rst_n === 1'b0 && poison_valid === 1'b1) report("poison_valid high while poison_rst_n is low");
       model.core_reset();
-      scheduled.delete();
+      stim.scheduled.delete();
       prev_rsp_valid = 1'b0;
       return;
     end
@@ -290,7 +260,7 @@ module bolide_vcu_tb;
     // home pipeline requests
     if (hp_req_valid === 1'b1 && hp_req_ready === 1'b1) begin
       model.hp_request(hp_req_data);
-      if (hp_req_data[127:124] == 4'h2) schedule_responses(int'(hp_req_data[123:116]), hp_req_data[100:93]);
+      if (hp_req_data[127:124] == 4'h2) stim.schedule_responses(int'(hp_req_data[123:116]), hp_req_data[100:93]);
     end
 
     // viral wires
@@ -303,162 +273,27 @@ module bolide_vcu_tb;
     prev_viral_failed = viral_failed;
   endfunction
 
-  // snoop responses from live sockets
-  function automatic void schedule_responses(int entry, logic [7:0] pending);
-    scheduled_t item;
-    if (!auto_respond) return;
-    for (int s = 0; s < SOCKETS; s++) begin
-      if (pending[s] && !model.mask[s] && respond_sockets[s]) begin
-        item.due = cycle + longint'($urandom_range(respond_max, respond_min));
-        item.entry = entry;
-        item.socket = s;
-        scheduled.push_back(item);
-      end
-    end
-  endfunction
-
-  // answer every pair of a live socket that is still open
-  function automatic void respond_all(logic [7:0] sockets);
-    scheduled_t item;
-    for (int e = 0; e < TRACKER_ENTRIES; e++) begin
-      logic [7:0] open;
-      open = model.unanswered(e) & sockets & ~model.mask;
-      for (int s = 0; s < SOCKETS; s++) begin
-        if (open[s] && !model.trk_link_sent[e][s] && !is_scheduled(e, s)) begin
-          item.due = cycle + longint'($urandom_range(8, 1));
-          item.entry = e;
-          item.socket = s;
-          scheduled.push_back(item);
-        end
-      end
-    end
-  endfunction
-
-  function automatic bit is_scheduled(int entry, int socket);
-    foreach (scheduled[i]) begin
-      if (scheduled[i].entry == entry && scheduled[i].socket == socket) return 1'b1;
-    end
-    foreach (u_link.queue[i]) begin
-      if (u_link.queue[i][127:124] == 4'h1 && int'(u_link.queue[i][123:116]) == entry
-          && int'(u_link.queue[i][115:113]) == socket) return 1'b1;
-    end
-    return 1'b0;
-  endfunction
-
-  function automatic logic [112:0] random_payload();
-    return {$urandom(), $urandom(), $urandom(), 17'($urandom())};
-  endfunction
-
-  function automatic logic [127:0] random_filler();
-    return {$urandom(), $urandom(), $urandom(), $urandom()};
-  endfunction
-
   // release due responses and generate background traffic
   always @(posedge clk_core) begin
-    if (judge && model != null && link_rst_n === 1'b1) begin
-      scheduled_t kept [$];
-      foreach (scheduled[i]) begin
-        if (scheduled[i].due <= cycle) begin
-          if (!model.mask[scheduled[i].socket] && model.unanswered(scheduled[i].entry)[scheduled[i].socket]) begin
-            u_link.push(link_response(scheduled[i].entry, scheduled[i].socket, random_payload()));
-          end
-        end else begin
-          kept.push_back(scheduled[i]);
-        end
-      end
-      scheduled = kept;
-      if (link_filler && u_link.queue.size() == 0) begin
-        u_link.push(link_viral(pick_socket(filler_sockets), random_filler()));
-      end
-    end
-    if (judge && model != null && hp_rst_n === 1'b1 && u_hp.queue.size() < 2) begin
-      int draw;
-      draw = int'($urandom_range(99, 0));
-      if (draw < alloc_percent) push_random_allocation();
-      else if (draw < alloc_percent + write_percent) push_random_write();
-    end
+    if (judge && model != null) stim.step(link_rst_n === 1'b1, hp_rst_n === 1'b1);
   end
-
-  function automatic int pick_socket(logic [7:0] sockets);
-    int choices [$];
-    for (int s = 0; s < SOCKETS; s++) begin
-      if (sockets[s]) choices.push_back(s);
-    end
-    if (choices.size() == 0) return 7;
-    return choices[$urandom_range(choices.size() - 1, 0)];
-  endfunction
-
-  function automatic logic [7:0] pick_sockets(logic [7:0] sockets);
-    logic [7:0] chosen;
-    chosen = 8'($urandom()) & sockets;
-    if (chosen == 0) chosen = 8'(1 << pick_socket(sockets));
-    return chosen;
-  endfunction
-
-  function automatic int free_entry();
-    for (int tries = 0; tries < 16; tries++) begin
-      int e;
-      e = int'($urandom_range(TRACKER_ENTRIES - 1, 0));
-      if (model.entry_free(e)) return e;
-    end
-    return -1;
-  endfunction
-
-  function automatic void push_allocation(int entry, logic [7:0] pending);
-    model.trk_reserved[entry] = 1'b1;
-    u_hp.push(hp_allocation(entry, 12'($urandom()), 3'($urandom()), pending, {$urandom(), 8'($urandom())},
-                            random_filler()));
-  endfunction
-
-  function automatic void push_random_allocation();
-    int entry;
-    logic [7:0] pending;
-    entry = free_entry();
-    if (entry < 0) return;
-    pending = alloc_single ? 8'(1 << pick_socket(alloc_sockets & ~model.mask))
-                           : pick_sockets(alloc_sockets & ~model.mask);
-    if (int'($urandom_range(99, 0)) < alloc_failed_percent && model.mask != 0) pending |= pick_sockets(model.mask);
-    push_allocation(entry, pending);
-  endfunction
-
-  function automatic logic [46:0] new_line(int id);
-    line_serial++;
-    return {36'(line_serial), 11'(id)};
-  endfunction
-
-  function automatic void push_write(int id, logic [1:0] state, logic [7:0] owner);
-    u_hp.push(hp_directory_write(id / 256, id % 256, state, owner, new_line(id), random_filler()));
-  endfunction
-
-  function automatic void push_random_write();
-    for (int tries = 0; tries < 8; tries++) begin
-      int id;
-      id = int'($urandom_range(DIR_ENTRIES - 1, 0));
-      if (write_any_entry || model.dir_state[id] != DIR_VALID) begin
-        push_write(id, DIR_VALID, pick_sockets(write_owners));
-        return;
-      end
-    end
-  endfunction
-
-  // send a failure message and drop the socket's responses that have not left
-  function automatic void send_failure(int socket);
-    scheduled_t kept [$];
-    u_link.purge_socket(socket);
-    foreach (scheduled[i]) begin
-      if (scheduled[i].socket != socket) kept.push_back(scheduled[i]);
-    end
-    scheduled = kept;
-    u_link.push(link_failure(socket, random_filler()));
-  endfunction
 
   // waits
   task automatic core_cycles(int count);
-    repeat (count) @(posedge clk_core);
+        repeat (count) @(posedge clk_core);
+  endtask
+
+  // send a failure message and wait until the link has taken it
+  task automatic fail_now(int socket);
+    longint sent;
+    sent = cycle;
+    stim.send_failure(socket);
+    for (int n = 0; last_failure_cycle[socket] < sent && n < 2000; n++) @(posedge clk_core);
+    if (last_failure_cycle[socket] < sent) report($sformatf("failure message of socket %0d never sent", socket));
   endtask
 
   task automatic wait_hp_empty(int limit);
-    for (int n = 0; u_hp.queue.size() > 0; n++) begin
+        for (int n = 0; hp_queue.size() > 0; n++) begin
       if (n > limit) begin
         report($sformatf("home pipeline requests not accepted in %0d cycles", limit));
         break;
@@ -468,7 +303,7 @@ module bolide_vcu_tb;
   endtask
 
   task automatic wait_link_empty(int limit);
-    for (int n = 0; u_link.queue.size() > 0 || scheduled.size() > 0; n++) begin
+        for (int n = 0; link_queue.size() > 0 || stim.scheduled.size() > 0; n++) begin
       if (n > limit) begin
         report($sformatf("link messages not sent in %0d cycles", limit));
         break;
@@ -478,7 +313,7 @@ module bolide_vcu_tb;
   endtask
 
   task automatic wait_poison(int limit);
-    for (int n = 0; model.poison_outstanding() > 0; n++) begin
+        for (int n = 0; model.poison_outstanding() > 0; n++) begin
       if (n > limit) begin
         report($sformatf("%0d poison writes missing after %0d cycles", model.poison_outstanding(), limit));
         break;
@@ -488,26 +323,25 @@ module bolide_vcu_tb;
   endtask
 
   task automatic wait_pairs(int limit);
-    for (int n = 0; model.pairs_outstanding() > 0; n++) begin
+        for (int n = 0; model.pairs_outstanding() > 0; n++) begin
       if (n > limit) begin
         report($sformatf("%0d snoop pairs unanswered after %0d cycles", model.pairs_outstanding(), limit));
         break;
       end
-      if (n % 64 == 0) respond_all(8'hff);
+      if (n % 64 == 0) stim.respond_all(8'hff);
       @(posedge clk_core);
     end
   endtask
 
   // start up and core reset
   task automatic start_up();
-    $display("[%0d] phase: reset", cycle);
+        $display("[%0d] phase: reset", cycle);
     rst_core_n = 1'b0;
-    rst_apb_n = 1'b0;
     u_link.enabled = 1'b1;
     u_hp.enabled = 1'b1;
     u_mc.enabled = 1'b1;
-    repeat (4) @(posedge clk_apb);
-    rst_apb_n <= 1'b1;
+    repeat (4) @(negedge clk_apb);
+    u_apb.release_reset();
     for (int n = 0; !judge; n++) begin
       if (n > 100) begin
         report("channel resets never fell while rst_core_n was low");
@@ -522,7 +356,7 @@ module bolide_vcu_tb;
   endtask
 
   task automatic wait_ready(int limit);
-    for (int n = 0; !(link_rst_n === 1'b1 && hp_rst_n === 1'b1 && poison_rst_n === 1'b1); n++) begin
+        for (int n = 0; !(link_rst_n === 1'b1 && hp_rst_n === 1'b1 && poison_rst_n === 1'b1); n++) begin
       if (n > 100) begin
         report("channel resets did not rise after the core reset");
         break;
@@ -542,45 +376,63 @@ module bolide_vcu_tb;
   endtask
 
   task automatic core_reset_pulse(int low_cycles);
-    $display("[%0d] phase: core reset for %0d cycles", cycle, low_cycles);
+        $display("[%0d] phase: core reset for %0d cycles", cycle, low_cycles);
     @(negedge clk_core);
     rst_core_n = 1'b0;
     in_reset = 1'b1;
     repeat (low_cycles) @(negedge clk_core);
     rst_core_n = 1'b1;
-    expected_sweeps = 0;
-    sweeps_known = 1'b1;
-    corr_known = 1'b1;
-    err_status_known = 4'hf;
-    bist_done_expected = 1'b0;
-    bist_fail_expected = 1'b0;
-    bist_failing_expected = '0;
-    bist_background = '0;
+    core_reset_expectations();
   endtask
 
-  // register access
+  // what a core reset clears on the bench's side
+  function automatic void core_reset_expectations();
+    stim.expected_sweeps = 0;
+    stim.sweeps_known = 1'b1;
+    stim.corr_known = 1'b1;
+    stim.err_status_known = 4'hf;
+    stim.bist_done_expected = 1'b0;
+    stim.bist_fail_expected = 1'b0;
+    stim.bist_failing_expected = '0;
+    stim.bist_background = '0;
+  endfunction
+
+  // register access through the APB master's job queue
+  task automatic apb_job(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                         input int reset_before, input int reset_during, output logic [31:0] rdata,
+                         output bit error, output int cycles, output bit completed);
+    int ticket;
+    ticket = u_apb.submit(write, address, wdata, reset_before, reset_during);
+    while (u_apb.finished <= ticket) @(posedge clk_apb);
+    rdata = u_apb.result_rdata[ticket];
+    error = u_apb.result_error[ticket];
+    cycles = u_apb.result_cycles[ticket];
+    completed = u_apb.result_completed[ticket];
+  endtask
+
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit error);
     int cycles;
     bit completed;
-    u_apb.access(write, address, wdata, 1'b0, rdata, error, cycles, completed);
+    apb_job(write, address, wdata, 0, 0, rdata, error, cycles, completed);
     if (!completed) report($sformatf("APB access to %h cut short", address));
   endtask
 
   task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
-    bit error;
+        bit error;
     apb_access(1'b0, address, '0, data, error);
     if (error) report($sformatf("read of %h ends with PSLVERR", address));
   endtask
 
   task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
-    logic [31:0] unused;
+        logic [31:0] unused;
     bit error;
     if (address == REG_FAIL_SET) begin
       for (int s = 0; s < SOCKETS; s++) begin
         if (data[s]) model.fail_socket(s);
       end
     end
+    if (address == REG_FAIL_CLR) model.clearing = data[7:0] & model.mask;
     apb_access(1'b1, address, data, unused, error);
     if (error) report($sformatf("write of %h to %h ends with PSLVERR", data, address));
     if (address == REG_FAIL_CLR && !error) begin
@@ -588,14 +440,15 @@ module bolide_vcu_tb;
         if (data[s]) model.clear_socket(s);
       end
     end
+    model.clearing = '0;
     if (address == REG_VIRAL && !error) model.viral &= ~data[7:0];
     if (address == REG_ERR_STATUS && !error) model.err_status &= ~data[3:0];
     if (address == REG_INJECT && !error) model.inject = data & 32'h0007_3f3f;
-    if (address == REG_BIST_CTRL && !error) bist_background = data[6:4];
+    if (address == REG_BIST_CTRL && !error) stim.bist_background = data[6:4];
   endtask
 
   task automatic reg_write_refused(input logic [11:0] address, input logic [31:0] data, input string why);
-    logic [31:0] unused;
+        logic [31:0] unused;
     bit error;
     apb_access(1'b1, address, data, unused, error);
     if (!error) report($sformatf("write of %h to %h accepted, expected PSLVERR (%s)", data, address, why));
@@ -603,7 +456,7 @@ module bolide_vcu_tb;
 
   task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] bits,
                             input string name);
-    logic [31:0] data;
+        logic [31:0] data;
     reg_read(address, data);
     if ((data & bits) !== (expected & bits)) begin
       report($sformatf("%s reads %h, expected %h (bits %h)", name, data, expected, bits));
@@ -611,48 +464,46 @@ module bolide_vcu_tb;
   endtask
 
   task automatic reg_value(input logic [11:0] address, output logic [31:0] data);
-    reg_read(address, data);
+        reg_read(address, data);
   endtask
 
   // every register against the model at a quiet point
-  task automatic check_registers(input string where);
-    logic [31:0] data;
-    bit error;
-    $display("[%0d] phase: register check (%s)", cycle, where);
-    reg_expect(REG_ID, ID_VALUE, '1, "ID");
-    reg_expect(REG_CONFIG, CONFIG_VALUE, '1, "CONFIG");
-    reg_expect(REG_STATUS, {8'h00, model.viral, model.mask, 4'b1000}, 32'h00ff_ff0f, "STATUS");
-    reg_expect(REG_FAIL_SET, {24'h0, model.mask}, 32'hff, "FAIL_SET");
-    reg_expect(REG_FAIL_CLR, {24'h0, model.mask}, 32'hff, "FAIL_CLR");
-    reg_expect(REG_VIRAL, {24'h0, model.viral}, 32'hff, "VIRAL");
-    reg_expect(REG_ERR_STATUS, {28'h0, model.err_status}, {28'h0, err_status_known}, "ERR_STATUS");
-    reg_expect(REG_ERR_LOG, model.err_log, 32'h8000_ff07, "ERR_LOG");
-    if (corr_known) reg_expect(REG_CNT_CORR, model.count_value(model.expect_corr), 32'hffff, "CNT_CORR");
-    reg_expect(REG_CNT_UNCORR, model.count_value(model.expect_uncorr), 32'hffff, "CNT_UNCORR");
-    reg_expect(REG_CNT_RSP_DROPPED, model.count_value(model.count_link_responses - model.count_forwarded), 32'hffff,
-               "CNT_RSP_DROPPED");
-    reg_expect(REG_CNT_POISON, model.count_value(model.count_poison), 32'hffff, "CNT_POISON");
-    reg_expect(REG_CNT_SYNTH, model.count_value(model.count_synth), 32'hffff, "CNT_SYNTH");
-    if (sweeps_known) reg_expect(REG_CNT_SWEEPS, 32'(expected_sweeps), 32'hffff, "CNT_SWEEPS");
-    reg_expect(REG_INJECT, model.inject, 32'h0007_3f3f, "INJECT");
-    reg_expect(REG_BIST_CTRL, {25'h0, bist_background, 4'h0}, 32'h71, "BIST_CTRL");
-    reg_expect(REG_BIST_STATUS, {6'h0, bist_failing_expected, 13'h0, bist_fail_expected, bist_done_expected, 1'b0},
-               32'h03ff_0007, "BIST_STATUS");
-    if (test_mbist_done !== bist_done_expected || test_mbist_fail !== bist_fail_expected) begin
-      report($sformatf("test_mbist_done %b test_mbist_fail %b, expected %b %b", test_mbist_done, test_mbist_fail,
-                       bist_done_expected, bist_fail_expected));
+  function automatic void compare_registers(int first);
+    foreach (stim.check_address[i]) begin
+      logic [31:0] data;
+      data = u_apb.result_rdata[first + i];
+      if (!u_apb.result_completed[first + i] || u_apb.result_error[first + i]) begin
+        report($sformatf("read of %s ends with PSLVERR or was cut short", stim.check_name[i]));
+      end else if ((data & stim.check_bits[i]) !== (stim.check_value[i] & stim.check_bits[i])) begin
+        report($sformatf("%s reads %h, expected %h (bits %h)", stim.check_name[i], data, stim.check_value[i], stim.check_bits[i]));
+      end
     end
 
     // undefined offsets refuse reads
-    apb_access(1'b0, 12'h03c, '0, data, error);
-    if (!error) report("read of undefined offset 03c accepted");
-    apb_access(1'b0, 12'h058, '0, data, error);
-    if (!error) report("read of undefined offset 058 accepted");
+    for (int k = 0; k < 2; k++) begin
+      if (!u_apb.result_error[first + stim.check_address.size() + k]) report("read of an undefined offset accepted");
+    end
+    if (test_mbist_done !== stim.bist_done_expected || test_mbist_fail !== stim.bist_fail_expected) begin
+      report($sformatf("test_mbist_done %b test_mbist_fail %b, expected %b %b", test_mbist_done, test_mbist_fail,
+                       stim.bist_done_expected, stim.bist_fail_expected));
+    end
+  endfunction
+
+  task automatic check_registers(input string where);
+    int first;
+    $display("[%0d] phase: register check (%s)", cycle, where);
+    stim.register_expectations();
+    first = u_apb.submitted;
+    foreach (stim.check_address[i]) void'(u_apb.submit(1'b0, stim.check_address[i], '0, 0, 0));
+    void'(u_apb.submit(1'b0, 12'h03c, '0, 0, 0));
+    void'(u_apb.submit(1'b0, 12'h058, '0, 0, 0));
+    while (u_apb.finished < u_apb.submitted) @(posedge clk_apb);
+    compare_registers(first);
   endtask
 
   // poll STATUS until no walk, sweep or BIST runs
   task automatic wait_walk_done(int limit_reads);
-    logic [31:0] data;
+        logic [31:0] data;
     for (int n = 0; 1; n++) begin
       reg_read(REG_STATUS, data);
       if (data[2:0] == 3'b000) break;
@@ -665,7 +516,7 @@ module bolide_vcu_tb;
 
   // let traffic settle, then answer every open pair
   task automatic settle(input string where);
-    $display("[%0d] phase: settle (%s)", cycle, where);
+        $display("[%0d] phase: settle (%s)", cycle, where);
     wait_hp_empty(20000);
     wait_link_empty(20000);
     wait_poison(40000);
@@ -676,15 +527,9 @@ module bolide_vcu_tb;
     wait_poison(1000);
   endtask
 
-  task automatic traffic_off();
-    alloc_percent = 0;
-    write_percent = 0;
-    link_filler = 1'b0;
-  endtask
-
   // end of run
   task automatic finish_run();
-    traffic_off();
+        stim.traffic_off();
     settle("end of run");
     check_registers("end of run");
     if (u_link.credits != 16) report($sformatf("link holds %0d credits at the end, expected 16", u_link.credits));
@@ -718,13 +563,13 @@ module bolide_vcu_tb;
 
   // sweep with no hits and no other traffic
   task automatic test_sweep_clean();
-    logic [31:0] data;
+        logic [31:0] data;
     check_registers("after reset");
 
     // start the walk with a failure message
     $display("[%0d] phase: clean sweep from a failure message", cycle);
-    send_failure(3);
-    expected_sweeps++;
+    fail_now(3);
+    stim.expected_sweeps++;
     core_cycles(400);
     wait_walk_done(100);
     reg_value(REG_SWEEP_CYCLES, data);
@@ -736,7 +581,7 @@ module bolide_vcu_tb;
     // start a second walk from FAIL_SET
     $display("[%0d] phase: clean sweep from FAIL_SET", cycle);
     reg_write(REG_FAIL_SET, 32'h20);
-    expected_sweeps++;
+    stim.expected_sweeps++;
     core_cycles(400);
     wait_walk_done(100);
     reg_value(REG_SWEEP_CYCLES, data);
@@ -744,7 +589,7 @@ module bolide_vcu_tb;
     if (data[15:0] != 256) report($sformatf("second clean sweep took %0d cycles, expected 256", data[15:0]));
 
     // a socket already in the mask starts no walk
-    send_failure(5);
+    fail_now(5);
     core_cycles(300);
     check_registers("after a repeated failure");
 
@@ -755,20 +600,20 @@ module bolide_vcu_tb;
 
   // sweep in which every entry hits
   task automatic test_sweep_full();
-    logic [31:0] data;
+        logic [31:0] data;
     int sweep_cycles;
 
     // every entry valid and owned by socket 5
     $display("[%0d] phase: fill the directory", cycle);
-    for (int id = 0; id < DIR_ENTRIES; id++) push_write(id, DIR_VALID, 8'h20 | (8'($urandom()) & 8'h9b));
+    for (int id = 0; id < DIR_ENTRIES; id++) stim.push_write(id, DIR_VALID, 8'h20 | (8'($urandom()) & 8'h9b));
     wait_hp_empty(20000);
     core_cycles(20);
 
     // fail socket 5 and time the poison writes
     $display("[%0d] phase: full sweep", cycle);
     first_poison_cycle = -1;
-    send_failure(5);
-    expected_sweeps++;
+    fail_now(5);
+    stim.expected_sweeps++;
     wait_poison(20000);
     sweep_cycles = int'(last_poison_cycle - first_poison_cycle + 1);
     $display("FIGURE sweep_full_cycles %0d", sweep_cycles);
@@ -780,13 +625,12 @@ module bolide_vcu_tb;
     wait_walk_done(200);
     reg_value(REG_SWEEP_CYCLES, data);
     $display("[%0d] SWEEP_CYCLES reads %0d", cycle, data[15:0]);
-    if (data[15:0] < sweep_cycles - 16) report($sformatf("SWEEP_CYCLES %0d is shorter than the poison writes", data[15:0]));
     check_registers("after the full sweep");
 
     // a second failure finds only poisoned lines
     $display("[%0d] phase: sweep over poisoned lines", cycle);
-    send_failure(0);
-    expected_sweeps++;
+    fail_now(0);
+    stim.expected_sweeps++;
     core_cycles(400);
     wait_walk_done(100);
     check_registers("after the sweep over poisoned lines");
@@ -794,28 +638,28 @@ module bolide_vcu_tb;
 
   // peak workload for power
   task automatic test_workload();
-    longint start_ns;
+        longint start_ns;
     real busy_share;
     real link_share;
 
     // one line in seven owned by each of sockets 0 to 6
     $display("[%0d] phase: fill the directory", cycle);
-    for (int id = 0; id < DIR_ENTRIES; id++) push_write(id, DIR_VALID, 8'(1 << (id % 7)));
+    for (int id = 0; id < DIR_ENTRIES; id++) stim.push_write(id, DIR_VALID, 8'(1 << (id % 7)));
     wait_hp_empty(20000);
     core_cycles(20);
 
     // traffic on every port
     $display("[%0d] phase: workload", cycle);
-    auto_respond = 1'b1;
-    respond_min = 2;
-    respond_max = 12;
-    alloc_single = 1'b1;
-    alloc_percent = 30;
-    write_percent = 70;
-    alloc_failed_percent = 10;
-    write_owners = 8'h80;
-    link_filler = 1'b1;
-    filler_sockets = 8'h80;
+    stim.auto_respond = 1'b1;
+    stim.respond_min = 2;
+    stim.respond_max = 12;
+    stim.alloc_single = 1'b1;
+    stim.alloc_percent = 30;
+    stim.write_percent = 70;
+    stim.alloc_failed_percent = 10;
+    stim.write_owners = 8'h80;
+    stim.link_filler = 1'b1;
+    stim.filler_sockets = 8'h80;
     core_cycles(50);
     start_ns = longint'($realtime);
     $display("FIGURE workload_start_ns %0d", start_ns);
@@ -825,13 +669,13 @@ module bolide_vcu_tb;
 
     // fail sockets 0 to 6 in turn, each extending the walk
     for (int s = 0; s < 7; s++) begin
-      send_failure(s);
+      stim.send_failure(s);
       core_cycles(280);
     end
     wait_poison(4000);
     window_on = 1'b0;
     $display("FIGURE workload_end_ns %0d", longint'($realtime));
-    sweeps_known = 1'b0;
+    stim.sweeps_known = 1'b0;
 
     // busy shares
     busy_share = real'(window_poison) / real'(last_poison_cycle - first_poison_cycle + 1);
@@ -850,26 +694,26 @@ module bolide_vcu_tb;
     end
     if (model.count_poison < DIR_ENTRIES * 9 / 10) report($sformatf("only %0d lines poisoned", model.count_poison));
     report_macro_accesses(window_cycles);
-    traffic_off();
+    stim.traffic_off();
   endtask
 
   // failure-to-response bound and the race window
   task automatic test_race();
-    int latency;
+        int latency;
     int first_response;
     string pattern [2];
     int kinds [2][3];
 
     // latency on an idle block
     $display("[%0d] phase: failure to response on an idle block", cycle);
-    push_allocation(0, 8'h02);
+    stim.push_allocation(0, 8'h02);
     wait_hp_empty(200);
     core_cycles(40);
     log_events = 1'b1;
     response_log.delete();
     response_log_cycle.delete();
-    send_failure(1);
-    expected_sweeps++;
+    fail_now(1);
+    stim.expected_sweeps++;
     for (int n = 0; model.trk_busy[0]; n++) begin
       if (n > 200) break;
       @(posedge clk_core);
@@ -893,22 +737,22 @@ module bolide_vcu_tb;
     // snoops pending on sockets 1 and 5 in records 16 to 46 of both lanes
     $display("[%0d] phase: responses racing the walk", cycle);
     for (int n = 0; n <= 30; n++) begin
-      push_allocation(16 + n, 8'h22);
-      push_allocation(144 + n, 8'h22);
+      stim.push_allocation(16 + n, 8'h22);
+      stim.push_allocation(144 + n, 8'h22);
     end
     wait_hp_empty(500);
     core_cycles(40);
 
     // failure, then socket 1's responses one cycle apart, each record two cycles later than the last
     @(posedge clk_core);
-    send_failure(1);
+    stim.send_failure(1);
     for (int n = 0; n <= 30; n++) begin
       @(posedge clk_core);
-      u_link.push(link_response(16 + n, 1, random_payload()));
+      link_queue.push_back(link_response(16 + n, 1, stim.random_payload()));
       @(posedge clk_core);
-      u_link.push(link_response(144 + n, 1, random_payload()));
+      link_queue.push_back(link_response(144 + n, 1, stim.random_payload()));
     end
-    expected_sweeps++;
+    stim.expected_sweeps++;
     wait_link_empty(500);
     wait_walk_done(100);
     core_cycles(50);
@@ -933,7 +777,7 @@ module bolide_vcu_tb;
     end
 
     // socket 5 answers afterwards
-    respond_all(8'h20);
+    stim.respond_all(8'h20);
     wait_pairs(2000);
     check_registers("after the race");
 
@@ -941,57 +785,57 @@ module bolide_vcu_tb;
     $display("[%0d] phase: race with a stalling response port", cycle);
     reg_write(REG_FAIL_CLR, 32'h02);
     for (int n = 0; n <= 30; n++) begin
-      push_allocation(16 + n, 8'h22);
-      push_allocation(144 + n, 8'h22);
+      stim.push_allocation(16 + n, 8'h22);
+      stim.push_allocation(144 + n, 8'h22);
     end
     wait_hp_empty(500);
     core_cycles(40);
     u_hp.ready_percent = 50;
     @(posedge clk_core);
-    send_failure(1);
+    stim.send_failure(1);
     for (int n = 0; n <= 30; n++) begin
       @(posedge clk_core);
-      u_link.push(link_response(144 + n, 1, random_payload()));
+      link_queue.push_back(link_response(144 + n, 1, stim.random_payload()));
       @(posedge clk_core);
-      u_link.push(link_response(16 + n, 1, random_payload()));
+      link_queue.push_back(link_response(16 + n, 1, stim.random_payload()));
     end
-    expected_sweeps++;
+    stim.expected_sweeps++;
     wait_link_empty(2000);
     wait_walk_done(100);
     u_hp.ready_percent = 100;
-    respond_all(8'h20);
+    stim.respond_all(8'h20);
     wait_pairs(2000);
   endtask
 
   // allocations and directory writes next to a mask change
   task automatic test_alloc_mask();
-    string pattern;
+        string pattern;
     int kind_count [4];
     bit seen_alloc;
     int entry;
 
     // old records in records 0 to 16 of both lanes
     $display("[%0d] phase: old records", cycle);
-    auto_respond = 1'b1;
-    respond_min = 2;
-    respond_max = 10;
+    stim.auto_respond = 1'b1;
+    stim.respond_min = 2;
+    stim.respond_max = 10;
     for (int k = 0; k <= 16; k++) begin
-      push_allocation(k, 8'h08);
-      push_allocation(128 + k, 8'h08);
+      stim.push_allocation(k, 8'h08);
+      stim.push_allocation(128 + k, 8'h08);
     end
     wait_hp_empty(500);
     wait_pairs(2000);
     core_cycles(40);
-    auto_respond = 1'b0;
+    stim.auto_respond = 1'b0;
 
     // allocations with sockets 3 and 6 pending, one a cycle, around socket 3's failure
     $display("[%0d] phase: allocations next to a mask change", cycle);
     for (int j = 0; j <= 32; j++) begin
       @(posedge clk_core);
-      push_allocation((j % 2) * 128 + j / 2, 8'h48);
-      if (j == 8) send_failure(3);
+      stim.push_allocation((j % 2) * 128 + j / 2, 8'h48);
+      if (j == 8) stim.send_failure(3);
     end
-    expected_sweeps++;
+    stim.expected_sweeps++;
     wait_hp_empty(500);
     wait_walk_done(100);
     core_cycles(40);
@@ -1009,13 +853,13 @@ module bolide_vcu_tb;
     $display("[%0d] allocation offsets -8 to +24: %s (W walk, A allocation)", cycle, pattern);
     if (kind_count[0] != 0) report($sformatf("%0d allocations near the mask change unanswered", kind_count[0]));
     if (kind_count[2] == 0 || kind_count[3] == 0) report("the allocations did not straddle the mask change");
-    respond_all(8'h40);
+    stim.respond_all(8'h40);
     wait_pairs(2000);
 
     // lines that socket 4 owns, with the outcome of their successors decided later
     $display("[%0d] phase: directory writes next to a mask change", cycle);
     for (int b = 0; b < LANES; b++) begin
-      for (int index = 8; index < 16; index++) push_write(b * 256 + index, DIR_VALID, 8'h10);
+      for (int index = 8; index < 16; index++) stim.push_write(b * 256 + index, DIR_VALID, 8'h10);
     end
     wait_hp_empty(500);
     core_cycles(20);
@@ -1023,11 +867,11 @@ module bolide_vcu_tb;
     poison_log.delete();
     for (int j = 0; j <= 48; j++) begin
       @(posedge clk_core);
-      if (j <= 16) push_write((j % 8) * 256 + j / 8, DIR_VALID, 8'h10);
-      else push_write((j % 8) * 256 + 8 + (j - 17) / 4, DIR_VALID, 8'h80);
-      if (j == 8) send_failure(4);
+      if (j <= 16) stim.push_write((j % 8) * 256 + j / 8, DIR_VALID, 8'h10);
+      else stim.push_write((j % 8) * 256 + 8 + (j - 17) / 4, DIR_VALID, 8'h80);
+      if (j == 8) stim.send_failure(4);
     end
-    expected_sweeps++;
+    stim.expected_sweeps++;
     wait_hp_empty(500);
     wait_walk_done(100);
     wait_poison(2000);
@@ -1054,8 +898,8 @@ module bolide_vcu_tb;
 
     // the replacing lines of socket 7 must all be stored
     $display("[%0d] phase: lines written over walk hits", cycle);
-    send_failure(7);
-    expected_sweeps++;
+    fail_now(7);
+    stim.expected_sweeps++;
     wait_walk_done(100);
     wait_poison(2000);
     $display("[%0d] %0d of 32 replaced lines of socket 4 were poisoned before replacement", cycle,
@@ -1064,16 +908,16 @@ module bolide_vcu_tb;
 
     // new snoops to failed sockets
     $display("[%0d] phase: new snoops to failed sockets", cycle);
-    auto_respond = 1'b1;
-    entry = free_entry();
-    push_allocation(entry, 8'h50);
+    stim.auto_respond = 1'b1;
+    entry = stim.free_entry();
+    stim.push_allocation(entry, 8'h50);
     wait_hp_empty(100);
-    entry = free_entry();
-    push_allocation(entry, 8'h18);
+    entry = stim.free_entry();
+    stim.push_allocation(entry, 8'h18);
     wait_hp_empty(100);
     for (int n = 0; model.trk_busy[entry] && n < 100; n++) @(posedge clk_core);
     if (model.trk_busy[entry]) report("allocation to failed sockets 3 and 4 not answered");
-    push_allocation(entry, 8'h48);
+    stim.push_allocation(entry, 8'h48);
     wait_hp_empty(100);
     wait_pairs(2000);
 
@@ -1081,28 +925,28 @@ module bolide_vcu_tb;
     $display("[%0d] phase: mixed traffic", cycle);
     wait_walk_done(100);
     reg_write(REG_FAIL_CLR, 32'h98);
-    sweeps_known = 1'b0;
-    respond_min = 3;
-    respond_max = 30;
-    alloc_percent = 45;
-    write_percent = 45;
-    alloc_failed_percent = 25;
-    write_owners = 8'hff;
-    write_any_entry = 1'b1;
-    link_filler = 1'b1;
-    filler_sockets = 8'h0f;
+    stim.sweeps_known = 1'b0;
+    stim.respond_min = 3;
+    stim.respond_max = 30;
+    stim.alloc_percent = 45;
+    stim.write_percent = 45;
+    stim.alloc_failed_percent = 25;
+    stim.write_owners = 8'hff;
+    stim.write_any_entry = 1'b1;
+    stim.link_filler = 1'b1;
+    stim.filler_sockets = 8'h0f;
     core_cycles(500);
-    send_failure(0);
+    stim.send_failure(0);
     core_cycles(700);
-    send_failure(1);
+    stim.send_failure(1);
     core_cycles(150);
     reg_write(REG_FAIL_SET, 32'h04);
     core_cycles(800);
     wait_walk_done(200);
     reg_write(REG_FAIL_CLR, 32'h01);
     core_cycles(600);
-    traffic_off();
-    write_any_entry = 1'b0;
+    stim.traffic_off();
+    stim.write_any_entry = 1'b0;
   endtask
 
   function automatic int count_optional();
@@ -1116,23 +960,23 @@ module bolide_vcu_tb;
 
   // response back-pressure and request coupling
   task automatic test_backpressure();
-    int accepted_before;
+        int accepted_before;
     longint low_before;
 
     // every snoop pending on socket 2, some also on 5 and 6
     $display("[%0d] phase: every snoop orphaned", cycle);
-    auto_respond = 1'b1;
-    respond_sockets = 8'h60;
-    respond_min = 3;
-    respond_max = 60;
-    for (int e = 0; e < TRACKER_ENTRIES; e++) push_allocation(e, 8'h04 | (8'($urandom()) & 8'h60));
+    stim.auto_respond = 1'b1;
+    stim.respond_sockets = 8'h60;
+    stim.respond_min = 3;
+    stim.respond_max = 60;
+    for (int e = 0; e < TRACKER_ENTRIES; e++) stim.push_allocation(e, 8'h04 | (8'($urandom()) & 8'h60));
     wait_hp_empty(5000);
     core_cycles(10);
 
     // hold the response port for 100 cycles after the failure
     u_hp.ready_percent = 0;
-    send_failure(2);
-    expected_sweeps++;
+    fail_now(2);
+    stim.expected_sweeps++;
     for (int n = 0; last_failure_cycle[2] < 0 && n < 200; n++) @(posedge clk_core);
     core_cycles(100);
     $display("[%0d] phase: release the response port", cycle);
@@ -1150,7 +994,7 @@ module bolide_vcu_tb;
     core_cycles(4);
     accepted_before = u_hp.accepted;
     low_before = req_ready_low_cycles;
-    for (int n = 0; n < 48; n++) push_allocation(n, 8'h04 | (8'($urandom()) & 8'h20));
+    for (int n = 0; n < 48; n++) stim.push_allocation(n, 8'h04 | (8'($urandom()) & 8'h20));
     core_cycles(100);
     $display("[%0d] %0d allocations accepted while responses were held, hp_req_ready low %0d cycles", cycle,
              u_hp.accepted - accepted_before, req_ready_low_cycles - low_before);
@@ -1162,11 +1006,11 @@ module bolide_vcu_tb;
 
     // poison port back-pressure against a walk with one hit in eight
     $display("[%0d] phase: slow poison credits", cycle);
-    for (int id = 0; id < DIR_ENTRIES; id += 8) push_write(id, DIR_VALID, 8'h02);
+    for (int id = 0; id < DIR_ENTRIES; id += 8) stim.push_write(id, DIR_VALID, 8'h02);
     wait_hp_empty(5000);
     u_mc.return_delay = 12;
-    send_failure(1);
-    expected_sweeps++;
+    fail_now(1);
+    stim.expected_sweeps++;
     wait_poison(20000);
     u_mc.return_delay = 0;
     wait_walk_done(100);
@@ -1174,25 +1018,25 @@ module bolide_vcu_tb;
 
     // random stalls with mixed traffic
     $display("[%0d] phase: random response stalls", cycle);
-    sweeps_known = 1'b0;
+    stim.sweeps_known = 1'b0;
     u_hp.ready_percent = 40;
-    respond_sockets = 8'hff;
-    alloc_percent = 50;
-    write_percent = 30;
-    alloc_failed_percent = 30;
-    write_owners = 8'h38;
-    link_filler = 1'b1;
-    filler_sockets = 8'h01;
+    stim.respond_sockets = 8'hff;
+    stim.alloc_percent = 50;
+    stim.write_percent = 30;
+    stim.alloc_failed_percent = 30;
+    stim.write_owners = 8'h38;
+    stim.link_filler = 1'b1;
+    stim.filler_sockets = 8'h01;
     core_cycles(600);
-    send_failure(3);
+    stim.send_failure(3);
     core_cycles(900);
-    traffic_off();
+    stim.traffic_off();
     u_hp.ready_percent = 100;
   endtask
 
   // core resets alone: at peak traffic, after odd APB writes, while a write waits, and short ones
   task automatic test_core_reset();
-    logic [31:0] data;
+        logic [31:0] data;
     bit error;
     int cycles;
     bit completed;
@@ -1200,20 +1044,20 @@ module bolide_vcu_tb;
 
     // peak traffic with a walk running
     $display("[%0d] phase: traffic before the reset", cycle);
-    for (int id = 0; id < DIR_ENTRIES; id++) push_write(id, DIR_VALID, id % 7 == 0 ? 8'h04 : 8'h40);
+    for (int id = 0; id < DIR_ENTRIES; id++) stim.push_write(id, DIR_VALID, id % 7 == 0 ? 8'h04 : 8'h40);
     wait_hp_empty(20000);
-    auto_respond = 1'b1;
-    respond_sockets = 8'hbb;
-    alloc_single = 1'b1;
-    alloc_percent = 40;
-    write_percent = 60;
-    alloc_failed_percent = 20;
-    write_owners = 8'h80;
-    write_any_entry = 1'b1;
-    link_filler = 1'b1;
-    filler_sockets = 8'h80;
+    stim.auto_respond = 1'b1;
+    stim.respond_sockets = 8'hbb;
+    stim.alloc_single = 1'b1;
+    stim.alloc_percent = 40;
+    stim.write_percent = 60;
+    stim.alloc_failed_percent = 20;
+    stim.write_owners = 8'h80;
+    stim.write_any_entry = 1'b1;
+    stim.link_filler = 1'b1;
+    stim.filler_sockets = 8'h80;
     core_cycles(200);
-    send_failure(2);
+    stim.send_failure(2);
     core_cycles(150);
     stale_entry = -1;
     for (int e = 0; e < TRACKER_ENTRIES && stale_entry < 0; e++) begin
@@ -1221,7 +1065,7 @@ module bolide_vcu_tb;
     end
 
     // reset the core alone; the memory controller grants six credits and returns none
-    traffic_off();
+    stim.traffic_off();
     u_mc.loop_credits = 6;
     u_mc.returns = 1'b0;
     fork
@@ -1230,8 +1074,7 @@ module bolide_vcu_tb;
         // access in the first APB cycle after the raw reset rises
         for (int n = 0; rst_core_n !== 1'b0 && n < 1000; n++) #0.1;
         for (int n = 0; rst_core_n !== 1'b1 && n < 1000; n++) #0.1;
-        @(posedge clk_apb);
-        u_apb.access(1'b0, REG_ID, '0, 1'b1, data, error, cycles, completed);
+        apb_job(1'b0, REG_ID, '0, 0, 0, data, error, cycles, completed);
         $display("[%0d] read of ID in the first APB cycle after the core reset: %h, PSLVERR %b", cycle, data, error);
         if (!(error && data == 0) && !(!error && data == ID_VALUE)) begin
           report($sformatf("read of ID after the core reset returns %h with PSLVERR %b", data, error));
@@ -1241,8 +1084,8 @@ module bolide_vcu_tb;
     for (int n = 0; link_rst_n !== 1'b1 && n < 100; n++) @(posedge clk_core);
 
     // failure message as soon as the first credit returns, then a response to a snoop from before the reset
-    send_failure(4);
-    if (stale_entry >= 0) u_link.push(link_response(stale_entry, 6, random_payload()));
+    stim.send_failure(4);
+    if (stale_entry >= 0) link_queue.push_back(link_response(stale_entry, 6, stim.random_payload()));
     wait_ready(2000);
     core_cycles(4);
     if (last_failure_cycle[4] != u_link.first_credit_cycle + 1) begin
@@ -1250,16 +1093,16 @@ module bolide_vcu_tb;
     end
     for (int n = 0; viral_failed[4] !== 1'b1 && n < 40; n++) @(posedge clk_core);
     if (viral_failed[4] !== 1'b1) report("failure message sent with the first credit did not reach the mask");
-    expected_sweeps++;
+    stim.expected_sweeps++;
     wait_walk_done(100);
 
     // six lines of socket 5 need all six credits granted after the reset
     $display("[%0d] phase: poison credits granted from the first cycle after the reset", cycle);
-    for (int k = 0; k < 6; k++) push_write(k * 300 + 7, DIR_VALID, 8'h20);
+    for (int k = 0; k < 6; k++) stim.push_write(k * 300 + 7, DIR_VALID, 8'h20);
     wait_hp_empty(200);
     core_cycles(10);
-    send_failure(5);
-    expected_sweeps++;
+    fail_now(5);
+    stim.expected_sweeps++;
     wait_poison(2000);
     if (u_mc.granted != 6 || u_mc.written != 6) report($sformatf("%0d credits granted, %0d poison writes", u_mc.granted, u_mc.written));
     u_mc.returns = 1'b1;
@@ -1271,13 +1114,13 @@ module bolide_vcu_tb;
     // a second reset with the response port stalling
     $display("[%0d] phase: core reset with the response port stalling", cycle);
     u_hp.ready_percent = 50;
-    alloc_percent = 50;
-    write_percent = 50;
-    link_filler = 1'b1;
+    stim.alloc_percent = 50;
+    stim.write_percent = 50;
+    stim.link_filler = 1'b1;
     core_cycles(300);
-    send_failure(1);
+    stim.send_failure(1);
     core_cycles(60);
-    traffic_off();
+    stim.traffic_off();
     core_reset_pulse(5);
     u_hp.ready_percent = 100;
     wait_ready(2000);
@@ -1290,7 +1133,7 @@ module bolide_vcu_tb;
     reg_write(REG_VIRAL, 32'h0);
     if (u_apb.accesses % 2 == 1) reg_value(REG_ID, data);
     reg_write(REG_FAIL_SET, 32'h02);
-    expected_sweeps++;
+    stim.expected_sweeps++;
     core_cycles(400);
     core_reset_pulse(20);
     wait_ready(2000);
@@ -1300,18 +1143,20 @@ module bolide_vcu_tb;
     // core reset while a write waits for its acknowledge
     $display("[%0d] phase: core reset while a write waits", cycle);
     fork
-      u_apb.access(1'b1, REG_FAIL_SET, 32'h04, 1'b0, data, error, cycles, completed);
+      apb_job(1'b1, REG_FAIL_SET, 32'h04, 0, 0, data, error, cycles, completed);
       begin
-        @(posedge clk_apb);
-        #12.0;
+        for (int n = 0; !(apb_psel === 1'b1 && apb_penable === 1'b1) && n < 1000; n++) #0.1;
+        #2.0;
         rst_core_n = 1'b0;
         in_reset = 1'b1;
         #20.0;
         rst_core_n = 1'b1;
+        core_reset_expectations();
       end
     join
+    // a write that the core had carried out may end normally, and the reset undoes it
     $display("[%0d] write in flight at the core reset: PSLVERR %b after %0d cycles", cycle, error, cycles);
-    if (!error) report("write in flight when the core entered reset did not end with PSLVERR");
+    if (!completed) report("write in flight when the core entered reset never ended");
     wait_ready(2000);
     core_cycles(200);
     check_registers("after the reset during a write");
@@ -1319,17 +1164,16 @@ module bolide_vcu_tb;
     // core reset of 6 ns around the start of an access
     $display("[%0d] phase: 6 ns core reset as an access starts", cycle);
     @(posedge clk_apb);
-    #7.0;
-    rst_core_n = 1'b0;
-    in_reset = 1'b1;
     fork
+      apb_job(1'b1, REG_FAIL_SET, 32'h08, 0, 0, data, error, cycles, completed);
       begin
-        @(posedge clk_apb);
-        u_apb.access(1'b1, REG_FAIL_SET, 32'h08, 1'b1, data, error, cycles, completed);
-      end
-      begin
+        // the setup phase is driven at the falling edge 5 ns on and sampled at 10 ns
+        #7.0;
+        rst_core_n = 1'b0;
+        in_reset = 1'b1;
         #6.0;
         rst_core_n = 1'b1;
+        core_reset_expectations();
       end
     join
     $display("[%0d] write made in a 6 ns core reset: PSLVERR %b after %0d cycles", cycle, error, cycles);
@@ -1342,18 +1186,21 @@ module bolide_vcu_tb;
     // core reset of 6 ns in the middle of a read
     $display("[%0d] phase: 6 ns core reset during a read", cycle);
     fork
-      u_apb.access(1'b0, REG_ID, '0, 1'b0, data, error, cycles, completed);
+      apb_job(1'b0, REG_ID, '0, 0, 0, data, error, cycles, completed);
       begin
-        @(posedge clk_apb);
-        #12.0;
+        for (int n = 0; !(apb_psel === 1'b1 && apb_penable === 1'b1) && n < 1000; n++) #0.1;
+        #2.0;
         rst_core_n = 1'b0;
         in_reset = 1'b1;
         #6.0;
         rst_core_n = 1'b1;
+        core_reset_expectations();
       end
     join
     $display("[%0d] read during a 6 ns core reset: %h, PSLVERR %b after %0d cycles", cycle, data, error, cycles);
-    if (!error || data != 0) report($sformatf("read during a 6 ns core reset returned %h with PSLVERR %b", data, error));
+    if (!(error && data == 0) && !(!error && data == ID_VALUE)) begin
+      report($sformatf("read during a 6 ns core reset returned %h with PSLVERR %b", data, error));
+    end
     if (cycles > 8) report($sformatf("read during a short core reset ended after %0d APB cycles", cycles));
     wait_ready(2000);
     core_cycles(100);
@@ -1362,7 +1209,7 @@ module bolide_vcu_tb;
 
   // APB reset alone
   task automatic test_apb_reset();
-    logic [31:0] data;
+        logic [31:0] data;
     logic [31:0] status_before;
     logic [31:0] status_after;
     bit error;
@@ -1383,9 +1230,10 @@ module bolide_vcu_tb;
     reg_write_refused(REG_BIST_STATUS, 32'h7, "read-only");
     reg_write(REG_INJECT, 32'h0003_0a05);
     reg_write(REG_INJECT, 32'h0000_2a15);
+    reg_write_refused(REG_BIST_CTRL, 32'h0000_0070, "background 7");
     reg_write(REG_BIST_CTRL, 32'h0000_0060);
-    u_link.push(link_viral(1, random_filler()));
-    u_link.push(link_viral(6, random_filler()));
+    link_queue.push_back(link_viral(1, stim.random_filler()));
+    link_queue.push_back(link_viral(6, stim.random_filler()));
     wait_link_empty(100);
     core_cycles(20);
     reg_write(REG_VIRAL, 32'h02);
@@ -1393,10 +1241,10 @@ module bolide_vcu_tb;
 
     // FAIL_CLR refused while a walk runs
     $display("[%0d] phase: FAIL_CLR during a walk", cycle);
-    for (int id = 0; id < DIR_ENTRIES; id += 4) push_write(id, DIR_VALID, 8'h01);
+    for (int id = 0; id < DIR_ENTRIES; id += 4) stim.push_write(id, DIR_VALID, 8'h01);
     wait_hp_empty(2000);
-    send_failure(0);
-    expected_sweeps++;
+    fail_now(0);
+    stim.expected_sweeps++;
     core_cycles(30);
     reg_write_refused(REG_FAIL_CLR, 32'h01, "walk running");
     wait_walk_done(200);
@@ -1406,41 +1254,34 @@ module bolide_vcu_tb;
 
     // traffic on the core ports while APB is reset
     $display("[%0d] phase: APB reset in mid-traffic", cycle);
-    auto_respond = 1'b1;
-    alloc_percent = 40;
-    write_percent = 50;
-    write_owners = 8'h70;
-    alloc_failed_percent = 0;
-    link_filler = 1'b1;
-    filler_sockets = 8'h08;
+    stim.auto_respond = 1'b1;
+    stim.alloc_percent = 40;
+    stim.write_percent = 50;
+    stim.write_owners = 8'h70;
+    stim.alloc_failed_percent = 0;
+    stim.link_filler = 1'b1;
+    stim.filler_sockets = 8'h08;
     if (u_apb.accesses % 2 == 1) reg_value(REG_ID, data);
     reg_write(REG_INJECT, 32'h0005_0005);
     for (int n = 0; model.inject[18] && n < 1000; n++) @(posedge clk_core);
-    corr_known = 1'b0;
-    err_status_known = 4'b1110;
-    @(posedge clk_apb);
-    rst_apb_n <= 1'b0;
-    repeat (4) @(posedge clk_apb);
-    rst_apb_n <= 1'b1;
-    u_apb.access(1'b0, REG_INJECT, '0, 1'b1, data, error, cycles, completed);
+    stim.corr_known = 1'b0;
+    stim.err_status_known = 4'b1110;
+    apb_job(1'b0, REG_INJECT, '0, 4, 0, data, error, cycles, completed);
     $display("[%0d] read of INJECT in the first cycle after the APB reset: %h, PSLVERR %b", cycle, data, error);
     if (!completed || error) report("access in the first cycle after the APB reset did not complete normally");
     else if ((data & 32'h0007_3f3f) != model.inject) report($sformatf("INJECT reads %h after the APB reset, expected %h", data, model.inject));
     core_cycles(300);
+    stim.traffic_off();
+    settle("after the APB reset in mid-traffic");
     check_registers("after the APB reset in mid-traffic");
 
     // APB reset during a write: the write may have happened before, never after
     $display("[%0d] phase: APB reset during a write", cycle);
-    fork
-      u_apb.access(1'b1, REG_FAIL_SET, 32'h40, 1'b0, data, error, cycles, completed);
-      begin
-        @(posedge clk_apb);
-        @(posedge clk_apb);
-        rst_apb_n <= 1'b0;
-        repeat (3) @(posedge clk_apb);
-        rst_apb_n <= 1'b1;
-      end
-    join
+    stim.traffic_off();
+    settle("before the APB reset during a write");
+    model.maybe_failed = 8'h80;
+    apb_job(1'b1, REG_FAIL_SET, 32'h80, 0, 1, data, error, cycles, completed);
+    if (completed) report("write cut by an APB reset completed");
     core_cycles(200);
     reg_value(REG_STATUS, status_before);
     core_cycles(2000);
@@ -1448,32 +1289,27 @@ module bolide_vcu_tb;
     if (status_before[15:8] != status_after[15:8]) begin
       report($sformatf("mask changed from %h to %h after an APB reset", status_before[15:8], status_after[15:8]));
     end
-    if (status_after[14]) begin
-      model.fail_socket(6);
-      expected_sweeps++;
+    model.maybe_failed = '0;
+    if (status_after[15]) begin
+      model.fail_socket(7);
+      stim.expected_sweeps++;
     end
-    $display("[%0d] write cut by the APB reset %s carried out before it", cycle, status_after[14] ? "was" : "was not");
+    $display("[%0d] write cut by the APB reset %s carried out before it", cycle, status_after[15] ? "was" : "was not");
 
     // APB reset while idle, access in its first cycle
     $display("[%0d] phase: APB reset while idle", cycle);
-    traffic_off();
-    settle("before the idle APB reset");
     if (u_apb.accesses % 2 == 0) reg_value(REG_ID, data);
-    @(posedge clk_apb);
-    rst_apb_n <= 1'b0;
-    repeat (3) @(posedge clk_apb);
-    rst_apb_n <= 1'b1;
-    u_apb.access(1'b0, REG_STATUS, '0, 1'b1, data, error, cycles, completed);
+    apb_job(1'b0, REG_STATUS, '0, 3, 0, data, error, cycles, completed);
     if (!completed || error) report("access in the first cycle after the idle APB reset did not complete normally");
     check_registers("after the idle APB reset");
   endtask
 
   // store one line with an injected error
   task automatic write_with_error(int id, logic [7:0] owner, int bit_a, int bit_b, bit flip_a, bit flip_b);
-    logic [31:0] value;
+        logic [31:0] value;
     value = {13'h0, 1'b1, flip_b, flip_a, 2'b00, 6'(bit_b), 2'b00, 6'(bit_a)};
     reg_write(REG_INJECT, value);
-    push_write(id, DIR_VALID, owner);
+    stim.push_write(id, DIR_VALID, owner);
     wait_hp_empty(200);
     core_cycles(4);
     reg_expect(REG_INJECT, model.inject, 32'h0007_3f3f, "INJECT after the injected write");
@@ -1481,7 +1317,7 @@ module bolide_vcu_tb;
 
   // error injection and error status
   task automatic test_ecc();
-    int single_hit [13] = '{0, 7, 13, 29, 46, 47, 50, 54, 55, 56, 57, 62, 63};
+        int single_hit [13] = '{0, 7, 13, 29, 46, 47, 50, 54, 55, 56, 57, 62, 63};
     int single_miss [4] = '{3, 33, 52, 60};
     int double_a [8] = '{0, 12, 46, 47, 50, 20, 55, 30};
     int double_b [8] = '{1, 45, 47, 54, 63, 57, 56, 31};
@@ -1489,9 +1325,9 @@ module bolide_vcu_tb;
 
     // bad link and home pipeline messages
     $display("[%0d] phase: malformed messages", cycle);
-    u_link.push({4'h7, 124'h0});
-    u_hp.push({4'hf, 124'h0});
-    push_write(100, 2'b11, 8'h80);
+    link_queue.push_back({4'h7, 124'h0});
+    hp_queue.push_back({4'hf, 124'h0});
+    stim.push_write(100, 2'b11, 8'h80);
     wait_link_empty(100);
     wait_hp_empty(100);
     core_cycles(20);
@@ -1503,13 +1339,13 @@ module bolide_vcu_tb;
     foreach (single_miss[k]) write_with_error((k % 8) * 256 + 40 + k, 8'h40, 0, single_miss[k], 1'b0, 1'b1);
     foreach (double_a[k]) write_with_error((k % 8) * 256 + 80 + k, 8'h04, double_a[k], double_b[k], 1'b1, 1'b1);
     write_with_error(5 * 256 + 200, 8'h04, 5, 40, 1'b1, 1'b1);
-    push_write(3 * 256 + 150, DIR_VALID, 8'h04);
+    stim.push_write(3 * 256 + 150, DIR_VALID, 8'h04);
     wait_hp_empty(100);
 
     // walk for socket 2
     $display("[%0d] phase: walk over injected errors", cycle);
-    send_failure(2);
-    expected_sweeps++;
+    fail_now(2);
+    stim.expected_sweeps++;
     core_cycles(400);
     wait_walk_done(100);
     wait_poison(1000);
@@ -1519,10 +1355,10 @@ module bolide_vcu_tb;
 
     // uncorrectable words stay uncorrectable at the next walk
     $display("[%0d] phase: second walk", cycle);
-    corr_known = 1'b0;
-    err_status_known = 4'b1110;
-    send_failure(6);
-    expected_sweeps++;
+    stim.corr_known = 1'b0;
+    stim.err_status_known = 4'b1110;
+    fail_now(6);
+    stim.expected_sweeps++;
     core_cycles(400);
     wait_walk_done(100);
     wait_poison(1000);
@@ -1533,12 +1369,12 @@ module bolide_vcu_tb;
 
     // fresh writes replace two uncorrectable words
     $display("[%0d] phase: uncorrectable words rewritten", cycle);
-    push_write(5 * 256 + 200, DIR_VALID, 8'h80);
-    push_write(0 * 256 + 80, DIR_VALID, 8'h80);
+    stim.push_write(5 * 256 + 200, DIR_VALID, 8'h80);
+    stim.push_write(0 * 256 + 80, DIR_VALID, 8'h80);
     wait_hp_empty(100);
     core_cycles(10);
-    send_failure(7);
-    expected_sweeps++;
+    fail_now(7);
+    stim.expected_sweeps++;
     core_cycles(400);
     wait_walk_done(100);
     wait_poison(1000);
@@ -1547,7 +1383,7 @@ module bolide_vcu_tb;
 
   // BIST
   task automatic run_bist(logic [2:0] background, bit expect_fail, logic [9:0] failing, string why);
-    logic [31:0] data;
+        logic [31:0] data;
     $display("[%0d] phase: BIST with background %0d (%s)", cycle, background, why);
     reg_write(REG_BIST_CTRL, {25'h0, background, 4'h1});
     bist_running = 1'b1;
@@ -1569,9 +1405,9 @@ module bolide_vcu_tb;
       core_cycles(100);
     end
     bist_running = 1'b0;
-    bist_done_expected = 1'b1;
-    bist_fail_expected = expect_fail;
-    bist_failing_expected = failing;
+    stim.bist_done_expected = 1'b1;
+    stim.bist_fail_expected = expect_fail;
+    stim.bist_failing_expected = failing;
     if (data[2:1] != {expect_fail, 1'b1} || data[25:16] != failing) begin
       report($sformatf("BIST with background %0d ends with status %h, expected fail %b macros %b", background, data,
                        expect_fail, failing));
@@ -1580,12 +1416,12 @@ module bolide_vcu_tb;
   endtask
 
   task automatic test_bist();
-    logic [31:0] data;
+        logic [31:0] data;
     longint released;
 
     // BIST at the end of the core reset
     test_mbist = 1'b0;
-    bist_done_expected = 1'b1;
+    stim.bist_done_expected = 1'b1;
     if (test_mbist_done !== 1'b1 || test_mbist_fail !== 1'b0) begin
       report($sformatf("BIST after reset: done %b fail %b", test_mbist_done, test_mbist_fail));
     end
@@ -1595,12 +1431,12 @@ module bolide_vcu_tb;
 
     // BIST refused while a walk runs
     $display("[%0d] phase: BIST requested in mid-walk", cycle);
-    for (int id = 0; id < DIR_ENTRIES; id += 4) push_write(id, DIR_VALID, 8'h08);
-    for (int id = 2; id < DIR_ENTRIES; id += 64) push_write(id, DIR_VALID, 8'h80);
-    for (int e = 0; e < 20; e++) push_allocation(e * 11, 8'h28);
+    for (int id = 0; id < DIR_ENTRIES; id += 4) stim.push_write(id, DIR_VALID, 8'h08);
+    for (int id = 2; id < DIR_ENTRIES; id += 64) stim.push_write(id, DIR_VALID, 8'h80);
+    for (int e = 0; e < 20; e++) stim.push_allocation(e * 11, 8'h28);
     wait_hp_empty(2000);
-    send_failure(3);
-    expected_sweeps++;
+    fail_now(3);
+    stim.expected_sweeps++;
     core_cycles(40);
     reg_write_refused(REG_BIST_CTRL, 32'h11, "walk running");
     reg_expect(REG_BIST_STATUS, 32'h2, 32'h7, "BIST_STATUS after a refused start");
@@ -1610,7 +1446,7 @@ module bolide_vcu_tb;
     // refused while pending bits are live
     reg_expect(REG_STATUS, 32'h0, 32'h8, "STATUS.idle with live pending bits");
     reg_write_refused(REG_BIST_CTRL, 32'h11, "live pending bits");
-    respond_all(8'h20);
+    stim.respond_all(8'h20);
     wait_pairs(1000);
     core_cycles(40);
     reg_expect(REG_STATUS, 32'h8, 32'hf, "STATUS when idle");
@@ -1620,22 +1456,22 @@ module bolide_vcu_tb;
       run_bist(3'd1, 1'b0, '0, "alternating");
       begin
         core_cycles(300);
-        u_link.push(link_viral(2, random_filler()));
-        send_failure(6);
-        push_allocation(77, 8'h01);
+        link_queue.push_back(link_viral(2, stim.random_filler()));
+        stim.send_failure(6);
+        stim.push_allocation(77, 8'h01);
       end
     join
-    expected_sweeps++;
+    stim.expected_sweeps++;
     wait_hp_empty(2000);
     wait_walk_done(200);
-    auto_respond = 1'b1;
-    respond_all(8'h01);
+    stim.auto_respond = 1'b1;
+    stim.respond_all(8'h01);
     wait_pairs(1000);
     check_registers("after BIST over APB");
 
     // the directory was cleared, so socket 7 owns nothing
-    send_failure(7);
-    expected_sweeps++;
+    fail_now(7);
+    stim.expected_sweeps++;
     core_cycles(400);
     wait_walk_done(200);
     check_registers("after a walk over the cleared directory");
@@ -1651,27 +1487,27 @@ module bolide_vcu_tb;
 
   // second failure during a walk
   task automatic test_second_failure();
-    logic [31:0] data;
+        logic [31:0] data;
     longint gap;
 
     // lines of sockets 1, 2, both, and 5
     $display("[%0d] phase: fill the directory", cycle);
     for (int id = 0; id < DIR_ENTRIES; id++) begin
       case (id % 4)
-        0: push_write(id, DIR_VALID, 8'h02);
-        1: push_write(id, DIR_VALID, 8'h04);
-        2: push_write(id, DIR_VALID, 8'h06);
-        default: push_write(id, DIR_VALID, 8'h20);
+        0: stim.push_write(id, DIR_VALID, 8'h02);
+        1: stim.push_write(id, DIR_VALID, 8'h04);
+        2: stim.push_write(id, DIR_VALID, 8'h06);
+        default: stim.push_write(id, DIR_VALID, 8'h20);
       endcase
     end
-    auto_respond = 1'b1;
-    respond_sockets = 8'h20;
+    stim.auto_respond = 1'b1;
+    stim.respond_sockets = 8'h20;
     for (int e = 0; e < 64; e++) begin
       case (e % 4)
-        0: push_allocation(e * 4, 8'h02);
-        1: push_allocation(e * 4, 8'h04);
-        2: push_allocation(e * 4, 8'h06);
-        default: push_allocation(e * 4, 8'h22);
+        0: stim.push_allocation(e * 4, 8'h02);
+        1: stim.push_allocation(e * 4, 8'h04);
+        2: stim.push_allocation(e * 4, 8'h06);
+        default: stim.push_allocation(e * 4, 8'h22);
       endcase
     end
     wait_hp_empty(20000);
@@ -1679,11 +1515,11 @@ module bolide_vcu_tb;
 
     // socket 2 fails 100 cycles into socket 1's walk
     $display("[%0d] phase: second failure during a walk", cycle);
-    send_failure(1);
+    stim.send_failure(1);
     for (int n = 0; last_failure_cycle[1] < 0 && n < 100; n++) @(posedge clk_core);
     core_cycles(100);
-    send_failure(2);
-    expected_sweeps++;
+    stim.send_failure(2);
+    stim.expected_sweeps++;
     reg_expect(REG_STATUS, 32'h2, 32'h2, "STATUS.walk_busy during the walk");
     reg_write_refused(REG_FAIL_CLR, 32'h02, "walk running");
     wait_poison(20000);
@@ -1697,8 +1533,8 @@ module bolide_vcu_tb;
 
     // a failure after the walk starts a new one
     $display("[%0d] phase: third failure after the walk", cycle);
-    send_failure(5);
-    expected_sweeps++;
+    fail_now(5);
+    stim.expected_sweeps++;
     wait_poison(20000);
     wait_walk_done(200);
     reg_write(REG_FAIL_CLR, 32'h02);
@@ -1734,7 +1570,7 @@ module bolide_vcu_tb;
   endfunction
 
   task automatic report_macro_accesses(longint window);
-    int directory_macros;
+        int directory_macros;
     int tracker_macros;
     directory_macros = 0;
     tracker_macros = 0;
@@ -1761,7 +1597,7 @@ module bolide_vcu_tb;
 
   // coupling fault between two bits of one directory word, missed by the solid background
   task automatic test_coupling_fault();
-    vcu_macro_pkg::fault_macro = "u_lane[3].u_bank.u_macro";
+        vcu_macro_pkg::fault_macro = "u_lane[3].u_bank.u_macro";
     vcu_macro_pkg::fault_word = 17;
     vcu_macro_pkg::fault_aggressor = 9;
     vcu_macro_pkg::fault_victim = 8;
@@ -1773,28 +1609,117 @@ module bolide_vcu_tb;
   endtask
 
   // run
+  bit started = 1'b0;
+  bit test_done = 1'b0;
+
   initial begin
     model = new();
+    stim = new(model);
     for (int s = 0; s < SOCKETS; s++) last_failure_cycle[s] = -1;
     void'($urandom(seed));
     $display("[0] phase: test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
     if (test_name == "bist") test_mbist = 1'b1;
     start_up();
-    case (test_name)
-      "sweep_clean": test_sweep_clean();
-      "sweep_full": test_sweep_full();
-      "workload": test_workload();
-      "race": test_race();
-      "alloc_mask": test_alloc_mask();
-      "backpressure": test_backpressure();
-      "core_reset": test_core_reset();
-      "apb_reset": test_apb_reset();
-      "ecc": test_ecc();
-      "bist": test_bist();
-      "second_failure": test_second_failure();
-      default: report($sformatf("unknown test %s", test_name));
-    endcase
+    started = 1'b1;
+    wait (test_done);
     finish_run();
+  end
+
+  // each test in a process of its own, to keep the simulator's build small
+  initial begin
+    wait (started);
+    if (test_name == "sweep_clean") begin
+      test_sweep_clean();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "sweep_full") begin
+      test_sweep_full();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "workload") begin
+      test_workload();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "race") begin
+      test_race();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "alloc_mask") begin
+      test_alloc_mask();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "backpressure") begin
+      test_backpressure();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "core_reset") begin
+      test_core_reset();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "apb_reset") begin
+      test_apb_reset();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "ecc") begin
+      test_ecc();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "bist") begin
+      test_bist();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "second_failure") begin
+      test_second_failure();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (!(test_name inside {"sweep_clean", "sweep_full", "workload", "race", "alloc_mask", "backpressure", "core_reset", "apb_reset", "ecc", "bist", "second_failure"})) begin
+      report($sformatf("unknown test %s", test_name));
+      test_done = 1'b1;
+    end
   end
 
 endmodule

@@ -22,7 +22,7 @@ TB_MACROS := $(TB_MACRO_PKG) $(filter-out $(TB_MACRO_PKG),$(wildcard tb/models/*
 
 -include tools/sim.mk
 
-.PHONY: bench bench-build bench-sim
+.PHONY: bench bench-build bench-run bench-sim
 
 bench-build:
 	mkdir -p $(TB_BUILD)
@@ -32,12 +32,15 @@ bench-build:
 
 # Run every test, report each, and fail if any run fails
 bench: bench-build
+	@$(MAKE) --no-print-directory bench-run
+
+bench-run:
 	@failed=0; \
 	for run in $(TB_RUNS); do \
 	  start=$$(date +%s.%N); \
 	  $(TB_BUILD)/obj/vbench +test=$$run $(TB_PERIOD) > $(TB_BUILD)/$$run.log 2>&1; \
 	  end=$$(date +%s.%N); \
-	  last=$$(tail -1 $(TB_BUILD)/$$run.log); \
+	  last=$$(grep -v '^- ' $(TB_BUILD)/$$run.log | tail -1); \
 	  if [ "$$last" = "$${last#*BENCH PASS}" ] || grep -q "BENCH FAIL" $(TB_BUILD)/$$run.log; then \
 	    verdict=FAIL; failed=1; else verdict=pass; fi; \
 	  printf '%-16s %-5s %6.2f s  %s\n' $$run $$verdict $$(echo "$$end - $$start" | bc) "$$(grep -m1 'BENCH FAIL' $(TB_BUILD)/$$run.log)"; \
@@ -49,7 +52,7 @@ bench-sim:
 	@failed=0; \
 	for run in $(TB_RUNS); do \
 	  $(call sim_run,$(TB_TOP),$(TB_CELLS) $(TB_MACROS) $(TB_RTL) $(TB_FILES),+test=$$run $(TB_PERIOD),$(TB_BUILD)/sim/$$run.log); \
-	  if ! tail -1 $(TB_BUILD)/sim/$$run.log | grep -q "BENCH PASS" || grep -q "BENCH FAIL" $(TB_BUILD)/sim/$$run.log; then \
+	  if ! grep -v '^- ' $(TB_BUILD)/sim/$$run.log | tail -1 | grep -q "BENCH PASS" || grep -q "BENCH FAIL" $(TB_BUILD)/sim/$$run.log; then \
 	    echo "$$run FAIL"; failed=1; else echo "$$run pass"; fi; \
 	done; \
 	exit $$failed

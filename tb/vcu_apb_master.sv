@@ -2,7 +2,7 @@
 
 module vcu_apb_master (
   input  logic        clk,
-  input  logic        rst_n,
+  output logic        rst_n,
   output logic        psel,
   output logic        penable,
   output logic        pwrite,
@@ -15,10 +15,28 @@ module vcu_apb_master (
 
   import vcu_ref_pkg::*;
 
+  // reset_before holds rst_n low for that many cycles and releases it with the setup phase;
+  // reset_during pulls rst_n low for three cycles that many cycles after the setup phase
+  typedef struct {
+    bit write;
+    logic [11:0] address;
+    logic [31:0] wdata;
+    int reset_before;
+    int reset_during;
+  } job_t;
+
+  job_t jobs [$];
+  int submitted = 0;
+  int finished = 0;
   int accesses = 0;
   int limit = 64;
+  logic [31:0] result_rdata [int];
+  bit result_error [int];
+  int result_cycles [int];
+  bit result_completed [int];
 
   initial begin
+    rst_n = 1'b0;
     psel = 1'b0;
     penable = 1'b0;
     pwrite = 1'b0;
@@ -26,48 +44,92 @@ module vcu_apb_master (
     pwdata = '0;
   end
 
-  // one access; completed is 0 when an APB reset cut it short
-  task automatic access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
-                        input bit at_this_edge, output logic [31:0] rdata, output bit error,
-                        output int cycles, output bit completed);
-    rdata = '0;
-    error = 1'b0;
-    cycles = 0;
-    completed = 1'b0;
-    if (!at_this_edge) @(posedge clk);
+  function automatic int submit(bit write, logic [11:0] address, logic [31:0] wdata, int reset_before,
+                                int reset_during);
+    job_t job;
+    job.write = write;
+    job.address = address;
+    job.wdata = wdata;
+    job.reset_before = reset_before;
+    job.reset_during = reset_during;
+    jobs.push_back(job);
+    submitted++;
+    return submitted - 1;
+  endfunction
 
-    // setup phase
-    psel <= 1'b1;
-    penable <= 1'b0;
-    pwrite <= write;
-    paddr <= address;
-    pwdata <= wdata;
-    accesses++;
-    @(posedge clk);
-    cycles = 1;
-    penable <= 1'b1;
-
-    // access phase
+  // serve jobs in order, driving on the falling edge
+  initial begin
     forever begin
-      @(posedge clk);
-      cycles++;
-      if (rst_n !== 1'b1) break;
-      if ($isunknown(pready)) report($sformatf("apb_pready unknown in an access to %h", address));
-      if (pready === 1'b1) begin
-        if ($isunknown(pslverr)) report($sformatf("apb_pslverr unknown in an access to %h", address));
-        if (!write && $isunknown(prdata)) report($sformatf("apb_prdata unknown in a read of %h", address));
-        rdata = prdata;
-        error = pslverr === 1'b1;
-        completed = 1'b1;
-        break;
+      job_t job;
+      logic [31:0] rdata;
+      bit error;
+      int cycles;
+      bit completed;
+      @(negedge clk);
+      if (jobs.size() == 0) continue;
+      job = jobs.pop_front();
+      rdata = '0;
+      error = 1'b0;
+      cycles = 0;
+      completed = 1'b0;
+
+      // reset ahead of the access
+      if (job.reset_before > 0) begin
+        rst_n = 1'b0;
+        repeat (job.reset_before) @(negedge clk);
+        rst_n = 1'b1;
       end
-      if (cycles > limit) begin
-        report($sformatf("APB access to %h not answered in %0d cycles", address, limit));
-        break;
+
+      // setup phase
+      psel = 1'b1;
+      penable = 1'b0;
+      pwrite = job.write;
+      paddr = job.address;
+      pwdata = job.wdata;
+      accesses++;
+      @(negedge clk);
+      cycles = 1;
+      penable = 1'b1;
+
+      // access phase until pready is sampled
+      forever begin
+        @(posedge clk);
+        cycles++;
+        if (job.reset_during > 0 && cycles == job.reset_during + 1) rst_n <= 1'b0;
+        if (rst_n !== 1'b1) break;
+        if ($isunknown(pready)) report($sformatf("apb_pready unknown in an access to %h", job.address));
+        if (pready === 1'b1) begin
+          if ($isunknown(pslverr)) report($sformatf("apb_pslverr unknown in an access to %h", job.address));
+          if (!job.write && $isunknown(prdata)) report($sformatf("apb_prdata unknown in a read of %h", job.address));
+          rdata = prdata;
+          error = pslverr === 1'b1;
+          completed = 1'b1;
+          break;
+        end
+        if (cycles > limit) begin
+          report($sformatf("APB access to %h not answered in %0d cycles", job.address, limit));
+          break;
+        end
       end
+      @(negedge clk);
+      psel = 1'b0;
+      penable = 1'b0;
+
+      // finish a reset pulled during the access
+      if (rst_n !== 1'b1) begin
+        repeat (2) @(negedge clk);
+        rst_n = 1'b1;
+      end
+      result_rdata[finished] = rdata;
+      result_error[finished] = error;
+      result_cycles[finished] = cycles;
+      result_completed[finished] = completed;
+      finished++;
     end
-    psel <= 1'b0;
-    penable <= 1'b0;
-  endtask
+  end
+
+  function automatic void release_reset();
+    rst_n = 1'b1;
+  endfunction
 
 endmodule

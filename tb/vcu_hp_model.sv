@@ -10,7 +10,8 @@ module vcu_hp_model (
   output logic         rsp_ready
 );
 
-  logic [127:0] queue [$];
+  import vcu_ref_pkg::*;
+
   bit enabled = 0;
   int ready_percent = 100;
   int accepted = 0;
@@ -24,22 +25,18 @@ module vcu_hp_model (
   // take the request at its transfer
   always @(posedge clk) begin
     if (!channel_rst_n) begin
-      queue.delete();
+      hp_queue.delete();
     end else if (req_valid && req_ready === 1'b1) begin
-      void'(queue.pop_front());
+      void'(hp_queue.pop_front());
       accepted++;
     end
   end
 
   // hold valid and data until ready
   always @(negedge clk) begin
-    req_valid <= enabled && channel_rst_n === 1'b1 && queue.size() > 0;
-    if (queue.size() > 0) req_data <= queue[0];
+    req_valid <= enabled && channel_rst_n === 1'b1 && hp_queue.size() > 0;
+    if (hp_queue.size() > 0) req_data <= hp_queue[0];
     rsp_ready <= ready_percent >= 100 || int'($urandom_range(99, 0)) < ready_percent;
   end
-
-  function automatic void push(logic [127:0] request);
-    queue.push_back(request);
-  endfunction
 
 endmodule

@@ -10,7 +10,6 @@ module vcu_link_model (
 
   import vcu_ref_pkg::*;
 
-  logic [127:0] queue [$];
   bit enabled = 0;
   int credits = 0;
   int sent = 0;
@@ -28,11 +27,11 @@ module vcu_link_model (
       credits = 0;
       credits_returned = 0;
       first_credit_cycle = -1;
-      queue.delete();
+      link_queue.delete();
     end else if (enabled && credit === 1'b1) begin
       credits++;
       credits_returned++;
-      if (first_credit_cycle < 0) first_credit_cycle = now_cycle;
+      if (first_credit_cycle < 0) first_credit_cycle = now_cycle();
       if (credits > 16) report($sformatf("link holds %0d credits, more than the 16 buffer entries", credits));
     end
   end
@@ -40,25 +39,12 @@ module vcu_link_model (
   // send one message per cycle while a credit is held
   always @(negedge clk) begin
     valid <= 1'b0;
-    if (enabled && channel_rst_n === 1'b1 && credits > 0 && queue.size() > 0) begin
+    if (enabled && channel_rst_n === 1'b1 && credits > 0 && link_queue.size() > 0) begin
       valid <= 1'b1;
-      data <= queue.pop_front();
+      data <= link_queue.pop_front();
       credits--;
       sent++;
     end
   end
-
-  function automatic void push(logic [127:0] message);
-    queue.push_back(message);
-  endfunction
-
-  // drop responses of a socket that has just failed
-  function automatic void purge_socket(int socket);
-    logic [127:0] kept [$];
-    foreach (queue[i]) begin
-      if (!(queue[i][127:124] == 4'h1 && int'(queue[i][115:113]) == socket)) kept.push_back(queue[i]);
-    end
-    queue = kept;
-  endfunction
 
 endmodule

@@ -35,7 +35,7 @@ module vcu_mc_model (
         written++;
         busy_cycles++;
         if (written > granted) report($sformatf("poison write %0d with only %0d credits granted", written, granted));
-        if (returns) due.push_back(now_cycle + return_delay);
+        if (returns) due.push_back(now_cycle() + return_delay);
       end
       if (granted - written > 16) report("memory controller holds more than 16 unused poison credits");
     end
@@ -48,7 +48,7 @@ module vcu_mc_model (
       if (to_grant > 0) begin
         poison_credit <= 1'b1;
         to_grant--;
-      end else if (due.size() > 0 && due[0] <= now_cycle) begin
+      end else if (due.size() > 0 && due[0] <= now_cycle()) begin
         poison_credit <= 1'b1;
         void'(due.pop_front());
       end

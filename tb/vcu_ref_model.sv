@@ -2,6 +2,9 @@
 
 package vcu_ref_pkg;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   // sizes
   localparam int LANES = 8;
   localparam int DIR_ENTRIES = LANES * 256;
@@ -113,12 +116,22 @@ package vcu_ref_pkg;
   // failure reporting shared by every part of the bench
   int errors = 0;
   string first_error = "";
-  longint now_cycle = 0;
+
+  // cycle count from the time, so that every process agrees within a time step
+  real clock_period_ns = 1.0;
+
+  function automatic longint now_cycle();
+    return longint'($floor($realtime / clock_period_ns));
+  endfunction
+
+  // messages waiting for the link and requests waiting for the home pipeline
+  logic [127:0] link_queue [$];
+  logic [127:0] hp_queue [$];
 
   function automatic void report(string text);
     errors++;
     if (errors == 1) first_error = text;
-    if (errors <= 40) $display("[%0d] MISMATCH %s", now_cycle, text);
+    if (errors <= 40) $display("[%0d] MISMATCH %s", now_cycle(), text);
   endfunction
 
   // expected poison write
@@ -137,6 +150,9 @@ package vcu_ref_pkg;
 
     // failed mask as sent, and when each socket was sent and seen at viral_failed
     logic [7:0] mask;
+    logic [7:0] clearing;
+    logic [7:0] maybe_failed;
+    logic [7:0] reported_failed;
     longint fail_sent [SOCKETS];
     longint fail_seen [SOCKETS];
     logic [7:0] viral;
@@ -197,6 +213,9 @@ package vcu_ref_pkg;
     // core reset and initialization sweep
     function void core_reset();
       mask = '0;
+      clearing = '0;
+      maybe_failed = '0;
+      reported_failed = '0;
       viral = '0;
       for (int s = 0; s < SOCKETS; s++) begin
         fail_sent[s] = -1;
@@ -243,7 +262,7 @@ package vcu_ref_pkg;
       logic [7:0] settled;
       settled = '0;
       for (int s = 0; s < SOCKETS; s++) begin
-        if (mask[s] && fail_seen[s] >= 0 && fail_seen[s] <= at) settled[s] = 1'b1;
+        if (mask[s] && !clearing[s] && fail_seen[s] >= 0 && fail_seen[s] <= at) settled[s] = 1'b1;
       end
       return settled;
     endfunction
@@ -318,7 +337,10 @@ package vcu_ref_pkg;
     // viral_failed as seen at the port
     function void observe_failed(logic [7:0] failed);
       for (int s = 0; s < SOCKETS; s++) begin
-        if (failed[s] && !mask[s]) error($sformatf("viral_failed shows socket %0d, which never failed", s));
+        if (failed[s] && !mask[s] && !maybe_failed[s] && !reported_failed[s]) begin
+          error($sformatf("viral_failed shows socket %0d, which never failed", s));
+          reported_failed[s] = 1'b1;
+        end
         if (failed[s] && mask[s] && fail_seen[s] < 0) fail_seen[s] = cycle;
       end
     endfunction
@@ -338,7 +360,8 @@ package vcu_ref_pkg;
       case (message[127:124])
         4'h1: begin
           count_link_responses++;
-          if (trk_busy[entry] && trk_pending[entry][socket] && !trk_answered[entry][socket]) begin
+          if (trk_busy[entry] && trk_pending[entry][socket] && !trk_answered[entry][socket]
+              && !trk_link_sent[entry][socket]) begin
             trk_link_sent[entry][socket] = 1'b1;
             trk_link_data[entry][socket] = message;
           end
@@ -392,6 +415,9 @@ package vcu_ref_pkg;
         dir_state[i] = DIR_POISONED;
         expect_poison(i, (owner & settled) == 0, 1'b1);
         dir_error[i] = 0;
+
+        // a clear in flight may let the line through unpoisoned
+        if ((owner & failed & ~clearing) == 0) poison_expected[address].optional = 1;
       end else begin
         dir_state[i] = state;
       end
@@ -578,6 +604,267 @@ package vcu_ref_pkg;
     // register values at a quiet point
     function logic [31:0] count_value(int count);
       return count > 32'hffff ? 32'hffff : 32'(count);
+    endfunction
+
+  endclass
+
+endpackage
+
+// Testbench stimulus
+
+package vcu_stimulus_pkg;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import vcu_ref_pkg::*;
+
+  typedef struct {
+    longint due;
+    int entry;
+    int socket;
+  } scheduled_t;
+
+  class vcu_stimulus;
+
+    vcu_ref_model model;
+
+    // background traffic
+    bit auto_respond = 1'b0;
+    int respond_min = 3;
+    int respond_max = 24;
+    logic [7:0] respond_sockets = 8'hff;
+    int alloc_percent = 0;
+    int write_percent = 0;
+    logic [7:0] alloc_sockets = 8'hff;
+    int alloc_failed_percent = 0;
+    logic [7:0] write_owners = 8'h80;
+    bit write_any_entry = 1'b0;
+    bit alloc_single = 1'b0;
+    bit link_filler = 1'b0;
+    logic [7:0] filler_sockets = 8'h80;
+
+    scheduled_t scheduled [$];
+    longint line_serial = 1;
+
+    // expectations the register check adds to the model
+    int expected_sweeps = 0;
+    bit sweeps_known = 1'b1;
+    bit corr_known = 1'b1;
+    logic [3:0] err_status_known = 4'hf;
+    logic [2:0] bist_background = '0;
+    bit bist_done_expected = 1'b0;
+    bit bist_fail_expected = 1'b0;
+    logic [9:0] bist_failing_expected = '0;
+
+    // register values at a quiet point
+    logic [11:0] check_address [$];
+    logic [31:0] check_value [$];
+    logic [31:0] check_bits [$];
+    string check_name [$];
+
+    function void expect_register(logic [11:0] address, logic [31:0] value, logic [31:0] bits, string name);
+      check_address.push_back(address);
+      check_value.push_back(value);
+      check_bits.push_back(bits);
+      check_name.push_back(name);
+    endfunction
+
+    function void register_expectations();
+      check_address.delete();
+      check_value.delete();
+      check_bits.delete();
+      check_name.delete();
+      expect_register(REG_ID, ID_VALUE, '1, "ID");
+      expect_register(REG_CONFIG, CONFIG_VALUE, '1, "CONFIG");
+      expect_register(REG_STATUS, {8'h00, model.viral, model.mask, 8'h08}, 32'h00ff_ff0f, "STATUS");
+      expect_register(REG_FAIL_SET, {24'h0, model.mask}, 32'hff, "FAIL_SET");
+      expect_register(REG_FAIL_CLR, {24'h0, model.mask}, 32'hff, "FAIL_CLR");
+      expect_register(REG_VIRAL, {24'h0, model.viral}, 32'hff, "VIRAL");
+      expect_register(REG_ERR_STATUS, {28'h0, model.err_status}, {28'h0, err_status_known}, "ERR_STATUS");
+      expect_register(REG_ERR_LOG, model.err_log, 32'h8000_ff07, "ERR_LOG");
+      expect_register(REG_CNT_CORR, model.count_value(model.expect_corr), corr_known ? 32'hffff : 32'h0, "CNT_CORR");
+      expect_register(REG_CNT_UNCORR, model.count_value(model.expect_uncorr), 32'hffff, "CNT_UNCORR");
+      expect_register(REG_CNT_RSP_DROPPED, model.count_value(model.count_link_responses - model.count_forwarded),
+                      32'hffff, "CNT_RSP_DROPPED");
+      expect_register(REG_CNT_POISON, model.count_value(model.count_poison), 32'hffff, "CNT_POISON");
+      expect_register(REG_CNT_SYNTH, model.count_value(model.count_synth), 32'hffff, "CNT_SYNTH");
+      expect_register(REG_CNT_SWEEPS, 32'(expected_sweeps), sweeps_known ? 32'hffff : 32'h0, "CNT_SWEEPS");
+      expect_register(REG_INJECT, model.inject, 32'h0007_3f3f, "INJECT");
+      expect_register(REG_BIST_CTRL, {25'h0, bist_background, 4'h0}, 32'h71, "BIST_CTRL");
+      expect_register(REG_BIST_STATUS, {6'h0, bist_failing_expected, 13'h0, bist_fail_expected, bist_done_expected,
+                                        1'b0}, 32'h03ff_0007, "BIST_STATUS");
+    endfunction
+
+    // snoop responses from live sockets
+    function void schedule_responses(int entry, logic [7:0] pending);
+      scheduled_t item;
+      if (!auto_respond) return;
+      for (int s = 0; s < SOCKETS; s++) begin
+        if (pending[s] && !model.mask[s] && respond_sockets[s]) begin
+          item.due = now_cycle() + longint'($urandom_range(respond_max, respond_min));
+          item.entry = entry;
+          item.socket = s;
+          scheduled.push_back(item);
+        end
+      end
+    endfunction
+
+    // answer every pair of a live socket that is still open
+    function void respond_all(logic [7:0] sockets);
+      scheduled_t item;
+      for (int e = 0; e < TRACKER_ENTRIES; e++) begin
+        logic [7:0] open;
+        open = model.unanswered(e) & sockets & ~model.mask;
+        for (int s = 0; s < SOCKETS; s++) begin
+          if (open[s] && !model.trk_link_sent[e][s] && !is_scheduled(e, s)) begin
+            item.due = now_cycle() + longint'($urandom_range(8, 1));
+            item.entry = e;
+            item.socket = s;
+            scheduled.push_back(item);
+          end
+        end
+      end
+    endfunction
+
+    function bit is_scheduled(int entry, int socket);
+      foreach (scheduled[i]) begin
+        if (scheduled[i].entry == entry && scheduled[i].socket == socket) return 1'b1;
+      end
+      foreach (link_queue[i]) begin
+        if (link_queue[i][127:124] == 4'h1 && int'(link_queue[i][123:116]) == entry
+            && int'(link_queue[i][115:113]) == socket) return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    function logic [112:0] random_payload();
+      return {$urandom(), $urandom(), $urandom(), 17'($urandom())};
+    endfunction
+
+    function logic [127:0] random_filler();
+      return {$urandom(), $urandom(), $urandom(), $urandom()};
+    endfunction
+
+    function int pick_socket(logic [7:0] sockets);
+      int choices [$];
+      for (int s = 0; s < SOCKETS; s++) begin
+        if (sockets[s]) choices.push_back(s);
+      end
+      if (choices.size() == 0) return 7;
+      return choices[$urandom_range(choices.size() - 1, 0)];
+    endfunction
+
+    function logic [7:0] pick_sockets(logic [7:0] sockets);
+      logic [7:0] chosen;
+      chosen = 8'($urandom()) & sockets;
+      if (chosen == 0) chosen = 8'(1 << pick_socket(sockets));
+      return chosen;
+    endfunction
+
+    function int free_entry();
+      for (int tries = 0; tries < 16; tries++) begin
+        int e;
+        e = int'($urandom_range(TRACKER_ENTRIES - 1, 0));
+        if (model.entry_free(e)) return e;
+      end
+      return -1;
+    endfunction
+
+    function void push_allocation(int entry, logic [7:0] pending);
+      model.trk_reserved[entry] = 1'b1;
+      hp_queue.push_back(hp_allocation(entry, 12'($urandom()), 3'($urandom()), pending, {$urandom(), 8'($urandom())},
+                              random_filler()));
+    endfunction
+
+    function void push_random_allocation();
+      int entry;
+      logic [7:0] pending;
+      entry = free_entry();
+      if (entry < 0) return;
+      pending = alloc_single ? 8'(1 << pick_socket(alloc_sockets & ~model.mask))
+                             : pick_sockets(alloc_sockets & ~model.mask);
+      if (int'($urandom_range(99, 0)) < alloc_failed_percent && model.mask != 0) pending |= pick_sockets(model.mask);
+      push_allocation(entry, pending);
+    endfunction
+
+    function logic [46:0] new_line(int id);
+      line_serial++;
+      return {36'(line_serial), 11'(id)};
+    endfunction
+
+    function void push_write(int id, logic [1:0] state, logic [7:0] owner);
+      hp_queue.push_back(hp_directory_write(id / 256, id % 256, state, owner, new_line(id), random_filler()));
+    endfunction
+
+    // write over invalid lines, or lines whose poison write has been seen, unless any line will do
+    function bit push_random_write();
+      for (int tries = 0; tries < 8; tries++) begin
+        int id;
+        id = int'($urandom_range(DIR_ENTRIES - 1, 0));
+        if (write_any_entry || model.dir_state[id] == DIR_INVALID
+            || (model.dir_state[id] == DIR_POISONED && !model.poison_expected.exists(model.dir_address[id]))) begin
+          push_write(id, DIR_VALID, pick_sockets(write_owners));
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    // send a failure message and drop the socket's responses that have not left
+    function void send_failure(int socket);
+      scheduled_t kept [$];
+      purge_link_socket(socket);
+      foreach (scheduled[i]) begin
+        if (scheduled[i].socket != socket) kept.push_back(scheduled[i]);
+      end
+      scheduled = kept;
+      link_queue.push_back(link_failure(socket, random_filler()));
+    endfunction
+
+    // release due responses and generate background traffic
+    function void step(bit link_up, bit home_up);
+      if (link_up) begin
+        scheduled_t kept [$];
+        foreach (scheduled[i]) begin
+          if (scheduled[i].due <= now_cycle()) begin
+            if (!model.mask[scheduled[i].socket] && model.unanswered(scheduled[i].entry)[scheduled[i].socket]) begin
+              link_queue.push_back(link_response(scheduled[i].entry, scheduled[i].socket, random_payload()));
+            end
+          end else begin
+            kept.push_back(scheduled[i]);
+          end
+        end
+        scheduled = kept;
+        if (link_filler && link_queue.size() == 0) begin
+          link_queue.push_back(link_viral(pick_socket(filler_sockets), random_filler()));
+        end
+      end
+      if (home_up && hp_queue.size() < 2) begin
+        int draw;
+        draw = int'($urandom_range(99, 0));
+        if (draw < alloc_percent) push_random_allocation();
+        else if (draw < alloc_percent + write_percent && !push_random_write()) push_random_allocation();
+      end
+    endfunction
+
+    function void traffic_off();
+      alloc_percent = 0;
+      write_percent = 0;
+      link_filler = 1'b0;
+    endfunction
+
+    // drop queued responses of a socket that has just failed
+    function void purge_link_socket(int socket);
+      logic [127:0] kept [$];
+      foreach (link_queue[i]) begin
+        if (!(link_queue[i][127:124] == 4'h1 && int'(link_queue[i][115:113]) == socket)) kept.push_back(link_queue[i]);
+      end
+      link_queue = kept;
+    endfunction
+
+    function new(vcu_ref_model reference);
+      model = reference;
     endfunction
 
   endclass
