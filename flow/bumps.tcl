@@ -15,47 +15,87 @@ proc vcu_bumps {} {
   return $bumps
 }
 
-# Centre lines of a net's straps on one layer, x for vertical layers and y for horizontal ones
-proc vcu_strap_centres {net_name layer_name} {
+# Strap boxes of a net on one layer, in um: {xmin ymin xmax ymax}
+proc vcu_straps {net_name layer_name} {
   set net [[ord::get_db_block] findNet $net_name]
   set layer [[ord::get_db_tech] findLayer $layer_name]
-  set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
-  set centres {}
+  set straps {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia] || [$box getTechLayer] ne $layer} continue
-      if {$vertical} {
-        lappend centres [vcu_um [expr {([$box xMin] + [$box xMax]) / 2}]]
-      } else {
-        lappend centres [vcu_um [expr {([$box yMin] + [$box yMax]) / 2}]]
+      lappend straps [list [vcu_um [$box xMin]] [vcu_um [$box yMin]] [vcu_um [$box xMax]] [vcu_um [$box yMax]]]
+    }
+  }
+  return $straps
+}
+
+# The landing of a bump, on M9 where a strap of its own net is the nearest on one side, else on M8
+# (the west column): a bar from the centre across to that strap, and a stub that carries the strap
+# on to the bar where the strap stops short of it. Both are as wide as a strap, because M8 and M9
+# allow 2 um at most and want 1 um of spacing beside wide metal over longer runs.
+proc vcu_bump_landing {net_name x y} {
+  lassign [vcu_die] die_lx die_ly die_ux die_uy
+  set other [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]
+  foreach {layer axis} {M9 0 M8 1} {
+    set along [expr {$axis ? $x : $y}]
+    set across [expr {$axis ? $y : $x}]
+    set along_min [expr {$axis ? $die_lx : $die_ly}]
+    set along_max [expr {$axis ? $die_ux : $die_uy}]
+
+    # Take the nearest strap on each side of the bump, of either net
+    set nearest {}
+    foreach net [list $net_name $other] {
+      foreach strap [vcu_straps $net $layer] {
+        set low [lindex $strap $axis]
+        set high [lindex $strap [expr {$axis + 2}]]
+        set start [lindex $strap [expr {1 - $axis}]]
+        set end [lindex $strap [expr {3 - $axis}]]
+        set side [expr {($low + $high) / 2 < $across ? "below" : "above"}]
+        set distance [expr {abs(($low + $high) / 2 - $across) + 1e-3 * max(0.0, $start - $along, $along - $end)}]
+        if {![dict exists $nearest $side] || $distance < [lindex [dict get $nearest $side] 0]} {
+          dict set nearest $side [list $distance $net $strap]
+        }
       }
     }
-  }
-  if {![llength $centres]} {
-    error "no $layer_name strap on $net_name"
-  }
-  return [lsort -unique -real $centres]
-}
-
-proc vcu_nearest {values target} {
-  set best [lindex $values 0]
-  foreach value $values {
-    if {abs($value - $target) < abs($best - $target)} {
-      set best $value
+    set best ""
+    dict for {side item} $nearest {
+      lassign $item distance net strap
+      if {$net eq $net_name && ($best eq "" || $distance < [lindex $best 0])} {
+        set best $item
+      }
     }
-  }
-  return $best
-}
+    if {$best eq ""} continue
+    set strap [lindex $best 2]
+    set strap_low [lindex $strap $axis]
+    set strap_high [lindex $strap [expr {$axis + 2}]]
+    set strap_start [lindex $strap [expr {1 - $axis}]]
+    set strap_end [lindex $strap [expr {3 - $axis}]]
+    set width [expr {$strap_high - $strap_low}]
 
-# Each bump feeds where its own net's M9 and M8 straps nearest to its centre cross
-proc vcu_bump_feeds {net_name} {
-  set columns [vcu_strap_centres $net_name M9]
-  set rows [vcu_strap_centres $net_name M8]
-  set feeds {}
-  foreach bump [vcu_bumps] {
-    lassign $bump bump_net x y
-    if {$bump_net ne $net_name} continue
-    lappend feeds [list [vcu_nearest $columns $x] [vcu_nearest $rows $y]]
+    # Bar across, kept inside the die at full width
+    set bar_low [expr {min(max($along - $width / 2, $along_min), $along_max - $width)}]
+    set bar [list [expr {min($across - $width / 2, $strap_low)}] $bar_low \
+               [expr {max($across + $width / 2, $strap_high)}] [expr {$bar_low + $width}]]
+
+    # Stub along the strap's own line, from its end over the bar
+    set stub {}
+    if {$bar_low < $strap_start} {
+      set stub [list $strap_low $bar_low $strap_high [expr {$strap_start + $width}]]
+    } elseif {$bar_low + $width > $strap_end} {
+      set stub [list $strap_low [expr {$strap_end - $width}] $strap_high [expr {$bar_low + $width}]]
+    }
+
+    set boxes {}
+    foreach box [list $bar $stub] {
+      if {![llength $box]} continue
+      lassign $box across_low along_low across_high along_high
+      set box [expr {$axis ? [list $along_low $across_low $along_high $across_high]
+                           : [list $across_low $along_low $across_high $along_high]}]
+      lassign $box lx ly ux uy
+      lappend boxes [list [expr {max($lx, $die_lx)}] [expr {max($ly, $die_ly)}] \
+                       [expr {min($ux, $die_ux)}] [expr {min($uy, $die_uy)}]]
+    }
+    return [list $layer $boxes]
   }
-  return $feeds
+  error "bump $net_name at $x $y has no strap of its own net beside it on M9 or M8"
 }
