@@ -229,13 +229,15 @@ module vcu_dir_lane
       pointer   <= 8'd0;
     end else begin
       if (walk_restart) begin
-        init_mode <= 1'b0;
-        remaining <= ENTRIES;
+        remaining <= sweep_grant ? ENTRIES - 9'd1 : ENTRIES;
       end else if (sweep_grant) begin
         remaining <= remaining - 9'd1;
       end
       if (sweep_grant) begin
-        pointer <= (remaining == 9'd1 && !walk_restart) ? 8'd0 : pointer + 8'd1;
+        pointer <= (remaining == 9'd1 && !walk_restart) ? '0 : pointer + 1'b1;
+      end
+      if (sweep_grant && remaining == 9'd1) begin
+        init_mode <= 1'b0;
       end
     end
   end

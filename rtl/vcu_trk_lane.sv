@@ -128,13 +128,15 @@ module vcu_trk_lane (
       pointer   <= 7'd0;
     end else begin
       if (walk_restart) begin
-        init_mode <= 1'b0;
-        remaining <= RECORDS;
+        remaining <= sweep_grant ? RECORDS - 8'd1 : RECORDS;
       end else if (sweep_grant) begin
         remaining <= remaining - 8'd1;
       end
       if (sweep_grant) begin
-        pointer <= (remaining == 8'd1 && !walk_restart) ? 7'd0 : pointer + 7'd1;
+        pointer <= (remaining == 8'd1 && !walk_restart) ? '0 : pointer + 1'b1;
+      end
+      if (sweep_grant && remaining == 8'd1) begin
+        init_mode <= 1'b0;
       end
     end
   end
