@@ -988,21 +988,25 @@ module bolide_vcu_tb;
     end
     $display("[%0d] response port stalled %0d cycles", cycle, rsp_stall_cycles);
 
-    // allocations to the failed socket while responses are held
-    $display("[%0d] phase: allocations to a failed socket with the response port held", cycle);
-    u_hp.ready_percent = 0;
-    core_cycles(4);
-    accepted_before = u_hp.accepted;
-    low_before = req_ready_low_cycles;
-    for (int n = 0; n < 48; n++) stim.push_allocation(n, 8'h04 | (8'($urandom()) & 8'h20));
-    core_cycles(100);
-    $display("[%0d] %0d allocations accepted while responses were held, hp_req_ready low %0d cycles", cycle,
-             u_hp.accepted - accepted_before, req_ready_low_cycles - low_before);
-    if (u_hp.accepted - accepted_before == 0) report("no allocation accepted while responses were held");
-    if (u_hp.accepted - accepted_before >= 48) report("all 48 allocations accepted with no response slot free");
-    u_hp.ready_percent = 100;
-    wait_hp_empty(2000);
-    wait_pairs(5000);
+    // allocations to the failed socket while responses are held, in rounds with random partners
+    for (int round = 0; round < 6; round++) begin
+      $display("[%0d] phase: allocations to a failed socket with the response port held (round %0d)", cycle, round);
+      u_hp.ready_percent = 0;
+      core_cycles(4);
+      accepted_before = u_hp.accepted;
+      low_before = req_ready_low_cycles;
+      stim.respond_min = 3;
+      stim.respond_max = 60;
+      for (int n = 0; n < 48; n++) stim.push_allocation(n + 48 * (round % 2), 8'h04 | (8'($urandom()) & 8'h20));
+      core_cycles(100);
+      $display("[%0d] %0d allocations accepted while responses were held, hp_req_ready low %0d cycles", cycle,
+               u_hp.accepted - accepted_before, req_ready_low_cycles - low_before);
+      if (u_hp.accepted - accepted_before == 0) report("no allocation accepted while responses were held");
+      if (u_hp.accepted - accepted_before >= 48) report("all 48 allocations accepted with no response slot free");
+      u_hp.ready_percent = 100;
+      wait_hp_empty(2000);
+      wait_pairs(5000);
+    end
 
     // poison port back-pressure against a walk with one hit in eight
     $display("[%0d] phase: slow poison credits", cycle);
