@@ -8,6 +8,8 @@ TB_FILES := tb/vcu_ref_model.sv tb/vcu_link_model.sv tb/vcu_hp_model.sv tb/vcu_m
 TB_RUNS := sweep_clean sweep_full workload race alloc_mask backpressure core_reset apb_reset ecc bist \
            second_failure
 TB_PERIOD := +period_ns=1
+TB_VFLAGS ?=
+TB_PLUSARGS ?=
 
 # Design sources in design.json order, else every RTL file with the packages first
 TB_RTL = $(or $(RTL_FILES),$(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
@@ -27,7 +29,7 @@ TB_MACROS := $(TB_MACRO_PKG) $(filter-out $(TB_MACRO_PKG),$(wildcard tb/models/*
 bench-build:
 	mkdir -p $(TB_BUILD)
 	verilator --binary --timing -j $(TB_THREADS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-	  --top-module $(TB_TOP) -Mdir $(TB_BUILD)/obj -o vbench \
+	  --top-module $(TB_TOP) -Mdir $(TB_BUILD)/obj -o vbench $(TB_VFLAGS) \
 	  $(TB_CELLS) $(TB_MACROS) $(TB_RTL) $(TB_FILES) > $(TB_BUILD)/build.log 2>&1 || { tail -40 $(TB_BUILD)/build.log; exit 1; }
 
 # Run every test, report each, and fail if any run fails
@@ -38,7 +40,7 @@ bench-run:
 	@failed=0; \
 	for run in $(TB_RUNS); do \
 	  start=$$(date +%s.%N); \
-	  $(TB_BUILD)/obj/vbench +test=$$run $(TB_PERIOD) > $(TB_BUILD)/$$run.log 2>&1; \
+	  $(TB_BUILD)/obj/vbench +test=$$run $(TB_PLUSARGS) $(TB_PERIOD) > $(TB_BUILD)/$$run.log 2>&1; \
 	  end=$$(date +%s.%N); \
 	  last=$$(grep -v '^- ' $(TB_BUILD)/$$run.log | tail -1); \
 	  if [ "$$last" = "$${last#*BENCH PASS}" ] || grep -q "BENCH FAIL" $(TB_BUILD)/$$run.log; then \
