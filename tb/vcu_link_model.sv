@@ -11,6 +11,7 @@ module vcu_link_model (
   import vcu_ref_pkg::*;
 
   bit enabled = 0;
+  bit seen_reset = 0;
   int credits = 0;
   int sent = 0;
   int credits_returned = 0;
@@ -23,12 +24,13 @@ module vcu_link_model (
 
   // count returned credits
   always @(posedge clk) begin
-    if (!channel_rst_n) begin
+    if (channel_rst_n === 1'b0) begin
+      seen_reset = 1'b1;
       credits = 0;
       credits_returned = 0;
       first_credit_cycle = -1;
       link_queue.delete();
-    end else if (enabled && credit === 1'b1) begin
+    end else if (enabled && seen_reset && credit === 1'b1) begin
       credits++;
       credits_returned++;
       if (first_credit_cycle < 0) first_credit_cycle = now_cycle();
@@ -39,7 +41,7 @@ module vcu_link_model (
   // send one message per cycle while a credit is held
   always @(negedge clk) begin
     valid <= 1'b0;
-    if (enabled && channel_rst_n === 1'b1 && credits > 0 && link_queue.size() > 0) begin
+    if (enabled && seen_reset && channel_rst_n === 1'b1 && credits > 0 && link_queue.size() > 0) begin
       valid <= 1'b1;
       data <= link_queue.pop_front();
       credits--;

@@ -11,6 +11,7 @@ module vcu_mc_model (
 
   // loop_credits are granted after reset and each is returned return_delay cycles after its write
   bit enabled = 0;
+  bit seen_reset = 0;
   bit returns = 1;
   int loop_credits = 4;
   int return_delay = 0;
@@ -24,12 +25,13 @@ module vcu_mc_model (
 
   // count grants and writes
   always @(posedge clk) begin
-    if (!channel_rst_n) begin
+    if (channel_rst_n === 1'b0) begin
+      seen_reset = 1'b1;
       granted = 0;
       written = 0;
       to_grant = loop_credits;
       due.delete();
-    end else if (enabled) begin
+    end else if (enabled && seen_reset) begin
       if (poison_credit) granted++;
       if (poison_valid === 1'b1) begin
         written++;
@@ -44,7 +46,7 @@ module vcu_mc_model (
   // grant from the first cycle after the channel reset rises
   always @(negedge clk) begin
     poison_credit <= 1'b0;
-    if (enabled && channel_rst_n === 1'b1) begin
+    if (enabled && seen_reset && channel_rst_n === 1'b1) begin
       if (to_grant > 0) begin
         poison_credit <= 1'b1;
         to_grant--;
