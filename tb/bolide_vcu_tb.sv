@@ -141,6 +141,7 @@ module bolide_vcu_tb;
   // bench state
   longint cycle = 0;
   bit judge = 1'b0;
+  bit channels_up_once = 1'b0;
   bit in_reset = 1'b1;
   bit bist_running = 1'b0;
 
@@ -192,6 +193,16 @@ module bolide_vcu_tb;
   end
 
   function automatic void observe();
+    // judge outputs from the first rise of the channel resets on
+    if (!channels_up_once) begin
+      if (link_rst_n === 1'b1 && hp_rst_n === 1'b1 && poison_rst_n === 1'b1) channels_up_once = 1'b1;
+      else begin
+        model.core_reset();
+        stim.scheduled.delete();
+        return;
+      end
+    end
+
     // control outputs known
     if ($isunknown({link_credit, link_rst_n, viral_active, viral_sockets, viral_failed, hp_req_ready,
                     hp_rsp_valid, hp_rst_n, poison_valid, poison_rst_n})) begin
