@@ -1008,7 +1008,9 @@ module bolide_vcu_tb;
       low_before = req_ready_low_cycles;
       stim.respond_min = 3;
       stim.respond_max = 60;
-      for (int n = 0; n < 48; n++) stim.push_allocation(n + 48 * (round % 2), 8'h04 | (8'($urandom()) & 8'h20));
+      for (int n = 0; n < 48; n++) begin
+        if (model.entry_free(n + 48 * (round % 2))) stim.push_allocation(n + 48 * (round % 2), 8'h04 | (8'($urandom()) & 8'h20));
+      end
       core_cycles(100);
       $display("[%0d] %0d allocations accepted while responses were held, hp_req_ready low %0d cycles", cycle,
                u_hp.accepted - accepted_before, req_ready_low_cycles - low_before);
