@@ -237,7 +237,10 @@ Results
 
 Verilator 5.046, RTL as of the bench's last commit, ``make bench``, seed 1:
 nine runs pass and two fail. All eleven runs take about 7 s of wall time
-together, ``bist`` 3.5 s of it.
+together, ``bist`` 3.5 s of it. ``make bench-sim`` gives the same verdicts in
+the four-state simulator, at about 1.5 s a run. The same verdicts come from a
+Verilator build with ``--x-initial unique`` started from a random state
+(``+verilator+rand+reset+2``) and from all ones (``+verilator+rand+reset+1``).
 
 .. list-table::
    :header-rows: 1
@@ -253,7 +256,7 @@ together, ``bist`` 3.5 s of it.
      - 2048
      - ``sweep_full``
    * - ``failure_to_response_cycles``
-     - 11
+     - 10
      - ``race``
    * - Poison port busy
      - 98% of its window
@@ -264,6 +267,10 @@ together, ``bist`` 3.5 s of it.
    * - Tracker macro accesses
      - 59% of cycles
      - ``workload``
+
+A copy of the race window that never leaves the responding socket out of the
+walk's response was caught by ``race`` and ``alloc_mask`` (a pair answered
+twice), so the exactly-once check is seen to fail.
 
 Known misses
 ------------
@@ -285,8 +292,8 @@ Known misses
      - With ``hp_rsp_ready`` low, the block accepts about 18 to 20
        allocations whose allocation responses need slots. A live socket's
        response to the last accepted allocation, sent about 20 cycles after
-       it, is dropped, and that snoop is never answered. Seeds 1 to 4 fail,
-       seed 5 passes.
+       it, is dropped, and that snoop is never answered. Seeds 1 to 4 and 6
+       fail, seed 5 passes.
      - The design: an accepted allocation's pending bits are written late,
        after more allocations were accepted than response slots were free.
 
