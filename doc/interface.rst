@@ -281,7 +281,10 @@ poisoned. A write of state ``2'b11`` is stored as invalid and sets
 
 A tracker entry is numbered 0 to 255. Bit 7 selects the tracker lane and bits
 6:0 the record in it. The home pipeline allocates an entry only when every
-pending bit of its previous snoop has been answered.
+pending bit of its previous snoop has been answered. An allocation's pending
+bits are live within eight cycles of its transfer, so a snoop response must not
+reach ``link_valid`` earlier than eight cycles after the transfer of the
+allocation that it answers. The round trip of a real snoop is far longer.
 
 Directory write
 ~~~~~~~~~~~~~~~
@@ -452,8 +455,14 @@ Registers
 ---------
 
 Addresses are byte offsets. Reads of undefined addresses and writes to
-read-only registers end with PSLVERR and have no effect. Counters are 16 bits,
-saturate at ``16'hffff`` and are cleared only by a core reset.
+read-only registers end with PSLVERR and have no effect, and so do writes to
+undefined addresses. A core reset returns every register to the value in the
+table's reset column (zero where none is given), ``INJECT`` and the
+``BIST_CTRL`` background included. Counters are 16 bits, saturate at
+``16'hffff`` and are cleared only by a core reset. ``CNT_SYNTH`` counts
+synthesized responses of both kinds, and a walk extended by later failures
+counts once in ``CNT_SWEEPS``. A corrected word that is not a hit is not
+written back.
 
 .. list-table::
    :header-rows: 1
