@@ -456,9 +456,8 @@ Registers
 
 Addresses are byte offsets. Reads of undefined addresses and writes to
 read-only registers end with PSLVERR and have no effect, and so do writes to
-undefined addresses. A core reset returns every register to the value in the
-table's reset column (zero where none is given), ``INJECT`` and the
-``BIST_CTRL`` background included. Counters are 16 bits, saturate at
+undefined addresses. A core reset returns every register but ``ID`` and
+``CONFIG`` to zero, ``INJECT`` and the ``BIST_CTRL`` background included. Counters are 16 bits, saturate at
 ``16'hffff`` and are cleared only by a core reset. ``CNT_SYNTH`` counts
 synthesized responses of both kinds, and a walk extended by later failures
 counts once in ``CNT_SWEEPS``. A corrected word that is not a hit is not
