@@ -67,6 +67,8 @@ module bolide_vcu #(
   // link intake
   logic                         intake_slot_want;
   logic                         intake_slot_ok;
+  logic [2:0]                   alloc_waiting;
+  logic [2:0][7:0]              alloc_waiting_entry;
   logic                         rsp_valid;
   logic [7:0]                   rsp_entry;
   logic [2:0]                   rsp_socket;
@@ -212,12 +214,17 @@ module bolide_vcu #(
 
   assign core_reset_n = test_mode ? rst_core_n : core_sync;
 
-  // Release the block and its partners' channels at the same edge
+  // Hold the partners' channels in reset one cycle behind the block
+  // Entering reset, the block's port registers are already cleared when the channels see
+  // it; leaving it, the block's counters already run when the channels send again.
   always_ff @(posedge clk_core) begin
-    rst_n        <= core_reset_n;
-    link_rst_n   <= core_reset_n;
-    hp_rst_n     <= core_reset_n;
-    poison_rst_n <= core_reset_n;
+    rst_n <= core_reset_n;
+  end
+
+  always_ff @(posedge clk_core) begin
+    link_rst_n   <= rst_n;
+    hp_rst_n     <= rst_n;
+    poison_rst_n <= rst_n;
   end
 
   // Synchronize the APB reset
@@ -252,25 +259,27 @@ module bolide_vcu #(
 
   // Link intake
   vcu_link_intake u_intake (
-    .clk          (clk_core),
-    .rst_n        (rst_n),
-    .test_se      (test_se),
-    .link_valid   (link_valid),
-    .link_data    (link_data),
-    .link_credit  (link_credit),
-    .credit_start (credit_start),
-    .slot_want    (intake_slot_want),
-    .slot_ok      (intake_slot_ok),
-    .rsp_valid    (rsp_valid),
-    .rsp_entry    (rsp_entry),
-    .rsp_socket   (rsp_socket),
-    .rsp_payload  (rsp_payload),
-    .fail_valid   (fail_valid),
-    .fail_socket  (fail_socket),
-    .viral_valid  (viral_valid),
-    .viral_socket (viral_socket),
-    .link_bad     (link_bad),
-    .busy         (intake_busy)
+    .clk           (clk_core),
+    .rst_n         (rst_n),
+    .test_se       (test_se),
+    .link_valid    (link_valid),
+    .link_data     (link_data),
+    .link_credit   (link_credit),
+    .credit_start  (credit_start),
+    .slot_want     (intake_slot_want),
+    .slot_ok       (intake_slot_ok),
+    .alloc_waiting (alloc_waiting),
+    .alloc_entry   (alloc_waiting_entry),
+    .rsp_valid     (rsp_valid),
+    .rsp_entry     (rsp_entry),
+    .rsp_socket    (rsp_socket),
+    .rsp_payload   (rsp_payload),
+    .fail_valid    (fail_valid),
+    .fail_socket   (fail_socket),
+    .viral_valid   (viral_valid),
+    .viral_socket  (viral_socket),
+    .link_bad      (link_bad),
+    .busy          (intake_busy)
   );
 
   // Walk control
@@ -489,6 +498,8 @@ module bolide_vcu #(
     .synth_requester (alloc_synth_requester),
     .synth_addr      (alloc_synth_addr),
     .slot_release    (alloc_release),
+    .waiting_valid   (alloc_waiting),
+    .waiting_entry   (alloc_waiting_entry),
     .hp_bad          (hp_bad),
     .busy            (hp_busy)
   );

@@ -55,6 +55,10 @@ module vcu_hp_req
   output logic [39:0]           synth_addr,
   output logic                  slot_release,
 
+  // allocations accepted and not yet written to the map
+  output logic [2:0]            waiting_valid,
+  output logic [2:0][7:0]       waiting_entry,
+
   output logic                  hp_bad,
   output logic                  busy
 );
@@ -63,11 +67,15 @@ module vcu_hp_req
   localparam logic [3:0] OP_ALLOC     = 4'h2;
 
   logic         push;
-  logic         head_valid;
-  logic [127:0] head;
-  logic [1:0]   buffer_count;
-  logic [1:0]   count_next;
   logic         pop;
+  logic         head_valid;
+  logic         head_load;
+  logic         head_clk;
+  logic [127:0] head;
+  logic         next_valid;
+  logic         next_load;
+  logic         next_clk;
+  logic [127:0] next;
 
   logic [3:0]   op;
   logic [2:0]   bank;
@@ -88,33 +96,59 @@ module vcu_hp_req
   logic [7:0]   alloc_failed;
 
   // Buffer two requests behind a registered ready
+  // The second register is only filled while the head waits, so the head is always the older.
   assign push = hp_req_valid && hp_req_ready;
 
-  vcu_fifo #(
-    .WIDTH (128),
-    .DEPTH (2)
-  ) u_buffer (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .test_se    (test_se),
-    .push       (push),
-    .push_data  (hp_req_data),
-    .pop        (pop),
-    .head_valid (head_valid),
-    .head_data  (head),
-    .full       (),
-    .count      (buffer_count)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      next_valid <= 1'b0;
+    end else begin
+      head_valid <= (head_valid && !pop) || next_valid || push;
+      next_valid <= next_valid ? !pop || push : push && head_valid && !pop;
+    end
+  end
+
+  assign head_load = push && (!head_valid || (pop && !next_valid));
+  assign next_load = push && !head_load;
+
+  vcu_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load || (pop && next_valid) || !rst_n),
+    .test_enable (test_se),
+    .gated_clk   (head_clk)
   );
 
-  assign count_next = buffer_count + 2'(push) - 2'(pop);
+  always_ff @(posedge head_clk) begin
+    head <= head_load ? hp_req_data : next;
+  end
+
+  vcu_clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (next_load || !rst_n),
+    .test_enable (test_se),
+    .gated_clk   (next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    next <= hp_req_data;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hp_req_ready <= 1'b0;
     end else begin
-      hp_req_ready <= !hold && (count_next != 2'd2);
+      hp_req_ready <= !hold && !(next_valid ? !pop || push : push && head_valid && !pop);
     end
   end
+
+  // Report allocations not yet in the pending map, so responses to them wait
+  assign waiting_valid[0] = head_valid && (head[127:124] == OP_ALLOC);
+  assign waiting_entry[0] = head[123:116];
+  assign waiting_valid[1] = next_valid && (next[127:124] == OP_ALLOC);
+  assign waiting_entry[1] = next[123:116];
+  assign waiting_valid[2] = alloc_held;
+  assign waiting_entry[2] = alloc_entry;
 
   // Decode the head
   assign op        = head[127:124];

@@ -15,6 +15,10 @@ module vcu_link_intake (
   output logic         slot_want,
   input  logic         slot_ok,
 
+  // allocations accepted at the home pipeline port and not yet in the pending map
+  input  logic [2:0]      alloc_waiting,
+  input  logic [2:0][7:0] alloc_entry,
+
   // intake stage, acted on in the cycle after edge L
   output logic         rsp_valid,
   output logic [7:0]   rsp_entry,
@@ -39,6 +43,7 @@ module vcu_link_intake (
   logic         head_valid;
   logic [127:0] head_data;
   logic         head_response;
+  logic         head_blocked;
   logic         pop;
 
   logic         stage_valid;
@@ -78,8 +83,13 @@ module vcu_link_intake (
   );
 
   // Move the head into the intake stage; a response waits for a response queue slot
+  // A response also waits for an allocation of its entry that the home pipeline port has
+  // accepted, so it never finds its bit still clear and is dropped.
   assign head_response = (head_data[127:124] == TYPE_RESPONSE);
-  assign slot_want     = head_valid && head_response;
+  assign head_blocked  = (alloc_waiting[0] && alloc_entry[0] == head_data[123:116])
+                      || (alloc_waiting[1] && alloc_entry[1] == head_data[123:116])
+                      || (alloc_waiting[2] && alloc_entry[2] == head_data[123:116]);
+  assign slot_want     = head_valid && head_response && !head_blocked;
   assign pop           = head_valid && (!head_response || slot_ok);
 
   always_ff @(posedge clk) begin
