@@ -53,16 +53,17 @@ module vcu_rsp_queue (
   logic             fwd_drop;
   logic             pop_q;
 
-  logic [3:0]       write_ptr;
-  logic [3:0]       read_ptr;
-  logic [4:0]       count;
+  logic [4:0]       write_ptr;
+  logic [4:0]       read_ptr;
+  logic             empty;
   logic             pop;
 
   logic [1:0]       synth_total;
   logic [3:0]       offset_walk1;
   logic [3:0]       offset_alloc;
   logic [3:0]       offset_fwd;
-  logic [3:0]       write_base;
+  logic [4:0]       write_base;
+  logic [4:0]       write_after;
 
   logic [127:0]     walk_word [2];
   logic [127:0]     alloc_word;
@@ -112,7 +113,8 @@ module vcu_rsp_queue (
   assign offset_alloc = 4'(walk_valid[0]) + 4'(walk_valid[1]);
   assign offset_fwd   = offset_alloc + 4'(alloc_valid);
   assign synth_total  = 2'(walk_valid[0]) + 2'(walk_valid[1]) + 2'(alloc_valid);
-  assign write_base   = write_ptr + offset_fwd;
+  assign write_base   = write_ptr + 5'(offset_fwd);
+  assign write_after  = write_ptr + 5'(offset_fwd) + 5'd1;
 
   for (genvar e = 0; e < 16; e++) begin : g_entry
     logic [3:0] place;
@@ -121,7 +123,7 @@ module vcu_rsp_queue (
     logic       take_alloc;
     logic       take_fwd;
 
-    assign place      = 4'(e) - write_ptr;
+    assign place      = 4'(e) - write_ptr[3:0];
     assign take_walk0 = walk_valid[0] && (place == 4'd0);
     assign take_walk1 = walk_valid[1] && (place == offset_walk1);
     assign take_alloc = alloc_valid && (place == offset_alloc);
@@ -152,17 +154,17 @@ module vcu_rsp_queue (
   end
 
   // Advance pointers
-  assign pop = (count != 5'd0) && (!hp_rsp_valid || hp_rsp_ready);
+  // The late forwarding decision only selects between two pointer values made ahead of it.
+  assign empty = (write_ptr == read_ptr);
+  assign pop   = !empty && (!hp_rsp_valid || hp_rsp_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_ptr <= 4'd0;
-      read_ptr  <= 4'd0;
-      count     <= 5'd0;
+      write_ptr <= 5'd0;
+      read_ptr  <= 5'd0;
     end else begin
-      write_ptr <= fwd_valid ? write_base + 4'd1 : write_base;
-      read_ptr  <= read_ptr + 4'(pop);
-      count     <= count + 5'(synth_total) + 5'(fwd_valid) - 5'(pop);
+      write_ptr <= fwd_valid ? write_after : write_base;
+      read_ptr  <= read_ptr + 5'(pop);
     end
   end
 
@@ -177,11 +179,11 @@ module vcu_rsp_queue (
 
   always_ff @(posedge clk) begin
     if (pop) begin
-      hp_rsp_data <= entry[read_ptr];
+      hp_rsp_data <= entry[read_ptr[3:0]];
     end
   end
 
   assign synth_count = synth_total;
-  assign busy        = (count != 5'd0) || hp_rsp_valid;
+  assign busy        = !empty || hp_rsp_valid;
 
 endmodule
