@@ -12,6 +12,7 @@ LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 include tools/tools.mk
 -include model/model.mk
 -include tb/tb.mk
+-include scripts/netlist/netlist.mk
 
 export TMPDIR := /tmp
 
