@@ -36,9 +36,9 @@ def main():
     for path in args.design + args.files:
         if not os.path.isfile(path):
             fail(f"missing {path}")
+    sources = args.design[0] if len(args.design) == 1 else f"{len(args.design)} RTL files"
     print(f"{tag.lower()}: design {' '.join(args.design)}")
     os.makedirs(args.work, exist_ok=True)
-    sources = args.design
 
     # Work on a copy of a netlist, since the layout flow may write it again meanwhile
     if args.snapshot:
@@ -89,8 +89,8 @@ def main():
               f"in {time.time() - start:.0f} s")
 
     if failed:
-        fail(f"{', '.join(failed)} on {' '.join(sources)}")
-    print(f"{tag.lower()}: PASS, {len(runs)} runs on {' '.join(sources)}")
+        fail(f"{', '.join(failed)} on {sources}")
+    print(f"{tag.lower()}: PASS, {len(runs)} runs on {sources}")
 
 
 if __name__ == "__main__":
