@@ -13,5 +13,6 @@ built as one flat block on ASAP7 at 1.0 GHz.
    model
    testbench
    models
+   netlist_checks
    design_review
    integration
