@@ -4,6 +4,7 @@
 # the south gap holds the poison queue
 set ::vcu_lane_channel 18.36
 set ::vcu_tracker_channel 20.0
+set ::vcu_tracker_gap 1.08
 set ::vcu_poison_gap 24.0
 set ::vcu_row_halo 2.0
 set ::vcu_min_row 14.0
@@ -108,10 +109,13 @@ proc vcu_macro_plan {} {
   # Stack the trackers in the north-west, pins east onto their channel
   set tracker_w [vcu_um [[[lindex $trackers 0] getMaster] getWidth]]
   set tracker_x [vcu_snap_down [expr {$::vcu_north_row_x - $::vcu_tracker_channel - $tracker_w}] $site_w $core_lx]
-  set y $core_uy
+  # Leave a gap between them, since a pin on the edge where two macros meet cannot be reached
+  # Start a row below the core's top, since place_macro moves a macro onto the track grid, up by as much as 36 nm
+  set y [expr {$core_uy - $row_h}]
   foreach tracker $trackers {
     set y [vcu_snap_down [expr {$y - [vcu_um [[$tracker getMaster] getHeight]]}] $row_h $core_ly]
     lappend plan [list $tracker $tracker_x $y MY]
+    set y [expr {$y - $::vcu_tracker_gap}]
   }
   return $plan
 }
