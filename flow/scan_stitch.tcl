@@ -219,3 +219,6 @@ foreach chain $chains {
   puts "Scan chain $index: [llength $chain] flops, [[lindex $chain 0] getName] to [[lindex $chain end] getName]"
   incr index
 }
+
+# Tie the new buffers to the supplies
+global_connect
