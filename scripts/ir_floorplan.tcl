@@ -1,7 +1,7 @@
 # Floorplan IR drop at 1.25 times the estimated peak power
 
 # Reads the first placed database, whose grid is the floorplan's, gives every instance an estimated
-# power and feeds each supply at its bump pins only. Environment: VCU_PEAK_MW (peak power estimate),
+# power and feeds each supply at its bumps only. Environment: VCU_PEAK_MW (peak power estimate),
 # VCU_IR_OUT (folder for reports), and the flow's own variables.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_3_place_gp.odb 2_floorplan.sdc
@@ -45,22 +45,21 @@ foreach inst [$block getInsts] {
   set_pdnsim_inst_power -inst [$inst getName] -power [expr {$mw * $factor * 1e-3}] -corner $corner
 }
 
-# Write each net's bump pins as its only sources
+# Write each net's bumps as its only sources, one point at each bump's centre on its landing
+source [file join [file dirname [info script]] .. flow geometry.tcl]
+source [file join [file dirname [info script]] .. flow bumps.tcl]
 proc write_sources {net_name file volts} {
   set handle [open $file w]
   set count 0
-  foreach bterm [[[ord::get_db_block] findNet $net_name] getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      set box [$bpin getBBox]
-      set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-      set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-      puts $handle "$x, $y, 1.6, $volts"
-      incr count
-    }
+  foreach bump [vcu_bumps] {
+    lassign $bump bump_net x y
+    if {$bump_net ne $net_name} continue
+    puts $handle "$x, $y, 1.6, $volts"
+    incr count
   }
   close $handle
   if {!$count} {
-    error "$net_name has no bump pins"
+    error "$net_name has no bumps"
   }
   puts "ir: $count $net_name sources"
 }
