@@ -1,6 +1,7 @@
 # BOLIDE-VCU constraints
 
-# The mode file sets vcu_mode (func, shift, mbist or flow) before it sources this one.
+# The mode file sets vcu_mode (func, shift, mbist or flow) before it sources this one, and the
+# views file also sets vcu_views.
 # Times are in ps and capacitances in fF, the units of the ASAP7 libraries.
 source /opt/signoff/sdc.tcl
 
@@ -49,8 +50,12 @@ if {$vcu_mode eq "func"} {
 }
 
 # Port drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk_core clk_apb}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+# The timing views leave the drivers out, since a timing model counts the clock port's driver
+# into every arc and the parent brings its own.
+if {![info exists vcu_views]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk_core clk_apb}]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+}
 set_load 10 [all_outputs]
 
 set core_io [at_mean_arrival clk_core]

@@ -2,7 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(VCU_STAGE_ODB) $::env(VCU_STAGE_SDC)
-estimate_parasitics -placement
+estimate_parasitics -$::env(VCU_PARASITICS)
 set out $::env(VCU_REPORT)
 
 # Worst and total slack at both corners, then the worst setup paths at the slow one
