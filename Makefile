@@ -40,8 +40,8 @@ FLOORPLAN_SCRIPTS := flow/config.mk flow/geometry.tcl flow/pins.tcl flow/macros.
                      flow/taps.tcl flow/pdn.tcl flow/bumps.tcl flow/bump_pins.tcl
 SIGNOFF_CONFIG := signoff/bolide_vcu.toml
 
-.PHONY: all synth floorplan place place-global cts route eco final views ci-flow early equiv \
-        floorplan-check ir-floorplan signoff clean-flow
+.PHONY: all synth floorplan place place-global cts grt route eco final views ci-flow early equiv \
+        floorplan-check ir-floorplan signoff clean-flow bump-sources bump-sources-check
 
 all: final
 
@@ -73,11 +73,18 @@ place: place-global
 	         $(MAKE) --no-print-directory stage-timing STAGE_NAME=3_place'
 
 cts: place
-	@$(STAGE) $(STAMPS)/cts.sha $(STAMPS)/place.sha flow/cts_pre.tcl flow/cts_post.tcl -- \
+	@$(STAGE) $(STAMPS)/cts.sha $(STAMPS)/place.sha flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl -- \
 	  sh -c '$(ORFS) do-cts && $(MAKE) --no-print-directory stage-timing STAGE_NAME=4_cts'
 
-route: cts
-	@$(STAGE) $(STAMPS)/route.sha $(STAMPS)/cts.sha -- $(ORFS) do-route
+# Global route with repair at both corners, judged before detailed routing
+grt: cts
+	@$(STAGE) $(STAMPS)/grt.sha $(STAMPS)/cts.sha -- \
+	  sh -c '$(ORFS) do-5_1_grt && \
+	         $(MAKE) --no-print-directory stage-timing STAGE_NAME=5_1_grt VCU_PARASITICS=global_routing'
+
+route: grt
+	@$(STAGE) $(STAMPS)/route.sha $(STAMPS)/grt.sha -- \
+	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 eco: route
 	@$(STAGE) $(STAMPS)/eco.sha $(STAMPS)/route.sha flow/eco.tcl $(wildcard flow/eco/*.tcl) -- \
@@ -87,9 +94,20 @@ final: eco
 	@$(STAGE) $(STAMPS)/final.sha $(STAMPS)/eco.sha flow/layer_rc.tcl -- \
 	  sh -c '$(ORFS) do-final do-gds && $(MAKE) --no-print-directory stage-def STAGE_NAME=6_final STAGE_SDC=6_final.sdc'
 
+# Hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := slow fast
 views: final
-	@$(STAGE) $(STAMPS)/views.sha $(STAMPS)/final.sha flow/views.tcl constraints/func.sdc -- \
+	@$(STAGE) $(STAMPS)/views.sha $(STAMPS)/final.sha flow/views.tcl constraints/views.sdc constraints/bolide_vcu.sdc -- \
 	  $(MAKE) --no-print-directory do-views
+
+do-views:
+	rm -rf $(VIEWS)
+	for corner in $(VIEW_CORNERS); do \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner \
+	    VCU_VIEW_CORNER=$$corner VCU_VIEWS=$(abspath $(VIEWS)) VCU_VIEWS_SDC=$(abspath constraints/views.sdc) || exit 1; \
+	done
+	ls $(VIEWS)
 
 # DEF and timing of a saved stage
 STAGE_SDC ?= $(STAGE_NAME).sdc
@@ -97,13 +115,22 @@ stage-def:
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/write_def.tcl) RUN_LOG_NAME_STEM=$(STAGE_NAME)_def \
 	  VCU_STAGE_ODB=$(STAGE_NAME).odb VCU_STAGE_SDC=$(STAGE_SDC) VCU_DEF=$(abspath $(BUILD))/$(STAGE_NAME).def
 
+VCU_PARASITICS ?= placement
 stage-timing:
 	mkdir -p $(REPORTS)
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/report_timing.tcl) RUN_LOG_NAME_STEM=$(STAGE_NAME)_timing \
-	  VCU_STAGE_ODB=$(STAGE_NAME).odb VCU_STAGE_SDC=$(STAGE_SDC) VCU_REPORT=$(abspath $(REPORTS))/$(STAGE_NAME)
+	  VCU_STAGE_ODB=$(STAGE_NAME).odb VCU_STAGE_SDC=$(STAGE_SDC) VCU_REPORT=$(abspath $(REPORTS))/$(STAGE_NAME) \
+	  VCU_PARASITICS=$(VCU_PARASITICS)
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# Bump feed points of sign-off's IR check, written from the floorplan and checked in CI
+bump-sources: floorplan
+	python3 scripts/bump_sources.py $(BUILD)/2_floorplan.def $(SIGNOFF_CONFIG) --write
+
+bump-sources-check: floorplan
+	python3 scripts/bump_sources.py $(BUILD)/2_floorplan.def $(SIGNOFF_CONFIG)
 
 # Layout picture, for runs/ and the README
 IMAGE_DEF ?= $(BUILD)/3_place.def
@@ -139,19 +166,48 @@ ir-floorplan: place-global
 # Equivalence of the placed netlist with the RTL
 EQUIV_LIBS := $(filter-out %FAKE.lib,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_LVT_SS_*.lib* $(LIB_DIR)/asap7sc7p5t_*_SLVT_SS_*.lib*)) \
               $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_128x64.lib
-equiv: place-global
+equiv-netlist: place-global
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/write_netlist.tcl) RUN_LOG_NAME_STEM=3_3_place_gp_netlist \
 	  VCU_STAGE_ODB=3_3_place_gp.odb VCU_STAGE_SDC=2_floorplan.sdc VCU_VERILOG=$(abspath $(BUILD))/3_3_place_gp.v
+
+equiv: equiv-netlist
 	$(call equiv_check,$(BUILD)/equiv,$(BUILD)/3_3_place_gp.v,$(SYNTH_DIR)/stages)
 
+# The equivalence check on a netlist with one gate changed, which it must refuse
+equiv-case: equiv-netlist
+	sed -f tests/cases/equiv_and_to_or.sed $(BUILD)/3_3_place_gp.v > $(BUILD)/equiv_case.v
+	@if $(call equiv_check,$(BUILD)/equiv_case,$(BUILD)/equiv_case.v,$(SYNTH_DIR)/stages); then \
+	  echo "equivalence case: passed a changed netlist"; exit 1; \
+	else \
+	  echo "equivalence case: caught"; \
+	fi
+
 # Flow checks: unconstrained endpoints, legal macros, connected supplies, constraints that match nothing
+FLOW_CHECK = $(ORFS) run RUN_SCRIPT=$(abspath flow/ci_checks.tcl) VCU_REPORT=$(abspath $(REPORTS))/ci
 flow-checks: place-global
 	mkdir -p $(REPORTS)
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/ci_checks.tcl) RUN_LOG_NAME_STEM=ci_checks \
-	  VCU_REPORT=$(abspath $(REPORTS))/ci 2>&1 | grep "^flow check"; test $${PIPESTATUS[0]} -eq 0
-	@if grep -hE "STA-[0-9]+.*(not found|matches nothing|no match)" $(ORFS_WORK)/logs/asap7/$(DESIGN_TOP)/base/1_synth.log; then \
-	  echo "flow check sdc_matches             FAIL"; exit 1; \
-	else echo "flow check sdc_matches             PASS  every SDC name matched"; fi
+	$(FLOW_CHECK) RUN_LOG_NAME_STEM=ci_checks VCU_SOURCE_SDC=$(RESULTS)/1_2_yosys.sdc 2>&1 | grep "^flow check"; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+# Each failure condition of the flow checks on its own bad input: item, damage script, constraints
+FLOW_CASES := unconstrained_endpoints,tests/cases/flow_unconstrained_output.tcl,$(RESULTS)/1_2_yosys.sdc \
+              macros,tests/cases/flow_macro_overlap.tcl,$(RESULTS)/1_2_yosys.sdc \
+              supply_pins,tests/cases/flow_supply_pin_open.tcl,$(RESULTS)/1_2_yosys.sdc \
+              sdc_matches,,$(abspath tests/cases/flow_sdc_unmatched.sdc)
+flow-check-cases: place-global
+	mkdir -p $(REPORTS)
+	@for entry in $(FLOW_CASES); do \
+	  IFS=, read item case sdc <<< "$$entry"; \
+	  log=$(REPORTS)/ci_case_$$item.log; \
+	  if $(FLOW_CHECK)_case RUN_LOG_NAME_STEM=ci_case_$$item VCU_CASE=$${case:+$(CURDIR)/$$case} \
+	       VCU_SOURCE_SDC=$$sdc > $$log 2>&1; then \
+	    echo "flow check case $$item: passed a bad input"; exit 1; \
+	  elif grep -q "^flow check $$item .*FAIL" $$log; then \
+	    echo "flow check case $$item: caught"; \
+	  else \
+	    tail -5 $$log; echo "flow check case $$item: failed without the expected item"; exit 1; \
+	  fi; \
+	done
 
 # Sign-off's early checks on the placed DEF
 early: place-global
@@ -160,10 +216,12 @@ early: place-global
 # The CI path: synthesis through global placement, then its checks
 ci-flow: place-global
 	$(MAKE) --no-print-directory flow-checks
-	$(MAKE) --no-print-directory equiv
-	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory flow-check-cases
+	$(MAKE) --no-print-directory bump-sources-check
 	$(MAKE) --no-print-directory floorplan-check
 	$(MAKE) --no-print-directory floorplan-check-case
+	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory equiv
 
 # The whole sign-off, from the routed and merged layout
 signoff: views
