@@ -144,6 +144,7 @@ module bolide_vcu_tb;
   bit channels_up_once = 1'b0;
   bit in_reset = 1'b1;
   bit bist_running = 1'b0;
+  realtime core_release_ns = 0.0;
 
   // observed events
   longint last_failure_cycle [8];
@@ -264,7 +265,10 @@ module bolide_vcu_tb;
 
     // link messages
     if (link_valid === 1'b1) begin
-      if (link_data[127:124] == 4'h2) last_failure_cycle[int'(link_data[115:113])] = cycle;
+      if (link_data[127:124] == 4'h2) begin
+        last_failure_cycle[int'(link_data[115:113])] = cycle;
+        if (!model.mask[int'(link_data[115:113])]) stim.sweep_cycles_known = 1'b0;
+      end
       model.link_message(link_data);
     end
 
@@ -387,14 +391,80 @@ module bolide_vcu_tb;
   endtask
 
   task automatic core_reset_pulse(int low_cycles);
-        $display("[%0d] phase: core reset for %0d cycles", cycle, low_cycles);
+    $display("[%0d] phase: core reset for %0d cycles", cycle, low_cycles);
     @(negedge clk_core);
     rst_core_n = 1'b0;
     in_reset = 1'b1;
     repeat (low_cycles) @(negedge clk_core);
+
+    // release just after an APB rising edge, so the next setup phase meets the first edge after it
+    @(posedge clk_apb);
+    @(negedge clk_core);
     rst_core_n = 1'b1;
+    core_release_ns = $realtime;
     core_reset_expectations();
+    accesses_after_core_reset();
   endtask
+
+  // access made in the first APB cycle after rst_core_n rises; the crossing may refuse it for four cycles
+  task automatic access_after_core_reset(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                                         output logic [31:0] rdata, output bit done);
+    bit error;
+    int cycles;
+    bit completed;
+    int ticket;
+    done = 1'b0;
+    for (int tries = 0; tries < 8 && !done; tries++) begin
+      ticket = u_apb.finished;
+      apb_job(write, address, wdata, 0, 0, rdata, error, cycles, completed);
+      if (!completed) begin
+        report($sformatf("access to %h after the core reset cut short", address));
+        return;
+      end
+      if (!error) begin
+        done = 1'b1;
+      end else if (u_apb.result_setup[ticket] - core_release_ns > 4.0 * apb_period_ns) begin
+        report($sformatf("access to %h %0.1f ns after the core reset ends with PSLVERR", address,
+                         u_apb.result_setup[ticket] - core_release_ns));
+        return;
+      end else begin
+        if (!write && rdata !== '0) report($sformatf("refused read of %h after the core reset returns %h", address, rdata));
+        $display("[%0d] access to %h %0.1f ns after the core reset refused, retried", cycle, address,
+                 u_apb.result_setup[ticket] - core_release_ns);
+      end
+    end
+    if (!done) report($sformatf("access to %h after the core reset refused %0d times", address, 8));
+  endtask
+
+  // STATUS during the initialization sweep, then a write whose effect the next register check sees
+  task automatic accesses_after_core_reset();
+    logic [31:0] data;
+    bit done;
+    access_after_core_reset(1'b0, REG_STATUS, '0, data, done);
+    if (done) begin
+      $display("[%0d] STATUS after the core reset: %h", cycle, data);
+      if (data[3:0] != 4'b0001) report($sformatf("STATUS reads %h during the initialization sweep, expected init_busy alone", data));
+    end
+    access_after_core_reset(1'b0, REG_INJECT, '0, data, done);
+    if (done && (data & 32'h0007_3f3f) != 0) report($sformatf("INJECT reads %h after the core reset", data));
+    access_after_core_reset(1'b1, REG_INJECT, 32'h0003_1f21, data, done);
+    if (done) model.inject = 32'h0003_1f21;
+  endtask
+
+  // software clears a socket only when none of its messages can still arrive
+  function automatic void check_clear_drained(logic [7:0] sockets);
+    for (int s = 0; s < SOCKETS; s++) begin
+      if (!sockets[s]) continue;
+      foreach (link_queue[i]) begin
+        if (link_queue[i][127:124] == 4'h1 && int'(link_queue[i][115:113]) == s) begin
+          report($sformatf("bench clears socket %0d with a response of it still queued", s));
+        end
+      end
+      foreach (stim.scheduled[i]) begin
+        if (stim.scheduled[i].socket == s) report($sformatf("bench clears socket %0d with a response of it scheduled", s));
+      end
+    end
+  endfunction
 
   // what a core reset clears on the bench's side
   function automatic void core_reset_expectations();
@@ -406,6 +476,8 @@ module bolide_vcu_tb;
     stim.bist_fail_expected = 1'b0;
     stim.bist_failing_expected = '0;
     stim.bist_background = '0;
+    stim.sweep_cycles_expected = 0;
+    stim.sweep_cycles_known = 1'b1;
   endfunction
 
   // register access through the APB master's job queue
@@ -439,11 +511,15 @@ module bolide_vcu_tb;
         logic [31:0] unused;
     bit error;
     if (address == REG_FAIL_SET) begin
+      if ((data[7:0] & ~model.mask) != 0) stim.sweep_cycles_known = 1'b0;
       for (int s = 0; s < SOCKETS; s++) begin
         if (data[s]) model.fail_socket(s);
       end
     end
-    if (address == REG_FAIL_CLR) model.clearing = data[7:0] & model.mask;
+    if (address == REG_FAIL_CLR) begin
+      check_clear_drained(data[7:0]);
+      model.clearing = data[7:0] & model.mask;
+    end
     apb_access(1'b1, address, data, unused, error);
     if (error) report($sformatf("write of %h to %h ends with PSLVERR", data, address));
     if (address == REG_FAIL_CLR && !error) begin
@@ -546,7 +622,8 @@ module bolide_vcu_tb;
     if (u_link.credits != 16) report($sformatf("link holds %0d credits at the end, expected 16", u_link.credits));
     model.final_check();
     if (errors == 0) begin
-      $display("[%0d] BENCH PASS %s", cycle, test_name);
+      $display("[%0d] test %s ends with no mismatch", cycle, test_name);
+      $display("BENCH PASS");
     end else begin
       $display("[%0d] %0d mismatches, first: %s", cycle, errors, first_error);
       $display("BENCH FAIL %s: %s", test_name, first_error);
@@ -581,23 +658,29 @@ module bolide_vcu_tb;
     $display("[%0d] phase: clean sweep from a failure message", cycle);
     fail_now(3);
     stim.expected_sweeps++;
+    reg_expect(REG_STATUS, 32'h0000_0802, 32'h0000_ff0f, "STATUS during the walk");
     core_cycles(400);
     wait_walk_done(100);
     reg_value(REG_SWEEP_CYCLES, data);
     $display("FIGURE sweep_clean_cycles %0d", data[15:0]);
     if (data[15:0] > 256) report($sformatf("clean sweep took %0d cycles, goal 256", data[15:0]));
     if (data[15:0] < 256) report($sformatf("clean sweep read for only %0d cycles, fewer than 256 indices", data[15:0]));
+    stim.sweep_cycles_expected = 256;
+    stim.sweep_cycles_known = 1'b1;
     check_registers("after the clean sweep");
 
     // start a second walk from FAIL_SET
     $display("[%0d] phase: clean sweep from FAIL_SET", cycle);
     reg_write(REG_FAIL_SET, 32'h20);
     stim.expected_sweeps++;
+    reg_expect(REG_STATUS, 32'h0000_2802, 32'h0000_ff0f, "STATUS during the walk from FAIL_SET");
     core_cycles(400);
     wait_walk_done(100);
     reg_value(REG_SWEEP_CYCLES, data);
     $display("[%0d] second clean sweep took %0d cycles", cycle, data[15:0]);
     if (data[15:0] != 256) report($sformatf("second clean sweep took %0d cycles, expected 256", data[15:0]));
+    stim.sweep_cycles_expected = 256;
+    stim.sweep_cycles_known = 1'b1;
 
     // a socket already in the mask starts no walk
     fail_now(5);
@@ -607,6 +690,48 @@ module bolide_vcu_tb;
     // clear both sockets
     reg_write(REG_FAIL_CLR, 32'h28);
     check_registers("after FAIL_CLR");
+
+    test_stale_after_clear();
+  endtask
+
+  // a late response of a failed socket is dropped, and only then is the socket cleared and snooped again
+  task automatic test_stale_after_clear();
+    logic [31:0] data;
+    int entries [4] = '{5, 77, 133, 250};
+    $display("[%0d] phase: late responses of a failed socket before its clear", cycle);
+    foreach (entries[k]) stim.push_allocation(entries[k], k % 2 == 0 ? 8'h04 : 8'h44);
+    wait_hp_empty(100);
+    core_cycles(20);
+    stim.auto_respond = 1'b1;
+    stim.respond_sockets = 8'h40;
+    stim.respond_all(8'h40);
+    fail_now(2);
+    stim.expected_sweeps++;
+    core_cycles(200);
+
+    // the responses that socket 2 sent before it failed arrive after the walk has answered for it
+    foreach (entries[k]) link_queue.push_back(link_response(entries[k], 2, stim.random_payload()));
+    wait_link_empty(200);
+    wait_walk_done(100);
+    wait_pairs(1000);
+    foreach (entries[k]) begin
+      if (model.trk_kind[entries[k]][2] != 2) report($sformatf("entry %0d socket 2 answered by kind %0d, expected the walk",
+                                                         entries[k], model.trk_kind[entries[k]][2]));
+    end
+    reg_expect(REG_CNT_RSP_DROPPED, 32'd4, 32'hffff, "CNT_RSP_DROPPED after the late responses");
+
+    // clear socket 2 once nothing of it can arrive, then snoop it again
+    reg_write(REG_FAIL_CLR, 32'h04);
+    foreach (entries[k]) stim.push_allocation(entries[k], 8'h04);
+    stim.respond_sockets = 8'hff;
+    wait_hp_empty(100);
+    wait_pairs(1000);
+    foreach (entries[k]) begin
+      if (model.trk_kind[entries[k]][2] != 1) report($sformatf("entry %0d: new snoop of socket 2 answered by kind %0d after its clear",
+                                                         entries[k], model.trk_kind[entries[k]][2]));
+    end
+    stim.auto_respond = 1'b0;
+    check_registers("after the late responses and the clear");
   endtask
 
   // sweep in which every entry hits
@@ -816,6 +941,157 @@ module bolide_vcu_tb;
     u_hp.ready_percent = 100;
     stim.respond_all(8'h20);
     wait_pairs(2000);
+    reg_write(REG_FAIL_CLR, 32'h02);
+
+    test_response_lead();
+    test_race_priority();
+    test_order_one_entry();
+  endtask
+
+  // responses that reach link_valid exactly eight cycles after their allocation's transfer
+  task automatic test_response_lead();
+    int exact_before;
+    int forwarded_before;
+    int sent;
+    $display("[%0d] phase: responses eight cycles after their allocation", cycle);
+    stim.auto_respond = 1'b1;
+    stim.respond_sockets = 8'hc0;
+    stim.respond_min = RESPONSE_LEAD - 1;
+    stim.respond_max = RESPONSE_LEAD - 1;
+    exact_before = model.count_lead_exact;
+    forwarded_before = model.count_forwarded;
+    sent = 0;
+    for (int k = 0; k < 16; k++) begin
+      stim.push_allocation((k % 2) * 128 + 60 + k, k % 3 == 0 ? 8'h80 : 8'h40);
+      sent++;
+      core_cycles(4);
+    end
+    wait_hp_empty(200);
+    wait_pairs(500);
+
+    // the same while a walk reads the tracker and the allocations also name the failed socket
+    for (int e = 0; e < 50; e += 7) stim.push_allocation(e, 8'h01);
+    wait_hp_empty(200);
+    core_cycles(20);
+    fail_now(0);
+    stim.expected_sweeps++;
+    for (int k = 0; k < 16; k++) begin
+      stim.push_allocation((k % 2) * 128 + 100 + k, k % 2 == 0 ? 8'h41 : 8'h80);
+      sent++;
+      core_cycles(4);
+    end
+    wait_hp_empty(200);
+    wait_walk_done(100);
+    wait_pairs(500);
+    $display("[%0d] %0d of %0d responses reached the link eight cycles after their allocation", cycle,
+             model.count_lead_exact - exact_before, sent);
+    if (model.count_lead_exact - exact_before < sent) report("not every directed response was sent at the eight-cycle lead");
+    if (model.count_forwarded - forwarded_before != sent) begin
+      report($sformatf("%0d of %0d responses sent at the eight-cycle lead were forwarded", model.count_forwarded - forwarded_before, sent));
+    end
+    reg_write(REG_FAIL_CLR, 32'h01);
+    stim.respond_min = 8;
+    stim.respond_max = 24;
+    stim.respond_sockets = 8'hff;
+    stim.auto_respond = 1'b0;
+  endtask
+
+  // one response timed at each offset around the walk's read of its record, with a second failed socket pending
+  task automatic test_race_priority();
+    string pattern [2];
+    int forwarded [2];
+    int walked [2];
+    $display("[%0d] phase: race priority around the read of one record", cycle);
+    pattern[0] = "";
+    pattern[1] = "";
+    forwarded = '{0, 0};
+    walked = '{0, 0};
+    for (int offset = -6; offset <= 6; offset++) begin
+      longint base;
+      int first_forward;
+      int first_walk;
+      stim.push_allocation(40, 8'h06);
+      stim.push_allocation(169, 8'h02);
+      wait_hp_empty(100);
+      core_cycles(20);
+      log_events = 1'b1;
+      response_log.delete();
+      response_log_cycle.delete();
+
+      // socket 2 then socket 1 fail; socket 1's responses meet the reads of records 40 and 41
+      base = now_cycle();
+      stim.send_failure(2);
+      stim.send_failure(1);
+      for (int n = 0; (last_failure_cycle[1] < base || last_failure_cycle[2] < base) && n < 100; n++) @(posedge clk_core);
+      base = last_failure_cycle[2];
+      while (now_cycle() < base + 44 + offset) @(posedge clk_core);
+      link_queue.push_back(link_response(40, 1, stim.random_payload()));
+      @(posedge clk_core);
+      link_queue.push_back(link_response(169, 1, stim.random_payload()));
+      stim.expected_sweeps++;
+      wait_link_empty(100);
+      wait_walk_done(100);
+      core_cycles(20);
+      log_events = 1'b0;
+
+      // record 40: forwarded before the walk's answer for socket 2 alone, or one walk answer for both
+      first_forward = -1;
+      first_walk = -1;
+      foreach (response_log[i]) begin
+        if (response_log[i][123:116] != 8'd40) continue;
+        if (response_log[i][127:124] == 4'h1 && first_forward < 0) first_forward = i;
+        if (response_log[i][127:124] == 4'h2 && first_walk < 0) first_walk = i;
+      end
+      if (model.trk_kind[40][1] == 1) begin
+        pattern[0] = {pattern[0], "F"};
+        forwarded[0]++;
+        if (first_walk >= 0 && first_walk < first_forward) report($sformatf("offset %0d: walk response of record 40 left before the forwarded one", offset));
+      end else begin
+        pattern[0] = {pattern[0], model.trk_kind[40][1] == 2 ? "W" : "?"};
+        if (model.trk_kind[40][1] == 2) walked[0]++;
+      end
+      if (model.trk_kind[40][2] != 2) report($sformatf("offset %0d: record 40 socket 2 answered by kind %0d", offset, model.trk_kind[40][2]));
+      pattern[1] = {pattern[1], model.trk_kind[169][1] == 1 ? "F" : model.trk_kind[169][1] == 2 ? "W" : "?"};
+      if (model.trk_kind[169][1] == 1) forwarded[1]++;
+      if (model.trk_kind[169][1] == 2) walked[1]++;
+      reg_write(REG_FAIL_CLR, 32'h06);
+    end
+    $display("[%0d] record 40 (sockets 1 and 2) offsets -6 to 6: %s (F forwarded, W walk)", cycle, pattern[0]);
+    $display("[%0d] record 41 of lane 1 (socket 1) offsets -6 to 6: %s", cycle, pattern[1]);
+    for (int lane = 0; lane < 2; lane++) begin
+      if (forwarded[lane] == 0 || walked[lane] == 0 || forwarded[lane] + walked[lane] != 13) begin
+        report($sformatf("lane %0d: race offsets did not straddle the read (%s)", lane, pattern[lane]));
+      end
+      for (int i = 1; i < pattern[lane].len(); i++) begin
+        if (pattern[lane][i - 1] == "W" && pattern[lane][i] == "F") report($sformatf("lane %0d: a later response won the race (%s)", lane, pattern[lane]));
+      end
+    end
+  endtask
+
+  // forwarded responses sent just before a failure leave ahead of the walk's answers for their entries
+  task automatic test_order_one_entry();
+    int checked_before;
+    $display("[%0d] phase: order of responses for one entry", cycle);
+    for (int k = 0; k < 6; k++) stim.push_allocation((k % 2) * 128 + k, 8'h28);
+    wait_hp_empty(100);
+    core_cycles(20);
+    checked_before = model.count_order_checked;
+    u_hp.ready_percent = 0;
+    core_cycles(4);
+    for (int k = 0; k < 6; k++) begin
+      link_queue.push_back(link_response((k % 2) * 128 + k, 5, stim.random_payload()));
+      if (k == 3) stim.send_failure(3);
+    end
+    stim.expected_sweeps++;
+    reg_expect(REG_STATUS, 32'h0000_0800, 32'h0000_ff08, "STATUS.idle with responses held");
+    core_cycles(60);
+    u_hp.ready_percent = 100;
+    wait_walk_done(100);
+    wait_pairs(500);
+    $display("[%0d] %0d forwarded responses checked ahead of their entry's walk answer", cycle,
+             model.count_order_checked - checked_before);
+    if (model.count_order_checked - checked_before < 4) report("fewer than four forwarded responses met the order check");
+    reg_write(REG_FAIL_CLR, 32'h08);
   endtask
 
   // allocations and directory writes next to a mask change
@@ -1088,21 +1364,16 @@ module bolide_vcu_tb;
     fork
       core_reset_pulse(12);
       begin
-        // access in the first APB cycle after the raw reset rises
-        for (int n = 0; rst_core_n !== 1'b0 && n < 1000; n++) #0.1;
-        for (int n = 0; rst_core_n !== 1'b1 && n < 1000; n++) #0.1;
-        apb_job(1'b0, REG_ID, '0, 0, 0, data, error, cycles, completed);
-        $display("[%0d] read of ID in the first APB cycle after the core reset: %h, PSLVERR %b", cycle, data, error);
-        if (!(error && data == 0) && !(!error && data == ID_VALUE)) begin
-          report($sformatf("read of ID after the core reset returns %h with PSLVERR %b", data, error));
-        end
+        // failure message as soon as the first credit returns, then a response to a snoop from before the reset
+        for (int n = 0; rst_core_n !== 1'b0 && n < 1000; n++) @(posedge clk_core);
+        for (int n = 0; link_rst_n !== 1'b0 && n < 1000; n++) @(posedge clk_core);
+        for (int n = 0; link_rst_n !== 1'b1 && n < 1000; n++) @(posedge clk_core);
+        @(negedge clk_core);
+        model.stale_sockets = 8'h40;
+        stim.send_failure(4);
+        if (stale_entry >= 0) link_queue.push_back(link_response(stale_entry, 6, stim.random_payload()));
       end
     join
-    for (int n = 0; link_rst_n !== 1'b1 && n < 100; n++) @(posedge clk_core);
-
-    // failure message as soon as the first credit returns, then a response to a snoop from before the reset
-    stim.send_failure(4);
-    if (stale_entry >= 0) link_queue.push_back(link_response(stale_entry, 6, stim.random_payload()));
     wait_ready(2000);
     core_cycles(4);
     if (last_failure_cycle[4] != u_link.first_credit_cycle + 1) begin
@@ -1147,6 +1418,7 @@ module bolide_vcu_tb;
     // core reset after an odd number of APB accesses, the last a write to FAIL_SET
     $display("[%0d] phase: core reset after an odd number of APB accesses", cycle);
     reg_write(REG_INJECT, 32'h0000_0305);
+    reg_write(REG_BIST_CTRL, 32'h0000_0050);
     reg_write(REG_VIRAL, 32'h0);
     if (u_apb.accesses % 2 == 1) reg_value(REG_ID, data);
     reg_write(REG_FAIL_SET, 32'h02);
@@ -1168,9 +1440,11 @@ module bolide_vcu_tb;
         in_reset = 1'b1;
         #20.0;
         rst_core_n = 1'b1;
+        core_release_ns = $realtime;
         core_reset_expectations();
       end
     join
+    accesses_after_core_reset();
     // a write that the core had carried out may end normally, and the reset undoes it
     $display("[%0d] write in flight at the core reset: PSLVERR %b after %0d cycles", cycle, error, cycles);
     if (!completed) report("write in flight when the core entered reset never ended");
@@ -1190,9 +1464,11 @@ module bolide_vcu_tb;
         in_reset = 1'b1;
         #6.0;
         rst_core_n = 1'b1;
+        core_release_ns = $realtime;
         core_reset_expectations();
       end
     join
+    accesses_after_core_reset();
     $display("[%0d] write made in a 6 ns core reset: PSLVERR %b after %0d cycles", cycle, error, cycles);
     if (!error) report("write made while the core was in reset did not end with PSLVERR");
     if (cycles > 8) report($sformatf("write made in a short core reset ended after %0d APB cycles", cycles));
@@ -1211,9 +1487,11 @@ module bolide_vcu_tb;
         in_reset = 1'b1;
         #6.0;
         rst_core_n = 1'b1;
+        core_release_ns = $realtime;
         core_reset_expectations();
       end
     join
+    accesses_after_core_reset();
     $display("[%0d] read during a 6 ns core reset: %h, PSLVERR %b after %0d cycles", cycle, data, error, cycles);
     if (!(error && data == 0) && !(!error && data == ID_VALUE)) begin
       report($sformatf("read during a 6 ns core reset returned %h with PSLVERR %b", data, error));
@@ -1223,6 +1501,8 @@ module bolide_vcu_tb;
     core_cycles(100);
     check_registers("after the 6 ns reset during a read");
   endtask
+
+  localparam logic [11:0] undefined_offsets [7] = '{12'h03c, 12'h044, 12'h058, 12'h0fc, 12'h40c, 12'h814, 12'hc40};
 
   // APB reset alone
   task automatic test_apb_reset();
@@ -1248,6 +1528,9 @@ module bolide_vcu_tb;
     reg_write(REG_INJECT, 32'h0003_0a05);
     reg_write(REG_INJECT, 32'h0000_2a15);
     reg_write_refused(REG_BIST_CTRL, 32'h0000_0070, "background 7");
+
+    // writes to undefined offsets, some of which alias a register in their low bits
+    foreach (undefined_offsets[k]) reg_write_refused(undefined_offsets[k], 32'hffff_ffff, "undefined offset");
     reg_write(REG_BIST_CTRL, 32'h0000_0060);
     link_queue.push_back(link_viral(1, stim.random_filler()));
     link_queue.push_back(link_viral(6, stim.random_filler()));
@@ -1281,8 +1564,6 @@ module bolide_vcu_tb;
     if (u_apb.accesses % 2 == 1) reg_value(REG_ID, data);
     reg_write(REG_INJECT, 32'h0005_0005);
     for (int n = 0; model.inject[18] && n < 1000; n++) @(posedge clk_core);
-    stim.corr_known = 1'b0;
-    stim.err_status_known = 4'b1110;
     apb_job(1'b0, REG_INJECT, '0, 4, 0, data, error, cycles, completed);
     $display("[%0d] read of INJECT in the first cycle after the APB reset: %h, PSLVERR %b", cycle, data, error);
     if (!completed || error) report("access in the first cycle after the APB reset did not complete normally");
@@ -1370,18 +1651,15 @@ module bolide_vcu_tb;
     reg_write(REG_ERR_STATUS, 32'h1);
     check_registers("after clearing dir_corr");
 
-    // uncorrectable words stay uncorrectable at the next walk
+    // uncorrectable words stay uncorrectable at the next walk, and corrected words that missed stay uncorrected
     $display("[%0d] phase: second walk", cycle);
-    stim.corr_known = 1'b0;
-    stim.err_status_known = 4'b1110;
     fail_now(6);
     stim.expected_sweeps++;
     core_cycles(400);
     wait_walk_done(100);
     wait_poison(1000);
     reg_value(REG_CNT_CORR, data);
-    $display("[%0d] CNT_CORR reads %0d after the second walk (%0d if corrected words are not written back)", cycle,
-             data[15:0], model.expect_corr);
+    $display("[%0d] CNT_CORR reads %0d after the second walk, expected %0d", cycle, data[15:0], model.expect_corr);
     check_registers("after the second walk");
 
     // fresh writes replace two uncorrectable words

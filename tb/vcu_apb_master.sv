@@ -34,6 +34,7 @@ module vcu_apb_master (
   bit result_error [int];
   int result_cycles [int];
   bit result_completed [int];
+  realtime result_setup [int];
 
   initial begin
     rst_n = 1'b0;
@@ -81,6 +82,7 @@ module vcu_apb_master (
       end
 
       // setup phase
+      result_setup[finished] = $realtime;
       psel = 1'b1;
       penable = 1'b0;
       pwrite = job.write;

@@ -41,9 +41,12 @@ module vcu_link_model (
   // send one message per cycle while a credit is held
   always @(negedge clk) begin
     valid <= 1'b0;
+    link_on_wire_valid = 1'b0;
     if (enabled && seen_reset && channel_rst_n === 1'b1 && credits > 0 && link_queue.size() > 0) begin
+      link_on_wire = link_queue.pop_front();
+      link_on_wire_valid = 1'b1;
       valid <= 1'b1;
-      data <= link_queue.pop_front();
+      data <= link_on_wire;
       credits--;
       sent++;
     end

@@ -14,6 +14,9 @@ package vcu_ref_pkg;
   // window around a mask change in which either outcome of a meeting is legal
   localparam int MASK_WINDOW = 16;
 
+  // fewest cycles from an allocation's transfer to a link response that answers it
+  localparam int RESPONSE_LEAD = 8;
+
   // register offsets
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_CONFIG = 12'h004;
@@ -104,6 +107,10 @@ package vcu_ref_pkg;
     return request;
   endfunction
 
+  function automatic int max_int(int a, int b);
+    return a > b ? a : b;
+  endfunction
+
   function automatic int popcount8(logic [7:0] value);
     int count;
     count = 0;
@@ -126,6 +133,10 @@ package vcu_ref_pkg;
 
   // messages waiting for the link and requests waiting for the home pipeline
   logic [127:0] link_queue [$];
+
+  // message that the link drives this cycle, until the next falling edge
+  logic [127:0] link_on_wire;
+  bit link_on_wire_valid = 1'b0;
   logic [127:0] hp_queue [$];
 
   function automatic void report(string text);
@@ -152,6 +163,7 @@ package vcu_ref_pkg;
     logic [7:0] mask;
     logic [7:0] clearing;
     logic [7:0] maybe_failed;
+    logic [7:0] stale_sockets;
     logic [7:0] reported_failed;
     longint fail_sent [SOCKETS];
     longint fail_seen [SOCKETS];
@@ -183,6 +195,7 @@ package vcu_ref_pkg;
     bit trk_alloc_answered [TRACKER_ENTRIES];
     longint trk_allocated [TRACKER_ENTRIES];
     logic [127:0] trk_link_data [TRACKER_ENTRIES][SOCKETS];
+    longint trk_link_cycle [TRACKER_ENTRIES][SOCKETS];
     int trk_last_kind [TRACKER_ENTRIES];
     int trk_kind [TRACKER_ENTRIES][SOCKETS];
 
@@ -195,6 +208,8 @@ package vcu_ref_pkg;
     int count_synth_alloc;
     int count_forwarded;
     int count_link_responses;
+    int count_lead_exact;
+    int count_order_checked;
     int expect_corr;
     int expect_uncorr;
     logic [3:0] err_status;
@@ -215,6 +230,7 @@ package vcu_ref_pkg;
       mask = '0;
       clearing = '0;
       maybe_failed = '0;
+      stale_sockets = '0;
       reported_failed = '0;
       viral = '0;
       for (int s = 0; s < SOCKETS; s++) begin
@@ -240,6 +256,8 @@ package vcu_ref_pkg;
       count_synth_alloc = 0;
       count_forwarded = 0;
       count_link_responses = 0;
+      count_lead_exact = 0;
+      count_order_checked = 0;
       expect_corr = 0;
       expect_uncorr = 0;
       err_status = '0;
@@ -362,8 +380,17 @@ package vcu_ref_pkg;
           count_link_responses++;
           if (trk_busy[entry] && trk_pending[entry][socket] && !trk_answered[entry][socket]
               && !trk_link_sent[entry][socket]) begin
+            if (cycle - trk_allocated[entry] < RESPONSE_LEAD) begin
+              error($sformatf("bench sent the response of entry %0d socket %0d %0d cycles after its allocation",
+                              entry, socket, cycle - trk_allocated[entry]));
+            end
+            if (cycle - trk_allocated[entry] == RESPONSE_LEAD) count_lead_exact++;
             trk_link_sent[entry][socket] = 1'b1;
             trk_link_data[entry][socket] = message;
+            trk_link_cycle[entry][socket] = cycle;
+          end else if (!mask[socket] && !stale_sockets[socket]) begin
+            error($sformatf("bench sent a response of live socket %0d to entry %0d, which does not wait for it",
+                            socket, entry));
           end
         end
         4'h2: fail_socket(socket);
@@ -502,6 +529,7 @@ package vcu_ref_pkg;
             error($sformatf("synthesized response for entry %0d has nonzero unused bits", entry));
           end
           if (response[127:124] == 4'h2) begin
+            check_order(entry, answered);
             if ((answered & ~trk_allow_walk[entry]) != 0) begin
               error($sformatf("walk answers entry %0d sockets %b, allowed %b", entry, answered, trk_allow_walk[entry]));
             end
@@ -523,6 +551,21 @@ package vcu_ref_pkg;
         default: error($sformatf("response of unknown kind %h", response[127:124]));
       endcase
       if (trk_busy[entry] && (trk_answered[entry] & trk_pending[entry]) == trk_pending[entry]) trk_busy[entry] = 0;
+    endfunction
+
+    // a forwarded response sent on the link before the failure that decided a walk response leaves first
+    function void check_order(int entry, logic [7:0] answered);
+      longint decided;
+      decided = -1;
+      for (int s = 0; s < SOCKETS; s++) begin
+        if (answered[s] && fail_sent[s] > decided) decided = fail_sent[s];
+      end
+      for (int s = 0; s < SOCKETS; s++) begin
+        if (answered[s] || !trk_link_sent[entry][s] || trk_link_cycle[entry][s] >= decided) continue;
+        if (trk_forwarded[entry][s]) count_order_checked++;
+        else if (!trk_answered[entry][s]) error($sformatf("walk response for entry %0d left before the response of socket %0d, sent %0d cycles ahead of the failure",
+                             entry, s, decided - trk_link_cycle[entry][s]));
+      end
     endfunction
 
     // poison write at the port
@@ -650,6 +693,8 @@ package vcu_stimulus_pkg;
     // expectations the register check adds to the model
     int expected_sweeps = 0;
     bit sweeps_known = 1'b1;
+    int sweep_cycles_expected = 0;
+    bit sweep_cycles_known = 1'b1;
     bit corr_known = 1'b1;
     logic [3:0] err_status_known = 4'hf;
     logic [2:0] bist_background = '0;
@@ -690,6 +735,8 @@ package vcu_stimulus_pkg;
       expect_register(REG_CNT_POISON, model.count_value(model.count_poison), 32'hffff, "CNT_POISON");
       expect_register(REG_CNT_SYNTH, model.count_value(model.count_synth), 32'hffff, "CNT_SYNTH");
       expect_register(REG_CNT_SWEEPS, 32'(expected_sweeps), sweeps_known ? 32'hffff : 32'h0, "CNT_SWEEPS");
+      expect_register(REG_SWEEP_CYCLES, 32'(sweep_cycles_expected), sweep_cycles_known ? 32'hffff : 32'h0,
+                      "SWEEP_CYCLES");
       expect_register(REG_INJECT, model.inject, 32'h0007_3f3f, "INJECT");
       expect_register(REG_BIST_CTRL, {25'h0, bist_background, 4'h0}, 32'h71, "BIST_CTRL");
       expect_register(REG_BIST_STATUS, {6'h0, bist_failing_expected, 13'h0, bist_fail_expected, bist_done_expected,
@@ -702,7 +749,7 @@ package vcu_stimulus_pkg;
       if (!auto_respond) return;
       for (int s = 0; s < SOCKETS; s++) begin
         if (pending[s] && !model.mask[s] && respond_sockets[s]) begin
-          item.due = now_cycle() + longint'($urandom_range(respond_max, respond_min));
+          item.due = now_cycle() + longint'(max_int($urandom_range(respond_max, respond_min), RESPONSE_LEAD - 1));
           item.entry = entry;
           item.socket = s;
           scheduled.push_back(item);
@@ -719,6 +766,7 @@ package vcu_stimulus_pkg;
         for (int s = 0; s < SOCKETS; s++) begin
           if (open[s] && !model.trk_link_sent[e][s] && !is_scheduled(e, s)) begin
             item.due = now_cycle() + longint'($urandom_range(8, 1));
+            if (item.due < model.trk_allocated[e] + RESPONSE_LEAD - 1) item.due = model.trk_allocated[e] + RESPONSE_LEAD - 1;
             item.entry = e;
             item.socket = s;
             scheduled.push_back(item);
@@ -735,6 +783,8 @@ package vcu_stimulus_pkg;
         if (link_queue[i][127:124] == 4'h1 && int'(link_queue[i][123:116]) == entry
             && int'(link_queue[i][115:113]) == socket) return 1'b1;
       end
+      if (link_on_wire_valid && link_on_wire[127:124] == 4'h1 && int'(link_on_wire[123:116]) == entry
+          && int'(link_on_wire[115:113]) == socket) return 1'b1;
       return 1'b0;
     endfunction
 
