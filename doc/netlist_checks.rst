@@ -253,8 +253,10 @@ What the checks leave out
   checked.
 * BIST counts accesses, not the order of the March elements, and it tries one
   fault in one macro. The solid pass that ``test_mbist`` starts misses the
-  models' coupling fault. That is the documented limit of the solid
-  background, and only the APB pass with background 1 shows the fault.
+  models' coupling fault: the same fault with the solid background, run by
+  hand on the final netlist, ended with no failing macro. That is the stated
+  limit of the solid background, and only the APB pass with background 1
+  shows the fault.
 * The macro models are behavioural, and every BIST figure rests on them.
 * The SLVT check knows a flavour only by its name suffix, and physical-only
   cells only by the names ``TAPCELL``, ``FILLER`` and ``DECAP``.
