@@ -350,7 +350,7 @@ module bolide_vcu_tb;
 
   // start up and core reset
   task automatic start_up();
-        $display("[%0d] phase: reset", cycle);
+    $display("[%0d] phase: reset", cycle);
     rst_core_n = 1'b0;
     u_link.enabled = 1'b1;
     u_hp.enabled = 1'b1;
@@ -502,13 +502,13 @@ module bolide_vcu_tb;
   endtask
 
   task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
-        bit error;
+    bit error;
     apb_access(1'b0, address, '0, data, error);
     if (error) report($sformatf("read of %h ends with PSLVERR", address));
   endtask
 
   task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
-        logic [31:0] unused;
+    logic [31:0] unused;
     bit error;
     if (address == REG_FAIL_SET) begin
       if ((data[7:0] & ~model.mask) != 0) stim.sweep_cycles_known = 1'b0;
@@ -535,7 +535,7 @@ module bolide_vcu_tb;
   endtask
 
   task automatic reg_write_refused(input logic [11:0] address, input logic [31:0] data, input string why);
-        logic [31:0] unused;
+    logic [31:0] unused;
     bit error;
     apb_access(1'b1, address, data, unused, error);
     if (!error) report($sformatf("write of %h to %h accepted, expected PSLVERR (%s)", data, address, why));
@@ -543,7 +543,7 @@ module bolide_vcu_tb;
 
   task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] bits,
                             input string name);
-        logic [31:0] data;
+    logic [31:0] data;
     reg_read(address, data);
     if ((data & bits) !== (expected & bits)) begin
       report($sformatf("%s reads %h, expected %h (bits %h)", name, data, expected, bits));
@@ -590,7 +590,7 @@ module bolide_vcu_tb;
 
   // poll STATUS until no walk, sweep or BIST runs
   task automatic wait_walk_done(int limit_reads);
-        logic [31:0] data;
+    logic [31:0] data;
     for (int n = 0; 1; n++) begin
       reg_read(REG_STATUS, data);
       if (data[2:0] == 3'b000) break;
@@ -603,7 +603,7 @@ module bolide_vcu_tb;
 
   // let traffic settle, then answer every open pair
   task automatic settle(input string where);
-        $display("[%0d] phase: settle (%s)", cycle, where);
+    $display("[%0d] phase: settle (%s)", cycle, where);
     wait_hp_empty(20000);
     wait_link_empty(20000);
     wait_poison(40000);
@@ -616,7 +616,7 @@ module bolide_vcu_tb;
 
   // end of run
   task automatic finish_run();
-        stim.traffic_off();
+    stim.traffic_off();
     settle("end of run");
     check_registers("end of run");
     if (u_link.credits != 16) report($sformatf("link holds %0d credits at the end, expected 16", u_link.credits));
@@ -651,7 +651,7 @@ module bolide_vcu_tb;
 
   // sweep with no hits and no other traffic
   task automatic test_sweep_clean();
-        logic [31:0] data;
+    logic [31:0] data;
     check_registers("after reset");
 
     // start the walk with a failure message
@@ -692,6 +692,33 @@ module bolide_vcu_tb;
     check_registers("after FAIL_CLR");
 
     test_stale_after_clear();
+    test_every_pending_bit();
+  endtask
+
+  // every pending bit of every entry cleared once by a walk and once by a response
+  task automatic test_every_pending_bit();
+    $display("[%0d] phase: every pending bit answered by the walks", cycle);
+    for (int e = 0; e < TRACKER_ENTRIES; e++) stim.push_allocation(e, 8'hff);
+    wait_hp_empty(1000);
+    core_cycles(20);
+    for (int s = 0; s < SOCKETS; s++) begin
+      fail_now(s);
+      stim.expected_sweeps++;
+      wait_walk_done(100);
+      for (int n = 0; model.pairs_outstanding() > TRACKER_ENTRIES * (7 - s) && n < 1000; n++) @(posedge clk_core);
+      if (s < 7) reg_expect(REG_STATUS, 32'h0, 32'h0000_0008, "STATUS.idle with live pending bits");
+    end
+    check_registers("after every socket failed");
+    reg_write(REG_FAIL_CLR, 32'hff);
+
+    $display("[%0d] phase: every pending bit answered by a response", cycle);
+    stim.auto_respond = 1'b1;
+    stim.respond_sockets = 8'hff;
+    for (int e = 0; e < TRACKER_ENTRIES; e++) stim.push_allocation(e, 8'hff);
+    wait_hp_empty(1000);
+    wait_pairs(5000);
+    stim.auto_respond = 1'b0;
+    check_registers("after every pending bit was answered");
   endtask
 
   // a late response of a failed socket is dropped, and only then is the socket cleared and snooped again
@@ -736,7 +763,7 @@ module bolide_vcu_tb;
 
   // sweep in which every entry hits
   task automatic test_sweep_full();
-        logic [31:0] data;
+    logic [31:0] data;
     int sweep_cycles;
 
     // every entry valid and owned by socket 5
@@ -774,7 +801,7 @@ module bolide_vcu_tb;
 
   // peak workload for power
   task automatic test_workload();
-        longint start_ns;
+    longint start_ns;
     real busy_share;
     real link_share;
 
@@ -835,7 +862,7 @@ module bolide_vcu_tb;
 
   // failure-to-response bound and the race window
   task automatic test_race();
-        int latency;
+    int latency;
     int first_response;
     string pattern [2];
     int kinds [2][3];
@@ -1096,10 +1123,12 @@ module bolide_vcu_tb;
 
   // allocations and directory writes next to a mask change
   task automatic test_alloc_mask();
-        string pattern;
+    string pattern;
     int kind_count [4];
     bit seen_alloc;
     int entry;
+
+    test_replace_in_flight();
 
     // old records in records 0 to 16 of both lanes
     $display("[%0d] phase: old records", cycle);
@@ -1193,17 +1222,21 @@ module bolide_vcu_tb;
              32 - count_optional());
     model.drop_optional_poison();
 
-    // new snoops to failed sockets
+    // new snoops to failed sockets while no walk runs
     $display("[%0d] phase: new snoops to failed sockets", cycle);
+    reg_expect(REG_STATUS, 32'h0000_9800, 32'h0000_ff07, "STATUS before the allocations to failed sockets");
     stim.auto_respond = 1'b1;
     entry = stim.free_entry();
     stim.push_allocation(entry, 8'h50);
     wait_hp_empty(100);
+    for (int n = 0; (model.unanswered(entry) & 8'h10) != 0 && n < 40; n++) @(posedge clk_core);
+    if (model.trk_kind[entry][4] != 3) report($sformatf("allocation to failed socket 4 answered by kind %0d", model.trk_kind[entry][4]));
     entry = stim.free_entry();
     stim.push_allocation(entry, 8'h18);
     wait_hp_empty(100);
     for (int n = 0; model.trk_busy[entry] && n < 100; n++) @(posedge clk_core);
     if (model.trk_busy[entry]) report("allocation to failed sockets 3 and 4 not answered");
+    if (model.trk_kind[entry][3] != 3 || model.trk_kind[entry][4] != 3) report("allocation to failed sockets 3 and 4 not answered at allocation");
     stim.push_allocation(entry, 8'h48);
     wait_hp_empty(100);
     wait_pairs(2000);
@@ -1236,6 +1269,61 @@ module bolide_vcu_tb;
     stim.write_any_entry = 1'b0;
   endtask
 
+  // allocations that follow the walk's reads of lane 0 one record ahead or behind, and a socket of theirs failing
+  // in mid-stream, so that some allocation lands on a record in flight at the mask change
+  task automatic test_replace_in_flight();
+    string pattern;
+    $display("[%0d] phase: allocations over records in flight at a mask change", cycle);
+    for (int offset = -6; offset <= 6; offset++) begin
+      longint start;
+      int first;
+      int walked;
+      int allocated;
+
+      // old snoops of socket 6, answered, in records 20 to 99 of lane 0
+      stim.auto_respond = 1'b1;
+      stim.respond_sockets = 8'h40;
+      for (int r = 20; r < 100; r++) stim.push_allocation(r, 8'h40);
+      wait_hp_empty(500);
+      wait_pairs(1000);
+      stim.auto_respond = 1'b0;
+      core_cycles(10);
+
+      // a walk for socket 0, which holds nothing, passes record 40 about 45 cycles after its failure
+      fail_now(0);
+      stim.expected_sweeps++;
+      start = last_failure_cycle[0];
+      first = 40 + offset;
+      while (now_cycle() < start + 40) @(posedge clk_core);
+
+      // one allocation every two cycles holds the lane to one read every two cycles, so the stream keeps its offset
+      for (int j = 0; j < 24; j++) begin
+        stim.push_allocation(first + j, 8'h08);
+        if (j == 12) stim.send_failure(3);
+        core_cycles(2);
+      end
+      wait_hp_empty(200);
+      wait_walk_done(100);
+      wait_pairs(1000);
+
+      // walk answers before the change, allocation answers after it
+      pattern = "";
+      walked = 0;
+      allocated = 0;
+      for (int j = 0; j < 24; j++) begin
+        int kind;
+        kind = model.trk_kind[first + j][3];
+        pattern = {pattern, kind == 2 ? "W" : kind == 3 ? "A" : "?"};
+        if (kind == 2) walked++;
+        if (kind == 3) allocated++;
+      end
+      $display("[%0d] stream offset %0d: %s (W walk, A allocation)", cycle, offset, pattern);
+      if (walked == 0 || allocated == 0 || walked + allocated != 24) report($sformatf("stream offset %0d did not straddle the mask change (%s)", offset, pattern));
+      reg_write(REG_FAIL_CLR, 32'h09);
+    end
+    stim.respond_sockets = 8'hff;
+  endtask
+
   function automatic int count_optional();
     int count;
     count = 0;
@@ -1247,7 +1335,7 @@ module bolide_vcu_tb;
 
   // response back-pressure and request coupling
   task automatic test_backpressure();
-        int accepted_before;
+    int accepted_before;
     longint low_before;
 
     // every snoop pending on socket 2, some also on 5 and 6
@@ -1274,6 +1362,8 @@ module bolide_vcu_tb;
       if (model.trk_kind[e][2] != 2) report($sformatf("entry %0d socket 2 answered by kind %0d", e, model.trk_kind[e][2]));
     end
     $display("[%0d] response port stalled %0d cycles", cycle, rsp_stall_cycles);
+
+    test_slots_full();
 
     // allocations to the failed socket while responses are held, in rounds with random partners
     for (int round = 0; round < 6; round++) begin
@@ -1327,9 +1417,52 @@ module bolide_vcu_tb;
     u_hp.ready_percent = 100;
   endtask
 
+  // forwarded responses fill the held response queue to a different depth as both tracker lanes meet orphans
+  task automatic test_slots_full();
+    logic [31:0] data;
+    $display("[%0d] phase: response queue held full while both lanes read orphans", cycle);
+    stim.auto_respond = 1'b0;
+    reg_write(REG_FAIL_CLR, 32'h04);
+    for (int depth = 12; depth <= 18; depth += 2) begin
+      for (int k = 0; k < 24; k++) stim.push_allocation((k % 2) * 128 + 100 + k / 2, 8'h30);
+      wait_hp_empty(200);
+      core_cycles(20);
+      u_hp.ready_percent = 0;
+      core_cycles(2);
+
+      // socket 5 answers depth snoops, socket 4 fails, socket 5 answers the rest
+      for (int k = 0; k < 24; k++) begin
+        link_queue.push_back(link_response((k % 2) * 128 + 100 + k / 2, 5, stim.random_payload()));
+        if (k == depth - 1) stim.send_failure(4);
+      end
+      stim.expected_sweeps++;
+      core_cycles(30);
+      if (depth <= 16) reg_expect(REG_STATUS, 32'h0000_1002, 32'h0000_ff0f, "STATUS with the response queue held full");
+      else reg_expect(REG_STATUS, 32'h0000_0000, 32'h0000_0008, "STATUS.idle with the response queue held full");
+      core_cycles(60);
+      u_hp.ready_percent = 100;
+      wait_link_empty(200);
+      wait_walk_done(100);
+      wait_pairs(500);
+      for (int k = 0; k < 24; k++) begin
+        int entry;
+        entry = (k % 2) * 128 + 100 + k / 2;
+        if (model.trk_kind[entry][4] != 2 || model.trk_kind[entry][5] != 1) begin
+          report($sformatf("depth %0d: entry %0d answered by kinds %0d and %0d", depth, entry, model.trk_kind[entry][4], model.trk_kind[entry][5]));
+        end
+      end
+      reg_write(REG_FAIL_CLR, 32'h10);
+    end
+    reg_write(REG_FAIL_SET, 32'h04);
+    stim.expected_sweeps++;
+    wait_walk_done(100);
+    stim.auto_respond = 1'b1;
+    check_registers("after the held full queue");
+  endtask
+
   // core resets alone: at peak traffic, after odd APB writes, while a write waits, and short ones
   task automatic test_core_reset();
-        logic [31:0] data;
+    logic [31:0] data;
     bit error;
     int cycles;
     bit completed;
@@ -1506,7 +1639,7 @@ module bolide_vcu_tb;
 
   // APB reset alone
   task automatic test_apb_reset();
-        logic [31:0] data;
+    logic [31:0] data;
     logic [31:0] status_before;
     logic [31:0] status_after;
     bit error;
@@ -1604,7 +1737,7 @@ module bolide_vcu_tb;
 
   // store one line with an injected error
   task automatic write_with_error(int id, logic [7:0] owner, int bit_a, int bit_b, bit flip_a, bit flip_b);
-        logic [31:0] value;
+    logic [31:0] value;
     value = {13'h0, 1'b1, flip_b, flip_a, 2'b00, 6'(bit_b), 2'b00, 6'(bit_a)};
     reg_write(REG_INJECT, value);
     stim.push_write(id, DIR_VALID, owner);
@@ -1615,7 +1748,7 @@ module bolide_vcu_tb;
 
   // error injection and error status
   task automatic test_ecc();
-        int single_hit [13] = '{0, 7, 13, 29, 46, 47, 50, 54, 55, 56, 57, 62, 63};
+    int single_hit [13] = '{0, 7, 13, 29, 46, 47, 50, 54, 55, 56, 57, 62, 63};
     int single_miss [4] = '{3, 33, 52, 60};
     int double_a [8] = '{0, 12, 46, 47, 50, 20, 55, 30};
     int double_b [8] = '{1, 45, 47, 54, 63, 57, 56, 31};
@@ -1674,17 +1807,35 @@ module bolide_vcu_tb;
     wait_walk_done(100);
     wait_poison(1000);
     check_registers("after rewriting uncorrectable words");
+
+    // a single error at every bit of a word in every bank, each line a hit with its true fields
+    $display("[%0d] phase: single errors at every bit of every bank", cycle);
+    for (int b = 0; b < LANES; b++) begin
+      for (int p = 0; p < 64; p++) begin
+        reg_write(REG_INJECT, {13'h0, 1'b1, 1'b0, 1'b1, 2'b00, 6'd0, 2'b00, 6'(p)});
+        stim.push_write(b * 256 + 160 + p, DIR_VALID, 8'h08 | 8'(p[1:0]) << 4);
+        for (int n = 0; model.inject[18] && n < 200; n++) @(posedge clk_core);
+      end
+    end
+    wait_hp_empty(100);
+    core_cycles(10);
+    fail_now(3);
+    stim.expected_sweeps++;
+    wait_walk_done(100);
+    wait_poison(2000);
+    check_registers("after single errors at every bit");
   endtask
 
   // BIST
   task automatic run_bist(logic [2:0] background, bit expect_fail, logic [9:0] failing, string why);
-        logic [31:0] data;
+    logic [31:0] data;
     $display("[%0d] phase: BIST with background %0d (%s)", cycle, background, why);
     reg_write(REG_BIST_CTRL, {25'h0, background, 4'h1});
     bist_running = 1'b1;
     model.clear_directory();
     reg_value(REG_BIST_STATUS, data);
     if (!data[0]) report("BIST_STATUS.running not set after start");
+    reg_expect(REG_STATUS, 32'h0000_0004, 32'h0000_000f, "STATUS while BIST runs");
     for (int n = 0; n < 8; n++) begin
       @(posedge clk_core);
       if (hp_req_ready !== 1'b0) report("hp_req_ready high while BIST runs");
@@ -1711,7 +1862,7 @@ module bolide_vcu_tb;
   endtask
 
   task automatic test_bist();
-        logic [31:0] data;
+    logic [31:0] data;
     longint released;
 
     // BIST at the end of the core reset
@@ -1774,19 +1925,32 @@ module bolide_vcu_tb;
     // coupling fault between two bits of one word
     test_coupling_fault();
 
-    // the other backgrounds on fault-free macros
-    run_bist(3'd2, 1'b0, '0, "fault-free");
+    // faults that only one of backgrounds 3, 4 and 5 separates, in other macros and words
+    set_coupling_fault("u_trk[1].u_bank.u_macro", 100, 12, 8);
+    run_bist(3'd2, 1'b0, '0, "bits 12 and 8 alike in background 2");
+    run_bist(3'd3, 1'b1, 10'h200, "bits 12 and 8 apart in background 3");
+    set_coupling_fault("u_lane[6].u_bank.u_macro", 255, 8, 0);
+    run_bist(3'd4, 1'b1, 10'h040, "bits 8 and 0 apart in background 4");
+    set_coupling_fault("u_trk[0].u_bank.u_macro", 0, 0, 16);
+    run_bist(3'd5, 1'b1, 10'h100, "bits 0 and 16 apart in background 5");
+    vcu_macro_pkg::fault_enable = 1'b0;
+
+    // the last background on fault-free macros
     run_bist(3'd6, 1'b0, '0, "fault-free");
     check_registers("after every BIST");
   endtask
 
   // second failure during a walk
   task automatic test_second_failure();
-        logic [31:0] data;
+    logic [31:0] data;
     longint gap;
+    int poison_before;
+
+    test_restart_at_end();
 
     // lines of sockets 1, 2, both, and 5
     $display("[%0d] phase: fill the directory", cycle);
+    poison_before = model.count_poison;
     for (int id = 0; id < DIR_ENTRIES; id++) begin
       case (id % 4)
         0: stim.push_write(id, DIR_VALID, 8'h02);
@@ -1823,7 +1987,9 @@ module bolide_vcu_tb;
     reg_value(REG_SWEEP_CYCLES, data);
     $display("[%0d] extended walk: SWEEP_CYCLES %0d, second failure %0d cycles after the first", cycle, data[15:0], gap);
     if (longint'(data[15:0]) < 256 + gap - 8) report($sformatf("walk of %0d cycles did not run 256 indices past the change", data[15:0]));
-    if (model.count_poison != DIR_ENTRIES * 3 / 4) report($sformatf("%0d lines poisoned, expected %0d", model.count_poison, DIR_ENTRIES * 3 / 4));
+    if (model.count_poison - poison_before != DIR_ENTRIES * 3 / 4) begin
+      report($sformatf("%0d lines poisoned, expected %0d", model.count_poison - poison_before, DIR_ENTRIES * 3 / 4));
+    end
     check_registers("after the extended walk");
 
     // a failure after the walk starts a new one
@@ -1834,6 +2000,64 @@ module bolide_vcu_tb;
     wait_walk_done(200);
     reg_write(REG_FAIL_CLR, 32'h02);
     check_registers("after the third failure");
+  endtask
+
+  // a second failure at each cycle around the last reads of a walk: it extends the walk or starts another,
+  // and in both cases every line and snoop of the late socket is answered
+  task automatic test_restart_at_end();
+    string pattern;
+    logic [31:0] sweeps_before;
+    logic [31:0] sweeps_after;
+    logic [31:0] sweep_cycles;
+    $display("[%0d] phase: second failure at the end of a walk", cycle);
+    pattern = "";
+    for (int offset = -8; offset <= 8; offset++) begin
+      longint start;
+      longint gap;
+
+      // lines of socket 7 at index 0 of every bank, snoops of socket 7 in the first record of each lane
+      for (int b = 0; b < LANES; b++) stim.push_write(b * 256, DIR_VALID, 8'h80);
+      stim.push_allocation(0, 8'h80);
+      stim.push_allocation(128, 8'h80);
+      wait_hp_empty(100);
+      core_cycles(10);
+      reg_value(REG_CNT_SWEEPS, sweeps_before);
+
+      // socket 6 fails, then socket 7 about 256 cycles later
+      fail_now(6);
+      start = last_failure_cycle[6];
+      while (now_cycle() < start + 255 + offset) @(posedge clk_core);
+      stim.send_failure(7);
+      for (int n = 0; last_failure_cycle[7] < start && n < 100; n++) @(posedge clk_core);
+      gap = last_failure_cycle[7] - start;
+      wait_walk_done(100);
+      wait_poison(1000);
+      wait_pairs(1000);
+      reg_value(REG_CNT_SWEEPS, sweeps_after);
+      reg_value(REG_SWEEP_CYCLES, sweep_cycles);
+
+      // one walk counted when extended, two when the second failure came after the end
+      if (sweeps_after[15:0] - sweeps_before[15:0] == 1) begin
+        pattern = {pattern, "E"};
+        if (longint'(sweep_cycles[15:0]) < 256 + gap - 8) report($sformatf("gap %0d: walk of %0d cycles did not run 256 indices past the change", gap, sweep_cycles[15:0]));
+      end else if (sweeps_after[15:0] - sweeps_before[15:0] == 2) begin
+        pattern = {pattern, "N"};
+
+        // one hit in each bank costs each lane a read slot or two for its write-back
+        if (sweep_cycles[15:0] < 256 || sweep_cycles[15:0] > 260) report($sformatf("gap %0d: the second walk read for %0d cycles", gap, sweep_cycles[15:0]));
+      end else begin
+        pattern = {pattern, "?"};
+        report($sformatf("gap %0d: CNT_SWEEPS went from %0d to %0d", gap, sweeps_before[15:0], sweeps_after[15:0]));
+      end
+      stim.expected_sweeps += int'(sweeps_after[15:0] - sweeps_before[15:0]);
+      if (model.trk_kind[0][7] != 2 || model.trk_kind[128][7] != 2) report($sformatf("gap %0d: snoops of socket 7 not answered by the walk", gap));
+      reg_write(REG_FAIL_CLR, 32'hc0);
+    end
+    $display("[%0d] second failure 247 to 263 cycles after the first: %s (E extended, N new walk)", cycle, pattern);
+    for (int i = 1; i < pattern.len(); i++) begin
+      if (pattern[i - 1] == "N" && pattern[i] == "E") report($sformatf("a later failure extended the walk that an earlier one did not (%s)", pattern));
+    end
+    if (pattern[0] != "E" || pattern[pattern.len() - 1] != "N") report($sformatf("second failures did not straddle the end of the walk (%s)", pattern));
   endtask
 
   // macro access counts from the macro models
@@ -1865,7 +2089,7 @@ module bolide_vcu_tb;
   endfunction
 
   task automatic report_macro_accesses(longint window);
-        int directory_macros;
+    int directory_macros;
     int tracker_macros;
     directory_macros = 0;
     tracker_macros = 0;
@@ -1890,9 +2114,17 @@ module bolide_vcu_tb;
     end
   endtask
 
+  function automatic void set_coupling_fault(string macro, int word, int aggressor, int victim);
+    vcu_macro_pkg::fault_macro = macro;
+    vcu_macro_pkg::fault_word = word;
+    vcu_macro_pkg::fault_aggressor = aggressor;
+    vcu_macro_pkg::fault_victim = victim;
+    vcu_macro_pkg::fault_enable = 1'b1;
+  endfunction
+
   // coupling fault between two bits of one directory word, missed by the solid background
   task automatic test_coupling_fault();
-        vcu_macro_pkg::fault_macro = "u_lane[3].u_bank.u_macro";
+    vcu_macro_pkg::fault_macro = "u_lane[3].u_bank.u_macro";
     vcu_macro_pkg::fault_word = 17;
     vcu_macro_pkg::fault_aggressor = 9;
     vcu_macro_pkg::fault_victim = 8;

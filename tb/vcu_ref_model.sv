@@ -838,9 +838,10 @@ package vcu_stimulus_pkg;
       push_allocation(entry, pending);
     endfunction
 
+    // the serial times an odd constant is unique in 36 bits and sets every address bit
     function logic [46:0] new_line(int id);
       line_serial++;
-      return {36'(line_serial), 11'(id)};
+      return {36'(line_serial * 64'h9_e377_9b97), 11'(id)};
     endfunction
 
     function void push_write(int id, logic [1:0] state, logic [7:0] owner);
