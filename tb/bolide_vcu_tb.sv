@@ -1129,6 +1129,7 @@ module bolide_vcu_tb;
     int entry;
 
     test_replace_in_flight();
+    test_write_in_flight();
 
     // old records in records 0 to 16 of both lanes
     $display("[%0d] phase: old records", cycle);
@@ -1322,6 +1323,59 @@ module bolide_vcu_tb;
       reg_write(REG_FAIL_CLR, 32'h09);
     end
     stim.respond_sockets = 8'hff;
+  endtask
+
+  // home writes to every other index of one bank overtake the walk's reads of hit lines there, so each
+  // stream passes through writes after the write-back, after the compare, in flight and before the read
+  task automatic test_write_in_flight();
+    int bank;
+    int first;
+    int optional;
+    $display("[%0d] phase: home writes over walk reads in flight", cycle);
+    for (int trial = 0; trial < 4; trial++) begin
+      bank = 2 * trial + 1;
+
+      // old lines of socket 4 at indices 20 to 99
+      for (int index = 20; index < 100; index++) stim.push_write(bank * 256 + index, DIR_VALID, 8'h10);
+      wait_hp_empty(500);
+      core_cycles(10);
+      log_events = 1'b1;
+      poison_log.delete();
+      fail_now(4);
+      stim.expected_sweeps++;
+
+      // the walk's poison writes show how far it has come
+      first = -1;
+      for (int n = 0; first < 0 && n < 2000; n++) begin
+        @(posedge clk_core);
+        foreach (poison_log[i]) begin
+          if (poison_log[i][10:0] == 11'(bank * 256 + 30) || poison_log[i][10:0] == 11'(bank * 256 + 31)) first = 30;
+        end
+      end
+      log_events = 1'b0;
+      if (first < 0) report($sformatf("bank %0d: no poison write of index 30", bank));
+      first = 26 + trial;
+
+      // new lines of socket 7 on every other index, from a few behind the walk to ahead of it
+      for (int j = 0; j < 32; j++) begin
+        stim.push_write(bank * 256 + first + 2 * j, DIR_VALID, 8'h80);
+        core_cycles(2);
+      end
+      wait_hp_empty(200);
+      wait_walk_done(100);
+      wait_poison(2000);
+      optional = count_optional();
+      model.drop_optional_poison();
+
+      // every new line was stored as written, so socket 7's walk poisons each once
+      fail_now(7);
+      stim.expected_sweeps++;
+      wait_walk_done(100);
+      wait_poison(2000);
+      $display("[%0d] bank %0d: %0d old lines were replaced before the walk poisoned them", cycle, bank, optional);
+      if (optional == 0 || optional == 32) report($sformatf("bank %0d: the new lines did not overtake the walk", bank));
+      reg_write(REG_FAIL_CLR, 32'h90);
+    end
   endtask
 
   function automatic int count_optional();
@@ -1633,6 +1687,50 @@ module bolide_vcu_tb;
     wait_ready(2000);
     core_cycles(100);
     check_registers("after the 6 ns reset during a read");
+
+    test_scan_mode_reset();
+  endtask
+
+  // cycles from the raw core reset falling to the channel resets falling
+  task automatic timed_core_reset(output int delay);
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    in_reset = 1'b1;
+    delay = 0;
+    for (int n = 0; link_rst_n !== 1'b0 && n < 20; n++) begin
+      @(posedge clk_core);
+      delay++;
+    end
+    repeat (4) @(negedge clk_core);
+    @(posedge clk_apb);
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    core_release_ns = $realtime;
+    core_reset_expectations();
+    accesses_after_core_reset();
+    wait_ready(2000);
+  endtask
+
+  // scan mode bypasses both reset synchronizers, so the channel resets follow two stages sooner
+  task automatic test_scan_mode_reset();
+    int functional_delay;
+    int scan_delay;
+    logic [31:0] data;
+    bit error;
+    int cycles;
+    bit completed;
+    $display("[%0d] phase: resets with the synchronizers bypassed", cycle);
+    timed_core_reset(functional_delay);
+    test_mode = 1'b1;
+    timed_core_reset(scan_delay);
+    $display("[%0d] raw core reset to channel resets: %0d cycles, %0d in scan mode", cycle, functional_delay, scan_delay);
+    if (scan_delay != functional_delay - 2) report($sformatf("channel resets fell %0d cycles after the raw reset in scan mode, %0d otherwise",
+                                                            scan_delay, functional_delay));
+    apb_job(1'b0, REG_STATUS, '0, 3, 0, data, error, cycles, completed);
+    if (!completed || error) report("access in the first cycle after an APB reset in scan mode did not complete normally");
+    test_mode = 1'b0;
+    core_cycles(50);
+    check_registers("after the resets in scan mode");
   endtask
 
   localparam logic [11:0] undefined_offsets [7] = '{12'h03c, 12'h044, 12'h058, 12'h0fc, 12'h40c, 12'h814, 12'hc40};
