@@ -113,6 +113,14 @@ if {$vcu_mode eq "shift"} {
   set_input_delay {*}$core_io -min 0 [get_ports rst_core_n]
   set_input_delay {*}$apb_io -max $apb_test_budget [get_ports rst_apb_n]
   set_input_delay {*}$apb_io -min 0 [get_ports rst_apb_n]
+} elseif {$vcu_mode eq "flow"} {
+  # Time the resets for hold as the tester drives them in shift mode, so that the layout flow
+  # repairs the paths into the synchronizers' first stages. Setup keeps the functional bound.
+  set_input_delay {*}$core_io -max 0 [get_ports rst_core_n]
+  set_input_delay {*}$core_io -min 0 [get_ports rst_core_n]
+  set_input_delay {*}$apb_io -max 0 [get_ports rst_apb_n]
+  set_input_delay {*}$apb_io -min 0 [get_ports rst_apb_n]
+  set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_apb_n}]
 } else {
   # Bound each raw reset to one core period up to its synchronizer's first stage. It is
   # asynchronous to both clocks, so hold has no meaning there.
@@ -122,9 +130,10 @@ if {$vcu_mode eq "shift"} {
 
 # Crossings between clk_core and clk_apb
 # The two clocks are asynchronous. Bound every path between them to one core period, so that a
-# handshake toggle never overtakes the data that it qualifies, and drop hold across them.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_apb] -to [get_clocks clk_core]
+# handshake toggle never overtakes the data that it qualifies, and drop hold across them. In shift
+# mode the core period is 10 ns, which also covers the tester's 2 ns on rst_apb_n into u_sync_core.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_apb] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_apb] -to [get_clocks clk_core]
 # The same bound holds from the core side, for the acknowledge toggle and the read data.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_apb]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_apb]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_apb]
