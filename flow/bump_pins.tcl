@@ -43,3 +43,9 @@ foreach net_name {VDD VSS} {
   }
   puts "Bumps: $count $net_name pins"
 }
+
+# Put vias where the fingers cross their own net's straps, as a grid of the wires now there
+pdngen -reset
+define_pdn_grid -existing -name bump_landings
+add_pdn_connect -grid bump_landings -layers {M8 M9} -cut_pitch {0.114 0.114}
+pdngen -dont_add_pins

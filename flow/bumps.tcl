@@ -30,9 +30,11 @@ proc vcu_straps {net_name layer_name} {
 }
 
 # The landing of a bump, on M9 where a strap of its own net is the nearest on one side, else on M8
-# (the west column): a bar from the centre across to that strap, and a stub that carries the strap
-# on to the bar where the strap stops short of it. Both are as wide as a strap, because M8 and M9
-# allow 2 um at most and want 1 um of spacing beside wide metal over longer runs.
+# (the west column): a bar from the centre across to that strap, a stub that carries the strap on
+# to the bar where the strap stops short of it, and a finger from the bar over the nearest strap of
+# its net on the other layer, where a via joins them. M8 and M9 allow 2 um of width at most and want
+# 1 um beside wide metal on runs over 1.8 um, so the bar is as wide as a strap and short, and the
+# finger is 1.4 um wide, midway between the straps beside it.
 proc vcu_bump_landing {net_name x y} {
   lassign [vcu_die] die_lx die_ly die_ux die_uy
   set other [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]
@@ -73,9 +75,10 @@ proc vcu_bump_landing {net_name x y} {
     set width [expr {$strap_high - $strap_low}]
 
     # Bar across, kept inside the die at full width
+    set finger_half 0.7
     set bar_low [expr {min(max($along - $width / 2, $along_min), $along_max - $width)}]
-    set bar [list [expr {min($across - $width / 2, $strap_low)}] $bar_low \
-               [expr {max($across + $width / 2, $strap_high)}] [expr {$bar_low + $width}]]
+    set bar [list [expr {min($across - $finger_half, $strap_low)}] $bar_low \
+               [expr {max($across + $finger_half, $strap_high)}] [expr {$bar_low + $width}]]
 
     # Stub along the strap's own line, from its end over the bar
     set stub {}
@@ -85,8 +88,24 @@ proc vcu_bump_landing {net_name x y} {
       set stub [list $strap_low [expr {$strap_end - $width}] $strap_high [expr {$bar_low + $width}]]
     }
 
+    # Finger along, from the bar over the nearest strap of the other layer that passes the bump
+    set other_layer [expr {$layer eq "M9" ? "M8" : "M9"}]
+    set finger {}
+    set finger_distance ""
+    foreach cross [vcu_straps $net_name $other_layer] {
+      set cross_low [lindex $cross [expr {1 - $axis}]]
+      set cross_high [lindex $cross [expr {3 - $axis}]]
+      if {$across < [lindex $cross $axis] || $across > [lindex $cross [expr {$axis + 2}]]} continue
+      set distance [expr {abs(($cross_low + $cross_high) / 2 - $along)}]
+      if {$finger_distance eq "" || $distance < $finger_distance} {
+        set finger_distance $distance
+        set finger [list [expr {$across - $finger_half}] [expr {min($bar_low, $cross_low)}] \
+                      [expr {$across + $finger_half}] [expr {max($bar_low + $width, $cross_high)}]]
+      }
+    }
+
     set boxes {}
-    foreach box [list $bar $stub] {
+    foreach box [list $bar $stub $finger] {
       if {![llength $box]} continue
       lassign $box across_low along_low across_high along_high
       set box [expr {$axis ? [list $along_low $across_low $along_high $across_high]
