@@ -56,9 +56,11 @@ export VCU_SYNC_PATTERN = *sync*stage*
 export PRE_CTS_TCL = $(FLOW_DIR)cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-export CTS_CLUSTER_SIZE = 24
-export CTS_CLUSTER_DIAMETER = 40
+# Aim at 60 ps on register clock pins, sign-off's limit at the typical corner, since the tree is
+# built at the slow one; without it a leaf that joined distant clock gates reached 93 ps there
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 24 \
+  -sink_clustering_max_diameter 40 -max_sink_slew 60 \
+  -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
 

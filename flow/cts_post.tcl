@@ -22,7 +22,13 @@ proc vcu_ungated {net port} {
   return 0
 }
 
-# Hang each SRAM clock pin on the nearest ungated leaf of the register tree
+# Buffer long clock wires, such as those from one tree buffer to clock gates far apart, whose slew
+# the tree builder leaves over the limit
+repair_clock_nets -max_wire_length 30
+
+# Drive each SRAM clock pin from a buffer of its own beside the nearest ungated leaf buffer of the
+# register tree, on that buffer's input net, so that the macro is clocked with the registers and the
+# leaf keeps its own load and slew
 set leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} continue
@@ -41,24 +47,35 @@ foreach net [$block getNets] {
 if {![llength $leaves]} {
   error "no ungated leaf of clk_core found for the SRAM clocks"
 }
+set index 0
 foreach item $::vcu_macro_clocks {
   lassign $item inst net_name
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set pin [[$inst findITerm clk] getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
   set best ""
   foreach leaf $leaves {
     lassign $leaf net buffer
     set box [$buffer getBBox]
     set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $net
+      set best $buffer
       set best_distance $distance
     }
   }
-  [$inst findITerm clk] connect $best
-  puts "Clock tree: [$inst getName] on [$best getName]"
+  set source [[$best findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$best getMaster] "clkbuf_macro_$index"]
+  set net [odb::dbNet_create $block "clknet_macro_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  [$inst findITerm clk] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "Clock tree: [$inst getName] on [$buffer getName] ([[$best getMaster] getName]) from [$source getName]"
+  incr index
 }
+global_connect
 
 # Put each chain in order of clock leaf before hold repair
 source [file join [file dirname [info script]] scan_reorder.tcl]
