@@ -49,14 +49,16 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
-# The layout stage that the layout checks read; -D stage=3_3_place_gp reads the placed design
+# The flow's build folder and the layout stage that the checks read; -D stage=3_3_place_gp reads
+# the placed design
 [vars]
+flow = "build/flow"
 stage = "6_final"
 
 [files]
-synth = "build/flow/synth/bolide_vcu.v"
-def = "build/flow/$stage.def"
-gds = "build/flow/orfs/results/asap7/bolide_vcu/base/6_final.gds"
+synth = "$flow/synth/bolide_vcu.v"
+def = "$flow/$stage.def"
+gds = "$flow/orfs/results/asap7/bolide_vcu/base/6_final.gds"
 
 [[mode]]
 name = "func"
