@@ -71,7 +71,11 @@ module bolide_vcu #(
   logic [2:0][7:0]              alloc_waiting_entry;
   logic                         rsp_valid;
   logic [7:0]                   rsp_entry;
-  logic [2:0]                   rsp_socket;
+  logic [15:0]                  rsp_group;
+  logic [15:0]                  rsp_member;
+  logic [7:0]                   rsp_bit;
+  logic [15:0]                  rsp_clear_group;
+  logic [15:0]                  rsp_clear_member;
   logic [123:0]                 rsp_payload;
   logic                         fail_valid;
   logic [2:0]                   fail_socket;
@@ -82,6 +86,7 @@ module bolide_vcu #(
 
   // walk control
   logic [7:0]                   mask;
+  logic [WALK_LANES-1:0][7:0]   lane_mask;
   logic                         walk_restart;
   logic                         init_start;
   logic                         init_busy;
@@ -124,6 +129,10 @@ module bolide_vcu #(
   logic [1:0]                   trk_slot_ok;
   logic [1:0]                   map_walk_valid;
   logic [1:0][6:0]              map_walk_index;
+  logic [1:0][7:0]              map_walk_group;
+  logic [1:0][15:0]             map_walk_member;
+  logic [1:0][7:0]              map_clear_group;
+  logic [1:0][15:0]             map_clear_member;
   logic [1:0][7:0]              map_walk_live;
   logic [1:0][7:0]              walk_exclude;
   logic [1:0]                   walk_synth_valid;
@@ -183,6 +192,7 @@ module bolide_vcu #(
 
   // BIST
   logic                         mbist_start;
+  logic [WALK_LANES+1:0]        lane_bist;
   logic [2:0]                   mbist_background;
   logic                         bist_running;
   logic                         bist_done;
@@ -259,27 +269,31 @@ module bolide_vcu #(
 
   // Link intake
   vcu_link_intake u_intake (
-    .clk           (clk_core),
-    .rst_n         (rst_n),
-    .test_se       (test_se),
-    .link_valid    (link_valid),
-    .link_data     (link_data),
-    .link_credit   (link_credit),
-    .credit_start  (credit_start),
-    .slot_want     (intake_slot_want),
-    .slot_ok       (intake_slot_ok),
-    .alloc_waiting (alloc_waiting),
-    .alloc_entry   (alloc_waiting_entry),
-    .rsp_valid     (rsp_valid),
-    .rsp_entry     (rsp_entry),
-    .rsp_socket    (rsp_socket),
-    .rsp_payload   (rsp_payload),
-    .fail_valid    (fail_valid),
-    .fail_socket   (fail_socket),
-    .viral_valid   (viral_valid),
-    .viral_socket  (viral_socket),
-    .link_bad      (link_bad),
-    .busy          (intake_busy)
+    .clk              (clk_core),
+    .rst_n            (rst_n),
+    .test_se          (test_se),
+    .link_valid       (link_valid),
+    .link_data        (link_data),
+    .link_credit      (link_credit),
+    .credit_start     (credit_start),
+    .slot_want        (intake_slot_want),
+    .slot_ok          (intake_slot_ok),
+    .alloc_waiting    (alloc_waiting),
+    .alloc_entry      (alloc_waiting_entry),
+    .rsp_valid        (rsp_valid),
+    .rsp_entry        (rsp_entry),
+    .rsp_group        (rsp_group),
+    .rsp_member       (rsp_member),
+    .rsp_bit          (rsp_bit),
+    .rsp_clear_group  (rsp_clear_group),
+    .rsp_clear_member (rsp_clear_member),
+    .rsp_payload      (rsp_payload),
+    .fail_valid       (fail_valid),
+    .fail_socket      (fail_socket),
+    .viral_valid      (viral_valid),
+    .viral_socket     (viral_socket),
+    .link_bad         (link_bad),
+    .busy             (intake_busy)
   );
 
   // Walk control
@@ -293,12 +307,14 @@ module bolide_vcu #(
     .fail_set         (fail_set),
     .fail_clr         (fail_clr),
     .mask             (mask),
+    .lane_mask        (lane_mask),
     .test_mbist       (test_mbist_q),
     .bist_start       (bist_start),
     .bist_background  (bist_background),
     .bist_running     (bist_running),
     .mbist_start      (mbist_start),
     .mbist_background (mbist_background),
+    .lane_bist        (lane_bist),
     .dir_sweep_busy   (dir_sweep_busy),
     .trk_sweep_busy   (trk_sweep_busy),
     .dir_walk_read    (dir_walk_read),
@@ -335,7 +351,7 @@ module bolide_vcu #(
       .clk          (clk_core),
       .rst_n        (rst_n),
       .test_se      (test_se),
-      .mask         (mask),
+      .mask         (lane_mask[i]),
       .walk_restart (walk_restart),
       .init_start   (init_start),
       .sweep_busy   (dir_sweep_busy[i]),
@@ -359,7 +375,7 @@ module bolide_vcu #(
       .mem_addr     (mem_addr),
       .mem_wdata    (mem_wdata),
       .mem_rdata    (mem_rdata),
-      .bist_running (bist_running),
+      .bist_mode    (lane_bist[i]),
       .op_valid     (op_valid),
       .op_write     (op_write),
       .op_addr      (op_addr),
@@ -387,69 +403,79 @@ module bolide_vcu #(
     );
 
     vcu_trk_lane u_ctrl (
-      .clk             (clk_core),
-      .rst_n           (rst_n),
-      .test_se         (test_se),
-      .mask            (mask),
-      .walk_restart    (walk_restart),
-      .init_start      (init_start),
-      .sweep_busy      (trk_sweep_busy[i]),
-      .walk_read       (trk_walk_read[i]),
-      .alloc_valid     (alloc_valid[i]),
-      .alloc_index     (alloc_index),
-      .alloc_record    (alloc_record),
-      .alloc_grant     (alloc_grant[i]),
-      .slot_want       (trk_slot_want[i]),
-      .slot_ok         (trk_slot_ok[i]),
-      .map_valid       (map_walk_valid[i]),
-      .map_index       (map_walk_index[i]),
-      .map_live        (map_walk_live[i]),
-      .race_exclude    (walk_exclude[i]),
-      .synth_valid     (walk_synth_valid[i]),
-      .synth_index     (walk_synth_index[i]),
-      .synth_sockets   (walk_synth_sockets[i]),
-      .synth_txn       (walk_synth_txn[i]),
-      .synth_requester (walk_synth_requester[i]),
-      .synth_addr      (walk_synth_addr[i]),
-      .slot_release    (trk_release[i]),
-      .mem_ce          (mem_ce),
-      .mem_we          (mem_we),
-      .mem_addr        (mem_addr),
-      .mem_wdata       (mem_wdata),
-      .mem_rdata       (mem_rdata),
-      .bist_running    (bist_running),
-      .op_valid        (op_valid),
-      .op_write        (op_write),
-      .op_addr         (op_addr),
-      .op_wdata        (op_wdata),
-      .read_data       (trk_rdata[i])
+      .clk              (clk_core),
+      .rst_n            (rst_n),
+      .test_se          (test_se),
+      .mask             (mask),
+      .walk_restart     (walk_restart),
+      .init_start       (init_start),
+      .sweep_busy       (trk_sweep_busy[i]),
+      .walk_read        (trk_walk_read[i]),
+      .alloc_valid      (alloc_valid[i]),
+      .alloc_index      (alloc_index),
+      .alloc_record     (alloc_record),
+      .alloc_grant      (alloc_grant[i]),
+      .slot_want        (trk_slot_want[i]),
+      .slot_ok          (trk_slot_ok[i]),
+      .map_valid        (map_walk_valid[i]),
+      .map_index        (map_walk_index[i]),
+      .map_group        (map_walk_group[i]),
+      .map_member       (map_walk_member[i]),
+      .map_clear_group  (map_clear_group[i]),
+      .map_clear_member (map_clear_member[i]),
+      .map_live         (map_walk_live[i]),
+      .race_exclude     (walk_exclude[i]),
+      .synth_valid      (walk_synth_valid[i]),
+      .synth_index      (walk_synth_index[i]),
+      .synth_sockets    (walk_synth_sockets[i]),
+      .synth_txn        (walk_synth_txn[i]),
+      .synth_requester  (walk_synth_requester[i]),
+      .synth_addr       (walk_synth_addr[i]),
+      .slot_release     (trk_release[i]),
+      .mem_ce           (mem_ce),
+      .mem_we           (mem_we),
+      .mem_addr         (mem_addr),
+      .mem_wdata        (mem_wdata),
+      .mem_rdata        (mem_rdata),
+      .bist_mode        (lane_bist[WALK_LANES + i]),
+      .op_valid         (op_valid),
+      .op_write         (op_write),
+      .op_addr          (op_addr),
+      .op_wdata         (op_wdata),
+      .read_data        (trk_rdata[i])
     );
   end
 
   // Pending map
   vcu_pending_map u_map (
-    .clk         (clk_core),
-    .rst_n       (rst_n),
-    .clear       (init_start),
-    .rsp_valid   (rsp_valid),
-    .rsp_entry   (rsp_entry),
-    .rsp_socket  (rsp_socket),
-    .rsp_live    (rsp_live),
-    .walk_valid  (map_walk_valid),
-    .walk_index  (map_walk_index),
-    .walk_clear  (mask),
-    .walk_live   (map_walk_live),
-    .alloc_valid (map_alloc_valid),
-    .alloc_entry (map_alloc_entry),
-    .alloc_bits  (map_alloc_bits),
-    .any_live    (any_live)
+    .clk               (clk_core),
+    .rst_n             (rst_n),
+    .clear             (init_start),
+    .rsp_valid         (rsp_valid),
+    .rsp_group         (rsp_group),
+    .rsp_member        (rsp_member),
+    .rsp_bit           (rsp_bit),
+    .rsp_clear_group   (rsp_clear_group),
+    .rsp_clear_member  (rsp_clear_member),
+    .rsp_live          (rsp_live),
+    .walk_valid        (map_walk_valid),
+    .walk_group        (map_walk_group),
+    .walk_member       (map_walk_member),
+    .walk_clear_group  (map_clear_group),
+    .walk_clear_member (map_clear_member),
+    .walk_clear        (mask),
+    .walk_live         (map_walk_live),
+    .alloc_valid       (map_alloc_valid),
+    .alloc_entry       (map_alloc_entry),
+    .alloc_bits        (map_alloc_bits),
+    .any_live          (any_live)
   );
 
   // Race window
   vcu_race_window u_race (
     .rsp_valid    (rsp_valid),
     .rsp_entry    (rsp_entry),
-    .rsp_socket   (rsp_socket),
+    .rsp_bit      (rsp_bit),
     .rsp_live     (rsp_live),
     .walk_valid   (map_walk_valid),
     .walk_index   (map_walk_index),

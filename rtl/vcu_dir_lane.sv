@@ -43,7 +43,7 @@ module vcu_dir_lane
   input  logic [63:0] mem_rdata,
 
   // BIST
-  input  logic        bist_running,
+  input  logic        bist_mode,
   input  logic        op_valid,
   input  logic        op_write,
   input  logic [7:0]  op_addr,
@@ -77,6 +77,9 @@ module vcu_dir_lane
 
   // arbiter
   logic [2:0]  hit_credits;
+  logic [2:0]  credit_base;
+  logic        reserve;
+  logic        give_back;
   logic        credit_ok;
   logic        bist_grant;
   logic        init_want;
@@ -110,23 +113,26 @@ module vcu_dir_lane
   logic        macro_read;
   logic [63:0] read_q;
   logic [63:0] replace_data;
+  logic [5:0]  replace_syndrome;
+  logic        replace_overall;
   logic        replace_clk;
   logic        replace_load;
+  logic        inject_b_alone;
 
-  logic [63:0] s3_word;
-  logic [63:0] s3_corrected;
-  logic        s3_correctable;
-  logic        s3_uncorrectable;
-  logic        s3_hit;
+  logic [63:0] read_encoded;
 
   logic        s4_read;
   logic        s4_home;
-  logic        s4_hit;
   logic        s4_cancel;
-  logic        s4_corr;
-  logic        s4_uncorr;
   logic [7:0]  s4_index;
   logic [63:0] s4_word;
+  logic [5:0]  s4_syndrome;
+  logic [7:0]  s4_overall_parts;
+  logic        s4_overall;
+  logic [63:0] s4_corrected;
+  logic        s4_correctable;
+  logic        s4_uncorrectable;
+  logic        s4_hit;
 
   logic        wb_valid;
   logic [7:0]  wb_index;
@@ -182,15 +188,15 @@ module vcu_dir_lane
 
   // Arbitrate: BIST, write-back, initialization, then home writes and walk reads in turn
   assign credit_ok   = (hit_credits != 3'd0);
-  assign bist_grant  = bist_running && op_valid;
+  assign bist_grant  = bist_mode && op_valid;
   assign init_want   = init_mode && (remaining != 9'd0);
   assign walk_want   = !init_mode && ((remaining != 9'd0) || walk_restart);
   assign home_want   = home_valid && !home_held && (credit_ok || !home_poison);
   assign read_want   = walk_want && credit_ok;
-  assign open_slot   = !bist_running && !wb_valid && !init_want;
+  assign open_slot   = !bist_mode && !wb_valid && !init_want;
   assign pick_home   = home_want && (prefer_home || !read_want);
-  assign wb_grant    = !bist_running && wb_valid;
-  assign init_grant  = !bist_running && !wb_valid && init_want;
+  assign wb_grant    = !bist_mode && wb_valid;
+  assign init_grant  = !bist_mode && !wb_valid && init_want;
   assign home_grant  = open_slot && pick_home;
   assign read_grant  = open_slot && read_want && !pick_home;
   assign sweep_grant = read_grant || init_grant;
@@ -206,14 +212,21 @@ module vcu_dir_lane
   end
 
   // Reserve hit FIFO room for every read in flight
+  // The grant and the return of a read that missed come late, so they only pick among
+  // sums made ahead of them.
+  assign credit_base = hit_credits + 3'(hit_pop);
+  assign reserve     = read_grant || (home_grant && home_poison);
+  assign give_back   = s4_read && !s4_hit;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hit_credits <= 3'(HIT_DEPTH);
+    end else if (reserve && !give_back) begin
+      hit_credits <= credit_base - 3'd1;
+    end else if (give_back && !reserve) begin
+      hit_credits <= credit_base + 3'd1;
     end else begin
-      hit_credits <= hit_credits
-                   - 3'(read_grant || (home_grant && home_poison))
-                   + 3'(hit_pop)
-                   + 3'(s4_read && !s4_hit);
+      hit_credits <= credit_base;
     end
   end
 
@@ -252,7 +265,7 @@ module vcu_dir_lane
   end
 
   always_ff @(posedge clk) begin
-    if (bist_running) begin
+    if (bist_mode) begin
       mem_we   <= op_write;
       mem_addr <= op_addr;
     end else begin
@@ -265,13 +278,13 @@ module vcu_dir_lane
 
   vcu_clock_gate u_wdata_gate (
     .clk         (clk),
-    .enable      (bist_running || wb_grant || init_grant || home_grant || !rst_n),
+    .enable      (bist_mode || wb_grant || init_grant || home_grant || !rst_n),
     .test_enable (test_se),
     .gated_clk   (wdata_clk)
   );
 
   always_ff @(posedge wdata_clk) begin
-    if (bist_running) begin
+    if (bist_mode) begin
       mem_wdata <= op_wdata;
     end else if (wb_grant) begin
       mem_wdata <= wb_word;
@@ -326,8 +339,15 @@ module vcu_dir_lane
     .gated_clk   (replace_clk)
   );
 
+  // Store its syndrome with it: the home word is a code word, so only the injected bits
+  // leave a syndrome, and the replacement select stays out of the parity trees below.
+  assign inject_b_alone = home_flip_b_q && !(home_flip_a_q && home_bit_a_q == home_bit_b_q);
+
   always_ff @(posedge replace_clk) begin
-    replace_data <= home_store;
+    replace_data     <= home_store;
+    replace_syndrome <= (home_flip_a_q ? bit_syndrome(home_bit_a_q) : 6'd0)
+                      ^ (inject_b_alone ? bit_syndrome(home_bit_b_q) : 6'd0);
+    replace_overall  <= home_flip_a_q ^ inject_b_alone;
   end
 
   // Register read data with nothing in front
@@ -344,47 +364,72 @@ module vcu_dir_lane
 
   assign read_data = read_q;
 
-  // Check, correct and compare
-  assign s3_word = s3_replaced ? replace_data : read_q;
-
-  vcu_ecc_decode u_decode (
-    .word          (s3_word),
-    .corrected     (s3_corrected),
-    .correctable   (s3_correctable),
-    .uncorrectable (s3_uncorrectable)
+  // Compute the syndrome of the read word
+  vcu_ecc_encode u_encode (
+    .payload (read_q[56:0]),
+    .word    (read_encoded)
   );
-
-  assign s3_hit = !s3_uncorrectable
-               && (s3_corrected[STATE_LSB +: 2] == STATE_VALID)
-               && ((s3_corrected[OWNER_LSB +: 8] & mask) != 8'd0);
 
   // A home write granted from the compare on cancels the write-back
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s4_read   <= 1'b0;
       s4_home   <= 1'b0;
-      s4_hit    <= 1'b0;
       s4_cancel <= 1'b0;
-      s4_corr   <= 1'b0;
-      s4_uncorr <= 1'b0;
     end else begin
       s4_read   <= s3_read;
       s4_home   <= s3_home;
-      s4_hit    <= s3_read && s3_hit;
       s4_cancel <= home_grant && s3_read && (home_index_q == s3_index);
-      s4_corr   <= s3_read && s3_correctable;
-      s4_uncorr <= s3_read && s3_uncorrectable;
+    end
+  end
+
+  // Register the overall parity in bytes and finish it beside the syndrome decode,
+  // which keeps the 64-input tree out of this cycle.
+  always_ff @(posedge clk) begin
+    s4_index <= s3_index;
+    if (s3_replaced) begin
+      s4_word          <= replace_data;
+      s4_syndrome      <= replace_syndrome;
+      s4_overall_parts <= {7'd0, replace_overall};
+    end else begin
+      s4_word     <= read_q;
+      s4_syndrome <= read_q[PARITY_LSB +: 6] ^ read_encoded[PARITY_LSB +: 6];
+      for (int part = 0; part < 8; part++) begin
+        s4_overall_parts[part] <= ^read_q[8 * part +: 8];
+      end
+    end
+  end
+
+  assign s4_overall = ^s4_overall_parts;
+
+  // Correct and compare
+  vcu_ecc_decode u_decode (
+    .word          (s4_word),
+    .syndrome      (s4_syndrome),
+    .overall       (s4_overall),
+    .corrected     (s4_corrected),
+    .correctable   (s4_correctable),
+    .uncorrectable (s4_uncorrectable)
+  );
+
+  assign s4_hit = s4_read
+               && !s4_uncorrectable
+               && (s4_corrected[STATE_LSB +: 2] == STATE_VALID)
+               && ((s4_corrected[OWNER_LSB +: 8] & mask) != 8'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      corr_event   <= 1'b0;
+      uncorr_event <= 1'b0;
+    end else begin
+      corr_event   <= s4_read && s4_correctable;
+      uncorr_event <= s4_read && s4_uncorrectable;
     end
   end
 
   always_ff @(posedge clk) begin
-    s4_index <= s3_index;
-    s4_word  <= s3_corrected;
+    uncorr_index <= s4_index;
   end
-
-  assign corr_event   = s4_corr;
-  assign uncorr_event = s4_uncorr;
-  assign uncorr_index = s4_index;
 
   // Request the write-back of a hit
   always_ff @(posedge clk) begin
@@ -404,13 +449,13 @@ module vcu_dir_lane
 
   always_ff @(posedge wb_clk) begin
     wb_index <= s4_index;
-    wb_word  <= s4_word ^ POISON_FLIP;
+    wb_word  <= s4_corrected ^ POISON_FLIP;
   end
 
   // Queue poison writes of walk hits and poisoned home writes
   assign hit_push      = s4_hit || s4_home;
   assign hit_push_data = s4_home ? {1'b1, home_index_q, home_word_q[54:0]}
-                                 : {1'b0, s4_index, s4_word[54:0]};
+                                 : {1'b0, s4_index, s4_corrected[54:0]};
 
   vcu_fifo #(
     .WIDTH (64),
@@ -424,8 +469,7 @@ module vcu_dir_lane
     .pop        (hit_pop),
     .head_valid (hit_valid),
     .head_data  (hit_data),
-    .full       (),
-    .count      ()
+    .full       ()
   );
 
   assign sweep_busy = (remaining != 9'd0) || s1_read || s2_read || s3_read || s4_read || wb_valid;

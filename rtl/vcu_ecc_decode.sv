@@ -1,26 +1,17 @@
-// Directory word checker and corrector
+// Directory word corrector
 
 module vcu_ecc_decode
   import vcu_ecc_pkg::*;
 (
   input  logic [63:0] word,
+  input  logic [5:0]  syndrome,
+  input  logic        overall,
   output logic [63:0] corrected,
   output logic        correctable,
   output logic        uncorrectable
 );
 
-  logic [5:0]  syndrome;
-  logic        overall;
   logic [63:0] flip;
-
-  // Compute syndrome and overall parity
-  always_comb begin
-    for (int row = 0; row < 6; row++) begin
-      syndrome[row] = word[PARITY_LSB + row] ^ ^(word[56:0] & PARITY_ROWS[row]);
-    end
-  end
-
-  assign overall = ^word;
 
   // Locate a single failing bit
   always_comb begin

@@ -28,4 +28,18 @@ package vcu_ecc_pkg;
   // so this holds for every payload.
   localparam logic [63:0] POISON_FLIP = 64'h8380_0000_0000_0000;
 
+  // Syndrome of a single flipped bit of the word
+  function automatic logic [5:0] bit_syndrome(input logic [5:0] index);
+    logic [5:0] column;
+    column = '0;
+    if (index < 6'(PARITY_LSB)) begin
+      for (int row = 0; row < 6; row++) begin
+        column[row] = PARITY_ROWS[row][index];
+      end
+    end else if (index < 6'(OVERALL_BIT)) begin
+      column = 6'd1 << (index - 6'(PARITY_LSB));
+    end
+    return column;
+  endfunction
+
 endpackage

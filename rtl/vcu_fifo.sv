@@ -14,23 +14,27 @@ module vcu_fifo #(
 
   output logic                         head_valid,
   output logic [WIDTH-1:0]             head_data,
-  output logic                         full,
-  output logic [$clog2(DEPTH+1)-1:0]   count
+  output logic                         full
 );
 
-  localparam int PTR_BITS = (DEPTH > 1) ? $clog2(DEPTH) : 1;
+  localparam int PTR_BITS   = (DEPTH > 1) ? $clog2(DEPTH) : 1;
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
-  logic [PTR_BITS-1:0] write_ptr;
-  logic [PTR_BITS-1:0] read_ptr;
-  logic [DEPTH-1:0]    entry_clk;
-  logic [WIDTH-1:0]    entry [DEPTH];
+  logic [PTR_BITS-1:0]   write_ptr;
+  logic [PTR_BITS-1:0]   read_ptr;
+  logic [COUNT_BITS-1:0] count;
+  logic [DEPTH-1:0]      entry_clk;
+  logic [WIDTH-1:0]      entry [DEPTH];
 
   // Advance pointers and count
+  // Empty and full are kept as registers of their own, since they select wide data paths.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_ptr <= '0;
-      read_ptr  <= '0;
-      count     <= '0;
+      write_ptr  <= '0;
+      read_ptr   <= '0;
+      count      <= '0;
+      head_valid <= 1'b0;
+      full       <= 1'b0;
     end else begin
       if (push) begin
         write_ptr <= (write_ptr == PTR_BITS'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
@@ -38,7 +42,15 @@ module vcu_fifo #(
       if (pop) begin
         read_ptr <= (read_ptr == PTR_BITS'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
       end
-      count <= count + push - pop;
+      if (push && !pop) begin
+        count      <= count + 1'b1;
+        head_valid <= 1'b1;
+        full       <= (count == COUNT_BITS'(DEPTH - 1));
+      end else if (pop && !push) begin
+        count      <= count - 1'b1;
+        head_valid <= (count != COUNT_BITS'(1));
+        full       <= 1'b0;
+      end
     end
   end
 
@@ -60,8 +72,14 @@ module vcu_fifo #(
     assign entry[e] = data;
   end
 
-  assign head_valid = (count != '0);
-  assign full       = (count == ($clog2(DEPTH+1))'(DEPTH));
-  assign head_data  = entry[read_ptr];
+  // Select the head; pointers never pass DEPTH - 1
+  always_comb begin
+    head_data = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      if (read_ptr == PTR_BITS'(e)) begin
+        head_data = entry[e];
+      end
+    end
+  end
 
 endmodule

@@ -76,6 +76,11 @@ module vcu_hp_req
   logic         next_load;
   logic         next_clk;
   logic [127:0] next;
+  logic [56:0]  arriving_payload;
+  logic [63:0]  arriving_word;
+  logic [13:0]  arriving_check;
+  logic [13:0]  head_check;
+  logic [13:0]  next_check;
 
   logic [3:0]   op;
   logic [2:0]   bank;
@@ -112,6 +117,26 @@ module vcu_hp_req
   assign head_load = push && (!head_valid || (pop && !next_valid));
   assign next_load = push && !head_load;
 
+  // Encode a directory write as it arrives; state 11 is stored invalid
+  // The Hamming parity and the byte parities of the payload are made from the port, and the
+  // overall parity is finished from them at the head, so neither side carries a whole tree.
+  // Other requests carry meaningless check bits.
+  assign arriving_payload = {(hp_req_data[112:111] == 2'b11) ? STATE_INVALID : hp_req_data[112:111],
+                             hp_req_data[110:103], hp_req_data[46:0]};
+
+  vcu_ecc_encode u_encode (
+    .payload (arriving_payload),
+    .word    (arriving_word)
+  );
+
+  always_comb begin
+    arriving_check[5:0] = arriving_word[PARITY_LSB +: 6];
+    for (int part = 0; part < 7; part++) begin
+      arriving_check[6 + part] = ^arriving_payload[8 * part +: 8];
+    end
+    arriving_check[13] = arriving_payload[56];
+  end
+
   vcu_clock_gate u_head_gate (
     .clk         (clk),
     .enable      (head_load || (pop && next_valid) || !rst_n),
@@ -120,7 +145,8 @@ module vcu_hp_req
   );
 
   always_ff @(posedge head_clk) begin
-    head <= head_load ? hp_req_data : next;
+    head       <= head_load ? hp_req_data : next;
+    head_check <= head_load ? arriving_check : next_check;
   end
 
   vcu_clock_gate u_next_gate (
@@ -131,7 +157,8 @@ module vcu_hp_req
   );
 
   always_ff @(posedge next_clk) begin
-    next <= hp_req_data;
+    next       <= hp_req_data;
+    next_check <= arriving_check;
   end
 
   always_ff @(posedge clk) begin
@@ -171,13 +198,9 @@ module vcu_hp_req
     end
   end
 
-  // Encode a directory write for its lane; state 11 is stored invalid
-  assign payload = {(state == 2'b11) ? STATE_INVALID : state, head[110:103], head[46:0]};
-
-  vcu_ecc_encode u_encode (
-    .payload (payload),
-    .word    (home_word)
-  );
+  // Send a directory write to its lane
+  assign payload   = {(state == 2'b11) ? STATE_INVALID : state, head[110:103], head[46:0]};
+  assign home_word = {^head_check, head_check[5:0], payload};
 
   for (genvar lane = 0; lane < WALK_LANES; lane++) begin : g_load
     assign home_load[lane] = dispatch_write && (bank == 3'(lane));

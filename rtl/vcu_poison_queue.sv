@@ -75,20 +75,17 @@ module vcu_poison_queue #(
     end
   end
 
-  // Take one pair per cycle in round-robin order
+  // Take one pair per cycle in round-robin order, starting at the turn
   always_comb begin
     pair_take       = '0;
     queue_push_data = pair_data[0];
     for (int step = PAIRS - 1; step >= 0; step--) begin
-      int candidate;
-      candidate = int'(turn) + step;
-      if (candidate >= PAIRS) begin
-        candidate = candidate - PAIRS;
-      end
-      if (pair_valid[candidate] && !queue_full) begin
-        pair_take       = '0;
-        pair_take[candidate] = 1'b1;
-        queue_push_data = pair_data[candidate];
+      for (int p = 0; p < PAIRS; p++) begin
+        if ((int'(turn) + step == p || int'(turn) + step == p + PAIRS) && pair_valid[p] && !queue_full) begin
+          pair_take       = '0;
+          pair_take[p]    = 1'b1;
+          queue_push_data = pair_data[p];
+        end
       end
     end
   end
@@ -119,8 +116,7 @@ module vcu_poison_queue #(
     .pop        (send),
     .head_valid (queue_valid),
     .head_data  (queue_head),
-    .full       (queue_full),
-    .count      ()
+    .full       (queue_full)
   );
 
   // Send one write per credit

@@ -4,7 +4,7 @@ module vcu_race_window (
   // response in the cycle after its intake stage
   input  logic            rsp_valid,
   input  logic [7:0]      rsp_entry,
-  input  logic [2:0]      rsp_socket,
+  input  logic [7:0]      rsp_bit,
   input  logic            rsp_live,
 
   // walk entries between R+1 and R+2 in each tracker lane
@@ -15,10 +15,6 @@ module vcu_race_window (
   output logic            rsp_forward,
   output logic            rsp_drop
 );
-
-  logic [7:0] rsp_bit;
-
-  assign rsp_bit = 8'd1 << rsp_socket;
 
   // Leave the response's socket out of a walk on the same entry
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane

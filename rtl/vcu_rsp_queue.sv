@@ -52,18 +52,26 @@ module vcu_rsp_queue (
   logic             free_ge3;
   logic             fwd_drop;
   logic             pop_q;
+  logic [4:0]       free_base;
+  logic [1:0]       granted;
 
   logic [4:0]       write_ptr;
   logic [4:0]       read_ptr;
   logic             empty;
   logic             pop;
+  logic [4:0]       read_next;
+  logic             out_clk;
 
   logic [1:0]       synth_total;
-  logic [3:0]       offset_walk1;
-  logic [3:0]       offset_alloc;
-  logic [3:0]       offset_fwd;
-  logic [4:0]       write_base;
-  logic [4:0]       write_after;
+  logic [1:0]       offset_alloc;
+  logic [1:0]       offset_fwd;
+  logic [4:0]       tail;
+  logic             fwd_held;
+  logic [15:0]      write_spot;
+  logic [15:0]      tail_spot;
+  logic [15:0]      walk1_spot;
+  logic [15:0]      alloc_spot;
+  logic [15:0]      fwd_spot;
 
   logic [127:0]     walk_word [2];
   logic [127:0]     alloc_word;
@@ -82,6 +90,12 @@ module vcu_rsp_queue (
                            :                          (free_slots != 5'd0));
 
   // Count free slots; a dropped response and a pop give theirs back a cycle later
+  // Returns are summed from registers ahead of the grants, which only pick the result.
+  assign free_base = free_slots
+                   + 5'(trk_release[0]) + 5'(trk_release[1]) + 5'(alloc_release)
+                   + 5'(fwd_drop) + 5'(pop_q);
+  assign granted   = 2'(trk_slot_ok[0]) + 2'(trk_slot_ok[1]) + 2'(intake_slot_ok);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_slots <= 5'd16;
@@ -90,10 +104,12 @@ module vcu_rsp_queue (
     end else begin
       fwd_drop   <= fwd_present && !fwd_valid;
       pop_q      <= pop;
-      free_slots <= free_slots
-                  - 5'(trk_slot_ok[0]) - 5'(trk_slot_ok[1]) - 5'(intake_slot_ok)
-                  + 5'(trk_release[0]) + 5'(trk_release[1]) + 5'(alloc_release)
-                  + 5'(fwd_drop) + 5'(pop_q);
+      case (granted)
+        2'd0:    free_slots <= free_base;
+        2'd1:    free_slots <= free_base - 5'd1;
+        2'd2:    free_slots <= free_base - 5'd2;
+        default: free_slots <= free_base - 5'd3;
+      endcase
     end
   end
 
@@ -108,26 +124,40 @@ module vcu_rsp_queue (
 
   // Place this cycle's responses in order: walk lane 0, walk lane 1, allocation, forwarded
   // The forwarded response is written at its place whether or not it is forwarded, since
-  // its slot is reserved; only the pointer waits for the late decision.
-  assign offset_walk1 = 4'(walk_valid[0]);
-  assign offset_alloc = 4'(walk_valid[0]) + 4'(walk_valid[1]);
-  assign offset_fwd   = offset_alloc + 4'(alloc_valid);
-  assign synth_total  = 2'(walk_valid[0]) + 2'(walk_valid[1]) + 2'(alloc_valid);
-  assign write_base   = write_ptr + 5'(offset_fwd);
-  assign write_after  = write_ptr + 5'(offset_fwd) + 5'd1;
+  // its slot is reserved. Its late decision is only registered, and the tail counts it in
+  // the next cycle. Places are one-hot rotations of a one-hot write pointer, so the entry
+  // selects carry no adder.
+  assign tail         = write_ptr + 5'(fwd_held);
+  assign tail_spot    = fwd_held ? {write_spot[14:0], write_spot[15]} : write_spot;
+  assign offset_alloc = 2'(walk_valid[0]) + 2'(walk_valid[1]);
+  assign offset_fwd   = offset_alloc + 2'(alloc_valid);
+  assign synth_total  = offset_fwd;
+  assign walk1_spot   = walk_valid[0] ? {tail_spot[14:0], tail_spot[15]} : tail_spot;
+
+  always_comb begin
+    case (offset_alloc)
+      2'd0:    alloc_spot = tail_spot;
+      2'd1:    alloc_spot = {tail_spot[14:0], tail_spot[15]};
+      default: alloc_spot = {tail_spot[13:0], tail_spot[15:14]};
+    endcase
+    case (offset_fwd)
+      2'd0:    fwd_spot = tail_spot;
+      2'd1:    fwd_spot = {tail_spot[14:0], tail_spot[15]};
+      2'd2:    fwd_spot = {tail_spot[13:0], tail_spot[15:14]};
+      default: fwd_spot = {tail_spot[12:0], tail_spot[15:13]};
+    endcase
+  end
 
   for (genvar e = 0; e < 16; e++) begin : g_entry
-    logic [3:0] place;
     logic       take_walk0;
     logic       take_walk1;
     logic       take_alloc;
     logic       take_fwd;
 
-    assign place      = 4'(e) - write_ptr[3:0];
-    assign take_walk0 = walk_valid[0] && (place == 4'd0);
-    assign take_walk1 = walk_valid[1] && (place == offset_walk1);
-    assign take_alloc = alloc_valid && (place == offset_alloc);
-    assign take_fwd   = fwd_present && (place == offset_fwd);
+    assign take_walk0 = walk_valid[0] && tail_spot[e];
+    assign take_walk1 = walk_valid[1] && walk1_spot[e];
+    assign take_alloc = alloc_valid && alloc_spot[e];
+    assign take_fwd   = fwd_present && fwd_spot[e];
 
     vcu_clock_gate u_gate (
       .clk         (clk),
@@ -154,17 +184,23 @@ module vcu_rsp_queue (
   end
 
   // Advance pointers
-  // The late forwarding decision only selects between two pointer values made ahead of it.
-  assign empty = (write_ptr == read_ptr);
-  assign pop   = !empty && (!hp_rsp_valid || hp_rsp_ready);
+  // hp_rsp_ready arrives late in the cycle, so it only selects a pointer made ahead and
+  // enables one clock gate rather than the whole output register.
+  assign empty     = (write_ptr == read_ptr) && !fwd_held;
+  assign pop       = !empty && (!hp_rsp_valid || hp_rsp_ready);
+  assign read_next = read_ptr + 5'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_ptr <= 5'd0;
-      read_ptr  <= 5'd0;
+      write_ptr  <= 5'd0;
+      write_spot <= 16'd1;
+      fwd_held   <= 1'b0;
+      read_ptr   <= 5'd0;
     end else begin
-      write_ptr <= fwd_valid ? write_after : write_base;
-      read_ptr  <= read_ptr + 5'(pop);
+      write_ptr  <= tail + 5'(offset_fwd);
+      write_spot <= fwd_spot;
+      fwd_held   <= fwd_valid;
+      read_ptr   <= pop ? read_next : read_ptr;
     end
   end
 
@@ -177,10 +213,15 @@ module vcu_rsp_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      hp_rsp_data <= entry[read_ptr[3:0]];
-    end
+  vcu_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (pop || !rst_n),
+    .test_enable (test_se),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    hp_rsp_data <= entry[read_ptr[3:0]];
   end
 
   assign synth_count = synth_total;

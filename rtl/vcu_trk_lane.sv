@@ -26,6 +26,10 @@ module vcu_trk_lane (
   // pending map
   output logic        map_valid,
   output logic [6:0]  map_index,
+  output logic [7:0]  map_group,
+  output logic [15:0] map_member,
+  output logic [7:0]  map_clear_group,
+  output logic [15:0] map_clear_member,
   input  logic [7:0]  map_live,
   input  logic [7:0]  race_exclude,
 
@@ -46,7 +50,7 @@ module vcu_trk_lane (
   input  logic [63:0] mem_rdata,
 
   // BIST
-  input  logic        bist_running,
+  input  logic        bist_mode,
   input  logic        op_valid,
   input  logic        op_write,
   input  logic [7:0]  op_addr,
@@ -95,14 +99,14 @@ module vcu_trk_lane (
   logic [7:0]  orphan;
 
   // Arbitrate: BIST, initialization, then allocations and walk reads in turn
-  assign bist_grant  = bist_running && op_valid && !op_addr[7];
+  assign bist_grant  = bist_mode && op_valid && !op_addr[7];
   assign init_want   = init_mode && (remaining != 8'd0);
   assign walk_want   = !init_mode && ((remaining != 8'd0) || walk_restart);
-  assign slot_want   = !bist_running && !init_want && (alloc_valid || walk_want);
+  assign slot_want   = !bist_mode && !init_want && (alloc_valid || walk_want);
   assign pick_alloc  = alloc_valid && (prefer_alloc || !walk_want);
   assign alloc_grant = slot_want && slot_ok && pick_alloc;
   assign read_grant  = slot_want && slot_ok && !pick_alloc;
-  assign init_grant  = !bist_running && init_want;
+  assign init_grant  = !bist_mode && init_want;
   assign sweep_grant = read_grant || init_grant;
 
   always_ff @(posedge clk) begin
@@ -151,7 +155,7 @@ module vcu_trk_lane (
   end
 
   always_ff @(posedge clk) begin
-    if (bist_running) begin
+    if (bist_mode) begin
       mem_we   <= op_write;
       mem_addr <= op_addr[6:0];
     end else begin
@@ -162,13 +166,13 @@ module vcu_trk_lane (
 
   vcu_clock_gate u_wdata_gate (
     .clk         (clk),
-    .enable      (bist_running || init_grant || alloc_grant || !rst_n),
+    .enable      (bist_mode || init_grant || alloc_grant || !rst_n),
     .test_enable (test_se),
     .gated_clk   (wdata_clk)
   );
 
   always_ff @(posedge wdata_clk) begin
-    if (bist_running) begin
+    if (bist_mode) begin
       mem_wdata <= op_wdata;
     end else if (alloc_grant) begin
       mem_wdata <= alloc_record;
@@ -199,9 +203,15 @@ module vcu_trk_lane (
     end
   end
 
+  // Decode the record one-hot on the way into the map, one copy for its read and one for
+  // its clear
   always_ff @(posedge clk) begin
-    s2_index <= mem_addr;
-    s3_index <= s2_index;
+    s2_index         <= mem_addr;
+    s3_index         <= s2_index;
+    map_group        <= 8'd1 << s2_index[6:4];
+    map_member       <= 16'd1 << s2_index[3:0];
+    map_clear_group  <= 8'd1 << s2_index[6:4];
+    map_clear_member <= 16'd1 << s2_index[3:0];
   end
 
   // Replace a record in flight by its allocation
@@ -239,13 +249,16 @@ module vcu_trk_lane (
   assign alloc_same = alloc_grant && (alloc_index == s3_index);
   assign orphan     = map_live & mask & ~race_exclude & {8{!alloc_same}};
 
+  // Give the slot back from a register of its own, apart from the loaded synth flag
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s4_valid <= 1'b0;
-      s4_synth <= 1'b0;
+      s4_valid     <= 1'b0;
+      s4_synth     <= 1'b0;
+      slot_release <= 1'b0;
     end else begin
-      s4_valid <= s3_read;
-      s4_synth <= s3_read && (orphan != 8'd0);
+      s4_valid     <= s3_read;
+      s4_synth     <= s3_read && (orphan != 8'd0);
+      slot_release <= s3_read && (orphan == 8'd0);
     end
   end
 
@@ -258,7 +271,6 @@ module vcu_trk_lane (
   end
 
   assign synth_valid  = s4_synth;
-  assign slot_release = s4_valid && !s4_synth;
   assign sweep_busy   = (remaining != 8'd0) || s1_read || s2_read || s3_read || s4_valid;
 
 endmodule

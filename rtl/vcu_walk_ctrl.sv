@@ -12,6 +12,7 @@ module vcu_walk_ctrl #(
   input  logic [7:0]            fail_set,
   input  logic [7:0]            fail_clr,
   output logic [7:0]            mask,
+  output logic [WALK_LANES-1:0][7:0] lane_mask,
 
   // BIST requests and state
   input  logic                  test_mbist,
@@ -20,6 +21,7 @@ module vcu_walk_ctrl #(
   input  logic                  bist_running,
   output logic                  mbist_start,
   output logic [2:0]            mbist_background,
+  output logic [WALK_LANES+1:0] lane_bist,
 
   // lanes
   input  logic [WALK_LANES-1:0] dir_sweep_busy,
@@ -70,15 +72,21 @@ module vcu_walk_ctrl #(
   assign fail_bits = fail_set | (fail_valid ? (8'd1 << fail_socket) : 8'd0);
   assign gain      = (fail_bits & ~mask) != 8'd0;
 
+  // Keep one copy of the mask for each directory lane, which loads it on every read and
+  // home write, so the wide fan-out is split at the register.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      mask <= 8'd0;
+      mask      <= 8'd0;
+      lane_mask <= '0;
     end else begin
-      mask <= (mask & ~fail_clr) | fail_bits;
+      mask      <= (mask & ~fail_clr) | fail_bits;
+      lane_mask <= {WALK_LANES{(mask & ~fail_clr) | fail_bits}};
     end
   end
 
   // Sequence BIST, initialization and normal operation
+  // Each lane gets its own copy of the BIST phase, which gives BIST its macro from the
+  // start pulse until the engine has stopped.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase            <= PHASE_START;
@@ -86,6 +94,7 @@ module vcu_walk_ctrl #(
       bist_seen        <= 1'b0;
       mbist_start      <= 1'b0;
       mbist_background <= 3'd0;
+      lane_bist        <= '0;
       init_start       <= 1'b0;
       credit_start     <= 1'b0;
     end else begin
@@ -98,6 +107,7 @@ module vcu_walk_ctrl #(
             phase            <= PHASE_BIST;
             mbist_start      <= 1'b1;
             mbist_background <= 3'd0;
+            lane_bist        <= '1;
             bist_seen        <= 1'b0;
           end else begin
             phase      <= PHASE_INIT;
@@ -109,6 +119,7 @@ module vcu_walk_ctrl #(
             bist_seen <= 1'b1;
           end else if (bist_seen) begin
             phase      <= PHASE_INIT;
+            lane_bist  <= '0;
             init_start <= 1'b1;
           end
         end
@@ -124,6 +135,7 @@ module vcu_walk_ctrl #(
             phase            <= PHASE_BIST;
             mbist_start      <= 1'b1;
             mbist_background <= bist_background;
+            lane_bist        <= '1;
             bist_seen        <= 1'b0;
           end
         end
