@@ -205,6 +205,8 @@ module bolide_vcu #(
 
   // status and events
   logic                         idle;
+  logic [3:0]                   corr_sum;
+  logic [3:0]                   uncorr_sum;
   logic [3:0]                   corr_count;
   logic [3:0]                   uncorr_count;
   logic                         uncorr_valid;
@@ -594,6 +596,15 @@ module bolide_vcu #(
   );
 
   // Collect ECC events; the lowest bank is logged when several fail at once
+  always_comb begin
+    corr_sum   = 4'd0;
+    uncorr_sum = 4'd0;
+    for (int lane = 0; lane < WALK_LANES; lane++) begin
+      corr_sum   = corr_sum + 4'(corr_event[lane]);
+      uncorr_sum = uncorr_sum + 4'(uncorr_event[lane]);
+    end
+  end
+
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       corr_count       <= 4'd0;
@@ -604,8 +615,8 @@ module bolide_vcu #(
       rsp_dropped      <= 1'b0;
       idle             <= 1'b0;
     end else begin
-      corr_count   <= 4'($countones(corr_event));
-      uncorr_count <= 4'($countones(uncorr_event));
+      corr_count   <= corr_sum;
+      uncorr_count <= uncorr_sum;
       uncorr_valid <= (uncorr_event != '0);
       for (int lane = WALK_LANES - 1; lane >= 0; lane--) begin
         if (uncorr_event[lane]) begin
