@@ -34,7 +34,7 @@ The block is correct only when its partners keep these rules.
      - Home pipeline ports, Home pipeline requests, Channel resets
    * - Memory controller
      - Grants poison credits by pulses on ``poison_credit`` and holds at most
-       16 granted but unused. Keeps at least two credits in its loop, so the
+       16 granted but unused. Keeps at least three credits in its loop, so the
        block can send one write per cycle when each credit returns in the
        cycle after its write. Its poison channel is held in reset by
        ``poison_rst_n``.
@@ -62,8 +62,8 @@ Resets
 ``rst_core_n`` and ``rst_apb_n`` are synchronized inside the block, and each
 must be held as BOLIDE-VCU specification, section "Clocks, resets and modes",
 requires. Connect ``link_rst_n``, ``hp_rst_n`` and ``poison_rst_n`` as the
-resets of the three partner channels. They leave reset in the same cycle as
-the block's own counters, so no credit or request is lost at the boundary. In
+resets of the three partner channels. They leave reset one cycle after the
+block's own counters, so no credit or request is lost at the boundary. In
 scan mode the synchronizers are bypassed and the tester drives the resets
 directly.
 

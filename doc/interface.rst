@@ -193,19 +193,21 @@ The memory controller grants a credit with a one-cycle pulse on
 ``poison_valid`` high for one cycle. The controller may hold at most 16 granted
 but unused credits. The block's credit counter is zero while ``poison_rst_n``
 is low, and every pulse from the first cycle after ``poison_rst_n`` rises is
-counted. To sustain one poison write per cycle the controller must keep at
-least two credits in its loop when it returns each credit in the cycle after
-the write.
+counted. ``poison_credit`` is registered at the port, so to sustain one poison
+write per cycle the controller must keep at least three credits in its loop
+when it returns each credit in the cycle after the write.
 
 Channel resets
 ~~~~~~~~~~~~~~
 
-``link_rst_n``, ``hp_rst_n`` and ``poison_rst_n`` are the block's own
-synchronized core reset, driven from one register each. The link intake channel,
-the home pipeline slice and the memory controller's poison channel must be held
-in reset by them. A partner therefore holds no credits and has no request or
-snoop outstanding while the block is in reset, and the block's counters are
-released in the same cycle as its partners. The home pipeline slice also drops
+``link_rst_n``, ``hp_rst_n`` and ``poison_rst_n`` follow the block's own
+synchronized core reset one cycle later, each driven from one register. The link
+intake channel, the home pipeline slice and the memory controller's poison
+channel must be held in reset by them. A partner therefore holds no credits and
+has no request or snoop outstanding while the block is in reset. The block's
+counters are released one cycle before its partners, so every credit pulse
+after a channel reset rises is counted, and no credit pulse leaves while a
+channel reset is low. The home pipeline slice also drops
 its outstanding snoops and remote-ownership state in this reset. Its requesters
 recover as after any home agent reset, and that recovery is outside this block.
 
@@ -284,7 +286,9 @@ A tracker entry is numbered 0 to 255. Bit 7 selects the tracker lane and bits
 pending bit of its previous snoop has been answered. An allocation's pending
 bits are live within eight cycles of its transfer, so a snoop response must not
 reach ``link_valid`` earlier than eight cycles after the transfer of the
-allocation that it answers. The round trip of a real snoop is far longer.
+allocation that it answers. The round trip of a real snoop is far longer. A
+response that arrives while an accepted allocation of its entry has not yet
+reached the pending map waits in the intake buffer until it has.
 
 Directory write
 ~~~~~~~~~~~~~~~

@@ -354,11 +354,11 @@ reset directly. The synchronized reset is ORed into every clock gate's enable,
 so gated registers are reset from any start state.
 
 The channel resets ``link_rst_n``, ``hp_rst_n`` and ``poison_rst_n`` are each
-driven by a register loaded from the same synchronizer stage as the block's
-own reset. The link intake channel, the home pipeline slice and the memory
-controller's poison channel are held in reset by them and leave it in the
-same cycle as the block's counters, so no credit granted after the raw reset
-rises is lost.
+driven by a register loaded from the block's own synchronized reset, so they
+follow it by one cycle. The link intake channel, the home pipeline slice and
+the memory controller's poison channel are held in reset by them and leave it
+one cycle after the block's counters, so no credit granted after a channel
+reset rises is lost and no credit pulse leaves while it is low.
 
 A reset of one domain leaves the other running, with the results given in
 BOLIDE-VCU interface, section "Resets". A core reset alone also resets the
