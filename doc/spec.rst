@@ -122,14 +122,17 @@ the grant edge G, which is R-1.
      - Read register
      - Read register
    * - R+2
-     - Syndrome, correction and hit compare registered
+     - Syndrome registered. A home write granted at G+1 or G+2 replaces the
+       in-flight copy
      - Live bits ANDed with the mask, race result applied, orphan bits cleared
        in the map
    * - R+3
-     - Write-back request and hit FIFO write
+     - Correction and hit compare end in the write-back request register and
+       the hit FIFO write. A home write granted at G+3 or G+4 cancels the
+       write-back
      - Synthesized response written to the response queue
    * - R+4
-     -
+     - Write-back granted
      - Response in the ``hp_rsp`` output register
 
 A tracker read thus reaches the ``hp_rsp`` output register at R+4, five edges
@@ -289,7 +292,11 @@ set to the allowed value that comes nearest to 50,000 instances. A value other
 than 8 changes the entry and macro counts, the full sweep goal and the
 outline, so these figures are derived again for it. No logic is added to reach
 a size. The first synthesis count and the chosen value are recorded in the
-table "Sizing record".
+table "Sizing record". Instances there are the cells of the synthesized
+netlist, macros included, and cell area is the synthesis tool's own figure,
+macros included. Both rows were synthesized from one RTL revision at the slow
+corner. 47,511 lies 2,489 from 50,000 and 52,613 lies 2,613 from it, so
+``WALK_LANES`` stays at 8. Six lanes would lie further still.
 
 .. list-table:: Sizing record
    :header-rows: 1
@@ -302,14 +309,14 @@ table "Sizing record".
      - Macros
    * - First synthesis
      - 8
-     - not yet run
-     - not yet run
+     - 47,511
+     - 14,453
      - 10
-   * - Synthesis at the chosen value
-     - not yet chosen
-     - not yet run
-     - not yet run
-     - not yet run
+   * - Trial synthesis at the next allowed value
+     - 10
+     - 52,613
+     - 16,657
+     - 12
 
 Clocks, resets and modes
 ------------------------
