@@ -4,7 +4,10 @@ Runs
 Each row is one run of the flow. Figures are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV,
 10% on the SRAM macros and 30 ps of setup uncertainty, in the layout flow's mode (``func`` with
 ``test_se`` and ``test_mbist`` free). Before the clock tree, clocks are ideal and wires are
-estimated from placement. Figures that rest on the macros' typical-only views are estimates.
+estimated from placement. Hold is at the fast corner. Where a run reached sign-off, its WNS, TNS
+and hold are sign-off's, on extracted parasitics, in the functional mode, with the worst other mode
+in parentheses. DRC counts the router's markers, or sign-off's drc and routing checks. Figures that
+rest on the macros' typical-only views are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -25,3 +28,28 @@ estimated from placement. Figures that rest on the macros' typical-only views ar
      - not routed
      - not routed
      - 15,970 (54% of the core)
+   * - `clock_tree <clock_tree.rst>`_ (chains by leaf, margin 5 ps)
+     - clock tree and repair
+     - +209
+     - 0
+     - -4.0
+     - not routed
+     - not routed
+     - 16,985 (57.2% of the first core)
+   * - `first_route <first_route.rst>`_ (square landings)
+     - detailed route
+     - +150
+     - 0
+     - +5.6
+     - 0
+     - 14 router markers
+     - 17,167 (56.25%)
+   * - `full_pass <full_pass.rst>`_
+     - GDS and whole sign-off
+     - +191 (shift mode -1,233)
+     - 0 (shift mode -1,233)
+     - +8.2 (shift mode -8.1)
+     - 0
+     - 0
+     - 17,112 (56.07%)
+
