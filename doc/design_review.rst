@@ -100,7 +100,10 @@ below. A run written as ``+test=NAME`` is a run of the top-level testbench.
      - ``WALK_LANES`` takes only 6, 8 or 10, and the floorplan derives its
        pairs and rows from it. A value other than 8 is recorded with its
        counts in the specification's table "Sizing record" and in this table.
-     - First synthesis, at 8 and at the chosen value
+       The first synthesis gave 47,511 cells at 8 lanes and a trial gave
+       52,613 at 10, so 8 stays.
+     - First synthesis at 8 and trial synthesis at 10, both in "Sizing
+       record"
    * - DR-10
      - Counted from the grant, the tracker path to the response register
        already takes five cycles, so a spare stage breaks the bound. A decode
