@@ -215,7 +215,11 @@ Runs
        cycles, at 13 offsets from six records behind to six ahead, with
        socket 3 of every allocation failing in mid-stream. Each allocation is
        answered once with its own transaction ID, by the walk before the
-       change and at allocation after it. Allocations one per cycle from 8
+       change and at allocation after it. Home writes of socket 7 lines to
+       every other index of one bank, overtaking the walk's reads of socket 4
+       hit lines there, in four banks: each old line is poisoned or replaced,
+       and socket 7's walk then poisons every new line once, so no cancelled
+       write-back overwrote one. Allocations one per cycle from 8
        cycles before to 24 after a failure message on an idle walk. Directory
        writes from 8 before to 8 after a failure: each line poisoned once.
        Writes replacing hit lines as the walk reaches them. New snoops to
@@ -242,8 +246,10 @@ Runs
        background set, while a write waits, and of 6 ns around an access:
        PSLVERR within 8 APB cycles for an access made in reset, nothing
        carried out later, every register but ``ID`` and ``CONFIG`` zero
-       afterwards. Each of the six resets is followed by the accesses of the
-       check "After a core reset".
+       afterwards. Two more core resets, the second in scan mode, where the
+       channel resets must fall two cycles sooner after the raw reset, and an
+       APB reset in scan mode with an access in its first cycle. Each core
+       reset is followed by the accesses of the check "After a core reset".
      - DR-2, DR-3, R2-3, R2-4, R2-5
    * - ``apb_reset``
      - Read-only registers refuse writes, background 7 is refused, writes to
@@ -344,6 +350,13 @@ The runs were tried on copies of the RTL with one rule switched off each.
      - ``alloc_mask``
      - A walk answer for a socket that the allocation should have answered,
        in the first stream
+   * - Directory read in flight not replaced by a home write
+     - ``alloc_mask``
+     - A new line of socket 7 never poisoned, because the old line's
+       write-back overwrote it
+   * - Write-back not cancelled by a later home write
+     - ``alloc_mask``
+     - The same
 
 The restart case was not tried that way. The stale-response case follows the
 rule of use, so it has no failing variant.
@@ -352,10 +365,12 @@ Results
 -------
 
 Sign-off's bench check (``signoff run signoff/bolide_vcu.toml --only
-lock,design,bench``, run ``bench_2``) passes all eleven runs, built by
-Verilator 5.046 with ``--x-initial unique``. The runs take about 9 s of wall
-time together, ``bist`` 3.1 s of it. ``make bench`` gives the same verdicts
-from an all-zero start.
+design,bench``, run ``bench_c86e278``, on a clean checkout of commit
+``c86e278``) passes all eleven runs, built by Verilator 5.046 with
+``--x-initial unique``. The runs take 9.4 s of wall time together, ``bist``
+3.6 s of it. ``make bench`` gives the same verdicts from an all-zero start.
+``make bench-sim`` was run for ``race`` and ``core_reset`` only, which pass in
+the four-state simulator.
 
 .. list-table::
    :header-rows: 1
@@ -387,49 +402,75 @@ Mutants
 -------
 
 Sign-off's mutant check (``signoff run signoff/bolide_vcu.toml --only
-mutants``) on the bench of commit ``bb184c0``, run ``mutants_2``, caught 29 of
-30 mutants drawn over all modules (the bar is 26) and 19 of 20 in control
-logic (the bar is 14), one of them by a hang. The first run, ``mutants_1`` on
-the bench of commit ``114d748``, caught 25 and 19. Its survivors, and what was
-added for each, follow.
+mutants``, run ``mutants_c86e278``, on a clean checkout of commit ``c86e278``)
+caught 28 of 30 mutants drawn over all modules (the bar is 26) and 19 of 20 in
+control logic (the bar is 14). The first run, ``mutants_1`` on the bench of
+commit ``114d748`` and the RTL before ``c86e278``, caught 25 and 19. Its
+survivors, and what was added for each, follow.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 35 35
 
-   * - Survivor
+   * - Survivor in ``mutants_1``
      - Behaviour left untested
-     - Test added, and the result in ``mutants_2``
+     - Test added, and the result
    * - ``vcu_ecc_decode``: one ``syndrome == column`` stuck at 0 in bank 0
      - Correction of one bit position. Single errors reached only 17 positions
        spread over the banks
      - A single error at every bit of a word in every bank (``ecc``). Caught
+       in ``mutants_2``
    * - ``vcu_mbist``: ``mismatch[6]`` stuck at 0
      - The failure report of bank 6. The only coupling fault sat in bank 3
-     - Faults in bank 6 and in both tracker banks (``bist``). The draw no
-       longer holds it, so it was not judged again
+     - Faults in bank 6 and in both tracker banks (``bist``). Later draws no
+       longer hold it, so it was not judged again
    * - ``vcu_fifo``: bit 31 of entry 4 of the hit FIFO of lane 7 stuck at 0
      - Line address bits above bit 27, which the bench never set
      - Line addresses from a serial number times an odd constant, in every
-       run. Caught by ``backpressure``
+       run. Caught by ``backpressure`` in ``mutants_2``
    * - ``vcu_pending_map``: the walk's clear of socket 6 in entry 186 stuck
        at 0
      - Walk clears of most (entry, socket) bits
      - Every pending bit cleared once by a walk and once by a response
-       (``sweep_clean``). Caught
+       (``sweep_clean``). Caught in ``mutants_2``
+
+Three mutants survive in ``mutants_c86e278``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Survivor
+     - Reading
    * - ``vcu_fifo``: reset term of the clock gate of entry 0 of the hit FIFO
        of lane 0 stuck at 0
-     - None that the ports show. The entry's data then keeps its value through
-       a core reset, but the pointers are reset and the entry is written
-       before it is read again
-     - None. Survives
-   * - ``vcu_dir_lane``: reset term of the gate of the replacing copy of lane
-       1 inverted (control)
-     - The copy that replaces a directory read in flight is loaded in every
-       cycle, not only with its write. It shows only when another home write
-       to the same bank follows within two cycles and the walk decides
-       differently on the two words
-     - None yet (see "Not checked"). Survives
+     - The entry's data then keeps its value through a core reset, but the
+       pointers are reset and the entry is written before it is read again,
+       so no port shows it
+   * - ``vcu_dir_lane``: reset term of the gate of the copy that replaces a
+       directory read in flight, lane 1, inverted (control)
+     - The copy is then loaded in every cycle, not only with its write. The
+       walk then decides on the held word of the next home write to that bank.
+       Outside a mask change that word is never a hit, and neither is the
+       right one, so no poison write or stored word differs. The writes that
+       overtake the walk in ``alloc_mask`` reach the case without showing it
+   * - ``vcu_ecc_pkg``: bit 3 of the injected bit index stuck at 1 in the
+       syndrome kept with a replacing copy, lane 7
+     - It matters only for a home write with an injected error that replaces
+       a read in flight. The miscorrected copy is not a hit and is not written
+       back, so only a mask change between the write's grant and the compare
+       would show it
+
+Coverage
+--------
+
+Sign-off's coverage check over all eleven runs (run ``coverage_c86e278``, on a
+clean checkout of commit ``c86e278``) reaches 98.99% of lines (882 of 891) and
+98.35% of branches (358 of 364), against a bar of 90%. No exclusion is used.
+What is not reached is the saturation of the 16-bit counters and of
+``SWEEP_CYCLES``, which needs 65,535 events or cycles, and the syndrome of an
+injected error kept with a copy that replaces a directory read in flight. No
+run makes a home write with an injected error meet a read in flight.
 
 Known misses
 ------------
@@ -464,5 +505,7 @@ Not checked
 * Scan: ``test_mode`` and ``test_se`` stay low, and ``test_so`` is not read.
 * ``SWEEP_CYCLES`` of walks with many hits, other than the lower bound in
   ``second_failure``.
-* A home directory write that replaces a copy in flight is reached only by the
-  writes over hit lines in ``alloc_mask``, with no sweep of its timing.
+* Whether the walk decided on the replacing copy of a directory read in
+  flight, and not on a later write's word, shows only in the poison writes of
+  the old lines, which the replacement makes optional.
+* Counter saturation at ``16'hffff``.
