@@ -380,7 +380,8 @@ package vcu_ref_pkg;
           count_link_responses++;
           if (trk_busy[entry] && trk_pending[entry][socket] && !trk_answered[entry][socket]
               && !trk_link_sent[entry][socket]) begin
-            if (cycle - trk_allocated[entry] < RESPONSE_LEAD) begin
+            // a late response of a failed socket answers no allocation, so the lead binds live sockets only
+            if (!mask[socket] && cycle - trk_allocated[entry] < RESPONSE_LEAD) begin
               error($sformatf("bench sent the response of entry %0d socket %0d %0d cycles after its allocation",
                               entry, socket, cycle - trk_allocated[entry]));
             end
