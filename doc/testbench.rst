@@ -98,10 +98,11 @@ Synthesized responses must carry the entry's transaction ID, requester and
 address, zeros elsewhere, and only sockets that are pending, unanswered and
 allowed for their kind.
 
-The bench also holds itself to the rules of use. A snoop response reaches
-``link_valid`` no earlier than eight cycles after the transfer of the
-allocation that it answers, and the model counts the responses sent at exactly
-eight. A live socket sends only responses that a pending pair waits for. A
+The bench also holds itself to the rules of use. A live socket's snoop
+response reaches ``link_valid`` no earlier than eight cycles after the transfer
+of the allocation that it answers, and the model counts the responses sent at
+exactly eight. A failed socket's late response can meet a newer snoop of its
+entry sooner, because it answers none. A live socket sends only responses that a pending pair waits for. A
 socket is cleared through ``FAIL_CLR`` only when no response of it is queued,
 scheduled or on the link. A response from a snoop before a core reset is the
 one deliberate exception, in ``core_reset``.
@@ -368,7 +369,8 @@ Sign-off's bench check (``signoff run signoff/bolide_vcu.toml --only
 design,bench``, run ``bench_c86e278``, on a clean checkout of commit
 ``c86e278``) passes all eleven runs, built by Verilator 5.046 with
 ``--x-initial unique``. The runs take 9.4 s of wall time together, ``bist``
-3.6 s of it. ``make bench`` gives the same verdicts from an all-zero start.
+3.6 s of it. ``make bench`` gives the same verdicts from an all-zero start,
+with seeds 1 to 8.
 ``make bench-sim`` was run for ``race`` and ``core_reset`` only, which pass in
 the four-state simulator.
 
