@@ -92,15 +92,15 @@ modes = ["func", "mbist"]
 reason = "the resets are asserted and released asynchronously, and each passes a two-stage synchronizer in its own domain"
 
 # Synthesis builds each reset bypass (test_mode ? rst : synchronized) as one OA222 with the
-# consensus term (rst | synchronized), so the raw reset reaches the reset registers and the APB
-# registers through a term that test_mode = 0 leaves redundant. The gate's output then equals
+# consensus term (rst | synchronized), so the raw reset reaches the core's reset register and the
+# APB registers through a term that test_mode = 0 leaves redundant. The gate's output then equals
 # the synchronized reset, and no edge of the raw reset passes it.
 [[crossing]]
 scheme = "other"
 from = ["rst_core_n"]
-to = ["rst_n", "link_rst_n", "hp_rst_n", "poison_rst_n"]
+to = ["rst_n"]
 modes = ["func", "mbist"]
-reason = "the bypass gate's consensus term is redundant while test_mode is 0, so these registers take only u_core_reset_sync.q"
+reason = "the bypass gate's consensus term is redundant while test_mode is 0, so rst_n takes only u_core_reset_sync.q"
 
 [[crossing]]
 scheme = "other"
