@@ -122,7 +122,8 @@ Checks in every run
    * - Order for one entry
      - A walk response leaves after every forwarded response of its entry
        whose link message came ahead of the failure message that decided the
-       walk response
+       walk response. A walk that ``FAIL_SET`` started is not judged, because
+       its mask change keeps no order with the intake buffer
    * - Poison writes
      - Each expected write once, with exact address, owner, index and source,
        and no other

@@ -513,7 +513,7 @@ module bolide_vcu_tb;
     if (address == REG_FAIL_SET) begin
       if ((data[7:0] & ~model.mask) != 0) stim.sweep_cycles_known = 1'b0;
       for (int s = 0; s < SOCKETS; s++) begin
-        if (data[s]) model.fail_socket(s);
+        if (data[s]) model.fail_socket(s, 1'b0);
       end
     end
     if (address == REG_FAIL_CLR) begin
@@ -1820,7 +1820,7 @@ module bolide_vcu_tb;
     end
     model.maybe_failed = '0;
     if (status_after[15]) begin
-      model.fail_socket(7);
+      model.fail_socket(7, 1'b0);
       stim.expected_sweeps++;
     end
     $display("[%0d] write cut by the APB reset %s carried out before it", cycle, status_after[15] ? "was" : "was not");

@@ -166,6 +166,7 @@ package vcu_ref_pkg;
     logic [7:0] stale_sockets;
     logic [7:0] reported_failed;
     longint fail_sent [SOCKETS];
+    bit fail_by_link [SOCKETS];
     longint fail_seen [SOCKETS];
     logic [7:0] viral;
 
@@ -236,6 +237,7 @@ package vcu_ref_pkg;
       for (int s = 0; s < SOCKETS; s++) begin
         fail_sent[s] = -1;
         fail_seen[s] = -1;
+        fail_by_link[s] = 1'b0;
       end
       clear_directory();
       poison_expected.delete();
@@ -286,12 +288,13 @@ package vcu_ref_pkg;
     endfunction
 
     // failure message or FAIL_SET
-    function void fail_socket(int socket);
+    function void fail_socket(int socket, bit by_link = 1'b1);
       logic [7:0] bit_mask;
       bit_mask = 8'(1 << socket);
       if (mask[socket]) return;
       mask |= bit_mask;
       fail_sent[socket] = cycle;
+      fail_by_link[socket] = by_link;
       fail_seen[socket] = -1;
 
       // predict the walk on the directory, index by index as the lanes read it
@@ -557,8 +560,10 @@ package vcu_ref_pkg;
     // a forwarded response sent on the link before the failure that decided a walk response leaves first
     function void check_order(int entry, logic [7:0] answered);
       longint decided;
+      // only a failure message keeps link order with the responses, so a walk that FAIL_SET started is not judged
       decided = -1;
       for (int s = 0; s < SOCKETS; s++) begin
+        if (answered[s] && !fail_by_link[s]) return;
         if (answered[s] && fail_sent[s] > decided) decided = fail_sent[s];
       end
       for (int s = 0; s < SOCKETS; s++) begin
