@@ -52,4 +52,11 @@ rest on the macros' typical-only views are estimates.
      - 0
      - 0
      - 17,112 (56.07%)
-
+   * - `full_pass_2 <full_pass_2.rst>`_
+     - GDS and whole sign-off
+     - +107
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 17,469 (57.24%)
