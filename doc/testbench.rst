@@ -407,7 +407,9 @@ Mutants
 Sign-off's mutant check (``signoff run signoff/bolide_vcu.toml --only
 mutants``, run ``mutants_c86e278``, on a clean checkout of commit ``c86e278``)
 caught 28 of 30 mutants drawn over all modules (the bar is 26) and 19 of 20 in
-control logic (the bar is 14). The first run, ``mutants_1`` on the bench of
+control logic (the bar is 14). Run ``mutants_bc555a9``, on the bench of commit
+``bc555a9`` and the RTL of commit ``cb65696``, gives the same counts and
+survivors. The first run, ``mutants_1`` on the bench of
 commit ``114d748`` and the RTL before ``c86e278``, caught 25 and 19. Its
 survivors, and what was added for each, follow.
 
