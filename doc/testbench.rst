@@ -372,8 +372,8 @@ design,bench``, run ``bench_c86e278``, on a clean checkout of commit
 ``--x-initial unique``. The runs take 9.4 s of wall time together, ``bist``
 3.6 s of it. ``make bench`` gives the same verdicts from an all-zero start,
 with seeds 1 to 8.
-``make bench-sim`` was run for ``race`` and ``core_reset`` only, which pass in
-the four-state simulator.
+``make bench-sim`` passes all eleven runs in the four-state simulator on the
+bench of commit ``a78930d``.
 
 .. list-table::
    :header-rows: 1
