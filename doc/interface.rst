@@ -458,7 +458,10 @@ undoes its effect.
 Registers
 ---------
 
-Addresses are byte offsets. Reads of undefined addresses and writes to
+Addresses are byte offsets. Bits that the table does not name read as zero,
+and writes to them are ignored. ``FAIL_SET`` and ``FAIL_CLR`` both read back the
+failed mask. An access that ends with PSLVERR returns zero. Reads of undefined
+addresses and writes to
 read-only registers end with PSLVERR and have no effect, and so do writes to
 undefined addresses. A core reset returns every register but ``ID`` and
 ``CONFIG`` to zero, ``INJECT`` and the ``BIST_CTRL`` background included. Counters are 16 bits, saturate at
@@ -545,7 +548,9 @@ written back.
      - ``SWEEP_CYCLES``
      - RO
      - ``[15:0]`` cycles from the first to the last walk read of the last
-       completed walk, both included (saturating)
+       completed walk, both included (saturating). A walk with no hits reads
+       256. Write-backs of hits take read slots, so a walk with hits reads
+       more
    * - ``0x040``
      - ``INJECT``
      - RW
