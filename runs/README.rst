@@ -60,3 +60,19 @@ rest on the macros' typical-only views are estimates.
      - 0
      - 0
      - 17,469 (57.24%)
+   * - `clock_wire_buffers <clock_wire_buffers.rst>`_ (RTL a78930d, 30 um)
+     - global route
+     - +44
+     - 0
+     - +5.4
+     - 0
+     - not routed
+     - 17,761 (58.19%)
+   * - `clock_wire_buffers <clock_wire_buffers.rst>`_ (RTL a78930d, step not run)
+     - global route
+     - +142
+     - 0
+     - +5.2
+     - 0
+     - not routed
+     - 17,302 (56.69%)
