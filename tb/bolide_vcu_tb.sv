@@ -141,6 +141,7 @@ module bolide_vcu_tb;
   // bench state
   longint cycle = 0;
   bit judge = 1'b0;
+  int core_reset_low_edges = 0;
   bit channels_up_once = 1'b0;
   bit in_reset = 1'b1;
   bit bist_running = 1'b0;
@@ -189,7 +190,11 @@ module bolide_vcu_tb;
   always @(posedge clk_core) begin
     cycle = now_cycle();
     if (model != null) model.cycle = cycle;
-    if (!judge && link_rst_n === 1'b0 && hp_rst_n === 1'b0 && poison_rst_n === 1'b0) judge = 1'b1;
+    // Count edges with rst_core_n low, so that channel resets low from a random start state are not taken
+    // for the reset itself: the synchronizer and the channel registers need four edges to pass it.
+    core_reset_low_edges = rst_core_n === 1'b0 ? core_reset_low_edges + 1 : 0;
+    if (!judge && core_reset_low_edges > 4 && link_rst_n === 1'b0 && hp_rst_n === 1'b0 && poison_rst_n === 1'b0)
+      judge = 1'b1;
     if (judge && model != null) observe();
   end
 
