@@ -166,8 +166,8 @@ below. A run written as ``+test=NAME`` is a run of the top-level testbench.
        the block's synchronized reset still held its credit counter.
      - high
      - The block drives ``link_rst_n``, ``hp_rst_n`` and ``poison_rst_n`` from
-       its own synchronized reset, so the partners leave reset in the same
-       cycle as its counters.
+       its own synchronized reset, so the partners leave reset one cycle after
+       its counters and every grant after that is counted.
      - ``+test=core_reset``
    * - R2-4
      - A core reset shorter than an APB clock period could pass unseen by the
