@@ -157,8 +157,9 @@ floorplan-check-case:
 	  tail -5 $(BUILD)/floorplan_case.log; exit 1; \
 	fi
 
-# IR drop of the floorplan's grid at 1.25 times the estimated peak power
-PEAK_MW ?= 40
+# IR drop of the floorplan's grid at 1.25 times the peak power, which the workload measured at
+# 61.1 mW in full_pass_2
+PEAK_MW ?= 61.1
 ir-floorplan: place-global
 	$(ORFS) run RUN_SCRIPT=$(abspath scripts/ir_floorplan.tcl) RUN_LOG_NAME_STEM=ir_floorplan \
 	  VCU_PEAK_MW=$(PEAK_MW) VCU_IR_OUT=$(abspath $(REPORTS))/ir_floorplan

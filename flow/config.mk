@@ -26,8 +26,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
 # The outline is 1.2 wide to 1 tall, on the site grid (0.054 by 0.27 um), with the core 1.08 um inside
-export VCU_DIE_WIDTH ?= 193.752
-export VCU_DIE_HEIGHT ?= 161.46
+export VCU_DIE_WIDTH ?= 195.048
+export VCU_DIE_HEIGHT ?= 162.54
 export VCU_CORE_MARGIN = 1.08
 export DIE_AREA = 0 0 $(VCU_DIE_WIDTH) $(VCU_DIE_HEIGHT)
 export CORE_AREA = $(VCU_CORE_MARGIN) $(VCU_CORE_MARGIN) \

@@ -82,11 +82,15 @@ proc vcu_macro_plan {} {
   }
   set south_y $core_ly
 
+  # End both rows at the last bump column, so that no macro lies beyond the bumps that feed it
+  lassign [vcu_die] die_lx die_ly die_ux die_uy
+  set east_x [expr {$die_lx + floor(($core_ux - $die_lx) / $bump_pitch) * $bump_pitch}]
+
   set plan {}
   set lane 0
   foreach {row_y row_pairs with_gap} [list $north_y $north_pairs 0 $south_y $south_pairs 1] {
     set row_w [expr {$row_pairs * $pair_w + ($with_gap && $row_pairs > 1 ? $gap * ($row_pairs - 1) : 0)}]
-    set x [vcu_snap_down [expr {$core_ux - $row_w}] $site_w $core_lx]
+    set x [vcu_snap_down [expr {$east_x - $row_w}] $site_w $core_lx]
     for {set pair 0} {$pair < $row_pairs} {incr pair} {
       lappend plan [list [lindex $banks $lane] $x $row_y MY]
       incr lane
@@ -99,19 +103,22 @@ proc vcu_macro_plan {} {
       }
     }
     if {$row_y == $north_y} {
-      set ::vcu_north_row_x [expr {$core_ux - $row_w}]
+      set ::vcu_north_row_x [vcu_snap_down [expr {$east_x - $row_w}] $site_w $core_lx]
     }
   }
   if {![info exists ::vcu_poison_gap_x]} {
     set ::vcu_poison_gap_x [list [expr {($core_lx + $core_ux) / 2 - $gap / 2}] [expr {($core_lx + $core_ux) / 2 + $gap / 2}]]
   }
 
-  # Stack the trackers in the north-west, pins east onto their channel
-  set tracker_w [vcu_um [[[lindex $trackers 0] getMaster] getWidth]]
+  # Stack the trackers west of the north row, pins east onto their channel. Centre the stack on the
+  # north row's bump row, because the north-west corner lies between two VDD bumps and the trackers
+  # draw the most power for their area.
+  set tracker_master [[lindex $trackers 0] getMaster]
+  set tracker_w [vcu_um [$tracker_master getWidth]]
   set tracker_x [vcu_snap_down [expr {$::vcu_north_row_x - $::vcu_tracker_channel - $tracker_w}] $site_w $core_lx]
+  set stack_h [expr {[llength $trackers] * [vcu_um [$tracker_master getHeight]] + ([llength $trackers] - 1) * $::vcu_tracker_gap}]
+  set y [expr {$north_y + $bank_h / 2 + $stack_h / 2}]
   # Leave a gap between them, since a pin on the edge where two macros meet cannot be reached
-  # Start a row below the core's top, since place_macro moves a macro onto the track grid, up by as much as 36 nm
-  set y [expr {$core_uy - $row_h}]
   foreach tracker $trackers {
     set y [vcu_snap_down [expr {$y - [vcu_um [[$tracker getMaster] getHeight]]}] $row_h $core_ly]
     lappend plan [list $tracker $tracker_x $y MY]

@@ -6,9 +6,9 @@ lassign [vcu_core] core_lx core_ly core_ux core_uy
 lassign [vcu_die] die_lx die_ly die_ux die_uy
 
 # Strap sizes, set from the floorplan IR analysis at 1.25 times the peak power
-set m5 [list 0.12 5.4]
-set m6 [list 0.288 5.4]
-set m7 [list 0.544 10.8]
+set m5 [list 0.12 2.7]
+set m6 [list 0.288 2.7]
+set m7 [list 0.544 5.4]
 set top_width 1.6
 set top_pitch 10.0
 

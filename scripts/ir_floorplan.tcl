@@ -7,6 +7,14 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_3_place_gp.odb 2_floorplan.sdc
 source [file join [file dirname [info script]] .. flow layer_rc.tcl]
 
+# Take the kit's sheet (ohm a square) and cut (ohm a cut) resistances, which sign-off's drop
+# analysis also uses, in place of the database's, which leave M8 and M9 near zero
+set kit_ohms {M1 1.268 V1 17.2 M2 0.832 V2 17.2 M3 0.654 V3 17.2 M4 0.487 V4 11.8 M5 0.463 V5 11.8
+              M6 0.38 V6 8.2 M7 0.401 V7 8.2 M8 0.401 V8 6.3 M9 0.401}
+dict for {layer ohms} $kit_ohms {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+
 # Legalize in memory only, so that every cell sits on a rail
 detailed_placement
 
@@ -18,7 +26,9 @@ set supply 0.7
 set factor 1.25
 set peak_mw $::env(VCU_PEAK_MW)
 set limit_pct 3.0
-set macro_mw {fakeram_256x64 2.0 fakeram7_128x64 1.5}
+# Each macro draws its Liberty power at the workload plus the specification's 2.0 or 1.5 mW, as
+# sign-off's power check adds them; full_pass_2 measured 4.82 and 4.32 mW of its 61.1 mW
+set macro_mw {fakeram_256x64 4.82 fakeram7_128x64 4.32}
 
 # Give each macro its figure, and share the rest of the peak among the cells by area
 set macro_total 0.0
