@@ -22,9 +22,37 @@ proc vcu_ungated {net port} {
   return 0
 }
 
-# Buffer long clock wires, such as those from one tree buffer to clock gates far apart, whose slew
-# the tree builder leaves over the limit
-repair_clock_nets -max_wire_length 30
+# Upsize the tree buffer of each clock net that reaches clock gates over 30 um apart, whose slew the
+# tree builder leaves over the limit. Buffering those wires instead delays the gated branches behind
+# them and puts port registers off the mean arrival.
+set strong_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} continue
+  set driver ""
+  set gates 0
+  set box {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+      incr gates
+    }
+    lassign [$inst getLocation] x y
+    if {![llength $box]} {
+      set box [list $x $y $x $y]
+    }
+    lassign $box lx ly ux uy
+    set box [list [expr {min($lx, $x)}] [expr {min($ly, $y)}] [expr {max($ux, $x)}] [expr {max($uy, $y)}]]
+  }
+  if {$driver eq "" || !$gates || ![string match BUF* [[$driver getMaster] getName]]} continue
+  lassign $box lx ly ux uy
+  set span [ord::dbu_to_microns [expr {$ux - $lx + $uy - $ly}]]
+  if {$span <= 30} continue
+  puts [format "Clock tree: %s (%s) drives %d clock gates over %.0f um, now %s" [$driver getName] \
+          [[$driver getMaster] getName] $gates $span [$strong_buffer getName]]
+  $driver swapMaster $strong_buffer
+}
 
 # Drive each SRAM clock pin from a buffer of its own beside the nearest ungated leaf buffer of the
 # register tree, on that buffer's input net, so that the macro is clocked with the registers and the
