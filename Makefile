@@ -40,7 +40,7 @@ FLOORPLAN_SCRIPTS := flow/config.mk flow/geometry.tcl flow/pins.tcl flow/macros.
                      flow/taps.tcl flow/pdn.tcl flow/bumps.tcl flow/bump_pins.tcl
 SIGNOFF_CONFIG := signoff/bolide_vcu.toml
 
-.PHONY: all synth floorplan place place-global cts grt route eco final views ci-flow early equiv \
+.PHONY: all ci synth floorplan place place-global cts grt route eco final views ci-flow early equiv \
         floorplan-check ir-floorplan signoff clean-flow bump-sources bump-sources-check
 
 all: final
@@ -223,6 +223,27 @@ ci-flow: place-global
 	$(MAKE) --no-print-directory floorplan-check-case
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory equiv
+
+# Continuous integration: sign-off's front checks, then the flow through global placement
+CI_SIGNOFF := lock,design,bench,mutants,coverage
+ci:
+	@mkdir -p $(BUILD)
+	@passed=0; failed=0; \
+	echo "ci: signoff run --only $(CI_SIGNOFF)"; \
+	if signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF) --out build/signoff/ci 2>&1 | tee $(BUILD)/ci_signoff.log; \
+	   test $${PIPESTATUS[0]} -eq 0 && ! grep -qE "SIGNOFF (FAIL|ERROR)" $(BUILD)/ci_signoff.log; then \
+	  passed=$$((passed + 1)); echo "ci: sign-off checks passed"; \
+	else \
+	  failed=$$((failed + 1)); echo "ci: sign-off checks failed"; \
+	fi; \
+	echo "ci: make ci-flow"; \
+	if $(MAKE) --no-print-directory ci-flow; then \
+	  passed=$$((passed + 1)); echo "ci: flow checks passed"; \
+	else \
+	  failed=$$((failed + 1)); echo "ci: flow checks failed"; \
+	fi; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # The whole sign-off, from the routed and merged layout
 signoff: views
