@@ -76,3 +76,11 @@ rest on the macros' typical-only views are estimates.
      - 0
      - not routed
      - 17,302 (56.69%)
+   * - `final_pass <final_pass.rst>`_
+     - GDS and whole sign-off (PASS)
+     - +119
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 17,319 (55.98%)
