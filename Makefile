@@ -245,6 +245,10 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# The whole sign-off, from the routed and merged layout
+# The whole sign-off, from the routed and merged layout, then the project's own checks of the same build
 signoff: views
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(BUILD)
+	$(MAKE) --no-print-directory netlist-checks CHECK_SYNTH_NETLIST=$(BUILD)/synth/$(DESIGN_TOP).v \
+	  CHECK_PLACED_DEF=$(BUILD)/3_place.def CHECK_FINAL_DEF=$(BUILD)/6_final.def \
+	  CHECK_FINAL_NETLIST=$(BUILD)/orfs/results/asap7/$(DESIGN_TOP)/base/6_final.v
+	$(MAKE) --no-print-directory ir-floorplan
