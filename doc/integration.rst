@@ -118,7 +118,7 @@ the block.
 The power pins are ``VDD`` and ``VSS``. They are fed only through bumps on a
 50 um grid that starts at the block's lower-left corner, with a ``VDD`` bump
 at the corner and the nets alternating along both axes. The derived outline
-holds twelve bumps, six on each rail. The chip's bump map must place a bump of
+holds sixteen bumps, eight on each rail, at x and y = 0, 50, 100 and 150 um. The chip's bump map must place a bump of
 the stated net at each of these points. The block has no power ring and no
 other feed point.
 
@@ -136,8 +136,8 @@ figure, and you must budget it at chip level on top of it.
 Figures and their runs
 ----------------------
 
-Each figure in these documents names the run that made it. A figure whose run
-has not yet been made reads "not yet run".
+Each figure in these documents names the run that made it. The runs are
+recorded under ``runs/`` in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -149,29 +149,29 @@ has not yet been made reads "not yet run".
      - Run
    * - Instances
      - about 50,000
-     - not yet run
-     - First synthesis
+     - 49,117 cells at synthesis, 60,038 placed
+     - final_pass
    * - Outline
-     - 179.5 x 149.6 um derived
-     - not yet run
-     - First placement
+     - 1.2 to 1 at 56%
+     - 195.048 x 162.54 um
+     - final_pass
    * - Utilization
      - 56%
-     - not yet run
-     - Final placement
+     - 55.98%
+     - final_pass, sign-off placement
    * - Peak workload power
      - 35 to 40 mW estimated
-     - not yet run
-     - ``+test=workload`` and sign-off power
+     - 61.4 mW (estimate, typical-only macro views)
+     - ``+test=workload`` and sign-off power, final_pass
    * - Static IR drop at the workload's power
      - 2.4%
-     - not yet run
-     - Floorplan IR run, sign-off IR check
+     - 2.03% on VDD, 2.06% on VSS
+     - Sign-off IR check, final_pass
    * - Setup and hold at every corner
      - closed at 1.0 GHz
-     - not yet run
-     - Sign-off timing
+     - setup +119 ps, hold +6.5 ps (worst mode and corner)
+     - Sign-off timing, final_pass
    * - BIST on the final netlist
      - passes on every macro
-     - not yet run
-     - Gate-level simulation
+     - passes (solid background; a coupling fault is found with background 1)
+     - ``make netlist-bist`` on final_pass's netlist

@@ -405,31 +405,42 @@ Derived sizes and margins
    * - Macros
      - 8 x 16.72 x 42.0 + 2 x 16.72 x 21.6 = 5,617.9 + 722.3
      - 6,340 um2
-   * - Core area
+   * - Core area, plan estimate
      - (8,700 + 6,340) / 0.56
      - 26,860 um2
-   * - Width and height
+   * - Width and height, plan estimate
      - 1.2 to 1 over 26,860 um2
      - 179.5 x 149.6 um
+   * - Outline as frozen
+     - Die of 3,612 sites by 602 rows, 1.2 to 1, sized so that the placed
+       cells, taps and macros of the final pass fill 56% of the core
+     - 195.048 x 162.54 um (31,703 um2)
    * - Lane channel
      - 14 um of rows + 2 x 2 um row halos
      - 18 um
    * - Bumps
-     - 50 um grid over the outline
-     - 12 (6 per rail)
+     - 50 um grid over the frozen outline, x and y = 0, 50, 100 and 150 um
+     - 16 (8 per rail)
    * - IR limit at workload power
      - 3% / 1.25
      - 2.4%
-   * - Macro power at peak
+   * - Macro power at peak, plan estimate
      - 8 x 2 mW + 2 x 1.5 mW
      - 19 mW
-   * - Peak power
+   * - Peak power, plan estimate
      - Macros plus an estimate of the cells
      - 35 to 40 mW
+   * - Peak power, measured
+     - Sign-off's power check on the workload run, with the macros' own
+       Liberty power plus 2 or 1.5 mW each (run final_pass)
+     - 61.4 mW, 47.2 mW of it in the macros (estimate)
 
 The utilization of 56% is the final placed figure (cells, taps and macros over
-the core). The outline is set from the first full pass and frozen at RTL
-freeze.
+the core). The outline was set from the final pass, where the cells of the
+synthesized netlist (49,117) grew to 60,038 placed instances with scan, the
+clock trees, hold buffers and taps, and it is frozen with the RTL. The plan's
+estimate left out most of that growth, so the frozen core is 15% larger than
+the estimate.
 
 The lane channel is 18 um wide. Its rows hold only the two lanes' macro-input
 registers (74 per lane) and read registers (64 per lane), 276 scan flip-flops
@@ -441,9 +452,9 @@ no tap cells. With their check, write-back and hit FIFO logic, two lanes need
 middle band.
 
 The bumps stand on a 50 um grid from the block's lower-left corner, with VDD
-at the corner and the nets alternating along both axes. The outline is kept
-below 150 um tall, so the grid has four columns (x = 0, 50, 100 and 150) and
-three rows (y = 0, 50 and 100).
+at the corner and the nets alternating along both axes. The frozen outline is
+162.54 um tall, so the grid has four columns (x = 0, 50, 100 and 150) and four
+rows (y = 0, 50, 100 and 150).
 
 Static drop is linear in current, and current in power at a fixed supply, so
 the specification's limit of 3% at 1.25 times the peak workload's power is
@@ -474,10 +485,14 @@ face the lane channel between them. The check, write-back and hit FIFOs sit in
 the middle band at the channel's mouth. Hits merge pairwise, so four 64-bit
 buses cross the middle band to the poison queue, which stands at the south
 edge between the two pairs of the south row, beside its pins. The macro rows
-are placed over the bump rows at y = 0 and y = 100, so no macro row lies
-beyond the last bump row. The tracker macros are stacked in the north-west
-with their pins facing east onto one channel beside the intake, the race
-window and the pending map. The west third holds the home pipeline request
+are placed over the bump rows at y = 0 and y = 100, and they end at the last
+bump column (x = 150 um), so no macro lies beyond the last bump row or column.
+The east strip beyond that column holds standard cells only. The tracker
+macros are stacked west of the north row, centred on the bump row at
+y = 100 um, with their pins facing east onto one channel beside the intake,
+the race window and the pending map. The stack's first place in the
+north-west corner lay between two VDD bumps and gave the worst drop (run
+final_pass). The west third holds the home pipeline request
 decode and the response queue. APB, the register file and BIST sit at the east
 end of the middle band. No standard-cell row narrower than 14 um is left
 beside a macro.
@@ -607,5 +622,15 @@ most 32% of instances), utilization and outline, pin edges, and the IR map at
 Protocol model findings
 -----------------------
 
-The decisions taken in writing the protocol models, and what the models found,
-are listed in BOLIDE-VCU protocol models.
+Two Murphi models check the protocol before the RTL: one of the messages and
+one of the tracker walk pipeline cycle by cycle. Neither found a fault in the
+plan's rules as written, and each rule switched off in turn gave a
+counterexample that the testbench now repeats as a directed case. Writing them
+settled points that this specification takes: the race window acts only on the
+read between R+1 and R+2, an allocation holds its tracker bank at the edge of
+its map write, the response queue counts a slot for every walk read from G to
+R+2 and for a response in the intake stage, one synthesized response answers
+all the sockets that an allocation strips, and software clears a socket from
+the mask only when none of its earlier messages can still arrive. The full
+list, with the sizes checked and what the models leave out, is in BOLIDE-VCU
+protocol models.
