@@ -245,6 +245,23 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# Clock arrival at the registers and macros of the routed design, and the case that it must fail
+CLOCK_REPORT_ENV = VCU_PLATFORM=$(PLATFORM_DIR) VCU_DEF=$(BUILD)/6_final.def \
+  VCU_SDC=$(RESULTS)/6_final.sdc VCU_SPEF=$(RESULTS)/6_final.spef
+clock-report:
+	@mkdir -p $(REPORTS)
+	$(CLOCK_REPORT_ENV) $(OPENROAD_VIEW_EXE) -exit -no_splash scripts/clock_report.tcl 2>&1 \
+	  | tee $(REPORTS)/clock_report.log | grep "^clock:"; test $${PIPESTATUS[0]} -eq 0
+
+clock-report-case:
+	@mkdir -p $(REPORTS)
+	@if $(CLOCK_REPORT_ENV) VCU_DAMAGE=tests/cases/clock_pin_cut.tcl $(OPENROAD_VIEW_EXE) -exit -no_splash \
+	  scripts/clock_report.tcl > $(REPORTS)/clock_report_case.log 2>&1; then \
+	  echo "clock-report-case: FAIL, a macro without a clock passed"; exit 1; \
+	else \
+	  grep "^clock: FAIL" $(REPORTS)/clock_report_case.log && echo "clock-report-case: failed as it must"; \
+	fi
+
 # The whole sign-off, from the routed and merged layout, then the project's own checks of the same build
 signoff: views
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(BUILD)
@@ -252,3 +269,4 @@ signoff: views
 	  CHECK_PLACED_DEF=$(BUILD)/3_place.def CHECK_FINAL_DEF=$(BUILD)/6_final.def \
 	  CHECK_FINAL_NETLIST=$(BUILD)/orfs/results/asap7/$(DESIGN_TOP)/base/6_final.v
 	$(MAKE) --no-print-directory ir-floorplan
+	$(MAKE) --no-print-directory clock-report

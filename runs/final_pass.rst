@@ -141,3 +141,19 @@ when this pass was built, so the layout is of cb65696. Sign-off's DRC ran on 68 
 windows, and the macro power and every IR figure rest on the macros' typical-only views, so they are
 estimates. ``make ci`` was run with the lock check standing in for its sign-off steps (2 passed,
 0 failed); its bench, mutants and coverage steps passed only within this whole sign-off.
+
+Clock arrival
+-------------
+
+The project's own clock report (``make clock-report BUILD=build/pd``, slow corner, extracted
+parasitics, propagated clocks) on this layout:
+
+.. code-block:: text
+
+   clock: clk_core registers      16504 pins  insertion min  243.1  mean  267.0  max  292.6 ps  skew  49.5 ps
+   clock: clk_apb registers          74 pins  insertion min   76.8  mean   78.1  max   79.0 ps  skew   2.2 ps
+   clock: clk_core macros            10 pins  insertion min  258.7  mean  280.2  max  295.4 ps  skew  36.8 ps
+   clock: macros against clk_core registers, mean offset +13.2 ps
+
+Its failing case (``make clock-report-case``) cuts the clock pin of ``u_trk[0]``'s macro, and the
+report fails on it.

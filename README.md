@@ -61,6 +61,7 @@ is created by the build, and may be a link to a cache folder.
 | `make views` | The hand-off views in `build/flow/views`: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC |
 | `make signoff` | Everything from a clean checkout to GDS, then the whole sign-off run and the project's own netlist checks |
 | `make netlist-checks` | Scan shift through every chain, the four-state check after reset, BIST on the final netlist and the SLVT share |
+| `make clock-report` | Clock insertion delay and skew at the registers and macros of the routed design |
 
 These tools must be installed: the `signoff` command (the project's sign-off,
 configured in `signoff/`), the OpenROAD flow scripts with the ASAP7 platform,
