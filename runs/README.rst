@@ -84,3 +84,11 @@ rest on the macros' typical-only views are estimates.
      - 0
      - 0
      - 17,319 (55.98%)
+   * - `clean_signoff <clean_signoff.rst>`_ (make signoff from a clean checkout)
+     - GDS and whole sign-off (PASS)
+     - +119
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 17,319 (55.98%)

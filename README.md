@@ -11,18 +11,20 @@ macros and a power grid fed from its own bumps.
 
 ![Routed layout](runs/routed_final_pass.png)
 
-The routed block gives SIGNOFF PASS from the sign-off command at the
-specification's limits (run `final_pass`, record in
-[runs/final_pass.rst](runs/final_pass.rst)), and the project's own netlist
-checks pass on the same final netlist. That run judged a layout built in a
-separate build folder from the working tree at commit 900c5c2, and was not
-repeated from a clean checkout with `make signoff` in this session.
+The block is signed off. `make signoff` from a clean checkout of commit
+4ab4203 rebuilt it to GDS and gave SIGNOFF PASS from the sign-off command at
+the specification's limits, and the project's own checks passed on the same
+build (run `clean_signoff`, record in
+[runs/clean_signoff.rst](runs/clean_signoff.rst)). The clock report, added
+after that commit, ran on the layout of run `final_pass`, which has the same
+figures.
 
 ## Targets and results
 
 All figures come from the run `final_pass` (layout of RTL commit cb65696,
 flow of commits a4ab728 and ed477be), judged by the sign-off command with
-extracted parasitics, unless the row names another source. Figures that rest on
+extracted parasitics, unless the row names another source. The run
+`clean_signoff` gave the same figures. Figures that rest on
 the SRAM macros' typical-only views (their timing, power and the IR drop) are
 estimates.
 
