@@ -30,7 +30,7 @@ estimates.
 
 | Target | Specification | Result |
 | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, none open |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (29 with the record check in `clean_signoff`), no check open |
 | Setup at 1.0 GHz, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack at least 0 | +119 ps in func and mbist, +5.8 ns in shift, TNS 0 |
 | Hold at SS, TT and FF, 8 ps uncertainty | slack at least 0 | +6.5 ps (FF), +13.6 ps (TT), +19.6 ps (SS) |
 | Port budgets (link 500 ps in, home pipeline 350 ps in and out, poison 550 ps out, viral 500 ps out, APB 4 ns) | met | met in every mode and corner |
@@ -39,7 +39,7 @@ estimates.
 | SLVT share | at most 32% of instances | 0.4% (216 of 60,038 placed cells); 0.18% of logic cells by `make netlist-slvt` |
 | Utilization | 56% | 55.98% |
 | Outline | 1.2 wide to 1 tall | 195.048 x 162.54 um |
-| Static IR drop at 1.25 times peak power | 3% (2.4% at the workload's own power) | 2.03% on VDD and 2.06% on VSS at 61.4 mW |
+| Static IR drop at 1.25 times peak power | 3%, which is 2.4% at the workload's own power | 2.03% on VDD and 2.06% on VSS at the workload's 61.4 mW, so about 2.6% at 1.25 times |
 | Memory BIST on the final netlist | passes on every macro | passes on all ten (`make netlist-bist`) |
 | Clean sweep | 256 cycles | 256 (`+test=sweep_clean`) |
 | Full-hit sweep | one cycle per entry | 2,048 cycles for 2,048 entries (`+test=sweep_full`) |
@@ -71,6 +71,10 @@ Verilator, Yosys, KLayout and OpenROAD. The synthesis, layout, simulation and
 equivalence tools that the team uses, with their versions and the step that
 each one runs, are listed in [tools/README.rst](tools/README.rst). Everything
 that names them lives in `tools/`.
+
+`signoff/pending` holds one item of the project's own: the locked limits give
+a planned size of 100,000 cells, twice the requirements' 50,000 instances, and
+that limit is kept as locked.
 
 The block has one level, so flat timing across a hierarchy does not apply. No
 item is open because of a fault of the sign-off command, so no own check stands
