@@ -80,6 +80,23 @@ The block has one level, so flat timing across a hierarchy does not apply. No
 item is open because of a fault of the sign-off command, so no own check stands
 in for one of its checks.
 
+## Known limitations
+
+- Macro timing, macro power and every IR figure rest on the macros' typical-only
+  views, so they are estimates. Sign-off's DRC checked 68 of the die's 340
+  windows.
+- The margins are small in two places: fast-corner hold is +6.5 ps, and IR drop
+  is 0.34 points inside its limit.
+- The hit FIFO is five entries deep, the least that a clean sweep needs. A hit
+  whose poison write waits in the pair merge can cost a read slot, so a walk
+  with one hit in every bank reads for 258 cycles.
+- The APB crossing's ordering argument assumes that the `clk_core` period is no
+  longer than the `clk_apb` period, which holds in every mode.
+- The pipeline protocol model runs at two lanes of one record, and the models
+  leave out the directory lane, the intake buffer, resets and BIST (see the
+  protocol models document). Three mutant survivors are explained in the
+  testbench document. The netlist checks run without delays.
+
 ## Documents
 
 - [Specification](doc/spec.rst), with the floorplan, clocking and derived sizes
