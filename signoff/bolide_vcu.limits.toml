@@ -77,3 +77,15 @@ max = 256
 figure = "sweep_full_cycles_per_entry"
 value = "bench_sweep_full_cycles / bench_directory_entries"
 max = 1.0
+
+# Outline fixed at RTL freeze: 56% utilization in a rectangle 1.2 wide to 1 tall,
+# 195.048 by 162.54 um on the site grid
+[[goal]]
+figure = "die_area_um2"
+max = 31703.2
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.199
+max = 1.201
