@@ -72,10 +72,6 @@ equivalence tools that the team uses, with their versions and the step that
 each one runs, are listed in [tools/README.rst](tools/README.rst). Everything
 that names them lives in `tools/`.
 
-`signoff/pending` holds one item of the project's own: the locked limits give
-a planned size of 100,000 cells, twice the requirements' 50,000 instances, and
-that limit is kept as locked.
-
 The block has one level, so flat timing across a hierarchy does not apply. No
 item is open because of a fault of the sign-off command, so no own check stands
 in for one of its checks.
