@@ -3,7 +3,6 @@
 # Usage: tools/equiv.sh FOLDER NETLIST STAGES TOP "LIBS" RTL...
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real
 # folder with its inputs one level below. Scan is held off and the scan outputs are taken off both sides.
-# The reference reads past the end of three arrays (x), so an x of the reference lets any value pass.
 set -euo pipefail
 folder=$(realpath -m "$1")
 netlist=$(realpath "$2")
@@ -38,7 +37,6 @@ verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [$(echo $libs | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")]
 mode: replace
-golden_x: dont_care
 coarse_cells: true
 clock: ['clk_core', 'clk_apb']
 control_rule: off
