@@ -13,6 +13,7 @@ include tools/tools.mk
 -include model/model.mk
 -include tb/tb.mk
 -include scripts/netlist/netlist.mk
+-include scripts/pictures.mk
 
 export TMPDIR := /tmp
 
