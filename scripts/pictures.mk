@@ -1,6 +1,6 @@
 # Layout pictures
 
-.PHONY: ir-map ir-map-case
+.PHONY: ir-map ir-map-case unit-picture
 
 PICTURE_RUN := QT_QPA_PLATFORM=offscreen klayout -z -nc -rx
 PICTURE_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -43,3 +43,11 @@ ir-map-case:
 	    tail -5 $(IR_CASE_DIR)/$$name.log; echo "ir-map-case: FAIL, $$name failed without '$$message'"; exit 1; \
 	  fi; \
 	done
+
+# Routed layout with the standard cells coloured by unit, at README size and at full size
+UNIT_DEF ?= $(BUILD)/6_final.def
+unit-picture:
+	mkdir -p $(BUILD)
+	$(PICTURE_RUN) -rd lefs="$(PICTURE_LEFS)" -rd layout_def=$(UNIT_DEF) -rd run_name=$(UNIT_DEF) \
+	  -rd small=$(abspath $(BUILD))/unit_picture_small.png -rd full=$(abspath $(BUILD))/unit_picture_full.png \
+	  -r scripts/unit_picture.py
