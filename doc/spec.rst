@@ -268,14 +268,46 @@ lanes then make four hits a cycle. The poison port sends one write a cycle, so
 it paces the sweep at one cycle per directory entry, 2,048 cycles at the
 planned size, and the lanes wait for hit FIFO room.
 
-The peak workload must keep the poison port busy every cycle. At one hit in
-eight, a lane needs 256 + 32 = 288 cycles for 256 entries, and eight lanes make
-256 hits in 288 cycles, so the port is busy 89% of cycles. At one hit in seven,
-a lane makes 1/8 of a hit per cycle and eight lanes make exactly one, so the
-peak workload uses one hit in seven. For another lane count the rate is one
-hit in ``WALK_LANES`` minus one. Home pipeline writes take slots from the same
-banks, so the busy share that the workload actually reaches is the one that its
-run prints.
+The peak workload must keep the poison port busy every cycle, take one link
+message a cycle and access every macro every cycle. A sweep with one hit in
+eight does not fill the port. A lane then needs 256 + 32 = 288 cycles for its
+256 entries, and eight lanes make 256 hits in 288 cycles, so the port is busy
+89% of cycles.
+
+Each directory bank gives one access a cycle to a walk read, a write-back or a
+home write. The poison port takes one write a cycle, so the eight lanes must
+make one hit a cycle between them, and each hit's write-back takes 1/8 of its
+lane's cycles. The home pipeline port takes one request a cycle. An allocation
+is held until its tracker lane grants it, and the next one is taken a cycle
+later, so at most every second request is an allocation. The others are
+directory writes, one in 16 cycles for each bank. A lane then reads in
+1 - 1/8 - 1/16 = 13/16 of its cycles, and (1/8) / (13/16) = 2/13 of its reads
+must hit. The peak workload therefore hits two entries in thirteen reads. For
+another lane count L the rate is 2 hits in 2L - 3 reads.
+
+A tracker bank gives one access a cycle to a walk read or an allocation. Snoop
+responses read and clear the pending map in flip-flops and never access a
+tracker macro. With allocations spread over both banks, each bank takes one in
+four cycles, so a walk of its 128 records lasts about 128 / (3/4) = 171 cycles.
+The bank is idle once its walk has ended, and a walk restarts only when the
+mask gains a socket, at most eight times in one walk. The workload keeps socket
+7 live for responses and home writes and fails sockets 0 to 6 every 136
+cycles, so every tracker walk is restarted before it ends. In 136 cycles a lane
+reads 136 x 13/16 = 110.5 entries. Each hit line is owned by the socket that
+failed 55 to 165 reads before its planned visit, so a failure that comes a few
+reads early or late still finds it on that visit and not on the one before.
+Two hits in thirteen over the 750 reads of each of the eight lanes give 923
+hit lines.
+
+The window for power runs from the first to the last poison write. In run
+``verif_bench`` it holds 923 cycles, and the poison port, the link, the home
+pipeline request port and all ten macros are busy in each of them. The last
+poison write leaves 115 cycles after the last failure restarts the walk, while
+the tracker walks of that restart still run. The window cannot be much longer
+at this rate. The mask gains a socket at most eight times in one walk, and
+after the last tracker walk the tracker banks have only allocations, one access
+in four cycles. Failing socket 7 as well would add one interval of 136 cycles
+and leave no live socket.
 
 Sizing
 ------

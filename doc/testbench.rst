@@ -188,13 +188,17 @@ Runs
        poisoned lines sends nothing.
      - Goal ``sweep_full_cycles``
    * - ``workload``
-     - One line in seven owned by each of sockets 0 to 6, which fail 280
-       cycles apart so the walk runs without a gap. One link message per
-       cycle, home pipeline requests in every cycle it accepts them. Checks
-       the poison port busy in at least 85% of its window, the link in 90% of
-       cycles, every directory macro accessed in 80% and each tracker macro in
-       40% of cycles. Prints the window for power (``workload_start_ns``,
-       ``workload_end_ns``), the busy counts and each macro's accesses.
+     - The peak workload of the specification. The directory is written so
+       that two lane reads in thirteen hit, each line once, and sockets 0 to 6
+       fail 136 cycles apart, so no tracker walk ends in the window.
+       Allocations and rewrites of socket 7's lines, bank by bank in turn,
+       alternate on the home pipeline port, and the link carries one message
+       per cycle. The window runs from the edge that raises the first poison
+       write to the edge that takes the last. Checks the poison port, the link
+       and every macro busy in at least 98% of its cycles, the home pipeline
+       port in 95%, and exactly the 923 planned poison writes. Prints the
+       window for power (``workload_start_ns``, ``workload_end_ns``), the busy
+       counts and shares and each macro's accesses.
      - DR-8
    * - ``race``
      - Failure-to-response bound on an idle block (12 cycles, printed as
@@ -392,14 +396,24 @@ bench of commit ``a78930d``.
      - 10
      - ``race``
    * - Poison port busy
-     - 2,048 of 2,087 cycles (98%)
+     - 923 of 923 cycles (100%)
+     - ``workload``
+   * - Link messages
+     - 923 of 923 cycles (100%)
      - ``workload``
    * - Directory macro accesses
-     - 1,801 to 1,888 of 2,100 cycles (86 to 90%)
+     - 923 of 923 cycles (100%) for each
      - ``workload``
    * - Tracker macro accesses
-     - 1,220 and 1,230 of 2,100 cycles (58%)
+     - 923 of 923 cycles (100%) for each
      - ``workload``
+
+The workload figures come from run ``verif_bench``
+(``signoff run signoff/bolide_vcu.toml --only bench``), where all eleven runs
+pass. ``make bench`` gives the same workload figures with seeds 1 to 12. The
+workload before its traffic was planned (run ``bench_c86e278``) kept the poison
+port busy in 2,048 of 2,087 cycles, the directory macros in 86 to 90% and the
+tracker macros in 58% of a window of 2,100 cycles.
 
 Mutants
 -------

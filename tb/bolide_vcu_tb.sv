@@ -636,23 +636,49 @@ module bolide_vcu_tb;
     $finish;
   endtask
 
-  // window counters for the workload
-  bit window_on = 1'b0;
-  longint window_cycles = 0;
-  longint window_link = 0;
-  longint window_requests = 0;
-  longint window_poison = 0;
-  longint window_responses = 0;
+  // Workload window, from the edge that raises the first poison write to the edge that takes the last.
+  // Running totals are copied on falling edges, between the macro models' counts and the port monitor.
+  localparam int WINDOW_COUNTS = 5;
+  bit window_armed = 1'b0;
+  bit window_open = 1'b0;
+  bit poison_taken = 1'b0;
+  realtime window_start_ns = 0.0;
+  realtime window_end_ns = 0.0;
+  longint window_totals [WINDOW_COUNTS];
+  longint window_first [WINDOW_COUNTS];
+  longint window_last [WINDOW_COUNTS];
+  longint unsigned window_start_accesses [vcu_macro_pkg::MAX_MACROS];
+  longint unsigned window_end_accesses [vcu_macro_pkg::MAX_MACROS];
 
+  // count cycles, link messages, requests, poison writes and responses
   always @(posedge clk_core) begin
-    if (window_on) begin
-      window_cycles++;
-      if (link_valid === 1'b1) window_link++;
-      if (hp_req_valid === 1'b1 && hp_req_ready === 1'b1) window_requests++;
-      if (poison_valid === 1'b1) window_poison++;
-      if (hp_rsp_valid === 1'b1 && hp_rsp_ready === 1'b1) window_responses++;
+    poison_taken = window_armed && poison_valid === 1'b1;
+    if (window_armed) begin
+      window_totals[0]++;
+      if (link_valid === 1'b1) window_totals[1]++;
+      if (hp_req_valid === 1'b1 && hp_req_ready === 1'b1) window_totals[2]++;
+      if (poison_valid === 1'b1) window_totals[3]++;
+      if (hp_rsp_valid === 1'b1 && hp_rsp_ready === 1'b1) window_totals[4]++;
+    end
+    if (poison_taken) window_end_ns = $realtime;
+  end
+
+  always @(negedge clk_core) begin
+    if (window_armed && !window_open && poison_valid === 1'b1) begin
+      window_open = 1'b1;
+      window_start_ns = $realtime - period_ns / 2.0;
+      window_first = window_totals;
+      for (int id = 0; id < vcu_macro_pkg::macro_total; id++) window_start_accesses[id] = vcu_macro_pkg::macro_accesses[id];
+    end
+    if (window_open && poison_taken) begin
+      window_last = window_totals;
+      for (int id = 0; id < vcu_macro_pkg::macro_total; id++) window_end_accesses[id] = vcu_macro_pkg::macro_accesses[id];
     end
   end
+
+  function automatic longint window_count(int kind);
+    return window_last[kind] - window_first[kind];
+  endfunction
 
   // sweep with no hits and no other traffic
   task automatic test_sweep_clean();
@@ -804,64 +830,104 @@ module bolide_vcu_tb;
     check_registers("after the sweep over poisoned lines");
   endtask
 
+  // Peak workload plan. Two lane reads in thirteen hit, and home writes come once in 16 cycles per lane, so a
+  // lane reads in 13/16 of its cycles and writes back in 1/8, and eight lanes make one hit a cycle. Sockets 0 to 6
+  // fail WORKLOAD_SPACING cycles apart, in which each lane reads about WORKLOAD_PASS entries and each tracker lane
+  // finishes no walk. A hit line is owned by the socket that failed half a pass to a pass and a half before its
+  // visit, so a failure some reads early or late still finds it on that visit and not on the one before.
+  localparam int WORKLOAD_SOCKETS = 7;
+  localparam int WORKLOAD_SPACING = 136;
+  localparam int WORKLOAD_PASS = 110;
+  localparam int WORKLOAD_LAST_VISIT = 6 * WORKLOAD_PASS + 90;
+  localparam int WORKLOAD_LIVE = 7;
+
+  // share of the window that the ports and every macro must reach
+  localparam real WORKLOAD_MIN_SHARE = 0.98;
+
+  function automatic int workload_owner(int bank, int index);
+    for (int visit = index; visit < WORKLOAD_LAST_VISIT; visit += 256) begin
+      if ((visit + 5 * bank) % 13 inside {0, 6}) begin
+        if (visit < WORKLOAD_PASS * 3 / 2) return 0;
+        return (visit - WORKLOAD_PASS / 2) / WORKLOAD_PASS < WORKLOAD_SOCKETS - 1
+               ? (visit - WORKLOAD_PASS / 2) / WORKLOAD_PASS : WORKLOAD_SOCKETS - 1;
+      end
+    end
+    return WORKLOAD_LIVE;
+  endfunction
+
   // peak workload for power
   task automatic test_workload();
-    longint start_ns;
+    int planned;
+    longint cycles;
     real busy_share;
     real link_share;
 
-    // one line in seven owned by each of sockets 0 to 6
+    // planned hits, and lines of the live socket elsewhere, written bank by bank in turn
     $display("[%0d] phase: fill the directory", cycle);
-    for (int id = 0; id < DIR_ENTRIES; id++) stim.push_write(id, DIR_VALID, 8'(1 << (id % 7)));
+    planned = 0;
+    for (int index = 0; index < 256; index++) begin
+      for (int bank = 0; bank < LANES; bank++) begin
+        int owner;
+        owner = workload_owner(bank, index);
+        if (owner != WORKLOAD_LIVE) planned++;
+        stim.push_write(bank * 256 + index, DIR_VALID, 8'(1 << owner));
+      end
+    end
+    $display("[%0d] %0d lines planned to hit", cycle, planned);
     wait_hp_empty(20000);
     core_cycles(20);
 
-    // traffic on every port
+    // traffic on every port: allocations and rewrites of live lines in turn, one link message per cycle
     $display("[%0d] phase: workload", cycle);
     stim.auto_respond = 1'b1;
     stim.respond_min = 2;
     stim.respond_max = 12;
     stim.alloc_single = 1'b1;
-    stim.alloc_percent = 30;
-    stim.write_percent = 70;
     stim.alloc_failed_percent = 10;
-    stim.write_owners = 8'h80;
+    stim.interleave = 1'b1;
+    stim.write_rotate = 1'b1;
+    stim.write_owners = 8'(1 << WORKLOAD_LIVE);
+    stim.rewrite_owners = 8'(1 << WORKLOAD_LIVE);
     stim.link_filler = 1'b1;
-    stim.filler_sockets = 8'h80;
+    stim.filler_sockets = 8'(1 << WORKLOAD_LIVE);
     core_cycles(50);
-    start_ns = longint'($realtime);
-    $display("FIGURE workload_start_ns %0d", start_ns);
-    window_on = 1'b1;
-    snapshot_macro_accesses();
-    first_poison_cycle = -1;
+    window_armed = 1'b1;
 
     // fail sockets 0 to 6 in turn, each extending the walk
-    for (int s = 0; s < 7; s++) begin
+    for (int s = 0; s < WORKLOAD_SOCKETS; s++) begin
       stim.send_failure(s);
-      core_cycles(280);
+      core_cycles(WORKLOAD_SPACING);
     end
     wait_poison(4000);
-    window_on = 1'b0;
-    $display("FIGURE workload_end_ns %0d", longint'($realtime));
+    @(negedge clk_core);
+    window_armed = 1'b0;
     stim.sweeps_known = 1'b0;
+    $display("FIGURE workload_start_ns %0.3f", window_start_ns);
+    $display("FIGURE workload_end_ns %0.3f", window_end_ns);
 
     // busy shares
-    busy_share = real'(window_poison) / real'(last_poison_cycle - first_poison_cycle + 1);
-    link_share = real'(window_link) / real'(window_cycles);
-    $display("FIGURE poison_busy_cycles %0d", window_poison);
-    $display("FIGURE poison_window_cycles %0d", last_poison_cycle - first_poison_cycle + 1);
-    $display("FIGURE workload_cycles %0d", window_cycles);
-    $display("FIGURE link_messages %0d", window_link);
-    $display("FIGURE hp_requests %0d", window_requests);
-    $display("FIGURE hp_responses %0d", window_responses);
-    $display("[%0d] poison port busy %0.3f of its window, link %0.3f of cycles", cycle, busy_share, link_share);
-    if (busy_share < 0.85) report($sformatf("poison port busy only %0.3f of the sweep", busy_share));
-    if (link_share < 0.90) report($sformatf("link carried a message in only %0.3f of cycles", link_share));
-    if (window_requests < window_cycles * 6 / 10) begin
-      report($sformatf("home pipeline transferred %0d requests in %0d cycles", window_requests, window_cycles));
+    if (!window_open || window_count(0) == 0) begin
+      report("no poison write opened the workload window");
+      return;
     end
-    if (model.count_poison < DIR_ENTRIES * 9 / 10) report($sformatf("only %0d lines poisoned", model.count_poison));
-    report_macro_accesses(window_cycles);
+    cycles = window_count(0);
+    busy_share = real'(window_count(3)) / real'(cycles);
+    link_share = real'(window_count(1)) / real'(cycles);
+    $display("FIGURE workload_cycles %0d", cycles);
+    $display("FIGURE poison_busy_cycles %0d", window_count(3));
+    $display("FIGURE link_messages %0d", window_count(1));
+    $display("FIGURE hp_requests %0d", window_count(2));
+    $display("FIGURE hp_responses %0d", window_count(4));
+    $display("FIGURE poison_busy_share %0.3f", busy_share);
+    $display("FIGURE link_share %0.3f", link_share);
+    $display("[%0d] poison port busy %0.3f of the window, link %0.3f", cycle, busy_share, link_share);
+    if (busy_share < WORKLOAD_MIN_SHARE) report($sformatf("poison port busy only %0.3f of the window", busy_share));
+    if (link_share < WORKLOAD_MIN_SHARE) report($sformatf("link carried a message in only %0.3f of cycles", link_share));
+    if (window_count(2) < cycles * 95 / 100) begin
+      report($sformatf("home pipeline transferred %0d requests in %0d cycles", window_count(2), cycles));
+    end
+    if (model.count_poison != planned) report($sformatf("%0d lines poisoned, %0d planned", model.count_poison, planned));
+    report_macro_accesses(cycles);
     stim.traffic_off();
   endtask
 
@@ -2164,12 +2230,6 @@ module bolide_vcu_tb;
   endtask
 
   // macro access counts from the macro models
-  longint unsigned window_start_accesses [vcu_macro_pkg::MAX_MACROS];
-
-  function automatic void snapshot_macro_accesses();
-    for (int id = 0; id < vcu_macro_pkg::macro_total; id++) window_start_accesses[id] = vcu_macro_pkg::macro_accesses[id];
-  endfunction
-
   function automatic string macro_name(int id);
     string path;
     int dots;
@@ -2194,23 +2254,30 @@ module bolide_vcu_tb;
   task automatic report_macro_accesses(longint window);
     int directory_macros;
     int tracker_macros;
+    real directory_least;
+    real tracker_least;
     directory_macros = 0;
     tracker_macros = 0;
+    directory_least = 1.0;
+    tracker_least = 1.0;
     for (int id = 0; id < vcu_macro_pkg::macro_total; id++) begin
       longint unsigned accesses;
       real share;
-      accesses = vcu_macro_pkg::macro_accesses[id] - window_start_accesses[id];
+      accesses = window_end_accesses[id] - window_start_accesses[id];
       share = real'(accesses) / real'(window);
       $display("FIGURE macro_accesses_%0d %0d", id, accesses);
       $display("[%0d] macro %0d (%s): %0d accesses in %0d cycles (%0.3f)", cycle, id, macro_name(id), accesses, window, share);
       if (is_tracker_macro(id)) begin
         tracker_macros++;
-        if (share < 0.4) report($sformatf("tracker macro %s accessed in only %0.3f of cycles", macro_name(id), share));
+        if (share < tracker_least) tracker_least = share;
       end else begin
         directory_macros++;
-        if (share < 0.8) report($sformatf("directory macro %s accessed in only %0.3f of cycles", macro_name(id), share));
+        if (share < directory_least) directory_least = share;
       end
+      if (share < WORKLOAD_MIN_SHARE) report($sformatf("macro %s accessed in only %0.3f of cycles", macro_name(id), share));
     end
+    $display("FIGURE directory_share_least %0.3f", directory_least);
+    $display("FIGURE tracker_share_least %0.3f", tracker_least);
     if (directory_macros != LANES || tracker_macros != 2) begin
       report($sformatf("%0d directory and %0d tracker macros counted, expected %0d and 2", directory_macros,
                        tracker_macros, LANES));

@@ -689,12 +689,17 @@ package vcu_stimulus_pkg;
     int alloc_failed_percent = 0;
     logic [7:0] write_owners = 8'h80;
     bit write_any_entry = 1'b0;
+    logic [7:0] rewrite_owners = 8'h00;
+    bit write_rotate = 1'b0;
+    bit interleave = 1'b0;
     bit alloc_single = 1'b0;
     bit link_filler = 1'b0;
     logic [7:0] filler_sockets = 8'h80;
 
     scheduled_t scheduled [$];
     longint line_serial = 1;
+    int write_bank = 0;
+    bit write_turn = 1'b0;
 
     // expectations the register check adds to the model
     int expected_sweeps = 0;
@@ -854,12 +859,16 @@ package vcu_stimulus_pkg;
       hp_queue.push_back(hp_directory_write(id / 256, id % 256, state, owner, new_line(id), random_filler()));
     endfunction
 
-    // write over invalid lines, or lines whose poison write has been seen, unless any line will do
+    // write over invalid lines, lines whose poison write has been seen or valid lines of rewrite_owners alone,
+    // unless any line will do
     function bit push_random_write();
+      if (write_rotate) write_bank = (write_bank + 1) % LANES;
       for (int tries = 0; tries < 8; tries++) begin
         int id;
-        id = int'($urandom_range(DIR_ENTRIES - 1, 0));
+        id = write_rotate ? write_bank * 256 + int'($urandom_range(255, 0)) : int'($urandom_range(DIR_ENTRIES - 1, 0));
         if (write_any_entry || model.dir_state[id] == DIR_INVALID
+            || (model.dir_state[id] == DIR_VALID && model.dir_owner[id] != 0
+                && (model.dir_owner[id] & ~rewrite_owners) == 0)
             || (model.dir_state[id] == DIR_POISONED && !model.poison_expected.exists(model.dir_address[id]))) begin
           push_write(id, DIR_VALID, pick_sockets(write_owners));
           return 1'b1;
@@ -897,7 +906,11 @@ package vcu_stimulus_pkg;
           link_queue.push_back(link_viral(pick_socket(filler_sockets), random_filler()));
         end
       end
-      if (home_up && hp_queue.size() < 2) begin
+      if (home_up && hp_queue.size() < 2 && interleave) begin
+        write_turn = !write_turn;
+        if (!write_turn) push_random_allocation();
+        else if (!push_random_write()) push_random_allocation();
+      end else if (home_up && hp_queue.size() < 2) begin
         int draw;
         draw = int'($urandom_range(99, 0));
         if (draw < alloc_percent) push_random_allocation();
@@ -906,6 +919,7 @@ package vcu_stimulus_pkg;
     endfunction
 
     function void traffic_off();
+      interleave = 1'b0;
       alloc_percent = 0;
       write_percent = 0;
       link_filler = 1'b0;
