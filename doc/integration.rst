@@ -1,177 +1,523 @@
 Integration notes
 =================
 
-BOLIDE-VCU is delivered as one flat hard block with its own power grid, fed
-only from bumps over the block. It connects to the link layer's intake channel
-and the viral wires on the north edge, to the home pipeline slice on the west,
-to the memory controller's poison channel on the south, and to APB and the
-tester on the east. The ports, formats and registers are given in BOLIDE-VCU
-interface, and the design in BOLIDE-VCU specification.
+BOLIDE-VCU is delivered as one flat hard block, ``bolide_vcu``, of 195.048 by
+162.54 um on ASAP7, with its origin at the lower-left corner. It holds ten SRAM
+macros and its own power grid, which is fed only from the bumps over it. It
+meets the link layer's intake channel and the viral wires on the north edge,
+the home pipeline slice on the west, the memory controller's poison channel on
+the south, and APB and the tester on the east. The ports, formats and registers
+are given in BOLIDE-VCU interface, and the design in BOLIDE-VCU specification.
+This guide gives you what each view rests on and what the parent must provide.
+Each figure names its run, as recorded under ``runs/``.
 
-Partner obligations
--------------------
+Hand-off views
+--------------
 
-The block is correct only when its partners keep these rules.
+``make views`` reads the routed database and writes the views into
+``build/flow/views/``. Each timing model is written in a session of its own
+with only its corner's libraries read, from the functional constraints of
+``constraints/views.sdc``, with propagated clocks and the extracted
+parasitics, and without port drivers, since the parent brings its own.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 18 58 24
+==============================  ============================================  ==============================
+File                            Contents                                      Rests on
+==============================  ============================================  ==============================
+``bolide_vcu.gds``              Full layout, with the kit's cell and macro    Routed database
+                                layouts merged
+``bolide_vcu.lef``              Abstract with the outline, signal pins,       Routed database
+                                ``VDD`` and ``VSS`` pins, and obstructions
+                                on M1 to M9 over the whole outline
+``bolide_vcu.v``                Gate-level netlist with the scan chains and   Routed database
+                                clock trees, without taps, fillers and
+                                decaps
+``bolide_vcu.spef``             Parasitics of the routed layout. The kit      Routed layout
+                                has one set of RC rules, so the one file
+                                serves every corner
+``bolide_vcu_slow.lib``         Timing model at SS, 0.63 V, 100 C             SS cells, typical macro view
+                                                                              (estimate)
+``bolide_vcu_typical.lib``      Timing model at TT, 0.70 V, 25 C              TT cells, typical macro view
+                                                                              (estimate)
+``bolide_vcu_fast.lib``         Timing model at FF, 0.77 V, 0 C               FF cells, typical macro view
+                                                                              (estimate)
+``bolide_vcu_func.sdc``         Constraints of the ``func`` mode as sign-off  ``constraints/``
+                                reads them, port drivers included
+``bolide_vcu_shift.sdc``        The same for the ``shift`` mode               ``constraints/``
+``bolide_vcu_mbist.sdc``        The same for the ``mbist`` mode               ``constraints/``
+Manifest (see run NAME)         List of the views written
+``ir_map/VDD.png``              Static drop of VDD over the die with the      Sign-off's IR check at the
+                                macros, the bumps and the worst node, in mV   peak workload's power
+                                and in percent of the supply                  (estimate)
+``ir_map/VSS.png``              The same for VSS                              As ``VDD.png``
+``ir_map/VDD.grid.csv``         Worst drop of VDD in each 2 um bin            As the maps
+                                (``x_um``, ``y_um``, ``drop_mv``)
+``ir_map/VSS.grid.csv``         The same for VSS                              As the maps
+``ir_map/summary.txt``          Worst and mean drop of each net, and the      As the maps
+                                drop at each macro
+==============================  ============================================  ==============================
 
-   * - Partner
-     - Obligation
-     - Interface section
-   * - Link layer
-     - Sends a message only while it holds an intake credit, one credit per
-       message. Its intake channel is held in reset by ``link_rst_n``, and it
-       holds no credits until the block returns 16 after reset.
-     - Link intake, Channel resets
-   * - Home pipeline
-     - Accepts responses whether or not its own request is being accepted.
-       Allocates a tracker entry only when every pending bit of the previous
-       snoop in it has been answered. Its slice is held in reset by
-       ``hp_rst_n`` and drops its outstanding snoops and remote-ownership
-       state in that reset.
-     - Home pipeline ports, Home pipeline requests, Channel resets
-   * - Memory controller
-     - Grants poison credits by pulses on ``poison_credit`` and holds at most
-       16 granted but unused. Keeps at least three credits in its loop, so the
-       block can send one write per cycle when each credit returns in the
-       cycle after its write. Its poison channel is held in reset by
-       ``poison_rst_n``.
-     - Poison port, Channel resets
-   * - APB master
-     - Accepts PSLVERR on any access made while the core is in reset or in
-       flight when it enters reset. Such an access had no effect.
-     - Resets
+The macros (``fakeram_256x64`` and ``fakeram7_128x64``) have only a typical
+Liberty view, which every corner reads with a 10% derate. The three timing
+models, and every timing, power and IR figure that includes the macros, are
+therefore estimates. The macro power also carries the specification's 2 mW
+for each 256x64 macro and 1.5 mW for each 128x64 macro.
+
+The IR map is drawn at the peak workload's own power. Scale it by 1.25 to read
+it against the specification's limit (see `Static IR drop and its share`_).
+
+The grid scripts are ``flow/pdn.tcl`` (rails and straps),
+``flow/bumps.tcl`` (the bump grid and each bump's landing) and
+``flow/bump_pins.tcl`` (the landings and the supply pins), with
+``flow/geometry.tcl``, which they read. ``flow/config.mk`` sets the bump
+pitch (``VCU_BUMP_PITCH``, 50 um) and pad (``VCU_BUMP_PAD``, 16 um).
+
+Read-back checks
+~~~~~~~~~~~~~~~~
+
+The comparison of the LEF abstract and each timing model with the routed block
+will be given here with its figures (see run NAME).
+
+Pins
+----
+
+Signal pins stand on the edge of their interface. Pins on the north and south
+edges are on M5 and those on the west and east edges on M4, each 0.024 um wide
+and 0.084 um deep, at least 0.192 um apart, with 5 um kept free at each
+corner. ``clk_core`` and ``rst_core_n`` stand at the north centre on M5. Their
+pins are 0.4 um long and centred on the edge, so they and the abstract's
+obstructions reach 0.2 um above the outline (to y = 162.74 um). Keep that strip
+free in the parent.
+
+``flow/pins.tcl`` gives each interface its edge and its range on that edge,
+and the pin placer orders the pins within it, so a new layout can move a pin
+along its range. Take the exact positions from the LEF that you receive. The
+table gives the pin centres from the lower-left corner on run final_pass.
+
+.. table:: Pin map (run final_pass)
+
+   =======================================================  ====  =====  =====  ======================
+   Ports                                                    Pins  Edge   Layer  Span (um)
+   =======================================================  ====  =====  =====  ======================
+   ``link_*``                                                131  North  M5     x 10.188 to 92.460
+   ``clk_core``                                                1  North  M5     x 97.524
+   ``rst_core_n``                                              1  North  M5     x 98.532
+   ``viral_*``                                                17  North  M5     x 166.668 to 177.708
+   ``hp_req_*``                                              130  West   M4     y 5.004 to 157.452
+   ``hp_rsp_*``                                              130  West   M4     y 61.452 to 149.676
+   ``hp_rst_n``                                                1  West   M4     y 44.652
+   ``poison_valid``, ``poison_data``, ``poison_credit``       66  South  M5     x 111.852 to 118.092
+   ``poison_rst_n``                                            1  South  M5     x 54.156
+   ``apb_*``                                                  81  East   M4     y 5.100 to 154.092
+   ``clk_apb``                                                 1  East   M4     y 80.460
+   ``rst_apb_n``                                               1  East   M4     y 83.148
+   ``test_si``                                                16  East   M4     y 154.188 to 157.452
+   ``test_so``                                                16  East   M4     y 73.740 to 93.804
+   ``test_mode``, ``test_se``, ``test_mbist``                  3  East   M4     y 84.396 to 88.332
+   ``test_mbist_done``, ``test_mbist_fail``                    2  East   M4     y 74.028 to 74.220
+   =======================================================  ====  =====  =====  ======================
+
+The poison channel's range on the south edge runs from 20 um west to 20 um
+east of the gap between the two south directory pairs, where the poison queue
+sits. Signals route on M1 to M7 inside the block and M8 and M9 carry its
+power, so the abstract blocks every metal layer over the outline and the
+parent's signals route around the block.
 
 Clocks
 ------
 
 ``clk_core`` is the home agent slice's 1.0 GHz core clock. Every port but the
 APB and test ports is launched and captured on it, so the link intake channel,
-the home pipeline slice and the memory controller's poison channel must take it
-from the same clock tree as the block. The block divides no clock and
-generates none. ``clk_apb`` is the chip's 100 MHz APB clock and is
-asynchronous to ``clk_core``. In scan shift both clocks come from the tester at
-100 MHz. The port budgets that the partners must meet are given in BOLIDE-VCU
-constraints.
+the home pipeline slice and the memory controller's poison channel must take
+it from the same clock tree as the block. ``clk_apb`` is the chip's 100 MHz APB
+clock and is asynchronous to ``clk_core``. The block divides no clock and
+generates none. In scan shift both clocks come from the tester at 100 MHz.
+
+``make clock-report`` gives the insertion delay from each clock port to the
+clock pins inside the block, at the slow corner with extracted parasitics and
+the port drivers that sign-off assumes. The figures of run final_pass are to
+be renewed on the closing run (see run NAME).
+
+.. table:: Clock insertion delay at the slow corner (run final_pass)
+
+   ======================  ======  ========  =========  ========  =========
+   Clock pins              Pins    Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
+   ======================  ======  ========  =========  ========  =========
+   ``clk_core`` registers  16,504     243.1      267.0     292.6       49.5
+   ``clk_core`` macros         10     258.7      280.2     295.4       36.8
+   ``clk_apb`` registers       74      76.8       78.1      79.0        2.2
+   ======================  ======  ========  =========  ========  =========
+
+The port budgets count from the mean clock arrival at the block's registers.
+Balance the ``clk_core`` pin as one sink with 267 ps of insertion delay at the
+slow corner, so that its arrival plus 267 ps equals the clock arrival at the
+partner registers that face the block. Any difference between the two comes out
+of the port budgets below. The registers on port paths lie within 22 ps of the
+mean (run final_pass, against sign-off's limit of 50 ps). Balance ``clk_apb``
+in the same way with 78 ps against the APB master's registers. The two clocks
+need no balance between them, because every path between them is bounded inside
+the block and passes a synchronizer. The macros' clock pins arrive 13.2 ps
+after the register mean, which concerns only the block's own paths.
+
+The views session sets the clocks' source latency to zero, so each timing
+model counts only the block's own tree. The setup and hold arcs of every input
+and the clock-to-output arc of every output are taken from the clock pin, so
+they contain the insertion delay. Each clock pin also carries a
+``min_clock_tree_path`` and a ``max_clock_tree_path`` arc, which tabulate the
+shortest and longest insertion delay against the transition at the pin. Your
+clock tree tool and timer can read them as the pin's insertion delay at each
+corner.
 
 Resets
 ------
 
-``rst_core_n`` and ``rst_apb_n`` are synchronized inside the block, and each
-must be held as BOLIDE-VCU specification, section "Clocks, resets and modes",
-requires. Connect ``link_rst_n``, ``hp_rst_n`` and ``poison_rst_n`` as the
-resets of the three partner channels. They leave reset one cycle after the
-block's own counters, so no credit or request is lost at the boundary. In
-scan mode the synchronizers are bypassed and the tester drives the resets
-directly.
+``rst_core_n`` and ``rst_apb_n`` are asynchronous, active low, and each passes
+a two-stage synchronizer in its own domain. Hold each low for at least three
+cycles of its own clock while that clock runs, as BOLIDE-VCU specification,
+section "Clocks, resets and modes", requires. In ``func`` and ``mbist`` each
+raw reset is bounded to 1,000 ps from its pin to its synchronizer's first
+stage. In scan mode (``test_mode`` = 1) both synchronizers are bypassed, and
+the tester drives the resets with a test port's budget.
 
-Test ports and modes
+After ``rst_core_n`` rises, the block comes out of reset in this order:
+
+#. The synchronized core reset ends.
+#. One cycle later ``link_rst_n``, ``hp_rst_n`` and ``poison_rst_n`` rise, so
+   the block's credit counters are released one cycle before its partners.
+#. If ``test_mbist`` was high when the core reset ended, BIST runs with the
+   solid background (5,632 cycles).
+#. The initialization sweep writes every directory entry and tracker record
+   invalid in 256 cycles.
+#. The block returns the 16 link credits, one per cycle, and raises
+   ``hp_req_ready``.
+
+Connect each channel reset as the reset of its partner's channel logic on
+``clk_core``. Each is driven from one register and has the output budget of
+its interface. A partner therefore holds no credits and has no request or
+snoop outstanding while the block is in reset.
+
+.. table:: Channel resets
+
+   ================  ==========================================================  ======
+   Output            Holds in reset                                              Budget
+   ================  ==========================================================  ======
+   ``link_rst_n``    The link layer's intake channel, which holds no credits     500 ps
+                     until the block returns 16
+   ``hp_rst_n``      The home pipeline slice, which drops its outstanding        350 ps
+                     snoops and remote-ownership state
+   ``poison_rst_n``  The memory controller's poison channel, whose credits       550 ps
+                     count from the first cycle after it rises
+   ================  ==========================================================  ======
+
+Every credit pulse after a channel reset rises is counted, and no credit
+pulse leaves while a channel reset is low.
+
+A reset of one domain leaves the other running. A core reset alone also
+resets the partners through the channel resets. An APB access made while the
+core is in reset, or in flight when it enters reset, ends with PSLVERR within
+eight ``clk_apb`` cycles and has no effect. An access in the first four
+``clk_apb`` cycles after ``rst_core_n`` rises can also end that way, so the
+APB master must retry it. An APB reset alone ends any access in progress and
+leaves every core register as it is. BOLIDE-VCU interface, section "Resets",
+gives the whole behaviour.
+
+Port budgets
+------------
+
+An input delay is the time that the partner's register and the parent's
+wires take up to the block's input pin, and an output delay the time that they
+need after the block's output pin. Both count from the mean clock arrival at
+the block's registers. The credit returns and channel resets take the budget
+of their interface. The delivered SDC files tie the budgets to one register
+clock pin near that mean (``-reference_pin``), so they time the block as
+sign-off did. Every minimum delay is 0, so the block meets hold with no delay
+outside it, and the parent need add none at the inputs. At the outputs, a partner register whose hold requirement or clock
+arrival lies later than the block's mean needs that much delay in the wire.
+
+The last column is a derivation for planning. By the kit's slow Liberty, a
+partner's launching register with its output buffer (``DFFHQNx2`` and
+``BUFx2`` into 10 fF) takes about 100 ps, and a capturing ``DFFHQNx2`` needs
+about 16 ps of setup. The rest is left for the parent's wires and repeaters,
+before the clock skew between the partner and the block and the parent's own
+uncertainty, which come out of the same figure.
+
+.. table:: Port budgets
+
+   ====================================================================  ============  ==========  ===========  ===================
+   Ports                                                                 Clock         Input (ps)  Output (ps)  Left for wires (ps)
+   ====================================================================  ============  ==========  ===========  ===================
+   ``link_valid``, ``link_data``                                         ``clk_core``         500               about 400
+   ``link_credit``, ``link_rst_n``                                       ``clk_core``                      500  about 485
+   ``viral_*``                                                           ``clk_core``                      500  about 485
+   ``hp_req_valid``, ``hp_req_data``, ``hp_rsp_ready``                   ``clk_core``         350               about 250
+   ``hp_req_ready``, ``hp_rsp_valid``, ``hp_rsp_data``, ``hp_rst_n``     ``clk_core``                      350  about 335
+   ``poison_credit``                                                     ``clk_core``         550               about 450
+   ``poison_valid``, ``poison_data``, ``poison_rst_n``                   ``clk_core``                      550  about 535
+   ``apb_*``                                                             ``clk_apb``        4,000        4,000  about 3,900 in and
+                                                                                                                3,985 out
+   ====================================================================  ============  ==========  ===========  ===================
+
+Sign-off timed every input driven by ``BUFx2_ASAP7_75t_L``, both clock ports
+by ``BUFx4_ASAP7_75t_L``, and every output into 10 fF, which is a partner's
+input pin and about 50 um of wire at 0.17 fF per um
+(``signoff/bolide_vcu.toml``, ``[[timing.port]]``). A weaker driver or a larger
+load lies outside what was signed off, so put the partner's first register or
+repeater near the block's edge.
+
+The test ports take a fifth of the period of the clock that captures them,
+which is 200 ps in ``func`` and ``mbist`` and 2,000 ps in ``shift``.
+``test_si[15]`` and ``test_so[15]`` belong to ``clk_apb`` and take 2,000 ps in
+every mode. In ``shift`` the functional ports keep their budgets in ps.
+BOLIDE-VCU constraints gives every exception with its reason.
+
+Test modes and scan
+-------------------
+
+Three inputs set the mode and are held static within it.
+
+==========  ==========================================================  ======================================
+Mode        Inputs                                                      Clocks
+==========  ==========================================================  ======================================
+``func``    ``test_mode`` = 0, ``test_se`` = 0, ``test_mbist`` = 0      ``clk_core`` 1.0 ns, ``clk_apb`` 10 ns
+``shift``   ``test_mode`` = 1, ``test_se`` = 1                          Both 10 ns, from the tester
+``mbist``   ``test_mode`` = 0, ``test_se`` = 0, ``test_mbist`` = 1      ``clk_core`` 1.0 ns, ``clk_apb`` 10 ns
+==========  ==========================================================  ======================================
+
+Every flip-flop is a scan flip-flop in one of 16 chains, from ``test_si[i]``
+to ``test_so[i]``. Chains 0 to 14 are on ``clk_core`` and chain 15 is on
+``clk_apb``. Shift at 100 MHz on both clocks with ``test_mode`` and
+``test_se`` high. ``test_se`` is also the test enable of every clock gate, so
+every gated register shifts. The longest chain takes 1,101 shift cycles, which
+is 11.01 us at 100 MHz.
+
+.. table:: Scan chains (netlist of run final_pass)
+
+   ======================================  ============  ==========  ==============================
+   Chains                                  Clock         Flops       ``test_so`` against ``test_si``
+   ======================================  ============  ==========  ==============================
+   0, 3, 7, 11                             ``clk_core``  1,101 each  Inverted
+   1, 2, 4, 5, 6, 8, 9, 10, 12, 13, 14     ``clk_core``  1,100 each  Same polarity
+   15                                      ``clk_apb``   74          Same polarity
+   ======================================  ============  ==========  ==============================
+
+The chains hold 16,578 flops in all. Every stage of a chain inverts, because
+ASAP7's scan flip-flop (``SDFH``) has only an inverted output (``QN``), and
+each flop's scan input takes the ``QN`` of the flop before it through buffers
+alone. A bit shifted in therefore changes polarity at every flop, and a chain
+of odd length returns it inverted. Your pattern tool must take each chain's
+order and polarity from the netlist. The chains are stitched by location after
+global placement, in a snake over 10 um bands, with each synchronizer's first
+stage just ahead of the stage that it feeds.
+
+``make netlist-scan`` traced each chain in the final netlist and shifted a
+separate pseudo-random sequence through it (run clean_signoff, 16 chains,
+16,578 flops, longest 1,101). Sign-off timed the shift mode with +5,801 ps
+of setup slack at SS (run final_pass). Capture was not simulated, and no test
+patterns or fault coverage were produced.
+
+Memory BIST
+-----------
+
+BIST runs March AB, the test of 22 operations per word given in "A Unique
+March Test Algorithm for the Wide Spread of Realistic Memory Faults in SRAMs"
+(section 4), which covers static, dynamic and linked faults. "Minimal March
+Tests for Dynamic Faults in Random Access Memories" places March AB among the
+tests for two-operation two-cell dynamic faults (section 1), and notes that
+results on bit-oriented memories carry over to word-oriented ones (section 2),
+which take data backgrounds for the faults between bits of one word. The march
+elements and the seven backgrounds are listed in BOLIDE-VCU interface, section
+"BIST".
+
+One engine drives all ten macros in parallel at one operation per cycle, so a
+pass takes 22 x 256 = 5,632 ``clk_core`` cycles (5.6 us at 1.0 GHz). The
+128-word macros skip the upper half of the address range. While BIST runs,
+``hp_req_ready`` is low and link messages are still taken.
+
+You can start BIST in two ways:
+
+#. From the tester, hold ``test_mbist`` high, with ``test_mode`` and
+   ``test_se`` low, when ``rst_core_n`` rises. BIST runs with the solid
+   background before the initialization sweep. Wait for ``test_mbist_done``,
+   then read ``test_mbist_fail``, which is 1 when any macro failed.
+#. Over APB, once ``STATUS.idle`` is set, write ``BIST_CTRL`` with start and a
+   background from 0 to 6. Poll ``BIST_STATUS`` for done, then read fail and
+   the failing macros in bits 25:16 (bits 0 to 7 the directory banks, 8 and 9
+   the tracker banks).
+
+The solid background never puts two bits of one word at different values, so
+it leaves out coupling faults between bits of one word. To cover them, run a
+pass over APB with each of backgrounds 1 to 6.
+
+``make netlist-bist`` ran on the final netlist of run final_pass, without
+delays and with the project's behavioural macro models. Both runs passed.
+
+.. table:: BIST on the final netlist (run final_pass)
+
+   ==============================  ==============================================================
+   Run                             Result
+   ==============================  ==============================================================
+   Solid background, started by    Done after 5,644 core cycles with ``test_mbist_fail`` at 0 and
+   ``test_mbist``                  no failing macro. Each directory macro saw 5,697 accesses
+                                   (5,632 needed) and each tracker macro 2,881 (2,816 needed).
+   Background 1 over APB, with a   Done after 5,604 core cycles with ``test_mbist_fail`` at 1 and
+   coupling fault in directory     ``BIST_STATUS`` ``32'h0008_0006``, which flags bank 3 alone.
+   bank 3 (word 17, aggressor
+   bit 1, victim bit 0)
+   ==============================  ==============================================================
+
+BOLIDE-VCU netlist checks gives what these runs leave out. Sign-off timed the
+``mbist`` mode at 1.0 GHz at every corner (run final_pass).
+
+Power grid and bumps
 --------------------
 
-The block has three modes, set by ``test_mode``, ``test_se`` and
-``test_mbist`` as the mode table of BOLIDE-VCU specification shows. Scan uses
-16 chains on ``test_si`` and ``test_so`` (15 balanced chains on ``clk_core``
-and chain 15 on ``clk_apb``), shifted at 100 MHz with ``test_se`` high.
-``test_se`` is also the test enable of every clock gate. With ``test_mbist``
-high when the core reset ends, BIST runs at core speed on all ten macros, and
-the result appears on ``test_mbist_done`` and ``test_mbist_fail``.
+The grid covers the whole core with rails on M1 and M2 and straps on M5 to
+M9, with VDD and VSS alternating on every layer. The M5 to M7 straps were
+sized by the IR analysis at 1.25 times the peak workload's power.
 
-Hand-off views
---------------
+.. table:: Power grid (``flow/pdn.tcl``)
 
-``make views`` builds these views from the routed database.
+   ======  ==========  ==========  ===================  ============================================
+   Layer   Direction   Width (um)  Pitch of a net (um)  Placement
+   ======  ==========  ==========  ===================  ============================================
+   M1, M2  Horizontal  0.018       0.54                 Rails on the row boundaries
+   M5      Vertical    0.12        2.7                  VDD and VSS 0.072 um apart
+   M6      Horizontal  0.288       2.7                  VDD and VSS 0.096 um apart
+   M7      Vertical    0.544       5.4                  VDD and VSS 0.128 um apart
+   M8      Horizontal  1.6         10                   VDD at y = 2.5 um plus multiples of 10,
+                                                        VSS 5 um above each
+   M9      Vertical    1.6         10                   VDD at x = 2.5 um plus multiples of 10,
+                                                        VSS 5 um east of each
+   ======  ==========  ==========  ===================  ============================================
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 80
+Vias join M1 to M2, M2 to M5, and each pair of straps from M5 to M9. The cuts
+between M6 and M7 and between M8 and M9 are spaced wider than the default, to
+meet the kit's via spacing rules. Each macro's M4 supply bars join the M5
+straps over it, and each macro has a 2 um halo. The M8 and M9 straps end 1.7
+to 9.2 um inside the outline, at the last strap of their net on the other
+layer (run final_pass).
 
-   * - View
-     - Contents
-   * - GDS
-     - Full layout, with the kit's cell and macro layouts merged
-   * - LEF
-     - Abstract with pins, power pins and obstructions
-   * - Liberty
-     - Timing model of the block at each sign-off corner (SS at 0.63 V and
-       100 C, and FF)
-   * - Netlist
-     - Gate-level Verilog of the final design, scan included
-   * - SPEF
-     - Extracted parasitics for each sign-off corner
-   * - SDC
-     - Constraints for each mode (``func``, ``shift``, ``mbist``)
+The bumps stand on a 50 um grid from the block's lower-left corner, with VDD
+at the corner and the nets alternating along both axes. The outline holds
+sixteen bumps, eight on each net.
 
-The macros have only a typical timing view, so the Liberty model and every
-timing figure that rests on the macros is an estimate. The IR map at the peak
-workload and the grid scripts are delivered with the design.
+.. table:: Bumps (net at each point, x and y in um)
 
-Pins and power
---------------
+   =======  =======  ========  =========  =========
+   y        x = 0    x = 50    x = 100    x = 150
+   =======  =======  ========  =========  =========
+   150      VSS      VDD       VSS        VDD
+   100      VDD      VSS       VDD        VSS
+   50       VSS      VDD       VSS        VDD
+   0        VDD      VSS       VDD        VSS
+   =======  =======  ========  =========  =========
 
-The pins stand on the edges given in the table "Pin edges" of BOLIDE-VCU
-specification, section "Floorplan". Signals use M1 to M7, and M8 and M9 carry
-the block's power straps over the whole outline, so chip signals route around
-the block.
+Each bump is a pad 16 um across, whose vias land on every M9 strap of its net
+under the pad. A landing under the bump's centre ties it to the nearest strap
+of its net, on M9, or on M8 for the two VSS bumps on the west edge. The
+landings and the M9 strap segments under each pad are the block's ``VDD`` and
+``VSS`` pins in the LEF, so the abstract shows several pin shapes within 8 um
+of each bump's centre. The bumps at x = 0 or y = 0 stand on the west or south
+edge, and their pads reach 8 um beyond the outline. The block's pins stop at
+the edge.
 
-The power pins are ``VDD`` and ``VSS``. They are fed only through bumps on a
-50 um grid that starts at the block's lower-left corner, with a ``VDD`` bump
-at the corner and the nets alternating along both axes. The derived outline
-holds sixteen bumps, eight on each rail, at x and y = 0, 50, 100 and 150 um. The chip's bump map must place a bump of
-the stated net at each of these points. The block has no power ring and no
-other feed point.
+The parent's grid and bumps meet the block's in three ways:
 
-Static IR drop
---------------
+* Place the block with its lower-left corner on a VDD point of the chip's
+  50 um bump grid, so that the chip's bump map puts a bump of the stated net
+  on each of the sixteen points. The block has no power ring and no other
+  feed point.
+* The block owns M8 and M9 over its outline, and its abstract blocks both.
+  Stop the parent's M8 and M9 straps at the block's edge, or join them to the
+  block's straps of the same net on the tracks given in the table above.
+  The bumps feed the block alone, so no join is needed.
+* The pads of the bumps on the west and south edges reach 8 um beyond the
+  outline, so the parent's plan of its top metal and bumps must leave room
+  for those halves.
 
-The specification's limit is a static drop of at most 3% on ``VDD`` and on
-``VSS`` at 1.25 times the peak workload's power. In a hierarchy the limit is
-normally shared between the levels, because the drop of each level adds to the
-drop of the level that feeds it. This block's grid is fed from its own bumps,
-and the block takes all 3% for that grid, measured from the bumps to the
-cells. Any drop in the bumps, the package and the chip supply is outside this
-figure, and you must budget it at chip level on top of it.
+Static IR drop and its share
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Figures and their runs
-----------------------
+The specification limits the static drop to 3% on ``VDD`` and on ``VSS`` at
+1.25 times the peak workload's power. Sign-off measures the block's drop from
+the feed points at its bumps, held at an ideal 0.70 V, to the cells, at the
+workload's own power. The drop in the bumps, the package and the parent's
+supply lies outside that figure. Drops add, so the share left to them at 1.25
+times the power is 3% less 1.25 times the block's drop.
 
-Each figure in these documents names the run that made it. The runs are
-recorded under ``runs/`` in the repository.
+.. table:: IR share
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 22 20 28
+   =================================================  ===============  ===============  ====================
+   Figure                                             VDD              VSS              Run
+   =================================================  ===============  ===============  ====================
+   Block's drop, one 1.6 um feed point at each bump   2.26% (15.8 mV)  2.28% (16.0 mV)  peak_window
+   The same at 1.25 times the power                   2.82%            2.85%            peak_window, scaled
+   Left for bumps, package and the parent's grid      0.18% (1.25 mV)  0.15% (1.06 mV)  peak_window, derived
+   Block's drop, each bump's 16 um pad as its feed    see run NAME     see run NAME     see run NAME
+   Left for bumps, package and the parent's grid      see run NAME     see run NAME     see run NAME
+   =================================================  ===============  ===============  ====================
 
-   * - Figure
-     - Target
-     - Result
-     - Run
-   * - Instances
-     - about 50,000
-     - 49,117 cells at synthesis, 60,038 placed
-     - final_pass
-   * - Outline
-     - 1.2 to 1 at 56%
-     - 195.048 x 162.54 um
-     - final_pass
-   * - Utilization
-     - 56%
-     - 55.98%
-     - final_pass, sign-off placement
-   * - Peak workload power
-     - 35 to 40 mW estimated
-     - 61.4 mW (estimate, typical-only macro views)
-     - ``+test=workload`` and sign-off power, final_pass
-   * - Static IR drop at the workload's power
-     - 2.4%
-     - 2.03% on VDD, 2.06% on VSS
-     - Sign-off IR check, final_pass
-   * - Setup and hold at every corner
-     - closed at 1.0 GHz
-     - setup +119 ps, hold +6.5 ps (worst mode and corner)
-     - Sign-off timing, final_pass
-   * - BIST on the final netlist
-     - passes on every macro
-     - passes (solid background; a coupling fault is found with background 1)
-     - ``make netlist-bist`` on final_pass's netlist
+On run peak_window the worst node of both nets lay at the tracker macro
+``u_trk[1]``. That run leaves the parent very little of the limit, and the
+closing run's figures, with each bump feeding the grid over its whole pad, set
+the share that you can plan with.
+
+Power at the peak workload
+--------------------------
+
+The peak workload is a sweep at one hit in seven, so that the poison port is
+busy nearly every cycle, while link intake takes one message per cycle and
+every macro is accessed every cycle. Sign-off's power check measured it on
+the layout of run final_pass over the window from 4,486 to 6,586 ns of the
+testbench's ``workload`` run (2,100 core cycles), at the typical corner in mode
+``func`` (run peak_window). The figure from the closing run will replace it
+(see run NAME).
+
+.. table:: Power over the peak window (run peak_window)
+
+   ===================  ============
+   Group                Power (mW)
+   ===================  ============
+   Macros (estimate)    47.4
+   Sequential cells     11.7
+   Combinational cells  6.9
+   Clock tree           4.4
+   Total                70.3
+   Closing run total    see run NAME
+   ===================  ============
+
+Leakage is 1.4 mW of the total. The activity comes from a simulation without
+cell delays, so glitch power is left out. The macro figure is an estimate,
+since it rests on the typical-only views plus the specification's 2 or 1.5 mW
+for each macro. At 0.70 V, 70.3 mW is a current of about 100 mA on each net,
+and 126 mA at 1.25 times the power, which is 16 mA for each of a net's eight
+bumps on average. The 61.4 mW of run final_pass is the mean over the whole
+workload run, reset and initialization included, and is not the peak.
+
+Partner obligations
+-------------------
+
+The block is correct only when its partners keep these rules.
+
+===================  ==========================================================  ===============================
+Partner              Obligation                                                  Interface section
+===================  ==========================================================  ===============================
+Link layer           Sends a message only while it holds an intake credit, one   Link intake, Channel resets
+                     credit per message. Its intake channel is held in reset by
+                     ``link_rst_n``, and it holds no credits until the block
+                     returns 16 after reset.
+Home pipeline        Accepts responses whether or not its own request is being   Home pipeline ports, Home
+                     accepted. Allocates a tracker entry only when every         pipeline requests, Channel
+                     pending bit of the previous snoop in it has been answered.  resets
+                     Its slice is held in reset by ``hp_rst_n`` and drops its
+                     outstanding snoops and remote-ownership state in that
+                     reset.
+Memory controller    Grants poison credits by pulses on ``poison_credit`` and    Poison port, Channel resets
+                     holds at most 16 granted but unused. Keeps at least three
+                     credits in its loop, so the block can send one write per
+                     cycle when each credit returns in the cycle after its
+                     write. Its poison channel is held in reset by
+                     ``poison_rst_n``.
+APB master           Accepts PSLVERR on any access made while the core is in     Resets
+                     reset or in flight when it enters reset. Such an access
+                     had no effect.
+===================  ==========================================================  ===============================
