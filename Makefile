@@ -9,6 +9,8 @@ REPORTS := $(BUILD)/reports
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 
+.DEFAULT_GOAL := all
+
 include tools/tools.mk
 -include model/model.mk
 -include tb/tb.mk
@@ -42,7 +44,7 @@ FLOORPLAN_SCRIPTS := flow/config.mk flow/geometry.tcl flow/pins.tcl flow/macros.
 SIGNOFF_CONFIG := signoff/bolide_vcu.toml
 
 .PHONY: all ci synth floorplan place place-global cts grt route eco final views ci-flow early equiv \
-        floorplan-check ir-floorplan signoff clean-flow bump-sources bump-sources-check
+        floorplan-check ir-floorplan signoff clean-flow
 
 all: final
 
@@ -126,13 +128,6 @@ stage-timing:
 clean-flow:
 	rm -rf $(BUILD)
 
-# Bump feed points of sign-off's IR check, written from the floorplan and checked in CI
-bump-sources: floorplan
-	python3 scripts/bump_sources.py $(BUILD)/2_floorplan.def $(SIGNOFF_CONFIG) --write
-
-bump-sources-check: floorplan
-	python3 scripts/bump_sources.py $(BUILD)/2_floorplan.def $(SIGNOFF_CONFIG)
-
 # Layout picture, for runs/ and the README
 IMAGE_DEF ?= $(BUILD)/3_place.def
 IMAGE ?= $(BUILD)/layout.png
@@ -158,9 +153,9 @@ floorplan-check-case:
 	  tail -5 $(BUILD)/floorplan_case.log; exit 1; \
 	fi
 
-# IR drop of the floorplan's grid at 1.25 times the peak power, which the workload measured at
-# 61.1 mW in full_pass_2
-PEAK_MW ?= 61.1
+# IR drop of the floorplan's grid at 1.25 times the peak power, which sign-off's power check
+# measured over the peak workload's window at 70.3 mW (run peak_window)
+PEAK_MW ?= 70.3
 ir-floorplan: place-global
 	$(ORFS) run RUN_SCRIPT=$(abspath scripts/ir_floorplan.tcl) RUN_LOG_NAME_STEM=ir_floorplan \
 	  VCU_PEAK_MW=$(PEAK_MW) VCU_IR_OUT=$(abspath $(REPORTS))/ir_floorplan
@@ -219,7 +214,6 @@ early: place-global
 ci-flow: place-global
 	$(MAKE) --no-print-directory flow-checks
 	$(MAKE) --no-print-directory flow-check-cases
-	$(MAKE) --no-print-directory bump-sources-check
 	$(MAKE) --no-print-directory floorplan-check
 	$(MAKE) --no-print-directory floorplan-check-case
 	$(MAKE) --no-print-directory early
@@ -266,6 +260,8 @@ clock-report-case:
 # The whole sign-off, from the routed and merged layout, then the project's own checks of the same build
 signoff: views
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(BUILD)
+	$(MAKE) --no-print-directory ir-map IR_SIGNOFF=build/signoff/$(DESIGN_TOP)
+	$(MAKE) --no-print-directory unit-picture
 	$(MAKE) --no-print-directory netlist-checks CHECK_SYNTH_NETLIST=$(BUILD)/synth/$(DESIGN_TOP).v \
 	  CHECK_PLACED_DEF=$(BUILD)/3_place.def CHECK_FINAL_DEF=$(BUILD)/6_final.def \
 	  CHECK_FINAL_NETLIST=$(BUILD)/orfs/results/asap7/$(DESIGN_TOP)/base/6_final.v

@@ -185,6 +185,33 @@ below. A run written as ``+test=NAME`` is a run of the top-level testbench.
      - The home pipeline slice is reset by ``hp_rst_n`` and drops its
        outstanding snoops and remote-ownership state with the block.
      - ``+test=core_reset``
+   * - R3-1
+     - Sign-off took power over the whole workload run (8,105 ns, with reset,
+       initialization, the directory fill and the tail), where the peak window
+       is 2,100 ns of it. On the layout of run ``final_pass`` that gave
+       61.4 mW and drops of 2.03% and 2.06%, where the peak window draws
+       70.3 mW and drops 2.26% and 2.28% against a limit of 2.4%. Each bump was
+       also fed at one point of 1.6 um at its centre.
+     - high
+     - Sign-off's power window is the workload run's peak, from
+       ``workload_start_ns`` to ``workload_end_ns``, and the floorplan estimate
+       uses the same power. Each bump is a 16 um pad whose vias land on every
+       M9 strap of its net under it, and those strap segments are the block's
+       supply pins, which feed the grid.
+     - Sign-off's ``power`` and ``ir`` checks (runs ``peak_window`` and
+       ``bump_pads``), ``make ir-floorplan``
+   * - R3-2
+     - The equivalence reference reported three reads past the end of an array
+       (in the poison queue's pair merge and the register FIFO's head select),
+       and the equivalence job let an unknown value of the reference match any
+       value of the netlist, which weakened the proof of the whole block.
+     - high
+     - The three reads were in the RTL before commit c86e278, which selects the
+       head and the pairs with bounded loops; the frozen RTL (cb65696) has
+       none, and synthesis and the reference report none. The equivalence job
+       now treats unknown values strictly.
+     - ``make equiv`` (strict, passes) and ``make equiv-case`` (one gate
+       changed, refused)
    * - L-1
      - The first outline left out scan flip-flops and hold buffers, and did not
        say whether 56% applied before or after placement.

@@ -9,6 +9,9 @@ proc vcu_dbu_box {box} {
   return [lmap value $box { ord::microns_to_dbu $value }]
 }
 
+lassign [vcu_die] die_lx die_ly die_ux die_uy
+set min_segment 1.0
+
 # Find every landing first, so that no landing is taken for a strap
 set landings {}
 foreach bump [vcu_bumps] {
@@ -39,6 +42,28 @@ foreach net_name {VDD VSS} {
     $bpin setPlacementStatus FIRM
     puts [format "Bumps: %s at %.1f %.1f lands on %s %s" $net_name $x $y $layer_name \
             [lmap box $boxes { lmap value $box { format %.3f $value } }]]
+
+    # Pin every M9 strap of the net where it runs under the bump's pad, since the pad's vias land
+    # there and feed the grid over the whole pad, not at its centre alone
+    set pad_half [expr {$::env(VCU_BUMP_PAD) / 2.0}]
+    set pad [list [expr {max($x - $pad_half, $die_lx)}] [expr {max($y - $pad_half, $die_ly)}] \
+                  [expr {min($x + $pad_half, $die_ux)}] [expr {min($y + $pad_half, $die_uy)}]]
+    set segments 0
+    foreach strap [vcu_straps $net_name M9] {
+      lassign $strap strap_lx strap_ly strap_ux strap_uy
+      set segment [list [expr {max($strap_lx, [lindex $pad 0])}] [expr {max($strap_ly, [lindex $pad 1])}] \
+                        [expr {min($strap_ux, [lindex $pad 2])}] [expr {min($strap_uy, [lindex $pad 3])}]]
+      if {[lindex $segment 2] - [lindex $segment 0] < $min_segment || [lindex $segment 3] - [lindex $segment 1] < $min_segment} continue
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin [$tech findLayer M9] {*}[vcu_dbu_box $segment]
+      $bpin setPlacementStatus FIRM
+      incr segments
+    }
+    if {!$segments} {
+      error "bump $net_name at $x $y has no M9 strap of its net under its pad"
+    }
+    puts [format "Bumps: %s at %.1f %.1f pad of %.1f um over %d M9 straps" $net_name $x $y \
+            $::env(VCU_BUMP_PAD) $segments]
     incr count
   }
   puts "Bumps: $count $net_name pins"

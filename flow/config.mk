@@ -43,8 +43,9 @@ export TAPCELL_TCL = $(FLOW_DIR)taps.tcl
 export PDN_TCL = $(FLOW_DIR)pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)bump_pins.tcl
 
-# Bumps on a 50 um grid from the lower-left corner of the die
+# Bumps on a 50 um grid from the lower-left corner of the die, each a pad of 16 um across
 export VCU_BUMP_PITCH = 50
+export VCU_BUMP_PAD = 16
 
 # Placement
 export PLACE_DENSITY = 0.62

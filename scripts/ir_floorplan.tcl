@@ -1,7 +1,7 @@
 # Floorplan IR drop at 1.25 times the estimated peak power
 
 # Reads the first placed database, whose grid is the floorplan's, gives every instance an estimated
-# power and feeds each supply at its bumps only. Environment: VCU_PEAK_MW (peak power estimate),
+# power and feeds each supply at its bump pads only. Environment: VCU_PEAK_MW (peak power estimate),
 # VCU_IR_OUT (folder for reports), and the flow's own variables.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_3_place_gp.odb 2_floorplan.sdc
@@ -27,8 +27,8 @@ set factor 1.25
 set peak_mw $::env(VCU_PEAK_MW)
 set limit_pct 3.0
 # Each macro draws its Liberty power at the workload plus the specification's 2.0 or 1.5 mW, as
-# sign-off's power check adds them; full_pass_2 measured 4.82 and 4.32 mW of its 61.1 mW
-set macro_mw {fakeram_256x64 4.82 fakeram7_128x64 4.32}
+# sign-off's power check adds them; the peak window measured 4.83 and 4.34 mW (run peak_window)
+set macro_mw {fakeram_256x64 4.83 fakeram7_128x64 4.34}
 
 # Give each macro its figure, and share the rest of the peak among the cells by area
 set macro_total 0.0
@@ -55,23 +55,38 @@ foreach inst [$block getInsts] {
   set_pdnsim_inst_power -inst [$inst getName] -power [expr {$mw * $factor * 1e-3}] -corner $corner
 }
 
-# Write each net's bumps as its only sources, one point at each bump's centre on its landing
-source [file join [file dirname [info script]] .. flow geometry.tcl]
-source [file join [file dirname [info script]] .. flow bumps.tcl]
+# Feed each net at its M9 pins only, the strap segments under the bump pads, as sign-off does:
+# points of 1.6 um along each segment
 proc write_sources {net_name file volts} {
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
   set handle [open $file w]
   set count 0
-  foreach bump [vcu_bumps] {
-    lassign $bump bump_net x y
-    if {$bump_net ne $net_name} continue
-    puts $handle "$x, $y, 1.6, $volts"
-    incr count
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] ne "M9"} continue
+        set lx [ord::dbu_to_microns [$box xMin]]
+        set ly [ord::dbu_to_microns [$box yMin]]
+        set ux [ord::dbu_to_microns [$box xMax]]
+        set uy [ord::dbu_to_microns [$box yMax]]
+        set size [expr {min($ux - $lx, $uy - $ly)}]
+        set steps [expr {max(1, int(ceil(max($ux - $lx, $uy - $ly) / $size)))}]
+        for {set step 0} {$step < $steps} {incr step} {
+          set fraction [expr {($step + 0.5) / $steps}]
+          set x [expr {($ux - $lx) > ($uy - $ly) ? $lx + $fraction * ($ux - $lx) : ($lx + $ux) / 2}]
+          set y [expr {($ux - $lx) > ($uy - $ly) ? ($ly + $uy) / 2 : $ly + $fraction * ($uy - $ly)}]
+          puts $handle [format "%.3f, %.3f, %.3f, %s" $x $y $size $volts]
+          incr count
+        }
+      }
+    }
   }
   close $handle
   if {!$count} {
-    error "$net_name has no bumps"
+    error "$net_name has no pins on M9"
   }
-  puts "ir: $count $net_name sources"
+  puts "ir: $count $net_name source points"
 }
 
 set failed 0

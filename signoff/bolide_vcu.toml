@@ -165,13 +165,11 @@ ports = ["test_si*", "test_so*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into chains after global placement"
 
-# One feed point at the centre of each bump, on its own net's landing there.
-# make bump-sources writes the two sources lines from the floorplan.
+# The power window is the peak workload, which the workload run marks with two figures. The nets
+# are fed at their block pins, the M9 strap segments under each bump's pad.
 [power]
 mode = "func"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
 macro_mw.fakeram_256x64 = 2.0
 macro_mw.fakeram7_128x64 = 1.5
-sources.VDD = [["M9", 0.0, 0.0], ["M9", 0.0, 100.0], ["M9", 50.0, 50.0], ["M9", 50.0, 150.0],
-               ["M9", 100.0, 0.0], ["M9", 100.0, 100.0], ["M9", 150.0, 50.0], ["M9", 150.0, 150.0]]
-sources.VSS = [["M8", 0.0, 50.0], ["M8", 0.0, 150.0], ["M9", 50.0, 0.0], ["M9", 50.0, 100.0],
-               ["M9", 100.0, 50.0], ["M9", 100.0, 150.0], ["M9", 150.0, 0.0], ["M9", 150.0, 100.0]]
