@@ -1993,6 +1993,97 @@ module bolide_vcu_tb;
     wait_walk_done(100);
     wait_poison(2000);
     check_registers("after single errors at every bit");
+
+    test_replace_at_mask_change();
+  endtask
+
+  // Home writes that replace a walk read in flight while their owner fails. In each walk from idle, one write
+  // per bank follows its bank's read of the same index, bank after bank a cycle apart, so the failure lands at
+  // a different point of each write's window. The writes are granted one cycle after their reads, then two,
+  // the first and the last cycle in which they replace the copy in flight. The first write carries a single
+  // error at bit 2, whose syndrome travels with the replacing copy.
+  localparam int REPLACE_INDEX = 8;
+  localparam int REPLACE_PUSH = 9;
+  localparam int REPLACE_FIRST_HOME = 2;
+
+  task automatic test_replace_at_mask_change();
+    int fail_lag;
+    $display("[%0d] phase: home writes with an error replacing reads in flight at a mask change", cycle);
+    stim.corr_known = 1'b0;
+    stim.err_status_known[ERR_DIR_CORR] = 1'b0;
+
+    // rewrite the words left with errors, since a walk that a second failure extends reads some entries twice
+    for (int id = 0; id < DIR_ENTRIES; id++) begin
+      if (model.dir_error[id] != 0) stim.push_write(id, DIR_INVALID, 8'h00);
+    end
+    wait_hp_empty(2000);
+    fail_lag = 0;
+    for (int round = 0; round < 2 * LANES; round++) begin
+      int first_bank;
+      int push;
+      int ids [LANES];
+      logic [46:0] lines [LANES];
+      int outcome [LANES];
+      int first_home;
+      longint start;
+      string pattern;
+      first_bank = round % LANES;
+      push = REPLACE_PUSH + round / LANES;
+
+      // arm the error, then start a walk from idle at index 0 of every bank
+      reg_write(REG_INJECT, {13'h0, 1'b1, 1'b0, 1'b1, 2'b00, 6'd0, 2'b00, 6'd2});
+      log_events = 1'b1;
+      poison_log.delete();
+      fail_now(0);
+      stim.expected_sweeps++;
+      start = last_failure_cycle[0];
+
+      // lines of socket 1 over the reads in flight, then socket 1 fails
+      while (cycle < start + push) @(posedge clk_core);
+      for (int n = 0; n < LANES; n++) begin
+        ids[n] = ((first_bank + n) % LANES) * 256 + REPLACE_INDEX + n;
+        stim.push_write(ids[n], DIR_VALID, 8'h02);
+        lines[n] = hp_queue[hp_queue.size() - 1][46:0];
+      end
+      while (cycle < start + push + fail_lag) @(posedge clk_core);
+      stim.send_failure(1);
+
+      // new lines of live socket 7 on the same entries before the walk comes back to them
+      core_cycles(30);
+      for (int n = 0; n < LANES; n++) stim.push_write(ids[n], DIR_VALID, 8'h80);
+      wait_hp_empty(200);
+      wait_walk_done(100);
+      wait_poison(2000);
+      log_events = 1'b0;
+
+      // each old line is poisoned by its home write (H), by the walk (W) or not at all (-)
+      pattern = "";
+      first_home = LANES;
+      for (int n = 0; n < LANES; n++) begin
+        outcome[n] = 0;
+        foreach (poison_log[i]) begin
+          if (poison_log[i][46:0] == lines[n]) begin
+            outcome[n] = poison_log[i][63] ? 2 : 1;
+          end
+        end
+        if (outcome[n] == 2 && first_home == LANES) first_home = n;
+        pattern = {pattern, outcome[n] == 2 ? "H" : outcome[n] == 1 ? "W" : "-"};
+      end
+      $display("[%0d] first bank %0d, writes %0d and failure %0d cycles after the walk's failure: %s", cycle, first_bank,
+               push, push + fail_lag, pattern);
+
+      // a later write meets a mask no older than an earlier one
+      for (int n = 1; n < LANES; n++) begin
+        if (outcome[n] < outcome[n - 1]) report($sformatf("first bank %0d: poisoning of the written lines goes back at bank %0d (%s)",
+                                                          first_bank, (first_bank + n) % LANES, pattern));
+      end
+
+      // keep the change between the grants of the second and the third write
+      if (first_home == LANES) report($sformatf("first bank %0d: no written line was poisoned by its write (%s)", first_bank, pattern));
+      else fail_lag += REPLACE_FIRST_HOME - first_home;
+      reg_write(REG_FAIL_CLR, 32'h03);
+    end
+    check_registers("after writes replacing reads at a mask change");
   endtask
 
   // BIST
