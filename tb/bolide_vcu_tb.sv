@@ -2001,7 +2001,8 @@ module bolide_vcu_tb;
   // per bank follows its bank's read of the same index, bank after bank a cycle apart, so the failure lands at
   // a different point of each write's window. The writes are granted one cycle after their reads, then two,
   // the first and the last cycle in which they replace the copy in flight. The first write carries a single
-  // error at bit 2, whose syndrome travels with the replacing copy.
+  // error, whose syndrome travels with the replacing copy: at bit 2 in the first eight walks, then at a Hamming
+  // parity bit and at the overall parity bit.
   localparam int REPLACE_INDEX = 8;
   localparam int REPLACE_PUSH = 9;
   localparam int REPLACE_FIRST_HOME = 2;
@@ -2021,6 +2022,7 @@ module bolide_vcu_tb;
     for (int round = 0; round < 2 * LANES; round++) begin
       int first_bank;
       int push;
+      int error_bit;
       int ids [LANES];
       logic [46:0] lines [LANES];
       int outcome [LANES];
@@ -2029,9 +2031,10 @@ module bolide_vcu_tb;
       string pattern;
       first_bank = round % LANES;
       push = REPLACE_PUSH + round / LANES;
+      error_bit = round < LANES ? 2 : round < LANES + LANES / 2 ? 60 : 63;
 
       // arm the error, then start a walk from idle at index 0 of every bank
-      reg_write(REG_INJECT, {13'h0, 1'b1, 1'b0, 1'b1, 2'b00, 6'd0, 2'b00, 6'd2});
+      reg_write(REG_INJECT, {13'h0, 1'b1, 1'b0, 1'b1, 2'b00, 6'd0, 2'b00, 6'(error_bit)});
       log_events = 1'b1;
       poison_log.delete();
       fail_now(0);
@@ -2069,8 +2072,8 @@ module bolide_vcu_tb;
         if (outcome[n] == 2 && first_home == LANES) first_home = n;
         pattern = {pattern, outcome[n] == 2 ? "H" : outcome[n] == 1 ? "W" : "-"};
       end
-      $display("[%0d] first bank %0d, writes %0d and failure %0d cycles after the walk's failure: %s", cycle, first_bank,
-               push, push + fail_lag, pattern);
+      $display("[%0d] first bank %0d, error at bit %0d, writes %0d and failure %0d cycles after the walk's failure: %s",
+               cycle, first_bank, error_bit, push, push + fail_lag, pattern);
 
       // a later write meets a mask no older than an earlier one
       for (int n = 1; n < LANES; n++) begin
