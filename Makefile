@@ -16,6 +16,7 @@ include tools/tools.mk
 -include tb/tb.mk
 -include scripts/netlist/netlist.mk
 -include scripts/pictures.mk
+-include scripts/views/views.mk
 
 export TMPDIR := /tmp
 
@@ -97,20 +98,33 @@ final: eco
 	@$(STAGE) $(STAMPS)/final.sha $(STAMPS)/eco.sha flow/layer_rc.tcl -- \
 	  sh -c '$(ORFS) do-final do-gds && $(MAKE) --no-print-directory stage-def STAGE_NAME=6_final STAGE_SDC=6_final.sdc'
 
-# Hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC
+# Hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and the SDC of each mode
+# The IR map's target writes $(VIEWS)/ir_map after this one, so a rebuild keeps that folder.
 VIEWS := $(BUILD)/views
-VIEW_CORNERS := slow fast
+VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift mbist
+VIEW_LOGS := $(ORFS_WORK)/logs/asap7/$(DESIGN_TOP)/base
+VIEW_RUN = $(ORFS) run RUN_SCRIPT=$(abspath flow/views.tcl) VCU_VIEWS=$(abspath $(VIEWS)) \
+  TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 views: final
-	@$(STAGE) $(STAMPS)/views.sha $(STAMPS)/final.sha flow/views.tcl constraints/views.sdc constraints/bolide_vcu.sdc -- \
+	@$(STAGE) $(STAMPS)/views.sha $(STAMPS)/final.sha flow/views.tcl scripts/views/manifest.tcl \
+	  constraints/views.sdc constraints/bolide_vcu.sdc $(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc) -- \
 	  $(MAKE) --no-print-directory do-views
 
 do-views:
-	rm -rf $(VIEWS)
-	for corner in $(VIEW_CORNERS); do \
-	  $(ORFS) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner \
-	    VCU_VIEW_CORNER=$$corner VCU_VIEWS=$(abspath $(VIEWS)) VCU_VIEWS_SDC=$(abspath constraints/views.sdc) || exit 1; \
+	@mkdir -p $(VIEWS)
+	@find $(VIEWS) -mindepth 1 -maxdepth 1 ! -name ir_map -exec rm -rf {} +
+	@for corner in $(VIEW_CORNERS); do \
+	  $(VIEW_RUN) RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VCU_VIEW_CORNER=$$corner \
+	    VCU_VIEWS_SDC=$(abspath constraints/views.sdc) > /dev/null 2>&1 || { tail -20 $(VIEW_LOGS)/views_$$corner.log; exit 1; }; \
+	  grep "^Views:" $(VIEW_LOGS)/views_$$corner.log; \
 	done
-	ls $(VIEWS)
+	@for mode in $(VIEW_MODES); do \
+	  $(VIEW_RUN) RUN_LOG_NAME_STEM=views_$$mode CORNERS="$(VIEW_CORNERS)" VCU_VIEW_MODE=$$mode \
+	    VCU_VIEWS_SDC=$(abspath constraints/$$mode.sdc) > /dev/null 2>&1 || { tail -20 $(VIEW_LOGS)/views_$$mode.log; exit 1; }; \
+	  grep "^Views:" $(VIEW_LOGS)/views_$$mode.log; \
+	done
+	@tclsh scripts/views/manifest.tcl $(VIEWS) $(RESULTS) $(VIEW_LOGS) "$(VIEW_CORNERS)" "$(VIEW_MODES)"
 
 # DEF and timing of a saved stage
 STAGE_SDC ?= $(STAGE_NAME).sdc
