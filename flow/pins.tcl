@@ -24,9 +24,11 @@ vcu_macro_plan
 lassign $::vcu_poison_gap_x gap_lx gap_ux
 
 # Put the core clock and reset at the north centre
+# place_pin centres a pin on its location, so each stands half its length inside the edge to end on it
 set centre [expr {($die_lx + $die_ux) / 2}]
-place_pin -pin_name clk_core -layer M5 -location [list $centre $die_uy] -pin_size {0.024 0.4}
-place_pin -pin_name rst_core_n -layer M5 -location [list [expr {$centre + 1.008}] $die_uy] -pin_size {0.024 0.4}
+set pin_top [expr {$die_uy - 0.2}]
+place_pin -pin_name clk_core -layer M5 -location [list $centre $pin_top] -pin_size {0.024 0.4}
+place_pin -pin_name rst_core_n -layer M5 -location [list [expr {$centre + 1.008}] $pin_top] -pin_size {0.024 0.4}
 
 # North: link intake over the west half, viral over the east half
 set link [vcu_ports {link_*}]
