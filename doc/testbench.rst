@@ -274,8 +274,10 @@ Runs
        ``ERR_STATUS`` match, the next walk counts the uncorrectable words and
        the corrected misses again, and rewriting them clears them. A single
        error at each of the 64 bits of a word in every bank, each line a hit
-       poisoned with its true fields.
-     - DR-13
+       poisoned with its true fields. Home writes of socket 1 lines that
+       replace walk reads in flight while socket 1 fails, in 16 walks from
+       idle (see below).
+     - DR-13, home write and mask change with a read in flight
    * - ``bist``
      - BIST with the solid background at the end of the core reset. A BIST
        start refused in mid-walk and with live pending bits, with the state
@@ -298,6 +300,34 @@ Runs
        one walk counted, ``SWEEP_CYCLES`` at least 256 plus the gap.
        ``FAIL_CLR`` refused meanwhile. A later failure starts a new walk.
      - R2-1, second failure at the end of a walk
+
+Home writes at a mask change with a read in flight
+--------------------------------------------------
+
+A home write granted one or two cycles after the walk's read of its entry
+replaces the copy in flight, and the compare two or three cycles later uses the
+mask of its own cycle. When the write's owner fails between the grant and the
+compare, the walk hits the new line. The ``ecc`` run covers this case in 16
+walks from idle. In each walk, eight writes of socket 1 lines go to the eight
+banks a cycle apart, each to the entry that its bank read one cycle before (two
+cycles in the last eight walks). Socket 1 then fails. The bench moves the
+failure from walk to walk until the first line stored poisoned by its own write
+is the third. The new mask then first applies one cycle after the grant of the
+second write and two cycles after that of the first. Thirty cycles later, lines
+of socket 7 overwrite the same entries before the walk comes back to them. Each
+bank leads once in each half, and the leading write carries a single error
+through ``INJECT``, at bit 2 in the first eight walks, then at Hamming parity
+bit 60 and at the overall parity bit 63. The words left with errors by the
+earlier phases are rewritten first, because a walk that a second failure
+extends reads some entries twice.
+
+Along the eight banks, a line that is never poisoned may be followed by one
+that the walk poisons, and that by one that its own write poisons, but never
+the reverse, because a later write meets a mask no older than an earlier one.
+Every poison write must carry the line's true fields. The bench prints the
+pattern of each walk, for example ``WWHHHHHH``. ``CNT_CORR`` and
+``ERR_STATUS.dir_corr`` are not judged from this phase on, because the copy in
+flight and a read of the stored word may each count the error.
 
 Protocol model counterexamples
 ------------------------------
@@ -371,13 +401,12 @@ Results
 -------
 
 Sign-off's bench check (``signoff run signoff/bolide_vcu.toml --only
-design,bench``, run ``bench_c86e278``, on a clean checkout of commit
-``c86e278``) passes all eleven runs, built by Verilator 5.046 with
-``--x-initial unique``. The runs take 9.4 s of wall time together, ``bist``
-3.6 s of it. ``make bench`` gives the same verdicts from an all-zero start,
-with seeds 1 to 8.
-``make bench-sim`` passes all eleven runs in the four-state simulator on the
-bench of commit ``a78930d``.
+bench``, run ``verif_bench_3``, on the bench of commit ``f2ef868``) passes all
+eleven runs, built by Verilator 5.046 with ``--x-initial unique``. The runs
+take 10.1 s of wall time together, ``bist`` 3.9 s and ``ecc`` 1.5 s of it.
+``make bench`` gives the same verdicts from an all-zero start, with seeds 1 to
+8, and ``make bench-sim`` passes all eleven runs in the four-state simulator,
+both on the same bench.
 
 .. list-table::
    :header-rows: 1
@@ -408,9 +437,9 @@ bench of commit ``a78930d``.
      - 923 of 923 cycles (100%) for each
      - ``workload``
 
-The workload figures come from run ``verif_bench``
-(``signoff run signoff/bolide_vcu.toml --only bench``), where all eleven runs
-pass. ``make bench`` gives the same workload figures with seeds 1 to 12. The
+The workload figures come from run ``verif_bench_3``, and run
+``verif_bench`` on commit ``054c113`` gave the same. ``make bench`` gives the
+same workload figures with seeds 1 to 12. The
 workload before its traffic was planned (run ``bench_c86e278``) kept the poison
 port busy in 2,048 of 2,087 cycles, the directory macros in 86 to 90% and the
 tracker macros in 58% of a window of 2,100 cycles.
@@ -419,13 +448,18 @@ Mutants
 -------
 
 Sign-off's mutant check (``signoff run signoff/bolide_vcu.toml --only
-mutants``, run ``mutants_c86e278``, on a clean checkout of commit ``c86e278``)
-caught 28 of 30 mutants drawn over all modules (the bar is 26) and 19 of 20 in
-control logic (the bar is 14). Run ``mutants_bc555a9``, on the bench of commit
-``bc555a9`` and the RTL of commit ``cb65696``, gives the same counts and
-survivors. The first run, ``mutants_1`` on the bench of
-commit ``114d748`` and the RTL before ``c86e278``, caught 25 and 19. Its
-survivors, and what was added for each, follow.
+mutants``) has drawn the same 50 mutants in every run since ``c86e278``,
+because the draw follows the RTL's own text and the RTL has not changed. Run
+``mutants_c86e278``, on a clean checkout of commit ``c86e278``, caught 28 of 30
+mutants drawn over all modules (the bar is 26) and 19 of 20 in control logic
+(the bar is 14). Run ``verif_mutants_1``, on the bench of commit ``054c113``
+with the planned workload, gives the same counts and survivors. Run
+``verif_mutants_4``, on the bench of commit ``f2ef868``, catches 29 of 30 and
+20 of 20.
+
+The first run, ``mutants_1`` on the bench of commit ``114d748`` and the RTL
+before ``c86e278``, caught 25 and 19. Its survivors, and what was added for
+each, follow.
 
 .. list-table::
    :header-rows: 1
@@ -453,43 +487,61 @@ survivors, and what was added for each, follow.
      - Every pending bit cleared once by a walk and once by a response
        (``sweep_clean``). Caught in ``mutants_2``
 
-Three mutants survive in ``mutants_c86e278``.
+Three mutants survived in ``mutants_c86e278``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 28 40 32
 
-   * - Survivor
-     - Reading
-   * - ``vcu_fifo``: reset term of the clock gate of entry 0 of the hit FIFO
-       of lane 0 stuck at 0
-     - The entry's data then keeps its value through a core reset, but the
-       pointers are reset and the entry is written before it is read again,
-       so no port shows it
+   * - Survivor in ``mutants_c86e278``
+     - Behaviour left untested
+     - Test added, and the result
    * - ``vcu_dir_lane``: reset term of the gate of the copy that replaces a
        directory read in flight, lane 1, inverted (control)
      - The copy is then loaded in every cycle, not only with its write. The
-       walk then decides on the held word of the next home write to that bank.
-       Outside a mask change that word is never a hit, and neither is the
-       right one, so no poison write or stored word differs. The writes that
-       overtake the walk in ``alloc_mask`` reach the case without showing it
+       write's own register cannot change before the copy is used, so the
+       only difference is a copy taken one cycle late from a write granted
+       one cycle after the read. If the owner's failure reaches the lane in
+       exactly that cycle, the copy is the poisoned form and misses. The line
+       stays valid, and a newer write can replace it before the walk returns
+     - Home writes at a mask change with a read in flight (``ecc``). The
+       pattern reads ``W-HHHHHH`` where ``WWHHHHHH`` is due, so the order
+       check fails. Caught in ``verif_mutants_3`` and ``verif_mutants_4``
    * - ``vcu_ecc_pkg``: bit 3 of the injected bit index stuck at 1 in the
        syndrome kept with a replacing copy, lane 7
-     - It matters only for a home write with an injected error that replaces
-       a read in flight. The miscorrected copy is not a hit and is not written
-       back, so only a mask change between the write's grant and the compare
-       would show it
+     - A home write with an injected error that replaces a read in flight
+       and becomes a hit, which needs a mask change between the write's
+       grant and the compare. The copy is then corrected at bit 10 where
+       the error sits at bit 2
+     - The same case, with the leading write's error at bit 2 in every bank.
+       The poison write carries a wrong address. Caught in
+       ``verif_mutants_3`` and ``verif_mutants_4``
+   * - ``vcu_fifo``: reset term of the clock gate of entry 0 of the hit FIFO
+       of lane 0 stuck at 0
+     - None that a port shows (see below)
+     - None. It survives in ``verif_mutants_4``
+
+The FIFO survivor cannot be seen at any port. The entry's data has no reset
+value. With the term lost, it keeps its old word through a core reset instead
+of loading whatever the lane presents in the reset. The reset sets both
+pointers to entry 0 and empties the FIFO, so the next push writes entry 0 at
+the same edge that makes it valid. The poison gather takes a lane's head only
+while that head is valid, and ``poison_data`` is loaded only when a write is
+sent. The old word is therefore always written over before anything reads
+it. A copy of the RTL with the term removed from entry 0 of every FIFO passes
+all eleven runs.
 
 Coverage
 --------
 
-Sign-off's coverage check over all eleven runs (run ``coverage_c86e278``, on a
-clean checkout of commit ``c86e278``) reaches 98.99% of lines (882 of 891) and
-98.35% of branches (358 of 364), against a bar of 90%. No exclusion is used.
-What is not reached is the saturation of the 16-bit counters and of
-``SWEEP_CYCLES``, which needs 65,535 events or cycles, and the syndrome of an
-injected error kept with a copy that replaces a directory read in flight. No
-run makes a home write with an injected error meet a read in flight.
+Sign-off's coverage check over all eleven runs (run ``verif_coverage_2``, on
+the bench of commit ``f2ef868``) reaches 100% of lines (897 of 897) and 99.18%
+of branches (361 of 364), against a bar of 90%. No exclusion is used. What is
+not reached is the saturation of the 16-bit counters and of ``SWEEP_CYCLES``,
+which needs 65,535 events or cycles. Run ``coverage_c86e278``, before the home
+writes at a mask change were added, reached 98.99% of lines (882 of 891) and
+98.35% of branches (358 of 364). It missed the syndrome of an injected error
+kept with a replacing copy.
 
 Known misses
 ------------
@@ -524,7 +576,7 @@ Not checked
 * Scan: ``test_mode`` and ``test_se`` stay low, and ``test_so`` is not read.
 * ``SWEEP_CYCLES`` of walks with many hits, other than the lower bound in
   ``second_failure``.
-* Whether the walk decided on the replacing copy of a directory read in
-  flight, and not on a later write's word, shows only in the poison writes of
-  the old lines, which the replacement makes optional.
+* Outside a mask change between a write's grant and the compare, whether the
+  walk decided on the replacing copy of a directory read in flight shows only
+  in the poison writes of the old lines, which the replacement makes optional.
 * Counter saturation at ``16'hffff``.
