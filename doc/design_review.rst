@@ -212,6 +212,19 @@ below. A run written as ``+test=NAME`` is a run of the top-level testbench.
        now treats unknown values strictly.
      - ``make equiv`` (strict, passes) and ``make equiv-case`` (one gate
        changed, refused)
+   * - R3-3
+     - Three mutants survived the bench: the reset term of the clock gate of
+       entry 0 of lane 0's hit FIFO, the reset term of the gate of the copy
+       that replaces a directory read in flight (lane 1), and bit 3 of the
+       injected bit index in the syndrome kept with that copy (lane 7).
+     - medium
+     - The ``ecc`` run adds home writes that replace walk reads in flight
+       while their owner fails, with single errors in data and parity bits,
+       and checks every poison write's fields and the order of poisoning. The
+       hit FIFO's entry is always written in the cycle it becomes valid, so its
+       gate's reset term shows at no port, and it stays a listed survivor.
+     - ``+test=ecc``; sign-off mutants from 28 of 30 and 19 of 20 to 29 of 30
+       and 20 of 20 (runs ``mutants_c86e278`` and ``verif_mutants_4``)
    * - L-1
      - The first outline left out scan flip-flops and hold buffers, and did not
        say whether 56% applied before or after placement.

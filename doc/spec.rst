@@ -463,9 +463,12 @@ Derived sizes and margins
      - Macros plus an estimate of the cells
      - 35 to 40 mW
    * - Peak power, measured
-     - Sign-off's power check on the workload run, with the macros' own
-       Liberty power plus 2 or 1.5 mW each (run final_pass)
-     - 61.4 mW, 47.2 mW of it in the macros (estimate)
+     - Sign-off's power check over the workload run's peak window, with the
+       macros' own Liberty power plus 2 or 1.5 mW each (run bump_pads)
+     - 72.0 mW, 47.3 mW of it in the macros (estimate)
+   * - Bump pad
+     - Square pad over the M9 straps of its net
+     - 16 um across
 
 The utilization of 56% is the final placed figure (cells, taps and macros over
 the core). The outline was set from the final pass, where the cells of the
@@ -552,8 +555,11 @@ beside a macro.
 
 Signals route on M1 to M7. M8 and M9 carry power only, as alternating VDD and
 VSS straps over the whole block with a strap of the bump's own net under every
-bump. Each bump is one feed point at its centre, and the bumps are the only
-feed points. The M5 to M7 straps and the M1 and M2 rails are sized by the IR
+bump. Each bump is a pad 16 um across whose vias land on every M9 strap of its
+net under it, and those strap segments are the block's supply pins. The bumps
+are the only feed points. A point feed of 1.6 um at each bump's centre, as the
+analysis first assumed, drops 2.3% at the peak window's power, where the pads
+drop 1.0% on VDD and 1.2% on VSS (runs peak_window and bump_pads). The M5 to M7 straps and the M1 and M2 rails are sized by the IR
 analysis at 1.25 times the peak workload's power. They are kept dense near the
 bumps and over the macros, and the gather buses are routed between bump
 columns. The grid is analysed on the floorplan with estimated currents before
@@ -608,9 +614,11 @@ controller models are reset by ``link_rst_n``, ``hp_rst_n`` and
      - A sweep in which every entry hits, with each poison credit returned in
        the next cycle. ``sweep_full_cycles`` is at most one per directory entry.
    * - ``workload``
-     - One hit in seven, one link message per cycle, home pipeline requests as
-       often as the port allows. Prints the poison port's busy cycles and each
-       macro's access count, and gives the activity for power.
+     - Two hits in thirteen lane reads, sockets 0 to 6 failing 136 cycles
+       apart, one link message and one home pipeline request per cycle. Over
+       its 923-cycle window the poison port, the link and every macro must be
+       busy in at least 98% of cycles. Prints the window's bounds, which
+       sign-off's power check reads, and gives the activity for power.
    * - ``race``
      - Responses injected from L = R-1 to R+3 around the walk's read of their
        entry. Every pending (snoop, socket) pair is answered exactly once, and
