@@ -281,3 +281,5 @@ signoff: views
 	  CHECK_FINAL_NETLIST=$(BUILD)/orfs/results/asap7/$(DESIGN_TOP)/base/6_final.v
 	$(MAKE) --no-print-directory ir-floorplan
 	$(MAKE) --no-print-directory clock-report
+	$(MAKE) --no-print-directory views-check
+	$(MAKE) --no-print-directory views-check-cases

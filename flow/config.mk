@@ -62,7 +62,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 24 \
   -sink_clustering_max_diameter 40 -max_sink_slew 60 \
   -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
-export HOLD_SLACK_MARGIN = 5
+# Repair hold to 8 ps at the fast corner, so that sign-off's extracted figure keeps at least the
+# margin of the earlier passes (+6.5 ps) when the tree changes; at 5 ps a tree rebuilt after a
+# pin move gave +5.1 ps
+export HOLD_SLACK_MARGIN = 8
 export SETUP_SLACK_MARGIN = 0
 
 # Routing: signals on M2 to M7, M8 and M9 carry power only
