@@ -168,8 +168,8 @@ floorplan-check-case:
 	fi
 
 # IR drop of the floorplan's grid at 1.25 times the peak power, which sign-off's power check
-# measured over the peak workload's window at 70.3 mW (run peak_window)
-PEAK_MW ?= 70.3
+# measured over the peak workload's window at 72.2 mW (run closing_record3)
+PEAK_MW ?= 72.2
 ir-floorplan: place-global
 	$(ORFS) run RUN_SCRIPT=$(abspath scripts/ir_floorplan.tcl) RUN_LOG_NAME_STEM=ir_floorplan \
 	  VCU_PEAK_MW=$(PEAK_MW) VCU_IR_OUT=$(abspath $(REPORTS))/ir_floorplan

@@ -44,7 +44,8 @@ File                            Contents                                      Re
                                 reads them, port drivers included
 ``bolide_vcu_shift.sdc``        The same for the ``shift`` mode               ``constraints/``
 ``bolide_vcu_mbist.sdc``        The same for the ``mbist`` mode               ``constraints/``
-Manifest (see run NAME)         List of the views written
+``MANIFEST.txt``                Each file with its corner or mode, the        ``make views``
+                                libraries it was read with, and its checksum
 ``ir_map/VDD.png``              Static drop of VDD over the die with the      Sign-off's IR check at the
                                 macros, the bumps and the worst node, in mV   peak workload's power
                                 and in percent of the supply                  (estimate)
@@ -74,8 +75,39 @@ pitch (``VCU_BUMP_PITCH``, 50 um) and pad (``VCU_BUMP_PAD``, 16 um).
 Read-back checks
 ~~~~~~~~~~~~~~~~
 
-The comparison of the LEF abstract and each timing model with the routed block
-will be given here with its figures (see run NAME).
+``make views-check`` reads the LEF and each Liberty model in a small wrapper
+top that instances the block, times every port path through the model, and
+compares each setup and hold slack with that of the routed block with its
+parasitics, at the same corner and with the same functional constraints, one
+corner a session. The model may show at most 2 ps more slack than the block,
+a quarter of the hold uncertainty, because optimism can hide a miss at the
+parent, and at most 10 ps less, a third of the setup uncertainty, because
+pessimism only costs margin. The check also holds the GDS to the LEF: the same
+outline, and a shape and label of every pin on its layer inside the LEF's
+rectangle. ``make views-check-cases`` gives it a Liberty model with one arc
+removed, a LEF with one pin removed, with two pins swapped and with a wider
+outline, and a GDS with one pin removed, and requires each read-back to
+refuse them.
+
+.. table:: Model minus block, over 1,058 port slacks at each corner (build of commit 7eb5cfa)
+
+   =======  ===================  ===================  ===================  ===================
+   Corner   Setup, most          Setup, most          Hold, most           Hold, most
+            optimistic (ps)      pessimistic (ps)     optimistic (ps)      pessimistic (ps)
+   =======  ===================  ===================  ===================  ===================
+   SS       +0.72                -7.83                +0.12                -6.65
+   TT       +0.23                -5.44                +0.16                -1.19
+   FF       +0.16                -4.27                +0.17                -1.45
+   =======  ===================  ===================  ===================  ===================
+
+The most pessimistic setup difference is at ``rst_apb_n`` at every corner, and
+the most pessimistic hold difference at ``hp_req_data[41]``. The setup and hold
+arcs of each model contain the block's 5% derate. The clock-to-output arcs do
+not, so give the model cell your own 5% derate, as your own cells have. Each
+model is of the functional mode: ``test_mode``, ``test_se`` and
+``test_mbist`` are held at 0 and have no arcs. The reset pins carry setup arcs
+to their clocks counted from the block's clock pin, so time them with the
+clock latency counted.
 
 Pins
 ----
@@ -84,36 +116,35 @@ Signal pins stand on the edge of their interface. Pins on the north and south
 edges are on M5 and those on the west and east edges on M4, each 0.024 um wide
 and 0.084 um deep, at least 0.192 um apart, with 5 um kept free at each
 corner. ``clk_core`` and ``rst_core_n`` stand at the north centre on M5. Their
-pins are 0.4 um long and centred on the edge, so they and the abstract's
-obstructions reach 0.2 um above the outline (to y = 162.74 um). Keep that strip
-free in the parent.
+pins are 0.4 um long and end on the edge, like every other pin.
 
 ``flow/pins.tcl`` gives each interface its edge and its range on that edge,
 and the pin placer orders the pins within it, so a new layout can move a pin
 along its range. Take the exact positions from the LEF that you receive. The
-table gives the pin centres from the lower-left corner on run final_pass.
+table gives the pin centres from the lower-left corner on the closing build
+(commit 7eb5cfa, run closing_record3).
 
-.. table:: Pin map (run final_pass)
+.. table:: Pin map (run closing_record3)
 
    =======================================================  ====  =====  =====  ======================
    Ports                                                    Pins  Edge   Layer  Span (um)
    =======================================================  ====  =====  =====  ======================
-   ``link_*``                                                131  North  M5     x 10.188 to 92.460
+   ``link_*``                                                131  North  M5     x 11.340 to 92.460
    ``clk_core``                                                1  North  M5     x 97.524
    ``rst_core_n``                                              1  North  M5     x 98.532
-   ``viral_*``                                                17  North  M5     x 166.668 to 177.708
+   ``viral_*``                                                17  North  M5     x 165.900 to 174.252
    ``hp_req_*``                                              130  West   M4     y 5.004 to 157.452
-   ``hp_rsp_*``                                              130  West   M4     y 61.452 to 149.676
-   ``hp_rst_n``                                                1  West   M4     y 44.652
-   ``poison_valid``, ``poison_data``, ``poison_credit``       66  South  M5     x 111.852 to 118.092
-   ``poison_rst_n``                                            1  South  M5     x 54.156
+   ``hp_rsp_*``                                              130  West   M4     y 76.716 to 150.732
+   ``hp_rst_n``                                                1  West   M4     y 53.964
+   ``poison_valid``, ``poison_data``, ``poison_credit``       66  South  M5     x 84.012 to 118.092
+   ``poison_rst_n``                                            1  South  M5     x 54.540
    ``apb_*``                                                  81  East   M4     y 5.100 to 154.092
-   ``clk_apb``                                                 1  East   M4     y 80.460
-   ``rst_apb_n``                                               1  East   M4     y 83.148
+   ``clk_apb``                                                 1  East   M4     y 79.500
+   ``rst_apb_n``                                               1  East   M4     y 80.172
    ``test_si``                                                16  East   M4     y 154.188 to 157.452
-   ``test_so``                                                16  East   M4     y 73.740 to 93.804
-   ``test_mode``, ``test_se``, ``test_mbist``                  3  East   M4     y 84.396 to 88.332
-   ``test_mbist_done``, ``test_mbist_fail``                    2  East   M4     y 74.028 to 74.220
+   ``test_so``                                                16  East   M4     y 72.108 to 93.996
+   ``test_mode``, ``test_se``, ``test_mbist``                  3  East   M4     y 78.348 to 90.444
+   ``test_mbist_done``, ``test_mbist_fail``                    2  East   M4     y 71.052 to 72.012
    =======================================================  ====  =====  =====  ======================
 
 The poison channel's range on the south edge runs from 20 um west to 20 um
@@ -134,28 +165,32 @@ generates none. In scan shift both clocks come from the tester at 100 MHz.
 
 ``make clock-report`` gives the insertion delay from each clock port to the
 clock pins inside the block, at the slow corner with extracted parasitics and
-the port drivers that sign-off assumes. The figures of run final_pass are to
-be renewed on the closing run (see run NAME).
+the port drivers that sign-off assumes.
 
-.. table:: Clock insertion delay at the slow corner (run final_pass)
+.. table:: Clock insertion delay at the slow corner (closing build, commit 7eb5cfa)
 
    ======================  ======  ========  =========  ========  =========
    Clock pins              Pins    Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
    ======================  ======  ========  =========  ========  =========
-   ``clk_core`` registers  16,504     243.1      267.0     292.6       49.5
-   ``clk_core`` macros         10     258.7      280.2     295.4       36.8
-   ``clk_apb`` registers       74      76.8       78.1      79.0        2.2
+   ``clk_core`` registers  16,504     249.8      277.8     295.7       45.9
+   ``clk_core`` macros         10     286.0      296.3     310.6       24.6
+   ``clk_apb`` registers       74      72.8       73.5      75.4        2.7
    ======================  ======  ========  =========  ========  =========
 
-The port budgets count from the mean clock arrival at the block's registers.
-Balance the ``clk_core`` pin as one sink with 267 ps of insertion delay at the
-slow corner, so that its arrival plus 267 ps equals the clock arrival at the
-partner registers that face the block. Any difference between the two comes out
-of the port budgets below. The registers on port paths lie within 22 ps of the
-mean (run final_pass, against sign-off's limit of 50 ps). Balance ``clk_apb``
-in the same way with 78 ps against the APB master's registers. The two clocks
+Sign-off's clocks check reads the mean arrival of ``clk_core`` at the port
+registers as 259 ps at SS, 190 ps at TT and 150 ps at FF, and of ``clk_apb``
+as 66, 48 and 37 ps (run closing_record3).
+
+The port budgets count from the mean clock arrival at the block's port
+registers. Balance the ``clk_core`` pin as one sink with 259 ps of insertion
+delay at the slow corner (150 ps at the fast one), so that its arrival plus
+that delay equals the clock arrival at the partner registers that face the
+block. Any difference between the two comes out of the port budgets below. The
+registers on port paths lie within 23 ps of that mean (run closing_record3,
+against sign-off's limit of 50 ps). Balance ``clk_apb`` in the same way with
+66 ps (37 ps at the fast corner) against the APB master's registers. The two clocks
 need no balance between them, because every path between them is bounded inside
-the block and passes a synchronizer. The macros' clock pins arrive 13.2 ps
+the block and passes a synchronizer. The macros' clock pins arrive 18.5 ps
 after the register mean, which concerns only the block's own paths.
 
 The views session sets the clocks' source latency to zero, so each timing
@@ -289,7 +324,7 @@ to ``test_so[i]``. Chains 0 to 14 are on ``clk_core`` and chain 15 is on
 every gated register shifts. The longest chain takes 1,101 shift cycles, which
 is 11.01 us at 100 MHz.
 
-.. table:: Scan chains (netlist of run final_pass)
+.. table:: Scan chains (final netlist of the closing build, commit 7eb5cfa)
 
    ======================================  ============  ==========  ==============================
    Chains                                  Clock         Flops       ``test_so`` against ``test_si``
@@ -309,9 +344,9 @@ global placement, in a snake over 10 um bands, with each synchronizer's first
 stage just ahead of the stage that it feeds.
 
 ``make netlist-scan`` traced each chain in the final netlist and shifted a
-separate pseudo-random sequence through it (run clean_signoff, 16 chains,
-16,578 flops, longest 1,101). Sign-off timed the shift mode with +5,801 ps
-of setup slack at SS (run final_pass). Capture was not simulated, and no test
+separate pseudo-random sequence through it (closing build, 16 chains,
+16,578 flops, longest 1,101). Sign-off timed the shift mode with +5,803 ps
+of setup slack at SS (run closing_record3). Capture was not simulated, and no test
 patterns or fault coverage were produced.
 
 Memory BIST
@@ -347,10 +382,10 @@ The solid background never puts two bits of one word at different values, so
 it leaves out coupling faults between bits of one word. To cover them, run a
 pass over APB with each of backgrounds 1 to 6.
 
-``make netlist-bist`` ran on the final netlist of run final_pass, without
+``make netlist-bist`` ran on the final netlist of the closing build, without
 delays and with the project's behavioural macro models. Both runs passed.
 
-.. table:: BIST on the final netlist (run final_pass)
+.. table:: BIST on the final netlist (closing build, commit 7eb5cfa)
 
    ==============================  ==============================================================
    Run                             Result
@@ -365,7 +400,7 @@ delays and with the project's behavioural macro models. Both runs passed.
    ==============================  ==============================================================
 
 BOLIDE-VCU netlist checks gives what these runs leave out. Sign-off timed the
-``mbist`` mode at 1.0 GHz at every corner (run final_pass).
+``mbist`` mode at 1.0 GHz at every corner (run closing_record3).
 
 Power grid and bumps
 --------------------
@@ -452,44 +487,47 @@ times the power is 3% less 1.25 times the block's drop.
    Block's drop, one 1.6 um feed point at each bump   2.26% (15.8 mV)  2.28% (16.0 mV)  peak_window
    The same at 1.25 times the power                   2.82%            2.85%            peak_window, scaled
    Left for bumps, package and the parent's grid      0.18% (1.25 mV)  0.15% (1.06 mV)  peak_window, derived
-   Block's drop, each bump's 16 um pad as its feed    see run NAME     see run NAME     see run NAME
-   Left for bumps, package and the parent's grid      see run NAME     see run NAME     see run NAME
+   Block's drop, each bump's 16 um pad as its feed    1.04% (7.3 mV)   1.27% (8.9 mV)   closing_record3
+   The same at 1.25 times the power                   1.30%            1.59%            closing_record3, scaled
+   Left for bumps, package and the parent's grid      1.70% (11.9 mV)  1.41% (9.9 mV)   closing_record3, derived
    =================================================  ===============  ===============  ====================
 
-On run peak_window the worst node of both nets lay at the tracker macro
-``u_trk[1]``. That run leaves the parent very little of the limit, and the
-closing run's figures, with each bump feeding the grid over its whole pad, set
-the share that you can plan with.
+On both runs the worst node of both nets lies at the tracker macro
+``u_trk[1]`` on the west edge, between two edge bumps that have only half a
+pad inside the block. Plan with the closing run's figures, which assume the
+pads: the block takes at most 1.59% of the 3%, and leaves 1.41% on ``VSS`` and
+1.70% on ``VDD`` for the bumps, the package and the parent's grid. The maps in
+``ir_map/`` show where the drop lies.
 
 Power at the peak workload
 --------------------------
 
-The peak workload is a sweep at one hit in seven, so that the poison port is
-busy nearly every cycle, while link intake takes one message per cycle and
-every macro is accessed every cycle. Sign-off's power check measured it on
-the layout of run final_pass over the window from 4,486 to 6,586 ns of the
-testbench's ``workload`` run (2,100 core cycles), at the typical corner in mode
-``func`` (run peak_window). The figure from the closing run will replace it
-(see run NAME).
+The peak workload is a sweep in which two lane reads in thirteen hit, so that
+the poison port is busy every cycle, while link intake takes one message per
+cycle and every macro is accessed every cycle. Sign-off's power check measures
+it over the window that the testbench's ``workload`` run marks, from 2,459.5
+to 3,382.5 ns (923 core cycles, in every one of which the poison port, the link
+and all ten macros are busy), at the typical corner in mode ``func``.
 
-.. table:: Power over the peak window (run peak_window)
+.. table:: Power over the peak window
 
-   ===================  ============
-   Group                Power (mW)
-   ===================  ============
-   Macros (estimate)    47.4
-   Sequential cells     11.7
-   Combinational cells  6.9
-   Clock tree           4.4
-   Total                70.3
-   Closing run total    see run NAME
-   ===================  ============
+   ===================  ==========================  ========================
+   Group                closing_record3 (mW)        peak_window (mW)
+   ===================  ==========================  ========================
+   Macros (estimate)    47.3                        47.4
+   Sequential cells     12.3                        11.7
+   Combinational cells  7.9                         6.9
+   Clock tree           4.7                         4.4
+   Total                72.2                        70.3
+   ===================  ==========================  ========================
 
-Leakage is 1.4 mW of the total. The activity comes from a simulation without
+Run peak_window measured the earlier workload, whose window of 2,100 cycles
+was not at full rate, on the layout of run final_pass. Leakage is 1.4 mW of
+each total. The activity comes from a simulation without
 cell delays, so glitch power is left out. The macro figure is an estimate,
 since it rests on the typical-only views plus the specification's 2 or 1.5 mW
-for each macro. At 0.70 V, 70.3 mW is a current of about 100 mA on each net,
-and 126 mA at 1.25 times the power, which is 16 mA for each of a net's eight
+for each macro. At 0.70 V, 72.2 mW is a current of about 103 mA on each net,
+and 129 mA at 1.25 times the power, which is 16 mA for each of a net's eight
 bumps on average. The 61.4 mW of run final_pass is the mean over the whole
 workload run, reset and initialization included, and is not the peak.
 

@@ -92,3 +92,40 @@ rest on the macros' typical-only views are estimates.
      - 0
      - 0
      - 17,319 (55.98%)
+   * - `peak_window <peak_window.rst>`_ (final_pass layout, power over the peak window)
+     - power and IR only
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - 17,319 (55.98%)
+   * - `bump_pads <bump_pads.rst>`_ (16 um pads as feed, full-rate workload)
+     - GDS; power, IR, slack, electrical, clocks
+     - +119
+     - 0
+     - +6.5
+     - 0
+     - not run
+     - 17,319 (55.98%)
+   * - `pin_fix <pin_fix.rst>`_ (clock and reset pins inside the outline), run closing_record
+     - GDS and whole sign-off (PASS)
+     - +84
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 17,340 (56.05%)
+   * - `hold_margin <hold_margin.rst>`_ (hold repair at 8 ps, closing build), run closing_record3
+     - GDS, views and whole sign-off (PASS), record renewed
+     - +79
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 17,350 (56.09%)
+
+The ``*.report.json`` files are excerpts of sign-off's own ``report.json`` of the run that names
+them: its verdict, the main figures and each check's status. ``routed_units.png``,
+``routed_units_full.png`` and ``ir_map_VDD.png``, ``ir_map_VSS.png`` are written by
+``make run-pictures`` on the build of the run that they name.
