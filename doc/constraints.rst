@@ -96,6 +96,12 @@ functional ports keep their functional budgets in ps.
 1,000 ps up to its synchronizer's first stage, with no hold check. In ``shift`` the tester drives
 them through the reset bypass straight to the registers, so they take a test port's budget.
 
+The timing models of the hand-off views are written from the functional constraints with one
+change. There the two resets are bounded to 1,000 ps to every clocked register with the clock
+latency counted, because a Liberty setup arc counts from the block's clock pin and cannot leave the
+latency out, and because the functional bound ends at the bypass mux that case analysis closes,
+which no arc of a model can stand for.
+
 Every input is driven by ``BUFx2_ASAP7_75t_L`` and both clock ports by ``BUFx4_ASAP7_75t_L``,
 which stand for the neighbouring block's output register and the leaf of the parent's clock tree.
 Every output drives 10 fF. That is an input pin of a neighbouring block and about 50 um of wire at
