@@ -41,7 +41,7 @@ estimates.
 | Port budgets (link 500 ps in, home pipeline 350 ps in and out, poison 550 ps out, viral 500 ps out, APB 4 ns) | met | met in every mode and corner |
 | Port-register skew | 50 ps | 23 ps |
 | Clock-pin slew at TT | 60 ps | 24.0 ps |
-| SLVT share | at most 32% of instances | SLVT_SHARE (`make netlist-slvt`) |
+| SLVT share | at most 32% of instances | 0.47% (286 of 60,873 placed cells, `make netlist-slvt`) |
 | Utilization | 56% | 56.09% |
 | Outline | 1.2 wide to 1 tall, 31,703.2 um2 at most | 195.048 x 162.54 um (31,703.1 um2) |
 | Static IR drop at 1.25 times peak power | 3%, which is 2.4% at the workload's own power | 1.04% on VDD and 1.27% on VSS at the peak window's 72.2 mW, so 1.6% at 1.25 times |
