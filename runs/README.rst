@@ -124,6 +124,22 @@ rest on the macros' typical-only views are estimates.
      - 0
      - 0
      - 17,350 (56.09%)
+   * - `release_1 <release_1.rst>`_ (``--release`` on the closing build)
+     - whole sign-off (PASS), release
+     - +79
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 17,350 (56.09%)
+   * - `release_1_0 <release_1_0.rst>`_ (make signoff from a clean checkout of eaa3cdf)
+     - GDS, views and whole sign-off (PASS), own checks pass
+     - +79
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 17,350 (56.09%)
 
 The ``*.report.json`` files are excerpts of sign-off's own ``report.json`` of the run that names
 them: its verdict, the main figures and each check's status. ``routed_units.png``,

@@ -120,10 +120,11 @@ in for one of its checks.
 
 ## Release 1.0
 
-Release 1.0 is commit RELEASE_COMMIT, and its figures are those of the table
-above. `signoff run signoff/bolide_vcu.toml --release` on the closing build
-(run `release_1`) and `make signoff` from a clean checkout (run `release_1_0`)
-both gave SIGNOFF PASS, with nothing open in `signoff/pending`. The views are
+Release 1.0 is commit eaa3cdf, and its figures are those of the table above.
+`signoff run signoff/bolide_vcu.toml --release` on the closing build (run
+`release_1`) and `make signoff` from a clean checkout of eaa3cdf (run
+`release_1_0`) both gave SIGNOFF PASS, with nothing open in
+`signoff/pending`. Later commits add only run records and documents. The views are
 built by `make views`, read back by `make views-check`, and listed in the
 integration notes.
 
