@@ -61,7 +61,6 @@ Not checked
 
 The notes of run release_1 apply here unchanged: the rtl check rests 25 compare points on random
 cycles, DRC ran on 68 of 340 windows, power, IR and macro paths are estimates from the macros'
-typical-only views, and one mutant survives. ``make ci`` from a fresh clone with an empty home
+typical-only views, and one mutant survives. ``.ci/run`` (``make ci``) from a fresh clone with an empty home
 folder passed on commit 7eb5cfa (2 passed, 0 failed, 15.5 minutes while a whole sign-off ran
-beside it); the later commits change documents, run records and the floorplan estimate's power
-only.
+beside it) and again on commit 488d4c2, which adds this record (2 passed, 0 failed, 10.1 minutes).
