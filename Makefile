@@ -35,10 +35,13 @@ SYNTH_DIR := $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 
 # Layout flow
+# Release 1.0 builds the flow's base variant; the ECO of release 1.1 runs its own variant
+FLOW_VARIANT ?= base
 ORFS_WORK := $(abspath $(BUILD)/orfs)
-RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN_TOP)/base
+RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN_TOP)/$(FLOW_VARIANT)
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
-        WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) $(ORFS_TOOL_VARS) VCU_FLOW_SDC=$(RESULTS)/1_2_yosys.sdc
+        WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(THREADS) $(ORFS_TOOL_VARS) \
+        VCU_FLOW_SDC=$(RESULTS)/1_2_yosys.sdc
 STAGE := flow/stage.sh
 FLOORPLAN_SCRIPTS := flow/config.mk flow/geometry.tcl flow/pins.tcl flow/macros.tcl flow/scan_swap.tcl \
                      flow/taps.tcl flow/pdn.tcl flow/bumps.tcl flow/bump_pins.tcl
@@ -103,7 +106,7 @@ final: eco
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift mbist
-VIEW_LOGS := $(ORFS_WORK)/logs/asap7/$(DESIGN_TOP)/base
+VIEW_LOGS := $(ORFS_WORK)/logs/asap7/$(DESIGN_TOP)/$(FLOW_VARIANT)
 VIEW_RUN = $(ORFS) run RUN_SCRIPT=$(abspath flow/views.tcl) VCU_VIEWS=$(abspath $(VIEWS)) \
   TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 views: final
@@ -278,7 +281,7 @@ signoff: views
 	$(MAKE) --no-print-directory unit-picture
 	$(MAKE) --no-print-directory netlist-checks CHECK_SYNTH_NETLIST=$(BUILD)/synth/$(DESIGN_TOP).v \
 	  CHECK_PLACED_DEF=$(BUILD)/3_place.def CHECK_FINAL_DEF=$(BUILD)/6_final.def \
-	  CHECK_FINAL_NETLIST=$(BUILD)/orfs/results/asap7/$(DESIGN_TOP)/base/6_final.v
+	  CHECK_FINAL_NETLIST=$(RESULTS)/6_final.v
 	$(MAKE) --no-print-directory ir-floorplan
 	$(MAKE) --no-print-directory clock-report
 	$(MAKE) --no-print-directory views-check

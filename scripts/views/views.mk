@@ -4,7 +4,7 @@
 # timing from the views in VIEW_DIR, so that the failing cases can point at a damaged copy.
 VIEW_DIR ?= $(BUILD)/views
 VIEW_CHECK := $(BUILD)/views_check
-VIEW_RESULTS := $(BUILD)/orfs/results/asap7/$(DESIGN_TOP)/base
+VIEW_RESULTS = $(RESULTS)
 # The model may read at most 2 ps more slack than the block, a quarter of the hold uncertainty, and
 # at most 10 ps less, a third of the setup uncertainty
 VIEW_OPTIMISM := 2
