@@ -464,8 +464,10 @@ failed mask. An access that ends with PSLVERR returns zero. Reads of undefined
 addresses and writes to
 read-only registers end with PSLVERR and have no effect, and so do writes to
 undefined addresses. A core reset returns every register but ``ID`` and
-``CONFIG`` to zero, ``INJECT`` and the ``BIST_CTRL`` background included. Counters are 16 bits, saturate at
-``16'hffff`` and are cleared only by a core reset. ``CNT_SYNTH`` counts
+``CONFIG`` to zero, ``INJECT`` and the ``BIST_CTRL`` background included. Counters are 16 bits and saturate at
+``16'hffff``. In release 1.0 only a core reset clears them. Release 1.1 adds
+a read-and-clear alias of each counter at its offset plus ``0x040`` (see
+Counters below). ``CNT_SYNTH`` counts
 synthesized responses of both kinds, and a walk extended by later failures
 counts once in ``CNT_SWEEPS``. A corrected word that is not a hit is not
 written back.
@@ -481,7 +483,8 @@ written back.
    * - ``0x000``
      - ``ID``
      - RO
-     - ``32'h5643_0100``
+     - ``[31:16]`` ``16'h5643``, ``[15:8]`` release, ``[7:0]`` revision.
+       ``32'h5643_0100`` in release 1.0 and ``32'h5643_0101`` in release 1.1
    * - ``0x004``
      - ``CONFIG``
      - RO
@@ -569,6 +572,85 @@ written back.
      - RO
      - ``[0]`` running, ``[1]`` done, ``[2]`` fail, ``[25:16]`` failing
        macros (bits 0 to 7 the directory banks, 8 and 9 the tracker banks)
+   * - ``0x060``
+     - ``CNT_CORR_RC``
+     - RC
+     - Release 1.1. ``CNT_CORR``, cleared by the read
+   * - ``0x064``
+     - ``CNT_UNCORR_RC``
+     - RC
+     - Release 1.1. ``CNT_UNCORR``, cleared by the read
+   * - ``0x068``
+     - ``CNT_RSP_DROPPED_RC``
+     - RC
+     - Release 1.1. ``CNT_RSP_DROPPED``, cleared by the read
+   * - ``0x06C``
+     - ``CNT_POISON_RC``
+     - RC
+     - Release 1.1. ``CNT_POISON``, cleared by the read
+   * - ``0x070``
+     - ``CNT_SYNTH_RC``
+     - RC
+     - Release 1.1. ``CNT_SYNTH``, cleared by the read
+   * - ``0x074``
+     - ``CNT_SWEEPS_RC``
+     - RC
+     - Release 1.1. ``CNT_SWEEPS``, cleared by the read
+
+Counters
+~~~~~~~~
+
+Each counter adds its events once a cycle, at the point that the following
+table gives, and holds at ``16'hffff``. A plain read returns the value that the
+counter held at the start of the cycle in which the core carries out the read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Counter
+     - Counting point
+   * - ``CNT_CORR``
+     - The cycle after the walk's ECC decode of a word with one corrected bit,
+       up to eight words a cycle, one for each lane
+   * - ``CNT_UNCORR``
+     - The cycle after the walk's ECC decode of an uncorrectable word, when
+       ``ERR_LOG`` is written
+   * - ``CNT_RSP_DROPPED``
+     - The cycle after the link intake finds a snoop response whose pending bit
+       is clear
+   * - ``CNT_POISON``
+     - The cycle in which the poison write is sent on the poison port
+       (``poison_valid`` high)
+   * - ``CNT_SYNTH``
+     - The cycle in which a synthesized response is written into the response
+       queue, up to two a cycle. This is not the cycle in which it leaves at
+       ``hp_rsp``: while ``hp_rsp_ready`` is low, ``CNT_SYNTH`` leads the
+       responses seen at the port by the responses still queued
+   * - ``CNT_SWEEPS``
+     - The cycle after the walk's last read, once a walk, however many failures
+       extended it
+
+In release 1.1 a read of a counter's alias (``0x060`` to ``0x074``) returns the
+counter's value and clears it in the core cycle in which the read is carried
+out. The events of that cycle are counted after the clear, so the counter then
+holds that cycle's increment. Over any sequence of alias reads, the values
+read plus a final plain read add up to the events counted, so no event is lost
+or counted twice. A read at saturation returns ``16'hffff`` and clears the
+counter, and the events that saturation dropped are lost as before.
+
+A write to an alias is refused with PSLVERR and has no effect, as a write to
+any read-only register. An alias read that ends with PSLVERR has cleared
+nothing. The aliases follow the reset rules above: an alias read made while
+the core is in reset, or in flight when the core enters reset, ends with
+PSLVERR and clears nothing, and an alias read in the first cycle after either
+reset ends completes normally, or, after a core reset, may end with PSLVERR
+and no effect as any other access.
+
+An APB reset that comes after the core has carried out an alias read, but
+before ``apb_pready``, discards the answer, and the counter stays cleared. The
+events of that read are lost to software. Avoid an APB reset while an alias
+read is in flight, or read the plain offset first when the value matters.
 
 BIST
 ----
