@@ -174,3 +174,26 @@ from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 macro_mw.fakeram_256x64 = 2.0
 macro_mw.fakeram7_128x64 = 1.5
+
+# The ECO starts from a copy of release 1.0's routed layout and keeps its ports, pins, outline,
+# placement and clock tree. It removes no start cell: the fill that new cells cover is not counted.
+[frozen]
+start = "$flow/start.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "release 1.1 is a functional ECO on release 1.0's routed layout"
+
+# Goals from the count of the planned edit, before the ECO was first signed off: 150 cells added by
+# the edit and 131 fill cells in the gaps that they leave, 134 fill cells taken out, 280 nets
+# touched (steps eco_1_edit, eco_4_fill and the route step's count, in build/eco/reports), each with
+# a tenth for repair, and room for three nets ripped up beside each touched one
+[[goal]]
+figure = "cells_added"
+max = 310
+
+[[goal]]
+figure = "cells_removed"
+max = 150
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1120
