@@ -17,6 +17,7 @@ include tools/tools.mk
 -include scripts/netlist/netlist.mk
 -include scripts/pictures.mk
 -include scripts/views/views.mk
+-include scripts/pads.mk
 -include eco/eco.mk
 
 export TMPDIR := /tmp
