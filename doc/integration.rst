@@ -453,7 +453,10 @@ landings and the M9 strap segments under each pad are the block's ``VDD`` and
 ``VSS`` pins in the LEF, so the abstract shows several pin shapes within 8 um
 of each bump's centre. The bumps at x = 0 or y = 0 stand on the west or south
 edge, and their pads reach 8 um beyond the outline. The block's pins stop at
-the edge.
+the edge. The chip's pads must be at least 15.4 um across. Below that, the
+half pad of each VSS bump on the west edge covers no VSS strap on M9 (the
+first runs from x = 6.7 to 8.3 um), so those bumps would not feed the block
+(record pad_size).
 
 The parent's grid and bumps meet the block's in three ways:
 

@@ -140,6 +140,14 @@ rest on the macros' typical-only views are estimates.
      - 0
      - 0
      - 17,350 (56.09%)
+   * - `pad_size <pad_size.rst>`_ (release 1.0 with 16 um pads rebuilt by the variant), run pad16
+     - power and IR only (the figures of closing_record3), 6 and 10 um pads refused by the flow
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - 17,350 (56.09%)
 
 The ``*.report.json`` files are excerpts of sign-off's own ``report.json`` of the run that names
 them: its verdict, the main figures and each check's status. ``routed_units.png``,

@@ -57,33 +57,54 @@ Diagnosis
 The average drop over all cells was 11.6 mV of the worst 15.8 mV on VDD, so most of the drop was
 common to the whole die, not local to a unit. It came from the feed: each bump was one 1.6 um
 square at its centre, so all of a bump's current entered one strap segment of M9, whose sheet
-resistance is 0.4 ohm a square. A bump is a pad whose vias land on every strap of its net under it.
-The same layout and power were solved again on VDD alone with the bump fed over the M9 straps of its
-net under a square pad, in a scratch copy of sign-off's own solver script:
+resistance is 0.4 ohm a square. A bump is a pad whose vias land on every strap of its net under
+it, so the feed was moved to the M9 strap segments of each net under a square pad. Sign-off's
+figures for the point feed and for 16 um pads:
 
 .. list-table::
    :header-rows: 1
 
-   * - Pad across
-     - Strap segments fed (VDD)
-     - Worst drop on VDD
-   * - 1.6 um point (sign-off)
-     - 8
+   * - Feed at each bump
+     - Layout
+     - Power
+     - Drop on VDD
+     - Drop on VSS
+     - Run
+   * - 1.6 um point (one M9 strap segment)
+     - final_pass
+     - 70.3 mW
      - 2.26%
-   * - 6 um
-     - 32
-     - 1.56%
-   * - 10 um
-     - 32
-     - 1.45%
-   * - 16 um
-     - 38
-     - 0.99%
+     - 2.28%
+     - peak_window
+   * - 16 um pad
+     - commit 1dae9fe
+     - 72.0 mW
+     - 1.01%
+     - 1.24%
+     - bump_pads
+   * - 16 um pad
+     - release 1.0
+     - 72.2 mW
+     - 1.04%
+     - 1.27%
+     - closing_record3, pad16
+   * - 6 or 10 um pad
+     - not built
+     - not run
+     - not run
+     - not run
+     - none (record pad_size)
+
+This record first listed drops on VDD alone for pads of 6, 10 and 16 um (1.56%, 1.45% and 0.99%),
+which were solved in a scratch copy of sign-off's solver script and so were not sign-off's figures.
+They are withdrawn. The flow's bump pin step refuses pads of 6 and 10 um, because the two VSS bumps
+on the west edge then cover no M9 strap of their net, so no layout with those pads exists to run
+sign-off on (record pad_size).
 
 Fix
 ---
 
 The floorplan gives every bump a 16 um pad, and the M9 strap segments of its net under the pad are
-the block's supply pins, which sign-off feeds in place of listed points (run bump_pads). Even a
-6 um pad would leave the drop well inside the limit. These figures rest on the macros'
-typical-only views and the specification's macro power, so they are estimates.
+the block's supply pins, which sign-off feeds in place of listed points (run bump_pads). The
+flow's bump pin step takes no pad below about 15.4 um (record pad_size). These figures rest on the
+macros' typical-only views and the specification's macro power, so they are estimates.
