@@ -77,7 +77,7 @@ do-eco-start:
 ECO_STEP = $(ECO_MAKE) eco-step
 eco-step:
 	$(ORFS) run RUN_SCRIPT=$(abspath $(ECO_SCRIPT)) RUN_LOG_NAME_STEM=$(ECO_OUT) VCU_ECO_IN=$(ECO_IN) \
-	  VCU_ECO_OUT=$(ECO_OUT) VCU_ECO_CHANGED=$(abspath $(ECO_CHANGED)) \
+	  VCU_ECO_OUT=$(ECO_OUT) VCU_ECO_CHANGED=$(abspath $(or $(ECO_CHANGED_LIST),$(ECO_CHANGED))) \
 	  VCU_ECO_REPORT=$(abspath $(ECO_REPORTS))/$(ECO_OUT).txt VCU_ECO_REPORTS=$(abspath $(ECO_REPORTS)) \
 	  > $(ECO_BUILD)/$(ECO_OUT).log 2>&1 || { tail -30 $(ECO_BUILD)/$(ECO_OUT).log; exit 1; }
 	@grep "^ECO:" $(ECO_BUILD)/$(ECO_OUT).log | grep -v "^ECO: placed " || true
@@ -109,3 +109,74 @@ eco-final: eco-route
 do-eco-final:
 	$(ORFS) do-final do-gds
 	$(MAKE) --no-print-directory stage-def STAGE_NAME=6_final STAGE_SDC=6_final.sdc
+
+# Equivalence of the ECO's routed netlist with the patched RTL, and its failure against release 1.0's
+ECO_LOGIC_NETLIST := $(ECO_BUILD)/6_final_logic.v
+eco-netlist: eco-final
+	@$(STAGE) $(ECO_STAMPS)/netlist.sha $(ECO_STAMPS)/final.sha flow/write_netlist.tcl -- \
+	  $(ECO_MAKE) equiv-netlist-run EQUIV_STAGE=6_final EQUIV_NETLIST=$(abspath $(ECO_LOGIC_NETLIST))
+
+equiv-netlist-run:
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/write_netlist.tcl) RUN_LOG_NAME_STEM=$(EQUIV_STAGE)_netlist \
+	  VCU_STAGE_ODB=$(EQUIV_STAGE).odb VCU_STAGE_SDC=$(EQUIV_STAGE).sdc VCU_VERILOG=$(EQUIV_NETLIST)
+
+eco-equiv: eco-netlist
+	$(MAKE) --no-print-directory eco-equiv-run RTL_FILES="$(ECO_RTL_FILES)"
+
+eco-equiv-run:
+	$(call equiv_check,$(ECO_BUILD)/equiv,$(ECO_LOGIC_NETLIST),$(ECO_SYNTH)/stages)
+
+# The same check against release 1.0's RTL must refuse the ECO's netlist
+eco-equiv-case: eco-netlist synth
+	@if $(call equiv_check,$(ECO_BUILD)/equiv_case,$(ECO_LOGIC_NETLIST),$(SYNTH_DIR)/stages); then \
+	  echo "ECO equivalence case: the ECO's netlist passed against release 1.0's RTL"; exit 1; \
+	else \
+	  echo "ECO equivalence case: refused against release 1.0's RTL, as it must be"; \
+	fi
+
+# Hand-off views of the ECO's layout, read back as release 1.0's are, and its LEF against release 1.0's
+eco-views: eco-final
+	@$(STAGE) $(ECO_STAMPS)/views.sha $(ECO_STAMPS)/final.sha flow/views.tcl scripts/views/manifest.tcl \
+	  $(wildcard constraints/views*.sdc) constraints/bolide_vcu.sdc $(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc) \
+	  $(wildcard scripts/views/*.tcl) -- $(ECO_MAKE) do-views
+
+# Release 1.1's sign-off and the project's own checks on the ECO's build
+ECO_CONFIG := signoff/bolide_vcu_eco.toml
+ECO_SIGNOFF := build/signoff/bolide_vcu-eco
+eco-signoff: eco-views eco-equiv eco-equiv-case
+	signoff run $(ECO_CONFIG)
+	$(MAKE) --no-print-directory eco-checks
+
+eco-checks:
+	$(ECO_MAKE) netlist-checks NETLIST_WORK=$(ECO_BUILD)/netlist_checks NETLIST_RTL="$(ECO_RTL_FILES)" \
+	  CHECK_SYNTH_NETLIST=$(ECO_NETLIST) CHECK_FINAL_DEF=$(ECO_BUILD)/6_final.def \
+	  CHECK_FINAL_NETLIST=$(ECO_RESULTS)/6_final.v
+	$(ECO_MAKE) ir-map IR_SIGNOFF=$(ECO_SIGNOFF) SIGNOFF_CONFIG=$(ECO_CONFIG)
+	$(ECO_MAKE) unit-picture
+	$(ECO_MAKE) clock-report
+	$(ECO_MAKE) views-check-timing views-check-gds
+	$(ECO_MAKE) views-check-cases-run
+	$(MAKE) --no-print-directory views-lef-compare VIEW_DIR=$(ECO_BUILD)/views VIEW_LEF_REFERENCE=$(BUILD)/views/$(DESIGN_TOP).lef
+	$(MAKE) --no-print-directory eco-edit-case
+
+# The edit's check must refuse a list of changed registers that names one that the edit does not
+# reach, and the comparison must refuse a netlist cut short
+eco-edit-case: eco-start eco-registers
+	cat $(ECO_CHANGED) tests/cases/eco/unreached_register.txt > $(ECO_BUILD)/case_changed.txt
+	@if $(ECO_STEP) ECO_SCRIPT=eco/edit.tcl ECO_IN=eco_0_start ECO_OUT=case_edit \
+	    ECO_CHANGED_LIST=$(ECO_BUILD)/case_changed.txt > /dev/null 2>&1; then \
+	  echo "ECO edit case: passed a register that the edit does not reach"; exit 1; \
+	elif grep -q "does not reach: 1 .*u_walk.sweep_done" $(ECO_BUILD)/case_edit.log; then \
+	  echo "ECO edit case: refused the unreached register, as it must"; \
+	else \
+	  tail -5 $(ECO_BUILD)/case_edit.log; echo "ECO edit case: failed without the expected message"; exit 1; \
+	fi
+	head -n $$(( $$(wc -l < $(NETLIST)) / 2 )) $(NETLIST) > $(ECO_BUILD)/case_truncated.v
+	@if $(call compare_registers,$(ECO_BUILD)/compare_case,$(ECO_NETLIST),$(ECO_BUILD)/case_truncated.v,$(ECO_COMPARE_LIBS),$(ECO_BUILD)/case_changed_registers.txt) \
+	    > $(ECO_BUILD)/compare_case.log 2>&1; then \
+	  echo "ECO comparison case: passed a netlist cut short"; exit 1; \
+	elif grep -q "compare: FAIL" $(ECO_BUILD)/compare_case.log; then \
+	  echo "ECO comparison case: $$(grep -m1 'compare: FAIL' $(ECO_BUILD)/compare_case.log)"; \
+	else \
+	  tail -5 $(ECO_BUILD)/compare_case.log; echo "ECO comparison case: failed without a verdict line"; exit 1; \
+	fi

@@ -1,0 +1,1 @@
+u_walk.sweep_done$_DFF_P_
