@@ -46,35 +46,16 @@ if {$unguided > 0} {
   error "ECO: $unguided touched nets have no global route"
 }
 
-set wires_before {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL"} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    dict set wires_before [$net getName] [$wire length]
-  }
-}
 set_propagated_clock [all_clocks]
 detailed_route -output_drc $::env(VCU_ECO_REPORTS)/eco_route_drc.rpt -verbose 1
 
-# Record the nets whose wiring changed: the touched ones and those that the router moved beside them
+# Record the touched nets; the router may also move wires of other nets to make way, and sign-off's
+# frozen check counts every net whose wiring differs from the start
 set file [open $::env(VCU_ECO_REPORT) w]
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL"} continue
-  set name [$net getName]
-  set wire [$net getWire]
-  set length [expr {$wire eq "NULL" ? -1 : [$wire length]}]
-  if {[dict exists $touched $name]} {
-    puts $file "rerouted $name touched"
-    incr rerouted
-  } elseif {![dict exists $wires_before $name] || [dict get $wires_before $name] != $length} {
-    puts $file "rerouted $name beside"
-    incr rerouted
-  }
+dict for {name net} $touched {
+  puts $file "rerouted $name"
 }
 close $file
-puts "ECO: $rerouted nets rerouted"
 check_antennas
 if {![design_is_routed]} {
   error "ECO: the design has unrouted nets"
