@@ -16,3 +16,4 @@ built as one flat block on ASAP7 at 1.0 GHz.
    netlist_checks
    design_review
    integration
+   release_1_1

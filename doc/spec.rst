@@ -584,6 +584,31 @@ never puts two bits of one word at different values. It therefore leaves out
 coupling faults between bits of one word. You cover them with a pass at each
 other background.
 
+Release 1.1: read-and-clear counters
+------------------------------------
+
+Release 1.0's six event counters are cleared only by a core reset, which also
+clears the failed-socket mask, the viral flags and the error log. Software can
+then start a new counting interval only by losing the containment state. A
+separate clear register would lose the events counted between a read and the
+clear, because a read and the following write are some 60 core cycles apart
+through the APB crossing, and the peak workload sends one poison write a cycle.
+
+Release 1.1 therefore gives each counter a read-and-clear alias at its offset
+plus ``0x040`` (``0x060`` to ``0x074``). A read of an alias returns the counter
+and clears it in the core cycle in which the register file carries out the
+read, and the events of that cycle are counted after the clear. The values
+read therefore add up to the events counted. ``ID`` reads ``32'h5643_0101``.
+Writes to the aliases are refused as writes to any read-only register. Each
+counter keeps the counting point of release 1.0, which the interface guide
+gives (section "Counters"). Nothing else changes: the plain counter offsets,
+``SWEEP_CYCLES``, every other register, port and timing stay as in release
+1.0.
+
+The change lies in the register file alone. Release 1.1 is built as a
+functional ECO on release 1.0's routed layout, with no new register, port or
+clock gate, as BOLIDE-VCU release 1.1 describes.
+
 Timing budgets
 --------------
 
