@@ -225,6 +225,34 @@ below. A run written as ``+test=NAME`` is a run of the top-level testbench.
        gate's reset term shows at no port, and it stays a listed survivor.
      - ``+test=ecc``; sign-off mutants from 28 of 30 and 19 of 20 to 29 of 30
        and 20 of 20 (runs ``mutants_c86e278`` and ``verif_mutants_4``)
+   * - R5-1
+     - Release 1.1 plan. Software reads ``CNT_POISON`` and then writes a clear
+       register. The write reaches the core some 60 core cycles after the read
+       was carried out, and at the peak workload the 60 poison writes between
+       them are counted in neither interval.
+     - medium
+     - No clear register. Each counter gets a read-and-clear alias at its
+       offset plus ``0x040``, which returns the value and clears it in the
+       core cycle in which the read is carried out. An event of that cycle is
+       counted after the clear.
+     - ``+test=counters``: read-and-clears in turn through the peak workload,
+       in every cycle of a full sweep's poison writes and synthesized
+       responses, across walk ends and while a response is dropped in every
+       cycle, whose values and a final plain read add up to the model's totals
+   * - R5-2
+     - Release 1.1 plan. ``CNT_SYNTH`` counts when a synthesized response is
+       written into the response queue, while the model counted it at
+       ``hp_rsp``. A clear with ``hp_rsp_ready`` held low and responses queued
+       makes the model and the RTL disagree, and the model's
+       ``CNT_RSP_DROPPED``, taken as link responses less forwarded ones, goes
+       negative.
+     - medium
+     - The interface guide gives each counter's counting point, and the model
+       counts there: a walk's responses when the walk has ended, a drop when
+       the response arrives, a poison write when it is sent.
+     - ``+test=counters``: read-and-clears during and after a walk with
+       ``hp_rsp_ready`` and the poison credits held, with forwarded responses
+       waiting and late responses dropped
    * - L-1
      - The first outline left out scan flip-flops and hold buffers, and did not
        say whether 56% applied before or after placement.
