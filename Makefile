@@ -16,7 +16,6 @@ include tools/tools.mk
 -include tb/tb.mk
 -include scripts/netlist/netlist.mk
 -include scripts/pictures.mk
--include scripts/views/views.mk
 -include scripts/pads.mk
 -include eco/eco.mk
 
@@ -130,6 +129,9 @@ do-views:
 	  grep "^Views:" $(VIEW_LOGS)/views_$$mode.log; \
 	done
 	@tclsh scripts/views/manifest.tcl $(VIEWS) $(RESULTS) $(VIEW_LOGS) "$(VIEW_CORNERS)" "$(VIEW_MODES)"
+
+# Read-back of the views, after RESULTS, which its rules name
+include scripts/views/views.mk
 
 # DEF and timing of a saved stage
 STAGE_SDC ?= $(STAGE_NAME).sdc
