@@ -102,7 +102,8 @@ final: eco
 	@$(STAGE) $(STAMPS)/final.sha $(STAMPS)/eco.sha flow/layer_rc.tcl -- \
 	  sh -c '$(ORFS) do-final do-gds && $(MAKE) --no-print-directory stage-def STAGE_NAME=6_final STAGE_SDC=6_final.sdc'
 
-# Hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and the SDC of each mode
+# Hand-off views: GDS, LEF, Liberty of the func and shift modes at each corner, netlist, SPEF and
+# the SDC of each mode
 # The IR map's target writes $(VIEWS)/ir_map after this one, so a rebuild keeps that folder.
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow typical fast
@@ -110,9 +111,12 @@ VIEW_MODES := func shift mbist
 VIEW_LOGS := $(ORFS_WORK)/logs/asap7/$(DESIGN_TOP)/$(FLOW_VARIANT)
 VIEW_RUN = $(ORFS) run RUN_SCRIPT=$(abspath flow/views.tcl) VCU_VIEWS=$(abspath $(VIEWS)) \
   TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
+VIEW_SHIFT_RUN = $(ORFS) run RUN_SCRIPT=$(abspath scripts/views/shift_model.tcl) VCU_VIEWS=$(abspath $(VIEWS)) \
+  TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' VCU_VIEWS_SDC=$(abspath constraints/views_shift.sdc)
 views: final
-	@$(STAGE) $(STAMPS)/views.sha $(STAMPS)/final.sha flow/views.tcl scripts/views/manifest.tcl \
-	  constraints/views.sdc constraints/bolide_vcu.sdc $(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc) -- \
+	@$(STAGE) $(STAMPS)/views.sha $(STAMPS)/final.sha flow/views.tcl scripts/views/shift_model.tcl \
+	  scripts/views/manifest.tcl constraints/views.sdc constraints/views_shift.sdc constraints/bolide_vcu.sdc \
+	  $(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc) -- \
 	  $(MAKE) --no-print-directory do-views
 
 do-views:
@@ -122,6 +126,11 @@ do-views:
 	  $(VIEW_RUN) RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VCU_VIEW_CORNER=$$corner \
 	    VCU_VIEWS_SDC=$(abspath constraints/views.sdc) > /dev/null 2>&1 || { tail -20 $(VIEW_LOGS)/views_$$corner.log; exit 1; }; \
 	  grep "^Views:" $(VIEW_LOGS)/views_$$corner.log; \
+	done
+	@for corner in $(VIEW_CORNERS); do \
+	  $(VIEW_SHIFT_RUN) RUN_LOG_NAME_STEM=views_shift_$$corner CORNERS=$$corner VCU_VIEW_CORNER=$$corner \
+	    > /dev/null 2>&1 || { tail -20 $(VIEW_LOGS)/views_shift_$$corner.log; exit 1; }; \
+	  grep "^Views:" $(VIEW_LOGS)/views_shift_$$corner.log; \
 	done
 	@for mode in $(VIEW_MODES); do \
 	  $(VIEW_RUN) RUN_LOG_NAME_STEM=views_$$mode CORNERS="$(VIEW_CORNERS)" VCU_VIEW_MODE=$$mode \

@@ -46,7 +46,7 @@ proc entry {file corner basis} {
     fail "no view $path"
   }
   set sum [lindex [exec sha256sum $path] 0]
-  lappend lines [format "%-24s %-22s %s" $file $corner $basis] [format "%-24s %s" "" "sha256 $sum"]
+  lappend lines [format "%-28s %-22s %s" $file $corner $basis] [format "%-28s %s" "" "sha256 $sum"]
 }
 
 set macros "the macros' only, typical view (TT, 0.70 V, 25 C) with 10% derate"
@@ -62,7 +62,13 @@ foreach corner $corners {
   set file ${name}_$corner.lib
   entry $file "$corner, [conditions [file join $views $file]]" \
     "6_final.odb and 6_final.spef, func constraints without port drivers (constraints/views.sdc), $macros"
-  lappend lines [format "%-24s %s" "" "libraries: [join [libraries [file join $logs views_$corner.log]] {, }]"]
+  lappend lines [format "%-28s %s" "" "libraries: [join [libraries [file join $logs views_$corner.log]] {, }]"]
+}
+foreach corner $corners {
+  set file ${name}_shift_$corner.lib
+  entry $file "$corner, [conditions [file join $views $file]]" \
+    "6_final.odb and 6_final.spef, shift constraints without port drivers and with test_se free (constraints/views_shift.sdc), $macros"
+  lappend lines [format "%-28s %s" "" "libraries: [join [libraries [file join $logs views_shift_$corner.log]] {, }]"]
 }
 
 # Constraints
@@ -73,14 +79,14 @@ foreach mode $modes {
 
 # Folders of other targets
 if {[file isdirectory [file join $views ir_map]]} {
-  lappend lines [format "%-24s %-22s %s" ir_map/ "peak workload" "written by the IR map target, kept when the views are rebuilt"]
+  lappend lines [format "%-28s %-22s %s" ir_map/ "peak workload" "written by the IR map target, kept when the views are rebuilt"]
 }
 
 set commit [exec git describe --always --dirty]
 set file [open [file join $views MANIFEST.txt] w]
 puts $file "BOLIDE-VCU hand-off views, from $results at commit $commit"
 puts $file ""
-puts $file [format "%-24s %-22s %s" File Corner "Rests on"]
+puts $file [format "%-28s %-22s %s" File Corner "Rests on"]
 puts $file [join $lines \n]
 close $file
 puts "Views: [file join $views MANIFEST.txt]"
