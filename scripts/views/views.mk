@@ -18,7 +18,7 @@ view_tag = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 view_libs = $(filter-out %FAKE.lib,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_LVT_$(call view_tag,$(1))_* \
   $(LIB_DIR)/asap7sc7p5t_*_SLVT_$(call view_tag,$(1))_*)) $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_128x64.lib
 
-.PHONY: views-check views-check-timing views-check-gds views-check-cases views-check-cases-run
+.PHONY: views-check views-check-timing views-check-gds views-check-cases views-check-cases-run views-lef-compare
 
 # The functional models are named by corner alone (bolide_vcu_slow.lib) and the shift models by mode
 # and corner (bolide_vcu_shift_slow.lib), and their tables and logs follow the same names.
@@ -95,9 +95,20 @@ views-check: views
 	if [ $$failed -eq 0 ]; then echo "views-check: PASS"; else echo "views-check: FAIL, $$failed of 2 read-backs failed"; fi; \
 	test $$failed -eq 0
 
+# LEF against a reference, since a later release of the same outline and pins must keep the abstract
+# $(1): reference LEF, $(2): LEF
+VIEW_LEF_REFERENCE ?=
+define view_lef_compare
+if [ -z "$(1)" ]; then echo "views: FAIL, VIEW_LEF_REFERENCE is not set"; false; \
+else tclsh scripts/views/lef_compare.tcl $(1) $(2); fi
+endef
+
+views-lef-compare:
+	@$(call view_lef_compare,$(VIEW_LEF_REFERENCE),$(VIEW_DIR)/$(DESIGN_TOP).lef)
+
 # Each read-back on a damaged copy of one view, as tests/cases/views/cases.txt lists them. A damage
 # script may take one argument after its name. A timing case runs at the corner of the model that it
-# damages, or at the slow one.
+# damages, or at the slow one, and the LEF comparison takes the undamaged LEF as reference.
 # The shift-mode cases damage the typical model, which passes undamaged, so that only the damage can
 # fail them. A build whose views are written by do-views alone, such as an ECO's, runs the cases with
 # views-check-cases-run.
@@ -127,6 +138,7 @@ views-check-cases-run: $(VIEW_CHECK)/block_slow.txt $(VIEW_CHECK)/block_shift_ty
 	    timing) ( $(call view_timing,$$corner,$$work,$$work,func) ) > $$work/check.log 2>&1 ;; \
 	    shift-timing) ( $(call view_timing,$$corner,$$work,$$work,shift) ) > $$work/check.log 2>&1 ;; \
 	    gds) ( $(call view_gds,$$work) ) > $$work/check.log 2>&1 ;; \
+	    lef-compare) ( $(call view_lef_compare,$(VIEW_DIR)/$(DESIGN_TOP).lef,$$work/$(DESIGN_TOP).lef) ) > $$work/check.log 2>&1 ;; \
 	    *) echo "views: FAIL, no read-back named $$check" > $$work/check.log; false ;; \
 	  esac; \
 	  status=$$?; \
