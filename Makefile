@@ -249,18 +249,25 @@ ci-flow: place-global
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory equiv
 
-# Continuous integration: sign-off's front checks, then the flow through global placement
+# Continuous integration: sign-off's front checks of both releases, then the flow through global
+# placement
 CI_SIGNOFF := lock,design,bench,mutants,coverage
 ci:
 	@mkdir -p $(BUILD)
 	@passed=0; failed=0; \
-	echo "ci: signoff run --only $(CI_SIGNOFF)"; \
-	if signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF) --out build/signoff/ci 2>&1 | tee $(BUILD)/ci_signoff.log; \
-	   test $${PIPESTATUS[0]} -eq 0 && ! grep -qE "SIGNOFF (FAIL|ERROR)" $(BUILD)/ci_signoff.log; then \
-	  passed=$$((passed + 1)); echo "ci: sign-off checks passed"; \
-	else \
-	  failed=$$((failed + 1)); echo "ci: sign-off checks failed"; \
-	fi; \
+	for config in $(SIGNOFF_CONFIG) $(ECO_CONFIG); do \
+	  name=$$(basename $$config .toml); \
+	  echo "ci: signoff run $$config --only $(CI_SIGNOFF)"; \
+	  if [ $$config = $(ECO_CONFIG) ] && ! $(MAKE) --no-print-directory eco-src; then \
+	    failed=$$((failed + 1)); echo "ci: release 1.1 sources failed"; continue; \
+	  fi; \
+	  if signoff run $$config --only $(CI_SIGNOFF) --out build/signoff/ci_$$name 2>&1 | tee $(BUILD)/ci_$$name.log; \
+	     test $${PIPESTATUS[0]} -eq 0 && ! grep -qE "SIGNOFF (FAIL|ERROR)" $(BUILD)/ci_$$name.log; then \
+	    passed=$$((passed + 1)); echo "ci: sign-off checks of $$name passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "ci: sign-off checks of $$name failed"; \
+	  fi; \
+	done; \
 	echo "ci: make ci-flow"; \
 	if $(MAKE) --no-print-directory ci-flow; then \
 	  passed=$$((passed + 1)); echo "ci: flow checks passed"; \
@@ -287,7 +294,8 @@ clock-report-case:
 	  grep "^clock: FAIL" $(REPORTS)/clock_report_case.log && echo "clock-report-case: failed as it must"; \
 	fi
 
-# The whole sign-off, from the routed and merged layout, then the project's own checks of the same build
+# The whole sign-off of release 1.0, from the routed and merged layout, and the project's own checks of
+# the same build, then release 1.1's ECO on that build, its sign-off and its own checks
 signoff: views
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(BUILD)
 	$(MAKE) --no-print-directory ir-map IR_SIGNOFF=build/signoff/$(DESIGN_TOP)
@@ -299,3 +307,4 @@ signoff: views
 	$(MAKE) --no-print-directory clock-report
 	$(MAKE) --no-print-directory views-check
 	$(MAKE) --no-print-directory views-check-cases
+	$(MAKE) --no-print-directory eco-signoff
