@@ -102,6 +102,15 @@ latency counted, because a Liberty setup arc counts from the block's clock pin a
 latency out, and because the functional bound ends at the bypass mux that case analysis closes,
 which no arc of a model can stand for.
 
+The shift-mode timing models are written from ``constraints/views_shift.sdc``, which is the
+``shift`` mode without port drivers and with ``test_se`` left free. Held at 1, ``test_se`` leaves
+the conditional arc for a falling output as the only arc from ``CLK`` to ``GCLK`` of every ASAP7
+clock gate (``ICGx*``), so the timer finds no rising edge at the registers behind a gate and drops
+their checks. On release 1.0's routed block at SS, 239 ports then had a timed path, 4 of the 16
+scan inputs among them, against 532 with ``test_se`` free. Left free, ``test_se`` gets its own setup and hold arcs to
+the scan flip-flops and clock gates at the 10 ns shift period, and the functional paths are timed
+at that period with their budgets in ps, as in ``shift``.
+
 Every input is driven by ``BUFx2_ASAP7_75t_L`` and both clock ports by ``BUFx4_ASAP7_75t_L``,
 which stand for the neighbouring block's output register and the leaf of the parent's clock tree.
 Every output drives 10 fF. That is an input pin of a neighbouring block and about 50 um of wire at

@@ -16,49 +16,56 @@ Hand-off views
 
 ``make views`` reads the routed database and writes the views into
 ``build/flow/views/``. Each timing model is written in a session of its own
-with only its corner's libraries read, from the functional constraints of
-``constraints/views.sdc``, with propagated clocks and the extracted
-parasitics, and without port drivers, since the parent brings its own.
+with only its corner's libraries read, with propagated clocks and the
+extracted parasitics, and without port drivers, since the parent brings its
+own. The functional models come from ``constraints/views.sdc`` and the
+shift-mode models from ``constraints/views_shift.sdc``.
 
-==============================  ============================================  ==============================
-File                            Contents                                      Rests on
-==============================  ============================================  ==============================
-``bolide_vcu.gds``              Full layout, with the kit's cell and macro    Routed database
-                                layouts merged
-``bolide_vcu.lef``              Abstract with the outline, signal pins,       Routed database
-                                ``VDD`` and ``VSS`` pins, and obstructions
-                                on M1 to M9 over the whole outline
-``bolide_vcu.v``                Gate-level netlist with the scan chains and   Routed database
-                                clock trees, without taps, fillers and
-                                decaps
-``bolide_vcu.spef``             Parasitics of the routed layout. The kit      Routed layout
-                                has one set of RC rules, so the one file
-                                serves every corner
-``bolide_vcu_slow.lib``         Timing model at SS, 0.63 V, 100 C             SS cells, typical macro view
-                                                                              (estimate)
-``bolide_vcu_typical.lib``      Timing model at TT, 0.70 V, 25 C              TT cells, typical macro view
-                                                                              (estimate)
-``bolide_vcu_fast.lib``         Timing model at FF, 0.77 V, 0 C               FF cells, typical macro view
-                                                                              (estimate)
-``bolide_vcu_func.sdc``         Constraints of the ``func`` mode as sign-off  ``constraints/``
-                                reads them, port drivers included
-``bolide_vcu_shift.sdc``        The same for the ``shift`` mode               ``constraints/``
-``bolide_vcu_mbist.sdc``        The same for the ``mbist`` mode               ``constraints/``
-``MANIFEST.txt``                Each file with its corner or mode, the        ``make views``
-                                libraries it was read with, and its checksum
-``ir_map/VDD.png``              Static drop of VDD over the die with the      Sign-off's IR check at the
-                                macros, the bumps and the worst node, in mV   peak workload's power
-                                and in percent of the supply                  (estimate)
-``ir_map/VSS.png``              The same for VSS                              As ``VDD.png``
-``ir_map/VDD.grid.csv``         Worst drop of VDD in each 2 um bin            As the maps
-                                (``x_um``, ``y_um``, ``drop_mv``)
-``ir_map/VSS.grid.csv``         The same for VSS                              As the maps
-``ir_map/summary.txt``          Worst and mean drop of each net, and the      As the maps
-                                drop at each macro
-==============================  ============================================  ==============================
+==================================  ============================================  ==============================
+File                                Contents                                      Rests on
+==================================  ============================================  ==============================
+``bolide_vcu.gds``                  Full layout, with the kit's cell and macro    Routed database
+                                    layouts merged
+``bolide_vcu.lef``                  Abstract with the outline, signal pins,       Routed database
+                                    ``VDD`` and ``VSS`` pins, and obstructions
+                                    on M1 to M9 over the whole outline
+``bolide_vcu.v``                    Gate-level netlist with the scan chains and   Routed database
+                                    clock trees, without taps, fillers and
+                                    decaps
+``bolide_vcu.spef``                 Parasitics of the routed layout. The kit      Routed layout
+                                    has one set of RC rules, so the one file
+                                    serves every corner
+``bolide_vcu_slow.lib``             Timing model at SS, 0.63 V, 100 C             SS cells, typical macro view
+                                                                                  (estimate)
+``bolide_vcu_typical.lib``          Timing model at TT, 0.70 V, 25 C              TT cells, typical macro view
+                                                                                  (estimate)
+``bolide_vcu_fast.lib``             Timing model at FF, 0.77 V, 0 C               FF cells, typical macro view
+                                                                                  (estimate)
+``bolide_vcu_shift_slow.lib``       Timing model of the ``shift`` mode at SS,     SS cells, typical macro view
+                                    0.63 V, 100 C                                 (estimate)
+``bolide_vcu_shift_typical.lib``    The same at TT, 0.70 V, 25 C                  TT cells, typical macro view
+                                                                                  (estimate)
+``bolide_vcu_shift_fast.lib``       The same at FF, 0.77 V, 0 C                   FF cells, typical macro view
+                                                                                  (estimate)
+``bolide_vcu_func.sdc``             Constraints of the ``func`` mode as sign-off  ``constraints/``
+                                    reads them, port drivers included
+``bolide_vcu_shift.sdc``            The same for the ``shift`` mode               ``constraints/``
+``bolide_vcu_mbist.sdc``            The same for the ``mbist`` mode               ``constraints/``
+``MANIFEST.txt``                    Each file with its corner or mode, the        ``make views``
+                                    libraries it was read with, and its checksum
+``ir_map/VDD.png``                  Static drop of VDD over the die with the      Sign-off's IR check at the
+                                    macros, the bumps and the worst node, in mV   peak workload's power
+                                    and in percent of the supply                  (estimate)
+``ir_map/VSS.png``                  The same for VSS                              As ``VDD.png``
+``ir_map/VDD.grid.csv``             Worst drop of VDD in each 2 um bin            As the maps
+                                    (``x_um``, ``y_um``, ``drop_mv``)
+``ir_map/VSS.grid.csv``             The same for VSS                              As the maps
+``ir_map/summary.txt``              Worst and mean drop of each net, and the      As the maps
+                                    drop at each macro
+==================================  ============================================  ==============================
 
 The macros (``fakeram_256x64`` and ``fakeram7_128x64``) have only a typical
-Liberty view, which every corner reads with a 10% derate. The three timing
+Liberty view, which every corner reads with a 10% derate. The six timing
 models, and every timing, power and IR figure that includes the macros, are
 therefore estimates. The macro power also carries the specification's 2 mW
 for each 256x64 macro and 1.5 mW for each 128x64 macro.
@@ -78,16 +85,25 @@ Read-back checks
 ``make views-check`` reads the LEF and each Liberty model in a small wrapper
 top that instances the block, times every port path through the model, and
 compares each setup and hold slack with that of the routed block with its
-parasitics, at the same corner and with the same functional constraints, one
-corner a session. The model may show at most 2 ps more slack than the block,
-a quarter of the hold uncertainty, because optimism can hide a miss at the
-parent, and at most 10 ps less, a third of the setup uncertainty, because
-pessimism only costs margin. The check also holds the GDS to the LEF: the same
-outline, and a shape and label of every pin on its layer inside the LEF's
-rectangle. ``make views-check-cases`` gives it a Liberty model with one arc
-removed, a LEF with one pin removed, with two pins swapped and with a wider
-outline, and a GDS with one pin removed, and requires each read-back to
-refuse them.
+parasitics, at the same corner and with the same constraints as the model was
+written with, one corner a session. The model may show at most 2 ps more slack
+than the block, a quarter of the hold uncertainty, because optimism can hide a
+miss at the parent, and at most 10 ps less, a third of the setup uncertainty,
+because pessimism only costs margin. The shift-mode models are held to the same
+limits. The check also holds the GDS to the LEF: the same outline, and a shape
+and label of every pin on its layer inside the LEF's rectangle.
+
+``make views-check-cases`` gives the read-backs a damaged copy of one view at a
+time, and requires each to refuse it:
+
+* a functional model without the setup arc of ``link_valid``
+* a shift-mode model without the setup arc of ``test_si[0]``
+* the functional model in place of the shift-mode one, which has no arcs on
+  ``test_se``
+* a LEF with one pin removed, with two pins swapped and with a wider outline
+* a GDS with one pin removed
+* for the LEF comparison below, a LEF with one pin moved by 0.192 um and one
+  with two pins swapped
 
 .. table:: Model minus block, over 1,058 port slacks at each corner (build of commit 7eb5cfa)
 
@@ -103,11 +119,51 @@ refuse them.
 The most pessimistic setup difference is at ``rst_apb_n`` at every corner, and
 the most pessimistic hold difference at ``hp_req_data[41]``. The setup and hold
 arcs of each model contain the block's 5% derate. The clock-to-output arcs do
-not, so give the model cell your own 5% derate, as your own cells have. Each
-model is of the functional mode: ``test_mode``, ``test_se`` and
-``test_mbist`` are held at 0 and have no arcs. The reset pins carry setup arcs
-to their clocks counted from the block's clock pin, so time them with the
-clock latency counted.
+not, so give the model cell your own 5% derate, as your own cells have. In the
+functional models ``test_mode``, ``test_se`` and ``test_mbist`` are held at 0
+and have no arcs. The reset pins carry setup arcs to their clocks counted from
+the block's clock pin, so time them with the clock latency counted.
+
+.. table:: Shift-mode model minus block, over 1,064 port slacks at each corner (release 1.0's routed database, views of commit ffbf110, run views_shift_1)
+
+   =======  ===================  ===================  ===================  ===================
+   Corner   Setup, most          Setup, most          Hold, most           Hold, most
+            optimistic (ps)      pessimistic (ps)     optimistic (ps)      pessimistic (ps)
+   =======  ===================  ===================  ===================  ===================
+   SS       +0.72                -13.70 (fails)       +0.12                -6.65
+   TT       +0.23                -9.31                +0.16                -1.19
+   FF       +0.16                -7.07                +0.17                -1.45
+   =======  ===================  ===================  ===================  ===================
+
+The shift-mode models pass the read-back at TT and FF, and fail it at SS at
+one point, where the setup arc of ``rst_core_n`` is 13.70 ps pessimistic
+against the limit of 10 ps. That arc is also the most pessimistic one at TT
+and FF. Its path runs through the reset bypass gate (``OA222x2``), whose side
+inputs ``test_mode`` holds at constant values. The read-back's timer keeps
+only the gate's conditional arcs that the constant inputs allow (60.44 ps at
+SS), and the router's timer, which writes the models, does not narrow them
+(73.80 ps). The model is therefore pessimistic and safe, and the shift-mode
+slack of ``rst_core_n`` is 7,964 ps at SS, but ``make views-check`` fails
+until the two timers agree. Apart from the two resets, every port timed in
+both modes differs from the block by the same amount in either model of a
+corner, within 0.01 ps, and ``test_se`` reads back within 0.14 ps.
+
+LEF of a later release
+~~~~~~~~~~~~~~~~~~~~~~
+
+A later release that keeps the outline and the pins, such as a functional ECO,
+must deliver the same abstract. ``make views-lef-compare
+VIEW_LEF_REFERENCE=FILE`` holds the built LEF to a reference line by line,
+lists the lines that differ, and fails if any do. No line is left out. The
+first line is a comment that names the router and its version, and it stays
+the same between builds with one version: the LEF rebuilt from release 1.0's
+database equals the delivered one in all 5,130 lines. A LEF written by another
+version fails on that line, and the difference must be read before the
+reference is renewed. An ECO build writes and checks its views in its own
+folder and flow variant, for example::
+
+   make do-views views-check-timing views-check-gds views-lef-compare \
+     BUILD=build/eco FLOW_VARIANT=eco VIEW_LEF_REFERENCE=build/flow/views/bolide_vcu.lef
 
 Pins
 ----
@@ -342,6 +398,38 @@ of odd length returns it inverted. Your pattern tool must take each chain's
 order and polarity from the netlist. The chains are stitched by location after
 global placement, in a snake over 10 um bands, with each synchronizer's first
 stage just ahead of the stage that it feeds.
+
+Shift timing at the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Time the chains at the top with the shift-mode models
+(``bolide_vcu_shift_slow.lib``, ``_typical`` and ``_fast``) at the corners at
+which you time the functional mode, with both clocks at 10 ns and ``test_mode``
+and ``test_se`` at 1. ``bolide_vcu_shift.sdc`` gives the block's own budgets in
+this mode: 2,000 ps for the test ports and both resets, and the functional
+budgets in ps for every other port. The models carry these arcs.
+
+=====================================  ================================================
+Pins                                   Arcs
+=====================================  ================================================
+``test_si[0]`` to ``test_si[14]``      Setup and hold to ``clk_core``
+``test_si[15]``                        Setup and hold to ``clk_apb``
+``test_so[0]`` to ``test_so[14]``      Clock to output from ``clk_core``
+``test_so[15]``                        Clock to output from ``clk_apb``
+``test_se``                            Setup and hold to ``clk_core`` and ``clk_apb``
+``rst_core_n``                         Setup and hold to ``clk_core``, through the
+                                       reset bypass
+``rst_apb_n``                          Setup and hold to ``clk_apb`` and ``clk_core``
+``test_mode``                          None, since it is held at 1
+Every other port                       As in the functional model, at the 10 ns period
+=====================================  ================================================
+
+``test_se`` is left free when the models are written (BOLIDE-VCU constraints,
+section "Port budgets"), so its arcs time its change between shift and capture
+at the shift rate. A Liberty model has no conditions on its arcs, so a case
+analysis of ``test_se`` at your level disables only the arcs of ``test_se``
+itself. The clock pins carry the same insertion-delay arcs as in the
+functional models (see `Clocks`_).
 
 ``make netlist-scan`` traced each chain in the final netlist and shifted a
 separate pseudo-random sequence through it (closing build, 16 chains,

@@ -53,7 +53,7 @@ estimates.
 | DRC, LVS, routing | clean | pass; DRC checked 68 of the die's 340 windows |
 | Coverage | 90% of lines and branches | 100% of lines, 99.2% of branches |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, and 20 of 20 |
-| Hand-off views read back | model within +2/-10 ps of the block, GDS equal to the LEF | pass at SS, TT and FF (`make views-check`) |
+| Hand-off views read back | model within +2/-10 ps of the block, GDS equal to the LEF | functional models pass at SS, TT and FF; shift-mode models pass at TT and FF and are 13.70 ps pessimistic at SS, on `rst_core_n` (`make views-check`) |
 
 ## Using the repository
 
@@ -66,8 +66,9 @@ is created by the build, and may be a link to a cache folder.
 | `make bench` | Every testbench run in Verilator, as sign-off builds it |
 | `make model` | Both protocol models (outside CI) |
 | `make place`, `make route`, `make final` | The flow to placement, to detailed routing, and to GDS |
-| `make views` | The hand-off views in `build/flow/views`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode and a manifest |
+| `make views` | The hand-off views in `build/flow/views`: GDS, LEF, Liberty of the functional and shift modes at SS, TT and FF, netlist, SPEF, the SDC of each mode and a manifest |
 | `make views-check`, `make views-check-cases` | Each Liberty model and the LEF read back in a wrapper and timed against the routed block, the GDS held to the LEF, and the damaged views that both must refuse |
+| `make views-lef-compare VIEW_LEF_REFERENCE=FILE` | The built LEF held line by line to a reference, such as release 1.0's |
 | `make ir-map` | Maps of the static drop of VDD and VSS from sign-off's IR check, delivered in `build/flow/views/ir_map` |
 | `make unit-picture` | The routed layout with the standard cells coloured by unit |
 | `make signoff` | Everything from a clean checkout to GDS and the views, then the whole sign-off run and the project's own checks |
@@ -105,8 +106,10 @@ in for one of its checks.
   protocol models document). One mutant survives, the reset term of a hit
   FIFO entry's clock gate, which no port can show (testbench document). The
   netlist checks run without delays.
-- The timing models are of the functional mode, and the typical corner is not
-  a sign-off corner. The read-back of the views covers the functional mode.
+- The typical corner is not a sign-off corner. The shift-mode timing model at
+  SS fails the read-back by 3.70 ps of pessimism on `rst_core_n`, because the
+  router's timer does not narrow the conditional arcs of the reset bypass gate
+  by the held `test_mode` (integration notes, "Read-back checks").
 
 ## Documents
 
