@@ -148,6 +148,14 @@ rest on the macros' typical-only views are estimates.
      - 0
      - not run
      - 17,350 (56.09%)
+   * - `views_shift_1 <views_shift_1.rst>`_ (shift-mode timing models of release 1.0's build)
+     - views and their read-back (shift model at SS 13.70 ps pessimistic, fails)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 The ``*.report.json`` files are excerpts of sign-off's own ``report.json`` of the run that names
 them: its verdict, the main figures and each check's status. ``routed_units.png``,
