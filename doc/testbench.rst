@@ -580,3 +580,176 @@ Not checked
   walk decided on the replacing copy of a directory read in flight shows only
   in the poison writes of the old lines, which the replacement makes optional.
 * Counter saturation at ``16'hffff``.
+
+Release 1.1
+-----------
+
+Release 1.1 adds a read-and-clear alias of each of the six counters at its
+offset plus ``0x040`` (``0x060`` to ``0x074``) and changes ``ID`` to
+``32'h5643_0101`` (BOLIDE-VCU interface, sections "Registers", "Counters" and
+"Resets"). Its testbench is release 1.0's with ``eco/tb.patch`` applied, and
+``eco/tb_design.patch`` adds the run ``counters`` to the design file's bench
+runs. ``make eco-src`` applies both, after the RTL patch, to a copy in
+``build/eco/src``, and sign-off's bench, mutant and coverage checks on
+``signoff/bolide_vcu_eco.toml`` build that copy. Release 1.0's own bench in
+``tb/`` is unchanged and still judges release 1.0.
+
+Model
+~~~~~
+
+The model counts every counter at the point that the interface guide gives,
+and keeps for each counter the events that read-and-clears have taken. A plain
+read must return the events counted less those taken, held at ``16'hffff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Counter
+     - How the model counts it
+   * - ``CNT_CORR``, ``CNT_UNCORR``
+     - Predicted for the whole walk when the mask gains a socket, so they are
+       exact once the walk has ended
+   * - ``CNT_RSP_DROPPED``
+     - Link responses, less forwarded ones, less responses that still wait to
+       be forwarded. A response to a pair that a queued walk response already
+       answers counts as dropped when it arrives
+   * - ``CNT_POISON``
+     - Each poison write at the port, in its cycle
+   * - ``CNT_SYNTH``
+     - Each synthesized response at ``hp_rsp``, and in a walk that ends with
+       ``hp_rsp_ready`` low, each walk response that no link response can race
+       as soon as the walk has ended, since it is then in the response queue
+   * - ``CNT_SWEEPS``
+     - Each walk that the bench starts, as in release 1.0
+
+A read-and-clear made at a quiet point must return the model's value, and the
+count restarts. One made in traffic is not judged alone. Its value is taken
+off the model's count, so the next plain read at a quiet point checks that the
+values read and that plain read add up to the events counted.
+
+Run ``counters``
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Phase
+     - Case and check
+   * - Peak workload
+     - The ``workload`` run's traffic with read-and-clears of ``CNT_CORR`` to
+       ``CNT_SYNTH`` in turn throughout (46 reads), one of them in the first
+       cycle after an APB reset in mid-traffic. The values read plus a final
+       plain read equal the model's totals
+   * - Core reset
+     - A read-and-clear in flight when the core enters reset returns zero with
+       PSLVERR, or the counter's value. An alias read made in the reset
+       returns zero with PSLVERR within eight APB cycles, and an alias write
+       ends with PSLVERR. In the first cycle after the reset an alias read
+       returns zero, retried as in the check "After a core reset", and an
+       alias write ends with PSLVERR. Every alias then reads zero
+   * - Each counter alone and in turn
+     - Two walks over lines with three single and two double errors, five
+       hits and seven orphaned snoops, and eleven late responses, so every
+       counter holds a different value. Writes of ``32'hffff_ffff`` and zero
+       to every alias end with PSLVERR and change nothing. Each alias is read
+       in turn and must return its counter, after which only that counter
+       reads zero. A third walk is then cleared in the reverse order.
+       Offsets ``0x05C``, ``0x078`` and ``0x07C`` refuse reads and writes
+   * - Held ports
+     - Ten snoops orphaned in both tracker lanes, two of them also answered by
+       a live socket, and six hits, with ``hp_rsp_ready`` held low and no
+       poison credit returned. A read-and-clear of ``CNT_SYNTH`` in mid-walk,
+       of ``CNT_POISON`` with two writes held, then of every counter after
+       the walk: ``CNT_SYNTH`` holds the rest of the ten responses that never
+       left, and ``CNT_RSP_DROPPED`` is zero with two forwarded responses
+       queued. Three late responses then read as three drops. After the ports
+       are released every counter reads zero
+   * - Events in every cycle
+     - Read-and-clears of ``CNT_POISON`` and ``CNT_SYNTH`` in turn through a
+       full sweep that also orphans all 256 snoops (31 reads), so every clear
+       meets an event. Read-and-clears of ``CNT_SWEEPS`` over seven walks,
+       each started from the link one cycle later against the reads (22
+       reads). Both add up to the model's totals
+   * - APB reset
+     - Read-and-clears cut by an APB reset 1 to 6 APB cycles into the access:
+       the counter then reads its value, or zero if the core had carried the
+       read out. An alias write cut by an APB reset changes nothing. In the
+       first cycle after an APB reset an alias read completes with the
+       counter's value, and an alias write ends with PSLVERR
+   * - Saturation
+     - A late response dropped in every cycle for 3,000 cycles with
+       read-and-clears of ``CNT_RSP_DROPPED`` throughout (44 reads), which
+       add up. Then 65,635 drops: the plain read and the alias read return
+       ``16'hffff``, the counter then reads zero, and seven more drops read
+       seven
+
+In run ``eco_verif_1`` the held-port phase saw 6 of the 10 responses counted at the
+read in mid-walk and the other 4 at the read after it, with none at
+``hp_rsp``. In every cut read-and-clear the core had already carried the read
+out, so the outcome in which the counter keeps its value did not occur. The
+read-and-clears made in traffic are judged only through the sums.
+
+The patch also changes release 1.0's runs. ``ID`` is expected at
+``32'h5643_0101``, each register check reads ``0x078`` as a third undefined
+offset, and the ``apb_reset`` run also writes ``0x078`` and ``0x07C``. None of
+release 1.0's undefined offsets lay in ``0x060`` to ``0x074``.
+
+Results of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+These runs were made on the patched copy from commit ``acfcc84``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 30
+
+   * - Check
+     - Result
+     - Run
+   * - Bench, twelve runs
+     - All pass, 11.6 s of wall time together, ``counters`` 3.2 s of it. The
+       workload figures equal release 1.0's
+     - ``eco_verif_1``
+   * - Mutants
+     - 29 of 30 over all modules (bar 26) and 20 of 20 in control logic (bar
+       14)
+     - ``eco_verif_mutants_1``
+   * - Coverage
+     - 100% of lines (897 of 897) and 99.73% of branches (363 of 364), bar
+       90%. Only the saturation of ``SWEEP_CYCLES`` is not reached
+     - ``eco_verif_coverage_1``
+   * - Simulator (four-state), twelve runs
+     - All pass
+     - By hand, in the style of ``make bench-sim``
+
+The only survivor is the reset term of the clock gate of entry 0 of lane 0's
+hit FIFO, which no port can show (see Mutants above). The draw took one mutant
+in the register file, a bit of ``CNT_SWEEPS`` stuck at 1, which ``race``
+caught. The alias logic was therefore also tried by hand on three copies of the
+patched RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change to the patched RTL
+     - First mismatch in ``counters``
+   * - The alias read left out of each counter's clock gate enable, so a
+       clear takes effect only in a cycle with an event
+     - ``CNT_POISON`` reads ``0x143`` where 0 is due after the peak workload,
+       because the last read-and-clear met no poison write
+   * - The clear applied after the add, so the events of the clear's cycle
+       are lost
+     - ``CNT_POISON`` reads 0 where 2 is due after the peak workload, because
+       two read-and-clears met a poison write
+   * - Alias writes clear their counter as reads do
+     - ``CNT_CORR`` reads 0 where 6 is due after the writes to the aliases
+
+Against release 1.0's RTL the patched bench, built by hand with Verilator,
+fails every run on ``ID`` (``56430100`` where ``56430101`` is due), and
+``counters`` fails with 188 mismatches. The 39 that it prints after the
+``ID`` mismatch are read-and-clears ending with PSLVERR. On the patched RTL
+the ``counters`` run passes with seeds 1 to 8, and the other eleven runs with
+seeds 1 to 3.

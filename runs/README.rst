@@ -148,6 +148,16 @@ rest on the macros' typical-only views are estimates.
      - 0
      - not run
      - 17,350 (56.09%)
+   * - `eco_bench <eco_bench.rst>`_ (release 1.1 bench on the patched RTL), runs eco_verif_1,
+       eco_verif_mutants_1, eco_verif_coverage_1
+     - RTL bench (12 of 12 runs pass), mutants (29 of 30, 20 of 20), coverage (100% of lines,
+       99.7% of branches)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
    * - `views_shift_1 <views_shift_1.rst>`_ (shift-mode timing models of release 1.0's build)
      - views and their read-back (shift model at SS 13.70 ps pessimistic, fails)
      - not run
