@@ -670,8 +670,8 @@ Run ``counters``
      - Read-and-clears of ``CNT_POISON`` and ``CNT_SYNTH`` in turn through a
        full sweep that also orphans all 256 snoops (31 reads), so every clear
        meets an event. Read-and-clears of ``CNT_SWEEPS`` over seven walks,
-       each started from the link one cycle later against the reads (22
-       reads). Both add up to the model's totals
+       each started from the link at a different offset against the reads
+       (22 reads). Both add up to the model's totals
    * - APB reset
      - Read-and-clears cut by an APB reset 1 to 6 APB cycles into the access:
        the counter then reads its value, or zero if the core had carried the
@@ -699,7 +699,9 @@ release 1.0's undefined offsets lay in ``0x060`` to ``0x074``.
 Results of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~
 
-These runs were made on the patched copy from commit ``acfcc84``.
+These runs were made on the patched copy from commit ``acfcc84``. A later
+change to one comment of the bench patch was followed by run ``eco_verif_2``
+(lock, design and bench), with the same result.
 
 .. list-table::
    :header-rows: 1

@@ -331,7 +331,7 @@
 +    counters_expect("after the read-and-clears of the full sweep");
 +    reg_write(REG_FAIL_CLR, 32'h20);
 +
-+    // walks started a cycle later each time against the reads' period
++    // walks started from the link at a different offset against the reads each time
 +    $display("[%0d] phase: read-and-clears across the ends of walks", cycle);
 +    start_reader(6'b100000, -1);
 +    for (int s = 0; s < 7; s++) begin
