@@ -295,16 +295,23 @@ clock-report-case:
 	fi
 
 # The whole sign-off of release 1.0, from the routed and merged layout, and the project's own checks of
-# the same build, then release 1.1's ECO on that build, its sign-off and its own checks
+# the same build, then release 1.1's ECO on that build, its sign-off and its own checks. Every step
+# runs even after one fails, and the target fails if any did.
+SIGNOFF_STEPS = "signoff run $(SIGNOFF_CONFIG) -D flow=$(BUILD)" \
+  "$(MAKE) --no-print-directory ir-map IR_SIGNOFF=build/signoff/$(DESIGN_TOP)" \
+  "$(MAKE) --no-print-directory unit-picture" \
+  "$(MAKE) --no-print-directory netlist-checks CHECK_SYNTH_NETLIST=$(BUILD)/synth/$(DESIGN_TOP).v \
+     CHECK_PLACED_DEF=$(BUILD)/3_place.def CHECK_FINAL_DEF=$(BUILD)/6_final.def CHECK_FINAL_NETLIST=$(RESULTS)/6_final.v" \
+  "$(MAKE) --no-print-directory ir-floorplan" \
+  "$(MAKE) --no-print-directory clock-report" \
+  "$(MAKE) --no-print-directory views-check" \
+  "$(MAKE) --no-print-directory views-check-cases" \
+  "$(MAKE) --no-print-directory eco-signoff"
 signoff: views
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(BUILD)
-	$(MAKE) --no-print-directory ir-map IR_SIGNOFF=build/signoff/$(DESIGN_TOP)
-	$(MAKE) --no-print-directory unit-picture
-	$(MAKE) --no-print-directory netlist-checks CHECK_SYNTH_NETLIST=$(BUILD)/synth/$(DESIGN_TOP).v \
-	  CHECK_PLACED_DEF=$(BUILD)/3_place.def CHECK_FINAL_DEF=$(BUILD)/6_final.def \
-	  CHECK_FINAL_NETLIST=$(RESULTS)/6_final.v
-	$(MAKE) --no-print-directory ir-floorplan
-	$(MAKE) --no-print-directory clock-report
-	$(MAKE) --no-print-directory views-check
-	$(MAKE) --no-print-directory views-check-cases
-	$(MAKE) --no-print-directory eco-signoff
+	@failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  eval "$$step" || { failed=$$((failed + 1)); echo "signoff: step failed: $$step"; }; \
+	done; \
+	echo "signoff: $$failed steps failed"; \
+	test $$failed -eq 0

@@ -31,7 +31,7 @@ applies to a copy of ``rtl/``, ``tb/`` and ``design.json`` in
      - Reference model and testbench: the alias cases of the plan, the
        counting points of the interface guide, and the undefined-offset checks
        moved off the new offsets
-   * - ``eco/design.patch``
+   * - ``eco/tb_design.patch``
      - The testbench runs that sign-off makes
 
 Changed registers

@@ -144,20 +144,30 @@ eco-views: eco-final
 ECO_CONFIG := signoff/bolide_vcu_eco.toml
 ECO_SIGNOFF := build/signoff/bolide_vcu-eco
 eco-signoff: eco-views eco-equiv eco-equiv-case
-	signoff run $(ECO_CONFIG)
-	$(MAKE) --no-print-directory eco-checks
+	@failed=0; \
+	for step in "signoff run $(ECO_CONFIG)" "$(MAKE) --no-print-directory eco-checks"; do \
+	  echo "eco-signoff: $$step"; \
+	  eval "$$step" || { failed=$$((failed + 1)); echo "eco-signoff: step failed: $$step"; }; \
+	done; \
+	test $$failed -eq 0
 
+ECO_CHECK_STEPS = "$(ECO_MAKE) netlist-checks NETLIST_WORK=$(ECO_BUILD)/netlist_checks NETLIST_RTL='$(ECO_RTL_FILES)' \
+     CHECK_SYNTH_NETLIST=$(ECO_NETLIST) CHECK_FINAL_DEF=$(ECO_BUILD)/6_final.def CHECK_FINAL_NETLIST=$(ECO_RESULTS)/6_final.v" \
+  "$(ECO_MAKE) ir-map IR_SIGNOFF=$(ECO_SIGNOFF) SIGNOFF_CONFIG=$(ECO_CONFIG)" \
+  "$(ECO_MAKE) unit-picture" \
+  "$(ECO_MAKE) clock-report" \
+  "$(ECO_MAKE) views-check-timing views-check-gds" \
+  "$(ECO_MAKE) views-check-cases-run" \
+  "$(MAKE) --no-print-directory views-lef-compare VIEW_DIR=$(ECO_BUILD)/views VIEW_LEF_REFERENCE=$(BUILD)/views/$(DESIGN_TOP).lef" \
+  "$(MAKE) --no-print-directory eco-edit-case"
 eco-checks:
-	$(ECO_MAKE) netlist-checks NETLIST_WORK=$(ECO_BUILD)/netlist_checks NETLIST_RTL="$(ECO_RTL_FILES)" \
-	  CHECK_SYNTH_NETLIST=$(ECO_NETLIST) CHECK_FINAL_DEF=$(ECO_BUILD)/6_final.def \
-	  CHECK_FINAL_NETLIST=$(ECO_RESULTS)/6_final.v
-	$(ECO_MAKE) ir-map IR_SIGNOFF=$(ECO_SIGNOFF) SIGNOFF_CONFIG=$(ECO_CONFIG)
-	$(ECO_MAKE) unit-picture
-	$(ECO_MAKE) clock-report
-	$(ECO_MAKE) views-check-timing views-check-gds
-	$(ECO_MAKE) views-check-cases-run
-	$(MAKE) --no-print-directory views-lef-compare VIEW_DIR=$(ECO_BUILD)/views VIEW_LEF_REFERENCE=$(BUILD)/views/$(DESIGN_TOP).lef
-	$(MAKE) --no-print-directory eco-edit-case
+	@failed=0; \
+	for step in $(ECO_CHECK_STEPS); do \
+	  echo "eco-checks: $$step"; \
+	  eval "$$step" || { failed=$$((failed + 1)); echo "eco-checks: step failed: $$step"; }; \
+	done; \
+	echo "eco-checks: $$failed steps failed"; \
+	test $$failed -eq 0
 
 # The edit's check must refuse a list of changed registers that names one that the edit does not
 # reach, and the comparison must refuse a netlist cut short
