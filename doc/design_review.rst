@@ -225,6 +225,32 @@ below. A run written as ``+test=NAME`` is a run of the top-level testbench.
        gate's reset term shows at no port, and it stays a listed survivor.
      - ``+test=ecc``; sign-off mutants from 28 of 30 and 19 of 20 to 29 of 30
        and 20 of 20 (runs ``mutants_c86e278`` and ``verif_mutants_4``)
+   * - R4-1
+     - Release 1.0 review. The integrator times the scan chains at the top in
+       shift mode at 100 MHz, but every timing model was written in the
+       functional mode, so ``test_si``, ``test_so`` and ``test_se`` have no
+       shift-mode arcs.
+     - medium
+     - A shift-mode timing model at SS, TT and FF, written one corner a
+       session from the shift constraints without port drivers and with
+       ``test_se`` free, and read back against the routed block in shift mode
+       as the functional ones are. At SS the model is 13.70 ps pessimistic on
+       ``rst_core_n``, past the read-back's 10 ps, because the timer that
+       writes it does not narrow the reset bypass gate's conditional arcs by
+       the held ``test_mode``. It stays an open item.
+     - ``make views-check`` (TT and FF pass, SS open) and its cases
+       ``shift_arc`` and ``shift_func_model`` (run ``views_shift_1``)
+   * - R4-2
+     - Release 1.0 review. The pad-size rows of 6 and 10 um in the peak-window
+       record were solved in a scratch copy of the sign-off command's solver,
+       so they were not the command's figures.
+     - low
+     - The rows are withdrawn. ``make pad-variant`` makes the supply pins again
+       with the flow's own bump pin step at another pad size, and at 16 um it
+       reproduces the release's 1.04% and 1.27% under sign-off's power and ir
+       checks. The flow refuses 6 and 10 um pads, because the west-edge VSS
+       bumps then cover no VSS strap, so there is no such layout to sign off.
+     - Run ``pad16``, ``make pad-variant-case``
    * - R5-1
      - Release 1.1 plan. Software reads ``CNT_POISON`` and then writes a clear
        register. The write reaches the core some 60 core cycles after the read
@@ -253,6 +279,40 @@ below. A run written as ``+test=NAME`` is a run of the top-level testbench.
      - ``+test=counters``: read-and-clears during and after a walk with
        ``hp_rsp_ready`` and the poison credits held, with forwarded responses
        waiting and late responses dropped
+   * - R5-3
+     - Release 1.1 plan. Copying whole fan-in cones from the new synthesis
+       replaces each counter's 16-bit saturating adder and reaches into the
+       read multiplexer, some 400 cells added and as many removed against a
+       plan of about 120, so goals set from the plan fail and may not be eased.
+     - high
+     - The edit is 150 inserted gates. The goals on cells added, cells removed
+       and nets rerouted were set from the count of the planned edit, with
+       room for repair and for nets ripped up beside the touched ones.
+     - Sign-off's frozen and goals checks: 150 cells added, none removed, 282
+       nets rerouted (run ``eco_1``)
+   * - R5-4
+     - Release 1.1 plan. The access error flag and the read data change too,
+       since an alias read is no longer refused and returns a counter. An ECO
+       of the counters alone still ends an alias read with PSLVERR.
+     - medium
+     - The changed set comes from a register-by-register comparison of the two
+       syntheses: 119 registers and clock gates, ``acc_err`` and
+       ``acc_rdata[15:0]`` among them. The edit is checked against it before
+       it is saved.
+     - ``make eco-registers``, ``make eco-edit-case`` and ``make eco-equiv``
+   * - R5-5
+     - Release 1.1 plan. The flow's ECO stage sources every edit in
+       ``flow/eco/`` between route and final, so an edit placed there turns
+       release 1.0's build into 1.1, and release 1.0's own sign-off then fails
+       its RTL and gate-level bench checks. Synthesizing the patched RTL in the
+       same folder also places the block again.
+     - medium
+     - Release 1.0's flow and ECO stage are unchanged. The patches apply to a
+       copy, the patched RTL is synthesized in its own folder, and the ECO runs
+       in its own flow variant and build folder from a copy of release 1.0's
+       routed database, which is the frozen start.
+     - ``make signoff``, which signs off release 1.0 and then release 1.1 in
+       one build
    * - L-1
      - The first outline left out scan flip-flops and hold buffers, and did not
        say whether 56% applied before or after placement.
