@@ -39,3 +39,43 @@ bolide_vcu,sweep_full_cycles_per_entry,1
 bolide_vcu,synth_cells,49117
 bolide_vcu,timed_endpoints,102845
 bolide_vcu,wire_length_um,545121
+bolide_vcu-eco,bench_directory_entries,2048
+bolide_vcu-eco,bench_directory_share_least,1
+bolide_vcu-eco,bench_failure_to_response_cycles,10
+bolide_vcu-eco,bench_hp_requests,923
+bolide_vcu-eco,bench_hp_responses,507
+bolide_vcu-eco,bench_link_messages,923
+bolide_vcu-eco,bench_link_share,1
+bolide_vcu-eco,bench_macro_accesses_0,923
+bolide_vcu-eco,bench_macro_accesses_1,923
+bolide_vcu-eco,bench_macro_accesses_2,923
+bolide_vcu-eco,bench_macro_accesses_3,923
+bolide_vcu-eco,bench_macro_accesses_4,923
+bolide_vcu-eco,bench_macro_accesses_5,923
+bolide_vcu-eco,bench_macro_accesses_6,923
+bolide_vcu-eco,bench_macro_accesses_7,923
+bolide_vcu-eco,bench_macro_accesses_8,923
+bolide_vcu-eco,bench_macro_accesses_9,923
+bolide_vcu-eco,bench_poison_busy_cycles,923
+bolide_vcu-eco,bench_poison_busy_share,1
+bolide_vcu-eco,bench_sweep_clean_cycles,256
+bolide_vcu-eco,bench_sweep_full_cycles,2048
+bolide_vcu-eco,bench_tracker_share_least,1
+bolide_vcu-eco,bench_workload_cycles,923
+bolide_vcu-eco,bench_workload_end_ns,3382.5
+bolide_vcu-eco,bench_workload_start_ns,2459.5
+bolide_vcu-eco,cell_area_um2,10888.4
+bolide_vcu-eco,core_area_um2,30935.4
+bolide_vcu-eco,die_area_um2,31703.1
+bolide_vcu-eco,die_aspect,1.2
+bolide_vcu-eco,excepted_endpoints,580
+bolide_vcu-eco,exceptions,14
+bolide_vcu-eco,hold_slack_ns,0.006989
+bolide_vcu-eco,max_delays_ns,11
+bolide_vcu-eco,period_ns,1
+bolide_vcu-eco,power_mw,72.225
+bolide_vcu-eco,setup_slack_ns,0.079914
+bolide_vcu-eco,sweep_full_cycles_per_entry,1
+bolide_vcu-eco,synth_cells,50532
+bolide_vcu-eco,timed_endpoints,102845
+bolide_vcu-eco,wire_length_um,546071
