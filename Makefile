@@ -12,6 +12,7 @@ LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 .DEFAULT_GOAL := all
 
 include tools/tools.mk
+include tools/views.mk
 -include model/model.mk
 -include tb/tb.mk
 -include scripts/netlist/netlist.mk
@@ -112,9 +113,10 @@ VIEW_LOGS := $(ORFS_WORK)/logs/asap7/$(DESIGN_TOP)/$(FLOW_VARIANT)
 VIEW_RUN = $(ORFS) run RUN_SCRIPT=$(abspath flow/views.tcl) VCU_VIEWS=$(abspath $(VIEWS)) \
   TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 VIEW_SHIFT_RUN = $(ORFS) run RUN_SCRIPT=$(abspath scripts/views/shift_model.tcl) VCU_VIEWS=$(abspath $(VIEWS)) \
-  TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' VCU_VIEWS_SDC=$(abspath constraints/views_shift.sdc)
+  TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' VCU_VIEWS_SDC=$(abspath constraints/views_shift.sdc) \
+  VCU_VIEW_TIMER=$(abspath $(VIEW_SHIFT_TIMER))
 views: final
-	@$(STAGE) $(STAMPS)/views.sha $(STAMPS)/final.sha flow/views.tcl scripts/views/shift_model.tcl \
+	@$(STAGE) $(STAMPS)/views.sha $(STAMPS)/final.sha flow/views.tcl scripts/views/shift_model.tcl $(VIEW_SHIFT_TIMER) \
 	  scripts/views/manifest.tcl constraints/views.sdc constraints/views_shift.sdc constraints/bolide_vcu.sdc \
 	  $(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc) -- \
 	  $(MAKE) --no-print-directory do-views
@@ -315,3 +317,8 @@ signoff: views
 	done; \
 	echo "signoff: $$failed steps failed"; \
 	test $$failed -eq 0
+
+# Excerpt of a sign-off run's report for runs/ (make run-excerpt RUN_NAME=NAME REPORT=FILE)
+REPORT ?= build/signoff/$(DESIGN_TOP)/report.json
+run-excerpt:
+	python3 scripts/report_excerpt.py $(REPORT) $(RUN_NAME) runs/$(RUN_NAME).report.json
