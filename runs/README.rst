@@ -166,6 +166,23 @@ rest on the macros' typical-only views are estimates.
      - not run
      - not run
      - not run
+   * - `eco_decode <eco_decode.rst>`_ (release 1.1 edit, clear at the counter's output, not landed)
+     - ECO placement and repair (placement estimate)
+     - -67 before repair, +30 after
+     - not run
+     - not run
+     - not routed
+     - not routed
+     - not run
+   * - `eco_record1 <eco_record1.rst>`_ (release 1.1 ECO on release 1.0's database, whole sign-off
+       with --record; eco_1 and eco_whole1 on the same layout)
+     - ECO to GDS, whole sign-off (PASS), own checks pass but the SS shift-model read-back
+     - +80
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 17,363 (56.13%)
 
 The ``*.report.json`` files are excerpts of sign-off's own ``report.json`` of the run that names
 them: its verdict, the main figures and each check's status. ``routed_units.png``,
