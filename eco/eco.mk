@@ -138,7 +138,7 @@ eco-equiv-case: eco-netlist synth
 eco-views: eco-final
 	@$(STAGE) $(ECO_STAMPS)/views.sha $(ECO_STAMPS)/final.sha flow/views.tcl scripts/views/manifest.tcl \
 	  $(wildcard constraints/views*.sdc) constraints/bolide_vcu.sdc $(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc) \
-	  $(wildcard scripts/views/*.tcl) -- $(ECO_MAKE) do-views
+	  $(wildcard scripts/views/*.tcl) $(VIEW_SHIFT_TIMER) -- $(ECO_MAKE) do-views
 
 # Release 1.1's sign-off and the project's own checks on the ECO's build
 ECO_CONFIG := signoff/bolide_vcu_eco.toml

@@ -21,6 +21,11 @@ set_propagated_clock [all_clocks]
 
 # Leave the clock source latency out, so that only the block's own tree is counted
 set_clock_latency -source 0 [all_clocks]
+
+# Apply the router's timer settings for these models, so that each input of a gate is timed by
+# itself, as the read-back times the routed block
+source $::env(VCU_VIEW_TIMER)
+
 set model $out/${name}_shift_$view_corner.lib
 write_timing_model -scene $view_corner -library_name ${name}_shift_$view_corner $model
 puts "Views: $model"
