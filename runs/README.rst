@@ -183,6 +183,15 @@ rest on the macros' typical-only views are estimates.
      - 0
      - 0
      - 17,363 (56.13%)
+   * - `views_shift_2 <views_shift_2.rst>`_ (shift-mode timing models with the inputs of a gate
+       timed one by one, release 1.0's build)
+     - views and their read-back (all six models pass, shift model at SS within +0.72/-0.55 ps)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 The ``*.report.json`` files are excerpts of sign-off's own ``report.json`` of the run that names
 them: its verdict, the main figures and each check's status. ``routed_units.png``,
