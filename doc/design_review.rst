@@ -234,12 +234,12 @@ below. A run written as ``+test=NAME`` is a run of the top-level testbench.
      - A shift-mode timing model at SS, TT and FF, written one corner a
        session from the shift constraints without port drivers and with
        ``test_se`` free, and read back against the routed block in shift mode
-       as the functional ones are. At SS the model is 13.70 ps pessimistic on
-       ``rst_core_n``, past the read-back's 10 ps, because the timer that
-       writes it does not narrow the reset bypass gate's conditional arcs by
-       the held ``test_mode``. It stays an open item.
-     - ``make views-check`` (TT and FF pass, SS open) and its cases
-       ``shift_arc`` and ``shift_func_model`` (run ``views_shift_1``)
+       as the functional ones are. The inputs of a gate are timed one by one,
+       as in the read-back, since the reset bypass gate has two inputs on
+       ``rst_core_n`` and the SS model was otherwise 13.70 ps pessimistic
+       there, past the read-back's 10 ps.
+     - ``make views-check`` (all six models pass) and its cases ``shift_arc``
+       and ``shift_func_model`` (runs ``views_shift_1`` and ``views_shift_2``)
    * - R4-2
      - Release 1.0 review. The pad-size rows of 6 and 10 um in the peak-window
        record were solved in a scratch copy of the sign-off command's solver,

@@ -19,7 +19,13 @@ Hand-off views
 with only its corner's libraries read, with propagated clocks and the
 extracted parasitics, and without port drivers, since the parent brings its
 own. The functional models come from ``constraints/views.sdc`` and the
-shift-mode models from ``constraints/views_shift.sdc``.
+shift-mode models from ``constraints/views_shift.sdc``. The router's timer
+writes all six models from the routed database, and ``openroad`` times the
+routed block from its DEF and SPEF to read them back (see `Read-back
+checks`_). The shift-mode models are written with the inputs of a gate timed
+one by one, as the read-back times them. ``openroad``'s own model writer was
+tried for the shift model at SS and is not used, because its model has no
+early arcs and read back up to 34.60 ps optimistic (run views_shift_2).
 
 ==================================  ============================================  ==============================
 File                                Contents                                      Rests on
@@ -124,29 +130,28 @@ functional models ``test_mode``, ``test_se`` and ``test_mbist`` are held at 0
 and have no arcs. The reset pins carry setup arcs to their clocks counted from
 the block's clock pin, so time them with the clock latency counted.
 
-.. table:: Shift-mode model minus block, over 1,064 port slacks at each corner (release 1.0's routed database, views of commit ffbf110, run views_shift_1)
+.. table:: Shift-mode model minus block, over 1,064 port slacks at each corner (release 1.0's routed database, run views_shift_2)
 
    =======  ===================  ===================  ===================  ===================
    Corner   Setup, most          Setup, most          Hold, most           Hold, most
             optimistic (ps)      pessimistic (ps)     optimistic (ps)      pessimistic (ps)
    =======  ===================  ===================  ===================  ===================
-   SS       +0.72                -13.70 (fails)       +0.12                -6.65
-   TT       +0.23                -9.31                +0.16                -1.19
-   FF       +0.16                -7.07                +0.17                -1.45
+   SS       +0.72                -0.51                +0.12                -0.55
+   TT       +0.23                -0.44                +0.16                -0.36
+   FF       +0.16                -0.44                +0.17                -0.33
    =======  ===================  ===================  ===================  ===================
 
-The shift-mode models pass the read-back at TT and FF, and fail it at SS at
-one point, where the setup arc of ``rst_core_n`` is 13.70 ps pessimistic
-against the limit of 10 ps. That arc is also the most pessimistic one at TT
-and FF. Its path runs through the reset bypass gate (``OA222x2``), whose side
-inputs ``test_mode`` holds at constant values. The read-back's timer keeps
-only the gate's conditional arcs that the constant inputs allow (60.44 ps at
-SS), and the router's timer, which writes the models, does not narrow them
-(73.80 ps). The model is therefore pessimistic and safe, and the shift-mode
-slack of ``rst_core_n`` is 7,964 ps at SS, but ``make views-check`` fails
-until the two timers agree. Apart from the two resets, every port timed in
-both modes differs from the block by the same amount in either model of a
-corner, within 0.01 ps, and ``test_se`` reads back within 0.14 ps.
+The shift-mode path of ``rst_core_n`` runs through the reset bypass gate
+(``OA222x2``), whose side inputs ``test_mode`` holds at constant values, and
+whose inputs ``A2`` and ``C1`` are both on the buffered ``rst_core_n``. By
+default the router's timer treats two inputs of a gate on one net as
+switching together and adds a delay for it, which the read-back's timer does
+not. With that default, the SS model was 13.70 ps pessimistic on
+``rst_core_n`` and failed the read-back (run views_shift_1). The shift-mode
+models are therefore written with each input of a gate timed by itself, and
+``rst_core_n`` now reads back within 0.09 ps at every corner. The delay left
+out is some 13 ps at SS, against a shift-mode slack of 7,964 ps on that port.
+The functional models keep the default, which passes.
 
 LEF of a later release
 ~~~~~~~~~~~~~~~~~~~~~~
