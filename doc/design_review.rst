@@ -285,11 +285,10 @@ below. A run written as ``+test=NAME`` is a run of the top-level testbench.
        read multiplexer, some 400 cells added and as many removed against a
        plan of about 120, so goals set from the plan fail and may not be eased.
      - high
-     - The edit is 150 inserted gates. The goals on cells added, cells removed
+     - The edit is 147 inserted gates. The goals on cells added, cells removed
        and nets rerouted were set from the count of the planned edit, with
        room for repair and for nets ripped up beside the touched ones.
-     - Sign-off's frozen and goals checks: 150 cells added, none removed, 282
-       nets rerouted (run ``eco_1``)
+     - Sign-off's frozen and goals checks (run ``release_1_1``)
    * - R5-4
      - Release 1.1 plan. The access error flag and the read data change too,
        since an alias read is no longer refused and returns a counter. An ECO

@@ -76,9 +76,12 @@ are written on the inverted outputs.
        answers an alias as its plain counter. The read data and the refusal of
        writes then follow the plain offset's
    * - Increments
-     - 15
-     - Each counter's increment from the registers that hold it, the
-       synthesized responses summed from their three registers
+     - 12
+     - The increments of the corrected and uncorrectable word counters from
+       the registers that hold them, and the synthesized responses summed from
+       their three registers. A counter of one event a cycle takes its
+       increment from its own clock gate's enable, which equals its event
+       outside reset, so that no port register gains a load
    * - Counter next state
      - 96
      - An AND with the inverted clear on each bit above the increment's width,
@@ -94,7 +97,10 @@ The clear acts at each counter bit's next state, after its adder, so the
 adder's path gains one gate. A first version masked the counter's own output
 ahead of its adder. It put the decode in series with the adder and left
 -67 ps at the slow corner before repair, against +117 ps for the version
-used (run eco_decode).
+used (run eco_decode). Taking the poison write's event from its register
+cost the ``poison_valid`` output 6.8 ps at SS, because the router routed that
+port net again, so that increment comes from the counter's gate enable
+(run eco_ports).
 
 ECO stage
 ---------

@@ -145,15 +145,19 @@ for {set counter 0} {$counter < 6} {incr counter} {
   set keep($counter) [add_gate INVx2_ASAP7_75t_L keep_$counter [list A $clear($counter)]]
 }
 
-# Increments of the six counters from the registers that hold them
+# Increments of the corrected and uncorrectable word counters, from the registers that hold them
 foreach counter {0 1} source {corr_count uncorr_count} {
   for {set bit 0} {$bit < 4} {incr bit} {
     set increment($counter,$bit) [add_gate INVx1_ASAP7_75t_L increment_${counter}_$bit \
       [list A [register_qn "$source\[$bit\]\$_DFF_P_"]]]
   }
 }
-foreach counter {2 3 5} source {{rsp_dropped$_DFF_P_} {u_poison.poison_valid$_DFF_P_} {u_walk.sweep_done$_DFF_P_}} {
-  set increment($counter,0) [add_gate INVx1_ASAP7_75t_L increment_${counter}_0 [list A [register_qn $source]]]
+
+# A counter of one event a cycle opens its clock gate exactly on its event outside reset, and a
+# clear comes only outside reset, so its gate enable serves as its increment. This leaves the
+# event's register, which drives the poison port for CNT_POISON, without a new load.
+foreach counter {2 3 5} {
+  set increment($counter,0) [pin_net [find_inst "u_regs.u_counter\[$counter\].u_gate.u_icg"] ENA]
 }
 
 # Synthesized responses: two walk lanes and an allocation a cycle, summed from their registers

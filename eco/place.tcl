@@ -15,10 +15,31 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: [llength $new] cells to place, [llength $start] placed"
 
-# Set each new cell at the mean of the placed cells that its nets join, the newest first, so that
-# gates that feed one another settle beside each other
-set placed {}
+# Set a new cell that only taps one net of release 1.0 beside that net's driver, so that the net
+# gains little wire and its old paths keep their timing. Set every other new cell at the mean of
+# the placed cells that its nets join, the newest first, so that gates that feed one another settle
+# beside each other.
 foreach inst [lreverse $new] {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  set driver "NULL"
+  if {[llength $inputs] == 1} {
+    foreach other [[lindex $inputs 0] getITerms] {
+      if {[$other isOutputSignal] && [lsearch -exact $new [$other getInst]] < 0} {
+        set driver [$other getInst]
+      }
+    }
+  }
+  if {$driver ne "NULL"} {
+    set box [$driver getBBox]
+    $inst setLocation [$box xMin] [$box yMin]
+    $inst setPlacementStatus PLACED
+    continue
+  }
   set sum_x 0
   set sum_y 0
   set count 0

@@ -192,6 +192,15 @@ rest on the macros' typical-only views are estimates.
      - not run
      - not run
      - not run
+   * - `eco_ports <eco_ports.rst>`_ (release 1.1 port timing against release 1.0, views read-back
+       tables)
+     - ECO to GDS and views, three layouts
+     - port slack -6.8, then -0.85 at worst
+     - not run
+     - not run
+     - 0
+     - 0
+     - not run
 
 The ``*.report.json`` files are excerpts of sign-off's own ``report.json`` of the run that names
 them: its verdict, the main figures and each check's status. ``routed_units.png``,

@@ -185,7 +185,8 @@ reason = "release 1.1 is a functional ECO on release 1.0's routed layout"
 # Goals from the count of the planned edit, before the ECO was first signed off: 150 cells added by
 # the edit and 131 fill cells in the gaps that they leave, 134 fill cells taken out, 280 nets
 # touched (steps eco_1_edit, eco_4_fill and the route step's count, in build/eco/reports), each with
-# a tenth for repair, and room for three nets ripped up beside each touched one
+# a tenth for repair, and room for three nets ripped up beside each touched one. The edit later took
+# three increments from the counters' gate enables instead of their registers (147 cells, 274 nets).
 [[goal]]
 figure = "cells_added"
 max = 310
