@@ -11,6 +11,21 @@ are given in BOLIDE-VCU interface, and the design in BOLIDE-VCU specification.
 This guide gives you what each view rests on and what the parent must provide.
 Each figure names its run, as recorded under ``runs/``.
 
+Release 1.1
+-----------
+
+Release 1.1 (BOLIDE-VCU release 1.1) changes the register file by an ECO on
+release 1.0's routed layout and keeps the outline, the pins, the placement of
+every start cell, the clock tree and the power grid. Its views are written by
+``make eco-views`` into ``build/eco/views/`` in the same way as release 1.0's
+below, and ``make eco-checks`` reads them back. Its LEF equals release 1.0's in
+all 5,130 lines, so a parent built on release 1.0's abstract takes release 1.1
+unchanged. Every port's setup and hold slack is release 1.0's within 0.85 ps
+at SS, TT and FF (run eco_ports), and the clock insertion at the registers and
+macros, the power over the peak window (72.2 mW) and the drops of 1.04% on
+VDD and 1.27% on VSS are release 1.0's (run eco_record1). Use release 1.1's
+timing models and netlist, since only they contain the new gates.
+
 Hand-off views
 --------------
 
