@@ -23,7 +23,7 @@ all 5,130 lines, so a parent built on release 1.0's abstract takes release 1.1
 unchanged. Every port's setup and hold slack is release 1.0's within 0.85 ps
 at SS, TT and FF (run eco_ports), and the clock insertion at the registers and
 macros, the power over the peak window (72.2 mW) and the drops of 1.04% on
-VDD and 1.27% on VSS are release 1.0's (run eco_record1). Use release 1.1's
+VDD and 1.27% on VSS are release 1.0's (run release_1_1). Use release 1.1's
 timing models and netlist, since only they contain the new gates.
 
 Hand-off views

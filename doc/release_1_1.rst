@@ -159,3 +159,45 @@ and ``make eco-equiv-case`` sees the same check refuse it against release 1.0's
 RTL. ``make eco-signoff`` runs release 1.1's sign-off and the project's own
 checks on the ECO's build. ``make signoff`` builds and signs off release 1.0
 and then release 1.1.
+
+Results
+-------
+
+From a clean checkout of commit b5287ea, ``make signoff`` gave SIGNOFF PASS
+for release 1.0 and for release 1.1, and every own check of both passed (run
+release_1_1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Setup, SS
+     - +79.4 ps
+     - +79.9 ps
+   * - Hold, FF
+     - +7.0 ps
+     - +7.0 ps
+   * - Port slack against release 1.0, worst
+     - reference
+     - -0.85 ps (run eco_ports)
+   * - Power over the peak window
+     - 72.2 mW
+     - 72.2 mW
+   * - IR drop, VDD and VSS
+     - 1.04% and 1.27%
+     - 1.04% and 1.27%
+   * - Utilization
+     - 56.09%
+     - 56.13%
+   * - Cells added, removed, resized, moved
+     - none
+     - 147, 0, 0, 0
+   * - Nets rerouted
+     - none
+     - 275
+   * - Mutants, all and control
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20

@@ -201,8 +201,17 @@ rest on the macros' typical-only views are estimates.
      - 0
      - 0
      - not run
+   * - `release_1_1 <release_1_1.rst>`_ (make signoff from a clean checkout of b5287ea: release 1.0,
+       then the ECO of release 1.1)
+     - Both releases to GDS and views, both whole sign-offs (PASS), every own check passes
+     - +80 (release 1.0: +79)
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 17,363 (56.13%)
 
 The ``*.report.json`` files are excerpts of sign-off's own ``report.json`` of the run that names
-them: its verdict, the main figures and each check's status. ``routed_units.png``,
+them: its verdict, the main figures and each check's status (``make run-excerpt`` writes them). ``routed_units.png``,
 ``routed_units_full.png`` and ``ir_map_VDD.png``, ``ir_map_VSS.png`` are written by
 ``make run-pictures`` on the build of the run that they name.

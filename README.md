@@ -7,53 +7,57 @@ entries in two 128x64 macros). When a socket fails, it sweeps both in parallel,
 poisons every line that the failed socket owned with a write to the memory
 controller, and answers every snoop that the failed socket will never answer.
 It is one flat block on ASAP7 at 1.0 GHz, with about 50,000 cells, ten SRAM
-macros and a power grid fed from its own bumps.
+macros and a power grid fed from its own bumps. Release 1.1 adds a
+read-and-clear alias of each of its six event counters, built as a functional
+ECO on release 1.0's routed layout.
 
 ![Routed layout, standard cells coloured by unit](runs/routed_units.png)
 
-The picture shows the routed layout of the closing build (run
-`closing_record3`) with the macros named and the standard cells coloured by
-unit (`make unit-picture`; full size in
+The picture shows the routed layout of release 1.1 (run `release_1_1`) with
+the macros named and the standard cells coloured by unit (`make
+unit-picture`; full size in
 [runs/routed_units_full.png](runs/routed_units_full.png), and the IR maps in
 [runs/ir_map_VDD.png](runs/ir_map_VDD.png) and
 [runs/ir_map_VSS.png](runs/ir_map_VSS.png)).
 
-The block is signed off. `make signoff` from a clean checkout of release 1.0
-rebuilt it to GDS and its views and gave SIGNOFF PASS from the sign-off command
-at the specification's limits, and every one of the project's own checks
-passed on the same build (run `release_1_0`, record in
-[runs/release_1_0.rst](runs/release_1_0.rst)).
+Both releases are signed off. `make signoff` from a clean checkout of release
+1.1 rebuilt release 1.0 to GDS and its views and gave SIGNOFF PASS for it, then
+built release 1.1 by its ECO on that database and gave SIGNOFF PASS for it, both
+from the sign-off command at the specification's limits, and every one of the
+project's own checks passed on both builds (run `release_1_1`, record in
+[runs/release_1_1.rst](runs/release_1_1.rst)).
 
 ## Targets and results
 
-Every figure comes from the whole sign-off run `closing_record3` on the closing
-build (commit 7eb5cfa), judged by the sign-off command with extracted
-parasitics, unless the row names another source. The clean-checkout run
-`release_1_0` repeated them within the record check's 2%. Figures that rest on
-the SRAM macros' typical-only views (their timing, power and the IR drop) are
-estimates.
+Every figure of release 1.1 comes from its whole sign-off in the clean-checkout
+run `release_1_1` (commit b5287ea), judged by the sign-off command with
+extracted parasitics, unless the row names another source. Release 1.0's
+figures come from the same run, and equal those of its closing build
+(`closing_record3`). Figures that rest on the SRAM macros' typical-only views
+(their timing, power and the IR drop) are estimates.
 
-| Target | Specification | Result |
-| --- | --- | --- |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed and the record check in `release_1_0`, nothing open |
-| Setup at 1.0 GHz, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack at least 0 | +79.4 ps in func and mbist, +5.8 ns in shift, TNS 0 |
-| Hold at SS, TT and FF, 8 ps uncertainty | slack at least 0 | +7.0 ps (FF), +14.4 ps (TT), +24.8 ps (SS) |
-| Port budgets (link 500 ps in, home pipeline 350 ps in and out, poison 550 ps out, viral 500 ps out, APB 4 ns) | met | met in every mode and corner |
-| Port-register skew | 50 ps | 23 ps |
-| Clock-pin slew at TT | 60 ps | 24.0 ps |
-| SLVT share | at most 32% of instances | 0.47% (286 of 60,873 placed cells, `make netlist-slvt`) |
-| Utilization | 56% | 56.09% |
-| Outline | 1.2 wide to 1 tall, 31,703.2 um2 at most | 195.048 x 162.54 um (31,703.1 um2) |
-| Static IR drop at 1.25 times peak power | 3%, which is 2.4% at the workload's own power | 1.04% on VDD and 1.27% on VSS at the peak window's 72.2 mW, so 1.6% at 1.25 times |
-| Memory BIST on the final netlist | passes on every macro | passes on all ten (`make netlist-bist`) |
-| Clean sweep | 256 cycles | 256 (`+test=sweep_clean`) |
-| Full-hit sweep | one cycle per entry | 2,048 cycles for 2,048 entries (`+test=sweep_full`) |
-| Peak workload | poison port, link and every macro busy every cycle | 923 of 923 cycles for each (`+test=workload`) |
-| Instances | about 50,000 | 49,117 cells at synthesis, 60,873 placed |
-| DRC, LVS, routing | clean | pass; DRC checked 68 of the die's 340 windows |
-| Coverage | 90% of lines and branches | 100% of lines, 99.2% of branches |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, and 20 of 20 |
-| Hand-off views read back | model within +2/-10 ps of the block, GDS equal to the LEF | all six models pass at SS, TT and FF, the shift-mode ones within +0.72/-0.55 ps (`make views-check`, run `views_shift_2`) |
+| Target | Specification | Release 1.1 | Release 1.0 |
+| --- | --- | --- | --- |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks with the record, nothing open | SIGNOFF PASS, 29 checks with the record |
+| Setup at 1.0 GHz, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack at least 0, and for 1.1 at least release 1.0's less 5 ps | +79.9 ps in func and mbist, +5.8 ns in shift, TNS 0 | +79.4 ps, +5.8 ns in shift |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack at least 0, and for 1.1 at least release 1.0's less 5 ps | +7.0 ps (FF), +14.4 ps (TT), +24.8 ps (SS) | the same |
+| Port budgets (link 500 ps in, home pipeline 350 ps in and out, poison 550 ps out, viral 500 ps out, APB 4 ns) | met | met in every mode and corner; every port's slack within 0.85 ps of release 1.0's (run `eco_ports`) | met |
+| Port-register skew | 50 ps | 23 ps | 23 ps |
+| Clock-pin slew at TT | 60 ps | 24.0 ps | 24.0 ps |
+| SLVT share | at most 32% of instances | 0.47% (`make netlist-slvt`) | 0.47% |
+| Utilization | 56% | 56.13% | 56.09% |
+| Outline | 1.2 wide to 1 tall, 31,703.2 um2 at most | 195.048 x 162.54 um (31,703.1 um2), LEF equal to release 1.0's | the same |
+| Static IR drop at 1.25 times peak power | 3%, which is 2.4% at the workload's own power | 1.04% on VDD and 1.27% on VSS at the peak window's 72.2 mW, so 1.6% at 1.25 times | the same |
+| Memory BIST on the final netlist | passes on every macro | passes on all ten (`make netlist-bist`) | passes |
+| Clean sweep | 256 cycles | 256 (`+test=sweep_clean`) | 256 |
+| Full-hit sweep | one cycle per entry | 2,048 cycles for 2,048 entries (`+test=sweep_full`) | the same |
+| Peak workload | poison port, link and every macro busy every cycle | 923 of 923 cycles for each (`+test=workload`) | the same |
+| Instances | about 50,000 | 61,020 placed; the patched RTL synthesizes to 50,532 cells | 49,117 at synthesis, 60,873 placed |
+| ECO against release 1.0's layout | ports, pins, outline, placement and clock tree kept | kept; 147 cells added, none removed, resized or moved, 275 nets rerouted (goals 310, 150 and 1,120) | not applicable |
+| DRC, LVS, routing | clean | pass; DRC checked 68 of the die's 340 windows | the same |
+| Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | 100%, 99.2% |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, and 20 of 20, drawn on the patched RTL | 29 of 30, 20 of 20 |
+| Hand-off views read back | model within +2/-10 ps of the block, GDS equal to the LEF | all six models pass at SS, TT and FF (`make eco-checks`) | the same (`make views-check`) |
 
 ## Using the repository
 
@@ -62,7 +66,7 @@ is created by the build, and may be a link to a cache folder.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command, run by `.ci/run`: the sign-off command's lock, design, bench, mutant and coverage checks, then the flow through global placement with its checks, the equivalence check, the early sign-off run and the floorplan check |
+| `make ci` | The test command, run by `.ci/run`: the sign-off command's lock, design, bench, mutant and coverage checks of both releases, then release 1.0's flow through global placement with its checks, the equivalence check, the early sign-off run and the floorplan check |
 | `make bench` | Every testbench run in Verilator, as sign-off builds it |
 | `make model` | Both protocol models (outside CI) |
 | `make place`, `make route`, `make final` | The flow to placement, to detailed routing, and to GDS |
@@ -71,7 +75,10 @@ is created by the build, and may be a link to a cache folder.
 | `make views-lef-compare VIEW_LEF_REFERENCE=FILE` | The built LEF held line by line to a reference, such as release 1.0's |
 | `make ir-map` | Maps of the static drop of VDD and VSS from sign-off's IR check, delivered in `build/flow/views/ir_map` |
 | `make unit-picture` | The routed layout with the standard cells coloured by unit |
-| `make signoff` | Everything from a clean checkout to GDS and the views, then the whole sign-off run and the project's own checks |
+| `make signoff` | Everything from a clean checkout: release 1.0 to GDS and its views, its whole sign-off run and the project's own checks, then release 1.1's ECO, its views, its whole sign-off run and its own checks |
+| `make eco-final` | Release 1.1: the patches in `eco/` applied to a copy, the patched RTL synthesized in `build/eco`, its changed registers found, and the ECO steps on a copy of release 1.0's routed database to GDS |
+| `make eco-equiv`, `make eco-equiv-case` | The ECO's routed netlist proved equal to the patched RTL, and the same check refusing it against release 1.0's RTL |
+| `make eco-signoff` | Release 1.1's views, its whole sign-off run (`signoff/bolide_vcu_eco.toml`) and its own checks (`make eco-checks`) |
 | `make netlist-checks` | Scan shift through every chain, the four-state check after reset, BIST on the final netlist and the SLVT share |
 | `make clock-report` | Clock insertion delay and skew at the registers and macros of the routed design |
 
@@ -110,6 +117,18 @@ in for one of its checks.
   leave out, as the read-back does, the delay that the router's timer adds
   where two inputs of a gate on one net switch together. That is some 13 ps at
   SS on `rst_core_n` (integration notes, "Read-back checks").
+- Release 1.1's model judges a read-and-clear made in traffic only through the
+  sum of the values read and a later plain read at a quiet point, not value by
+  value. In every alias read that the bench cut with an APB reset, the core
+  had already carried the read out, so the other allowed outcome (the counter
+  keeps its value) was never seen. Sign-off's mutants fell once in the
+  register file, so three faults of the alias logic were also planted by hand
+  and caught (testbench document).
+- Release 1.1's goals on cells added, removed and nets rerouted were set from
+  the planned edit with fill cells counted, which sign-off does not count, so
+  they leave wide room (147 of 310 cells, 275 of 1,120 nets).
+- Pads smaller than 16 um are refused by the flow's bump pin step, because the
+  west-edge VSS bumps would then cover no VSS strap (run `pad_size`).
 
 ## Documents
 
@@ -118,8 +137,36 @@ in for one of its checks.
 - [Constraints](doc/constraints.rst), [integration notes](doc/integration.rst)
 - [Protocol models](doc/model.rst), [testbench](doc/testbench.rst),
   [macro models](doc/models.rst), [netlist checks](doc/netlist_checks.rst)
+- [Release 1.1](doc/release_1_1.rst): the counter aliases and the ECO that builds them
 - [Design review](doc/design_review.rst)
 - [Runs](runs/README.rst): every run that decided something, with its figures
+
+## Release 1.1
+
+Release 1.1 is commit b5287ea, and its figures are those of the table above
+(run `release_1_1`). It adds a read-and-clear alias of each of the six event
+counters at `0x060` to `0x074` and reads `ID` as `32'h5643_0101`; nothing else
+changes at the ports or registers (interface guide, section "Counters"). It is
+built as a functional ECO: the RTL, testbench and design-file changes are
+patches in `eco/`, applied to a copy in `build/eco/src`; the patched RTL is
+synthesized in its own folder; a register-by-register comparison of the two
+syntheses gives the 119 changed registers; and the ECO adds 147 gates to a copy
+of release 1.0's routed database in its own flow variant, places them with
+every start cell locked, repairs and routes only the new nets, and writes GDS
+and views. `signoff/bolide_vcu_eco.toml` signs it off with the same locked
+limits, a frozen table on release 1.0's layout and its own goals.
+
+Release 1.0 is still built and signed off as before: `make` builds it,
+`make views` writes its views, and `signoff run signoff/bolide_vcu.toml` signs
+it off; its `rtl/`, `tb/`, constraints, flow and ECO stage are unchanged. `make
+signoff` does both, release 1.0 first.
+
+Closed in release 1.1: the counter aliases with their specification, model,
+bench run and design review rows R5-1 to R5-5; a shift-mode timing model at
+each corner, read back like the functional ones (R4-1); the pad-size rows of
+the peak-window record, now withdrawn, since the flow refuses those pads
+(R4-2). Open: the limitations above, none of which is a miss against a limit.
+`signoff run --release` was not run on release 1.1.
 
 ## Release 1.0
 
