@@ -210,6 +210,14 @@ rest on the macros' typical-only views are estimates.
      - 0
      - 0
      - 17,363 (56.13%)
+   * - `release_1_1_bars <release_1_1.rst>`_ (``--release`` on release 1.1's clean build)
+     - Whole sign-off with the release bars (PASS, nothing open)
+     - +80
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 17,363 (56.13%)
 
 The ``*.report.json`` files are excerpts of sign-off's own ``report.json`` of the run that names
 them: its verdict, the main figures and each check's status (``make run-excerpt`` writes them). ``routed_units.png``,

@@ -122,4 +122,16 @@ touched nets and one whose wires the router moved. The goals (310, 150 and 1,120
 Release 1.1 needed at least +74.4 ps of setup and +2.0 ps of hold (release 1.0's less 5 ps); it
 keeps release 1.0's worst paths, which the edit does not touch.
 
-Not run: ``signoff run --release`` on release 1.1, and a parent timed with release 1.1's models.
+``signoff run signoff/bolide_vcu_eco.toml --release`` on the same build then passed with nothing
+open (run release_1_1_bars, 36 minutes):
+
+.. code-block:: text
+
+   PASS  record       42 of 42 items passed, 0 s
+   SIGNOFF PASS bolide_vcu-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+CI (``.ci/run`` from a fresh clone of b5287ea, with an empty home) passed: 3 passed, 0 failed in
+19 minutes, beside that whole sign-off run; on 1721cce, with the machine otherwise quiet but for
+ECO steps, it took 13.9 minutes.
+
+Not run: a parent timed with release 1.1's models.

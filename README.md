@@ -166,7 +166,8 @@ bench run and design review rows R5-1 to R5-5; a shift-mode timing model at
 each corner, read back like the functional ones (R4-1); the pad-size rows of
 the peak-window record, now withdrawn, since the flow refuses those pads
 (R4-2). Open: the limitations above, none of which is a miss against a limit.
-`signoff run --release` was not run on release 1.1.
+`signoff run signoff/bolide_vcu_eco.toml --release` on the same build passed
+with nothing open (run `release_1_1_bars`).
 
 ## Release 1.0
 
