@@ -1,0 +1,90 @@
+# BOLIDE-VCU 1.2 GHz speed grade sign-off limits
+
+kind = "block"
+kit = "asap7"
+
+# Twice the planned 50,000 instances, since synthesis settings alone move the count by half
+cells = 100000
+
+[limits]
+# 3% of the supply at 1.25 times the peak workload's power. Static drop is linear in current,
+# so the limit at the workload's own power is 3% / 1.25.
+ir_drop_pct = 2.4
+
+[routing]
+# Signals on M1 to M7, M8 and M9 carry power only
+top_layer = "M7"
+
+# Clocks by mode: the core at 1.2 GHz in the functional and BIST modes
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func", "mbist"]
+period_ns = 0.833
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "clk_apb"
+modes = ["func", "mbist"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# Port budgets outside the block, in the functional and BIST modes, in ns as at 1.0 GHz
+
+[[timing.port]]
+name = "link_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "hp_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = "poison_*"
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "viral_*"
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Throughput
+
+# Cycles from the first to the last walk read of a sweep with no hits, both included, with no other traffic
+[[goal]]
+figure = "bench_sweep_clean_cycles"
+max = 256
+
+# Cycles from the first to the last poison write of a sweep in which every entry hits, both included,
+# with each poison credit returned in the next cycle, per directory entry
+[[goal]]
+figure = "sweep_full_cycles_per_entry"
+value = "bench_sweep_full_cycles / bench_directory_entries"
+max = 1.0
+
+# A drop-in part: release 1.0's outline, 195.048 by 162.54 um
+[[goal]]
+figure = "die_width_um"
+min = 195.047
+max = 195.049
+
+[[goal]]
+figure = "die_height_um"
+min = 162.539
+max = 162.541
