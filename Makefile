@@ -19,6 +19,9 @@ include tools/views.mk
 -include scripts/pictures.mk
 -include scripts/pads.mk
 -include eco/eco.mk
+-include grade/grade.mk
+-include scripts/views/dropin.mk
+-include scripts/utilization.mk
 
 export TMPDIR := /tmp
 
@@ -39,13 +42,20 @@ NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 # Layout flow
 # Release 1.0 builds the flow's base variant; the ECO of release 1.1 runs its own variant
 FLOW_VARIANT ?= base
+# The layout settings, the constraints' folder and a file read ahead of its main SDC; the speed grade
+# sets its own, and the defaults are release 1.0's
+FLOW_CONFIG ?= flow/config.mk
+SDC_DIR ?= constraints
+SDC_PREAMBLE ?=
+# A netlist to take in place of synthesis, for a trial of another grade's constraints on it
+SYNTH_FROM ?=
 ORFS_WORK := $(abspath $(BUILD)/orfs)
 RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN_TOP)/$(FLOW_VARIANT)
-ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
         WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(THREADS) $(ORFS_TOOL_VARS) \
         VCU_FLOW_SDC=$(RESULTS)/1_2_yosys.sdc
 STAGE := flow/stage.sh
-FLOORPLAN_SCRIPTS := flow/config.mk flow/geometry.tcl flow/pins.tcl flow/macros.tcl flow/scan_swap.tcl \
+FLOORPLAN_SCRIPTS := $(FLOW_CONFIG) $(FLOW_EXTRA_CONFIG) flow/geometry.tcl flow/pins.tcl flow/macros.tcl flow/scan_swap.tcl \
                      flow/taps.tcl flow/pdn.tcl flow/bumps.tcl flow/bump_pins.tcl
 SIGNOFF_CONFIG := signoff/bolide_vcu.toml
 
@@ -55,14 +65,14 @@ SIGNOFF_CONFIG := signoff/bolide_vcu.toml
 all: final
 
 synth:
-	@$(STAGE) $(STAMPS)/synth.sha $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/bolide_vcu.sdc \
-	  constraints/flow.sdc -- $(MAKE) --no-print-directory do-synth
+	@$(STAGE) $(STAMPS)/synth.sha $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC_DIR)/bolide_vcu.sdc \
+	  $(SDC_DIR)/flow.sdc $(SDC_PREAMBLE) $(SYNTH_FROM) -- $(MAKE) --no-print-directory do-synth
 
 do-synth:
 	mkdir -p $(SYNTH_DIR) $(RESULTS)
-	$(call synth_netlist,$(abspath $(NETLIST)),$(abspath $(SYNTH_DIR)/stages),constraints/flow.sdc)
+	$(if $(SYNTH_FROM),cp $(SYNTH_FROM) $(NETLIST),$(call synth_netlist,$(abspath $(NETLIST)),$(abspath $(SYNTH_DIR)/stages),$(SDC_DIR)/flow.sdc))
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
-	(echo "set vcu_mode flow"; cat constraints/bolide_vcu.sdc) > $(RESULTS)/1_2_yosys.sdc
+	(echo "set vcu_mode flow"; cat $(SDC_PREAMBLE) $(SDC_DIR)/bolide_vcu.sdc) > $(RESULTS)/1_2_yosys.sdc
 
 floorplan: synth
 	@$(STAGE) $(STAMPS)/floorplan.sha $(STAMPS)/synth.sha $(FLOORPLAN_SCRIPTS) -- \
@@ -113,12 +123,12 @@ VIEW_LOGS := $(ORFS_WORK)/logs/asap7/$(DESIGN_TOP)/$(FLOW_VARIANT)
 VIEW_RUN = $(ORFS) run RUN_SCRIPT=$(abspath flow/views.tcl) VCU_VIEWS=$(abspath $(VIEWS)) \
   TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 VIEW_SHIFT_RUN = $(ORFS) run RUN_SCRIPT=$(abspath scripts/views/shift_model.tcl) VCU_VIEWS=$(abspath $(VIEWS)) \
-  TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' VCU_VIEWS_SDC=$(abspath constraints/views_shift.sdc) \
+  TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' VCU_VIEWS_SDC=$(abspath $(SDC_DIR)/views_shift.sdc) \
   VCU_VIEW_TIMER=$(abspath $(VIEW_SHIFT_TIMER))
 views: final
 	@$(STAGE) $(STAMPS)/views.sha $(STAMPS)/final.sha flow/views.tcl scripts/views/shift_model.tcl $(VIEW_SHIFT_TIMER) \
-	  scripts/views/manifest.tcl constraints/views.sdc constraints/views_shift.sdc constraints/bolide_vcu.sdc \
-	  $(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc) -- \
+	  scripts/views/manifest.tcl $(SDC_DIR)/views.sdc $(SDC_DIR)/views_shift.sdc $(SDC_DIR)/bolide_vcu.sdc \
+	  $(foreach mode,$(VIEW_MODES),$(SDC_DIR)/$(mode).sdc) $(SDC_PREAMBLE) -- \
 	  $(MAKE) --no-print-directory do-views
 
 do-views:
@@ -126,7 +136,7 @@ do-views:
 	@find $(VIEWS) -mindepth 1 -maxdepth 1 ! -name ir_map -exec rm -rf {} +
 	@for corner in $(VIEW_CORNERS); do \
 	  $(VIEW_RUN) RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VCU_VIEW_CORNER=$$corner \
-	    VCU_VIEWS_SDC=$(abspath constraints/views.sdc) > /dev/null 2>&1 || { tail -20 $(VIEW_LOGS)/views_$$corner.log; exit 1; }; \
+	    VCU_VIEWS_SDC=$(abspath $(SDC_DIR)/views.sdc) > /dev/null 2>&1 || { tail -20 $(VIEW_LOGS)/views_$$corner.log; exit 1; }; \
 	  grep "^Views:" $(VIEW_LOGS)/views_$$corner.log; \
 	done
 	@for corner in $(VIEW_CORNERS); do \
@@ -136,7 +146,7 @@ do-views:
 	done
 	@for mode in $(VIEW_MODES); do \
 	  $(VIEW_RUN) RUN_LOG_NAME_STEM=views_$$mode CORNERS="$(VIEW_CORNERS)" VCU_VIEW_MODE=$$mode \
-	    VCU_VIEWS_SDC=$(abspath constraints/$$mode.sdc) > /dev/null 2>&1 || { tail -20 $(VIEW_LOGS)/views_$$mode.log; exit 1; }; \
+	    VCU_VIEWS_SDC=$(abspath $(SDC_DIR)/$$mode.sdc) > /dev/null 2>&1 || { tail -20 $(VIEW_LOGS)/views_$$mode.log; exit 1; }; \
 	  grep "^Views:" $(VIEW_LOGS)/views_$$mode.log; \
 	done
 	@tclsh scripts/views/manifest.tcl $(VIEWS) $(RESULTS) $(VIEW_LOGS) "$(VIEW_CORNERS)" "$(VIEW_MODES)"
@@ -155,7 +165,7 @@ stage-timing:
 	mkdir -p $(REPORTS)
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/report_timing.tcl) RUN_LOG_NAME_STEM=$(STAGE_NAME)_timing \
 	  VCU_STAGE_ODB=$(STAGE_NAME).odb VCU_STAGE_SDC=$(STAGE_SDC) VCU_REPORT=$(abspath $(REPORTS))/$(STAGE_NAME) \
-	  VCU_PARASITICS=$(VCU_PARASITICS)
+	  VCU_PARASITICS=$(VCU_PARASITICS) $(if $(CLASS_PATHS),VCU_CLASS_PATHS=$(CLASS_PATHS))
 
 clean-flow:
 	rm -rf $(BUILD)
@@ -170,7 +180,8 @@ picture:
 
 # Floorplan and scan check on the placed design, and its own failing case
 CHECK_DEF ?= $(BUILD)/3_3_place_gp.def
-CHECK_ENV = VCU_CONFIG=flow/config.mk VCU_LIMITS=signoff/bolide_vcu.limits.toml
+CHECK_LIMITS ?= signoff/bolide_vcu.limits.toml
+CHECK_ENV = VCU_CONFIG=flow/config.mk VCU_LIMITS=$(CHECK_LIMITS)
 floorplan-check:
 	$(CHECK_ENV) VCU_DEF=$(CHECK_DEF) $(OPENROAD_VIEW_EXE) -exit -no_splash scripts/ci_floorplan_check.tcl \
 	  2>&1 | tee $(BUILD)/floorplan_check.log | grep -E "^check"; test $${PIPESTATUS[0]} -eq 0
@@ -190,7 +201,7 @@ floorplan-check-case:
 PEAK_MW ?= 72.2
 ir-floorplan: place-global
 	$(ORFS) run RUN_SCRIPT=$(abspath scripts/ir_floorplan.tcl) RUN_LOG_NAME_STEM=ir_floorplan \
-	  VCU_PEAK_MW=$(PEAK_MW) VCU_IR_OUT=$(abspath $(REPORTS))/ir_floorplan
+	  VCU_PEAK_MW=$(PEAK_MW) VCU_IR_OUT=$(abspath $(REPORTS))/ir_floorplan $(if $(IR_MACRO_MW),VCU_MACRO_MW='$(IR_MACRO_MW)')
 
 # Equivalence of the placed netlist with the RTL
 EQUIV_LIBS := $(filter-out %FAKE.lib,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_LVT_SS_*.lib* $(LIB_DIR)/asap7sc7p5t_*_SLVT_SS_*.lib*)) \

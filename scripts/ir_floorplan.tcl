@@ -29,6 +29,10 @@ set limit_pct 3.0
 # Each macro draws its Liberty power at the workload plus the specification's 2.0 or 1.5 mW, as
 # sign-off's power check adds them; the peak window measured 4.83 and 4.34 mW (run peak_window)
 set macro_mw {fakeram_256x64 4.83 fakeram7_128x64 4.34}
+# Take another clock rate's figures from the environment
+if {[info exists ::env(VCU_MACRO_MW)]} {
+  set macro_mw $::env(VCU_MACRO_MW)
+}
 
 # Give each macro its figure, and share the rest of the peak among the cells by area
 set macro_total 0.0

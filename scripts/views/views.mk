@@ -23,7 +23,7 @@ view_libs = $(filter-out %FAKE.lib,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_LVT_$(cal
 # The functional models are named by corner alone (bolide_vcu_slow.lib) and the shift models by mode
 # and corner (bolide_vcu_shift_slow.lib), and their tables and logs follow the same names.
 VIEW_MODELS := func shift
-view_sdc = $(if $(filter shift,$(1)),constraints/views_shift.sdc,constraints/views.sdc)
+view_sdc = $(if $(filter shift,$(1)),$(SDC_DIR)/views_shift.sdc,$(SDC_DIR)/views.sdc)
 view_key = $(if $(filter shift,$(2)),shift_)$(1)
 view_label = $(1)$(if $(filter shift,$(2)), shift)
 
@@ -39,12 +39,12 @@ define block_timing
 @mv $@.new $@
 endef
 
-VIEW_BLOCK_INPUTS := $(BUILD)/6_final.def $(VIEW_RESULTS)/6_final.spef constraints/bolide_vcu.sdc \
+VIEW_BLOCK_INPUTS := $(BUILD)/6_final.def $(VIEW_RESULTS)/6_final.spef $(SDC_DIR)/bolide_vcu.sdc \
   scripts/views/port_timing.tcl
-$(VIEW_CHECK)/block_shift_%.txt: $(VIEW_BLOCK_INPUTS) constraints/views_shift.sdc
+$(VIEW_CHECK)/block_shift_%.txt: $(VIEW_BLOCK_INPUTS) $(SDC_DIR)/views_shift.sdc
 	$(call block_timing,$*,shift)
 
-$(VIEW_CHECK)/block_%.txt: $(VIEW_BLOCK_INPUTS) constraints/views.sdc
+$(VIEW_CHECK)/block_%.txt: $(VIEW_BLOCK_INPUTS) $(SDC_DIR)/views.sdc
 	$(call block_timing,$*,func)
 
 # Model timing at one corner against the block's
