@@ -22,6 +22,7 @@ include tools/views.mk
 -include grade/grade.mk
 -include scripts/views/dropin.mk
 -include scripts/utilization.mk
+-include scripts/spares/spares.mk
 
 export TMPDIR := /tmp
 
@@ -262,27 +263,31 @@ ci-flow: place-global
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory equiv
 
-# Continuous integration: sign-off's front checks of both releases, then the flow through global
-# placement
+# Continuous integration: sign-off's front checks of the speed grade and of both releases, then the
+# speed grade's flow through global placement with its checks
 CI_SIGNOFF := lock,design,bench,mutants,coverage
+CI_GRADE_SIGNOFF := lock,design,bench
 ci:
 	@mkdir -p $(BUILD)
 	@passed=0; failed=0; \
-	for config in $(SIGNOFF_CONFIG) $(ECO_CONFIG); do \
-	  name=$$(basename $$config .toml); \
-	  echo "ci: signoff run $$config --only $(CI_SIGNOFF)"; \
+	for entry in $(GRADE_CONFIG):$(CI_GRADE_SIGNOFF) $(SIGNOFF_CONFIG):$(CI_SIGNOFF) $(ECO_CONFIG):$(CI_SIGNOFF); do \
+	  config=$${entry%%:*}; checks=$${entry#*:}; name=$$(basename $$config .toml); \
+	  echo "ci: signoff run $$config --only $$checks"; \
 	  if [ $$config = $(ECO_CONFIG) ] && ! $(MAKE) --no-print-directory eco-src; then \
 	    failed=$$((failed + 1)); echo "ci: release 1.1 sources failed"; continue; \
 	  fi; \
-	  if signoff run $$config --only $(CI_SIGNOFF) --out build/signoff/ci_$$name 2>&1 | tee $(BUILD)/ci_$$name.log; \
+	  if [ $$config = $(GRADE_CONFIG) ] && ! $(MAKE) --no-print-directory grade-src; then \
+	    failed=$$((failed + 1)); echo "ci: speed grade sources failed"; continue; \
+	  fi; \
+	  if signoff run $$config --only $$checks --out build/signoff/ci_$$name 2>&1 | tee $(BUILD)/ci_$$name.log; \
 	     test $${PIPESTATUS[0]} -eq 0 && ! grep -qE "SIGNOFF (FAIL|ERROR)" $(BUILD)/ci_$$name.log; then \
 	    passed=$$((passed + 1)); echo "ci: sign-off checks of $$name passed"; \
 	  else \
 	    failed=$$((failed + 1)); echo "ci: sign-off checks of $$name failed"; \
 	  fi; \
 	done; \
-	echo "ci: make ci-flow"; \
-	if $(MAKE) --no-print-directory ci-flow; then \
+	echo "ci: make grade-ci-flow"; \
+	if $(MAKE) --no-print-directory grade-ci-flow; then \
 	  passed=$$((passed + 1)); echo "ci: flow checks passed"; \
 	else \
 	  failed=$$((failed + 1)); echo "ci: flow checks failed"; \
@@ -308,8 +313,9 @@ clock-report-case:
 	fi
 
 # The whole sign-off of release 1.0, from the routed and merged layout, and the project's own checks of
-# the same build, then release 1.1's ECO on that build, its sign-off and its own checks. Every step
-# runs even after one fails, and the target fails if any did.
+# the same build, then release 1.1's ECO on that build, its sign-off and its own checks, then the
+# 1.2 GHz speed grade's layout, sign-off and own checks. Every step runs even after one fails, and
+# the target fails if any did.
 SIGNOFF_STEPS = "signoff run $(SIGNOFF_CONFIG) -D flow=$(BUILD)" \
   "$(MAKE) --no-print-directory ir-map IR_SIGNOFF=build/signoff/$(DESIGN_TOP)" \
   "$(MAKE) --no-print-directory unit-picture" \
@@ -319,7 +325,8 @@ SIGNOFF_STEPS = "signoff run $(SIGNOFF_CONFIG) -D flow=$(BUILD)" \
   "$(MAKE) --no-print-directory clock-report" \
   "$(MAKE) --no-print-directory views-check" \
   "$(MAKE) --no-print-directory views-check-cases" \
-  "$(MAKE) --no-print-directory eco-signoff"
+  "$(MAKE) --no-print-directory eco-signoff" \
+  "$(MAKE) --no-print-directory grade-signoff"
 signoff: views
 	@failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
