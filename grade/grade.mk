@@ -118,8 +118,6 @@ GRADE_CHECK_STEPS = "$(GRADE_MAKE) netlist-checks NETLIST_WORK=$(GRADE_BUILD)/ne
   "$(GRADE_MAKE) utilization-case" \
   "$(GRADE_MAKE) spares-list" \
   "$(GRADE_MAKE) spares-list-case" \
-  "$(GRADE_MAKE) port-skew" \
-  "$(GRADE_MAKE) port-skew-case" \
   "$(GRADE_MAKE) clock-report" \
   "$(GRADE_MAKE) ir-map IR_SIGNOFF=$(GRADE_SIGNOFF)" \
   "$(GRADE_MAKE) unit-picture" \

@@ -209,8 +209,9 @@ foreach unit [lsort -dictionary [dict keys $quota]] {
       dict set insts $kind $inst
     }
 
-    # Tie every logic input and the flop's data input low, and leave the outputs open
-    set tie_net [odb::dbNet_create $block "spare_${cluster}_tie"]
+    # Tie every logic input and the flop's data input low, and leave the outputs open. The net's
+    # name differs from the tie cell's, since a netlist can't give a wire and a cell one name.
+    set tie_net [odb::dbNet_create $block "spare_${cluster}_zero"]
     [[dict get $insts tie] findITerm L] connect $tie_net
     dict for {kind inst} $insts {
       if {$kind in {tie flop}} continue
