@@ -23,6 +23,7 @@ include tools/views.mk
 -include scripts/views/dropin.mk
 -include scripts/utilization.mk
 -include scripts/spares/spares.mk
+-include scripts/power/power.mk
 
 export TMPDIR := /tmp
 
@@ -263,34 +264,39 @@ ci-flow: place-global
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory equiv
 
-# Continuous integration: sign-off's front checks of the speed grade and of both releases, then the
-# speed grade's flow through global placement with its checks
+# Continuous integration: sign-off's front checks of the speed grade and of both releases, side by
+# side with the speed grade's flow through global placement and its checks. The sources are written
+# first, so that no two jobs run one stage.
 CI_SIGNOFF := lock,design,bench,mutants,coverage
 CI_GRADE_SIGNOFF := lock,design,bench
+CI_RUNS := $(GRADE_CONFIG):$(CI_GRADE_SIGNOFF) $(SIGNOFF_CONFIG):$(CI_SIGNOFF) $(ECO_CONFIG):$(CI_SIGNOFF)
 ci:
 	@mkdir -p $(BUILD)
-	@passed=0; failed=0; \
-	for entry in $(GRADE_CONFIG):$(CI_GRADE_SIGNOFF) $(SIGNOFF_CONFIG):$(CI_SIGNOFF) $(ECO_CONFIG):$(CI_SIGNOFF); do \
+	@$(MAKE) --no-print-directory eco-src grade-src || { echo "ci: sources failed"; exit 1; }
+	@for entry in $(CI_RUNS); do \
 	  config=$${entry%%:*}; checks=$${entry#*:}; name=$$(basename $$config .toml); \
 	  echo "ci: signoff run $$config --only $$checks"; \
-	  if [ $$config = $(ECO_CONFIG) ] && ! $(MAKE) --no-print-directory eco-src; then \
-	    failed=$$((failed + 1)); echo "ci: release 1.1 sources failed"; continue; \
-	  fi; \
-	  if [ $$config = $(GRADE_CONFIG) ] && ! $(MAKE) --no-print-directory grade-src; then \
-	    failed=$$((failed + 1)); echo "ci: speed grade sources failed"; continue; \
-	  fi; \
-	  if signoff run $$config --only $$checks --out build/signoff/ci_$$name 2>&1 | tee $(BUILD)/ci_$$name.log; \
-	     test $${PIPESTATUS[0]} -eq 0 && ! grep -qE "SIGNOFF (FAIL|ERROR)" $(BUILD)/ci_$$name.log; then \
+	  ( signoff run $$config --only $$checks --out build/signoff/ci_$$name > $(BUILD)/ci_$$name.log 2>&1; \
+	    echo $$? > $(BUILD)/ci_$$name.status ) & \
+	done; \
+	echo "ci: make grade-ci-flow"; \
+	$(MAKE) --no-print-directory grade-ci-flow > $(BUILD)/ci_flow.log 2>&1; echo $$? > $(BUILD)/ci_flow.status; \
+	wait; \
+	passed=0; failed=0; \
+	for entry in $(CI_RUNS); do \
+	  config=$${entry%%:*}; name=$$(basename $$config .toml); \
+	  grep -E "^(PASS|FAIL|ERROR|OPEN|SIGNOFF)" $(BUILD)/ci_$$name.log; \
+	  if [ "$$(cat $(BUILD)/ci_$$name.status)" = 0 ] && ! grep -qE "SIGNOFF (FAIL|ERROR)" $(BUILD)/ci_$$name.log; then \
 	    passed=$$((passed + 1)); echo "ci: sign-off checks of $$name passed"; \
 	  else \
 	    failed=$$((failed + 1)); echo "ci: sign-off checks of $$name failed"; \
 	  fi; \
 	done; \
-	echo "ci: make grade-ci-flow"; \
-	if $(MAKE) --no-print-directory grade-ci-flow; then \
+	grep -E "^(flow check|check |equiv|floorplan|PASS|FAIL|ERROR|SIGNOFF)" $(BUILD)/ci_flow.log; \
+	if [ "$$(cat $(BUILD)/ci_flow.status)" = 0 ]; then \
 	  passed=$$((passed + 1)); echo "ci: flow checks passed"; \
 	else \
-	  failed=$$((failed + 1)); echo "ci: flow checks failed"; \
+	  tail -20 $(BUILD)/ci_flow.log; failed=$$((failed + 1)); echo "ci: flow checks failed"; \
 	fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

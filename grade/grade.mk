@@ -23,8 +23,8 @@ GRADE_PERIOD_PS = $(shell sed -n 's/^set vcu_core_period \([0-9.]*\).*/\1/p' $(G
 GRADE_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(GRADE_SRC)/design.json"))["files"]))' 2>/dev/null)
 
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) FLOW_VARIANT=$(GRADE_VARIANT) \
-  FLOW_CONFIG=$(GRADE_FLOW_CONFIG) FLOW_EXTRA_CONFIG="flow/config.mk $(wildcard flow/1200mhz/*.tcl)" \
-  SDC_DIR=$(GRADE_SDC_DIR) SDC_PREAMBLE=$(GRADE_PERIOD_FILE) RTL_FILES="$(GRADE_RTL_FILES)" \
+  FLOW_CONFIG=$(GRADE_FLOW_CONFIG) FLOW_EXTRA_CONFIG='flow/config.mk $(wildcard flow/1200mhz/*.tcl)' \
+  SDC_DIR=$(GRADE_SDC_DIR) SDC_PREAMBLE=$(GRADE_PERIOD_FILE) RTL_FILES='$(GRADE_RTL_FILES)' \
   CHECK_LIMITS=$(GRADE_LIMITS) SIGNOFF_CONFIG=$(GRADE_CONFIG)
 
 .PHONY: grade-src grade-synth grade-floorplan grade-place-global grade-place grade-cts grade-grt grade-route \
@@ -119,6 +119,9 @@ GRADE_CHECK_STEPS = "$(GRADE_MAKE) netlist-checks NETLIST_WORK=$(GRADE_BUILD)/ne
   "$(GRADE_MAKE) spares-list" \
   "$(GRADE_MAKE) spares-list-case" \
   "$(GRADE_MAKE) clock-report" \
+  "$(GRADE_MAKE) corner-power" \
+  "$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) FLOW_VARIANT=$(ECO_VARIANT) corner-power" \
+  "$(GRADE_MAKE) corner-power-case" \
   "$(GRADE_MAKE) ir-map IR_SIGNOFF=$(GRADE_SIGNOFF)" \
   "$(GRADE_MAKE) unit-picture" \
   "$(MAKE) --no-print-directory grade-ir-floorplan" \
