@@ -218,8 +218,52 @@ rest on the macros' typical-only views are estimates.
      - 0
      - 0
      - 17,363 (56.13%)
+   * - `grade_trial <grade_trial.rst>`_ (release 1.1's netlist at 0.833 ns on release 1.0's
+       floorplan and settings)
+     - global routing
+     - +10.1
+     - 0
+     - +9.8
+     - not read
+     - not routed
+     - 17,386 (56.2%)
+   * - `grade_ir_floorplan <grade_ir_floorplan.rst>`_ (floorplan grid at 1.2 GHz currents)
+     - global placement, IR drop of the grid only
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - VDD 1.34%, VSS 1.69% at 1.25 x 90.4 mW
+   * - `grade_closure <grade_closure.rst>`_ (grade_run1 and trial builds r2 to r5)
+     - GDS each; sign-off's timing checks on grade_run1 and r4
+     - +52.1 (grade_run1), +17.6 (r4) at sign-off; +7.2 after global routing (r5)
+     - 0
+     - +7.4, +8.2 at sign-off
+     - 0
+     - 2 router markers each, as release 1.0
+     - 17,412 (56.29%) to 17,319 (55.99%)
+   * - `grade_signoff1 <grade_signoff1.rst>`_ (whole sign-off of the grade's first build, with
+       ``--record``)
+     - GDS and whole sign-off (FAIL on the bench items at 0.833 ns and their consequences)
+     - +13.5
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 17,319 (55.99%)
+   * - `grade_pins <grade_pins.rst>`_ (the grade with release 1.0's pins, sign-off's slack,
+       power, routing, placement, size and IR checks with ``--record``)
+     - GDS; LEF equal to release 1.0's on outline and pins
+     - +15.1 after global routing; +16.3 at sign-off (hold +8.2)
+     - 0
+     - +9.2 after global routing
+     - 0
+     - 2 router markers, as release 1.0
+     - 17,393 (56.22%)
 
 The ``*.report.json`` files are excerpts of sign-off's own ``report.json`` of the run that names
 them: its verdict, the main figures and each check's status (``make run-excerpt`` writes them). ``routed_units.png``,
 ``routed_units_full.png`` and ``ir_map_VDD.png``, ``ir_map_VSS.png`` are written by
-``make run-pictures`` on the build of the run that they name.
+``make run-pictures`` on the build of the run that they name, and ``routed_units_2_0.png`` and
+``routed_units_2_0_full.png`` by ``make unit-picture`` on release 2.0's build.

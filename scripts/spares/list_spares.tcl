@@ -28,7 +28,8 @@ proc driver {net} {
   return ""
 }
 
-# The port that a net reaches back through buffers and inverters, and the number of those stages
+# The port that a net reaches back through buffers, hold buffers and inverters, and the number of
+# those stages
 proc source_port {net} {
   set stages 0
   for {set depth 0} {$depth < 32} {incr depth} {
@@ -36,7 +37,7 @@ proc source_port {net} {
       return [list [$bterm getName] $stages]
     }
     set iterm [driver $net]
-    if {$iterm eq "" || ![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+    if {$iterm eq "" || ![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
       return [list "" $stages]
     }
     set net [[[$iterm getInst] findITerm A] getNet]
@@ -48,7 +49,8 @@ proc source_port {net} {
   return [list "" $stages]
 }
 
-# The scan flop or scan input port that feeds a scan input, through buffers and inverters
+# The scan flop or scan input port that feeds a scan input, through buffers, hold buffers and
+# inverters
 # Repair may turn a scan buffer into a pair of inverters, so both are followed.
 proc scan_source {net} {
   for {set depth 0} {$depth < 32} {incr depth} {
@@ -63,7 +65,7 @@ proc scan_source {net} {
     if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "QN"} {
       return [[$iterm getInst] getName]
     }
-    if {![regexp {^(BUF|INV)} $master]} {
+    if {![regexp {^(BUF|INV|HB)} $master]} {
       return ""
     }
     set net [[[$iterm getInst] findITerm A] getNet]
