@@ -312,6 +312,63 @@ below. A run written as ``+test=NAME`` is a run of the top-level testbench.
        routed database, which is the frozen start.
      - ``make signoff``, which signs off release 1.0 and then release 1.1 in
        one build
+   * - R6-1
+     - Release 1.1 review. The ECO's goals on cells added (310) and nets
+       rerouted (1,120) were counted with fill cells, which sign-off does not
+       count. The ECO added 147 cells and rerouted 275 nets, so an edit twice
+       the planned size would still have passed.
+     - low
+     - Release 1.1's goals stay as set, since a goal is not changed after its
+       run. The next ECO counts its goals as sign-off counts them, from the
+       planned edit, with the room stated. Release 2.0 is a new layout and has
+       no ECO goals, so this stays open for the next ECO.
+     - Open; release 1.1's counts are in run ``release_1_1``
+   * - R6-2
+     - Release 1.1 review. The model judges alias reads in traffic only through
+       the sum of the values read and a later plain read at a quiet point, so
+       an event counted in the wrong interval (one read too high, the next too
+       low) passes.
+     - low
+     - Open. The fix, a model that predicts each alias read's value in the
+       cycle in which the core carries it out, changes the testbench, which is
+       locked for the speed grade. It waits for a later functional release.
+     - Open; listed in the README's known limitations
+   * - R7-1
+     - Release 2.0 plan. The outline is fixed, and the spare cells (about 0.3
+       points) and the timing repair at 0.833 ns raise the final placed
+       utilization above the specification's 56%.
+     - medium
+     - 56% stays the final placed figure, held to at most 56.5% of the core.
+       A repair pass of threshold-voltage swaps alone runs ahead of the
+       flow's repair, and cells on paths with slack are sized down before
+       global routing, which took 76 um2 (0.7% of the cell area) off the
+       grade's build.
+     - ``make utilization`` with ``UTIL_MAX=56.5`` and its failing case
+       ``make utilization-case`` on the grade's routed DEF (run
+       ``release_2_0``)
+   * - R7-2
+     - Release 2.0 plan. Spare scan flip-flops with tied clock, scan enable
+       and scan input sit outside every chain, so the chain checks count them
+       as unchained, timing reports them as unclocked, and an ECO that uses
+       one gets a clock outside the balanced tree.
+     - medium
+     - Each spare flip-flop is clocked from the ``clk_core`` net before the
+       clock tree is built, so the tree balances it, and is stitched by
+       location into the nearest core chain with its data input tied low.
+     - ``make spares-list`` (clock from a tree leaf, scan input and enable
+       connected) and its failing case, the scan shift check through every
+       chain with the 55 spare flip-flops in it, and the floorplan check's
+       count of chained scan flip-flops (run ``release_2_0``)
+   * - R7-3
+     - Release 2.0 plan. Whether release 1.0's grid holds at 1.2 GHz would be
+       known only after timing repair, when denser straps would take tracks
+       from routed buses.
+     - low
+     - The scaled drop is stated (about 1.5% against 2.4%), and the floorplan
+       analysis ran with 1.2 GHz currents before the first placement: 1.34% on
+       VDD and 1.69% on VSS at 1.25 times 90.4 mW. The grid is kept.
+     - ``make grade-ir-floorplan`` (run ``grade_ir_floorplan``), then
+       sign-off's IR check on the routed grade (run ``release_2_0``)
    * - L-1
      - The first outline left out scan flip-flops and hold buffers, and did not
        say whether 56% applied before or after placement.

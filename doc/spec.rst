@@ -609,6 +609,27 @@ The change lies in the register file alone. Release 1.1 is built as a
 functional ECO on release 1.0's routed layout, with no new register, port or
 clock gate, as BOLIDE-VCU release 1.1 describes.
 
+Release 2.0: the 1.2 GHz speed grade
+------------------------------------
+
+Release 2.0 is a new layout of release 1.1's function with ``clk_core`` at
+0.833 ns in the ``func`` and ``mbist`` modes, as a drop-in part with release
+1.0's outline, pins and bumps. The RTL is release 1.1's, unchanged, so every
+port behaves cycle by cycle as in release 1.1. The port budgets stay in
+picoseconds, since they are the partners' clock-to-output and wire delays, and
+so does every other figure of this specification. Utilization is held to at
+most 56.5% of the core, to pay for spare cells.
+
+The layout carries 55 clusters of spare cells (605 instances) for later
+metal-only ECOs. Each cluster has a two-input NAND and NOR, two inverters, an
+AOI21, an OAI21, an AO22 that stands in for a multiplexer, an XOR, a buffer,
+a scan flip-flop and a tie cell. Their names, the units that they are spread
+over, and their connections are given in BOLIDE-VCU release 2.0, section
+"Spare cells", and their places in the integration notes.
+
+The clocking, the constraints derived from the period, the build and the
+closure are described in BOLIDE-VCU release 2.0.
+
 Timing budgets
 --------------
 

@@ -755,3 +755,40 @@ fails every run on ``ID`` (``56430100`` where ``56430101`` is due), and
 ``ID`` mismatch are read-and-clears ending with PSLVERR. On the patched RTL
 the ``counters`` run passes with seeds 1 to 8, and the other eleven runs with
 seeds 1 to 3.
+
+Release 2.0 at 0.833 ns
+-----------------------
+
+Release 2.0 is judged by release 1.1's testbench unchanged, which sign-off runs
+at ``+period_ns=0.833`` from the grade's design file. Eleven of the twelve runs
+pass on the RTL and on both netlists, and ``counters`` fails one check, the
+same on all three:
+
+.. code-block:: text
+
+   [25864] MISMATCH STATUS reads 00000800 after the read-and-clears, walk expected to run
+   [25967] walk done with 10 synthesized responses queued
+
+The held-port phase fails a socket with poison credits held and expects the
+walk to be running at the second of its three APB accesses. An APB access
+takes a fixed number of 10 ns cycles, which are 1.2 times as many core cycles
+at 0.833 ns, while the walk's length in core cycles does not change. At
+1.0 GHz the testbench reported the walk done 429 cycles after the phase
+began, and both STATUS reads saw it running. At 0.833 ns the accesses end
+later in core cycles, and the walk most likely ends before the second STATUS
+read. This was read from the two runs'
+logs and not traced in a waveform. Every counter value in the run matches the
+model.
+
+The full sweep counts 2,051 cycles for 2,048 entries. The testbench toggles
+``clk_core`` every half period, rounded to its 1 ps precision, so the clock
+runs at 0.834 ns. Its cycle count divides the time by 0.833 ns and so gains
+one count in 833, about 2.5 over the sweep. The design's own ``SWEEP_CYCLES``
+register reads 2,012 after the sweep, as it does at 1.0 GHz. The clean sweep
+counts 256.
+
+The testbench is locked for the grade, so both items stay open in
+``signoff/pending`` and neither is worked round in it. Coverage and mutants
+need every run to pass without a mutant, so they can't be taken at 0.833 ns
+either. The grade's RTL is release 1.1's, whose figures at 1.0 GHz stand for
+them.
