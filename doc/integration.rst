@@ -26,6 +26,55 @@ macros, the power over the peak window (72.2 mW) and the drops of 1.04% on
 VDD and 1.27% on VSS are release 1.0's (run release_1_1). Use release 1.1's
 timing models and netlist, since only they contain the new gates.
 
+Release 2.0
+-----------
+
+Release 2.0 (BOLIDE-VCU release 2.0) is the 1.2 GHz speed grade, a new layout
+of release 1.1's function. It is a drop-in part: ``make grade-checks``
+compares its LEF with release 1.0's on the outline and on every pin, supply
+pins included (names, directions, layers and each shape at its position), and
+they are equal (``make views-dropin``, with its failing cases in
+``make views-dropin-case``). Only the obstructions may differ. Its views are
+written by ``make grade-views`` into ``build/grade/views/`` in the same way as
+release 1.0's below, from the grade's constraints in ``constraints/1200mhz``,
+and read back by the same checks. Take every timing model, the netlist and the
+SPEF from release 2.0's own views: the port slacks, clock insertion
+(286.9 ps mean at SS against release 1.1's 277.8 ps, run release_2_0) and power
+differ from release 1.1's. The port budgets are the same figures in picoseconds.
+
+The parent must clock ``clk_core`` at 0.833 ns with the same uncertainty as
+before. Power over the peak window is 86.4 mW, 56.5 mW of it in the macros, and the drop is 1.23% / 1.52% on
+VDD and VSS (run release_2_0), so the bumps and straps of release 1.0 serve
+unchanged.
+
+The spare cells are found by name: every instance ``spare_N_*`` belongs to
+cluster N, and ``make spares-list`` (on the grade's build, through
+``make grade-checks``) lists each cluster from the routed DEF. A metal-only ECO
+that uses a spare gate disconnects its inputs from ``spare_N_zero``, the
+cluster's tie net, and connects its output. A spare flip-flop is already on a
+``clk_core`` leaf and in a scan chain, so such an ECO rewires only ``D`` and the
+output net ``spare_N_q``, which also feeds the next flip-flop's scan input.
+The cluster places of the routed grade (run release_2_0, ``make spares-list``) are:
+
+.. code-block:: text
+
+   cluster (x, y), the mean of its cells' origins, in um from the die's lower-left corner
+
+    0 (188.39,  73.15)    1 ( 41.97,  98.67)    2 ( 14.42, 143.96)    3 ( 37.98, 155.08)
+    4 ( 73.15, 155.05)    5 (100.89, 148.82)    6 (118.46, 142.39)    7 ( 42.08,  75.53)
+    8 ( 54.13,  66.47)    9 ( 72.92,  70.22)   10 ( 78.27,  61.04)   11 ( 73.62,  85.20)
+   12 ( 85.60,  75.82)   13 (114.78,  75.82)   14 (131.37,  70.52)   15 (125.59,  94.28)
+   16 (131.94,  74.32)   17 (153.67,  67.11)   18 (157.20,  78.96)   19 ( 23.62,  56.09)
+   20 ( 54.85,  48.75)   21 ( 33.18,  60.14)   22 ( 48.05,  40.11)   23 ( 69.74,  45.92)
+   24 (116.14,  45.70)   25 (126.70,  46.22)   26 (172.13,  45.48)   27 (132.06,  46.66)
+   28 (150.62,  48.28)   29 (165.34,  47.86)   30 (148.19, 122.92)   31 (164.84, 100.56)
+   32 (164.22, 119.95)   33 (180.27,  98.67)   34 (183.77, 111.04)   35 (183.96, 123.66)
+   36 (132.96, 140.89)   37 (148.52, 136.74)   38 (147.96, 151.54)   39 (161.83, 144.57)
+   40 (179.77, 134.14)   41 (173.86, 146.54)   42 (130.63,  64.09)   43 ( 81.49,  26.04)
+   44 ( 92.76,  27.66)   45 (121.83,  20.79)   46 (174.88,  74.77)   47 ( 25.36, 134.46)
+   48 ( 39.57, 120.71)   49 ( 40.58, 139.69)   50 ( 62.37, 128.25)   51 ( 61.95, 141.50)
+   52 ( 82.56, 134.48)   53 ( 95.25, 135.54)   54 ( 43.43, 109.77)
+
 Hand-off views
 --------------
 

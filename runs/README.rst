@@ -261,9 +261,21 @@ rest on the macros' typical-only views are estimates.
      - 0
      - 2 router markers, as release 1.0
      - 17,393 (56.22%)
+   * - `release_2_0 <release_2_0.rst>`_ (make signoff from a clean checkout of ce4318a: releases
+       1.0 and 1.1, then the 1.2 GHz grade)
+     - All three to GDS and views; releases 1.0 and 1.1 SIGNOFF PASS, release 2.0 SIGNOFF OPEN on the
+       testbench items at 0.833 ns; every own check passes
+     - +16.3 at 0.833 ns (releases 1.0 and 1.1: +79, +80 at 1.0 ns)
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 17,393 (56.22%)
 
 The ``*.report.json`` files are excerpts of sign-off's own ``report.json`` of the run that names
 them: its verdict, the main figures and each check's status (``make run-excerpt`` writes them). ``routed_units.png``,
 ``routed_units_full.png`` and ``ir_map_VDD.png``, ``ir_map_VSS.png`` are written by
 ``make run-pictures`` on the build of the run that they name, and ``routed_units_2_0.png`` and
-``routed_units_2_0_full.png`` by ``make unit-picture`` on release 2.0's build.
+``routed_units_2_0_full.png`` by ``make unit-picture UNIT_RUN="run release_2_0"`` on release 2.0's
+clean build, then cut to 64 colours (and the full one to 1,200 pixels wide) with ImageMagick's
+``convert`` to keep them small.

@@ -9,25 +9,64 @@ controller, and answers every snoop that the failed socket will never answer.
 It is one flat block on ASAP7 at 1.0 GHz, with about 50,000 cells, ten SRAM
 macros and a power grid fed from its own bumps. Release 1.1 adds a
 read-and-clear alias of each of its six event counters, built as a functional
-ECO on release 1.0's routed layout.
+ECO on release 1.0's routed layout. Release 2.0 is the 1.2 GHz speed grade: a
+new layout of release 1.1's function, a drop-in part with release 1.0's
+outline, pins and bumps, with spare cells for later metal-only ECOs.
 
-![Routed layout, standard cells coloured by unit](runs/routed_units.png)
+![Routed layout of release 2.0, standard cells coloured by unit](runs/routed_units_2_0.png)
 
-The picture shows the routed layout of release 1.1 (run `release_1_1`) with
+The picture shows the routed layout of release 2.0 (run `release_2_0`) with
 the macros named and the standard cells coloured by unit (`make
-unit-picture`; full size in
-[runs/routed_units_full.png](runs/routed_units_full.png), and the IR maps in
-[runs/ir_map_VDD.png](runs/ir_map_VDD.png) and
-[runs/ir_map_VSS.png](runs/ir_map_VSS.png)).
+unit-picture` on the grade's build; full size in
+[runs/routed_units_2_0_full.png](runs/routed_units_2_0_full.png)). Release
+1.1's layout is in [runs/routed_units.png](runs/routed_units.png), and its IR
+maps in [runs/ir_map_VDD.png](runs/ir_map_VDD.png) and
+[runs/ir_map_VSS.png](runs/ir_map_VSS.png).
 
-Both releases are signed off. `make signoff` from a clean checkout of release
-1.1 rebuilt release 1.0 to GDS and its views and gave SIGNOFF PASS for it, then
-built release 1.1 by its ECO on that database and gave SIGNOFF PASS for it, both
-from the sign-off command at the specification's limits, and every one of the
-project's own checks passed on both builds (run `release_1_1`, record in
-[runs/release_1_1.rst](runs/release_1_1.rst)).
+Release 2.0 is built and checked, but not signed off. Every layout, timing,
+power and logic check of its sign-off passes at 1.2 GHz, and so does every one
+of the project's own checks, but release 1.1's testbench, which is locked for
+the grade, fails two items at 0.833 ns for reasons of its own timing (the
+release 2.0 section below), so the sign-off is open on them. Releases 1.0 and
+1.1 stay signed off. `make signoff` from a clean checkout rebuilt all three and
+gave SIGNOFF PASS for releases 1.0 and 1.1 (run `release_2_0`, record in
+[runs/release_2_0.rst](runs/release_2_0.rst)).
 
-## Targets and results
+## Release 2.0 at 1.2 GHz
+
+Every figure comes from release 2.0's whole sign-off in the clean-checkout run
+`release_2_0`, judged by the sign-off command with extracted parasitics at the
+grade's locked limits, unless the row names another source. Figures that rest
+on the SRAM macros' typical-only views are estimates.
+
+| Target | Specification at 1.2 GHz | Release 2.0 | Release 1.1 at 1.0 GHz |
+| --- | --- | --- | --- |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass, record included; open on the testbench items at 0.833 ns (bench, goals) and the coverage, mutant and gate-level checks that they stop | SIGNOFF PASS |
+| Setup at 0.833 ns in func and mbist, SS, 5% OCV, 30 ps uncertainty | at least 0 | +16.3 ps in func and mbist, +5.75 ns in shift, TNS 0 | +79.9 ps at 1.0 ns |
+| Hold at SS, TT and FF | at least 0 | +8.2 ps (FF), +14.0 ps (TT), +22.3 ps (SS) | +7.0 / +14.4 / +24.8 ps |
+| Port budgets | as at 1.0 GHz, in ps | met in every mode and corner | met |
+| Port-register skew, clock-pin slew at TT | sign-off's bounds, 60 ps slew | 22.9 ps, 23.8 ps | 23 ps, 24.0 ps |
+| SLVT share | at most 32% of instances | 0.69% (`make netlist-slvt`) | 0.47% |
+| Utilization | 56%, at most 56.5% in the fixed outline | 56.22% (`make utilization`) | 56.13% |
+| Outline, pins, bumps | release 1.0's | 195.048 x 162.54 um; LEF equal to release 1.0's on the outline and all 600 pins (`make views-dropin`) | the same |
+| Static IR drop at the peak window | 2.4% | 1.23% on VDD and 1.52% on VSS at the peak window's 86.4 mW | 1.04% / 1.27% at 72.2 mW |
+| Leakage at SS / TT / FF | reported against release 1.1 | 2.150 / 1.379 / 1.338 mW (`make corner-power`) | 2.147 / 1.377 / 1.336 mW |
+| Spare cells | about 1% of instances, in every chain | 55 clusters, 605 instances, 70.6 um2; 55 flip-flops on the clk_core tree and in the core chains (`make spares-list`) | none |
+| Clean sweep, full sweep | 256 cycles, one cycle per entry | 256; 2,051 counted for 2,048 entries (open, testbench time rounding) | 256; 2,048 |
+| Testbench | release 1.1's twelve runs at 0.833 ns | 11 of 12 pass; `counters` fails one check (open) | 12 of 12 |
+| Scan, four-state, BIST on the final netlist | pass | pass: 16 chains with 16,633 flops, spares included | pass |
+| Hand-off views read back | model within +2/-10 ps of the block | all six models at SS, TT and FF (`make grade-checks`) | the same |
+| Instances | about 50,000 | 63,552 placed (605 spare cells); 51,433 at synthesis | 61,020 placed, 50,532 at synthesis |
+
+## Releases 1.0 and 1.1 at 1.0 GHz
+
+Releases 1.0 and 1.1 are signed off. `make signoff` from a clean checkout of
+release 1.1 rebuilt release 1.0 to GDS and its views and gave SIGNOFF PASS for
+it, then built release 1.1 by its ECO on that database and gave SIGNOFF PASS for
+it, both from the sign-off command at the specification's limits, and every one
+of the project's own checks passed on both builds (run `release_1_1`, record in
+[runs/release_1_1.rst](runs/release_1_1.rst)). The clean run of release 2.0
+(run `release_2_0`) gave both the same figures again, record checks included.
 
 Every figure of release 1.1 comes from its whole sign-off in the clean-checkout
 run `release_1_1` (commit b5287ea), judged by the sign-off command with
@@ -66,7 +105,7 @@ is created by the build, and may be a link to a cache folder.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command, run by `.ci/run`: the sign-off command's lock, design, bench, mutant and coverage checks of both releases, then release 1.0's flow through global placement with its checks, the equivalence check, the early sign-off run and the floorplan check |
+| `make ci` | The test command, run by `.ci/run`: the sign-off command's lock, design and bench checks of release 2.0 and its lock, design, bench, mutant and coverage checks of releases 1.0 and 1.1, side by side with release 2.0's flow through global placement and its checks, the equivalence check, the early sign-off run and the floorplan check |
 | `make bench` | Every testbench run in Verilator, as sign-off builds it |
 | `make model` | Both protocol models (outside CI) |
 | `make place`, `make route`, `make final` | The flow to placement, to detailed routing, and to GDS |
@@ -75,7 +114,10 @@ is created by the build, and may be a link to a cache folder.
 | `make views-lef-compare VIEW_LEF_REFERENCE=FILE` | The built LEF held line by line to a reference, such as release 1.0's |
 | `make ir-map` | Maps of the static drop of VDD and VSS from sign-off's IR check, delivered in `build/flow/views/ir_map` |
 | `make unit-picture` | The routed layout with the standard cells coloured by unit |
-| `make signoff` | Everything from a clean checkout: release 1.0 to GDS and its views, its whole sign-off run and the project's own checks, then release 1.1's ECO, its views, its whole sign-off run and its own checks |
+| `make signoff` | Everything from a clean checkout: release 1.0 to GDS and its views, its whole sign-off run and the project's own checks, then release 1.1's ECO, its views, its whole sign-off run and its own checks, then release 2.0's layout, views, whole sign-off run and own checks |
+| `make grade-final`, `make grade-views` | Release 2.0: release 1.1's sources copied to `build/grade/src`, synthesized at 833 ps and laid out to GDS in the flow variant `1200mhz`, and its hand-off views in `build/grade/views` |
+| `make grade-signoff`, `make grade-checks` | Release 2.0's whole sign-off run (`signoff/bolide_vcu_1200mhz.toml`) after its views and equivalence check, and its own checks: netlist checks, utilization, spare listing, leakage and power at each corner against release 1.1's, clock report, IR maps, floorplan IR drop at 1.2 GHz, views read-back and the drop-in comparison with release 1.0's LEF |
+| `make grade-trial` | Release 1.1's netlist placed and routed globally at 0.833 ns on release 1.0's floorplan, before any change for the grade |
 | `make eco-final` | Release 1.1: the patches in `eco/` applied to a copy, the patched RTL synthesized in `build/eco`, its changed registers found, and the ECO steps on a copy of release 1.0's routed database to GDS |
 | `make eco-equiv`, `make eco-equiv-case` | The ECO's routed netlist proved equal to the patched RTL, and the same check refusing it against release 1.0's RTL |
 | `make eco-signoff` | Release 1.1's views, its whole sign-off run (`signoff/bolide_vcu_eco.toml`) and its own checks (`make eco-checks`) |
@@ -129,6 +171,23 @@ in for one of its checks.
   they leave wide room (147 of 310 cells, 275 of 1,120 nets).
 - Pads smaller than 16 um are refused by the flow's bump pin step, because the
   west-edge VSS bumps would then cover no VSS strap (run `pad_size`).
+- Release 2.0 is not signed off: its sign-off is open on two items of release
+  1.1's testbench that fail at 0.833 ns, which is locked for the grade (see
+  the release 2.0 section), and on the coverage, mutant and gate-level checks
+  that need that run to pass. Release 1.1's coverage and mutants, on the same
+  RTL at 1.0 GHz, are the figures that stand for them.
+- The plan lists port-register skew among the grade's own scripts, but the
+  sign-off command's clocks check measures it, and the project writes no copy
+  of a sign-off check, so only sign-off judges it.
+- The grade's leakage and power at each corner (`make corner-power`) use the
+  timer's default activity, not the workload's, so only the leakage and the
+  comparison with release 1.1 at the same activity mean much; sign-off's power
+  at the workload is taken at TT alone.
+- The spare flip-flops are not marked against repair, because the scan
+  stitching, the tree builder and hold repair must connect their pins; no
+  repair resizes them, since every scan master is barred from repair. Design
+  review findings R6-1 (the next ECO's goals) and R6-2 (alias reads judged by
+  sums) stay open.
 
 ## Documents
 
@@ -138,8 +197,42 @@ in for one of its checks.
 - [Protocol models](doc/model.rst), [testbench](doc/testbench.rst),
   [macro models](doc/models.rst), [netlist checks](doc/netlist_checks.rst)
 - [Release 1.1](doc/release_1_1.rst): the counter aliases and the ECO that builds them
+- [Release 2.0](doc/release_2_0.rst): the 1.2 GHz speed grade, its build and its spare cells
 - [Design review](doc/design_review.rst)
 - [Runs](runs/README.rst): every run that decided something, with its figures
+
+## Release 2.0
+
+Release 2.0 is commit ce4318a, and its figures are those of the release 2.0
+table above (run `release_2_0`). It lays out release 1.1's RTL, unchanged, at
+0.833 ns, from release 1.1's patched sources copied to `build/grade/src`, in its
+own flow variant (`1200mhz`), constraints (`constraints/1200mhz`, with the core
+period set once in `period.tcl`) and build folder. It keeps release 1.0's
+floorplan, grid, bumps and pins, adds 55 clusters of spare cells, runs a pass
+of threshold-voltage swaps ahead of the flow's repair and sizes cells down on
+paths with slack before global routing. `signoff/bolide_vcu_1200mhz.toml`
+signs it off at the grade's locked limits with 2.4 and 1.8 mW per macro.
+[doc/release_2_0.rst](doc/release_2_0.rst) describes the grade, and the runs
+`grade_trial`, `grade_ir_floorplan`, `grade_closure`, `grade_signoff1` and
+`grade_pins` record how it was closed.
+
+The sign-off is open on these items, each listed in `signoff/pending` with its
+figure and cause:
+
+- The testbench's `counters` run fails one check at 0.833 ns: the walk of its
+  held-port phase has most likely ended by its second STATUS read, because
+  APB accesses take 1.2 times as many core cycles. Every counter value read
+  matches the model.
+- The full sweep counts 2,051 cycles for 2,048 entries: the testbench's clock
+  toggles every half period rounded to 1 ps, so it runs at 0.834 ns while the
+  testbench divides time by 0.833 ns. The design's `SWEEP_CYCLES` reads 2,012,
+  as at 1.0 GHz.
+- Coverage and mutants need every run to pass without a mutant, and the
+  gate-level check runs `counters` on both netlists, so all three stop on the
+  first item.
+
+The testbench is locked for the grade, so none of these is worked round in
+it. The RTL needed no change, so the specification names none.
 
 ## Release 1.1
 
