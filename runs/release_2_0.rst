@@ -19,7 +19,7 @@ its placed netlist equal to its RTL, and gave its sign-off and its own checks:
    signoff: 0 steps failed
 
 Releases 1.0 and 1.1 passed their record checks against the rows of runs closing_record3 and
-eco_record1, so both are rebuilt with the same figures after the shared scripts gained the
+eco_record1, so both are rebuilt with the same figures after the common scripts gained the
 grade's settings. Release 2.0's record check passed against the rows that runs grade_signoff1 and
 grade_pins wrote. Excerpt of release 2.0's report: ``release_2_0.report.json``.
 
