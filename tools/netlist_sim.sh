@@ -9,5 +9,5 @@ work=$2
 log=$3
 shift 3
 mkdir -p "$work"
-${SIM_EXE:-poppy} sim --top "$top" --timescale 1ns/1ps -nospecify --threads "${SIM_THREADS:-3}" \
+${SIM_EXE:-poppy} sim --top "$top" --timescale 1ns/1fs -nospecify --threads "${SIM_THREADS:-3}" \
   --build-threads "${SIM_THREADS:-3}" --cache "$work/cache" "$@" > "$log" 2>&1
