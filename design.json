@@ -49,7 +49,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "timescale": "1ns/1ps",
+    "timescale": "1ns/1fs",
     "plusargs": [
       "+test=sweep_clean",
       "+test=sweep_full",

@@ -378,6 +378,28 @@ A tracker record is orphaned when its live pending bits meet the mask. The walk
 clears those bits and sends one synthesized response of kind walk that answers
 them.
 
+Each directory lane holds its hits until the poison port takes them. Between
+a lane's compare and the port, a hit can wait in the lane's five-entry hit
+FIFO, in the gather register of its pair of lanes, in the 16-entry poison queue,
+or leave on a poison credit that the block holds. A lane reads an entry only
+while its hit FIFO has room for the result, so when all of these are full the
+lane stops with entries left to examine, and the walk waits for poison credits.
+
+``STATUS.walk_busy`` means that a walk runs or is pending: some lane still has
+entries or records to examine since the last change of the mask, or has reads
+and write-backs in flight. Count ``clk_core`` rising edges, and take a pulse to
+be at the edge at which a register clocked by ``clk_core`` samples it high. The
+bit is set at
+the edge after the one at which the link intake takes a failure message that
+gains the mask (two edges before that message's credit pulse on
+``link_credit``), or at the edge after the one that carries out a ``FAIL_SET``
+write that gains it. The first walk read follows two edges later, and the last
+one ``SWEEP_CYCLES`` minus one edges after the first. The bit falls at the
+fourth edge after the last walk read, and ``CNT_SWEEPS`` counts the walk at the
+edge after that. A read of ``STATUS`` carried out at an edge up to and including
+the fall sees the bit set. A walk deferred by BIST starts after the
+initialization sweep that follows BIST.
+
 A walk that starts from an idle block begins at index 0 of every bank and
 record 0 of both tracker lanes. When the response queue is empty, the
 synthesized response of a tracker record is in the ``hp_rsp`` output register
@@ -450,10 +472,58 @@ An APB access in flight when either domain enters reset is never carried out
 later. An access made while only the core is in reset ends with PSLVERR within
 eight ``clk_apb`` cycles, however short the core reset. The APB side learns
 that the core reset has ended through the crossing, so an access made in the
-first four ``clk_apb`` cycles after ``rst_core_n`` rises can also end with
-PSLVERR and no effect. Retry such an access. An access that the core has
-already carried out when its reset begins can end normally, and the reset then
-undoes its effect.
+first cycles after ``rst_core_n`` rises can also end with PSLVERR and no
+effect (see APB accesses and the core clock below). Retry such an access. An
+access that the core has already carried out when its reset begins can end
+normally, and the reset then undoes its effect.
+
+APB accesses and the core clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every register access is carried out in the core domain, at one rising edge of
+``clk_core``. In simulation without delays that edge follows from the two clocks
+alone. Count ``clk_apb`` rising edges from the one that samples the setup phase
+(``apb_psel`` high, ``apb_penable`` low), which starts the access phase. The
+next ``clk_apb`` rising edge sends the request into the core domain, and the
+core carries out the access at the fourth ``clk_core`` rising edge after that
+edge. A read returns the register as it was just before that edge, and a
+read-and-clear clears its counter at it. In the cycle after an APB reset the
+APB side takes the setup phase only at the third ``clk_apb`` rising edge after
+``rst_apb_n`` rises, so the request then leaves at the fourth. With delays,
+allow one ``clk_core`` edge either way.
+
+The rule holds only while no ``clk_apb`` edge coincides with a ``clk_core``
+edge, where the order of the two would decide. The testbench places its APB
+clock so that this never happens (BOLIDE-VCU testbench, section Time base).
+
+Around a core reset, count ``clk_apb`` cycles from the edge that starts the
+access phase to the fall and to the rise of ``rst_core_n``. The following table
+gives the outcome. In the two windows either outcome is correct, and a refused
+access has no effect, so a refused read-and-clear clears nothing and its
+events appear at the next read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Access phase starts
+     - Outcome
+   * - 2 or more cycles before ``rst_core_n`` falls
+     - Carried out
+   * - Less than 2 cycles before the fall
+     - Either
+   * - From the fall to 2 cycles after the rise
+     - Refused with PSLVERR
+   * - More than 2 and less than 5 cycles after the rise, or less than 11
+       cycles after the fall
+     - Either
+   * - 5 or more cycles after the rise and 11 or more after the fall
+     - Carried out
+
+The width of the window after the rise comes from the two-stage synchronizers
+on both sides and from the acknowledgement of the core's reset flag, which
+takes a second round when the previous acknowledgement is still seen (a core
+reset shorter than about four ``clk_apb`` cycles).
 
 Registers
 ---------
@@ -618,7 +688,8 @@ counter held at the start of the cycle in which the core carries out the read.
        ``ERR_LOG`` is written
    * - ``CNT_RSP_DROPPED``
      - The cycle after the link intake finds a snoop response whose pending bit
-       is clear
+       is clear. Past the 16 credits of the initialization this is the edge of
+       that message's credit pulse on ``link_credit``
    * - ``CNT_POISON``
      - The cycle in which the poison write is sent on the poison port
        (``poison_valid`` high)
@@ -628,8 +699,8 @@ counter held at the start of the cycle in which the core carries out the read.
        ``hp_rsp``: while ``hp_rsp_ready`` is low, ``CNT_SYNTH`` leads the
        responses seen at the port by the responses still queued
    * - ``CNT_SWEEPS``
-     - The cycle after the walk's last read, once a walk, however many failures
-       extended it
+     - The edge after ``STATUS.walk_busy`` falls, once a walk, however many
+       failures extended it
 
 In release 1.1 a read of a counter's alias (``0x060`` to ``0x074``) returns the
 counter's value and clears it in the core cycle in which the read is carried

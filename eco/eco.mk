@@ -11,7 +11,7 @@ ECO_SYNTH := $(ECO_BUILD)/synth
 ECO_NETLIST := $(ECO_SYNTH)/$(DESIGN_TOP).v
 
 # Sources of release 1.0 that the patches apply to
-ECO_BASE_FILES := design.json $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(wildcard tb/*/*.sv) \
+ECO_BASE_FILES := design.json $(wildcard rtl/*.sv) $(wildcard tb/*.sv) tb/tb.mk $(wildcard tb/*/*.sv) \
                   $(wildcard tb/netlist/*/*.sv)
 
 .PHONY: eco-src eco-synth

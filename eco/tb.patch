@@ -1,6 +1,41 @@
 --- a/tb/bolide_vcu_tb.sv
 +++ b/tb/bolide_vcu_tb.sv
-@@ -572,7 +572,7 @@
+@@ -170,6 +170,7 @@
+   // credit is seen two edges after the intake takes one message, in the order sent.
+   logic [127:0] link_unpopped [$];
+   bit link_unpopped_gain [$];
++  bit link_unpopped_forward [$];
+   int link_credits_seen = 0;
+ 
+   // walk starts seen at the ports since the last judged walk, as the edge that sets STATUS.walk
+@@ -277,6 +278,7 @@
+       prev_rsp_valid = 1'b0;
+       link_unpopped.delete();
+       link_unpopped_gain.delete();
++      link_unpopped_forward.delete();
+       link_credits_seen = 0;
+       walk_starts.delete();
+       return;
+@@ -286,7 +288,9 @@
+     if (link_credit === 1'b1) begin
+       link_credits_seen++;
+       if (link_credits_seen > 16 && link_unpopped.size() > 0) begin
+-        void'(link_unpopped.pop_front());
++        logic [127:0] taken;
++        taken = link_unpopped.pop_front();
++        if (taken[127:124] == 4'h1) note_counted(2, cycle, cycle, !link_unpopped_forward.pop_front());
+         if (link_unpopped_gain.pop_front()) walk_started(cycle - 1);
+       end
+     end
+@@ -326,6 +330,7 @@
+     if (link_valid === 1'b1) begin
+       link_unpopped.push_back(link_data);
+       link_unpopped_gain.push_back(link_data[127:124] == 4'h2 && !model.mask[int'(link_data[115:113])]);
++      if (link_data[127:124] == 4'h1) link_unpopped_forward.push_back(model.response_forwards(link_data));
+       if (link_data[127:124] == 4'h2) begin
+         last_failure_cycle[int'(link_data[115:113])] = cycle;
+         if (!model.mask[int'(link_data[115:113])]) stim.sweep_cycles_known = 1'b0;
+@@ -678,7 +683,7 @@
      end
  
      // undefined offsets refuse reads
@@ -9,7 +44,7 @@
        if (!u_apb.result_error[first + stim.check_address.size() + k]) report("read of an undefined offset accepted");
      end
      if (test_mbist_done !== stim.bist_done_expected || test_mbist_fail !== stim.bist_fail_expected) begin
-@@ -589,6 +589,7 @@
+@@ -695,6 +700,7 @@
      foreach (stim.check_address[i]) void'(u_apb.submit(1'b0, stim.check_address[i], '0, 0, 0));
      void'(u_apb.submit(1'b0, 12'h03c, '0, 0, 0));
      void'(u_apb.submit(1'b0, 12'h058, '0, 0, 0));
@@ -17,7 +52,7 @@
      while (u_apb.finished < u_apb.submitted) @(posedge clk_apb);
      compare_registers(first);
    endtask
-@@ -1804,7 +1805,7 @@
+@@ -2031,7 +2037,7 @@
      check_registers("after the resets in scan mode");
    endtask
  
@@ -26,13 +61,129 @@
  
    // APB reset alone
    task automatic test_apb_reset();
-@@ -2399,6 +2400,400 @@
+@@ -2626,6 +2632,544 @@
      run_bist(3'd1, 1'b0, '0, "fault removed");
    endtask
  
 +  // read-and-clear aliases of the counters
 +
-+  // read-and-clears in turn while traffic runs, each value taken off the model's count
++  // Read-and-clears made in traffic are judged one by one once traffic has settled. Each counted
++  // event is kept with the first and last edge at which its counter can add it, and whether it is
++  // certain to be counted at all. A read carried out at edge C returns the events added at edges up
++  // to C - 1, so the values read since the base, plus the value then, lie between the certain events
++  // added by C - 1 at the latest and every event that can be added by C - 1.
++  int counted_counter [$];
++  longint counted_first [$];
++  longint counted_last [$];
++  bit counted_certain [$];
++  longint traffic_base_edge = 0;
++  int traffic_base_value [COUNTERS];
++  int traffic_base_events [COUNTERS];
++  int traffic_read_counter [$];
++  int traffic_read_ticket [$];
++  int traffic_reads_judged = 0;
++  int traffic_reads_exact = 0;
++  localparam longint NEVER = 64'h7fff_ffff_ffff_ffff;
++
++  function automatic void note_counted(int counter, longint first, longint last, bit certain);
++    counted_counter.push_back(counter);
++    counted_first.push_back(first);
++    counted_last.push_back(last);
++    counted_certain.push_back(certain);
++  endfunction
++
++  // start of a traffic phase, at a quiet point where the model knows every counter
++  function automatic void traffic_base();
++    traffic_base_edge = now_cycle();
++    for (int c = 0; c < COUNTERS; c++) begin
++      traffic_base_value[c] = int'(model.counter_value(c, stim.expected_sweeps));
++      traffic_base_events[c] = model.counter_events(c, stim.expected_sweeps);
++    end
++    counted_counter.delete();
++    counted_first.delete();
++    counted_last.delete();
++    counted_certain.delete();
++    traffic_read_counter.delete();
++    traffic_read_ticket.delete();
++  endfunction
++
++  function automatic void traffic_read(int counter, int ticket);
++    traffic_read_counter.push_back(counter);
++    traffic_read_ticket.push_back(ticket);
++    model.counter_taken(counter, u_apb.result_rdata[ticket]);
++  endfunction
++
++  // Events whose counting edge no port shows: a corrected or uncorrectable word of a walk is
++  // counted by the end of the walk, and a queued synthesized response by the walk's end
++  function automatic void note_walk_events(int counter, int count);
++    longint last;
++    last = NEVER;
++    foreach (walk_falls[k]) if (walk_falls[k] > traffic_base_edge) last = walk_falls[k] + 1;
++    for (int n = 0; n < count; n++) note_counted(counter, traffic_base_edge + 1, last, 1'b1);
++  endfunction
++
++  // judge every read of the phase
++  function automatic void judge_traffic_reads(string where);
++    note_walk_events(0, model.counter_events(0, stim.expected_sweeps) - traffic_base_events[0]);
++    note_walk_events(1, model.counter_events(1, stim.expected_sweeps) - traffic_base_events[1]);
++    foreach (walk_falls[k]) if (walk_falls[k] > traffic_base_edge) note_counted(5, walk_falls[k] + 1, walk_falls[k] + 1, 1'b1);
++    for (int c = 0; c < COUNTERS; c++) begin
++      longint taken;
++      taken = 0;
++      foreach (traffic_read_counter[k]) begin
++        longint carry;
++        int low;
++        int high;
++        int ticket;
++        if (traffic_read_counter[k] != c) continue;
++        ticket = traffic_read_ticket[k];
++        carry = u_apb.result_carry[ticket];
++        taken += longint'(u_apb.result_rdata[ticket][15:0]);
++        low = 0;
++        high = 0;
++        foreach (counted_first[i]) begin
++          longint first;
++          if (counted_counter[i] != c || counted_last[i] <= traffic_base_edge) continue;
++          first = counted_first[i] > traffic_base_edge ? counted_first[i] : traffic_base_edge + 1;
++          if (counted_certain[i] && counted_last[i] <= carry - 1) low++;
++          if (first <= carry - 1) high++;
++        end
++        traffic_reads_judged++;
++        if (low == high) traffic_reads_exact++;
++        if (carry < 0) begin
++          report($sformatf("%s_RC read %s has no carry-out edge", counter_name(c), where));
++        end else if (taken < traffic_base_value[c] + low || taken > traffic_base_value[c] + high) begin
++          report($sformatf("%s_RC reads %0d at edge %0d %s, so %0d events by edge %0d, expected %0d to %0d", counter_name(c),
++                           u_apb.result_rdata[ticket][15:0], carry, where, taken - traffic_base_value[c], carry - 1,
++                           low, high));
++        end
++      end
++    end
++    $display("[%0d] %0d read-and-clears judged one by one %s, %0d of them exactly", cycle, traffic_reads_judged, where,
++             traffic_reads_exact);
++    traffic_reads_judged = 0;
++    traffic_reads_exact = 0;
++  endfunction
++
++  // Counting points seen at the ports: a poison write at the edge that shows poison_valid, and a
++  // dropped response at the edge of its credit (noted where the bench takes the credit). A synthesized
++  // response is written into the response queue two edges or more before the edge that shows it at
++  // hp_rsp_valid, and exactly two when hp_rsp_valid was low at the edge before, since the queue
++  // then held nothing.
++  bit rsp_valid_before = 1'b0;
++
++  always @(posedge clk_core) begin
++    if (judge && model != null && channels_up_once && link_rst_n === 1'b1 && poison_valid === 1'b1) begin
++      note_counted(3, now_cycle(), now_cycle(), 1'b1);
++    end
++    if (judge && model != null && channels_up_once && hp_rst_n === 1'b1 && hp_rsp_valid === 1'b1
++        && hp_rsp_ready === 1'b1 && hp_rsp_data[127:124] inside {4'h2, 4'h3}) begin
++      note_counted(4, rsp_valid_before ? traffic_base_edge + 1 : now_cycle() - 2, now_cycle() - 2, 1'b1);
++    end
++    rsp_valid_before = hp_rsp_valid === 1'b1;
++  end
++
++  // read-and-clears in turn while traffic runs
 +  bit reader_running = 1'b0;
 +  bit reader_stopped = 1'b1;
 +  logic [5:0] reader_counters = '0;
@@ -45,14 +196,16 @@
 +    int cycles;
 +    bit completed;
 +    int counter;
++    int ticket;
 +    counter = 0;
 +    while (reader_running) begin
 +      if (reader_counters[counter]) begin
++        ticket = u_apb.submitted;
 +        apb_job(1'b0, alias_offset(counter), '0, reader_reads == reader_apb_reset_at ? 3 : 0, 0, data, error, cycles,
 +                completed);
 +        if (!completed || error) report($sformatf("read of %s_RC in traffic ends with PSLVERR or was cut short",
 +                                                  counter_name(counter)));
-+        else model.counter_taken(counter, data);
++        else traffic_read(counter, ticket);
 +        if (reader_reads == reader_apb_reset_at) begin
 +          $display("[%0d] %s_RC read in the first cycle after an APB reset: %0d", cycle, counter_name(counter), data);
 +        end
@@ -64,6 +217,7 @@
 +  endtask
 +
 +  task automatic start_reader(logic [5:0] counters, int apb_reset_at);
++    traffic_base();
 +    reader_counters = counters;
 +    reader_apb_reset_at = apb_reset_at;
 +    reader_reads = 0;
@@ -78,6 +232,7 @@
 +    reader_running = 1'b0;
 +    wait (reader_stopped);
 +    $display("[%0d] %0d read-and-clears made in traffic", cycle, reader_reads);
++    judge_traffic_reads("in traffic");
 +  endtask
 +
 +  // read-and-clear at a quiet point, where the model knows the value
@@ -257,15 +412,25 @@
 +
 +  // Counting points while ports are held: synthesized responses count when written into the response queue,
 +  // poison writes when sent, and a late response when dropped, whatever hp_rsp and the poison credits show.
++  // The hits sit at the end of one bank and outnumber all that can hold a hit between that lane's compare and
++  // the poison port (its five-entry hit FIFO, its pair's gather register, the 16-entry poison queue and the
++  // four credits granted), so the lane stops with entries left to examine and the walk runs until credits
++  // return, whatever the clocks' ratio.
++  localparam int HELD_BANK = 3;
++  localparam int HELD_FIRST = 216;
++  localparam int HELD_HITS = 32;
++
 +  task automatic test_clear_held_port();
 +    int snoops [10] = '{8, 44, 80, 116, 124, 136, 160, 200, 240, 252};
 +    int synth_left;
++    int ticket;
++    int poison_before;
 +    logic [31:0] data;
 +    bit error;
 +
 +    $display("[%0d] phase: read-and-clears during a walk with hp_rsp_ready low", cycle);
 +    foreach (snoops[k]) stim.push_allocation(snoops[k], k % 5 == 1 ? 8'h48 : 8'h08);
-+    for (int k = 0; k < 6; k++) stim.push_write(k * 257 + 11, DIR_VALID, 8'h08);
++    for (int k = 0; k < HELD_HITS; k++) stim.push_write(HELD_BANK * 256 + HELD_FIRST + k, DIR_VALID, 8'h08);
 +    wait_hp_empty(200);
 +    core_cycles(20);
 +    u_hp.ready_percent = 0;
@@ -275,25 +440,42 @@
 +    link_queue.push_back(link_response(snoops[6], 6, stim.random_payload()));
 +    wait_link_empty(100);
 +    core_cycles(10);
++    traffic_base();
++    poison_before = model.count_poison;
 +    fail_now(3);
 +    stim.expected_sweeps++;
 +
-+    // read and clear during the walk, with nothing leaving at hp_rsp; the walk has found its hits by then
++    // wait for the writes of the four credits, then for the lane to fill what holds its hits
++    for (int n = 0; model.count_poison < poison_before + 4 && n < 1000; n++) @(posedge clk_core);
++    if (model.count_poison != poison_before + 4) begin
++      report($sformatf("%0d poison writes with four credits granted, expected 4", model.count_poison - poison_before));
++    end
++    core_cycles(40);
++
++    // read and clear during the walk, with nothing leaving at hp_rsp and the lane of the hits stopped
 +    reg_read(REG_STATUS, data);
 +    if (data[1] !== 1'b1) report($sformatf("STATUS reads %h, walk expected to run", data));
++    ticket = u_apb.submitted;
 +    apb_access(1'b0, alias_offset(4), '0, data, error);
 +    if (error) report("read of CNT_SYNTH_RC during the walk ends with PSLVERR");
-+    else model.counter_taken(4, data);
++    else traffic_read(4, ticket);
 +    $display("[%0d] CNT_SYNTH_RC during the walk: %0d of %0d", cycle, data, $size(snoops));
 +    alias_expect(3, "during the walk with poison credits held");
 +    reg_read(REG_STATUS, data);
 +    if (data[1] !== 1'b1) report($sformatf("STATUS reads %h after the read-and-clears, walk expected to run", data));
++
++    // return the poison credits, so the lane examines its last entries and the walk ends
++    u_mc.returns = 1'b1;
++    u_mc.grant(4);
++    wait_poison(1000);
 +    wait_walk_done(100);
 +    core_cycles(20);
 +    model.walk_done();
 +    if (model.count_synth != synth_left) report($sformatf("%0d synthesized responses left with hp_rsp_ready low",
 +                                                         model.count_synth - synth_left));
 +    $display("[%0d] walk done with %0d synthesized responses queued", cycle, model.synth_queued);
++    note_walk_events(4, model.synth_queued);
++    judge_traffic_reads("during the walk with hp_rsp_ready low");
 +    for (int c = 2; c < COUNTERS; c++) alias_expect(c, "with hp_rsp_ready low");
 +
 +    // late responses of the failed socket meet pairs the queued responses answer
@@ -303,11 +485,8 @@
 +    alias_expect(2, "after late responses with hp_rsp_ready low");
 +    counters_expect("with hp_rsp_ready low");
 +
-+    // release both ports; nothing more is counted
++    // release the response port; nothing more is counted
 +    u_hp.ready_percent = 100;
-+    u_mc.returns = 1'b1;
-+    u_mc.grant(4);
-+    wait_poison(1000);
 +    wait_pairs(1000);
 +    core_cycles(20);
 +    check_registers("after the held ports");
@@ -427,7 +606,7 @@
    // run
    bit started = 1'b0;
    bit test_done = 1'b0;
-@@ -2507,7 +2902,15 @@
+@@ -2734,7 +3278,15 @@
  
    initial begin
      wait (started);
@@ -497,7 +676,7 @@
    function automatic int popcount8(logic [7:0] value);
      int count;
      count = 0;
-@@ -193,6 +217,7 @@
+@@ -194,6 +218,7 @@
      logic [7:0] trk_allow_alloc [TRACKER_ENTRIES];
      logic [7:0] trk_allow_walk [TRACKER_ENTRIES];
      logic [7:0] trk_link_sent [TRACKER_ENTRIES];
@@ -505,7 +684,7 @@
      bit trk_alloc_answered [TRACKER_ENTRIES];
      longint trk_allocated [TRACKER_ENTRIES];
      logic [127:0] trk_link_data [TRACKER_ENTRIES][SOCKETS];
-@@ -213,6 +238,11 @@
+@@ -214,6 +239,11 @@
      int count_order_checked;
      int expect_corr;
      int expect_uncorr;
@@ -517,7 +696,7 @@
      logic [3:0] err_status;
      logic [31:0] err_log;
      logic [31:0] inject;
-@@ -248,8 +278,11 @@
+@@ -249,8 +279,11 @@
          trk_answered[e] = '0;
          trk_forwarded[e] = '0;
          trk_link_sent[e] = '0;
@@ -529,7 +708,7 @@
        count_poison = 0;
        count_poison_walk = 0;
        count_poison_home = 0;
-@@ -382,7 +415,7 @@
+@@ -383,7 +416,7 @@
          4'h1: begin
            count_link_responses++;
            if (trk_busy[entry] && trk_pending[entry][socket] && !trk_answered[entry][socket]
@@ -538,7 +717,7 @@
              // a late response of a failed socket answers no allocation, so the lead binds live sockets only
              if (!mask[socket] && cycle - trk_allocated[entry] < RESPONSE_LEAD) begin
                error($sformatf("bench sent the response of entry %0d socket %0d %0d cycles after its allocation",
-@@ -468,6 +501,7 @@
+@@ -469,6 +502,7 @@
        trk_answered[entry] = '0;
        trk_forwarded[entry] = '0;
        trk_link_sent[entry] = '0;
@@ -546,7 +725,7 @@
        trk_must_alloc[entry] = pending & settled;
        trk_allow_alloc[entry] = pending & mask;
        trk_allow_walk[entry] = pending & mask & ~settled;
-@@ -534,6 +568,10 @@
+@@ -535,6 +569,10 @@
            end
            if (response[127:124] == 4'h2) begin
              check_order(entry, answered);
@@ -557,7 +736,7 @@
              if ((answered & ~trk_allow_walk[entry]) != 0) begin
                error($sformatf("walk answers entry %0d sockets %b, allowed %b", entry, answered, trk_allow_walk[entry]));
              end
-@@ -655,6 +693,55 @@
+@@ -656,6 +694,65 @@
        return count > 32'hffff ? 32'hffff : 32'(count);
      endfunction
  
@@ -572,6 +751,16 @@
 +        trk_decided[e] |= orphaned;
 +        synth_queued++;
 +      end
++    endfunction
++
++    // a link response that the model expects the intake to forward, not to drop
++    function bit response_forwards(logic [127:0] message);
++      int entry;
++      int socket;
++      entry = int'(message[123:116]);
++      socket = int'(message[115:113]);
++      return trk_busy[entry] && trk_pending[entry][socket] && !trk_answered[entry][socket]
++             && !trk_link_sent[entry][socket] && !trk_decided[entry][socket];
 +    endfunction
 +
 +    // link responses that wait to be forwarded, so not dropped
@@ -613,7 +802,7 @@
    endclass
  
  endpackage
-@@ -739,13 +826,10 @@
+@@ -740,13 +837,10 @@
        expect_register(REG_VIRAL, {24'h0, model.viral}, 32'hff, "VIRAL");
        expect_register(REG_ERR_STATUS, {28'h0, model.err_status}, {28'h0, err_status_known}, "ERR_STATUS");
        expect_register(REG_ERR_LOG, model.err_log, 32'h8000_ff07, "ERR_LOG");

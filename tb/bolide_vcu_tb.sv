@@ -1,6 +1,6 @@
 // BOLIDE-VCU testbench
 
-`timescale 1ns / 1ps
+`timescale 1ns / 1fs
 
 module bolide_vcu_tb;
 
@@ -11,6 +11,7 @@ module bolide_vcu_tb;
   string test_name = "sweep_clean";
   real period_ns = 1.0;
   real apb_period_ns = 10.0;
+  real apb_phase_ns = 0.37025;
   int seed = 1;
   real watchdog_ns = 200000.0;
 
@@ -146,6 +147,7 @@ module bolide_vcu_tb;
   bit in_reset = 1'b1;
   bit bist_running = 1'b0;
   realtime core_release_ns = 0.0;
+  realtime core_assert_ns = -1.0e9;
 
   // observed events
   longint last_failure_cycle [8];
@@ -164,20 +166,59 @@ module bolide_vcu_tb;
   logic [7:0] prev_viral_sockets = '0;
   logic [7:0] prev_viral_failed = '0;
 
+  // Link messages whose credit has not come back. Past the 16 credits of the initialization each
+  // credit is seen two edges after the intake takes one message, in the order sent.
+  logic [127:0] link_unpopped [$];
+  bit link_unpopped_gain [$];
+  int link_credits_seen = 0;
+
+  // walk starts seen at the ports since the last judged walk, as the edge that sets STATUS.walk
+  longint walk_starts [$];
+  int walk_first_ticket = 0;
+  longint walk_falls [$];
+  bit walk_deferred = 1'b0;
+
   // clocks
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "sweep_clean";
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    clock_period_ns = period_ns;
-    forever #(period_ns / 2.0) clk_core = ~clk_core;
+    forever begin
+      #(period_ns / 2.0);
+      core_edges++;
+      clk_core = 1'b1;
+      #(period_ns / 2.0);
+      clk_core = 1'b0;
+    end
   end
 
-  // start the APB clock at a phase that is no multiple of the core period
+  // Start the APB clock at 370.25 ps. With a 1 fs time step its edges then never meet a clk_core
+  // edge at 0.833, 0.9 or 1.0 ns, because the half periods' common step (500 fs at 0.833 ns) does not
+  // divide the phase.
   initial begin
-    #(0.37);
+    if (!$value$plusargs("apb_phase_ns=%f", apb_phase_ns)) apb_phase_ns = 0.37025;
+    #(apb_phase_ns);
     forever #(apb_period_ns / 2.0) clk_apb = ~clk_apb;
   end
+
+  // Fail on an APB edge at the time of a core edge, where the order of the two would decide an access
+  realtime core_edge_ns = -1.0;
+  realtime apb_edge_ns = -1.0;
+
+  function automatic void core_edge();
+    core_edge_ns = $realtime;
+    if (core_edge_ns > 0.0 && apb_edge_ns == core_edge_ns) report($sformatf("clk_apb and clk_core edges coincide at %0.6f ns", $realtime));
+  endfunction
+
+  function automatic void apb_edge();
+    apb_edge_ns = $realtime;
+    if (apb_edge_ns > 0.0 && apb_edge_ns == core_edge_ns) report($sformatf("clk_apb and clk_core edges coincide at %0.6f ns", $realtime));
+  endfunction
+
+  always @(posedge clk_core) core_edge();
+  always @(negedge clk_core) core_edge();
+  always @(posedge clk_apb) apb_edge();
+  always @(negedge clk_apb) apb_edge();
 
   // watchdog
   initial begin
@@ -234,7 +275,20 @@ module bolide_vcu_tb;
       model.core_reset();
       stim.scheduled.delete();
       prev_rsp_valid = 1'b0;
+      link_unpopped.delete();
+      link_unpopped_gain.delete();
+      link_credits_seen = 0;
+      walk_starts.delete();
       return;
+    end
+
+    // a failure message that gains the mask sets STATUS.walk at the edge after the intake takes it
+    if (link_credit === 1'b1) begin
+      link_credits_seen++;
+      if (link_credits_seen > 16 && link_unpopped.size() > 0) begin
+        void'(link_unpopped.pop_front());
+        if (link_unpopped_gain.pop_front()) walk_started(cycle - 1);
+      end
     end
 
     // response held while not taken
@@ -270,6 +324,8 @@ module bolide_vcu_tb;
 
     // link messages
     if (link_valid === 1'b1) begin
+      link_unpopped.push_back(link_data);
+      link_unpopped_gain.push_back(link_data[127:124] == 4'h2 && !model.mask[int'(link_data[115:113])]);
       if (link_data[127:124] == 4'h2) begin
         last_failure_cycle[int'(link_data[115:113])] = cycle;
         if (!model.mask[int'(link_data[115:113])]) stim.sweep_cycles_known = 1'b0;
@@ -411,7 +467,48 @@ module bolide_vcu_tb;
     accesses_after_core_reset();
   endtask
 
-  // access made in the first APB cycle after rst_core_n rises; the crossing may refuse it for four cycles
+  // Crossing rule around a core reset, in APB cycles from the edge that starts an access's access
+  // phase: carried out when it starts 2 or more cycles before rst_core_n falls, refused when it starts
+  // between the fall and 2 cycles after the rise, carried out again from 5 cycles after the rise and
+  // 11 after the fall. Either outcome is correct in the two windows between.
+  typedef enum {CROSS_REFUSED, CROSS_CARRIED, CROSS_EITHER} crossing_t;
+
+  always @(negedge rst_core_n) core_assert_ns = $realtime;
+
+  always @(posedge rst_core_n) core_release_ns = $realtime;
+
+  function automatic crossing_t crossing_outcome(realtime start_ns);
+    real after_fall;
+    real after_rise;
+    after_fall = (start_ns - core_assert_ns) / apb_period_ns;
+    after_rise = (start_ns - core_release_ns) / apb_period_ns;
+    if (core_release_ns < core_assert_ns) begin
+      if (after_fall <= -2.0) return CROSS_CARRIED;
+      if (after_fall < 0.0) return CROSS_EITHER;
+      return CROSS_REFUSED;
+    end
+    if (after_rise >= 5.0 && after_fall >= 11.0) return CROSS_CARRIED;
+    if (after_fall <= -2.0) return CROSS_CARRIED;
+    if (after_fall >= 0.0 && after_rise <= 2.0) return CROSS_REFUSED;
+    return CROSS_EITHER;
+  endfunction
+
+  // judge an access's outcome against the crossing rule
+  function automatic void crossing_check(int ticket, string what);
+    crossing_t expected;
+    real after_rise;
+    expected = crossing_outcome(u_apb.result_start[ticket]);
+    after_rise = (u_apb.result_start[ticket] - core_release_ns) / apb_period_ns;
+    if (expected == CROSS_CARRIED && u_apb.result_error[ticket]) begin
+      report($sformatf("%s refused, starting %0.2f APB cycles after rst_core_n rose, outside the window", what, after_rise));
+    end
+    if (expected == CROSS_REFUSED && !u_apb.result_error[ticket]) begin
+      report($sformatf("%s carried out, starting %0.2f APB cycles after rst_core_n rose (start %0.3f fall %0.3f rise %0.3f), while the core is in reset", what,
+                       after_rise, u_apb.result_start[ticket], core_assert_ns, core_release_ns));
+    end
+  endfunction
+
+  // access made in the first APB cycle after rst_core_n rises, retried while refused
   task automatic access_after_core_reset(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                                          output logic [31:0] rdata, output bit done);
     bit error;
@@ -426,16 +523,15 @@ module bolide_vcu_tb;
         report($sformatf("access to %h after the core reset cut short", address));
         return;
       end
+      crossing_check(ticket, $sformatf("access to %h after the core reset", address));
       if (!error) begin
         done = 1'b1;
-      end else if (u_apb.result_setup[ticket] - core_release_ns > 4.0 * apb_period_ns) begin
-        report($sformatf("access to %h %0.1f ns after the core reset ends with PSLVERR", address,
-                         u_apb.result_setup[ticket] - core_release_ns));
+      end else if (crossing_outcome(u_apb.result_start[ticket]) == CROSS_CARRIED) begin
         return;
       end else begin
         if (!write && rdata !== '0) report($sformatf("refused read of %h after the core reset returns %h", address, rdata));
-        $display("[%0d] access to %h %0.1f ns after the core reset refused, retried", cycle, address,
-                 u_apb.result_setup[ticket] - core_release_ns);
+        $display("[%0d] access to %h %0.2f APB cycles after the core reset refused, retried", cycle, address,
+                 (u_apb.result_start[ticket] - core_release_ns) / apb_period_ns);
       end
     end
     if (!done) report($sformatf("access to %h after the core reset refused %0d times", address, 8));
@@ -515,6 +611,9 @@ module bolide_vcu_tb;
   task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
     logic [31:0] unused;
     bit error;
+    bit gain;
+    int ticket;
+    gain = address == REG_FAIL_SET && (data[7:0] & ~model.mask) != 0;
     if (address == REG_FAIL_SET) begin
       if ((data[7:0] & ~model.mask) != 0) stim.sweep_cycles_known = 1'b0;
       for (int s = 0; s < SOCKETS; s++) begin
@@ -525,8 +624,15 @@ module bolide_vcu_tb;
       check_clear_drained(data[7:0]);
       model.clearing = data[7:0] & model.mask;
     end
+    ticket = u_apb.submitted;
     apb_access(1'b1, address, data, unused, error);
     if (error) report($sformatf("write of %h to %h ends with PSLVERR", data, address));
+
+    // a FAIL_SET write that gains the mask sets STATUS.walk at the edge after the one that carries it out
+    if (gain && !error && u_apb.result_carry[ticket] >= 0) walk_started(u_apb.result_carry[ticket] + 1);
+
+    // BIST defers a walk, whose timing is then not judged
+    if (address == REG_BIST_CTRL && data[0] && !error) walk_starts.delete();
     if (address == REG_FAIL_CLR && !error) begin
       for (int s = 0; s < SOCKETS; s++) begin
         if (data[s]) model.clear_socket(s);
@@ -593,7 +699,82 @@ module bolide_vcu_tb;
     compare_registers(first);
   endtask
 
-  // poll STATUS until no walk, sweep or BIST runs
+  // note a walk start, the first since the last judged walk or one that may extend it
+  function automatic void walk_started(longint set_cycle);
+    if (walk_starts.size() == 0) begin
+      walk_first_ticket = u_apb.finished;
+      walk_deferred = 1'b0;
+    end
+    walk_starts.push_back(set_cycle);
+    if (bist_running) walk_deferred = 1'b1;
+  endfunction
+
+  // Judge every STATUS read since the walk began against its last read. STATUS.walk is set from the
+  // edge after the one that sets it, the first walk read follows two edges later, and the bit falls
+  // at the fourth edge after the last read, so a read carried out at edge C sees the walk while
+  // set + 1 <= C <= set + SWEEP_CYCLES + 5.
+  task automatic judge_walk();
+    logic [31:0] data;
+    longint set_cycle;
+    longint last_read;
+    longint fall;
+    int reads;
+    int sweep;
+    if (walk_starts.size() == 0) return;
+    reg_read(REG_SWEEP_CYCLES, data);
+    sweep = int'(data[15:0]);
+
+    // A walk deferred by BIST starts after the initialization sweep, at no edge that the ports show
+    if (walk_deferred) begin
+      $display("[%0d] walk deferred by BIST, SWEEP_CYCLES %0d, not timed", cycle, sweep);
+      walk_starts.delete();
+      return;
+    end
+
+    // With several starts, SWEEP_CYCLES belongs to the last start that found no walk running, and the
+    // reads after the last start must agree with one start's measure
+    set_cycle = -1;
+    foreach (walk_starts[k]) begin
+      bit agrees;
+      last_read = walk_starts[k] + 2 + sweep - 1;
+      fall = last_read + 4;
+      if (fall < walk_starts[walk_starts.size() - 1]) continue;
+      agrees = 1'b1;
+      for (int t = walk_first_ticket; t < u_apb.finished; t++) begin
+        if (u_apb.result_address[t] != REG_STATUS || !u_apb.result_completed[t] || u_apb.result_error[t]) continue;
+        if (u_apb.result_carry[t] <= (walk_starts.size() == 1 ? walk_starts[0] : walk_starts[walk_starts.size() - 1])) continue;
+        if (u_apb.result_rdata[t][1] !== (u_apb.result_carry[t] <= fall)) agrees = 1'b0;
+      end
+      if (agrees) set_cycle = walk_starts[k];
+    end
+    if (set_cycle < 0) begin
+      set_cycle = walk_starts[0];
+      last_read = set_cycle + 2 + sweep - 1;
+      fall = last_read + 4;
+    end else begin
+      last_read = set_cycle + 2 + sweep - 1;
+      fall = last_read + 4;
+    end
+
+    reads = 0;
+    for (int t = walk_first_ticket; t < u_apb.finished; t++) begin
+      bit expected;
+      if (u_apb.result_address[t] != REG_STATUS || !u_apb.result_completed[t] || u_apb.result_error[t]) continue;
+      if (u_apb.result_carry[t] <= walk_starts[walk_starts.size() - 1]) continue;
+      expected = u_apb.result_carry[t] <= fall;
+      reads++;
+      if (u_apb.result_rdata[t][1] !== expected) begin
+        report($sformatf("STATUS.walk reads %b at edge %0d, expected %b: walk set at %0d, last read at %0d (SWEEP_CYCLES %0d)",
+                         u_apb.result_rdata[t][1], u_apb.result_carry[t], expected, set_cycle, last_read, sweep));
+      end
+    end
+    $display("[%0d] walk set at %0d (%0d starts), last read at %0d, STATUS.walk falls at %0d, %0d STATUS reads agree",
+             cycle, set_cycle, walk_starts.size(), last_read, fall, reads);
+    walk_falls.push_back(fall);
+    walk_starts.delete();
+  endtask
+
+  // poll STATUS until no walk, sweep or BIST runs, then judge the walk
   task automatic wait_walk_done(int limit_reads);
     logic [31:0] data;
     for (int n = 0; 1; n++) begin
@@ -604,6 +785,7 @@ module bolide_vcu_tb;
         break;
       end
     end
+    judge_walk();
   endtask
 
   // let traffic settle, then answer every open pair
@@ -902,8 +1084,8 @@ module bolide_vcu_tb;
     @(negedge clk_core);
     window_armed = 1'b0;
     stim.sweeps_known = 1'b0;
-    $display("FIGURE workload_start_ns %0.3f", window_start_ns);
-    $display("FIGURE workload_end_ns %0.3f", window_end_ns);
+    $display("FIGURE workload_start_ns %0.6f", window_start_ns);
+    $display("FIGURE workload_end_ns %0.6f", window_end_ns);
 
     // busy shares
     if (!window_open || window_count(0) == 0) begin
@@ -1592,6 +1774,7 @@ module bolide_vcu_tb;
     int cycles;
     bit completed;
     int stale_entry;
+    int ticket;
 
     // peak traffic with a walk running
     $display("[%0d] phase: traffic before the reset", cycle);
@@ -1689,10 +1872,11 @@ module bolide_vcu_tb;
 
     // core reset while a write waits for its acknowledge
     $display("[%0d] phase: core reset while a write waits", cycle);
+    ticket = u_apb.submitted;
     fork
       apb_job(1'b1, REG_FAIL_SET, 32'h04, 0, 0, data, error, cycles, completed);
       begin
-        for (int n = 0; !(apb_psel === 1'b1 && apb_penable === 1'b1) && n < 1000; n++) #0.1;
+        wait (apb_psel === 1'b1 && apb_penable === 1'b1);
         #2.0;
         rst_core_n = 1'b0;
         in_reset = 1'b1;
@@ -1702,6 +1886,7 @@ module bolide_vcu_tb;
         core_reset_expectations();
       end
     join
+    crossing_check(ticket, "write in flight at the core reset");
     accesses_after_core_reset();
     // a write that the core had carried out may end normally, and the reset undoes it
     $display("[%0d] write in flight at the core reset: PSLVERR %b after %0d cycles", cycle, error, cycles);
@@ -1713,6 +1898,7 @@ module bolide_vcu_tb;
     // core reset of 6 ns around the start of an access
     $display("[%0d] phase: 6 ns core reset as an access starts", cycle);
     @(posedge clk_apb);
+    ticket = u_apb.submitted;
     fork
       apb_job(1'b1, REG_FAIL_SET, 32'h08, 0, 0, data, error, cycles, completed);
       begin
@@ -1726,6 +1912,7 @@ module bolide_vcu_tb;
         core_reset_expectations();
       end
     join
+    crossing_check(ticket, "write made in a 6 ns core reset");
     accesses_after_core_reset();
     $display("[%0d] write made in a 6 ns core reset: PSLVERR %b after %0d cycles", cycle, error, cycles);
     if (!error) report("write made while the core was in reset did not end with PSLVERR");
@@ -1736,10 +1923,11 @@ module bolide_vcu_tb;
 
     // core reset of 6 ns in the middle of a read
     $display("[%0d] phase: 6 ns core reset during a read", cycle);
+    ticket = u_apb.submitted;
     fork
       apb_job(1'b0, REG_ID, '0, 0, 0, data, error, cycles, completed);
       begin
-        for (int n = 0; !(apb_psel === 1'b1 && apb_penable === 1'b1) && n < 1000; n++) #0.1;
+        wait (apb_psel === 1'b1 && apb_penable === 1'b1);
         #2.0;
         rst_core_n = 1'b0;
         in_reset = 1'b1;
@@ -1749,6 +1937,7 @@ module bolide_vcu_tb;
         core_reset_expectations();
       end
     join
+    crossing_check(ticket, "read during a 6 ns core reset");
     accesses_after_core_reset();
     $display("[%0d] read during a 6 ns core reset: %h, PSLVERR %b after %0d cycles", cycle, data, error, cycles);
     if (!(error && data == 0) && !(!error && data == ID_VALUE)) begin
@@ -1759,8 +1948,46 @@ module bolide_vcu_tb;
     core_cycles(100);
     check_registers("after the 6 ns reset during a read");
 
+    test_reset_window();
     test_scan_mode_reset();
   endtask
+
+  // one read at each APB cycle from the rise of rst_core_n, after a short and a long reset
+  task automatic test_reset_window();
+    logic [31:0] data;
+    bit error;
+    int cycles;
+    bit completed;
+    int ticket;
+    string outcomes;
+    foreach (window_reset_cycles[k]) begin
+      $display("[%0d] phase: reads across the window after a core reset of %0d cycles", cycle, window_reset_cycles[k]);
+      outcomes = "";
+      for (int delay = 0; delay <= 12; delay++) begin
+        @(negedge clk_core);
+        rst_core_n = 1'b0;
+        in_reset = 1'b1;
+        repeat (window_reset_cycles[k]) @(negedge clk_core);
+        @(posedge clk_apb);
+        @(negedge clk_core);
+        rst_core_n = 1'b1;
+        core_reset_expectations();
+        repeat (delay) @(posedge clk_apb);
+        ticket = u_apb.submitted;
+        apb_job(1'b0, REG_ID, '0, 0, 0, data, error, cycles, completed);
+        if (!completed) report("read across the reset window cut short");
+        crossing_check(ticket, "read across the reset window");
+        if (error && data != 0) report($sformatf("refused read across the reset window returns %h", data));
+        if (!error && data != ID_VALUE) report($sformatf("ID reads %h across the reset window", data));
+        outcomes = {outcomes, error ? "R" : "C"};
+        wait_ready(2000);
+      end
+      $display("[%0d] reads starting 1 to 13 APB cycles after the rise: %s (R refused, C carried out)", cycle, outcomes);
+    end
+    check_registers("after the reads across the reset window");
+  endtask
+
+  int window_reset_cycles [2] = '{5, 40};
 
   // cycles from the raw core reset falling to the channel resets falling
   task automatic timed_core_reset(output int delay);

@@ -28,7 +28,7 @@ TB_MACROS := $(TB_MACRO_PKG) $(filter-out $(TB_MACRO_PKG),$(wildcard tb/models/*
 
 bench-build:
 	mkdir -p $(TB_BUILD)
-	verilator --binary --timing -j $(TB_THREADS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	verilator --binary --timing -j $(TB_THREADS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1fs \
 	  --top-module $(TB_TOP) -Mdir $(TB_BUILD)/obj -o vbench $(TB_VFLAGS) \
 	  $(TB_CELLS) $(TB_MACROS) $(TB_RTL) $(TB_FILES) > $(TB_BUILD)/build.log 2>&1 || { tail -40 $(TB_BUILD)/build.log; exit 1; }
 
@@ -58,3 +58,56 @@ bench-sim:
 	    echo "$$run FAIL"; failed=1; else echo "$$run pass"; fi; \
 	done; \
 	exit $$failed
+
+# Testbench of another design file's sources (the copies that the ECO and the grade write), with
+# their runs at a chosen core period
+BENCH_DESIGN ?= design.json
+BENCH_PERIOD ?= 1
+BENCH_DIR ?= build/tb_$(subst .,p,$(BENCH_PERIOD))
+bench_json = $(shell python3 -c 'import json; d = json.load(open("$(BENCH_DESIGN)")); print(" ".join($(1)))' 2>/dev/null)
+bench-design:
+	@test -f $(BENCH_DESIGN) || { echo "bench-design: no design file $(BENCH_DESIGN)"; exit 1; }
+	@echo "bench-design: $(BENCH_DESIGN) at +period_ns=$(BENCH_PERIOD) in $(BENCH_DIR)"
+	@$(MAKE) --no-print-directory bench TB_BUILD=$(BENCH_DIR) RTL_FILES='$(call bench_json,d["files"])' \
+	  TB_FILES='$(call bench_json,[f for f in d["bench"]["files"] if "/models/" not in f])' \
+	  TB_RUNS='$(call bench_json,[a.replace("+test=", "") for a in d["bench"]["plusargs"]])' \
+	  TB_PERIOD=+period_ns=$(BENCH_PERIOD)
+
+# The bench must fail when an APB edge meets a core edge
+bench-phase-case: bench-build
+	@args=$$(cat tests/cases/bench/apb_phase_coincide.args); \
+	$(TB_BUILD)/obj/vbench $$args > $(TB_BUILD)/phase_case.log 2>&1; \
+	if grep -q "BENCH FAIL.*edges coincide" $(TB_BUILD)/phase_case.log; then \
+	  echo "bench-phase-case: caught ($$args)"; \
+	else \
+	  tail -3 $(TB_BUILD)/phase_case.log; echo "bench-phase-case: FAIL, an APB phase on a core edge passed"; exit 1; \
+	fi
+
+# Hand changes of release 1.1's RTL that the bench must catch, each on a copy of the sources
+HAND_SRC ?= build/eco/src
+HAND_CHANGES := $(sort $(wildcard tests/cases/bench/hand_*.patch))
+HAND_PERIODS ?= 1 0.833
+bench-hand-changes:
+	@test -f $(HAND_SRC)/design.json || { echo "bench-hand-changes: no sources in $(HAND_SRC)"; exit 1; }
+	@failed=0; \
+	for patch in $(HAND_CHANGES); do \
+	  name=$$(basename $$patch .patch); copy=build/hand/$$name; \
+	  rm -rf $$copy; mkdir -p $$copy; cp -r $(HAND_SRC)/rtl $(HAND_SRC)/tb $$copy/; \
+	  patch -p1 -s -d $$copy < $$patch || { echo "bench-hand-changes: $$name does not apply"; exit 1; }; \
+	  python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	    fix = lambda p: p.replace(sys.argv[2] + "/", sys.argv[3] + "/"); \
+	    d["files"] = [fix(p) for p in d["files"]]; d["bench"]["files"] = [fix(p) for p in d["bench"]["files"]]; \
+	    json.dump(d, open(sys.argv[3] + "/design.json", "w"), indent=2)' $(HAND_SRC)/design.json $(HAND_SRC) $$copy; \
+	  for period in $(HAND_PERIODS); do \
+	    echo "bench-hand-changes: $$name at +period_ns=$$period"; \
+	    if $(MAKE) --no-print-directory bench-design BENCH_DESIGN=$$copy/design.json BENCH_PERIOD=$$period \
+	        BENCH_DIR=$$copy/tb_$$period > $$copy/bench_$$period.log 2>&1; then \
+	      echo "bench-hand-changes: $$name passed the bench at $$period ns"; failed=1; \
+	    elif grep -q "FAIL " $$copy/bench_$$period.log; then \
+	      grep "FAIL " $$copy/bench_$$period.log | sed "s/^/  /"; echo "bench-hand-changes: $$name caught at $$period ns"; \
+	    else \
+	      tail -5 $$copy/bench_$$period.log; echo "bench-hand-changes: $$name did not run at $$period ns"; failed=1; \
+	    fi; \
+	  done; \
+	done; \
+	test $$failed -eq 0

@@ -35,6 +35,18 @@ module vcu_apb_master (
   int result_cycles [int];
   bit result_completed [int];
   realtime result_setup [int];
+  realtime result_start [int];
+  longint result_carry [int];
+  logic [11:0] result_address [int];
+  realtime last_rise = 0.0;
+  int rises = 0;
+  int rises_at_release = -100;
+
+  // Rising edges so far, read only on falling edges
+  always @(posedge clk) begin
+    last_rise = $realtime;
+    rises++;
+  end
 
   initial begin
     rst_n = 1'b0;
@@ -66,6 +78,7 @@ module vcu_apb_master (
       bit error;
       int cycles;
       bit completed;
+      int launch_cycles;
       @(negedge clk);
       if (jobs.size() == 0) continue;
       job = jobs.pop_front();
@@ -79,6 +92,7 @@ module vcu_apb_master (
         rst_n = 1'b0;
         repeat (job.reset_before) @(negedge clk);
         rst_n = 1'b1;
+        rises_at_release = rises;
       end
 
       // setup phase
@@ -92,11 +106,22 @@ module vcu_apb_master (
       @(negedge clk);
       cycles = 1;
       penable = 1'b1;
+      result_start[finished] = last_rise;
+      result_address[finished] = job.address;
+      result_carry[finished] = -1;
+
+      // The slave leaves an APB reset at the second rising edge after rst_n rises, so it takes
+      // the setup phase no earlier than the third and sends the request at the next edge
+      launch_cycles = rises_at_release + 3 > rises ? rises_at_release + 3 - rises + 2 : 2;
 
       // access phase until pready is sampled
       forever begin
         @(posedge clk);
         cycles++;
+
+        // Without delays the core carries out the access at its fourth rising edge after the
+        // edge that sends the request, which is the second of the access out of reset
+        if (cycles == launch_cycles) result_carry[finished] = now_cycle() + 4;
         if (job.reset_during > 0 && cycles == job.reset_during + 1) rst_n <= 1'b0;
         if (rst_n !== 1'b1) break;
         if ($isunknown(pready)) report($sformatf("apb_pready unknown in an access to %h", job.address));
@@ -121,6 +146,7 @@ module vcu_apb_master (
       if (rst_n !== 1'b1) begin
         repeat (2) @(negedge clk);
         rst_n = 1'b1;
+        rises_at_release = rises;
       end
       result_rdata[finished] = rdata;
       result_error[finished] = error;
@@ -132,6 +158,7 @@ module vcu_apb_master (
 
   function automatic void release_reset();
     rst_n = 1'b1;
+    rises_at_release = rises;
   endfunction
 
 endmodule

@@ -124,11 +124,12 @@ package vcu_ref_pkg;
   int errors = 0;
   string first_error = "";
 
-  // cycle count from the time, so that every process agrees within a time step
-  real clock_period_ns = 1.0;
+  // Rising edges of clk_core so far. The clock process counts an edge before it raises the
+  // clock, so every process that wakes on that edge already sees it counted.
+  longint core_edges = 0;
 
   function automatic longint now_cycle();
-    return longint'($floor($realtime / clock_period_ns));
+    return core_edges > 0 ? core_edges - 1 : 0;
   endfunction
 
   // messages waiting for the link and requests waiting for the home pipeline
