@@ -22,12 +22,11 @@ GRADE_PERIOD_PS = $(shell sed -n 's/^set vcu_core_period \([0-9.]*\).*/\1/p' $(G
 
 GRADE_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(GRADE_SRC)/design.json"))["files"]))' 2>/dev/null)
 
-# The grade's pins are release 1.0's, read from its first global placement, which is therefore an
-# input of the grade's floorplan
-GRADE_PIN_REFERENCE := $(BUILD)/3_3_place_gp.def
+# The grade's pins are release 1.0's, read from the pin contract, which is an input of the grade's
+# floorplan
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) FLOW_VARIANT=$(GRADE_VARIANT) \
   FLOW_CONFIG=$(GRADE_FLOW_CONFIG) \
-  FLOW_EXTRA_CONFIG='flow/config.mk $(wildcard flow/1200mhz/*.tcl) $(GRADE_PIN_REFERENCE)' \
+  FLOW_EXTRA_CONFIG='flow/config.mk $(wildcard flow/1200mhz/*.tcl) $(PIN_CONTRACT)' \
   SDC_DIR=$(GRADE_SDC_DIR) SDC_PREAMBLE=$(GRADE_PERIOD_FILE) RTL_FILES='$(GRADE_RTL_FILES)' \
   CHECK_LIMITS=$(GRADE_LIMITS) SIGNOFF_CONFIG=$(GRADE_CONFIG)
 
@@ -60,7 +59,7 @@ do-grade-src:
 # The flow's stages in the grade's folder
 grade-synth: grade-src
 	@$(GRADE_MAKE) synth
-grade-floorplan grade-place-global grade-place grade-cts grade-grt grade-route grade-final: grade-src place-global
+grade-floorplan grade-place-global grade-place grade-cts grade-grt grade-route grade-final: grade-src
 	@$(GRADE_MAKE) $(patsubst grade-%,%,$@)
 
 # Trial: release 1.1's netlist, as synthesized for 1.0 GHz, placed on release 1.0's floorplan with
@@ -79,7 +78,7 @@ grade-trial: eco-synth
 # (1.4 x (0.68 + 0.32 x 10) = 5.4 mW). The sum is 90.4 mW.
 GRADE_PEAK_MW := 90.4
 GRADE_MACRO_MW := fakeram_256x64 5.80 fakeram7_128x64 5.21
-grade-ir-floorplan: grade-src place-global
+grade-ir-floorplan: grade-src
 	@$(GRADE_MAKE) ir-floorplan PEAK_MW=$(GRADE_PEAK_MW) IR_MACRO_MW="$(GRADE_MACRO_MW)"
 
 # Path classes of the trial, at placement and after global routing, for its run record
@@ -93,17 +92,17 @@ grade-trial-classes: grade-trial
 	done
 
 # Hand-off views of the grade, read back as release 1.0's are
-grade-views: grade-src place-global
+grade-views: grade-src
 	@$(GRADE_MAKE) views
 
 # Equivalence of the placed netlist with the grade's RTL, and the case it must refuse
-grade-equiv grade-equiv-case: grade-src place-global
+grade-equiv grade-equiv-case: grade-src
 	@$(GRADE_MAKE) $(patsubst grade-%,%,$@)
 
 # Sign-off's early checks, the flow checks and the floorplan check on the first global placement
-grade-early: grade-src place-global
+grade-early: grade-src
 	@$(GRADE_MAKE) early
-grade-ci-flow: grade-src place-global
+grade-ci-flow: grade-src
 	@$(GRADE_MAKE) ci-flow
 
 # The grade's sign-off and the project's own checks on its build
@@ -131,6 +130,8 @@ GRADE_CHECK_STEPS = "$(GRADE_MAKE) netlist-checks NETLIST_WORK=$(GRADE_BUILD)/ne
   "$(MAKE) --no-print-directory grade-ir-floorplan" \
   "$(GRADE_MAKE) views-check-timing views-check-gds" \
   "$(GRADE_MAKE) views-check-cases-run" \
+  "$(MAKE) --no-print-directory pin-contract-check" \
+  "$(MAKE) --no-print-directory pin-contract-check-case" \
   "$(GRADE_MAKE) views-dropin DROPIN_REFERENCE=$(BUILD)/views/$(DESIGN_TOP).lef" \
   "$(GRADE_MAKE) views-dropin-case DROPIN_REFERENCE=$(BUILD)/views/$(DESIGN_TOP).lef"
 grade-checks:

@@ -7,9 +7,9 @@ GRADE_FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
 include $(GRADE_FLOW_DIR)../config.mk
 
 # Floorplan
-# Every signal pin where release 1.0's layout has it, read from its first global placement
+# Every signal pin where release 1.0's LEF abstract has it, read from the pin contract
 export FOOTPRINT_TCL = $(GRADE_FLOW_DIR)pins.tcl
-export VCU_PIN_REFERENCE = $(abspath $(GRADE_FLOW_DIR)../../build/flow/3_3_place_gp.def)
+export VCU_PIN_CONTRACT = $(GRADE_FLOW_DIR)pin_contract.txt
 
 # Placement
 # Add the spare cells after the first global placement, ahead of scan stitching, as 1% of the

@@ -1,60 +1,91 @@
 # Pin placement of the 1.2 GHz grade
 
-# Place every signal pin exactly where release 1.0 has it, so that the grade is a drop-in part.
-# Release 1.0's pins are final after its first global placement, whose DEF is the reference.
-# place_pin keeps each pin where it is put, so the later pin placement of the flow leaves them.
-set reference $::env(VCU_PIN_REFERENCE)
-if {![file exists $reference]} {
-  error "pins: no reference DEF $reference"
+# Place every signal pin exactly where release 1.0's LEF abstract has it, as the pin contract
+# generated from that abstract gives it, so that the grade is a drop-in part. place_pin keeps each
+# pin where it is put, so the later pin placement of the flow leaves them.
+set contract $::env(VCU_PIN_CONTRACT)
+if {![file exists $contract]} {
+  error "pins: no pin contract $contract"
 }
-set handle [open $reference]
-set text [read $handle]
+set handle [open $contract]
+set lines [split [read $handle] \n]
 close $handle
-if {![regexp {UNITS DISTANCE MICRONS (\d+)} $text -> units]} {
-  error "pins: no units in $reference"
-}
-if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> section]} {
-  error "pins: no PINS section in $reference"
-}
 
-# Turn a rectangle of the pin's own frame into die coordinates
-proc vcu_pin_box {x1 y1 x2 y2 x y orient} {
-  switch -- $orient {
-    N  { set corners [list $x1 $y1 $x2 $y2] }
-    S  { set corners [list [expr {-$x1}] [expr {-$y1}] [expr {-$x2}] [expr {-$y2}]] }
-    E  { set corners [list [expr {-$y1}] $x1 [expr {-$y2}] $x2] }
-    W  { set corners [list $y1 [expr {-$x1}] $y2 [expr {-$x2}]] }
-    FN { set corners [list [expr {-$x1}] $y1 [expr {-$x2}] $y2] }
-    FS { set corners [list $x1 [expr {-$y1}] $x2 [expr {-$y2}]] }
-    FE { set corners [list $y1 $x1 $y2 $x2] }
-    FW { set corners [list [expr {-$y1}] [expr {-$x1}] [expr {-$y2}] [expr {-$x2}]] }
-    default { error "pins: orientation $orient" }
+# Read the outline and the ports of each signal pin
+set size {}
+set signals {}
+set pin {}
+set number 0
+foreach line $lines {
+  incr number
+  set words [regexp -all -inline {\S+} $line]
+  switch -glob -- [lindex $words 0] {
+    "" - "#*" - macro - statement {}
+    outline {
+      if {[lindex $words 1] eq "SIZE"} {
+        if {[llength $words] != 5 || [lindex $words 3] ne "BY"} {
+          error "pins: cannot parse line $number of $contract"
+        }
+        set size [list [lindex $words 2] [lindex $words 4]]
+      }
+    }
+    pin {
+      if {[llength $words] ni {4 5}} {
+        error "pins: cannot parse line $number of $contract"
+      }
+      set pin [lindex $words 1]
+      if {[lindex $words 3] ni {POWER GROUND}} {
+        dict set signals $pin {}
+      }
+    }
+    port {
+      if {$pin eq "" || [llength $words] < 6 || ([llength $words] - 1) % 5 != 0} {
+        error "pins: cannot parse line $number of $contract"
+      }
+      if {[dict exists $signals $pin]} {
+        dict lappend signals $pin [lrange $words 1 end]
+      }
+    }
+    default {
+      error "pins: cannot parse line $number of $contract"
+    }
   }
-  lassign $corners ax1 ay1 ax2 ay2
-  return [list [expr {min($ax1, $ax2) + $x}] [expr {min($ay1, $ay2) + $y}] \
-               [expr {max($ax1, $ax2) + $x}] [expr {max($ay1, $ay2) + $y}]]
 }
 
+# Check that the die is the contract's outline, since its rectangles are taken from the lower-left corner
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+if {[llength $size] != 2 ||
+    [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] ne
+    [list 0 0 [expr {round([lindex $size 0] * $units)}] [expr {round([lindex $size 1] * $units)}]]} {
+  error "pins: the die ([$die xMin] [$die yMin] [$die xMax] [$die yMax]) is not the contract's outline $size"
+}
+
+# Place each signal pin at its one rectangle
 set placed 0
-foreach entry [regexp -all -inline {\n\s*- [^;]*;} $section] {
-  if {[regexp {USE (POWER|GROUND)} $entry]} continue
-  if {![regexp {^\s*- (\S+) } $entry -> name]} {
-    error "pins: unreadable entry in $reference"
+dict for {name ports} $signals {
+  if {[llength $ports] != 1 || [llength [lindex $ports 0]] != 5} {
+    error "pins: $name in $contract is not one rectangle"
   }
-  if {[regexp -all {\+ LAYER} $entry] != 1 ||
-      ![regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $entry -> layer x1 y1 x2 y2] ||
-      ![regexp {\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)} $entry -> x y orient]} {
-    error "pins: $name in $reference is not one placed rectangle"
+  lassign [lindex $ports 0] layer
+  set box {}
+  foreach value [lrange [lindex $ports 0] 1 end] {
+    if {![string is double -strict $value] || abs($value * $units - round($value * $units)) > 1e-6} {
+      error "pins: $name in $contract has $value, off the database grid"
+    }
+    lappend box [expr {round($value * $units)}]
   }
-  lassign [vcu_pin_box $x1 $y1 $x2 $y2 $x $y $orient] lx ly ux uy
-  set name [string map {\\ ""} $name]
+  lassign $box lx ly ux uy
   place_pin -pin_name $name -layer $layer \
     -location [list [expr {($lx + $ux) / 2.0 / $units}] [expr {($ly + $uy) / 2.0 / $units}]] \
     -pin_size [list [expr {double($ux - $lx) / $units}] [expr {double($uy - $ly) / $units}]]
   incr placed
 }
-set signals [llength [lsearch -all -inline -not -regexp [lmap bterm [[ord::get_db_block] getBTerms] {$bterm getSigType}] {POWER|GROUND}]]
-if {$placed != $signals} {
-  error "pins: $placed pins in $reference, $signals signal pins in the design"
+
+# Check that the contract covers every signal pin of the design
+set design [llength [lsearch -all -inline -not -regexp [lmap bterm [$block getBTerms] {$bterm getSigType}] {POWER|GROUND}]]
+if {$placed != $design} {
+  error "pins: $placed signal pins in $contract, $design signal pins in the design"
 }
-puts "Pins: $placed signal pins placed as in $reference"
+puts "Pins: $placed signal pins placed as in $contract"
