@@ -169,6 +169,33 @@ stage-timing:
 	  VCU_STAGE_ODB=$(STAGE_NAME).odb VCU_STAGE_SDC=$(STAGE_SDC) VCU_REPORT=$(abspath $(REPORTS))/$(STAGE_NAME) \
 	  VCU_PARASITICS=$(VCU_PARASITICS) $(if $(CLASS_PATHS),VCU_CLASS_PATHS=$(CLASS_PATHS))
 
+# SLVT count after each repair step of a build. Stages that the flow saves only as a database get
+# their DEF written first, next to the flow's own.
+SLVT_TRACE_STEPS ?= synthesis=synth/$(DESIGN_TOP).v floorplan=2_floorplan.def global_placement=3_3_place_gp.def \
+  placement_repair=3_place.def clock_tree_repair=4_cts.def global_route_repair=5_1_grt.def \
+  detailed_route=5_route.def final=6_final.def
+SLVT_TRACE_DEFS := 4_cts 5_1_grt 5_route
+slvt-trace:
+	@for stage in $(SLVT_TRACE_DEFS); do \
+	  test $(BUILD)/$$stage.def -nt $(RESULTS)/$$stage.odb && continue; \
+	  echo "slvt-trace: writing $(BUILD)/$$stage.def"; \
+	  $(MAKE) --no-print-directory stage-def STAGE_NAME=$$stage > $(BUILD)/slvt_trace_$$stage.log 2>&1 || \
+	    { tail -5 $(BUILD)/slvt_trace_$$stage.log; echo "slvt-trace: FAIL, no DEF of $$stage"; exit 1; }; \
+	done
+	python3 scripts/netlist/slvt_trace.py --build $(BUILD) $(SLVT_TRACE_STEPS)
+
+# The trace on a DEF cut off inside its components, which it must refuse
+slvt-trace-case:
+	@mkdir -p $(BUILD)
+	@if python3 scripts/netlist/slvt_trace.py --build tests/cases/netlist placement_repair=slvt_trace_cut.def \
+	    > $(BUILD)/slvt_trace_case.log 2>&1; then \
+	  echo "slvt-trace case: passed a cut-off DEF"; exit 1; \
+	elif grep -q "slvt-trace: FAIL, .*slvt_trace_cut.def does not end with END DESIGN" $(BUILD)/slvt_trace_case.log; then \
+	  echo "slvt-trace case: caught ($$(grep -m1 FAIL $(BUILD)/slvt_trace_case.log))"; \
+	else \
+	  cat $(BUILD)/slvt_trace_case.log; echo "slvt-trace case: failed without the expected message"; exit 1; \
+	fi
+
 clean-flow:
 	rm -rf $(BUILD)
 

@@ -105,6 +105,15 @@ grade-early: grade-src
 grade-ci-flow: grade-src
 	@$(GRADE_MAKE) ci-flow
 
+# SLVT count after each repair step of the grade's build. The swap pass after the clock tree and
+# the power recovery before global routing run inside the sessions that save 4_cts and 5_1_grt, so
+# they are listed without a count.
+GRADE_SLVT_STEPS = synthesis=synth/$(DESIGN_TOP).v floorplan=2_floorplan.def global_placement=3_3_place_gp.def \
+  placement_repair=3_place.def vt_swap_pass@4_cts clock_tree_repair=4_cts.def power_recovery@5_1_grt \
+  global_route_repair=5_1_grt.def detailed_route=5_route.def final=6_final.def
+grade-slvt-trace grade-slvt-trace-case:
+	@$(GRADE_MAKE) $(patsubst grade-%,%,$@) SLVT_TRACE_STEPS='$(GRADE_SLVT_STEPS)'
+
 # The grade's sign-off and the project's own checks on its build
 grade-signoff: grade-views grade-equiv grade-equiv-case
 	@failed=0; \
@@ -117,6 +126,8 @@ grade-signoff: grade-views grade-equiv grade-equiv-case
 GRADE_CHECK_STEPS = "$(GRADE_MAKE) netlist-checks NETLIST_WORK=$(GRADE_BUILD)/netlist_checks NETLIST_RTL='$(GRADE_RTL_FILES)' \
      CHECK_SYNTH_NETLIST=$(GRADE_BUILD)/synth/$(DESIGN_TOP).v CHECK_FINAL_DEF=$(GRADE_BUILD)/6_final.def \
      CHECK_FINAL_NETLIST=$(GRADE_RESULTS)/6_final.v" \
+  "$(MAKE) --no-print-directory grade-slvt-trace" \
+  "$(MAKE) --no-print-directory grade-slvt-trace-case" \
   "$(GRADE_MAKE) utilization UTIL_MAX=56.5" \
   "$(GRADE_MAKE) utilization-case" \
   "$(GRADE_MAKE) spares-list" \
