@@ -291,9 +291,10 @@ ci-flow: place-global
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory equiv
 
-# Continuous integration: sign-off's front checks of the speed grade and of both releases, side by
-# side with the speed grade's flow through global placement and its checks. The sources are written
-# first, so that no two jobs run one stage.
+# Continuous integration: sign-off's front checks of the speed grade and of both releases, with
+# nothing open, side by side with the testbench's phase case, the grade's runs at 0.9 ns, and the
+# speed grade's flow through global placement and its checks. The sources are written first, so
+# that no two jobs run one stage.
 CI_SIGNOFF := lock,design,bench,mutants,coverage
 CI_GRADE_SIGNOFF := lock,design,bench
 CI_RUNS := $(GRADE_CONFIG):$(CI_GRADE_SIGNOFF) $(SIGNOFF_CONFIG):$(CI_SIGNOFF) $(ECO_CONFIG):$(CI_SIGNOFF)
@@ -306,6 +307,10 @@ ci:
 	  ( signoff run $$config --only $$checks --out build/signoff/ci_$$name > $(BUILD)/ci_$$name.log 2>&1; \
 	    echo $$? > $(BUILD)/ci_$$name.status ) & \
 	done; \
+	echo "ci: make bench-phase-case, and the grade's twelve runs at 0.9 ns"; \
+	( $(MAKE) --no-print-directory bench-phase-case TB_THREADS=2 > $(BUILD)/ci_bench.log 2>&1 && \
+	  $(MAKE) --no-print-directory bench-design BENCH_DESIGN=$(GRADE_SRC)/design.json BENCH_PERIOD=0.9 TB_THREADS=2 \
+	    >> $(BUILD)/ci_bench.log 2>&1; echo $$? > $(BUILD)/ci_bench.status ) & \
 	echo "ci: make grade-ci-flow"; \
 	$(MAKE) --no-print-directory grade-ci-flow > $(BUILD)/ci_flow.log 2>&1; echo $$? > $(BUILD)/ci_flow.status; \
 	wait; \
@@ -313,12 +318,18 @@ ci:
 	for entry in $(CI_RUNS); do \
 	  config=$${entry%%:*}; name=$$(basename $$config .toml); \
 	  grep -E "^(PASS|FAIL|ERROR|OPEN|SIGNOFF)" $(BUILD)/ci_$$name.log; \
-	  if [ "$$(cat $(BUILD)/ci_$$name.status)" = 0 ] && ! grep -qE "SIGNOFF (FAIL|ERROR)" $(BUILD)/ci_$$name.log; then \
+	  if [ "$$(cat $(BUILD)/ci_$$name.status)" = 0 ] && ! grep -qE "SIGNOFF (FAIL|ERROR)|^OPEN " $(BUILD)/ci_$$name.log; then \
 	    passed=$$((passed + 1)); echo "ci: sign-off checks of $$name passed"; \
 	  else \
 	    failed=$$((failed + 1)); echo "ci: sign-off checks of $$name failed"; \
 	  fi; \
 	done; \
+	grep -E "^(bench|sweep|workload|race|alloc|backpressure|core_reset|apb_reset|ecc|bist|second|counters)" $(BUILD)/ci_bench.log; \
+	if [ "$$(cat $(BUILD)/ci_bench.status)" = 0 ]; then \
+	  passed=$$((passed + 1)); echo "ci: testbench case and runs at 0.9 ns passed"; \
+	else \
+	  tail -20 $(BUILD)/ci_bench.log; failed=$$((failed + 1)); echo "ci: testbench case or runs at 0.9 ns failed"; \
+	fi; \
 	grep -E "^(flow check|check |equiv|floorplan|PASS|FAIL|ERROR|SIGNOFF)" $(BUILD)/ci_flow.log; \
 	if [ "$$(cat $(BUILD)/ci_flow.status)" = 0 ]; then \
 	  passed=$$((passed + 1)); echo "ci: flow checks passed"; \
