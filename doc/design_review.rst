@@ -329,10 +329,15 @@ below. A run written as ``+test=NAME`` is a run of the top-level testbench.
        an event counted in the wrong interval (one read too high, the next too
        low) passes.
      - low
-     - Open. The fix, a model that predicts each alias read's value in the
-       cycle in which the core carries it out, changes the testbench, which is
-       locked for the speed grade. It waits for a later functional release.
-     - Open; listed in the README's known limitations
+     - Closed in release 2.1. Every alias read in traffic is judged on its
+       own at the core edge that carries it out, from the counting points at
+       the ports; the sum is still checked. ``CNT_POISON``,
+       ``CNT_RSP_DROPPED`` and ``CNT_SWEEPS`` are judged exactly, and
+       ``CNT_SYNTH``, ``CNT_CORR`` and ``CNT_UNCORR`` within bounds where no
+       port shows the counting edge.
+     - Run ``counters`` (153 reads judged at 1.0 ns, 139 exactly), and the
+       hand change ``hand_poison_counted_late``, which release 1.1's
+       testbench passes and the new one fails (run ``tb_2_1_hand``)
    * - R7-1
      - Release 2.0 plan. The outline is fixed, and the spare cells (about 0.3
        points) and the timing repair at 0.833 ns raise the final placed
@@ -369,6 +374,95 @@ below. A run written as ``+test=NAME`` is a run of the top-level testbench.
        VDD and 1.69% on VSS at 1.25 times 90.4 mW. The grid is kept.
      - ``make grade-ir-floorplan`` (run ``grade_ir_floorplan``), then
        sign-off's IR check on the routed grade (run ``release_2_0``)
+   * - R8-1
+     - Release 2.0 review. At ``+period_ns=0.833`` the testbench's 1 ps step
+       runs ``clk_core`` at 0.834 ns and its cycle count divides time by
+       0.833 ns, so the full sweep reads 2,051 cycles for 2,048 entries. The
+       held-port phase expects the walk to outlast three APB accesses, which
+       holds at 1.0 ns only.
+     - medium
+     - Release 2.1: a 1 fs step, ``clk_core`` at exactly ``+period_ns``,
+       cycles counted as edges, and a held-port phase tied to the design's
+       state. Both causes were traced first (run ``tb_trace_2_0``).
+     - Twelve runs on the grade's RTL at 0.833, 0.9 and 1.0 ns (run
+       ``tb_2_1``), sign-off's bench check at 0.833 ns with nothing pending
+       (run ``release_2_1``), and CI's runs at 0.9 ns
+   * - R8-2
+     - Release 2.0 review. The grade's pins came from release 1.0's global
+       placement DEF and the drop-in check compared the grade's LEF with
+       release 1.0's of the same run, so a change to release 1.0's pins would
+       move both and still pass, and the grade needed release 1.0's build.
+     - low
+     - The pins come from a committed pin contract generated from release
+       1.0's LEF by ``scripts/views/pin_contract.py``. The grade's pin script
+       reads it, and both LEFs are compared with it. The grade's floorplan and
+       global placement DEFs are byte for byte those of the old script.
+     - ``make pin-contract-check`` and ``make views-dropin`` with their
+       moved-pin cases, in the grade's checks (run ``release_2_1``)
+   * - R8-3
+     - Release 2.0 review. The closure record gave the swap pass's 1,729
+       cells to SLVT and the release's 0.69%, with no count in between.
+     - low
+     - ``make slvt-trace`` counts SLVT after each saved repair step. The swap
+       pass and the power recovery share sessions with the repairs after
+       them, and were counted on a rerun of those stages that gave the same
+       databases.
+     - ``make grade-slvt-trace`` and its cut-off DEF case (run
+       ``release_2_1``), table in run ``grade_closure``
+   * - R9-1
+     - Release 2.1 plan. More hits than the poison queue and credits can take,
+       spread over a bank, still let the lane finish (the hit FIFO and gather
+       registers hold more), so the walk could end before the reads. A
+       correct design may also clear the walk bit with writes still held.
+     - high
+     - 32 hits at indices 216 to 247 of one bank, more than the 26 that the
+       lane's hit FIFO (5), its pair's gather register (1), the poison queue
+       (16) and the credits (4) can hold, so the lane stops with entries left.
+       The specification gives the depths, and the interface guide the walk
+       bit's meaning.
+     - Run ``counters`` at 0.833, 0.9 and 1.0 ns, and the hand change
+       ``hand_walk_ends_with_entries_left`` (run ``tb_2_1_hand``)
+   * - R9-2
+     - Release 2.1 plan. No port shows the core edge that carries out an APB
+       read, and allowing one edge either way lets an event moved to the next
+       interval pass.
+     - high
+     - The interface guide states the carry-out edge for simulation without
+       delays, the master notes it for every access, and no APB edge meets a
+       core edge in any run: the testbench fails on one.
+     - ``make bench-phase-case`` and the exact judgements of run ``counters``
+       (run ``tb_2_1``)
+   * - R9-3
+     - Release 2.1 plan. A read-and-clear in the first APB cycle after a core
+       reset is refused at one period and carried out at another, and no port
+       state separates the two.
+     - medium
+     - The interface guide states a window in APB cycles around the fall and
+       the rise of ``rst_core_n``. The testbench judges every access around a
+       core reset by it, and reads across the window after a short and a long
+       reset.
+     - Run ``core_reset`` at three periods (run ``tb_2_1``)
+   * - R9-4
+     - Release 2.1 plan. "Catch and cover what release 1.1's testbench did" had
+       no baseline at 0.833 ns, and a phase that only stalls the walk would
+       miss a walk bit that clears 50 cycles early.
+     - high
+     - Both testbenches ran the same mutants and coverage on release 1.1's RTL
+       at 1.0 ns, and the new one on the grade's at 0.833 ns. The fall of the
+       walk bit is judged against the walk's last read at the end of every
+       walk.
+     - Runs ``tb_2_1_baseline`` and ``tb_2_1_mutants``, and the hand change
+       ``hand_walk_bit_falls_early``
+   * - R9-5
+     - Release 2.1 plan. A design fault that the stronger checks find had no
+       place in a plan that allows no RTL change, and the bench patch was
+       written against the old ``tb/``.
+     - medium
+     - The time base and crossing rules went into ``tb/`` and the counter
+       checks into release 1.1's patch, rebased. A design fault found would
+       stay as a listed miss of every release that has it, for a later
+       functional ECO. None was found.
+     - Runs ``tb_2_1`` and ``release_2_1``
    * - L-1
      - The first outline left out scan flip-flops and hold buffers, and did not
        say whether 56% applied before or after placement.

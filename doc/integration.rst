@@ -30,11 +30,15 @@ Release 2.0
 -----------
 
 Release 2.0 (BOLIDE-VCU release 2.0) is the 1.2 GHz speed grade, a new layout
-of release 1.1's function. It is a drop-in part: ``make grade-checks``
-compares its LEF with release 1.0's on the outline and on every pin, supply
-pins included (names, directions, layers and each shape at its position), and
-they are equal (``make views-dropin``, with its failing cases in
-``make views-dropin-case``). Only the obstructions may differ. Its views are
+of release 1.1's function. It is a drop-in part. Its pins are placed from the
+pin contract ``flow/1200mhz/pin_contract.txt``, which
+``scripts/views/pin_contract.py`` generates from release 1.0's LEF abstract
+(``make pin-contract``, and ``make pin-contract-check`` fails when the file no
+longer matches that LEF). ``make grade-checks`` compares both releases' LEFs
+with the contract on the outline and on every pin, supply pins included (names,
+directions, layers and each shape at its position), and they are equal
+(``make views-dropin``, with its failing cases in ``make views-dropin-case``).
+Only the obstructions may differ. Its views are
 written by ``make grade-views`` into ``build/grade/views/`` in the same way as
 release 1.0's below, from the grade's constraints in ``constraints/1200mhz``,
 and read back by the same checks. Take every timing model, the netlist and the

@@ -143,6 +143,15 @@ queue slot is reserved for every tracker read in flight, and a directory read
 only when hit FIFO room is reserved for every directory read in flight. Poison
 writes have no latency bound and are paced by the poison port.
 
+A directory hit waits for the poison port in at most four places. Each lane
+has a five-entry hit FIFO, and a read takes one of its five credits until the
+compare shows a miss. Each pair of lanes has one gather register, which takes
+the head of one of its two FIFOs at a time. The poison queue holds 16 writes,
+and a write leaves only on a credit that the memory controller has granted,
+of which the block counts up to 31. So with four credits granted, one lane can
+hold 26 hits between its compare and the port, and a lane with more hits to
+find stops reading until credits return.
+
 Each incoming message is registered in the intake stage at edge L. In the cycle
 after L, a response is decoded, compared with every in-flight tracker walk
 entry (those between R+1 and R+2 in both tracker lanes), and its bit in the
@@ -629,6 +638,21 @@ over, and their connections are given in BOLIDE-VCU release 2.0, section
 
 The clocking, the constraints derived from the period, the build and the
 closure are described in BOLIDE-VCU release 2.0.
+
+Release 2.1: one testbench at any core period
+---------------------------------------------
+
+Release 2.1 changes no RTL, constraint or layout. Its testbench runs exactly at
+every core period from 0.833 to 1.0 ns, so one testbench judges releases 1.0
+and 1.1 at 1.0 ns and the grade at 0.833 ns. The rules that it relies on are
+given in BOLIDE-VCU interface: the core edge that carries out an APB access,
+the window around a core reset in which an access may be refused or carried
+out, the meaning of ``STATUS.walk_busy``, and each counter's counting edge as
+the ports show it. The grade's pins now come from a pin contract generated
+from release 1.0's LEF abstract, with the same rectangles (BOLIDE-VCU
+integration notes, section "Release 2.0"). The testbench's changes are listed
+in BOLIDE-VCU testbench, section "Release 2.1: one testbench at any core
+period".
 
 Timing budgets
 --------------

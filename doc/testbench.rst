@@ -624,9 +624,10 @@ read must return the events counted less those taken, held at ``16'hffff``.
      - Each walk that the bench starts, as in release 1.0
 
 A read-and-clear made at a quiet point must return the model's value, and the
-count restarts. One made in traffic is not judged alone. Its value is taken
-off the model's count, so the next plain read at a quiet point checks that the
-values read and that plain read add up to the events counted.
+count restarts. Since release 2.1 one made in traffic is judged on its own at
+the core edge that carries it out (see Release 2.1 below). Its value is also
+taken off the model's count, so the next plain read at a quiet point still
+checks that the values read and that plain read add up to the events counted.
 
 Run ``counters``
 ~~~~~~~~~~~~~~~~
@@ -659,13 +660,17 @@ Run ``counters``
        Offsets ``0x05C``, ``0x078`` and ``0x07C`` refuse reads and writes
    * - Held ports
      - Ten snoops orphaned in both tracker lanes, two of them also answered by
-       a live socket, and six hits, with ``hp_rsp_ready`` held low and no
-       poison credit returned. A read-and-clear of ``CNT_SYNTH`` in mid-walk,
-       of ``CNT_POISON`` with two writes held, then of every counter after
-       the walk: ``CNT_SYNTH`` holds the rest of the ten responses that never
-       left, and ``CNT_RSP_DROPPED`` is zero with two forwarded responses
-       queued. Three late responses then read as three drops. After the ports
-       are released every counter reads zero
+       a live socket, and 32 hits at indices 216 to 247 of bank 3, with
+       ``hp_rsp_ready`` held low and no poison credit returned. Once the four
+       credited writes have left and the lane has stopped, two STATUS reads
+       must both see the walk running, with a read-and-clear of ``CNT_SYNTH``
+       and of ``CNT_POISON`` between them. The credits are then returned, and
+       after the walk every counter is read and cleared: ``CNT_SYNTH`` holds
+       the responses that never left, and ``CNT_RSP_DROPPED`` is zero with two
+       forwarded responses queued. Three late responses then read as three
+       drops. After the response port is released every counter reads zero.
+       Release 1.1's phase had six hits spread over six banks (see Release
+       2.1)
    * - Events in every cycle
      - Read-and-clears of ``CNT_POISON`` and ``CNT_SYNTH`` in turn through a
        full sweep that also orphans all 256 snoops (31 reads), so every clear
@@ -688,8 +693,9 @@ Run ``counters``
 In run ``eco_verif_1`` the held-port phase saw 6 of the 10 responses counted at the
 read in mid-walk and the other 4 at the read after it, with none at
 ``hp_rsp``. In every cut read-and-clear the core had already carried the read
-out, so the outcome in which the counter keeps its value did not occur. The
-read-and-clears made in traffic are judged only through the sums.
+out, so the outcome in which the counter keeps its value did not occur. In
+release 1.1 the read-and-clears made in traffic were judged only through the
+sums.
 
 The patch also changes release 1.0's runs. ``ID`` is expected at
 ``32'h5643_0101``, each register check reads ``0x078`` as a third undefined
@@ -759,7 +765,11 @@ seeds 1 to 3.
 Release 2.0 at 0.833 ns
 -----------------------
 
-Release 2.0 is judged by release 1.1's testbench unchanged, which sign-off runs
+This section describes release 1.1's testbench, which judged release 2.0.
+Release 2.1 removed both causes (see the next section), and run
+``tb_trace_2_0`` traced them in a signal trace.
+
+Release 2.0 was judged by release 1.1's testbench unchanged, which sign-off runs
 at ``+period_ns=0.833`` from the grade's design file. Eleven of the twelve runs
 pass on the RTL and on both netlists, and ``counters`` fails one check, the
 same on all three:
@@ -792,3 +802,302 @@ The testbench is locked for the grade, so both items stay open in
 need every run to pass without a mutant, so they can't be taken at 0.833 ns
 either. The grade's RTL is release 1.1's, whose figures at 1.0 GHz stand for
 them.
+
+Release 2.1: one testbench at any core period
+---------------------------------------------
+
+Release 2.1 changes no RTL. It makes the testbench exact at any core period
+from 0.833 to 1.0 ns, so that one testbench judges releases 1.0 and 1.1 at
+1.0 ns and the grade at 0.833 ns. The time base, the crossing rules and the
+walk check are in ``tb/`` and so serve all three. The read-and-clear checks and
+the held-port phase are in release 1.1's patch, which is rebased on the new
+``tb/``. The causes that the changes remove were traced first (run
+``tb_trace_2_0``).
+
+Time base
+~~~~~~~~~
+
+The testbench runs with a 1 fs time step (``timescale 1ns / 1fs``, and the
+design file's bench time scale). ``clk_core`` toggles every ``+period_ns``
+over two, which the step resolves exactly at every period given to 1 fs. A
+cycle is a count of ``clk_core`` rising edges: the clock process counts an
+edge before it raises the clock, and ``now_cycle()`` returns that count less
+one, so every figure in cycles (the sweep lengths, the workload window, the
+model's due cycles) counts edges and not time over the period. The workload
+window's start and end in ns are those of its first and last edges, so at
+0.833 ns its 923 cycles span 768.859 ns.
+
+``clk_apb`` starts at 370.25 ps (``+apb_phase_ns`` changes it). With the
+1 fs step its edges then never meet a ``clk_core`` edge at 0.833, 0.9 or
+1.0 ns, because the half periods' common step (500 fs at 0.833 ns, 50 ps at
+0.9 ns and 500 ps at 1.0 ns) does not divide the phase. Every run checks
+this at each edge of either clock and fails on a coincidence.
+``make bench-phase-case`` runs ``sweep_clean`` with the phase at 0.5 ns
+(tests/cases/bench/apb_phase_coincide.args) and must see that failure.
+
+Crossing rules
+~~~~~~~~~~~~~~
+
+The APB master notes, for each access, the rising edge that starts its
+access phase and the core edge that carries it out, from the rule in
+BOLIDE-VCU interface, section "APB accesses and the core clock". Every check
+below that needs the carry-out edge takes it from there.
+
+Around a core reset the outcome of each access made by
+``access_after_core_reset`` and of the three accesses in flight at short core
+resets is judged by the window in the same section. An access outside the
+window must be refused or carried out as the table says, and a refused access
+is retried. The run ``core_reset`` also reads ``ID`` once at each of 1 to 13
+APB cycles after ``rst_core_n`` rises, after a reset of 5 and of 40 core
+cycles. At all three periods the reads were refused up to 3.9 cycles after
+the rise and carried out from 4.9 on after the short reset, and refused up to
+1.9 and carried out from 2.9 on after the long one (``RRRRCCCCCCCCC`` and
+``RRCCCCCCCCCCC``), inside the window in every case. After a core reset the
+counters are zero and nothing counts before the initialization ends, so a
+refused read-and-clear in the first cycle after the reset has no events that
+the next read could show.
+
+STATUS.walk_busy and each walk's last read
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench notes the edge that sets ``STATUS.walk_busy`` for every walk start
+that the ports show: a failure message that gains the mask, from its credit
+pulse, or a ``FAIL_SET`` write that gains it, from its carry-out edge. At the
+end of every ``wait_walk_done`` it reads ``SWEEP_CYCLES`` and judges every
+``STATUS`` read made since the walk began against the rule in BOLIDE-VCU
+interface, section "Walks": the bit must be set up to and including the fourth
+edge after the last walk read and clear after it. Where several starts fall in
+one wait, the reads after the last start must agree with one start's measure,
+since ``SWEEP_CYCLES`` then belongs to the last start that found no walk
+running. A walk deferred by BIST is not timed. In every run this judges about
+120 walks and 450 to 500 ``STATUS`` reads.
+
+Read-and-clears one by one
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every read-and-clear made in traffic is judged on its own once traffic has
+settled. The bench keeps each counted event with the first and the last edge
+at which its counter can add it, and whether the event is certain. A read
+carried out at edge C returns the events added at edges up to C - 1, so the
+values read since the phase began, less the counter's value then, must lie
+between the certain events with a last edge before C and all events with a
+first edge before C.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Counter
+     - Edges of an event, from the ports
+   * - ``CNT_POISON``
+     - Exactly the edge that shows ``poison_valid``
+   * - ``CNT_RSP_DROPPED``
+     - Exactly the edge of the response's credit pulse. Certain when the model
+       expected a drop when the response arrived, possible when it expected a
+       forward, which a race with the walk can turn into a drop
+   * - ``CNT_SWEEPS``
+     - Exactly the edge after ``STATUS.walk_busy`` falls, for every judged walk
+   * - ``CNT_SYNTH``
+     - Two edges before the edge that shows the response at ``hp_rsp_valid``,
+       exactly when ``hp_rsp_valid`` was low at the edge before, and otherwise
+       from the start of the phase. A response still queued counts by the end
+       of its walk
+   * - ``CNT_CORR``, ``CNT_UNCORR``
+     - From the start of the phase to the edge after the last walk ends, since
+       no port shows a walk read
+
+At 1.0 ns on release 1.1's RTL the run ``counters`` judges 153 reads this way,
+139 of them exactly. At 0.833 ns on the grade's RTL it judges 131, 119
+exactly. The rest are reads of ``CNT_SYNTH`` while responses queue and of
+``CNT_CORR`` and ``CNT_UNCORR``, which the bounds judge less tightly.
+
+Held-port phase
+~~~~~~~~~~~~~~~
+
+Release 1.1's phase held the response port and the poison credits and
+expected the walk to outlast three APB accesses, which held at 1.0 ns only.
+Its 32 hits now sit at indices 216 to 247 of bank 3. Between that lane's
+compare and the poison port at most 26 hits can wait: five in the lane's hit
+FIFO, one in its pair's gather register, 16 in the poison queue and four that
+leave on the credits granted after reset. The lane therefore stops near index
+242 with entries left to examine, and the walk runs until the credits return,
+whatever the clocks' ratio. The bench waits for the four credited writes and
+40 more cycles, reads ``STATUS`` twice with the two read-and-clears between
+them, and only then returns the credits. The walk check above then judges both
+reads against the walk's last read.
+
+Waits, windows and bounds
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every wait, window, time-out and bound of ``tb/`` and of release 1.1's patch
+was searched for a dependence on elapsed time or on the clocks' ratio. Counts
+are call sites in the patched bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Wait or bound
+     - Unit
+     - State
+   * - ``clk_core`` half period
+     - ``+period_ns``, 1 fs step
+     - Exact at every period (was rounded to 1 ps)
+   * - Cycle count, due cycles of the partner models, workload window
+     - ``clk_core`` edges
+     - Independent of the period (the count was time over the period)
+   * - ``clk_apb`` phase and half period
+     - ns
+     - Fixed, with the coincidence check
+   * - Watchdog, 200 µs
+     - ns
+     - Time. The longest run, ``counters``, ends at 112 µs at 1.0 ns and
+       98 µs at 0.833 ns
+   * - ``wait_hp_empty``, ``wait_link_empty``, ``wait_poison``,
+       ``wait_pairs``, ``wait_ready`` (122 calls), ``core_cycles`` (96),
+       ``fail_now`` and the other ``n < 100`` to ``n < 2000`` loops
+     - ``clk_core`` cycles
+     - Independent
+   * - ``wait_walk_done`` limit (47 calls, 100 to 400 reads)
+     - ``STATUS`` reads
+     - Depends on the ratio. One read takes about 70 ns, so 100 reads cover
+       8,400 cycles at 0.833 ns against a longest walk of about 2,020. Each
+       walk's end is now judged by its edges
+   * - ``STATUS`` expected running soon after a walk starts (``sweep_clean``,
+       ``second_failure``, held ports)
+     - APB accesses
+     - Depended on the ratio. Now judged by the walk check at its carry-out
+       edge, and the held-port reads are tied to the stopped lane
+   * - APB master answer limit, 64 cycles
+     - APB cycles
+     - Depends on the ratio, with margin: an answer takes about 6 APB cycles
+   * - Refused access within 8 APB cycles in a core reset
+     - APB cycles
+     - The refusal comes from the APB side's reset flag, so it holds at every
+       period up to 1.0 ns
+   * - Refusal after a core reset, and accesses in flight at short resets
+     - APB cycles
+     - Was 4 APB periods from the setup phase. Now the stated window
+   * - Short core resets placed in ns (``#2.0``, ``#6.0``, ``#7.0``,
+       ``#20.0``, and in the patch a 0.1 ns poll for ``apb_penable`` then
+       ``#2.0``)
+     - ns
+     - Time. Each lies in a window in which both outcomes are correct, and
+       the outcome is judged by the window
+   * - Core reset pulses of ``core_reset_pulse`` and of the window reads
+     - ``clk_core`` cycles, released after a ``clk_apb`` rising edge
+     - Independent
+   * - BIST polls: ``core_cycles(100)`` between reads, 2,000 reads at most
+     - Mixed
+     - Margin of more than ten at every period
+   * - Read-and-clears in turn (``start_reader``)
+     - APB accesses
+     - The number of reads depends on the ratio (47 at 1.0 ns, 40 at
+       0.833 ns in the peak workload). No bound; each read is judged
+   * - Read-and-clears cut by an APB reset 1 to 6 APB cycles in
+     - APB cycles
+     - Whether the core had carried the read out depends on the ratio. Both
+       outcomes are judged
+   * - Walk starts at ``1 + 7 s`` cycles against the reads
+     - ``clk_core`` cycles
+     - The offset against the reads varies with the ratio. Each read is judged
+       exactly
+
+Changed checks
+~~~~~~~~~~~~~~
+
+No check of release 1.1's testbench was removed or loosened. The table lists
+every check that changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Check in release 1.1
+     - In release 2.1
+     - Reason
+   * - Cycles counted as time over the period
+     - Cycles counted as ``clk_core`` edges
+     - Exact at every period
+   * - Refusal after a core reset allowed while the setup phase is within
+       four APB periods of the rise
+     - Refused, carried out or either, by the stated window, with the
+       outcome of accesses in flight at short resets judged too
+     - The window is stated and wider checks follow from it
+   * - ``wait_walk_done`` required the walk to end within its read limit
+     - The same, and every ``STATUS`` read of the walk is judged against
+       the walk's last read
+     - Catches a walk bit that falls early or late
+   * - Held ports: walk expected running at two ``STATUS`` reads three APB
+       accesses apart, six hits spread over six banks
+     - Both reads kept, after the lane has stopped, with 32 hits in one bank
+     - Ties the reads to the design's state, not to the ratio
+   * - Held ports: ``CNT_POISON`` read and cleared while the walk ran, with
+       two writes held
+     - Read and cleared while the lane is stopped, with 26 hits held; the
+       credits return before the walk can end
+     - The walk cannot end while credits are held
+   * - Read-and-clears in traffic judged only by their sum
+     - Each judged at its carry-out edge, and the sum still checked
+     - Catches an event counted in the wrong interval (R6-2)
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Check
+     - Result
+     - Run
+   * - Twelve runs (eleven for release 1.0)
+     - Pass on release 1.0's and 1.1's RTL at 1.0 ns and on the grade's at
+       0.833, 0.9 and 1.0 ns. The workload figures and the sweeps (256 and
+       2,048 cycles) are the same at every period
+     - ``tb_2_1``
+   * - Mutants, release 1.1's RTL at 1.0 ns
+     - Release 1.1's testbench 29 of 30 and 20 of 20, the new one 29 of 30
+       and 20 of 20, the same 50 mutants and the same survivor
+     - ``tb_2_1_baseline``, ``tb_2_1_mutants``
+   * - Mutants, the grade's RTL at 0.833 ns
+     - 29 of 30 and 20 of 20, the same survivor
+     - ``tb_2_1_mutants``
+   * - Coverage
+     - Both testbenches and both RTLs: 897 of 897 lines and 363 of 364
+       branches, the same bin left (saturation of ``SWEEP_CYCLES``)
+     - ``tb_2_1_baseline``, ``tb_2_1_mutants``
+   * - Hand changes
+     - Each of the three fails the new testbench at 1.0 and 0.833 ns. The
+       counting change passes release 1.1's testbench
+     - ``tb_2_1_hand``
+
+The hand changes are in ``tests/cases/bench/`` and ``make bench-hand-changes``
+tries them on copies of release 1.1's sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Hand change
+     - New testbench
+     - Release 1.1's, at 1.0 ns
+   * - ``CNT_POISON`` counts each write one edge late, so an event met by a
+       read-and-clear moves into the next interval
+     - ``counters`` fails: ``CNT_POISON_RC`` reads 199 at edge 4128, 200
+       due
+     - Passes all twelve runs
+   * - A lane reports no sweep while stopped with entries left, so the walk
+       bit clears early
+     - ``counters`` fails on the first held-port ``STATUS`` read (and
+       ``second_failure`` on a poison write at 1.0 ns)
+     - ``second_failure`` and ``counters`` fail
+   * - The walk bit clears 50 cycles before a clean walk's last read
+     - Ten runs fail at 1.0 ns and nine at 0.833 ns, all but
+       ``second_failure`` on the walk check
+     - ``second_failure`` and ``counters`` fail
+
+Not run: the four-state simulator (``make bench-sim``) with the new
+testbench, and seeds other than 1. The bounds on ``CNT_SYNTH``, ``CNT_CORR``
+and ``CNT_UNCORR`` are loose where no port shows the counting edge, so an
+interval fault in those three counters alone could pass.

@@ -252,6 +252,24 @@ rest on the macros' typical-only views are estimates.
      - 0
      - 0
      - 17,319 (55.99%)
+   * - `tb_trace_2_0 <tb_trace_2_0.rst>`_ (signal trace of release 2.0's two testbench failures)
+     - RTL bench traced at 1.0 and 0.833 ns
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - `tb_2_1 <tb_2_1.rst>`_ (testbench at any core period), runs tb_2_1, tb_2_1_baseline,
+       tb_2_1_mutants, tb_2_1_hand
+     - RTL bench (all runs pass at 1.0, 0.9 and 0.833 ns), mutants (29 of 30, 20 of 20 with both
+       benches), coverage (same bins), three hand changes caught
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
    * - `grade_pins <grade_pins.rst>`_ (the grade with release 1.0's pins, sign-off's slack,
        power, routing, placement, size and IR checks with ``--record``)
      - GDS; LEF equal to release 1.0's on outline and pins
