@@ -150,6 +150,16 @@ SLVT cells exceed 32% of those instances. It prints the share with taps,
 fillers and decaps too, which is lower. A cell without a known suffix fails
 the check.
 
+``make slvt-trace`` counts the same way after each repair step of a build:
+synthesis, floorplan, global placement, placement repair, the clock tree
+stage, global routing, detailed routing and the final layout. It writes the
+DEFs of the stages that the flow saves only as a database, and fails on a
+missing or cut-off stage file (``make slvt-trace-case``, on
+``slvt_trace_cut.def``). ``make grade-slvt-trace`` runs it on the grade's
+build, where the swap pass after the clock tree and the power recovery
+before global routing run inside the sessions of the steps after them and
+are listed without a count.
+
 Failing cases
 -------------
 
