@@ -90,10 +90,12 @@ it, in the plan's order:
      - The grade's RTL is synthesized at 833 ps, with release 1.0's script.
    * - Placement and floorplan
      - Release 1.0's floorplan, macro places and placement settings. Every
-       signal pin is placed where release 1.0's layout has it, read from
-       release 1.0's first global placement (``flow/1200mhz/pins.tcl``),
-       since the pin placer otherwise follows the new placement and moves the
-       pins (run grade_pins). The trial's classes left no failing path for
+       signal pin is placed where release 1.0's layout has it, since the pin
+       placer otherwise follows the new placement and moves the pins (run
+       grade_pins). In release 2.0 ``flow/1200mhz/pins.tcl`` read them from
+       release 1.0's first global placement. Since release 2.1 it reads the
+       pin contract generated from release 1.0's LEF abstract, with the same
+       rectangles. The trial's classes left no failing path for
        placement to mend.
    * - Threshold voltage and sizing
      - After the clock tree, a repair pass that only swaps LVT cells to SLVT
