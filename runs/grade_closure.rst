@@ -67,3 +67,76 @@ of slack after global routing. The grade's build takes r5's settings. Its first 
 found that a spare cluster's tie net had the name of its tie cell, which the netlist reader
 refused, so the net was renamed (``spare_N_zero``) and the layout built again with the same
 figures.
+
+SLVT after each repair step
+---------------------------
+
+The figure of 1,729 cells above belongs to trial r2. The grade's release build was traced step by
+step with ``make grade-slvt-trace`` in the clean-checkout run ``release_2_1``, counting as the
+SLVT check counts (standard cells with a function, macros, taps and fillers left out). The swap
+pass after the clock tree and the power recovery before global routing run in the sessions that
+save ``4_cts`` and ``5_1_grt``, so the trace cannot separate them. Their rows come from a rerun of
+those two stages from the same build's placed database with a DEF written after each pass, outside
+the repository. The rerun's clock tree and global routing databases had the same checksums as the
+build's own, so its in-between counts are those of the build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cells
+     - SLVT
+     - Share
+     - Change
+   * - Synthesis
+     - 51,433
+     - 0
+     - 0.00%
+     -
+   * - Floorplan
+     - 51,481
+     - 0
+     - 0.00%
+     - 0
+   * - Global placement (port buffers, timing-driven placement, spares, scan)
+     - 56,266
+     - 900
+     - 1.60%
+     - +900
+   * - Placement repair
+     - 56,296
+     - 912
+     - 1.62%
+     - +12
+   * - Swap pass after the clock tree (rerun)
+     - 57,565
+     - 756
+     - 1.31%
+     - -156
+   * - Clock tree stage's repair
+     - 62,465
+     - 176
+     - 0.28%
+     - -580
+   * - Power recovery before global routing (rerun)
+     - 62,250
+     - 590
+     - 0.95%
+     - +414
+   * - Global routing repair
+     - 63,552
+     - 437
+     - 0.69%
+     - -153
+   * - Detailed routing and the final layout
+     - 63,552
+     - 437
+     - 0.69%
+     - 0
+
+Of the 900 SLVT cells after global placement, 500 are the port buffers that its session inserts.
+A comparison of the stage files by instance name, made by hand and not kept in the repository,
+gave the swaps in each later step: the swap pass made 454 swaps both ways (149 to SLVT, 305 away
+from it), the clock tree stage's repair sent 617 cells to LVT and 49 to SLVT, the power recovery
+took 445 cells to SLVT and 39 back, and the global routing repair sent 159 back and 6 to SLVT. The release ends at 437 SLVT cells, 0.69% of 63,552,
+against the specification's limit of 32%.
