@@ -83,7 +83,7 @@ bolide_vcu_1200mhz,bench_directory_entries,2048
 bolide_vcu_1200mhz,bench_directory_share_least,1
 bolide_vcu_1200mhz,bench_failure_to_response_cycles,10
 bolide_vcu_1200mhz,bench_hp_requests,923
-bolide_vcu_1200mhz,bench_hp_responses,509
+bolide_vcu_1200mhz,bench_hp_responses,507
 bolide_vcu_1200mhz,bench_link_messages,923
 bolide_vcu_1200mhz,bench_link_share,1
 bolide_vcu_1200mhz,bench_macro_accesses_0,923
@@ -99,11 +99,11 @@ bolide_vcu_1200mhz,bench_macro_accesses_9,923
 bolide_vcu_1200mhz,bench_poison_busy_cycles,923
 bolide_vcu_1200mhz,bench_poison_busy_share,1
 bolide_vcu_1200mhz,bench_sweep_clean_cycles,256
-bolide_vcu_1200mhz,bench_sweep_full_cycles,2051
+bolide_vcu_1200mhz,bench_sweep_full_cycles,2048
 bolide_vcu_1200mhz,bench_tracker_share_least,1
 bolide_vcu_1200mhz,bench_workload_cycles,923
-bolide_vcu_1200mhz,bench_workload_end_ns,2827.68
-bolide_vcu_1200mhz,bench_workload_start_ns,2057.9
+bolide_vcu_1200mhz,bench_workload_end_ns,2824.29
+bolide_vcu_1200mhz,bench_workload_start_ns,2055.43
 bolide_vcu_1200mhz,cell_area_um2,10918.2
 bolide_vcu_1200mhz,core_area_um2,30935.4
 bolide_vcu_1200mhz,die_area_um2,31703.1
@@ -112,9 +112,9 @@ bolide_vcu_1200mhz,exceptions,14
 bolide_vcu_1200mhz,hold_slack_ns,0.008184
 bolide_vcu_1200mhz,max_delays_ns,10.833
 bolide_vcu_1200mhz,period_ns,0.833
-bolide_vcu_1200mhz,power_mw,86.3792
+bolide_vcu_1200mhz,power_mw,86.4621
 bolide_vcu_1200mhz,setup_slack_ns,0.016265
-bolide_vcu_1200mhz,sweep_full_cycles_per_entry,1.00146
+bolide_vcu_1200mhz,sweep_full_cycles_per_entry,1
 bolide_vcu_1200mhz,synth_cells,51433
 bolide_vcu_1200mhz,timed_endpoints,103010
 bolide_vcu_1200mhz,wire_length_um,549195

@@ -11,11 +11,14 @@ macros and a power grid fed from its own bumps. Release 1.1 adds a
 read-and-clear alias of each of its six event counters, built as a functional
 ECO on release 1.0's routed layout. Release 2.0 is the 1.2 GHz speed grade: a
 new layout of release 1.1's function, a drop-in part with release 1.0's
-outline, pins and bumps, with spare cells for later metal-only ECOs.
+outline, pins and bumps, with spare cells for later metal-only ECOs. Release
+2.1 changes no layout: its testbench runs exactly at any core period, so one
+testbench judges all three configurations.
 
 ![Routed layout of release 2.0, standard cells coloured by unit](runs/routed_units_2_0.png)
 
-The picture shows the routed layout of release 2.0 (run `release_2_0`) with
+The picture shows the routed layout of release 2.0 (run `release_2_0`), which
+release 2.1 rebuilds unchanged, with
 the macros named and the standard cells coloured by unit (`make
 unit-picture` on the grade's build; full size in
 [runs/routed_units_2_0_full.png](runs/routed_units_2_0_full.png)). Release
@@ -23,80 +26,58 @@ unit-picture` on the grade's build; full size in
 maps in [runs/ir_map_VDD.png](runs/ir_map_VDD.png) and
 [runs/ir_map_VSS.png](runs/ir_map_VSS.png).
 
-Release 2.0 is built and checked, but not signed off. Every layout, timing,
-power and logic check of its sign-off passes at 1.2 GHz, and so does every one
-of the project's own checks, but release 1.1's testbench, which is locked for
-the grade, fails two items at 0.833 ns for reasons of its own timing (the
-release 2.0 section below), so the sign-off is open on them. Releases 1.0 and
-1.1 stay signed off. `make signoff` from a clean checkout rebuilt all three and
-gave SIGNOFF PASS for releases 1.0 and 1.1 (run `release_2_0`, record in
-[runs/release_2_0.rst](runs/release_2_0.rst)).
+All three configurations are signed off. `make signoff` from a clean checkout
+of release 2.1 rebuilt releases 1.0, 1.1 and 2.0 and gave SIGNOFF PASS for
+`bolide_vcu`, `bolide_vcu-eco` and `bolide_vcu_1200mhz` at the specification's
+limits, with every one of the project's own checks passing (run `release_2_1`,
+record in [runs/release_2_1.rst](runs/release_2_1.rst)).
 
-## Release 2.0 at 1.2 GHz
+## Release 2.1
 
-Every figure comes from release 2.0's whole sign-off in the clean-checkout run
-`release_2_0`, judged by the sign-off command with extracted parasitics at the
-grade's locked limits, unless the row names another source. Figures that rest
-on the SRAM macros' typical-only views are estimates.
+Release 2.1 is commit 22c6dc7, and every figure below comes from its clean
+run `release_2_1`, judged by the sign-off command with extracted parasitics,
+unless the row names another source. Figures that rest on the SRAM macros'
+typical-only views (their timing, power and the IR drop) are estimates.
 
-| Target | Specification at 1.2 GHz | Release 2.0 | Release 1.1 at 1.0 GHz |
-| --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass, record included; open on the testbench items at 0.833 ns (bench, goals) and the coverage, mutant and gate-level checks that they stop | SIGNOFF PASS |
-| Setup at 0.833 ns in func and mbist, SS, 5% OCV, 30 ps uncertainty | at least 0 | +16.3 ps in func and mbist, +5.75 ns in shift, TNS 0 | +79.9 ps at 1.0 ns |
-| Hold at SS, TT and FF | at least 0 | +8.2 ps (FF), +14.0 ps (TT), +22.3 ps (SS) | +7.0 / +14.4 / +24.8 ps |
-| Port budgets | as at 1.0 GHz, in ps | met in every mode and corner | met |
-| Port-register skew, clock-pin slew at TT | sign-off's bounds, 60 ps slew | 22.9 ps, 23.8 ps | 23 ps, 24.0 ps |
-| SLVT share | at most 32% of instances | 0.69% (`make netlist-slvt`) | 0.47% |
-| Utilization | 56%, at most 56.5% in the fixed outline | 56.22% (`make utilization`) | 56.13% |
-| Outline, pins, bumps | release 1.0's | 195.048 x 162.54 um; LEF equal to release 1.0's on the outline and all 600 pins (`make views-dropin`) | the same |
-| Static IR drop at the peak window | 2.4% | 1.23% on VDD and 1.52% on VSS at the peak window's 86.4 mW | 1.04% / 1.27% at 72.2 mW |
-| Leakage at SS / TT / FF | reported against release 1.1 | 2.150 / 1.379 / 1.338 mW (`make corner-power`) | 2.147 / 1.377 / 1.336 mW |
-| Spare cells | about 1% of instances, in every chain | 55 clusters, 605 instances, 70.6 um2; 55 flip-flops on the clk_core tree and in the core chains (`make spares-list`) | none |
-| Clean sweep, full sweep | 256 cycles, one cycle per entry | 256; 2,051 counted for 2,048 entries (open, testbench time rounding) | 256; 2,048 |
-| Testbench | release 1.1's twelve runs at 0.833 ns | 11 of 12 pass; `counters` fails one check (open) | 12 of 12 |
-| Scan, four-state, BIST on the final netlist | pass | pass: 16 chains with 16,633 flops, spares included | pass |
-| Hand-off views read back | model within +2/-10 ps of the block | all six models at SS, TT and FF (`make grade-checks`) | the same |
-| Instances | about 50,000 | 63,552 placed (605 spare cells); 51,433 at synthesis | 61,020 placed, 50,532 at synthesis |
+What changed: the testbench has a 1 fs time step, runs `clk_core` at exactly
+`+period_ns` and counts cycles as `clk_core` edges, and its APB clock never
+meets a core edge. It judges every `STATUS` read of a walk against the walk's
+last read, every access around a core reset against a stated window, and
+every read-and-clear in traffic at the core edge that carries it out. Its
+held-port phase holds the walk by the design's own state. The interface guide
+states these rules. The grade's pins come from a pin contract generated from
+release 1.0's LEF, and the SLVT count is traced after each repair step. No
+RTL, constraint or layout changed, and every layout figure equals release
+2.0's (BOLIDE-VCU testbench, section "Release 2.1").
 
-## Releases 1.0 and 1.1 at 1.0 GHz
+| Target | Specification | Release 2.0 layout at 1.2 GHz | Release 1.1 at 1.0 GHz | Release 1.0 at 1.0 GHz |
+| --- | --- | --- | --- | --- |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with the record, nothing open | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks |
+| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | at least 0 (for 1.1 also at least release 1.0's less 5 ps) | +16.3 ps at 0.833 ns in func and mbist, +5.75 ns in shift | +79.9 ps, +5.8 ns in shift | +79.4 ps, +5.8 ns in shift |
+| Hold at FF, TT and SS, 8 ps uncertainty | at least 0 | +8.2 / +14.0 / +22.3 ps | +7.0 / +14.4 / +24.8 ps | the same as 1.1 |
+| Port budgets (link 500 ps in, home pipeline 350 ps in and out, poison 550 ps out, viral 500 ps out, APB 4 ns) | met | met in every mode and corner | met | met |
+| Port-register skew, clock-pin slew at TT | sign-off's bounds, 60 ps slew | 22.9 ps, 23.8 ps | 23.0 ps, 24.0 ps | 23.2 ps, 24.0 ps |
+| SLVT share | at most 32% of instances | 0.69%, traced step by step (`make grade-slvt-trace`) | 0.47% | 0.47% |
+| Utilization | 56% (the grade at most 56.5%) | 56.22% (`make utilization`) | 56.13% | 56.09% |
+| Outline, pins | 1.2 wide to 1 tall, fixed at RTL freeze | 195.048 x 162.54 um; both LEFs equal the pin contract on the outline and all 600 pins (`make views-dropin`) | the same | the same |
+| Static IR drop at 1.25 times peak power | 3%, which is 2.4% at the workload's own power | 1.23% on VDD, 1.52% on VSS at the peak window's 86.5 mW | 1.04% / 1.27% at 72.2 mW | the same as 1.1 |
+| Memory BIST on the final netlist | passes on every macro | passes (`make netlist-bist`) | passes | passes |
+| Clean sweep, full sweep | 256 cycles, one cycle per entry | 256; 2,048 for 2,048 entries at 0.833 ns | 256; 2,048 | 256; 2,048 |
+| Peak workload | poison port, link and every macro busy every cycle | 923 of 923 cycles, over 768.9 ns | 923 of 923 | 923 of 923 |
+| Testbench on RTL and both netlists | every run passes | 12 of 12 at 0.833 ns; also at 0.9 and 1.0 ns on the RTL | 12 of 12 | 11 of 11 |
+| Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | 100%, 99.7% | 100%, 99.2% |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
+| Spare cells | about 1% of instances, in every chain (grade) | 55 clusters, 605 instances, 70.6 um2 (`make spares-list`) | none | none |
+| ECO against release 1.0's layout | ports, pins, outline, placement and clock tree kept | not applicable | kept; 147 cells added, 275 nets rerouted | not applicable |
+| Leakage at SS / TT / FF | reported against release 1.1 (grade) | 2.150 / 1.379 / 1.338 mW (`make corner-power`) | 2.147 / 1.377 / 1.336 mW | not taken |
+| DRC, LVS, routing | clean | pass; DRC checked 68 of the die's 340 windows | the same | the same |
+| Hand-off views read back | model within +2/-10 ps of the block, GDS equal to the LEF | all six models at SS, TT and FF | the same | the same |
+| Instances | about 50,000 | 63,552 placed; 51,433 at synthesis | 61,020 placed; 50,532 at synthesis | 60,873 placed; 49,117 at synthesis |
 
-Releases 1.0 and 1.1 are signed off. `make signoff` from a clean checkout of
-release 1.1 rebuilt release 1.0 to GDS and its views and gave SIGNOFF PASS for
-it, then built release 1.1 by its ECO on that database and gave SIGNOFF PASS for
-it, both from the sign-off command at the specification's limits, and every one
-of the project's own checks passed on both builds (run `release_1_1`, record in
-[runs/release_1_1.rst](runs/release_1_1.rst)). The clean run of release 2.0
-(run `release_2_0`) gave both the same figures again, record checks included.
-
-Every figure of release 1.1 comes from its whole sign-off in the clean-checkout
-run `release_1_1` (commit b5287ea), judged by the sign-off command with
-extracted parasitics, unless the row names another source. Release 1.0's
-figures come from the same run, and equal those of its closing build
-(`closing_record3`). Figures that rest on the SRAM macros' typical-only views
-(their timing, power and the IR drop) are estimates.
-
-| Target | Specification | Release 1.1 | Release 1.0 |
-| --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks with the record, nothing open | SIGNOFF PASS, 29 checks with the record |
-| Setup at 1.0 GHz, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack at least 0, and for 1.1 at least release 1.0's less 5 ps | +79.9 ps in func and mbist, +5.8 ns in shift, TNS 0 | +79.4 ps, +5.8 ns in shift |
-| Hold at SS, TT and FF, 8 ps uncertainty | slack at least 0, and for 1.1 at least release 1.0's less 5 ps | +7.0 ps (FF), +14.4 ps (TT), +24.8 ps (SS) | the same |
-| Port budgets (link 500 ps in, home pipeline 350 ps in and out, poison 550 ps out, viral 500 ps out, APB 4 ns) | met | met in every mode and corner; every port's slack within 0.85 ps of release 1.0's (run `eco_ports`) | met |
-| Port-register skew | 50 ps | 23 ps | 23 ps |
-| Clock-pin slew at TT | 60 ps | 24.0 ps | 24.0 ps |
-| SLVT share | at most 32% of instances | 0.47% (`make netlist-slvt`) | 0.47% |
-| Utilization | 56% | 56.13% | 56.09% |
-| Outline | 1.2 wide to 1 tall, 31,703.2 um2 at most | 195.048 x 162.54 um (31,703.1 um2), LEF equal to release 1.0's | the same |
-| Static IR drop at 1.25 times peak power | 3%, which is 2.4% at the workload's own power | 1.04% on VDD and 1.27% on VSS at the peak window's 72.2 mW, so 1.6% at 1.25 times | the same |
-| Memory BIST on the final netlist | passes on every macro | passes on all ten (`make netlist-bist`) | passes |
-| Clean sweep | 256 cycles | 256 (`+test=sweep_clean`) | 256 |
-| Full-hit sweep | one cycle per entry | 2,048 cycles for 2,048 entries (`+test=sweep_full`) | the same |
-| Peak workload | poison port, link and every macro busy every cycle | 923 of 923 cycles for each (`+test=workload`) | the same |
-| Instances | about 50,000 | 61,020 placed; the patched RTL synthesizes to 50,532 cells | 49,117 at synthesis, 60,873 placed |
-| ECO against release 1.0's layout | ports, pins, outline, placement and clock tree kept | kept; 147 cells added, none removed, resized or moved, 275 nets rerouted (goals 310, 150 and 1,120) | not applicable |
-| DRC, LVS, routing | clean | pass; DRC checked 68 of the die's 340 windows | the same |
-| Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | 100%, 99.2% |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, and 20 of 20, drawn on the patched RTL | 29 of 30, 20 of 20 |
-| Hand-off views read back | model within +2/-10 ps of the block, GDS equal to the LEF | all six models pass at SS, TT and FF (`make eco-checks`) | the same (`make views-check`) |
+Closed in release 2.1: both testbench items that kept release 2.0 open, and
+the coverage, mutant and gate-level checks that they stopped; design review
+findings R6-2, R8-1 to R8-3 and R9-1 to R9-5. The new testbench found no fault
+of the design. Open: R6-1 (the next ECO's goals), and the weaknesses below.
 
 ## Using the repository
 
@@ -105,8 +86,12 @@ is created by the build, and may be a link to a cache folder.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command, run by `.ci/run`: the sign-off command's lock, design and bench checks of release 2.0 and its lock, design, bench, mutant and coverage checks of releases 1.0 and 1.1, side by side with release 2.0's flow through global placement and its checks, the equivalence check, the early sign-off run and the floorplan check |
+| `make ci` | The test command, run by `.ci/run`: the sign-off command's lock, design and bench checks of release 2.0 and its lock, design, bench, mutant and coverage checks of releases 1.0 and 1.1, all with nothing open, side by side with the testbench's APB phase case, release 2.0's twelve runs at 0.9 ns, and release 2.0's flow through global placement and its checks, the equivalence check, the early sign-off run and the floorplan check |
 | `make bench` | Every testbench run in Verilator, as sign-off builds it |
+| `make bench-design BENCH_DESIGN=FILE BENCH_PERIOD=NS` | The runs of another design file's sources (such as `build/grade/src/design.json`) at a chosen core period |
+| `make bench-phase-case`, `make bench-hand-changes` | The testbench refusing an APB clock phase on a core edge, and the hand changes of release 1.1's RTL in `tests/cases/bench/` that it must catch |
+| `make pin-contract`, `make pin-contract-check` | The grade's pin contract generated from release 1.0's LEF, and the check that the committed one still matches it |
+| `make slvt-trace`, `make grade-slvt-trace` | The SLVT count after each repair step of a build |
 | `make model` | Both protocol models (outside CI) |
 | `make place`, `make route`, `make final` | The flow to placement, to detailed routing, and to GDS |
 | `make views` | The hand-off views in `build/flow/views`: GDS, LEF, Liberty of the functional and shift modes at SS, TT and FF, netlist, SPEF, the SDC of each mode and a manifest |
@@ -159,23 +144,20 @@ in for one of its checks.
   leave out, as the read-back does, the delay that the router's timer adds
   where two inputs of a gate on one net switch together. That is some 13 ps at
   SS on `rst_core_n` (integration notes, "Read-back checks").
-- Release 1.1's model judges a read-and-clear made in traffic only through the
-  sum of the values read and a later plain read at a quiet point, not value by
-  value. In every alias read that the bench cut with an APB reset, the core
-  had already carried the read out, so the other allowed outcome (the counter
-  keeps its value) was never seen. Sign-off's mutants fell once in the
-  register file, so three faults of the alias logic were also planted by hand
-  and caught (testbench document).
+- The testbench judges each read-and-clear in traffic at its carry-out edge,
+  exactly for `CNT_POISON`, `CNT_RSP_DROPPED` and `CNT_SWEEPS`, but only
+  within bounds for `CNT_SYNTH`, `CNT_CORR` and `CNT_UNCORR`, whose counting
+  edge no port always shows, so an interval fault in those three alone could
+  pass. In every alias read that the bench cut with an APB reset, the core had
+  already carried the read out, so the other allowed outcome (the counter
+  keeps its value) was never seen. The coincidence check misses a
+  coincidence at the clocks' very first edges (run `tb_2_1`). The new
+  testbench was not run in the four-state simulator or with other seeds.
 - Release 1.1's goals on cells added, removed and nets rerouted were set from
   the planned edit with fill cells counted, which sign-off does not count, so
   they leave wide room (147 of 310 cells, 275 of 1,120 nets).
 - Pads smaller than 16 um are refused by the flow's bump pin step, because the
   west-edge VSS bumps would then cover no VSS strap (run `pad_size`).
-- Release 2.0 is not signed off: its sign-off is open on two items of release
-  1.1's testbench that fail at 0.833 ns, which is locked for the grade (see
-  the release 2.0 section), and on the coverage, mutant and gate-level checks
-  that need that run to pass. Release 1.1's coverage and mutants, on the same
-  RTL at 1.0 GHz, are the figures that stand for them.
 - The plan lists port-register skew among the grade's own scripts, but the
   sign-off command's clocks check measures it, and the project writes no copy
   of a sign-off check, so only sign-off judges it.
@@ -186,8 +168,10 @@ in for one of its checks.
 - The spare flip-flops are not marked against repair, because the scan
   stitching, the tree builder and hold repair must connect their pins; no
   repair resizes them, since every scan master is barred from repair. Design
-  review findings R6-1 (the next ECO's goals) and R6-2 (alias reads judged by
-  sums) stay open.
+  review finding R6-1 (the next ECO's goals) stays open.
+- The SLVT trace cannot separate the grade's swap pass and power recovery from
+  the repairs that share their sessions, so those two counts come from a rerun
+  of the stages outside the repository (run `grade_closure`).
 
 ## Documents
 
@@ -203,36 +187,23 @@ in for one of its checks.
 
 ## Release 2.0
 
-Release 2.0 is commit ce4318a, and its figures are those of the release 2.0
-table above (run `release_2_0`). It lays out release 1.1's RTL, unchanged, at
-0.833 ns, from release 1.1's patched sources copied to `build/grade/src`, in its
-own flow variant (`1200mhz`), constraints (`constraints/1200mhz`, with the core
-period set once in `period.tcl`) and build folder. It keeps release 1.0's
-floorplan, grid, bumps and pins, adds 55 clusters of spare cells, runs a pass
-of threshold-voltage swaps ahead of the flow's repair and sizes cells down on
-paths with slack before global routing. `signoff/bolide_vcu_1200mhz.toml`
-signs it off at the grade's locked limits with 2.4 and 1.8 mW per macro.
-[doc/release_2_0.rst](doc/release_2_0.rst) describes the grade, and the runs
-`grade_trial`, `grade_ir_floorplan`, `grade_closure`, `grade_signoff1` and
-`grade_pins` record how it was closed.
+Release 2.0 is commit ce4318a (run `release_2_0`). It lays out release 1.1's
+RTL, unchanged, at 0.833 ns, from release 1.1's patched sources copied to
+`build/grade/src`, in its own flow variant (`1200mhz`), constraints
+(`constraints/1200mhz`, with the core period set once in `period.tcl`) and
+build folder. It keeps release 1.0's floorplan, grid, bumps and pins, adds 55
+clusters of spare cells, runs a pass of threshold-voltage swaps ahead of the
+flow's repair and sizes cells down on paths with slack before global routing.
+`signoff/bolide_vcu_1200mhz.toml` signs it off at the grade's locked limits
+with 2.4 and 1.8 mW per macro. [doc/release_2_0.rst](doc/release_2_0.rst)
+describes the grade, and the runs `grade_trial`, `grade_ir_floorplan`,
+`grade_closure`, `grade_signoff1` and `grade_pins` record how it was closed.
 
-The sign-off is open on these items, each listed in `signoff/pending` with its
-figure and cause:
-
-- The testbench's `counters` run fails one check at 0.833 ns: the walk of its
-  held-port phase has most likely ended by its second STATUS read, because
-  APB accesses take 1.2 times as many core cycles. Every counter value read
-  matches the model.
-- The full sweep counts 2,051 cycles for 2,048 entries: the testbench's clock
-  toggles every half period rounded to 1 ps, so it runs at 0.834 ns while the
-  testbench divides time by 0.833 ns. The design's `SWEEP_CYCLES` reads 2,012,
-  as at 1.0 GHz.
-- Coverage and mutants need every run to pass without a mutant, and the
-  gate-level check runs `counters` on both netlists, so all three stop on the
-  first item.
-
-The testbench is locked for the grade, so none of these is worked round in
-it. The RTL needed no change, so the specification names none.
+Release 2.0's own sign-off was open on release 1.1's testbench at 0.833 ns:
+its 1 ps step ran the clock at 0.834 ns, so the full sweep counted 2,051
+cycles, and the walk of its held-port phase ended before the second STATUS
+read (run `tb_trace_2_0`). Release 2.1's testbench removed both, and the same
+layout is signed off in run `release_2_1`.
 
 ## Release 1.1
 
