@@ -1097,7 +1097,9 @@ tries them on copies of release 1.1's sources.
        ``second_failure`` on the walk check
      - ``second_failure`` and ``counters`` fail
 
-Not run: the four-state simulator (``make bench-sim``) with the new
-testbench, and seeds other than 1. The bounds on ``CNT_SYNTH``, ``CNT_CORR``
+``make bench-sim`` also passes release 1.0's eleven runs at 1.0 ns in the
+four-state simulator, and the grade's twelve at 0.833 ns with the grade's
+sources (``RTL_FILES``, ``TB_FILES``, ``TB_RUNS`` and ``TB_PERIOD`` set from
+its design file; run ``tb_2_1``). Not run: seeds other than 1. The bounds on ``CNT_SYNTH``, ``CNT_CORR``
 and ``CNT_UNCORR`` are loose where no port shows the counting edge, so an
 interval fault in those three counters alone could pass.

@@ -96,4 +96,5 @@ The layouts did not move: every layout, timing and area figure of the three conf
 equals release 2.0's, as the record check and the excerpts show. The grade's pins come from the
 pin contract and land on release 1.0's rectangles.
 
-Not run here: the four-state simulator with the new testbench, and seeds other than 1.
+The four-state simulator's runs of the new testbench are in run tb_2_1. Not run: seeds other
+than 1.

@@ -150,5 +150,7 @@ copies of a11f660's sources at 1.0 ns, by hand.
                                      10 of 12 runs fail at 1.0 ns, 9 at 0.833 ns
                                      release 1.1's bench: second_failure and counters fail
 
-Not run: the netlists (the release build's gate-level check runs them), the four-state simulator,
-and seeds other than 1.
+After the release build, ``make bench-sim`` ran the four-state simulator on release 1.0's sources
+at 1.0 ns (11 of 11 pass) and on the grade's at 0.833 ns (12 of 12 pass).
+
+Not run here: the netlists (the release build's gate-level check runs them) and seeds other than 1.
