@@ -1068,7 +1068,7 @@ Results
        branches, the same bin left (saturation of ``SWEEP_CYCLES``)
      - ``tb_2_1_baseline``, ``tb_2_1_mutants``
    * - Hand changes
-     - Each of the three fails the new testbench at 1.0 and 0.833 ns. The
+     - Each of the four fails the new testbench at 1.0 and 0.833 ns. The
        counting change passes release 1.1's testbench
      - ``tb_2_1_hand``
 
@@ -1096,6 +1096,12 @@ tries them on copies of release 1.1's sources.
      - Ten runs fail at 1.0 ns and nine at 0.833 ns, all but
        ``second_failure`` on the walk check
      - ``second_failure`` and ``counters`` fail
+   * - The core refuses every access for 127 cycles after its reset, so
+       refusals reach past the window
+     - ``core_reset`` fails on the window check: refused 11.3 APB cycles
+       after the rise (1.0 ns), 7.9 (0.833 ns)
+     - ``core_reset`` and ``counters`` fail (PSLVERR 44.4 ns after the
+       reset)
 
 ``make bench-sim`` also passes release 1.0's eleven runs at 1.0 ns in the
 four-state simulator, and the grade's twelve at 0.833 ns with the grade's

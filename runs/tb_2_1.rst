@@ -149,6 +149,13 @@ copies of a11f660's sources at 1.0 ns, by hand.
                                      walk set at 8035, last read at 8292 (SWEEP_CYCLES 256)
                                      10 of 12 runs fail at 1.0 ns, 9 at 0.833 ns
                                      release 1.1's bench: second_failure and counters fail
+   hand_core_refuses_after_reset     core_reset FAIL access to 008 after the core reset refused,
+                                     starting 11.30 APB cycles after rst_core_n rose, outside the window
+                                     (0.833 ns: a read across the window refused 7.93 cycles after)
+                                     release 1.1's bench: core_reset and counters fail
+
+The fourth hand change was added after the release build, to see the window check fail on a bad
+input, and was run by hand in the same way.
 
 After the release build, ``make bench-sim`` ran the four-state simulator on release 1.0's sources
 at 1.0 ns (11 of 11 pass) and on the grade's at 0.833 ns (12 of 12 pass).
