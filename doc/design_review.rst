@@ -441,7 +441,8 @@ below. A run written as ``+test=NAME`` is a run of the top-level testbench.
        the rise of ``rst_core_n``. The testbench judges every access around a
        core reset by it, and reads across the window after a short and a long
        reset.
-     - Run ``core_reset`` at three periods (run ``tb_2_1``)
+     - Run ``core_reset`` at three periods, and the hand change
+       ``hand_core_refuses_after_reset`` (run ``tb_2_1``)
    * - R9-4
      - Release 2.1 plan. "Catch and cover what release 1.1's testbench did" had
        no baseline at 0.833 ns, and a phase that only stalls the walk would
