@@ -291,7 +291,8 @@ rest on the macros' typical-only views are estimates.
      - 17,393 (56.22%)
    * - `release_2_1 <release_2_1.rst>`_ (make signoff from a clean checkout of 22c6dc7: releases
        1.0, 1.1 and the 1.2 GHz grade with release 2.1's testbench)
-     - All three to GDS and views; SIGNOFF PASS for all three; every own check passes
+     - All three to GDS and views; SIGNOFF PASS for all three, and with ``--release``
+       (run release_2_1_bars); every own check passes
      - +16.3 at 0.833 ns (releases 1.0 and 1.1: +79, +80 at 1.0 ns)
      - 0
      - +8.2

@@ -17,6 +17,15 @@ and the project's own checks:
    grade-checks: 0 steps failed
    signoff: 0 steps failed
 
+``signoff run CONFIG --release`` then ran on the same build, one configuration at a time, and
+passed for all three with nothing pending (run release_2_1_bars, 27, 27 and 24 minutes):
+
+.. code-block:: text
+
+   SIGNOFF PASS bolide_vcu_1200mhz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bolide_vcu-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS bolide_vcu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Each configuration's record check passed against its rows of ``runs/signoff.csv``. The grade's
 testbench figures moved with the exact time base, so
 ``signoff run signoff/bolide_vcu_1200mhz.toml --only bench,goals,power --record`` on the same

@@ -29,8 +29,9 @@ maps in [runs/ir_map_VDD.png](runs/ir_map_VDD.png) and
 All three configurations are signed off. `make signoff` from a clean checkout
 of release 2.1 rebuilt releases 1.0, 1.1 and 2.0 and gave SIGNOFF PASS for
 `bolide_vcu`, `bolide_vcu-eco` and `bolide_vcu_1200mhz` at the specification's
-limits, with every one of the project's own checks passing (run `release_2_1`,
-record in [runs/release_2_1.rst](runs/release_2_1.rst)).
+limits, with every one of the project's own checks passing, and `--release`
+then passed for all three with nothing pending (runs `release_2_1` and
+`release_2_1_bars`, record in [runs/release_2_1.rst](runs/release_2_1.rst)).
 
 ## Release 2.1
 
