@@ -371,8 +371,9 @@ mask. A hit is rewritten poisoned with the same owner vector and address, and
 produces one poison write with source 0. A poisoned entry is never poisoned
 again. A word with a single-bit error is corrected and counted in
 ``CNT_CORR``. A word with an uncorrectable error is never rewritten and sends
-no poison write. Its bank and index go to ``ERR_LOG``, it is counted in
-``CNT_UNCORR`` and it sets ``ERR_STATUS.dir_uncorr``.
+no poison write. It is counted in ``CNT_UNCORR``, sets
+``ERR_STATUS.dir_uncorr`` and goes to ``ERR_LOG`` as section Error log
+describes.
 
 A tracker record is orphaned when its live pending bits meet the mask. The walk
 clears those bits and sends one synthesized response of kind walk that answers
@@ -554,7 +555,9 @@ written back.
      - ``ID``
      - RO
      - ``[31:16]`` ``16'h5643``, ``[15:8]`` release, ``[7:0]`` revision.
-       ``32'h5643_0100`` in release 1.0 and ``32'h5643_0101`` in release 1.1
+       ``32'h5643_0100`` in release 1.0, ``32'h5643_0101`` in releases 1.1
+       and 2.0 (release 2.0 is a new layout of release 1.1's function), and
+       ``32'h5643_0202`` in release 2.2
    * - ``0x004``
      - ``CONFIG``
      - RO
@@ -587,12 +590,15 @@ written back.
    * - ``0x018``
      - ``ERR_STATUS``
      - W1C
-     - ``[0]`` dir_corr, ``[1]`` dir_uncorr, ``[2]`` link_bad, ``[3]`` hp_bad
+     - ``[0]`` dir_corr, ``[1]`` dir_uncorr, ``[2]`` link_bad, ``[3]`` hp_bad,
+       and in release 2.2 ``[4]`` dir_uncorr_over (see Error log). In
+       release 2.2 a write of a one to ``[1]`` also arms ``ERR_LOG``
    * - ``0x01C``
      - ``ERR_LOG``
      - RO
-     - Last uncorrectable word: ``[2:0]`` bank, ``[15:8]`` index, ``[31]``
-       valid
+     - ``[2:0]`` bank, ``[15:8]`` index, ``[31]`` valid. The last
+       uncorrectable word in releases 1.0 to 2.0, the first since the log
+       was armed in release 2.2 (see Error log)
    * - ``0x020``
      - ``CNT_CORR``
      - RO
@@ -666,6 +672,71 @@ written back.
      - ``CNT_SWEEPS_RC``
      - RC
      - Release 1.1. ``CNT_SWEEPS``, cleared by the read
+
+Error log
+~~~~~~~~~
+
+``ERR_LOG`` gives the bank and index of an uncorrectable word that a walk
+found. When one walk cycle finds uncorrectable words in several banks, the
+word of the lowest bank is the one that the log can take, in every release.
+
+In releases 1.0 to 2.0 the log takes a word in every cycle that finds one, so
+it holds the last, and ``ERR_LOG.valid`` stays set until a core reset.
+
+In release 2.2 the log holds the first word found since it was armed. A core
+reset arms it, and so does a write of a one to ``ERR_STATUS[1]``
+(dir_uncorr), which clears dir_uncorr as before and clears ``ERR_LOG.valid``.
+While valid is set, the log keeps its word, and every uncorrectable word that
+it does not take sets ``ERR_STATUS[4]`` (dir_uncorr_over). Writing a one to
+``ERR_STATUS[4]`` clears it. Every word is counted in ``CNT_UNCORR`` and its
+read-and-clear alias and sets dir_uncorr, whether logged or not.
+
+For each cycle in which a walk finds words, the outcome is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Case
+     - ``ERR_LOG``
+     - dir_uncorr_over
+   * - One word, valid clear
+     - Takes the word, valid set
+     - Unchanged
+   * - Several words, valid clear
+     - Takes the lowest bank's word
+     - Set
+   * - Words while valid is set
+     - Unchanged
+     - Set
+   * - Words in the cycle of an arming write, valid set or clear
+     - Takes the lowest bank's word, valid stays set
+     - Set only if there were several words
+   * - Words in the cycle of a write that clears dir_uncorr_over
+     - As the rows above
+     - Set if the rows above set it, else cleared
+
+An event in the cycle of a write that clears its bit wins, as for every
+``ERR_STATUS`` bit, so a word in the cycle of the arming write is logged, and
+an overflow in the cycle of the clear of dir_uncorr_over sets it again. A
+write that both arms the log and clears dir_uncorr_over (``32'h12``) follows
+both rows.
+
+While valid is clear, the bank and index fields are not a logged word. After
+a core reset they read zero. After an arming write with no word in its cycle,
+they read the bank and index of the lowest bank's word of the last cycle
+before that write in which a walk found an uncorrectable word, or zero if none
+was found since the core reset.
+
+The log, dir_uncorr, dir_uncorr_over and ``CNT_UNCORR`` take a walk's word at
+one ``clk_core`` rising edge. Count edges as in section Walks, and let E be
+the edge that carries out a ``FAIL_SET`` write that starts a walk on an idle
+block with no hits and no home pipeline writes. The word at index k of any
+bank then takes effect at edge E + 8 + k. A read carried out at that edge
+returns the registers as they were before the word, and a read at the next
+edge sees it. An arming write or a clear of dir_uncorr_over carried out at
+that edge is in the word's cycle, one carried out an edge earlier comes before
+the word, and one carried out an edge later comes after it.
 
 Counters
 ~~~~~~~~

@@ -654,6 +654,49 @@ integration notes, section "Release 2.0"). The testbench's changes are listed
 in BOLIDE-VCU testbench, section "Release 2.1: one testbench at any core
 period".
 
+Release 2.2: first-error logging
+--------------------------------
+
+In release 2.0 ``ERR_LOG`` holds the last uncorrectable word that a walk
+found. When a walk finds several (a failing macro column or a burst of
+errors), the first points at the cause, and a later one overwrites it before
+software reads it. Release 2.2 keeps the first word and flags the others. It
+changes the 1.2 GHz grade only, as a metal-only ECO of release 2.0's layout
+made with its spare cells. Releases 1.0 and 1.1 are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 8 66
+
+   * - Offset
+     - Register
+     - Access
+     - Change
+   * - ``0x01C``
+     - ``ERR_LOG``
+     - RO
+     - Holds the first uncorrectable word found since the log was last armed.
+       A word found while ``ERR_LOG.valid`` is set is counted in
+       ``CNT_UNCORR`` as before, and not logged
+   * - ``0x018``
+     - ``ERR_STATUS``
+     - W1C
+     - Writing a one to ``[1]`` (dir_uncorr) also clears ``ERR_LOG.valid``,
+       which arms the log. New ``[4]`` dir_uncorr_over is set by every
+       uncorrectable word that the log does not take, and cleared by writing
+       a one to it
+   * - ``0x000``
+     - ``ID``
+     - RO
+     - ``32'h5643_0202``: release 2, revision 2
+
+The rules for words that meet an arming write, a clear or each other in one
+cycle, and the edge at which a walk's word takes effect, are given in
+BOLIDE-VCU interface, section "Error log". A core reset clears the log,
+dir_uncorr and dir_uncorr_over as before, and every other register keeps its
+behaviour. How the change is made on the routed layout is given in BOLIDE-VCU
+integration notes, section "Release 2.2".
+
 Timing budgets
 --------------
 
