@@ -20,6 +20,7 @@ include tools/views.mk
 -include scripts/pads.mk
 -include eco/eco.mk
 -include grade/grade.mk
+-include grade_eco/grade_eco.mk
 -include scripts/views/dropin.mk
 -include scripts/utilization.mk
 -include scripts/spares/spares.mk
