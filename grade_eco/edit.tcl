@@ -69,6 +69,12 @@ foreach bit {0 1 4 8 9} {
 # ERR_STATUS write, and the synchronous reset, each checked at a pin that the plan names
 set status_d [driver_of $status_reg D]
 set net(write_es_n) [expect_net $status_d B3 _022770_]
+
+# The ERR_STATUS write decode is a NAND2xp33 that already drives four loads, so the new logic takes its
+# own copy of that NAND from the decode's two inputs
+set status_nand [driver $net(write_es_n)]
+set net(status_word) [expect_net $status_nand A _018651_]
+set net(write_valid) [expect_net $status_nand B _018704_]
 set net(uncorr) [expect_net $status_d A1 _018725_]
 set net(uncorr_n) [pin_net $uncorr_reg QN]
 set net(valid_n) [pin_net $valid_reg QN]
@@ -108,13 +114,14 @@ set net(config) [expect_net [find_inst _057291_] A _018656_]
 # Functions map onto the spare kinds below.
 set gates {
   wdata1_n  inv   {wdata1_reset}                   {}
-  arm       nor2  {write_es_n wdata1_n}            {}
+  write_n   nand2 {status_word write_valid}        {}
+  arm       nor2  {write_n wdata1_n}               {}
   valid_d   nor2  {reset_n uncorr_n}               {valid_reg D}
   log_open  ao22  {uncorr valid_n arm arm}         {log_or B}
   keep      nor2  {valid_n arm}                    {}
   many      nand2 {count1_n count2_n}              {}
   event_n   aoi21 {uncorr keep many}               {}
-  clear4    nor2  {write_es_n wdata4_n}            {}
+  clear4    nor2  {write_n wdata4_n}               {}
   hold      oai21 {overflow_n clear4 event_n}      {}
   over_d    ao22  {reset hold reset count3}        {overflow D}
   term4_n   oai21 {status_n overflow_n term4}      {}
@@ -221,16 +228,32 @@ set order {}
 foreach {name function inputs sinks} $gates {
   lappend order [list $name $function $inputs $sinks [llength [dict get $forms $function]]]
 }
-foreach item [lsort -integer -index 4 $order] {
-  lassign $item name function inputs sinks
+# A gate's anchors are the cells that drive its inputs, found through the new gates above it, and the
+# cells whose pins it takes over
+proc anchors_of {name} {
+  upvar #0 gates gates net net sink_inst sink_inst
   set anchors {}
-  foreach input $inputs {
-    if {[info exists net($input)]} {
-      lappend anchors [driver $net($input)]
+  foreach {gate function inputs sinks} $gates {
+    if {$gate ne $name} continue
+    foreach input $inputs {
+      if {[info exists net($input)]} {
+        lappend anchors [driver $net($input)]
+      } else {
+        lappend anchors {*}[anchors_of $input]
+      }
+    }
+    foreach {sink pin} $sinks {
+      lappend anchors [dict get $sink_inst $sink]
     }
   }
-  foreach {sink pin} $sinks {
-    lappend anchors [dict get $sink_inst $sink]
+  return $anchors
+}
+
+foreach item [lsort -integer -index 4 $order] {
+  lassign $item name function
+  set anchors [anchors_of $name]
+  if {![llength $anchors]} {
+    error "ECO: gate $name joins no cell of the design"
   }
   lassign [centre $anchors] x y
   set kinds [lmap form [dict get $forms $function] {lindex $form 0}]

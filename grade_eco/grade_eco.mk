@@ -85,4 +85,10 @@ grade-eco-edit-equiv: grade-eco-edit
 grade-eco-equiv-run:
 	$(call equiv_check,$(GECO_BUILD)/equiv_$(GECO_EQUIV_STAGE),$(GECO_EQUIV_NETLIST),$(GECO_BUILD)/synth/stages)
 
+# Timing through each rewired spare and the span of each touched net, on placement parasitics, for
+# the edit plan
+grade-eco-plan: grade-eco-edit
+	@$(STAGE) $(GECO_STAMPS)/plan.sha $(GECO_STAMPS)/edit.sha grade_eco/plan_timing.tcl -- \
+	  $(GECO_STEP) ECO_SCRIPT=grade_eco/plan_timing.tcl ECO_IN=eco_1_edit ECO_OUT=eco_plan
+
 -include grade_eco/bench.mk

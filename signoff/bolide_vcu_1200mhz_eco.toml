@@ -186,7 +186,7 @@ layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8", "V9"]
 reason = "release 2.2 is a metal-only ECO on release 2.0's routed layout, made with its spare cells"
 
 # Goals from the planned edit, before the first routed run: no cell added, removed, resized or moved,
-# and the 41 nets whose pins the edit changes (16 new outputs of spare cells and 25 existing nets, the
+# and the 43 nets whose pins the edit changes (16 new outputs of spare cells and 27 existing nets, the
 # touched list of step eco_1_edit in build/grade_eco/reports). Every other net is held while these are
 # routed, so no room is left for moved neighbours; four more nets allow a repair with spare buffers.
 [[goal]]
@@ -207,4 +207,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 45
+max = 47
