@@ -157,8 +157,9 @@ DEFs of the stages that the flow saves only as a database, and fails on a
 missing or cut-off stage file (``make slvt-trace-case``, on
 ``slvt_trace_cut.def``). ``make grade-slvt-trace`` runs it on the grade's
 build, where the swap pass after the clock tree and the power recovery
-before global routing run inside the sessions of the steps after them and
-are listed without a count.
+before global routing run inside the sessions of the steps after them. The
+grade's hooks write a DEF right after each of the two, and the trace counts
+those as well.
 
 Failing cases
 -------------

@@ -106,11 +106,13 @@ grade-ci-flow: grade-src
 	@$(GRADE_MAKE) ci-flow
 
 # SLVT count after each repair step of the grade's build. The swap pass after the clock tree and
-# the power recovery before global routing run inside the sessions that save 4_cts and 5_1_grt, so
-# they are listed without a count.
+# the power recovery before global routing run inside the sessions that save 4_cts and 5_1_grt, and
+# their hooks write a DEF of each into the flow's results.
+GRADE_STEP_DEFS = $(patsubst $(GRADE_BUILD)/%,%,$(GRADE_RESULTS))
 GRADE_SLVT_STEPS = synthesis=synth/$(DESIGN_TOP).v floorplan=2_floorplan.def global_placement=3_3_place_gp.def \
-  placement_repair=3_place.def vt_swap_pass@4_cts clock_tree_repair=4_cts.def power_recovery@5_1_grt \
-  global_route_repair=5_1_grt.def detailed_route=5_route.def final=6_final.def
+  placement_repair=3_place.def vt_swap_pass=$(GRADE_STEP_DEFS)/4_1_vt_swap_pass.def clock_tree_repair=4_cts.def \
+  power_recovery=$(GRADE_STEP_DEFS)/5_1_power_recovery.def global_route_repair=5_1_grt.def \
+  detailed_route=5_route.def final=6_final.def
 grade-slvt-trace grade-slvt-trace-case:
 	@$(GRADE_MAKE) $(patsubst grade-%,%,$@) SLVT_TRACE_STEPS='$(GRADE_SLVT_STEPS)'
 

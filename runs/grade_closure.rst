@@ -71,14 +71,23 @@ figures.
 SLVT after each repair step
 ---------------------------
 
-The figure of 1,729 cells above belongs to trial r2. The grade's release build was traced step by
-step with ``make grade-slvt-trace`` in the clean-checkout run ``release_2_1``, counting as the
-SLVT check counts (standard cells with a function, macros, taps and fillers left out). The swap
-pass after the clock tree and the power recovery before global routing run in the sessions that
-save ``4_cts`` and ``5_1_grt``, so the trace cannot separate them. Their rows come from a rerun of
-those two stages from the same build's placed database with a DEF written after each pass, outside
-the repository. The rerun's clock tree and global routing databases had the same checksums as the
-build's own, so its in-between counts are those of the build.
+The figure of 1,729 cells above belongs to trial r2. The grade's build is traced step by step with
+``make grade-slvt-trace``, counting as the SLVT check counts (standard cells with a function,
+macros, taps and fillers left out). The swap pass after the clock tree and the power recovery
+before global routing run in the sessions that save ``4_cts`` and ``5_1_grt``, so the grade's
+hooks write a DEF right after each of them (``4_1_vt_swap_pass.def`` and
+``5_1_power_recovery.def`` in the flow's results), and the trace reads those.
+
+The counts below come from run ``grade_slvt_trace``, a rebuild of the grade with those hooks on
+the netlist of run ``release_2_1`` (``make grade-final THREADS=4``, then ``make
+grade-slvt-trace``). The hook scripts are inputs of the floorplan stage, so the layout was rebuilt
+from the floorplan on. Writing the DEFs left the layout as it was: every stage database, the DEFs
+of ``4_cts``, ``5_1_grt`` and ``6_final``, the final netlist and the SPEF have the checksums of
+``release_2_1``'s build, which ran on 8 threads. The GDS differs in 212 records, the dates of the
+library and of each structure, which the GDS writer stamps at every run. A second write of
+``release_2_1``'s own final DEF differed from its GDS in the same records and nowhere else. The
+two new counts equal those of the earlier rerun outside the repository, whose DEFs match these
+after the writer's first comment line.
 
 .. list-table::
    :header-rows: 1
@@ -108,7 +117,7 @@ build's own, so its in-between counts are those of the build.
      - 912
      - 1.62%
      - +12
-   * - Swap pass after the clock tree (rerun)
+   * - Swap pass after the clock tree
      - 57,565
      - 756
      - 1.31%
@@ -118,7 +127,7 @@ build's own, so its in-between counts are those of the build.
      - 176
      - 0.28%
      - -580
-   * - Power recovery before global routing (rerun)
+   * - Power recovery before global routing
      - 62,250
      - 590
      - 0.95%

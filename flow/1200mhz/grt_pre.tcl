@@ -7,5 +7,7 @@
 # nothing.
 estimate_parasitics -placement
 repair_timing -recover_power 50 -setup_margin 5
+# Write the recovered design as DEF for the SLVT trace, since 5_1_grt is saved only after the repair
+write_def $::env(RESULTS_DIR)/5_1_power_recovery.def
 detailed_placement
 check_placement -verbose

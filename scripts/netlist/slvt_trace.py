@@ -78,7 +78,8 @@ def main():
     if not os.path.isdir(args.build):
         fail(f"no build folder at {args.build}")
     print(f"slvt-trace: reading {args.build}")
-    print(f"slvt-trace: {'step':22} {'source':32} {'cells':>7} {'SLVT':>6} {'share':>7} {'change':>7}")
+    width = max([32] + [len(step.split("=", 1)[-1]) for step in args.steps])
+    print(f"slvt-trace: {'step':22} {'source':{width}} {'cells':>7} {'SLVT':>6} {'share':>7} {'change':>7}")
 
     # Count each saved step in flow order
     previous = None
@@ -88,14 +89,14 @@ def main():
             fail(f"step {step} is neither NAME=FILE nor NAME@STAGE")
         name, kind, source = found.groups()
         if kind == "@":
-            print(f"slvt-trace: {name:22} {'not saved, inside ' + source:32} {'-':>7} {'-':>6} {'-':>7} {'-':>7}")
+            print(f"slvt-trace: {name:22} {'not saved, inside ' + source:{width}} {'-':>7} {'-':>6} {'-':>7} {'-':>7}")
             continue
         path = source if os.path.isabs(source) else os.path.join(args.build, source)
         if not os.path.isfile(path):
             fail(f"no stage file for {name} at {path}")
         logic, slvt = count(path)
         change = "" if previous is None else f"{slvt - previous:+d}"
-        print(f"slvt-trace: {name:22} {source:32} {logic:7d} {slvt:6d} {100.0 * slvt / logic:6.2f}% {change:>7}")
+        print(f"slvt-trace: {name:22} {source:{width}} {logic:7d} {slvt:6d} {100.0 * slvt / logic:6.2f}% {change:>7}")
         previous = slvt
     print(f"slvt-trace: {len(args.steps)} steps traced")
 
