@@ -710,7 +710,7 @@ For each cycle in which a walk finds words, the outcome is:
      - Unchanged
      - Set
    * - Words in the cycle of an arming write, valid set or clear
-     - Takes the lowest bank's word, valid stays set
+     - Takes the lowest bank's word, valid set
      - Set only if there were several words
    * - Words in the cycle of a write that clears dir_uncorr_over
      - As the rows above
@@ -755,8 +755,10 @@ counter held at the start of the cycle in which the core carries out the read.
      - The cycle after the walk's ECC decode of a word with one corrected bit,
        up to eight words a cycle, one for each lane
    * - ``CNT_UNCORR``
-     - The cycle after the walk's ECC decode of an uncorrectable word, when
-       ``ERR_LOG`` is written
+     - The cycle after the walk's ECC decode of an uncorrectable word, up to
+       eight words a cycle, one for each lane. This is the edge at which
+       ``ERR_STATUS`` and ``ERR_LOG`` take the word (section Error log),
+       whether the log takes it or not
    * - ``CNT_RSP_DROPPED``
      - The cycle after the link intake finds a snoop response whose pending bit
        is clear. Past the 16 credits of the initialization this is the edge of

@@ -1109,3 +1109,231 @@ sources (``RTL_FILES``, ``TB_FILES``, ``TB_RUNS`` and ``TB_PERIOD`` set from
 its design file; run ``tb_2_1``). Not run: seeds other than 1. The bounds on ``CNT_SYNTH``, ``CNT_CORR``
 and ``CNT_UNCORR`` are loose where no port shows the counting edge, so an
 interval fault in those three counters alone could pass.
+
+Release 2.2: first-error logging
+--------------------------------
+
+Release 2.2 changes the 1.2 GHz grade's register file so that ``ERR_LOG``
+holds the first uncorrectable word since the log was armed, adds
+``ERR_STATUS[4]`` (dir_uncorr_over) and reads ``32'h5643_0202`` from ``ID``
+(BOLIDE-VCU interface, sections "Registers" and "Error log"). Its testbench is
+the grade's (``tb/`` with release 1.1's patch) with ``grade_eco/tb.patch``
+applied, and ``grade_eco/tb_design.patch`` adds the run ``error_log`` to the
+design file's bench runs. ``make grade-eco-src`` applies both, after the RTL
+patch, to the copy in ``build/grade_eco/src``. The grade's own copy in
+``build/grade/src`` does not get them and still judges release 2.0.
+
+Model
+~~~~~
+
+The model takes the uncorrectable words of a walk one cycle per index, and in
+each cycle the lowest bank's word is the one that the log can take. Each cycle
+follows the table of the interface guide. The log takes the word while valid
+is clear, and dir_uncorr_over is set by every word that the log does not take,
+including the other words of a cycle from which it takes one. Every word is
+counted in ``CNT_UNCORR`` and sets dir_uncorr. The model also keeps the lowest
+bank's word of the last cycle that found one, which the bank and index fields
+show after an arming write with no word in its cycle. A core reset clears all
+of it.
+
+A write to ``ERR_STATUS`` takes effect at the edge that carries it out. A one
+in bit 1 clears dir_uncorr and arms the log, and a one in bit 4 clears
+dir_uncorr_over. A word that takes effect at the same edge is applied in the
+same cycle, so it is logged after the arming and its overflow wins over the
+clear.
+
+In every run but ``error_log`` the words are applied when the walk starts.
+This is exact at the quiet points at which those runs read the registers. The
+order by index assumes that the lanes run in step. In the ``ecc`` and
+``counters`` runs every later word's index plus the hits ahead of it in its
+lane exceeds the first word's, so the order holds with the write-backs too. In
+``error_log`` the words wait until the ``FAIL_SET`` write that starts the walk
+has been carried out, at edge E, and the word at index k then takes effect at
+edge E + 8 + k. Each read of ``ERR_LOG``, ``ERR_STATUS``, ``CNT_UNCORR`` and
+``CNT_UNCORR_RC`` in that run is judged at the edge that carried it out, with
+every word of an earlier edge applied, and must match in all 32 bits.
+
+Aimed accesses
+~~~~~~~~~~~~~~
+
+An access submitted to the APB master at a ``clk_apb`` rising edge has its
+setup phase from the next falling edge, and its request leaves at the second
+rising edge after the submission. By the rule in BOLIDE-VCU interface, section
+"APB accesses and the core clock", the core carries it out four core edges
+later. The bench computes that edge from the two clocks' times in
+femtoseconds. Two accesses submitted n APB cycles apart are then carried out
+D = floor(n × 10 ns / period) core edges apart, or one edge more at the phases
+where the fraction of the ratio carries over.
+
+Every walk of the run starts on an idle block (``STATUS`` is read first) with
+no home pipeline writes. Its lines belong to socket 7 and socket 0 fails
+through ``FAIL_SET``, so the walk has no hits. The bench places the words, waits for a
+``clk_apb`` rising edge at which every planned access of the walk lands D
+edges after the ``FAIL_SET``, and submits the ``FAIL_SET`` there and each
+aimed access 10 or 17 APB cycles later. A word that an access meets at its own
+edge lies at index D - 8, one that the access precedes by an edge at D - 7,
+and one that it follows by an edge at D - 9. D is 120 and 204 at 0.833 ns,
+and 100 and 170 at 1.0 ns. After the walk the bench checks that the
+``FAIL_SET`` and every aimed access were carried out at the planned edges, and
+fails the run as not aimed if one was not. The log gives the edge of the
+``FAIL_SET``, of each word and of each aimed access.
+
+Run ``error_log``
+~~~~~~~~~~~~~~~~~
+
+The run places its words with ``INJECT`` (two flipped bits) on lines of
+socket 7, and before it places new words it rewrites the earlier ones as clean
+invalid lines. ``ERR_LOG``, ``ERR_STATUS`` and ``CNT_UNCORR`` are read after
+every walk and every write at a quiet point, and every walk is judged by the
+walk check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Case
+     - Check
+   * - After reset
+     - ``ID`` reads ``32'h5643_0202``, and the error registers read zero
+   * - First word and a later one
+     - Words in bank 3 at index D - 8 (D of 10 APB cycles) and in bank 1 at
+       index D - 9 (D of 17). ``ERR_STATUS`` read at the first word's edge
+       reads zero, and
+       ``CNT_UNCORR`` read an edge after the second word reads 2. The log
+       then holds the first word, with dir_uncorr and dir_uncorr_over set
+   * - Arming with no word
+     - A write of ``32'h2`` clears valid and dir_uncorr, and the fields show
+       the later word. A write of ``32'h10`` then clears dir_uncorr_over
+   * - Arming write against a word
+     - Three walks, each with an earlier word that fills the log (banks 7, 6
+       and 5), and a write of ``32'h2`` one edge before, at and one edge after
+       the edge of a single word (banks 4, 2 and 0). Before and at its edge
+       the word is logged and dir_uncorr_over stays clear. After it, the word
+       sets dir_uncorr_over and is not logged, and the write then clears valid
+       with the fields at that word. A write of ``32'h12`` follows each walk
+   * - Arming write at the edge of two words
+     - With the log full, words in banks 5 and 7 at the write's edge. The
+       bank 5 word is logged and dir_uncorr_over is set
+   * - Three words, log armed
+     - Banks 2, 4 and 7 at one index. The bank 2 word is logged and
+       dir_uncorr_over is set. A read-and-clear of ``CNT_UNCORR`` at their
+       edge returns the count before them, and ``CNT_UNCORR`` then reads 3
+   * - Three words, log full
+     - Banks 0, 3 and 6, with dir_uncorr_over cleared before the walk. The log
+       keeps its word and dir_uncorr_over is set. ``CNT_UNCORR_RC`` then
+       returns every word since the last read-and-clear
+   * - Clear of dir_uncorr_over against an overflow
+     - Three walks with the log full and one word each (banks 4, 5 and 6),
+       and a write of ``32'h10`` one edge before, at and one edge after the
+       word's edge. dir_uncorr_over reads set, set and clear after the walk
+   * - Arming and clearing in one write
+     - With the log full and dir_uncorr_over set by an earlier word of the
+       walk, a write of ``32'h12`` at the edge of one word. The word is logged
+       and dir_uncorr_over reads clear
+   * - Core reset with the log full
+     - The same words again set dir_uncorr_over. A core reset of 20 cycles
+       then clears the log and its fields, dir_uncorr, dir_uncorr_over and
+       ``CNT_UNCORR``, and every register is checked
+   * - Log armed by the reset
+     - Words in banks 1 and 6 at index 50 and in bank 0 at index 90. The bank
+       1 word is logged, dir_uncorr_over is set, and ``CNT_UNCORR_RC``
+       returns 3, after which ``CNT_UNCORR`` reads zero
+
+Changed checks
+~~~~~~~~~~~~~~
+
+No check of the grade's testbench was removed or loosened. The patch changes
+these checks, in every run that reaches them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Check in release 2.1
+     - In release 2.2
+     - Reason
+   * - ``ID`` is ``32'h5643_0101``
+     - ``ID`` is ``32'h5643_0202``
+     - The new revision
+   * - ``ERR_LOG`` holds the last word of the walks, taken word by word in
+       walk order, so of two words at one index the higher bank's
+     - The first word since the log was armed, the lowest bank's of its
+       cycle, with the fields after an arming write as stated
+     - Release 2.2's rule. The old reading of two words in one cycle was
+       never exercised and disagreed with the lowest-bank rule
+   * - ``ERR_STATUS`` bits 3 to 0 judged, bit 4 unchecked
+     - Bit 4 (dir_uncorr_over) judged as well
+     - The new bit
+   * - An ``ERR_STATUS`` write clears its ones in bits 3 to 0 once the access
+       has ended
+     - It takes effect at its carry-out edge, arms the log (bit 1) and
+       clears dir_uncorr_over (bit 4), with the words of that edge in the
+       same cycle
+     - Release 2.2's rules for arming and for a word in the cycle of a clear
+
+Results of release 2.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+These runs were made with ``make bench-design`` on ``build/grade_eco/src``
+and with ``make grade-eco-hand-changes``, from this patch and the RTL patch
+as they stand in the working tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result
+   * - Thirteen runs on release 2.2's RTL
+     - Pass at 0.833 ns and at 1.0 ns, and with the same binary at 0.9 ns.
+       ``error_log`` also passes at 0.833, 0.95 and 1.0 ns with the APB clock
+       started at 0.1234, 0.7771, 2.5013 and 4.0007 ns, and every aimed access
+       lands at its edge
+   * - The grade's twelve runs on release 2.0's RTL
+     - Pass at 0.833 ns. The grade's copy does not get the patch
+   * - Release 2.1's testbench on release 2.2's RTL
+     - All twelve runs fail on ``ID``, and ``ecc`` and ``counters`` also on
+       ``ERR_LOG``, which holds the first word where release 2.0 held the last
+   * - Hand changes
+     - Each of the four fails the new testbench at 0.833 ns
+
+``make grade-eco-hand-changes`` tries the hand changes in
+``tests/cases/bench/release_2_2/`` on copies of ``build/grade_eco/src`` at
+0.833 ns. Release 2.1's testbench, built from ``build/grade/src`` with each
+changed RTL, was run at the same period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Hand change
+     - New testbench
+     - Release 2.1's testbench
+   * - The log keeps the last word (release 2.0's behaviour)
+     - ``ecc``, ``counters`` and ``error_log`` fail. ``error_log`` has 9
+       mismatches, the first ``ERR_LOG`` reading ``8000c301`` after two
+       words, ``80007003`` due
+     - All twelve runs fail, on ``ID`` alone
+   * - dir_uncorr_over is not set by the other words of a cycle that logs
+       one
+     - ``error_log`` fails twice: ``ERR_STATUS`` reads ``00000002`` after
+       arming at the edge of two words and after three words with the log
+       armed, ``00000012`` due
+     - As release 2.2's RTL
+   * - The arming write wins over a word in its cycle, which is neither
+       logged nor flagged
+     - ``error_log`` fails 5 times, the first ``ERR_LOG`` reading
+       ``00007003`` after arming at the edge of a word, ``80007003`` due
+     - As release 2.2's RTL
+   * - The clear of dir_uncorr_over wins over an overflow in its cycle
+     - ``error_log`` fails once: ``ERR_STATUS`` reads ``00000002`` after the
+       clear at the edge of an overflow, ``00000012`` due
+     - As release 2.2's RTL
+
+The aimed cases rest on the crossing rule for simulation without delays. With
+delays the rule allows one core edge either way, so a run with timing can
+miss the aimed edge without the bench seeing it. The model's order of words
+by index is exact only for walks whose lanes run in step, which is why every
+walk of ``error_log`` starts on an idle block with no hits. Not run: the
+four-state simulator, seeds other than 1, mutants, coverage and the bench on
+a netlist.
