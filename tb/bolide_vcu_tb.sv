@@ -192,27 +192,28 @@ module bolide_vcu_tb;
     end
   end
 
-  // Start the APB clock at 370.25 ps. With a 1 fs time step its edges then never meet a clk_core
-  // edge at 0.833, 0.9 or 1.0 ns, because the half periods' common step (500 fs at 0.833 ns) does not
-  // divide the phase.
+  // Offset the APB clock by 370.25 ps, so its first edge comes at 5.37025 ns. With a 1 fs time step
+  // its edges then never meet a clk_core edge at 0.833, 0.9 or 1.0 ns, because the half periods'
+  // common step (500 fs at 0.833 ns) does not divide the offset.
   initial begin
     if (!$value$plusargs("apb_phase_ns=%f", apb_phase_ns)) apb_phase_ns = 0.37025;
     #(apb_phase_ns);
     forever #(apb_period_ns / 2.0) clk_apb = ~clk_apb;
   end
 
-  // Fail on an APB edge at the time of a core edge, where the order of the two would decide an access
+  // Fail on an APB edge at the time of a core edge, where the order of the two would decide an access.
+  // Each clock compares its edge with the other's last one, which is negative until that clock's first edge.
   realtime core_edge_ns = -1.0;
   realtime apb_edge_ns = -1.0;
 
   function automatic void core_edge();
     core_edge_ns = $realtime;
-    if (core_edge_ns > 0.0 && apb_edge_ns == core_edge_ns) report($sformatf("clk_apb and clk_core edges coincide at %0.6f ns", $realtime));
+    if (apb_edge_ns == core_edge_ns) report($sformatf("clk_apb and clk_core edges coincide at %0.6f ns", $realtime));
   endfunction
 
   function automatic void apb_edge();
     apb_edge_ns = $realtime;
-    if (apb_edge_ns > 0.0 && apb_edge_ns == core_edge_ns) report($sformatf("clk_apb and clk_core edges coincide at %0.6f ns", $realtime));
+    if (apb_edge_ns == core_edge_ns) report($sformatf("clk_apb and clk_core edges coincide at %0.6f ns", $realtime));
   endfunction
 
   always @(posedge clk_core) core_edge();

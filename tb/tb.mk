@@ -73,15 +73,21 @@ bench-design:
 	  TB_RUNS='$(call bench_json,[a.replace("+test=", "") for a in d["bench"]["plusargs"]])' \
 	  TB_PERIOD=+period_ns=$(BENCH_PERIOD)
 
-# The bench must fail when an APB edge meets a core edge
+# The bench must fail when an APB edge meets a core edge: on every edge, and on the first APB edge alone
+PHASE_CASES := $(sort $(wildcard tests/cases/bench/apb_phase_*.args))
 bench-phase-case: bench-build
-	@args=$$(cat tests/cases/bench/apb_phase_coincide.args); \
-	$(TB_BUILD)/obj/vbench $$args > $(TB_BUILD)/phase_case.log 2>&1; \
-	if grep -q "BENCH FAIL.*edges coincide" $(TB_BUILD)/phase_case.log; then \
-	  echo "bench-phase-case: caught ($$args)"; \
-	else \
-	  tail -3 $(TB_BUILD)/phase_case.log; echo "bench-phase-case: FAIL, an APB phase on a core edge passed"; exit 1; \
-	fi
+	@test -n "$(PHASE_CASES)" || { echo "bench-phase-case: no cases"; exit 1; }
+	@failed=0; \
+	for case in $(PHASE_CASES); do \
+	  name=$$(basename $$case .args); args=$$(cat $$case); \
+	  $(TB_BUILD)/obj/vbench $$args > $(TB_BUILD)/$$name.log 2>&1; \
+	  if grep -q "BENCH FAIL.*edges coincide" $(TB_BUILD)/$$name.log; then \
+	    echo "bench-phase-case: $$name caught ($$(grep -m1 'edges coincide' $(TB_BUILD)/$$name.log | sed 's/.*coincide/coincide/'))"; \
+	  else \
+	    tail -3 $(TB_BUILD)/$$name.log; echo "bench-phase-case: FAIL, $$name passed ($$args)"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
 
 # Hand changes of release 1.1's RTL that the bench must catch, each on a copy of the sources
 HAND_SRC ?= build/eco/src
