@@ -710,17 +710,39 @@ module bolide_vcu_tb;
     if (bist_running) walk_deferred = 1'b1;
   endfunction
 
+  // Edges from a walk start to the earliest fall of its bit: the first read two edges after the start,
+  // at least 256 reads, and the fall four edges after the last
+  localparam longint WALK_SHORTEST = 261;
+
+  // STATUS.walk seen by a read carried out at edge carry if the last walk began at start first:
+  // 1 or 0, or -1 where the ports do not tell
+  function automatic int walk_bit_due(longint carry, int first, int sweep);
+    if (carry > walk_starts[first]) return carry <= walk_starts[first] + sweep + 5 ? 1 : 0;
+    if (first > 0 && carry == walk_starts[first]) return 0;
+    for (int k = first - 1; k >= 0; k--) begin
+      if (walk_starts[k] < carry) return carry <= walk_starts[k] + WALK_SHORTEST ? 1 : -1;
+    end
+    return -1;
+  endfunction
+
   // Judge every STATUS read since the walk began against its last read. STATUS.walk is set from the
   // edge after the one that sets it, the first walk read follows two edges later, and the bit falls
   // at the fourth edge after the last read, so a read carried out at edge C sees the walk while
   // set + 1 <= C <= set + SWEEP_CYCLES + 5.
+  //
+  // SWEEP_CYCLES belongs to the last start that found no walk running. A start within WALK_SHORTEST
+  // edges of the one before extends the walk. A later start may have found the walk ended, and then
+  // the measure names the start, because it reaches 256 reads past the walk's last start.
   task automatic judge_walk();
     logic [31:0] data;
-    longint set_cycle;
     longint last_read;
     longint fall;
-    int reads;
     int sweep;
+    int last;
+    int first;
+    int named [$];
+    int reads;
+    int unjudged;
     if (walk_starts.size() == 0) return;
     reg_read(REG_SWEEP_CYCLES, data);
     sweep = int'(data[15:0]);
@@ -732,46 +754,50 @@ module bolide_vcu_tb;
       return;
     end
 
-    // With several starts, SWEEP_CYCLES belongs to the last start that found no walk running, and the
-    // reads after the last start must agree with one start's measure
-    set_cycle = -1;
+    // name the start of the last walk
+    last = walk_starts.size() - 1;
     foreach (walk_starts[k]) begin
-      bit agrees;
-      last_read = walk_starts[k] + 2 + sweep - 1;
-      fall = last_read + 4;
-      if (fall < walk_starts[walk_starts.size() - 1]) continue;
-      agrees = 1'b1;
-      for (int t = walk_first_ticket; t < u_apb.finished; t++) begin
-        if (u_apb.result_address[t] != REG_STATUS || !u_apb.result_completed[t] || u_apb.result_error[t]) continue;
-        if (u_apb.result_carry[t] <= (walk_starts.size() == 1 ? walk_starts[0] : walk_starts[walk_starts.size() - 1])) continue;
-        if (u_apb.result_rdata[t][1] !== (u_apb.result_carry[t] <= fall)) agrees = 1'b0;
-      end
-      if (agrees) set_cycle = walk_starts[k];
+      if (k > 0 && walk_starts[k] <= walk_starts[k - 1] + WALK_SHORTEST) continue;
+      if (longint'(sweep) < walk_starts[last] - walk_starts[k] + 256) continue;
+      named.push_back(k);
     end
-    if (set_cycle < 0) begin
-      set_cycle = walk_starts[0];
-      last_read = set_cycle + 2 + sweep - 1;
-      fall = last_read + 4;
-    end else begin
-      last_read = set_cycle + 2 + sweep - 1;
-      fall = last_read + 4;
+    if (named.size() == 0) begin
+      report($sformatf("SWEEP_CYCLES %0d does not reach 256 reads past the walk start at %0d (%0d starts from %0d)",
+                       sweep, walk_starts[last], walk_starts.size(), walk_starts[0]));
+      walk_starts.delete();
+      return;
     end
+    first = named[named.size() - 1];
+    last_read = walk_starts[first] + 2 + sweep - 1;
+    fall = last_read + 4;
 
+    // judge each read where every start the measure may belong to gives the same bit
     reads = 0;
+    unjudged = 0;
     for (int t = walk_first_ticket; t < u_apb.finished; t++) begin
-      bit expected;
+      int due;
       if (u_apb.result_address[t] != REG_STATUS || !u_apb.result_completed[t] || u_apb.result_error[t]) continue;
-      if (u_apb.result_carry[t] <= walk_starts[walk_starts.size() - 1]) continue;
-      expected = u_apb.result_carry[t] <= fall;
+      if (u_apb.result_carry[t] < 0) continue;
+      due = walk_bit_due(u_apb.result_carry[t], first, sweep);
+      foreach (named[n]) if (walk_bit_due(u_apb.result_carry[t], named[n], sweep) != due) due = -1;
+      if (due < 0) begin
+        if (u_apb.result_carry[t] > walk_starts[0]) unjudged++;
+        continue;
+      end
       reads++;
-      if (u_apb.result_rdata[t][1] !== expected) begin
+      if (u_apb.result_rdata[t][1] !== due[0]) begin
         report($sformatf("STATUS.walk reads %b at edge %0d, expected %b: walk set at %0d, last read at %0d (SWEEP_CYCLES %0d)",
-                         u_apb.result_rdata[t][1], u_apb.result_carry[t], expected, set_cycle, last_read, sweep));
+                         u_apb.result_rdata[t][1], u_apb.result_carry[t], due[0], walk_starts[first], last_read, sweep));
       end
     end
-    $display("[%0d] walk set at %0d (%0d starts), last read at %0d, STATUS.walk falls at %0d, %0d STATUS reads agree",
-             cycle, set_cycle, walk_starts.size(), last_read, fall, reads);
-    walk_falls.push_back(fall);
+    if (named.size() > 1) begin
+      $display("[%0d] walk of %0d starts: SWEEP_CYCLES %0d fits %0d of them, STATUS reads judged only where they agree",
+               cycle, walk_starts.size(), sweep, named.size());
+    end else begin
+      walk_falls.push_back(fall);
+    end
+    $display("[%0d] walk set at %0d (start %0d of %0d), last read at %0d, STATUS.walk falls at %0d, %0d STATUS reads agree, %0d not judged",
+             cycle, walk_starts[first], first + 1, walk_starts.size(), last_read, fall, reads, unjudged);
     walk_starts.delete();
   endtask
 
