@@ -1,6 +1,6 @@
 --- a/tb/bolide_vcu_tb.sv
 +++ b/tb/bolide_vcu_tb.sv
-@@ -170,6 +170,7 @@
+@@ -171,6 +171,7 @@
    // credit is seen two edges after the intake takes one message, in the order sent.
    logic [127:0] link_unpopped [$];
    bit link_unpopped_gain [$];
@@ -8,7 +8,7 @@
    int link_credits_seen = 0;
  
    // walk starts seen at the ports since the last judged walk, as the edge that sets STATUS.walk
-@@ -277,6 +278,7 @@
+@@ -281,6 +282,7 @@
        prev_rsp_valid = 1'b0;
        link_unpopped.delete();
        link_unpopped_gain.delete();
@@ -16,7 +16,7 @@
        link_credits_seen = 0;
        walk_starts.delete();
        return;
-@@ -286,7 +288,9 @@
+@@ -290,7 +292,9 @@
      if (link_credit === 1'b1) begin
        link_credits_seen++;
        if (link_credits_seen > 16 && link_unpopped.size() > 0) begin
@@ -27,7 +27,7 @@
          if (link_unpopped_gain.pop_front()) walk_started(cycle - 1);
        end
      end
-@@ -326,6 +330,7 @@
+@@ -330,6 +334,7 @@
      if (link_valid === 1'b1) begin
        link_unpopped.push_back(link_data);
        link_unpopped_gain.push_back(link_data[127:124] == 4'h2 && !model.mask[int'(link_data[115:113])]);
@@ -35,7 +35,7 @@
        if (link_data[127:124] == 4'h2) begin
          last_failure_cycle[int'(link_data[115:113])] = cycle;
          if (!model.mask[int'(link_data[115:113])]) stim.sweep_cycles_known = 1'b0;
-@@ -678,7 +683,7 @@
+@@ -687,7 +692,7 @@
      end
  
      // undefined offsets refuse reads
@@ -44,7 +44,7 @@
        if (!u_apb.result_error[first + stim.check_address.size() + k]) report("read of an undefined offset accepted");
      end
      if (test_mbist_done !== stim.bist_done_expected || test_mbist_fail !== stim.bist_fail_expected) begin
-@@ -695,6 +700,7 @@
+@@ -704,6 +709,7 @@
      foreach (stim.check_address[i]) void'(u_apb.submit(1'b0, stim.check_address[i], '0, 0, 0));
      void'(u_apb.submit(1'b0, 12'h03c, '0, 0, 0));
      void'(u_apb.submit(1'b0, 12'h058, '0, 0, 0));
@@ -52,7 +52,7 @@
      while (u_apb.finished < u_apb.submitted) @(posedge clk_apb);
      compare_registers(first);
    endtask
-@@ -2031,7 +2037,7 @@
+@@ -2153,7 +2159,7 @@
      check_registers("after the resets in scan mode");
    endtask
  
@@ -61,7 +61,7 @@
  
    // APB reset alone
    task automatic test_apb_reset();
-@@ -2626,6 +2632,544 @@
+@@ -2748,6 +2754,547 @@
      run_bist(3'd1, 1'b0, '0, "fault removed");
    endtask
  
@@ -293,10 +293,12 @@
 +    int cycles;
 +    bit completed;
 +    bit done;
++    int ticket;
 +
 +    $display("[%0d] phase: read-and-clear in flight when the core enters reset", cycle);
 +    send_drops(9, 0, 200);
 +    held = model.counter_value(2, stim.expected_sweeps);
++    ticket = u_apb.submitted;
 +    fork
 +      apb_job(1'b0, alias_offset(2), '0, 0, 0, data, error, cycles, completed);
 +      begin
@@ -307,6 +309,7 @@
 +      end
 +    join
 +    $display("[%0d] CNT_RSP_DROPPED_RC in flight at the core reset: %h, PSLVERR %b", cycle, data, error);
++    crossing_check(ticket, "read-and-clear in flight at the core reset");
 +    if (!completed) report("read-and-clear in flight at the core reset never ended");
 +    else if (!(error && data == 0) && !(!error && data == held)) begin
 +      report($sformatf("read-and-clear in flight at the core reset returns %h with PSLVERR %b, counter held %h", data, error,
@@ -606,7 +609,7 @@
    // run
    bit started = 1'b0;
    bit test_done = 1'b0;
-@@ -2734,7 +3278,15 @@
+@@ -2857,7 +3404,15 @@
  
    initial begin
      wait (started);

@@ -14,6 +14,7 @@ module bolide_vcu_tb;
   real apb_phase_ns = 0.37025;
   int seed = 1;
   real watchdog_ns = 200000.0;
+  bit window_table = 1'b0;
 
   // clocks, resets and test inputs
   logic clk_core = 1'b0;
@@ -223,6 +224,8 @@ module bolide_vcu_tb;
 
   // watchdog
   initial begin
+    window_table = $test$plusargs("window_table");
+    if (window_table) watchdog_ns = 2.0e6;
     #(watchdog_ns);
     $display("BENCH FAIL watchdog expired at %0t in test %s", $time, test_name);
     $finish;
@@ -469,9 +472,11 @@ module bolide_vcu_tb;
   endtask
 
   // Crossing rule around a core reset, in APB cycles from the edge that starts an access's access
-  // phase: carried out when it starts 2 or more cycles before rst_core_n falls, refused when it starts
-  // between the fall and 2 cycles after the rise, carried out again from 5 cycles after the rise and
-  // 11 after the fall. Either outcome is correct in the two windows between.
+  // phase, with t the core period in APB cycles: carried out up to 1 + 2t before rst_core_n falls,
+  // refused from 1 + t before the fall while within 2 + 3t of the rise or 5 + 3t of the fall, carried
+  // out again once past both 2 + 4t after the rise and 5 + 4t after the fall. Either outcome is
+  // correct in the two windows between. Scan mode bypasses the reset synchronizer, so every bound
+  // comes two core cycles sooner.
   typedef enum {CROSS_REFUSED, CROSS_CARRIED, CROSS_EITHER} crossing_t;
 
   always @(negedge rst_core_n) core_assert_ns = $realtime;
@@ -479,34 +484,37 @@ module bolide_vcu_tb;
   always @(posedge rst_core_n) core_release_ns = $realtime;
 
   function automatic crossing_t crossing_outcome(realtime start_ns);
+    real t;
+    real sooner;
+    real margin;
     real after_fall;
     real after_rise;
+    t = period_ns / apb_period_ns;
+    sooner = test_mode === 1'b1 ? 2.0 * t : 0.0;
+    margin = 1.0e-6;
     after_fall = (start_ns - core_assert_ns) / apb_period_ns;
     after_rise = (start_ns - core_release_ns) / apb_period_ns;
-    if (core_release_ns < core_assert_ns) begin
-      if (after_fall <= -2.0) return CROSS_CARRIED;
-      if (after_fall < 0.0) return CROSS_EITHER;
-      return CROSS_REFUSED;
-    end
-    if (after_rise >= 5.0 && after_fall >= 11.0) return CROSS_CARRIED;
-    if (after_fall <= -2.0) return CROSS_CARRIED;
-    if (after_fall >= 0.0 && after_rise <= 2.0) return CROSS_REFUSED;
+    if (after_fall <= -(1.0 + 2.0 * t) - sooner - margin) return CROSS_CARRIED;
+    if (after_fall < -(1.0 + t) - sooner + margin) return CROSS_EITHER;
+    if (core_release_ns < core_assert_ns) return CROSS_REFUSED;
+    if (after_rise <= 2.0 + 3.0 * t - sooner - margin || after_fall <= 5.0 + 3.0 * t - sooner - margin) return CROSS_REFUSED;
+    if (after_rise > 2.0 + 4.0 * t - sooner + margin && after_fall > 5.0 + 4.0 * t - sooner + margin) return CROSS_CARRIED;
     return CROSS_EITHER;
   endfunction
 
   // judge an access's outcome against the crossing rule
   function automatic void crossing_check(int ticket, string what);
     crossing_t expected;
+    real after_fall;
     real after_rise;
+    string when;
     expected = crossing_outcome(u_apb.result_start[ticket]);
+    after_fall = (u_apb.result_start[ticket] - core_assert_ns) / apb_period_ns;
     after_rise = (u_apb.result_start[ticket] - core_release_ns) / apb_period_ns;
-    if (expected == CROSS_CARRIED && u_apb.result_error[ticket]) begin
-      report($sformatf("%s refused, starting %0.2f APB cycles after rst_core_n rose, outside the window", what, after_rise));
-    end
-    if (expected == CROSS_REFUSED && !u_apb.result_error[ticket]) begin
-      report($sformatf("%s carried out, starting %0.2f APB cycles after rst_core_n rose (start %0.3f fall %0.3f rise %0.3f), while the core is in reset", what,
-                       after_rise, u_apb.result_start[ticket], core_assert_ns, core_release_ns));
-    end
+    when = core_release_ns < core_assert_ns ? $sformatf("%0.2f APB cycles after rst_core_n fell, in the reset", after_fall)
+                                            : $sformatf("%0.2f APB cycles after rst_core_n fell and %0.2f after it rose", after_fall, after_rise);
+    if (expected == CROSS_CARRIED && u_apb.result_error[ticket]) report($sformatf("%s refused, starting %s, outside the window", what, when));
+    if (expected == CROSS_REFUSED && !u_apb.result_error[ticket]) report($sformatf("%s carried out, starting %s, inside the window", what, when));
   endfunction
 
   // access made in the first APB cycle after rst_core_n rises, retried while refused
@@ -1979,42 +1987,129 @@ module bolide_vcu_tb;
     test_scan_mode_reset();
   endtask
 
-  // one read at each APB cycle from the rise of rst_core_n, after a short and a long reset
-  task automatic test_reset_window();
+  // Core resets from half an APB cycle to eight, and five lengths off the half-cycle grid, in ns
+  localparam int WINDOW_LENGTHS = 21;
+  real window_lengths_ns [WINDOW_LENGTHS] = '{5.0, 10.0, 15.0, 20.0, 25.0, 30.0, 35.0, 40.0, 45.0, 50.0, 55.0,
+                                             60.0, 65.0, 70.0, 75.0, 80.0, 2.7, 12.3, 27.1, 43.7, 66.2};
+
+  // rst_core_n falls this long after an APB rising edge
+  localparam int WINDOW_PHASES = 4;
+  real window_phases_ns [WINDOW_PHASES] = '{1.3, 3.8, 6.3, 8.8};
+
+  // extremes seen per length: latest carried out before the fall, earliest refused, latest refused
+  // (from the rise and from the fall) and earliest carried out after it (from the rise and from the fall)
+  real window_seen [WINDOW_LENGTHS][6];
+  real window_length_cycles [WINDOW_LENGTHS];
+
+  // One read of ID whose access phase starts offset APB cycles after a reference APB rising edge,
+  // with rst_core_n low from the first clk_core falling edge phase_ns after that edge for length_ns
+  task automatic window_access(int length_index, real phase_ns, int offset, output bit refused,
+                               output real from_fall, output real from_rise);
+    real length_ns;
+    int lead;
+    int ticket;
     logic [31:0] data;
     bit error;
     int cycles;
     bit completed;
-    int ticket;
-    string outcomes;
-    foreach (window_reset_cycles[k]) begin
-      $display("[%0d] phase: reads across the window after a core reset of %0d cycles", cycle, window_reset_cycles[k]);
-      outcomes = "";
-      for (int delay = 0; delay <= 12; delay++) begin
+    length_ns = window_lengths_ns[length_index];
+    lead = offset < 1 ? 1 - offset : 0;
+    @(posedge clk_apb);
+    ticket = u_apb.submitted;
+    fork
+      begin
+        repeat (lead + offset - 1) @(posedge clk_apb);
+        apb_job(1'b0, REG_ID, '0, 0, 0, data, error, cycles, completed);
+      end
+      begin
+        realtime fall_ns;
+        repeat (lead) @(posedge clk_apb);
+        #(phase_ns);
         @(negedge clk_core);
         rst_core_n = 1'b0;
         in_reset = 1'b1;
-        repeat (window_reset_cycles[k]) @(negedge clk_core);
-        @(posedge clk_apb);
-        @(negedge clk_core);
+        fall_ns = $realtime;
+        core_assert_ns = fall_ns;
+        while ($realtime < fall_ns + length_ns) @(negedge clk_core);
         rst_core_n = 1'b1;
+        core_release_ns = $realtime;
         core_reset_expectations();
-        repeat (delay) @(posedge clk_apb);
-        ticket = u_apb.submitted;
-        apb_job(1'b0, REG_ID, '0, 0, 0, data, error, cycles, completed);
-        if (!completed) report("read across the reset window cut short");
-        crossing_check(ticket, "read across the reset window");
-        if (error && data != 0) report($sformatf("refused read across the reset window returns %h", data));
-        if (!error && data != ID_VALUE) report($sformatf("ID reads %h across the reset window", data));
-        outcomes = {outcomes, error ? "R" : "C"};
-        wait_ready(2000);
       end
-      $display("[%0d] reads starting 1 to 13 APB cycles after the rise: %s (R refused, C carried out)", cycle, outcomes);
-    end
-    check_registers("after the reads across the reset window");
+    join
+    if (!completed) report("read around a core reset cut short");
+    crossing_check(ticket, "read around a core reset");
+    if (error && data != 0) report($sformatf("refused read around a core reset returns %h", data));
+    if (!error && data != ID_VALUE) report($sformatf("ID reads %h around a core reset", data));
+    refused = error;
+    from_fall = (u_apb.result_start[ticket] - core_assert_ns) / apb_period_ns;
+    from_rise = (u_apb.result_start[ticket] - core_release_ns) / apb_period_ns;
+
+    // let the reset flag's round trip end before the next reset
+    repeat (10) @(posedge clk_apb);
+    for (int n = 0; !(link_rst_n === 1'b1 && hp_rst_n === 1'b1 && poison_rst_n === 1'b1) && n < 100; n++) @(posedge clk_core);
+    in_reset = 1'b0;
   endtask
 
-  int window_reset_cycles [2] = '{5, 40};
+  // Reads around core resets of every length, one per APB cycle from two before the fall to about
+  // eight after the rise. Unless the whole table is asked for, the reads end about five cycles after
+  // the rise, and those well inside the reset are left out (shown as '-').
+  task automatic reset_window_sweep(int phase_first, int phase_count);
+    foreach (window_seen[k]) window_seen[k] = '{-1.0e9, 1.0e9, -1.0e9, -1.0e9, 1.0e9, 1.0e9};
+    for (int p = phase_first; p < phase_first + phase_count; p++) begin
+      foreach (window_lengths_ns[k]) begin
+        string outcomes;
+        real phase_ns;
+        int span;
+        real first_fall;
+        phase_ns = window_phases_ns[(p + k) % WINDOW_PHASES];
+        span = int'($ceil(window_lengths_ns[k] / apb_period_ns));
+        outcomes = "";
+        for (int offset = -2; offset <= span + (window_table ? 8 : 5); offset++) begin
+          bit refused;
+          real from_fall;
+          real from_rise;
+          if (!window_table && offset > 1 && offset < span - 1) begin
+            outcomes = {outcomes, "-"};
+            continue;
+          end
+          window_access(k, phase_ns, offset, refused, from_fall, from_rise);
+          if (offset == -2) first_fall = from_fall;
+          outcomes = {outcomes, refused ? "R" : "C"};
+          if (from_fall < 0.0) begin
+            if (!refused && from_fall > window_seen[k][0]) window_seen[k][0] = from_fall;
+          end
+          if (refused && from_fall < window_seen[k][1]) window_seen[k][1] = from_fall;
+          if (refused && from_rise > window_seen[k][2]) window_seen[k][2] = from_rise;
+          if (refused && from_fall > window_seen[k][3]) window_seen[k][3] = from_fall;
+          if (!refused && from_fall > 0.0 && from_rise < window_seen[k][4]) window_seen[k][4] = from_rise;
+          if (!refused && from_fall > 0.0 && from_fall < window_seen[k][5]) window_seen[k][5] = from_fall;
+        end
+        window_length_cycles[k] = (core_release_ns - core_assert_ns) / apb_period_ns;
+        $display("[%0d] window: reset of %0.3f APB cycles falling %0.3f cycles after an APB edge, reads from %0.2f cycles after the fall: %s",
+                 cycle, window_length_cycles[k], -first_fall - 2.0, first_fall, outcomes);
+      end
+    end
+  endtask
+
+  // one read at each APB cycle around core resets of every length, judged by the window
+  task automatic test_reset_window();
+    $display("[%0d] phase: reads around core resets of %0d lengths", cycle, WINDOW_LENGTHS);
+    reset_window_sweep(0, 1);
+    wait_ready(2000);
+    check_registers("after the reads around core resets");
+  endtask
+
+  // The whole table at every fall phase (+window_table with +test=core_reset)
+  task automatic measure_reset_window();
+    $display("[%0d] phase: reset window table at %0.3f ns", cycle, period_ns);
+    reset_window_sweep(0, WINDOW_PHASES);
+    $display("[%0d] window table: reset length, latest carried out before the fall, earliest refused, latest refused from the rise and from the fall, earliest carried out after from the rise and from the fall (APB cycles)", cycle);
+    foreach (window_lengths_ns[k]) begin
+      $display("WINDOW %0.3f %0.3f %6.2f %6.2f %6.2f %6.2f %6.2f %6.2f", period_ns, window_length_cycles[k],
+               window_seen[k][0], window_seen[k][1], window_seen[k][2], window_seen[k][3], window_seen[k][4], window_seen[k][5]);
+    end
+    wait_ready(2000);
+  endtask
 
   // cycles from the raw core reset falling to the channel resets falling
   task automatic timed_core_reset(output int delay);
@@ -2722,7 +2817,8 @@ module bolide_vcu_tb;
   initial begin
     wait (started);
     if (test_name == "core_reset") begin
-      test_core_reset();
+      if (window_table) measure_reset_window();
+      else test_core_reset();
       test_done = 1'b1;
     end
   end
