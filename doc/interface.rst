@@ -400,6 +400,16 @@ edge after that. A read of ``STATUS`` carried out at an edge up to and including
 the fall sees the bit set. A walk deferred by BIST starts after the
 initialization sweep that follows BIST.
 
+A gain of the mask whose edge that sets the bit comes at or before the edge at
+which the bit would fall extends the running walk. The bit stays set, the last
+walk read comes no sooner than 256 directory reads after the new change, and
+``SWEEP_CYCLES`` still counts from the first walk read of the walk's first start.
+A gain after the bit has fallen starts a new walk, measured from its own first
+read. ``SWEEP_CYCLES`` therefore belongs to the last start that found the bit
+clear. Every start is followed by at least 256 walk reads, so the bit falls no
+sooner than 261 edges after the last start, and a start within 261 edges of the
+one before always extends the walk.
+
 A walk that starts from an idle block begins at index 0 of every bank and
 record 0 of both tracker lanes. When the response queue is empty, the
 synthesized response of a tracker record is in the ``hp_rsp`` output register
@@ -497,10 +507,12 @@ edge, where the order of the two would decide. The testbench places its APB
 clock so that this never happens (BOLIDE-VCU testbench, section Time base).
 
 Around a core reset, count ``clk_apb`` cycles from the edge that starts the
-access phase to the fall and to the rise of ``rst_core_n``. The following table
-gives the outcome. In the two windows either outcome is correct, and a refused
-access has no effect, so a refused read-and-clear clears nothing and its
-events appear at the next read.
+access phase to the fall and to the rise of ``rst_core_n``, and let t be the
+``clk_core`` period in ``clk_apb`` cycles (0.1 at 1.0 ns, 0.0833 at 0.833 ns).
+The following table gives the outcome in simulation without delays, with
+``test_mode`` low. In the two windows marked either, both outcomes are correct.
+A refused access has no effect, so a refused read-and-clear clears nothing and
+its events appear at the next read.
 
 .. list-table::
    :header-rows: 1
@@ -508,22 +520,45 @@ events appear at the next read.
 
    * - Access phase starts
      - Outcome
-   * - 2 or more cycles before ``rst_core_n`` falls
+   * - More than 1 + 2t cycles before ``rst_core_n`` falls
      - Carried out
-   * - Less than 2 cycles before the fall
+   * - From 1 + 2t to 1 + t cycles before the fall
      - Either
-   * - From the fall to 2 cycles after the rise
+   * - From 1 + t cycles before the fall until 2 + 3t cycles after the rise
+       or 5 + 3t cycles after the fall, whichever is later
      - Refused with PSLVERR
-   * - More than 2 and less than 5 cycles after the rise, or less than 11
-       cycles after the fall
+   * - After that, until 2 + 4t cycles after the rise or 5 + 4t cycles after
+       the fall, whichever is later
      - Either
-   * - 5 or more cycles after the rise and 11 or more after the fall
+   * - Later
      - Carried out
 
-The width of the window after the rise comes from the two-stage synchronizers
-on both sides and from the acknowledgement of the core's reset flag, which
-takes a second round when the previous acknowledgement is still seen (a core
-reset shorter than about four ``clk_apb`` cycles).
+The bounds come from the crossing. The core side of the APB crossing sees the
+reset two to three ``clk_core`` cycles after the fall, through the reset
+synchronizer (two stages) and the reset register, and raises its reset flag at
+the next edge. An access before the fall ends normally only if the core side
+loads its answer (one edge after the carry-out edge) before it sees the reset,
+which gives the first two rows. The reset flag crosses to the APB side through a
+two-stage synchronizer. From then on the APB side refuses accesses itself and
+acknowledges the flag at the next edge, and the acknowledgement returns through
+a two-stage synchronizer in the core domain. The flag falls at the later of the
+edge after the acknowledgement arrives and the fourth ``clk_core`` edge after
+the rise, and the APB side refuses until its synchronizer and the register after
+it have both seen the flag fall. After a reset shorter than about three
+``clk_apb`` cycles the acknowledgement decides, which ends the refusals 5 + 3t
+to 5 + 4t cycles after the fall, whatever the reset's length. After a longer
+reset the rise decides. Each either window is one ``clk_core`` cycle wide,
+because the phase of ``clk_core`` against the fall or the rise decides within
+it. The testbench measured the outcome at every ``clk_apb`` cycle around core
+resets of 0.27 to 8 cycles at 0.833, 0.9 and 1.0 ns, and every outcome lies in
+this table (BOLIDE-VCU testbench, section Release 2.2).
+
+The table holds for a core reset that falls after the previous one's last
+either window has ended, with the APB side out of reset. A core reset that falls
+while the core side still sees the previous acknowledgement asks for a second
+one, and its refusals last longer than the table gives. In scan mode
+(``test_mode`` high) the reset synchronizer is bypassed, so every bound comes 2t
+sooner. With delays, each synchronizer can take one more cycle of its own clock.
 
 Registers
 ---------

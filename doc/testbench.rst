@@ -62,10 +62,10 @@ Structure
    * - ``tb/tb.mk``
      - ``bench`` and ``bench-sim`` targets
 
-``clk_core`` takes its period from ``+period_ns``. ``clk_apb`` runs at 10 ns
-and starts 0.37 ns late, so its edges never meet the core's. Bench inputs
-change on the falling edge of their clock and outputs are sampled on the
-rising edge.
+``clk_core`` takes its period from ``+period_ns``. ``clk_apb`` runs at 10 ns,
+offset by 0.37 ns (its first edge comes at 5.37 ns), so its edges never meet
+the core's. Bench inputs change on the falling edge of their clock and outputs
+are sampled on the rising edge.
 
 The reference model
 -------------------
@@ -150,9 +150,9 @@ Checks in every run
    * - After a core reset
      - In the first APB cycle after ``rst_core_n`` rises, ``STATUS`` reads
        ``init_busy`` alone and ``INJECT`` reads zero, then ``INJECT`` is
-       written. An access refused with PSLVERR is retried if its setup phase
-       began within four APB cycles of the rise, and a refused read must
-       return zero. A refusal after that fails the run
+       written. An access refused with PSLVERR is retried while the reset
+       window of BOLIDE-VCU interface allows a refusal, and a refused read
+       must return zero. A refusal outside the window fails the run
    * - Watchdog
      - A run that has not ended after 200 us of simulated time fails
 
@@ -252,10 +252,13 @@ Runs
        background set, while a write waits, and of 6 ns around an access:
        PSLVERR within 8 APB cycles for an access made in reset, nothing
        carried out later, every register but ``ID`` and ``CONFIG`` zero
-       afterwards. Two more core resets, the second in scan mode, where the
-       channel resets must fall two cycles sooner after the raw reset, and an
-       APB reset in scan mode with an access in its first cycle. Each core
-       reset is followed by the accesses of the check "After a core reset".
+       afterwards. Reads of ``ID`` around core resets of 21 lengths from 0.27
+       to 8 APB cycles, one per APB cycle around the fall and the rise, each
+       judged by the reset window. Two more core resets, the second in scan
+       mode, where the channel resets must fall two cycles sooner after the
+       raw reset, and an APB reset in scan mode with an access in its first
+       cycle. Each core reset is followed by the accesses of the check "After
+       a core reset".
      - DR-2, DR-3, R2-3, R2-4, R2-5
    * - ``apb_reset``
      - Read-only registers refuse writes, background 7 is refused, writes to
@@ -560,8 +563,8 @@ checks the reading given here.
 * The intake buffer is taken to keep link order, so a response sent ahead of a
   failure message is decided before it. The order check for one entry rests on
   this.
-* A read refused in the first four APB cycles after a core reset is taken to
-  return zero, as one made during the reset does.
+* A read refused after a core reset is taken to return zero, as one made
+  during the reset does.
 * ``SWEEP_CYCLES`` of a walk with hits. The bench accepts 256 to 260 for a
   walk with one hit in each bank.
 * The five-cycle bound from tracker grant to ``hp_rsp`` is not visible at the
@@ -827,13 +830,15 @@ model's due cycles) counts edges and not time over the period. The workload
 window's start and end in ns are those of its first and last edges, so at
 0.833 ns its 923 cycles span 768.859 ns.
 
-``clk_apb`` starts at 370.25 ps (``+apb_phase_ns`` changes it). With the
-1 fs step its edges then never meet a ``clk_core`` edge at 0.833, 0.9 or
-1.0 ns, because the half periods' common step (500 fs at 0.833 ns, 50 ps at
-0.9 ns and 500 ps at 1.0 ns) does not divide the phase. Every run checks
-this at each edge of either clock and fails on a coincidence.
-``make bench-phase-case`` runs ``sweep_clean`` with the phase at 0.5 ns
-(tests/cases/bench/apb_phase_coincide.args) and must see that failure.
+``clk_apb`` is offset by 370.25 ps (``+apb_phase_ns`` changes it) and toggles
+every 5 ns from there, so its first edge comes at 5.37025 ns. With the 1 fs
+step its edges then never meet a ``clk_core`` edge at 0.833, 0.9 or 1.0 ns,
+because the half periods' common step (500 fs at 0.833 ns, 50 ps at 0.9 ns
+and 500 ps at 1.0 ns) does not divide the offset. Every run checks this at
+each edge of either clock and fails on a coincidence. ``make
+bench-phase-case`` runs ``sweep_clean`` with the offset at 0.5 ns
+(tests/cases/bench/apb_phase_coincide.args) and must see that failure. Release
+2.2 adds a second case (see Release 2.2).
 
 Crossing rules
 ~~~~~~~~~~~~~~
@@ -855,7 +860,8 @@ the rise and carried out from 4.9 on after the short reset, and refused up to
 ``RRCCCCCCCCCCC``), inside the window in every case. After a core reset the
 counters are zero and nothing counts before the initialization ends, so a
 refused read-and-clear in the first cycle after the reset has no events that
-the next read could show.
+the next read could show. Release 2.2 replaced this window with a narrower one
+and these reads with reads after resets of 21 lengths (see Release 2.2).
 
 STATUS.walk_busy and each walk's last read
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -870,7 +876,8 @@ edge after the last walk read and clear after it. Where several starts fall in
 one wait, the reads after the last start must agree with one start's measure,
 since ``SWEEP_CYCLES`` then belongs to the last start that found no walk
 running. A walk deferred by BIST is not timed. In every run this judges about
-120 walks and 450 to 500 ``STATUS`` reads.
+120 walks and 450 to 500 ``STATUS`` reads. Since release 2.2 the model names
+that start by the rule instead (see Release 2.2).
 
 Read-and-clears one by one
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -949,7 +956,7 @@ are call sites in the patched bench.
    * - ``clk_apb`` phase and half period
      - ns
      - Fixed, with the coincidence check
-   * - Watchdog, 200 µs
+   * - Watchdog, 200 µs (2 ms with ``+window_table``)
      - ns
      - Time. The longest run, ``counters``, ends at 112 µs at 1.0 ns and
        98 µs at 0.833 ns
@@ -976,15 +983,25 @@ are call sites in the patched bench.
      - The refusal comes from the APB side's reset flag, so it holds at every
        period up to 1.0 ns
    * - Refusal after a core reset, and accesses in flight at short resets
-     - APB cycles
-     - Was 4 APB periods from the setup phase. Now the stated window
+     - APB cycles, and the core period's share t
+     - Was 4 APB periods from the setup phase. Now the stated window, whose
+       bounds move with the core period as the crossing does (release 2.2)
    * - Short core resets placed in ns (``#2.0``, ``#6.0``, ``#7.0``,
        ``#20.0``, and in the patch a 0.1 ns poll for ``apb_penable`` then
        ``#2.0``)
      - ns
-     - Time. Each lies in a window in which both outcomes are correct, and
-       the outcome is judged by the window
-   * - Core reset pulses of ``core_reset_pulse`` and of the window reads
+     - Time. Each access starts 0.7 APB cycles before to 0.3 after the fall,
+       where the window requires a refusal at every period, and the outcome
+       is judged by the window (the patch's since release 2.2)
+   * - Reads around core resets (release 2.2): the fall at the first
+       ``clk_core`` falling edge 1.3, 3.8, 6.3 or 8.8 ns after an APB edge,
+       the rise at the first falling edge 2.7 to 80 ns later, 10 APB cycles
+       between reads
+     - ns and APB cycles
+     - Time. The window is stated for any placement, and each outcome is
+       judged by it. The 10 cycles let the acknowledgement of the reset flag
+       end before the next fall
+   * - Core reset pulses of ``core_reset_pulse``
      - ``clk_core`` cycles, released after a ``clk_apb`` rising edge
      - Independent
    * - BIST polls: ``core_cycles(100)`` between reads, 2,000 reads at most
@@ -1002,19 +1019,26 @@ are call sites in the patched bench.
      - ``clk_core`` cycles
      - The offset against the reads varies with the ratio. Each read is judged
        exactly
+   * - A walk start within 261 edges of the one before extends the walk
+       (release 2.2)
+     - ``clk_core`` edges
+     - Independent
 
 Changed checks
 ~~~~~~~~~~~~~~
 
-No check of release 1.1's testbench was removed or loosened. The table lists
-every check that changed.
+No check of release 1.1's testbench was removed. One was widened in release
+2.2, for core resets shorter than 0.5 + 4t APB cycles (0.9 at 1.0 ns), and
+none other was loosened.
+The table lists every check that changed, in release 2.1 unless it names
+release 2.2.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 35 35
 
    * - Check in release 1.1
-     - In release 2.1
+     - Now
      - Reason
    * - Cycles counted as time over the period
      - Cycles counted as ``clk_core`` edges
@@ -1024,10 +1048,42 @@ every check that changed.
      - Refused, carried out or either, by the stated window, with the
        outcome of accesses in flight at short resets judged too
      - The window is stated and wider checks follow from it
+   * - The same
+     - Release 2.2: the window derived from the synchronizers and measured,
+       judged after resets of 21 lengths. After a reset longer than
+       0.5 + 4t APB cycles (0.9 at 1.0 ns) the last refusal allowed starts
+       less than 4.5 cycles after the rise (2 + 4t after a reset longer than
+       about three cycles), narrower than release 1.1. After a shorter reset
+       of L cycles it is allowed until 5 + 4t cycles after the fall, that is
+       5 + 4t - L after the rise, which is **widened** against release 1.1's
+       4.5 from the access phase
+     - After a reset shorter than the reset flag's round trip, the
+       acknowledgement from the APB side, timed from the fall, ends the
+       refusals, not the rise. Refusals were measured up to 5.04 cycles after
+       the rise (a reset of 0.27 cycles at 1.0 ns), and the design must
+       refuse up to 5 + 3t after the fall
+   * - Accesses in flight at a core reset: PSLVERR within 8 APB cycles, or
+       either outcome for the read at the 6 ns reset
+     - Release 2.2: the same, and each access starting 0.7 cycles before the
+       fall must be refused, by the window. Release 1.1's patch also judges
+       its read-and-clear in flight at a core reset this way
+     - The window requires the refusal at every period
    * - ``wait_walk_done`` required the walk to end within its read limit
      - The same, and every ``STATUS`` read of the walk is judged against
        the walk's last read
      - Catches a walk bit that falls early or late
+   * - The same
+     - Release 2.2: the start that ``SWEEP_CYCLES`` belongs to is named by
+       the rule of the interface guide, not chosen by the reads, and the
+       reads between starts are judged too
+     - Catches a walk bit that falls on another start's measure
+       (``hand_walk_falls_on_first_start``)
+   * - No check of the clock phase
+     - Every ``clk_apb`` and ``clk_core`` edge is compared with the other
+       clock's last edge; release 2.2 drops a test that skipped edges at
+       time zero and adds a case with a coincidence at the first APB edge
+       alone
+     - A coincidence at any edge fails the run
    * - Held ports: walk expected running at two ``STATUS`` reads three APB
        accesses apart, six hits spread over six banks
      - Both reads kept, after the lane has stopped, with 32 hits in one bank
@@ -1109,3 +1165,192 @@ sources (``RTL_FILES``, ``TB_FILES``, ``TB_RUNS`` and ``TB_PERIOD`` set from
 its design file; run ``tb_2_1``). Not run: seeds other than 1. The bounds on ``CNT_SYNTH``, ``CNT_CORR``
 and ``CNT_UNCORR`` are loose where no port shows the counting edge, so an
 interval fault in those three counters alone could pass.
+
+Release 2.2: checks tightened after the review of release 2.1
+-------------------------------------------------------------
+
+Release 2.2 changes three checks of ``tb/``, which every release shares, and
+judges one more access in release 1.1's patch. No RTL changes. The runs are in
+run record ``tb_2_2``.
+
+Clock coincidence at the first edges
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``tb_2_1`` took the coincidence check to miss the first edges, because the
+case with the offset at 0.5 ns reported its first coincidence at 5.5 ns. The
+trace shows that no edge was missed. The APB clock process waits a half period
+before each toggle, so ``clk_apb`` has no edge before the offset plus 5 ns, and
+its first edge (5.5 ns in that case) is the first coincidence, which the check
+reported. A small simulation of the two clock processes in the four-state
+simulator gave no edge of either clock at time zero. Each clock compares its
+edge with the other clock's last edge, which is negative until that clock's
+first edge. The check also skipped any edge at time zero, a test that never
+acted, and release 2.2 drops it, so an edge at any time is compared.
+
+The second case, ``tests/cases/bench/apb_phase_first_edge.args``, runs
+``sweep_clean`` at a core period of 0.8333 ns with the offset at 0.41645 ns.
+The first APB edge, at 5.41645 ns, meets the 13th ``clk_core`` edge, and the
+next coincidence would come 41,665 ns later, after the run has ended, so the
+first APB edge is the only one. ``make bench-phase-case`` runs both cases and
+requires each to fail with the coincidence message.
+
+Walk start named by the rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1's check chose, among several walk starts in one wait, the start
+whose predicted fall agreed with the ``STATUS`` reads. The model now names the
+start that ``SWEEP_CYCLES`` belongs to by the rule in BOLIDE-VCU interface,
+section "Walks", which release 2.2 states there: the last start that found the
+bit clear. A start within 261 edges of the one before always extends the walk.
+A later start may have found the walk ended, which the ports do not show when
+the walk had hits or traffic. The measure then decides, because the walk that
+it belongs to reads for at least 256 cycles past its last start, so a start for
+which ``SWEEP_CYCLES`` is too short cannot have begun it. The last start that
+remains is named. If more than one remains, the reads are judged only where
+those starts give the same bit, and the log says so. If none remains, the run
+fails.
+
+Each ``STATUS`` read after the first start is judged against the named start
+alone: set after it up to its fall and clear after that, clear at the named
+start's own edge when it began a new walk, and set within 261 edges after an
+earlier start. Release 2.1 judged no read before the last start.
+
+In the runs of seed 1 every start was named and no read was left unjudged:
+109 walks, 62 of them with several starts, and 453 reads in release 1.0's
+eleven runs at 1.0 ns, and 123 walks and 445 to 498 reads in the grade's twelve
+at 0.833 to 1.0 ns. The hand change ``hand_walk_falls_on_first_start`` keeps
+the walk bit set after an extension for as many edges as the last start came
+after the first, so the bit falls ``SWEEP_CYCLES`` + 5 edges after the last
+start, while the measure belongs to the first. Release 2.1's testbench passes it
+in all twelve runs at 1.0 and 0.833 ns, because the last start's fall agrees
+with the reads. The new one fails it in ``workload``, ``alloc_mask``,
+``second_failure`` and ``counters`` at both periods, and in ``ecc`` at 1.0 ns,
+each on a ``STATUS`` read that sees the bit set after the first start's fall.
+
+Reset window from a measurement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``+window_table``, the run ``core_reset`` measures the window instead of
+running its phases. Each read of ``ID`` starts its access phase at one APB
+cycle from two before the fall of ``rst_core_n`` to about eight after its
+rise. The resets have 21 lengths: 0.5 to 8 APB cycles in steps of half a cycle,
+and 2.7, 12.3, 27.1, 43.7 and 66.2 ns off that grid. ``rst_core_n`` falls at
+the first ``clk_core`` falling edge 1.3, 3.8, 6.3 or 8.8 ns after an APB rising
+edge, each length at all four, and rises at the first falling edge after the
+length, so a length is a whole number of core cycles. Each reset falls at least
+ten APB cycles after the previous read ended. The run prints the outcome of
+every read, and for each length the latest read carried out before the fall,
+the earliest refused, the latest refused counted from the rise and from the
+fall, and the earliest carried out after the window. Every read is also judged
+by the window::
+
+   build/tb/obj/vbench +test=core_reset +window_table +period_ns=0.833
+
+The table gives the transitions over all lengths and fall phases, in APB
+cycles, with t the core period in APB cycles. Resets of up to 2.8 cycles ended
+their refusals by the fall, and those from 3.4 cycles by the rise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 14 14 14 26
+
+   * - Transition
+     - 0.833 ns
+     - 0.9 ns
+     - 1.0 ns
+     - Either window stated
+   * - Before the fall: last carried out, first refused
+     - -1.14, -0.96
+     - -1.14, -1.13
+     - -1.16, -0.96
+     - From 1 + 2t to 1 + t before the fall
+   * - After the rise of a long reset: last refused, first carried out
+     - 2.28, 2.41
+     - 2.31, 2.33
+     - 2.34, 2.44
+     - From 2 + 3t to 2 + 4t after the rise
+   * - After the fall of a short reset: last refused, first carried out
+     - 5.29, 5.30
+     - 5.31, 5.32
+     - 5.34, 5.54
+     - From 5 + 3t to 5 + 4t after the fall
+   * - Latest refusal after the rise
+     - 4.96
+     - 5.03
+     - 5.04
+     - 5 + 4t - L after a reset of L cycles
+
+Every outcome at the three periods lies in the window that BOLIDE-VCU
+interface, section "APB accesses and the core clock", now states from the
+synchronizers, and each transition lies inside its either window. The window
+replaced release 2.1's, which allowed a refusal until 11 APB cycles after the
+fall and 5 after the rise.
+
+Without ``+window_table`` the run ``core_reset`` reads once per APB cycle from
+two cycles before the fall to one after it and from one cycle before the rise
+to about five after it, after each of the 21 lengths, with the fall at one of
+the four places in turn (222 reads). These replace release 2.1's 26 reads after
+resets of 5 and 40 core cycles. The accesses after each core reset, the three
+accesses in flight at short resets and, in release 1.1's patch, the
+read-and-clear in flight when the core enters reset are judged by the same
+window.
+
+Results of release 2.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Check
+     - Result
+     - Run
+   * - Twelve runs (eleven for release 1.0)
+     - Pass on release 1.0's and 1.1's RTL at 1.0 ns and on the grade's at
+       0.833, 0.9 and 1.0 ns. ``core_reset`` ends at 69 µs of simulated
+       time, 31 µs before
+     - ``tb_2_2``
+   * - Reset window table
+     - 1,284 reads at each of 0.833, 0.9 and 1.0 ns, all in the window
+     - ``tb_2_2_window``
+   * - Phase cases
+     - Both fail on the coincidence, at 5.5 ns and at 5.41645 ns, the
+       second as the run's only mismatch
+     - ``tb_2_2_hand``
+   * - Hand changes
+     - All five fail the new testbench at 1.0 and 0.833 ns
+     - ``tb_2_2_hand``
+   * - Mutants and coverage, release 1.1's RTL at 1.0 ns
+     - 29 of 30 and 20 of 20, the same survivor (22) as release 2.1's
+       testbench; 897 of 897 lines and 363 of 364 branches, the same bin
+       left
+     - ``tb_2_2_mutants``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Hand change
+     - New testbench
+     - Release 2.1's, at 1.0 and 0.833 ns
+   * - After an extension the walk bit stays set as many edges as the last
+       start came after the first (``hand_walk_falls_on_first_start``)
+     - Five runs fail at 1.0 ns and four at 0.833 ns, on the walk check.
+       ``workload``: ``STATUS.walk`` reads 1 at edge 3578, 0 due after the
+       fall at 3551 of the walk set at 2451
+     - Passes all twelve runs
+   * - The core refuses every access for 127 cycles after its reset
+     - ``core_reset`` and ``counters`` fail on the window check: refused 4.94
+       APB cycles after the rise (1.0 ns) and 4.95 (0.833 ns)
+     - Not run again
+   * - The walk bit clears 50 cycles before a clean walk's last read, and a
+       lane reports no sweep while stopped with entries left
+     - Caught as before, and now also where ``SWEEP_CYCLES`` reads less than
+       256, which no start can have (for example ``race``: 128)
+     - Not run again
+
+Not run: seeds other than 1, the four-state simulator, the netlists, and core
+resets that fall while the previous acknowledgement is still seen, for which
+the interface guide gives no window. A walk of several starts whose measure
+fits more than one of them would be judged only where they agree; none
+occurred.

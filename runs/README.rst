@@ -299,6 +299,17 @@ rest on the macros' typical-only views are estimates.
      - 0
      - 0
      - 17,393 (56.22%)
+   * - `tb_2_2 <tb_2_2.rst>`_ (testbench checks after the review of release 2.1), runs tb_2_2,
+       tb_2_2_window, tb_2_2_hand, tb_2_2_mutants
+     - RTL bench (all runs pass at 1.0, 0.9 and 0.833 ns), reset window measured at three periods,
+       two phase cases and five hand changes caught, mutants (29 of 30, 20 of 20) and coverage
+       (897 of 897 lines, 363 of 364 branches) as release 2.1's
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 The ``*.report.json`` files are excerpts of sign-off's own ``report.json`` of the run that names
 them: its verdict, the main figures and each check's status (``make run-excerpt`` writes them). ``routed_units.png``,
