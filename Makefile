@@ -292,16 +292,17 @@ ci-flow: place-global
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory equiv
 
-# Continuous integration: sign-off's front checks of the speed grade and of both releases, with
-# nothing open, side by side with the testbench's phase case, the grade's runs at 0.9 ns, and the
-# speed grade's flow through global placement and its checks. The sources are written first, so
+# Continuous integration: sign-off's front checks of the speed grade, of release 2.2 and of both
+# releases, with nothing open, side by side with the testbench's phase case, the grade's runs at
+# 0.9 ns, and the speed grade's flow through global placement and its checks. The sources are written first, so
 # that no two jobs run one stage.
 CI_SIGNOFF := lock,design,bench,mutants,coverage
 CI_GRADE_SIGNOFF := lock,design,bench
-CI_RUNS := $(GRADE_CONFIG):$(CI_GRADE_SIGNOFF) $(SIGNOFF_CONFIG):$(CI_SIGNOFF) $(ECO_CONFIG):$(CI_SIGNOFF)
+CI_RUNS := $(GRADE_CONFIG):$(CI_GRADE_SIGNOFF) $(GECO_CONFIG):$(CI_GRADE_SIGNOFF) $(SIGNOFF_CONFIG):$(CI_SIGNOFF) \
+  $(ECO_CONFIG):$(CI_SIGNOFF)
 ci:
 	@mkdir -p $(BUILD)
-	@$(MAKE) --no-print-directory eco-src grade-src || { echo "ci: sources failed"; exit 1; }
+	@$(MAKE) --no-print-directory eco-src grade-src grade-eco-src || { echo "ci: sources failed"; exit 1; }
 	@for entry in $(CI_RUNS); do \
 	  config=$${entry%%:*}; checks=$${entry#*:}; name=$$(basename $$config .toml); \
 	  echo "ci: signoff run $$config --only $$checks"; \
@@ -371,7 +372,8 @@ SIGNOFF_STEPS = "signoff run $(SIGNOFF_CONFIG) -D flow=$(BUILD)" \
   "$(MAKE) --no-print-directory views-check" \
   "$(MAKE) --no-print-directory views-check-cases" \
   "$(MAKE) --no-print-directory eco-signoff" \
-  "$(MAKE) --no-print-directory grade-signoff"
+  "$(MAKE) --no-print-directory grade-signoff" \
+  "$(MAKE) --no-print-directory grade-eco-signoff"
 signoff: views
 	@failed=0; \
 	for step in $(SIGNOFF_STEPS); do \

@@ -194,8 +194,15 @@ proc centre {insts} {
 
 set ::eco_moved {}
 set ::eco_touched {}
+set ::eco_rewired {}
 proc touch {net} {
   dict set ::eco_touched [$net getName] $net
+}
+
+# A net that is new or loses a pin is routed again from scratch; one that only gains a pin keeps its
+# wires, and the router adds a branch
+proc rewire {net} {
+  dict set ::eco_rewired [$net getName] $net
 }
 
 # Spare logic is dont_touch, which stops reconnection, so the flag is lifted for the move and put back
@@ -204,6 +211,7 @@ proc move_pin {inst pin net} {
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     touch $old
+    rewire $old
   }
   set kept [$inst isDoNotTouch]
   $inst setDoNotTouch 0
@@ -278,6 +286,7 @@ foreach {name function inputs sinks} $gates {
   [$inst findITerm Y] connect $output
   $inst setDoNotTouch $kept
   touch $output
+  rewire $output
   set net($name) $output
   foreach {sink pin} $sinks {
     move_pin [dict get $sink_inst $sink] $pin $output
@@ -343,8 +352,8 @@ if {[llength $missed] > 0} {
   error "ECO: changed registers that the edit does not reach: [llength $missed] ([lrange $missed 0 9])"
 }
 
-# Take the wires off every net whose pins changed; the route step routes them again
-dict for {name item} $::eco_touched {
+# Take the wires off every new net and every net that lost a pin; the route step routes them again
+dict for {name item} $::eco_rewired {
   set wire [$item getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -372,7 +381,29 @@ close $names_file
 set touched_file [open $::env(VCU_ECO_REPORTS)/eco22_touched.txt w]
 puts $touched_file [join [lsort [dict keys $::eco_touched]] \n]
 close $touched_file
-puts "ECO: [llength $used] spare cells used, [llength $::eco_moved] pins moved, [dict size $::eco_touched] nets touched"
+set rewired_file [open $::env(VCU_ECO_REPORTS)/eco22_rewired.txt w]
+puts $rewired_file [join [lsort [dict keys $::eco_rewired]] \n]
+close $rewired_file
+set branched_file [open $::env(VCU_ECO_REPORTS)/eco22_branched.txt w]
+puts $branched_file [join [lsort [lmap name [dict keys $::eco_touched] {
+  expr {[dict exists $::eco_rewired $name] ? [continue] : $name}
+}]] \n]
+close $branched_file
+puts "ECO: [llength $used] spare cells used, [llength $::eco_moved] pins moved, [dict size $::eco_touched] nets touched,\
+  [dict size $::eco_rewired] of them new or losing a pin"
+
+# Spare cells left for a later ECO, by kind
+set left {}
+dict for {cluster cells} $free {
+  dict for {kind inst} $cells {
+    dict incr left $kind
+  }
+}
+set total 0
+dict for {kind count} $left {
+  incr total $count
+}
+puts "ECO: $total spare cells left: [join [lmap kind [lsort [dict keys $left]] {format %s=%d $kind [dict get $left $kind]}] {, }]"
 orfs_write_db $::env(RESULTS_DIR)/$::env(VCU_ECO_OUT).odb
 file copy -force $::env(RESULTS_DIR)/$::env(VCU_ECO_IN).sdc $::env(RESULTS_DIR)/$::env(VCU_ECO_OUT).sdc
 write_def $::env(RESULTS_DIR)/$::env(VCU_ECO_OUT).def
