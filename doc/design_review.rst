@@ -318,11 +318,13 @@ below. A run written as ``+test=NAME`` is a run of the top-level testbench.
        count. The ECO added 147 cells and rerouted 275 nets, so an edit twice
        the planned size would still have passed.
      - low
-     - Release 1.1's goals stay as set, since a goal is not changed after its
-       run. The next ECO counts its goals as sign-off counts them, from the
-       planned edit, with the room stated. Release 2.0 is a new layout and has
-       no ECO goals, so this stays open for the next ECO.
-     - Open; release 1.1's counts are in run ``release_1_1``
+     - Closed in release 2.2. Release 1.1's goals stay as set, since a goal is
+       not changed after its run. Release 2.2's goals were set from the planned
+       edit before its first routed run, as sign-off counts them: no cell
+       added, removed, resized or moved, and at most 47 nets rerouted, the 43
+       touched nets with room for four.
+     - Run ``release_2_2_plan``, and the goals of
+       ``bolide_vcu_1200mhz-eco`` in run ``release_2_2``
    * - R6-2
      - Release 1.1 review. The model judges alias reads in traffic only through
        the sum of the values read and a later plain read at a quiet point, so
@@ -405,8 +407,8 @@ below. A run written as ``+test=NAME`` is a run of the top-level testbench.
      - low
      - ``make slvt-trace`` counts SLVT after each saved repair step. The swap
        pass and the power recovery share sessions with the repairs after
-       them, and were counted on a rerun of those stages that gave the same
-       databases.
+       them. They were first counted on a rerun of those stages that gave the
+       same databases, and since R10-3 from DEFs that the hooks write.
      - ``make grade-slvt-trace`` and its cut-off DEF case (run
        ``release_2_1``), table in run ``grade_closure``
    * - R9-1
@@ -464,6 +466,80 @@ below. A run written as ``+test=NAME`` is a run of the top-level testbench.
        stay as a listed miss of every release that has it, for a later
        functional ECO. None was found.
      - Runs ``tb_2_1`` and ``release_2_1``
+   * - R10-1
+     - Release 2.1 review. The stated reset window allowed a refusal until 11
+       APB cycles after the fall of ``rst_core_n``, wider than release 1.1's
+       bound after a short reset, and was seen on 5- and 40-cycle resets only.
+     - medium
+     - The outcome was measured at each APB cycle around resets of 21 lengths
+       from 0.27 to 8 APB cycles at 0.833, 0.9 and 1.0 ns, and the window is
+       stated from that and the synchronizers. The testbench judges every
+       access around a core reset against it. The rows wider than release
+       1.1's bound (after resets shorter than about four APB cycles) are listed
+       as widened, since the design refuses up to 5.04 cycles after the rise.
+     - Run ``core_reset``, ``+window_table`` (run ``tb_2_2``) and the hand
+       change ``hand_core_refuses_after_reset``
+   * - R10-2
+     - Release 2.1 review. With several walk starts, the walk check took the
+       start whose predicted fall agreed with the reads, so a walk bit that
+       falls at another start's time passed.
+     - low
+     - The interface guide states which start ``SWEEP_CYCLES`` belongs to, and
+       the reads are judged against that start alone.
+     - The hand change ``hand_walk_falls_on_first_start``, which release 2.1's
+       testbench passes (run ``tb_2_2``)
+   * - R10-3
+     - Release 2.1 review. Two SLVT counts of the grade's closure record came
+       from a rerun outside the repository.
+     - low
+     - The grade's hooks write a DEF right after the swap pass and after power
+       recovery, and the trace counts both. Every stage database, DEF, netlist
+       and SPEF of the rebuild equals release 2.1's; the GDS differs only in
+       its writer's dates.
+     - ``make grade-slvt-trace`` (run ``grade_slvt_trace`` in
+       ``grade_closure``)
+   * - R10-4
+     - Release 2.1 review. A coincidence of ``clk_apb`` and ``clk_core`` edges
+       at the first edges of a run was said to go uncaught.
+     - low
+     - Traced: nothing was missed, since ``clk_apb``'s first edge comes at its
+       offset plus 5 ns, and the skip of edges at time zero never acted. The
+       skip is removed, and a case places the only coincidence at the first
+       APB edge.
+     - ``make bench-phase-case`` (cases ``apb_phase_coincide`` and
+       ``apb_phase_first_edge``)
+   * - R11-1
+     - Release 2.2 plan. No document stated the edge at which a walk's word
+       reaches ``ERR_STATUS`` and ``ERR_LOG``, so a testbench could not aim the
+       arming write at it, and an RTL in which the arming write wins would
+       pass.
+     - medium
+     - The interface guide states that the word at index k takes effect at
+       edge E + 8 + k after the ``FAIL_SET`` that starts a walk on an idle
+       block. Run ``error_log`` aims arming and clearing writes at that edge
+       and the edges on either side, and checks each was carried out there.
+     - Run ``error_log``, and the hand changes ``hand_arming_write_wins`` and
+       ``hand_overflow_clear_wins`` (``make grade-eco-hand-changes``)
+   * - R11-2
+     - Release 2.2 plan. Release 1.1's router rerouted the whole database and
+       moved neighbouring and clock nets, which the frozen clock tree item
+       does not see.
+     - medium
+     - Only the touched nets are routed, in scratch sessions from the DEF with
+       every other net held as special wiring; new and losing nets on M2 to
+       M4, and nets that only gain a pin keep their wires and take a branch.
+       The unchanged layers are named under ``[frozen]`` layers, and the
+       nets-rerouted goal is the touched nets with stated room.
+     - ``make grade-eco-wiring`` (every other net, clock nets included, equal
+       to release 2.0's) and ``grade-eco-masks``, each with its failing case;
+       sign-off's frozen check (run ``release_2_2``)
+   * - R11-3
+     - Release 2.2 plan. ``32'h5643_0102`` reads as release 1 revision 2,
+       which a later functional ECO of release 1.1 would also take.
+     - low
+     - Release 2.2 reads ``32'h5643_0202``, and the ``ID`` row lists every
+       release's value.
+     - Run ``error_log`` (``ID`` read) and the interface guide's ``ID`` row
    * - L-1
      - The first outline left out scan flip-flops and hold buffers, and did not
        say whether 56% applied before or after placement.

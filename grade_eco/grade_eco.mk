@@ -92,31 +92,39 @@ grade-eco-plan: grade-eco-edit
 	  $(GECO_STEP) ECO_SCRIPT=grade_eco/plan_timing.tcl ECO_IN=eco_1_edit ECO_OUT=eco_plan
 
 # Route the touched nets alone, in scratch sessions from the patched DEF in which every other net is
-# held as special wiring, and splice their wiring into the patched DEF. New nets and nets that lost a
-# pin are routed first, on the layers that the plan chose. Nets that only gained a pin keep their wires
-# and take a branch in a second pass, whose top layer lets the router keep their wires above M4.
-# Then no other net's wiring may differ from the start.
+# held as special wiring, and splice their wiring into the patched DEF. The first pass routes new nets
+# and nets that lost a pin on the layers that the plan chose, and gives a branch to each net that only
+# gained a pin and keeps its wires there. A net that only gained a pin and has a wire above those
+# layers takes its branch in a second pass, whose top layer lets the router keep that wire. Then no
+# other net's wiring may differ from the start.
 GECO_ROUTE_BOTTOM := M2
 GECO_ROUTE_TOP := M4
 GECO_BRANCH_TOP := M5
 GECO_TOUCHED := $(GECO_REPORTS)/eco22_touched.txt
 grade-eco-route: grade-eco-edit
 	@$(STAGE) $(GECO_STAMPS)/route.sha $(GECO_STAMPS)/edit.sha grade_eco/route_held.tcl grade_eco/splice.py \
-	  scripts/eco/wiring_diff.py grade_eco/load_def.tcl -- $(GECO_MAKE) do-grade-eco-route
+	  grade_eco/split_branched.py scripts/eco/wiring_diff.py grade_eco/load_def.tcl -- $(GECO_MAKE) do-grade-eco-route
 
 # $(1): pass, $(2): patched DEF, $(3): list of nets, $(4): top layer, $(5): spliced DEF
 define geco_route_pass
-VCU_ECO_DEF=$(abspath $(2)) VCU_ECO_TOUCHED=$(abspath $(3)) VCU_ECO_BOTTOM_LAYER=$(GECO_ROUTE_BOTTOM) \
+{ VCU_ECO_DEF=$(abspath $(2)) VCU_ECO_TOUCHED=$(abspath $(3)) VCU_ECO_BOTTOM_LAYER=$(GECO_ROUTE_BOTTOM) \
   VCU_ECO_TOP_LAYER=$(4) VCU_ECO_SCRATCH_DEF=$(abspath $(GECO_BUILD))/eco_2$(1)_scratch.def \
   $(ORFS) run RUN_SCRIPT=$(abspath grade_eco/route_held.tcl) RUN_LOG_NAME_STEM=eco_2$(1)_route \
-  > $(GECO_BUILD)/eco_2$(1)_route.log 2>&1 || { tail -30 $(GECO_BUILD)/eco_2$(1)_route.log; exit 1; }
-grep "^route_held:" $(GECO_BUILD)/eco_2$(1)_route.log
+  > $(GECO_BUILD)/eco_2$(1)_route.log 2>&1 || { tail -30 $(GECO_BUILD)/eco_2$(1)_route.log; exit 1; }; } && \
+grep "^route_held:" $(GECO_BUILD)/eco_2$(1)_route.log && \
 python3 grade_eco/splice.py $(2) $(GECO_BUILD)/eco_2$(1)_scratch.def $(3) $(5)
 endef
 
 do-grade-eco-route:
-	@$(call geco_route_pass,a,$(GECO_RESULTS)/eco_1_edit.def,$(GECO_REPORTS)/eco22_rewired.txt,$(GECO_ROUTE_TOP),$(GECO_BUILD)/eco_2a_route.def)
-	@$(call geco_route_pass,b,$(GECO_BUILD)/eco_2a_route.def,$(GECO_REPORTS)/eco22_branched.txt,$(GECO_BRANCH_TOP),$(GECO_BUILD)/eco_2_route.def)
+	python3 grade_eco/split_branched.py $(GECO_RESULTS)/eco_1_edit.def $(GECO_REPORTS)/eco22_branched.txt \
+	  $(GECO_ROUTE_TOP) $(GECO_BUILD)/branched_low.txt $(GECO_BUILD)/branched_high.txt
+	cat $(GECO_REPORTS)/eco22_rewired.txt $(GECO_BUILD)/branched_low.txt > $(GECO_BUILD)/pass_a.txt
+	@$(call geco_route_pass,a,$(GECO_RESULTS)/eco_1_edit.def,$(GECO_BUILD)/pass_a.txt,$(GECO_ROUTE_TOP),$(GECO_BUILD)/eco_2a_route.def)
+	@if [ -s $(GECO_BUILD)/branched_high.txt ]; then \
+	  $(call geco_route_pass,b,$(GECO_BUILD)/eco_2a_route.def,$(GECO_BUILD)/branched_high.txt,$(GECO_BRANCH_TOP),$(GECO_BUILD)/eco_2_route.def); \
+	else \
+	  cp $(GECO_BUILD)/eco_2a_route.def $(GECO_BUILD)/eco_2_route.def; \
+	fi
 	python3 scripts/eco/wiring_diff.py $(GECO_BUILD)/start.def $(GECO_BUILD)/eco_2_route.def --allowed $(GECO_TOUCHED) \
 	  | tail -3; test $${PIPESTATUS[0]} -eq 0
 	VCU_ECO_DEF=$(abspath $(GECO_BUILD))/eco_2_route.def VCU_ECO_ODB=$(abspath $(GECO_RESULTS))/6_1_fill.odb \
