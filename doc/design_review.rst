@@ -516,9 +516,11 @@ below. A run written as ``+test=NAME`` is a run of the top-level testbench.
      - medium
      - The interface guide states that the word at index k takes effect at
        edge E + 8 + k after the ``FAIL_SET`` that starts a walk on an idle
-       block. Run ``error_log`` aims arming and clearing writes at that edge
+       block. The error log cases of run ``ecc`` aim arming and clearing
+       writes at that edge
        and the edges on either side, and checks each was carried out there.
-     - Run ``error_log``, and the hand changes ``hand_arming_write_wins`` and
+     - The error log cases of run ``ecc``, and the hand changes
+       ``hand_arming_write_wins`` and
        ``hand_overflow_clear_wins`` (``make grade-eco-hand-changes``)
    * - R11-2
      - Release 2.2 plan. Release 1.1's router rerouted the whole database and
@@ -539,7 +541,8 @@ below. A run written as ``+test=NAME`` is a run of the top-level testbench.
      - low
      - Release 2.2 reads ``32'h5643_0202``, and the ``ID`` row lists every
        release's value.
-     - Run ``error_log`` (``ID`` read) and the interface guide's ``ID`` row
+     - The error log cases of run ``ecc`` (``ID`` read) and the interface
+       guide's ``ID`` row
    * - L-1
      - The first outline left out scan flip-flops and hold buffers, and did not
        say whether 56% applied before or after placement.

@@ -19,3 +19,4 @@ built as one flat block on ASAP7 at 1.0 GHz (releases 1.0 and 1.1) and at
    integration
    release_1_1
    release_2_0
+   release_2_2

@@ -79,6 +79,33 @@ The cluster places of the routed grade (run release_2_0, ``make spares-list``) a
    48 ( 39.57, 120.71)   49 ( 40.58, 139.69)   50 ( 62.37, 128.25)   51 ( 61.95, 141.50)
    52 ( 82.56, 134.48)   53 ( 95.25, 135.54)   54 ( 43.43, 109.77)
 
+Release 2.2
+-----------
+
+Release 2.2 (BOLIDE-VCU release 2.2) changes the 1.2 GHz grade's error log by a
+metal-only ECO on release 2.0's routed layout, made with 17 of its spare cells.
+No cell is added, removed, moved, resized or swapped, and only the metal and
+via masks that BOLIDE-VCU runs, record release_2_2, lists differ from release
+2.0's. It is a drop-in part for release 2.0: the outline, the pins, the bumps,
+the grid and the clock tree are release 2.0's, its LEF equals the pin contract
+as release 2.0's does (``make grade-eco-checks`` runs ``pin-contract-check`` and
+``views-dropin`` on it), and every net but the 43 that the edit touched has
+release 2.0's wiring, clock nets included (``make grade-eco-wiring``). Its
+views are written by ``make grade-eco-views`` into ``build/grade_eco/views/``
+in the same way as release 2.0's. Take the netlist, timing models and SPEF
+from release 2.2's own views, since only they hold the rewired spares.
+
+For software, three registers change (BOLIDE-VCU interface, section Error
+log). ``ID`` reads ``32'h5643_0202``. ``ERR_LOG`` holds the first
+uncorrectable word found since the log was armed, not the last, and a core
+reset or a write of a one to ``ERR_STATUS[1]`` arms it. ``ERR_STATUS[4]``
+(dir_uncorr_over) says that words were found that the log did not take; every
+word is still counted in ``CNT_UNCORR``. A handler that reads ``ERR_LOG`` and
+then writes ``32'h12`` to ``ERR_STATUS`` clears dir_uncorr and dir_uncorr_over
+and arms the log for the next word. A driver written for release 2.0, which
+never writes ``ERR_STATUS[1]`` after the first word, keeps seeing that first
+word.
+
 Hand-off views
 --------------
 

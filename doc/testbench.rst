@@ -1363,9 +1363,11 @@ holds the first uncorrectable word since the log was armed, adds
 ``ERR_STATUS[4]`` (dir_uncorr_over) and reads ``32'h5643_0202`` from ``ID``
 (BOLIDE-VCU interface, sections "Registers" and "Error log"). Its testbench is
 the grade's (``tb/`` with release 1.1's patch) with ``grade_eco/tb.patch``
-applied, and ``grade_eco/tb_design.patch`` adds the run ``error_log`` to the
-design file's bench runs. ``make grade-eco-src`` applies both, after the RTL
-patch, to the copy in ``build/grade_eco/src``. The grade's own copy in
+applied. ``make grade-eco-src`` applies it, after the RTL patch, to the copy
+in ``build/grade_eco/src``. The error log cases run at the start of the run
+``ecc``, ahead of its injection cases, since sign-off allows a design at most
+twelve runs. A core reset and clean rewrites of the words that they placed
+separate the two parts. The grade's own copy in
 ``build/grade/src`` does not get them and still judges release 2.0.
 
 Model
@@ -1387,12 +1389,12 @@ dir_uncorr_over. A word that takes effect at the same edge is applied in the
 same cycle, so it is logged after the arming and its overflow wins over the
 clear.
 
-In every run but ``error_log`` the words are applied when the walk starts.
+Outside the error log cases the words are applied when the walk starts.
 This is exact at the quiet points at which those runs read the registers. The
 order by index assumes that the lanes run in step. In the ``ecc`` and
 ``counters`` runs every later word's index plus the hits ahead of it in its
 lane exceeds the first word's, so the order holds with the write-backs too. In
-``error_log`` the words wait until the ``FAIL_SET`` write that starts the walk
+the error log cases the words wait until the ``FAIL_SET`` write that starts the walk
 has been carried out, at edge E, and the word at index k then takes effect at
 edge E + 8 + k. Each read of ``ERR_LOG``, ``ERR_STATUS``, ``CNT_UNCORR`` and
 ``CNT_UNCORR_RC`` in that run is judged at the edge that carried it out, with
@@ -1423,10 +1425,10 @@ and 100 and 170 at 1.0 ns. After the walk the bench checks that the
 fails the run as not aimed if one was not. The log gives the edge of the
 ``FAIL_SET``, of each word and of each aimed access.
 
-Run ``error_log``
-~~~~~~~~~~~~~~~~~
+The error log cases
+~~~~~~~~~~~~~~~~~~~
 
-The run places its words with ``INJECT`` (two flipped bits) on lines of
+The cases place their words with ``INJECT`` (two flipped bits) on lines of
 socket 7, and before it places new words it rewrites the earlier ones as clean
 invalid lines. ``ERR_LOG``, ``ERR_STATUS`` and ``CNT_UNCORR`` are read after
 every walk and every write at a quiet point, and every walk is judged by the
@@ -1520,8 +1522,13 @@ Results of release 2.2
 ~~~~~~~~~~~~~~~~~~~~~~
 
 These runs were made with ``make bench-design`` on ``build/grade_eco/src``
-and with ``make grade-eco-hand-changes``, from this patch and the RTL patch
-as they stand in the working tree.
+and with ``make grade-eco-hand-changes``, from this patch and the RTL patch,
+while the error log cases were still a thirteenth run ``error_log``. Sign-off
+then refused thirteen runs (``fail bench/runs: 13 runs (at most 12)``, run
+``release_2_2_full1``), and the cases moved to the start of ``ecc``. With
+release 2.2's testbench as committed, the twelve runs pass at 0.833 ns on
+release 2.2's RTL, ``ecc`` included, and the four hand changes were tried
+again (run ``release_2_2``).
 
 .. list-table::
    :header-rows: 1
@@ -1579,6 +1586,6 @@ The aimed cases rest on the crossing rule for simulation without delays. With
 delays the rule allows one core edge either way, so a run with timing can
 miss the aimed edge without the bench seeing it. The model's order of words
 by index is exact only for walks whose lanes run in step, which is why every
-walk of ``error_log`` starts on an idle block with no hits. Not run: the
+walk of the error log cases starts on an idle block with no hits. Not run: the
 four-state simulator, seeds other than 1, mutants, coverage and the bench on
 a netlist.

@@ -240,6 +240,7 @@ GECO_CHECK_STEPS = "$(GECO_MAKE) netlist-checks NETLIST_WORK=$(GECO_BUILD)/netli
   "$(GECO_MAKE) corner-power" \
   "$(GECO_MAKE) ir-map IR_SIGNOFF=$(GECO_SIGNOFF)" \
   "$(GECO_MAKE) unit-picture" \
+  "$(MAKE) --no-print-directory grade-eco-picture" \
   "$(GECO_MAKE) views-check-timing views-check-gds" \
   "$(GECO_MAKE) views-check-cases-run" \
   "$(MAKE) --no-print-directory pin-contract-check PIN_CONTRACT_LEF=$(GECO_BUILD)/views/$(DESIGN_TOP).lef" \
@@ -252,5 +253,12 @@ grade-eco-checks:
 	done; \
 	echo "grade-eco-checks: $$failed steps failed"; \
 	test $$failed -eq 0
+
+# Picture of the spare cells used and the wiring that the ECO added, for runs/ and the README
+grade-eco-picture:
+	$(PICTURE_RUN) -rd lefs="$(PICTURE_LEFS)" -rd layout_def=$(GECO_BUILD)/6_final.def \
+	  -rd start_def=$(GECO_BUILD)/start.def -rd record=$(GECO_REPORTS)/eco_1_edit.txt -rd run_name="$(RUN_NAME)" \
+	  -rd small=$(abspath $(GECO_BUILD))/eco_picture_small.png -rd full=$(abspath $(GECO_BUILD))/eco_picture_full.png \
+	  -r scripts/eco_picture.py
 
 -include grade_eco/bench.mk

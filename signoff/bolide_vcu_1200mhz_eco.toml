@@ -177,13 +177,14 @@ macro_mw.fakeram7_128x64 = 1.8
 
 
 # The ECO starts from a copy of release 2.0's routed layout and rewires spare cells only, so every cell,
-# fill and tap keeps its master and place. The plan routes the touched nets on M2 to M4 and reaches cell
-# pins through V1, and one touched net loses a segment on M5 (with its V4 cuts), so M1, M6 to M9 and the
+# fill and tap keeps its master and place. The plan routes new nets and nets that lost a pin on M2 to
+# M4, reaching the cells' M1 pins through V1 cuts, which sign-off counts on M1 as well. Two nets that
+# only gain a pin keep their wires, which run up to M5, and take a branch there. M6 to M9 and the
 # vias V5 to V9 stay as they were.
 [frozen]
 start = "$flow/start.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["M1", "M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8", "V9"]
+layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8", "V9"]
 reason = "release 2.2 is a metal-only ECO on release 2.0's routed layout, made with its spare cells"
 
 # Goals from the planned edit, before the first routed run: no cell added, removed, resized or moved,
