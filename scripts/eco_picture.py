@@ -66,6 +66,15 @@ layout = read_def(def_path, masters)
 text = read_text(def_path)
 scale = float(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
 segments = routed_segments(text, touched, scale)
+
+# Keep only the wiring that the start layout does not have: new nets whole, and the branches of the
+# nets that kept their wires
+start_text = read_text(setting("start_def"))
+start_nets = {name for name in touched if re.search(r"^\s*- " + re.escape(name) + r"\s", start_text, re.M)}
+old = set(routed_segments(start_text, start_nets, scale))
+kept = len(segments)
+segments = [segment for segment in segments if segment not in old]
+print(f"eco picture: {kept - len(segments)} segments of the start layout left out", flush=True)
 boxes = {name: box for name, master, kind, box in layout["components"]}
 missing = [name for name in used if name not in boxes]
 if missing:
