@@ -310,6 +310,34 @@ rest on the macros' typical-only views are estimates.
      - not run
      - not run
      - not run
+   * - `grade_slvt_trace <grade_closure.rst>`_ (the grade rebuilt with its hooks writing a DEF
+       after the swap pass and after power recovery)
+     - To GDS; every stage database, DEF, netlist and SPEF as release 2.1's
+     - +16.3 at 0.833 ns (the same database)
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 17,393 (56.22%)
+   * - `release_2_2_plan <release_2_2_plan.rst>`_ (release 2.2's edit of 17 spare cells, before
+       routing)
+     - Edit, equivalence with the patched RTL, timing on placement parasitics
+     - +76.2 through the new gates (placement parasitics)
+     - not run
+     - +28.6 through the new gates
+     - not routed
+     - not routed
+     - 17,393 (no cell added)
+   * - `release_2_2_try1 <release_2_2_try1.rst>`_ (the first routed run: every touched net routed
+       again on M2 to M4)
+     - To GDS; sign-off's timing, layout and logic groups pass (20 of 20); M5 and V4 changed by
+       removed wiring
+     - +15.6 at 0.833 ns
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 17,393 (no cell added)
 
 The ``*.report.json`` files are excerpts of sign-off's own ``report.json`` of the run that names
 them: its verdict, the main figures and each check's status (``make run-excerpt`` writes them). ``routed_units.png``,
