@@ -118,3 +118,42 @@ bolide_vcu_1200mhz,sweep_full_cycles_per_entry,1
 bolide_vcu_1200mhz,synth_cells,51433
 bolide_vcu_1200mhz,timed_endpoints,103010
 bolide_vcu_1200mhz,wire_length_um,549195
+bolide_vcu_1200mhz-eco,bench_directory_entries,2048
+bolide_vcu_1200mhz-eco,bench_directory_share_least,1
+bolide_vcu_1200mhz-eco,bench_failure_to_response_cycles,10
+bolide_vcu_1200mhz-eco,bench_hp_requests,923
+bolide_vcu_1200mhz-eco,bench_hp_responses,507
+bolide_vcu_1200mhz-eco,bench_link_messages,923
+bolide_vcu_1200mhz-eco,bench_link_share,1
+bolide_vcu_1200mhz-eco,bench_macro_accesses_0,923
+bolide_vcu_1200mhz-eco,bench_macro_accesses_1,923
+bolide_vcu_1200mhz-eco,bench_macro_accesses_2,923
+bolide_vcu_1200mhz-eco,bench_macro_accesses_3,923
+bolide_vcu_1200mhz-eco,bench_macro_accesses_4,923
+bolide_vcu_1200mhz-eco,bench_macro_accesses_5,923
+bolide_vcu_1200mhz-eco,bench_macro_accesses_6,923
+bolide_vcu_1200mhz-eco,bench_macro_accesses_7,923
+bolide_vcu_1200mhz-eco,bench_macro_accesses_8,923
+bolide_vcu_1200mhz-eco,bench_macro_accesses_9,923
+bolide_vcu_1200mhz-eco,bench_poison_busy_cycles,923
+bolide_vcu_1200mhz-eco,bench_poison_busy_share,1
+bolide_vcu_1200mhz-eco,bench_sweep_clean_cycles,256
+bolide_vcu_1200mhz-eco,bench_sweep_full_cycles,2048
+bolide_vcu_1200mhz-eco,bench_tracker_share_least,1
+bolide_vcu_1200mhz-eco,bench_workload_cycles,923
+bolide_vcu_1200mhz-eco,bench_workload_end_ns,2824.29
+bolide_vcu_1200mhz-eco,bench_workload_start_ns,2055.43
+bolide_vcu_1200mhz-eco,cell_area_um2,10918.2
+bolide_vcu_1200mhz-eco,core_area_um2,30935.4
+bolide_vcu_1200mhz-eco,die_area_um2,31703.1
+bolide_vcu_1200mhz-eco,excepted_endpoints,580
+bolide_vcu_1200mhz-eco,exceptions,14
+bolide_vcu_1200mhz-eco,hold_slack_ns,0.008188
+bolide_vcu_1200mhz-eco,max_delays_ns,10.833
+bolide_vcu_1200mhz-eco,period_ns,0.833
+bolide_vcu_1200mhz-eco,power_mw,86.4628
+bolide_vcu_1200mhz-eco,setup_slack_ns,0.017032
+bolide_vcu_1200mhz-eco,sweep_full_cycles_per_entry,1
+bolide_vcu_1200mhz-eco,synth_cells,51846
+bolide_vcu_1200mhz-eco,timed_endpoints,103013
+bolide_vcu_1200mhz-eco,wire_length_um,549698
