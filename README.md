@@ -13,7 +13,9 @@ ECO on release 1.0's routed layout. Release 2.0 is the 1.2 GHz speed grade: a
 new layout of release 1.1's function, a drop-in part with release 1.0's
 outline, pins and bumps, with spare cells for later metal-only ECOs. Release
 2.1 changes no layout: its testbench runs exactly at any core period, so one
-testbench judges all three configurations.
+testbench judges all three configurations. Release 2.2 keeps the first
+uncorrectable word in `ERR_LOG` and flags the others, made on release 2.0's
+routed layout with 17 of its spare cells, so only metal and via masks change.
 
 ![Routed layout of release 2.0, standard cells coloured by unit](runs/routed_units_2_0.png)
 
@@ -32,6 +34,49 @@ of release 2.1 rebuilt releases 1.0, 1.1 and 2.0 and gave SIGNOFF PASS for
 limits, with every one of the project's own checks passing, and `--release`
 then passed for all three with nothing pending (runs `release_2_1` and
 `release_2_1_bars`, record in [runs/release_2_1.rst](runs/release_2_1.rst)).
+
+## Release 2.2
+
+Release 2.2's figures come from commit 390ba5a: its sign-off run
+`release_2_2_full2` on the working build, and `make signoff` from a clean
+clone of it (run `release_2_2`, record in
+[runs/release_2_2.rst](runs/release_2_2.rst)). Figures that rest on the SRAM
+macros' typical-only views (their timing, power and the IR drop) are
+estimates.
+
+What changed: `ERR_LOG` holds the first uncorrectable word since the log was
+armed, a write of a one to `ERR_STATUS[1]` arms it, `ERR_STATUS[4]` flags the
+words that it does not take, and `ID` reads `32'h5643_0202` (interface guide,
+section "Error log", which also states the edge at which a walk's word takes
+effect). It is a metal-only ECO of the 1.2 GHz grade: the RTL, testbench and
+model changes are patches in `grade_eco/`, and a scripted edit rewires 17
+spare cells of release 2.0's routed database, chosen by distance, with no
+cell added, removed, moved, resized or swapped. Only the 43 touched nets are
+routed, with every other net held, and no other net's wiring changed, clock
+nets included. Eight mask layers change: V1 to V4 and M2 to M5 (runs
+`release_2_2_plan`, `release_2_2_try1`, [doc/release_2_2.rst](doc/release_2_2.rst)).
+The shared testbench also gained the checks of the review of release 2.1
+(run `tb_2_2`).
+
+![Release 2.2: the spare cells used, by cluster, and the wiring that the ECO added](runs/release_2_2_eco.png)
+
+| Target | Specification | Release 2.2 (ECO at 1.2 GHz) | Release 2.0 at 1.2 GHz | Release 1.1 at 1.0 GHz | Release 1.0 at 1.0 GHz |
+| --- | --- | --- | --- | --- | --- |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, nothing open | see run `release_2_2` | see run `release_2_2` | see run `release_2_2` |
+| Setup at SS, 5% OCV, 30 ps uncertainty | at least 0 | +17.0 ps at 0.833 ns, +5.75 ns in shift | +16.3 ps at 0.833 ns | +79.9 ps | +79.4 ps |
+| Hold at FF, TT and SS | at least 0 | +8.2 / +13.9 / +22.2 ps | +8.2 / +14.0 / +22.3 ps | +7.0 / +14.4 / +24.8 ps | the same as 1.1 |
+| Static IR drop at 1.25 times peak power | 2.4% at the workload's own power (grade) | 1.23% / 1.52% at 86.5 mW | 1.23% / 1.52% at 86.5 mW | 1.04% / 1.27% at 72.2 mW | the same as 1.1 |
+| ECO against the start layout | ports, pins, outline, placement, base layers and clock tree kept | kept; 0 cells added, removed, resized or moved; 43 nets rerouted (goal at most 47); M6 to M9 and V5 to V9 unchanged | not applicable | kept; 147 cells added, 275 nets rerouted | not applicable |
+| Spare cells | about 1% of instances (grade) | 588 left of 605 | 605 | none | none |
+| Testbench on RTL and both netlists | every run passes | 12 of 12 at 0.833 ns, the error log cases in `ecc` | 12 of 12 | 12 of 12 | 11 of 11 |
+| Coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100%, 99.7%; 29 of 30, 20 of 20 | the same | the same | 100%, 99.2%; 29 of 30, 20 of 20 |
+| Utilization, instances, SLVT | 56% (grade at most 56.5%), about 50,000, at most 32% | 56.22%, 63,552 placed, 0.69% | the same | 56.13%, 61,020, 0.47% | 56.09%, 60,873, 0.47% |
+| Outline, pins | release 1.0's | 195.048 x 162.54 um; the LEF equals the pin contract | the same | the same | the same |
+
+Closed in release 2.2: the first-error log and its specification, model,
+testbench cases and hand changes; design review findings R10-1 to R10-4 and
+R11-1 to R11-3, and R6-1 with release 2.2's goals. Open: the weaknesses under
+"Known limitations".
 
 ## Release 2.1
 
@@ -87,7 +132,7 @@ is created by the build, and may be a link to a cache folder.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command, run by `.ci/run`: the sign-off command's lock, design and bench checks of release 2.0 and its lock, design, bench, mutant and coverage checks of releases 1.0 and 1.1, all with nothing open, side by side with the testbench's APB phase case, release 2.0's twelve runs at 0.9 ns, and release 2.0's flow through global placement and its checks, the equivalence check, the early sign-off run and the floorplan check |
+| `make ci` | The test command, run by `.ci/run`: the sign-off command's lock, design and bench checks of releases 2.0 and 2.2 and its lock, design, bench, mutant and coverage checks of releases 1.0 and 1.1, all with nothing open, side by side with the testbench's APB phase case, release 2.0's twelve runs at 0.9 ns, and release 2.0's flow through global placement and its checks, the equivalence check, the early sign-off run and the floorplan check |
 | `make bench` | Every testbench run in Verilator, as sign-off builds it |
 | `make bench-design BENCH_DESIGN=FILE BENCH_PERIOD=NS` | The runs of another design file's sources (such as `build/grade/src/design.json`) at a chosen core period |
 | `make bench-phase-case`, `make bench-hand-changes` | The testbench refusing an APB clock phase on a core edge, and the hand changes of release 1.1's RTL in `tests/cases/bench/` that it must catch |
@@ -100,9 +145,12 @@ is created by the build, and may be a link to a cache folder.
 | `make views-lef-compare VIEW_LEF_REFERENCE=FILE` | The built LEF held line by line to a reference, such as release 1.0's |
 | `make ir-map` | Maps of the static drop of VDD and VSS from sign-off's IR check, delivered in `build/flow/views/ir_map` |
 | `make unit-picture` | The routed layout with the standard cells coloured by unit |
-| `make signoff` | Everything from a clean checkout: release 1.0 to GDS and its views, its whole sign-off run and the project's own checks, then release 1.1's ECO, its views, its whole sign-off run and its own checks, then release 2.0's layout, views, whole sign-off run and own checks |
+| `make signoff` | Everything from a clean checkout: release 1.0 to GDS and its views, its whole sign-off run and the project's own checks, then release 1.1's ECO, its views, its whole sign-off run and its own checks, then release 2.0's layout, views, whole sign-off run and own checks, then release 2.2's ECO, views, whole sign-off run and own checks |
 | `make grade-final`, `make grade-views` | Release 2.0: release 1.1's sources copied to `build/grade/src`, synthesized at 833 ps and laid out to GDS in the flow variant `1200mhz`, and its hand-off views in `build/grade/views` |
 | `make grade-signoff`, `make grade-checks` | Release 2.0's whole sign-off run (`signoff/bolide_vcu_1200mhz.toml`) after its views and equivalence check, and its own checks: netlist checks, utilization, spare listing, leakage and power at each corner against release 1.1's, clock report, IR maps, floorplan IR drop at 1.2 GHz, views read-back and the drop-in comparison with release 1.0's LEF |
+| `make grade-eco-final`, `make grade-eco-views` | Release 2.2: the patches in `grade_eco/` applied to a copy of the grade's sources in `build/grade_eco/src`, its synthesis and changed registers, the edit of the spare cells on a copy of release 2.0's routed database, the routing of the touched nets with every other net held, and GDS and views |
+| `make grade-eco-plan`, `make grade-eco-equiv-case` | Release 2.2's timing through each rewired spare before routing, and the routed netlist proved equal to the patched RTL and refused against release 2.0's |
+| `make grade-eco-signoff`, `make grade-eco-checks`, `make grade-eco-hand-changes` | Release 2.2's whole sign-off run (`signoff/bolide_vcu_1200mhz_eco.toml`) and its own checks: netlist checks, the edit's case, the wiring and mask comparisons with their cases, the grade's utilization, clock, power, IR-map, view and drop-in checks, and the picture; and its four hand changes |
 | `make grade-trial` | Release 1.1's netlist placed and routed globally at 0.833 ns on release 1.0's floorplan, before any change for the grade |
 | `make eco-final` | Release 1.1: the patches in `eco/` applied to a copy, the patched RTL synthesized in `build/eco`, its changed registers found, and the ECO steps on a copy of release 1.0's routed database to GDS |
 | `make eco-equiv`, `make eco-equiv-case` | The ECO's routed netlist proved equal to the patched RTL, and the same check refusing it against release 1.0's RTL |
@@ -151,9 +199,11 @@ in for one of its checks.
   edge no port always shows, so an interval fault in those three alone could
   pass. In every alias read that the bench cut with an APB reset, the core had
   already carried the read out, so the other allowed outcome (the counter
-  keeps its value) was never seen. The coincidence check misses a
-  coincidence at the clocks' very first edges (run `tb_2_1`). The new
-  testbench ran with seed 1 only.
+  keeps its value) was never seen. The testbench ran with seed 1 only. The
+  reset window was not measured for a core reset that falls while the
+  previous acknowledgement is still seen, for which the interface guide gives
+  no window, and no run had a walk whose measure fits more than one start, so
+  that path of the walk check is untried (run `tb_2_2`).
 - Release 1.1's goals on cells added, removed and nets rerouted were set from
   the planned edit with fill cells counted, which sign-off does not count, so
   they leave wide room (147 of 310 cells, 275 of 1,120 nets).
@@ -168,11 +218,19 @@ in for one of its checks.
   at the workload is taken at TT alone.
 - The spare flip-flops are not marked against repair, because the scan
   stitching, the tree builder and hold repair must connect their pins; no
-  repair resizes them, since every scan master is barred from repair. Design
-  review finding R6-1 (the next ECO's goals) stays open.
-- The SLVT trace cannot separate the grade's swap pass and power recovery from
-  the repairs that share their sessions, so those two counts come from a rerun
-  of the stages outside the repository (run `grade_closure`).
+  repair resizes them, since every scan master is barred from repair.
+- Release 2.2's error log cases aim their writes by the crossing rule for
+  simulation without delays, and walk only an idle block from a `FAIL_SET`
+  write; elsewhere the model orders words by index, which holds while the
+  lanes run in step. Walks started by a failure message, extended walks and
+  walks with hits near the words are not aimed. After an arming write with no
+  word in its cycle, `ERR_LOG`'s bank and index show the last word found,
+  logged or not, as the interface guide states.
+- Release 2.2 changes M5 and V4 by one branch each, where two nets that only
+  gained a pin run on M5 near the new pins (run `release_2_2`). Equivalence
+  pairs the spare flip-flop with its RTL register by renaming it in the checked
+  copy of the netlist only. Its setup figure moved by 0.7 ps on a path that the
+  edit does not touch, for a cause not traced.
 
 ## Documents
 
@@ -183,6 +241,7 @@ in for one of its checks.
   [macro models](doc/models.rst), [netlist checks](doc/netlist_checks.rst)
 - [Release 1.1](doc/release_1_1.rst): the counter aliases and the ECO that builds them
 - [Release 2.0](doc/release_2_0.rst): the 1.2 GHz speed grade, its build and its spare cells
+- [Release 2.2](doc/release_2_2.rst): the first-error log and its metal-only ECO
 - [Design review](doc/design_review.rst)
 - [Runs](runs/README.rst): every run that decided something, with its figures
 
