@@ -338,6 +338,16 @@ rest on the macros' typical-only views are estimates.
      - 0
      - 0
      - 17,393 (no cell added)
+   * - `release_2_2_full2 <release_2_2.rst>`_ (release 2.2's whole sign-off run with
+       ``--record`` on the working build of 390ba5a)
+     - To GDS and views; SIGNOFF PASS for ``bolide_vcu_1200mhz-eco`` (29 checks); 43 nets rerouted,
+       no cell added or moved, V1 to V4 and M2 to M5 changed
+     - +17.0 at 0.833 ns
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 17,393 (56.22%, no cell added)
 
 The ``*.report.json`` files are excerpts of sign-off's own ``report.json`` of the run that names
 them: its verdict, the main figures and each check's status (``make run-excerpt`` writes them). ``routed_units.png``,
@@ -345,4 +355,6 @@ them: its verdict, the main figures and each check's status (``make run-excerpt`
 ``make run-pictures`` on the build of the run that they name, and ``routed_units_2_0.png`` and
 ``routed_units_2_0_full.png`` by ``make unit-picture UNIT_RUN="run release_2_0"`` on release 2.0's
 clean build, then cut to 64 colours (and the full one to 1,200 pixels wide) with ImageMagick's
-``convert`` to keep them small.
+``convert`` to keep them small. ``release_2_2_eco.png`` and ``release_2_2_eco_full.png`` are written by ``make
+grade-eco-picture RUN_NAME=release_2_2`` on release 2.2's working build (run ``release_2_2_full2``),
+then cut the same way.

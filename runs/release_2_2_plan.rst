@@ -146,6 +146,8 @@ touched nets on M2 to M4 and reaches the cell pins through V1, so the
 changed masks are V1 to V3 and M2 to M4. One touched net,
 ``acc_wdata[1]`` AND ``rst_n``, has a segment on M5 with its V4 cuts, which
 its new route leaves, so M5 and V4 change too. M1, M6 to M9 and V5 to V9 stay.
+Sign-off later counted the new V1 cuts on the cells' M1 pins as M1 wiring, so
+M1 left the frozen layers (run ``release_2_2``).
 
 Budgets at 0.833 ns
 -------------------
