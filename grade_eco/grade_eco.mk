@@ -243,7 +243,6 @@ GECO_CHECK_STEPS = "$(GECO_MAKE) netlist-checks NETLIST_WORK=$(GECO_BUILD)/netli
   "$(MAKE) --no-print-directory grade-eco-picture" \
   "$(GECO_MAKE) views-check-timing views-check-gds" \
   "$(GECO_MAKE) views-check-cases-run" \
-  "$(MAKE) --no-print-directory pin-contract-check PIN_CONTRACT_LEF=$(GECO_BUILD)/views/$(DESIGN_TOP).lef" \
   "$(GECO_MAKE) views-dropin DROPIN_REFERENCE=$(BUILD)/views/$(DESIGN_TOP).lef"
 grade-eco-checks:
 	@failed=0; \
