@@ -1,5 +1,5 @@
 Run release_2_2_plan: the edit plan of release 2.2, before the first routed run
-==============================================================================
+===============================================================================
 
 Release 2.2 keeps the first uncorrectable word in ``ERR_LOG``, flags the
 others in ``ERR_STATUS[4]`` and reads ``ID`` as ``32'h5643_0202``, made with
