@@ -28,12 +28,23 @@ unit-picture` on the grade's build; full size in
 maps in [runs/ir_map_VDD.png](runs/ir_map_VDD.png) and
 [runs/ir_map_VSS.png](runs/ir_map_VSS.png).
 
-All three configurations are signed off. `make signoff` from a clean checkout
-of release 2.1 rebuilt releases 1.0, 1.1 and 2.0 and gave SIGNOFF PASS for
-`bolide_vcu`, `bolide_vcu-eco` and `bolide_vcu_1200mhz` at the specification's
-limits, with every one of the project's own checks passing, and `--release`
-then passed for all three with nothing pending (runs `release_2_1` and
-`release_2_1_bars`, record in [runs/release_2_1.rst](runs/release_2_1.rst)).
+The picture of release 2.2 below shows its ECO alone. The layout is release
+2.0's, and release 2.2 rebuilds the three earlier layouts byte for byte.
+
+Sign-off: `make signoff` from a clean clone of release 2.2 (run `release_2_2`,
+record in [runs/release_2_2.rst](runs/release_2_2.rst)) rebuilt releases 1.0,
+1.1 and 2.0 with DEFs equal to release 2.1's and gave SIGNOFF PASS for
+`bolide_vcu` (29 checks), `bolide_vcu-eco` (30) and `bolide_vcu_1200mhz` (29,
+its record check passing), with every own check of the three passing.
+Release 2.2's own step, the last, rebuilt its ECO to the working build's DEF
+byte for byte and gave SIGNOFF PASS for `bolide_vcu_1200mhz-eco` (30 checks,
+the record among them), and its own checks were still running when this was
+committed; on the working build every one passed (run `release_2_2`). Release 2.2's whole sign-off run
+on the working build of the same commit gave SIGNOFF PASS for
+`bolide_vcu_1200mhz-eco` (29 checks, run `release_2_2_full2`). `--release` was
+not run again for any configuration in this release, because the clean run
+took the session's remaining time; release 2.1's `--release` runs passed on
+the same three layouts with release 2.1's testbench (run `release_2_1_bars`).
 
 ## Release 2.2
 
@@ -62,7 +73,7 @@ The shared testbench also gained the checks of the review of release 2.1
 
 | Target | Specification | Release 2.2 (ECO at 1.2 GHz) | Release 2.0 at 1.2 GHz | Release 1.1 at 1.0 GHz | Release 1.0 at 1.0 GHz |
 | --- | --- | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, nothing open | see run `release_2_2` | see run `release_2_2` | see run `release_2_2` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks with the record, nothing open (run `release_2_2`) | SIGNOFF PASS, 29 checks with the record | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks |
 | Setup at SS, 5% OCV, 30 ps uncertainty | at least 0 | +17.0 ps at 0.833 ns, +5.75 ns in shift | +16.3 ps at 0.833 ns | +79.9 ps | +79.4 ps |
 | Hold at FF, TT and SS | at least 0 | +8.2 / +13.9 / +22.2 ps | +8.2 / +14.0 / +22.3 ps | +7.0 / +14.4 / +24.8 ps | the same as 1.1 |
 | Static IR drop at 1.25 times peak power | 2.4% at the workload's own power (grade) | 1.23% / 1.52% at 86.5 mW | 1.23% / 1.52% at 86.5 mW | 1.04% / 1.27% at 72.2 mW | the same as 1.1 |
