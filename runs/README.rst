@@ -351,7 +351,8 @@ rest on the macros' typical-only views are estimates.
    * - `release_2_2 <release_2_2.rst>`_ (make signoff from a clean clone of 390ba5a, brought to
        27edb3c before release 2.2's step: releases 1.0, 1.1, 2.0 and 2.2)
      - All four to GDS and views, the three earlier layouts equal to release 2.1's; SIGNOFF PASS for
-       all four (29, 30, 29 and 30 checks)
+       all four (29, 30, 29 and 30 checks), every own check passing; ``--release`` passes on release
+       2.2 (run release_2_2_bars)
      - +17.0 at 0.833 ns for release 2.2 (2.0: +16.3; 1.0 and 1.1: +79, +80 at 1.0 ns)
      - 0
      - +8.2

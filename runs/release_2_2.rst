@@ -33,9 +33,14 @@ ECO with 17 of its spare cells (runs ``release_2_2_plan`` and
   patched RTL and refused against release 2.0's RTL, and gave SIGNOFF PASS for
   ``bolide_vcu_1200mhz-eco`` (30 checks, the record check among them; excerpt
   in ``release_2_2.report.json``), with every figure equal to
-  ``release_2_2_full2``'s. Its own checks (``make grade-eco-checks``) were still
-  running when this record was first committed. On the working build every
-  step passed but the pin-contract step, since removed.
+  ``release_2_2_full2``'s. Every own check of release 2.2 passed (``grade-eco-checks: 0 steps
+  failed``), and the run ended at 01:58 with ``signoff: 0 steps failed``,
+  227 minutes after it started.
+- ``release_2_2_bars``: ``signoff run signoff/bolide_vcu_1200mhz_eco.toml
+  --release`` on the clean build, after release 2.2's sign-off step, gave
+  SIGNOFF PASS (30 checks, record 41 of 41) with nothing pending.
+  ``--release`` was not run again for releases 1.0, 1.1 and 2.0, whose
+  layouts equal release 2.1's, where it passed (run ``release_2_1_bars``).
 
 Layers changed
 --------------

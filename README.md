@@ -38,19 +38,19 @@ record in [runs/release_2_2.rst](runs/release_2_2.rst)) rebuilt releases 1.0,
 its record check passing), with every own check of the three passing.
 Release 2.2's own step, the last, rebuilt its ECO to the working build's DEF
 byte for byte and gave SIGNOFF PASS for `bolide_vcu_1200mhz-eco` (30 checks,
-the record among them), and its own checks were still running when this was
-committed; on the working build every one passed (run `release_2_2`). Release 2.2's whole sign-off run
-on the working build of the same commit gave SIGNOFF PASS for
-`bolide_vcu_1200mhz-eco` (29 checks, run `release_2_2_full2`). `--release` was
-not run again for any configuration in this release, because the clean run
-took the session's remaining time; release 2.1's `--release` runs passed on
-the same three layouts with release 2.1's testbench (run `release_2_1_bars`).
+the record among them), and every own check of release 2.2 passed; the run
+ended with `signoff: 0 steps failed` after 227 minutes. `signoff run
+signoff/bolide_vcu_1200mhz_eco.toml --release` on the same build then passed
+with nothing pending (run `release_2_2_bars`). `--release` was not run again
+for releases 1.0, 1.1 and 2.0, whose layouts equal release 2.1's, where it
+passed with release 2.1's testbench (run `release_2_1_bars`).
 
 ## Release 2.2
 
 Release 2.2's figures come from commit 390ba5a: its sign-off run
 `release_2_2_full2` on the working build, and `make signoff` from a clean
-clone of it (run `release_2_2`, record in
+clone of it, brought to 27edb3c (record rows, documents and one misplaced own
+check removed) before its release 2.2 step (run `release_2_2`, record in
 [runs/release_2_2.rst](runs/release_2_2.rst)). Figures that rest on the SRAM
 macros' typical-only views (their timing, power and the IR drop) are
 estimates.
