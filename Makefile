@@ -21,6 +21,7 @@ include tools/views.mk
 -include eco/eco.mk
 -include grade/grade.mk
 -include grade_eco/grade_eco.mk
+-include compact/compact.mk
 -include scripts/views/dropin.mk
 -include scripts/utilization.mk
 -include scripts/spares/spares.mk
@@ -211,7 +212,7 @@ picture:
 # Floorplan and scan check on the placed design, and its own failing case
 CHECK_DEF ?= $(BUILD)/3_3_place_gp.def
 CHECK_LIMITS ?= signoff/bolide_vcu.limits.toml
-CHECK_ENV = VCU_CONFIG=flow/config.mk VCU_LIMITS=$(CHECK_LIMITS)
+CHECK_ENV = VCU_CONFIG=flow/config.mk VCU_LIMITS=$(CHECK_LIMITS) $(CHECK_EXTRA_ENV)
 floorplan-check:
 	$(CHECK_ENV) VCU_DEF=$(CHECK_DEF) $(OPENROAD_VIEW_EXE) -exit -no_splash scripts/ci_floorplan_check.tcl \
 	  2>&1 | tee $(BUILD)/floorplan_check.log | grep -E "^check"; test $${PIPESTATUS[0]} -eq 0
@@ -224,6 +225,17 @@ floorplan-check-case:
 	  echo "floorplan check caught the pin on the wrong edge"; \
 	else \
 	  tail -5 $(BUILD)/floorplan_case.log; exit 1; \
+	fi
+
+# The pin order check on two pins swapped along an edge, for a layout held to a pin contract's order
+floorplan-order-case:
+	@if $(CHECK_ENV) VCU_DEF=$(CHECK_DEF) VCU_CASE=tests/cases/floorplan_pin_order_swapped.tcl \
+	    $(OPENROAD_VIEW_EXE) -exit -no_splash scripts/ci_floorplan_check.tcl > $(BUILD)/floorplan_order_case.log 2>&1; then \
+	  echo "floorplan check passed two swapped pins"; exit 1; \
+	elif grep -q "pin_order .*FAIL.*west at hp_req_" $(BUILD)/floorplan_order_case.log; then \
+	  echo "floorplan check caught the swapped pins"; \
+	else \
+	  tail -5 $(BUILD)/floorplan_order_case.log; exit 1; \
 	fi
 
 # IR drop of the floorplan's grid at 1.25 times the peak power, which sign-off's power check
@@ -279,9 +291,9 @@ flow-check-cases: place-global
 	  fi; \
 	done
 
-# Sign-off's early checks on the placed DEF
+# Sign-off's early checks on the placed DEF, in a folder of their own
 early: place-global
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_3_place_gp.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_3_place_gp.def --out build/signoff/early_$(notdir $(basename $(SIGNOFF_CONFIG)))
 
 # The CI path: synthesis through global placement, then its checks
 ci-flow: place-global
@@ -292,17 +304,18 @@ ci-flow: place-global
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory equiv
 
-# Continuous integration: sign-off's front checks of the speed grade, of release 2.2 and of both
-# releases, with nothing open, side by side with the testbench's phase case, the grade's runs at
-# 0.9 ns, and the speed grade's flow through global placement and its checks. The sources are written first, so
-# that no two jobs run one stage.
+# Continuous integration: sign-off's front checks of the speed grade, of releases 2.2 and 3.0 and of
+# releases 1.0 and 1.1, with nothing open, side by side with the testbench's phase case, the grade's
+# runs at 0.9 ns, and the flows of the speed grade and of release 3.0 through global placement with
+# their checks. The sources are written first, so that no two jobs run one stage.
 CI_SIGNOFF := lock,design,bench,mutants,coverage
 CI_GRADE_SIGNOFF := lock,design,bench
+CI_COMPACT_SIGNOFF := lock,design
 CI_RUNS := $(GRADE_CONFIG):$(CI_GRADE_SIGNOFF) $(GECO_CONFIG):$(CI_GRADE_SIGNOFF) $(SIGNOFF_CONFIG):$(CI_SIGNOFF) \
-  $(ECO_CONFIG):$(CI_SIGNOFF)
+  $(ECO_CONFIG):$(CI_SIGNOFF) $(COMPACT_CONFIG):$(CI_COMPACT_SIGNOFF)
 ci:
 	@mkdir -p $(BUILD)
-	@$(MAKE) --no-print-directory eco-src grade-src grade-eco-src || { echo "ci: sources failed"; exit 1; }
+	@$(MAKE) --no-print-directory eco-src grade-src grade-eco-src compact-src || { echo "ci: sources failed"; exit 1; }
 	@for entry in $(CI_RUNS); do \
 	  config=$${entry%%:*}; checks=$${entry#*:}; name=$$(basename $$config .toml); \
 	  echo "ci: signoff run $$config --only $$checks"; \
@@ -313,6 +326,9 @@ ci:
 	( $(MAKE) --no-print-directory bench-phase-case TB_THREADS=2 > $(BUILD)/ci_bench.log 2>&1 && \
 	  $(MAKE) --no-print-directory bench-design BENCH_DESIGN=$(GRADE_SRC)/design.json BENCH_PERIOD=0.9 TB_THREADS=2 \
 	    >> $(BUILD)/ci_bench.log 2>&1; echo $$? > $(BUILD)/ci_bench.status ) & \
+	echo "ci: make compact-ci-flow"; \
+	( $(MAKE) --no-print-directory compact-ci-flow > $(BUILD)/ci_compact_flow.log 2>&1; \
+	  echo $$? > $(BUILD)/ci_compact_flow.status ) & \
 	echo "ci: make grade-ci-flow"; \
 	$(MAKE) --no-print-directory grade-ci-flow > $(BUILD)/ci_flow.log 2>&1; echo $$? > $(BUILD)/ci_flow.status; \
 	wait; \
@@ -338,6 +354,12 @@ ci:
 	else \
 	  tail -20 $(BUILD)/ci_flow.log; failed=$$((failed + 1)); echo "ci: flow checks failed"; \
 	fi; \
+	grep -E "^(flow check|check |equiv|floorplan|PASS|FAIL|ERROR|SIGNOFF)" $(BUILD)/ci_compact_flow.log; \
+	if [ "$$(cat $(BUILD)/ci_compact_flow.status)" = 0 ]; then \
+	  passed=$$((passed + 1)); echo "ci: release 3.0's flow checks passed"; \
+	else \
+	  tail -20 $(BUILD)/ci_compact_flow.log; failed=$$((failed + 1)); echo "ci: release 3.0's flow checks failed"; \
+	fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
@@ -358,29 +380,73 @@ clock-report-case:
 	  grep "^clock: FAIL" $(REPORTS)/clock_report_case.log && echo "clock-report-case: failed as it must"; \
 	fi
 
-# The whole sign-off of release 1.0, from the routed and merged layout, and the project's own checks of
-# the same build, then release 1.1's ECO on that build, its sign-off and its own checks, then the
-# 1.2 GHz speed grade's layout, sign-off and own checks. Every step runs even after one fails, and
-# the target fails if any did.
-SIGNOFF_STEPS = "signoff run $(SIGNOFF_CONFIG) -D flow=$(BUILD)" \
-  "$(MAKE) --no-print-directory ir-map IR_SIGNOFF=build/signoff/$(DESIGN_TOP)" \
+# Release 1.0's own checks on its build, after its sign-off run, which the IR map reads
+BASE_CHECK_STEPS = "$(MAKE) --no-print-directory ir-map IR_SIGNOFF=build/signoff/$(DESIGN_TOP)" \
   "$(MAKE) --no-print-directory unit-picture" \
   "$(MAKE) --no-print-directory netlist-checks CHECK_SYNTH_NETLIST=$(BUILD)/synth/$(DESIGN_TOP).v \
      CHECK_PLACED_DEF=$(BUILD)/3_place.def CHECK_FINAL_DEF=$(BUILD)/6_final.def CHECK_FINAL_NETLIST=$(RESULTS)/6_final.v" \
   "$(MAKE) --no-print-directory ir-floorplan" \
   "$(MAKE) --no-print-directory clock-report" \
   "$(MAKE) --no-print-directory views-check" \
-  "$(MAKE) --no-print-directory views-check-cases" \
-  "$(MAKE) --no-print-directory eco-signoff" \
-  "$(MAKE) --no-print-directory grade-signoff" \
-  "$(MAKE) --no-print-directory grade-eco-signoff"
-signoff: views
+  "$(MAKE) --no-print-directory views-check-cases"
+base-checks:
 	@failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "signoff: $$step"; \
-	  eval "$$step" || { failed=$$((failed + 1)); echo "signoff: step failed: $$step"; }; \
+	for step in $(BASE_CHECK_STEPS); do \
+	  echo "base-checks: $$step"; \
+	  eval "$$step" || { failed=$$((failed + 1)); echo "base-checks: step failed: $$step"; }; \
 	done; \
-	echo "signoff: $$failed steps failed"; \
+	echo "base-checks: $$failed steps failed"; \
+	test $$failed -eq 0
+
+# The whole sign-off of every release from a clean checkout. Sources and syntheses come first, one at a
+# time, since later releases copy earlier ones. The layouts then build in two lanes side by side, each
+# lane in its own build folders: release 1.0 with release 1.1's ECO on it and then release 3.0, and the
+# 1.2 GHz grade with release 2.2's ECO on it. The sign-off runs follow one at a time, each release's
+# own checks running beside the next release's sign-off run. Every step runs even after one fails, and
+# the target fails if any did.
+SIGNOFF_LOGS := build/signoff/logs
+SIGNOFF_PRELUDE := eco-src grade-src grade-eco-src compact-src synth eco-synth grade-synth grade-eco-synth compact-synth
+SIGNOFF_LANES := "views eco-views eco-equiv eco-equiv-case compact-views compact-final-equiv-case" \
+  "grade-views grade-equiv grade-equiv-case grade-eco-views grade-eco-equiv-case"
+SIGNOFF_RUNS := $(SIGNOFF_CONFIG):base-checks $(ECO_CONFIG):eco-checks $(GRADE_CONFIG):grade-checks \
+  $(GECO_CONFIG):grade-eco-checks $(COMPACT_CONFIG):compact-checks
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@failed=0; \
+	echo "signoff: sources and syntheses: make $(SIGNOFF_PRELUDE) ($$(date +%H:%M))"; \
+	$(MAKE) --no-print-directory $(SIGNOFF_PRELUDE) || { failed=$$((failed + 1)); echo "signoff: step failed: sources and syntheses"; }; \
+	lane=0; \
+	for targets in $(SIGNOFF_LANES); do \
+	  lane=$$((lane + 1)); \
+	  echo "signoff: layout lane $$lane: make $$targets ($$(date +%H:%M))"; \
+	  ( $(MAKE) --no-print-directory $$targets > $(SIGNOFF_LOGS)/lane_$$lane.log 2>&1; \
+	    echo $$? > $(SIGNOFF_LOGS)/lane_$$lane.status ) & \
+	done; \
+	wait; \
+	for number in $$(seq 1 $$lane); do \
+	  cat $(SIGNOFF_LOGS)/lane_$$number.log; \
+	  if [ "$$(cat $(SIGNOFF_LOGS)/lane_$$number.status)" != 0 ]; then \
+	    failed=$$((failed + 1)); echo "signoff: step failed: layout lane $$number"; \
+	  fi; \
+	done; \
+	echo "signoff: layouts built ($$(date +%H:%M))"; \
+	checks=""; \
+	for entry in $(SIGNOFF_RUNS); do \
+	  config=$${entry%%:*}; \
+	  echo "signoff: signoff run $$config ($$(date +%H:%M))"; \
+	  signoff run $$config || { failed=$$((failed + 1)); echo "signoff: step failed: signoff run $$config"; }; \
+	  if [ -n "$$checks" ]; then \
+	    wait; cat $(SIGNOFF_LOGS)/$$checks.log; \
+	    [ "$$(cat $(SIGNOFF_LOGS)/$$checks.status)" = 0 ] || { failed=$$((failed + 1)); echo "signoff: step failed: make $$checks"; }; \
+	  fi; \
+	  checks=$${entry#*:}; \
+	  echo "signoff: make $$checks, beside the next sign-off run ($$(date +%H:%M))"; \
+	  ( $(MAKE) --no-print-directory $$checks > $(SIGNOFF_LOGS)/$$checks.log 2>&1; \
+	    echo $$? > $(SIGNOFF_LOGS)/$$checks.status ) & \
+	done; \
+	wait; cat $(SIGNOFF_LOGS)/$$checks.log; \
+	[ "$$(cat $(SIGNOFF_LOGS)/$$checks.status)" = 0 ] || { failed=$$((failed + 1)); echo "signoff: step failed: make $$checks"; }; \
+	echo "signoff: $$failed steps failed ($$(date +%H:%M))"; \
 	test $$failed -eq 0
 
 # Excerpt of a sign-off run's report for runs/ (make run-excerpt RUN_NAME=NAME REPORT=FILE)

@@ -65,10 +65,11 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * $area / $core_area}]
-set low 48.0
-set high 56.0
+# The band of release 1.0's outline, or another outline's from the environment
+set low [expr {[info exists ::env(VCU_UTIL_LOW)] ? $::env(VCU_UTIL_LOW) : 48.0}]
+set high [expr {[info exists ::env(VCU_UTIL_HIGH)] ? $::env(VCU_UTIL_HIGH) : 56.0}]
 report utilization [expr {$utilization >= $low && $utilization <= $high}] \
-  [format "%.1f%% of %.0f um2, between %.0f and %.0f%% before the tree and repair" $utilization $core_area $low $high]
+  [format "%.1f%% of %.0f um2, between %g and %g%% before the tree and repair" $utilization $core_area $low $high]
 
 # Macro count and orientation: directory pairs face their channel, trackers face east
 set banks {}
@@ -176,6 +177,70 @@ foreach bterm [$block getBTerms] {
   }
 }
 report pin_sides [expr {![llength $misplaced]}] "$counted pins[expr {[llength $misplaced] ? ": [lrange $misplaced 0 9]" : ""}]"
+
+# Pin order along each edge, against a pin contract where the environment names one
+if {[info exists ::env(VCU_PIN_ORDER)] && $::env(VCU_PIN_ORDER) ne ""} {
+  set handle [open $::env(VCU_PIN_ORDER)]
+  set contract_pins {}
+  set size {}
+  set pin ""
+  foreach line [split [read $handle] \n] {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      outline {
+        if {[lindex $words 1] eq "SIZE"} {
+          set size [list [lindex $words 2] [lindex $words 4]]
+        }
+      }
+      pin {
+        set pin [expr {[lindex $words 3] in {POWER GROUND} ? "" : [lindex $words 1]}]
+      }
+      port {
+        if {$pin ne ""} {
+          dict set contract_pins $pin [lrange $words 2 5]
+        }
+      }
+    }
+  }
+  close $handle
+  if {[llength $size] != 2 || ![dict size $contract_pins]} {
+    error "no outline or no signal pin in $::env(VCU_PIN_ORDER)"
+  }
+  # Edge and position along it, for the contract and for the design
+  proc edge_position {box width height} {
+    lassign $box lx ly ux uy
+    set distances [dict create west $lx east [expr {$width - $ux}] south $ly north [expr {$height - $uy}]]
+    set edge [lindex [lsort -stride 2 -index 1 -real $distances] 0]
+    return [list $edge [expr {$edge in {west east} ? ($ly + $uy) / 2.0 : ($lx + $ux) / 2.0}]]
+  }
+  set wanted {}
+  set found {}
+  dict for {name box} $contract_pins {
+    lassign [edge_position $box {*}$size] edge along
+    dict lappend wanted $edge [list $name $along]
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND} || ![llength [$bterm getBPins]]} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    lassign [edge_position [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]] $die_w $die_h] \
+      edge along
+    dict lappend found $edge [list [$bterm getName] $along]
+  }
+  set wrong {}
+  foreach edge {north west south east} {
+    set want [lmap item [lsort -real -index 1 [expr {[dict exists $wanted $edge] ? [dict get $wanted $edge] : {}}]] {lindex $item 0}]
+    set have [lmap item [lsort -real -index 1 [expr {[dict exists $found $edge] ? [dict get $found $edge] : {}}]] {lindex $item 0}]
+    if {$want ne $have} {
+      set index 0
+      while {[lindex $want $index] eq [lindex $have $index]} {
+        incr index
+      }
+      lappend wrong "$edge at [lindex $have $index], wants [lindex $want $index]"
+    }
+  }
+  report pin_order [expr {![llength $wrong]}] \
+    "[dict size $contract_pins] pins against [file tail $::env(VCU_PIN_ORDER)][expr {[llength $wrong] ? ": $wrong" : ", same order on every edge"}]"
+}
 
 set clock [lindex [[$block findBTerm clk_core] getBPins] 0]
 set clock_x [um [expr {([[$clock getBBox] xMin] + [[$clock getBBox] xMax]) / 2}]]
