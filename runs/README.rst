@@ -359,6 +359,15 @@ rest on the macros' typical-only views are estimates.
      - 0
      - 0
      - 17,393 (56.22%)
+   * - `compact_trial <compact_trial.rst>`_ (release 2.2's RTL at 1.0 ns in release 3.0's outline
+       with release 1.0's floorplan rules, no spare cells)
+     - global routing
+     - +102.2
+     - 0
+     - +9.1
+     - 27 (M2 5, M4 4, M6 18)
+     - not routed
+     - 17,444 (64.6%)
 
 The ``*.report.json`` files are excerpts of sign-off's own ``report.json`` of the run that names
 them: its verdict, the main figures and each check's status (``make run-excerpt`` writes them). ``routed_units.png``,
@@ -366,6 +375,7 @@ them: its verdict, the main figures and each check's status (``make run-excerpt`
 ``make run-pictures`` on the build of the run that they name, and ``routed_units_2_0.png`` and
 ``routed_units_2_0_full.png`` by ``make unit-picture UNIT_RUN="run release_2_0"`` on release 2.0's
 clean build, then cut to 64 colours (and the full one to 1,200 pixels wide) with ImageMagick's
-``convert`` to keep them small. ``release_2_2_eco.png`` and ``release_2_2_eco_full.png`` are written by ``make
+``convert`` to keep them small. ``compact_trial.png`` is written by ``make compact-trial-picture
+IMAGE_DEF=build/compact_trial/3_place.def IMAGE_WIDTH=600`` and cut to 400 pixels. ``release_2_2_eco.png`` and ``release_2_2_eco_full.png`` are written by ``make
 grade-eco-picture RUN_NAME=release_2_2`` on release 2.2's working build (run ``release_2_2_full2``),
 then cut the same way.
