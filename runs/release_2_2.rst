@@ -139,8 +139,62 @@ Release 2.0's figures are those of its clean run ``release_2_1``, and release
 
 The worst setup path is release 2.0's (``hp_req_data[109]`` to
 ``u_hp_req.head_check[5]``, at the west edge), away from the edit, and its
-slack moved from +16.3 to +17.0 ps. No net of that path is touched. The cause
-of the 0.7 ps was not traced.
+slack moved from +16.3 to +17.0 ps. No net of that path is touched. The
+cause is traced below, in section "Setup outside the touched nets".
+
+Setup outside the touched nets
+------------------------------
+
+The path itself did not change. The constraints set the port budgets with
+``at_mean_arrival clk_core``, which takes as the input delay's reference pin
+the register whose clock arrival (midway between early and late) lies nearest
+the mean over all 16,559 ``clk_core`` sinks. The edit's new nets run beside
+two gated clocks of ``u_apb``: ``_017220_`` (the GCLK of
+``u_apb.u_gate_core_req``) gains 0.299 fF of coupling to ``eco22_over_d``,
+0.161 fF net, and ``_017238_`` (``u_apb.u_gate_core_rsp``) gains 0.159 fF to
+``eco22_hold``, 0.124 fF net. They delay 61 sinks by 0.58 to 0.81 ps and move
+the mean by 3.6 fs (266.5096 to 266.5133 ps). That moves the nearest register
+from ``u_intake.rsp_clear_group[10]`` to ``spare_37_flop``, whose midway
+arrivals differ by 4.5 fs but whose late arrivals differ by 0.766 ps (285.105
+and 284.339 ps), since they hang on different branches of the tree. The input
+delay therefore starts 0.766 ps earlier and the slack rises by 0.767 ps.
+
+This was read from both releases' sign-off folders of the clean run (the
+setup reports, the effective SDCs, which differ only in their reference pins,
+the slack tables and the SS SPEFs) and from both DEFs. The 13 data nets, the
+9 capture clock nets and both reference branches have the same wiring in both
+DEFs and the same SPEF values (ground and coupling capacitance with each
+partner, resistance), except 0.0025 fF less ground capacitance on
+``clknet_5_6__f_clk_core`` (2 fs). Re-timing each effective SDC on each routed
+database with its own SS SPEF (``openroad``) confirms the split:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Reference pin
+     - Setup slack (ps)
+   * - Release 2.0
+     - ``u_intake.rsp_clear_group[10]``
+     - +16.265
+   * - Release 2.2
+     - ``u_intake.rsp_clear_group[10]``
+     - +16.268
+   * - Release 2.0
+     - ``spare_37_flop``
+     - +17.032
+   * - Release 2.2
+     - ``spare_37_flop``
+     - +17.032
+
+The reference pin accounts for 0.764 ps and the layout for 0.003 ps. The same
+move gave 348 register endpoints 0.8 ps more slack and 229 output ports 0.8 ps
+less, and moved the ``clk_apb`` reference from ``u_apb.apb_addr_held[7]`` to
+``u_apb.apb_addr_held[3]``. A later metal-only ECO can therefore move every
+port budget by up to the spread of late arrivals among registers that nearly
+tie for the mean, here under 1 ps. Only the SS corner in ``func`` mode was
+read. The worst hold change (+22.320 to +22.185 ps) and 26 endpoints that
+lost 12.9 ps were not traced.
 
 Checks of the project
 ---------------------

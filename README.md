@@ -84,6 +84,15 @@ The shared testbench also gained the checks of the review of release 2.1
 | Utilization, instances, SLVT | 56% (grade at most 56.5%), about 50,000, at most 32% | 56.22%, 63,552 placed, 0.69% | the same | 56.13%, 61,020, 0.47% | 56.09%, 60,873, 0.47% |
 | Outline, pins | release 1.0's | 195.048 x 162.54 um; the LEF equals the pin contract | the same | the same | the same |
 
+Each layer that release 2.2 leaves unchanged is held by a check. Sign-off's
+frozen check holds the base layers (`base_layers`) and M6 to M9 with V5 to V9
+(`layers`) against release 2.0's DEF. M1 is held only by the project's own
+per-layer comparison of the two GDS files (`make grade-eco-masks`, with its
+failing case), since sign-off counts a new V1 cut on a cell's M1 pin as M1
+wiring. That comparison also shows every base layer and M6 to M9 unchanged,
+and V1 to V4 and M2 to M5 changed. `make grade-eco-wiring` holds every net
+but the 43 touched ones, clock nets included, to release 2.0's wiring.
+
 Closed in release 2.2: the first-error log and its specification, model,
 testbench cases and hand changes; design review findings R10-1 to R10-4 and
 R11-1 to R11-3, and R6-1 with release 2.2's goals. Open: the weaknesses under
