@@ -137,7 +137,7 @@ COMPACT_CHECK_STEPS = "$(COMPACT_MAKE) netlist-checks NETLIST_WORK=$(COMPACT_BUI
      CHECK_FINAL_DEF=$(COMPACT_BUILD)/6_final.def CHECK_FINAL_NETLIST=$(COMPACT_RESULTS)/6_final.v" \
   "$(MAKE) --no-print-directory compact-slvt-trace" \
   "$(COMPACT_MAKE) utilization UTIL_MAX=65.1" \
-  "$(COMPACT_MAKE) utilization-case" \
+  "$(COMPACT_MAKE) utilization-case UTIL_MAX=65.1" \
   "$(COMPACT_MAKE) floorplan-check" \
   "$(COMPACT_MAKE) floorplan-check-case" \
   "$(COMPACT_MAKE) floorplan-order-case" \
