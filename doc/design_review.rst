@@ -543,6 +543,79 @@ below. A run written as ``+test=NAME`` is a run of the top-level testbench.
        release's value.
      - The error log cases of run ``ecc`` (``ID`` read) and the interface
        guide's ``ID`` row
+   * - R12-1
+     - Release 2.2 review. The worst path (``hp_req_data[109]`` to
+       ``u_hp_req.head_check[5]``) moved from +16.3 to +17.0 ps while none of
+       its nets was touched, so a metal-only ECO cannot promise unchanged
+       timing outside its nets.
+     - low
+     - Traced: the path is unchanged. The edit's nets couple onto two gated
+       clocks of ``u_apb``, which moves the mean clock arrival by 3.6 fs, and
+       the port budgets' reference pin (the register nearest that mean) moved
+       to a register whose late arrival is 0.766 ps earlier. No fix: a later
+       ECO's record states that port budgets can move by such a step.
+     - Run ``release_2_2``, section "Setup outside the touched nets"
+   * - R12-2
+     - Release 2.2 review. The release run started from 390ba5a and was brought
+       to 27edb3c before its last step, so its figures do not come from one
+       run of one commit.
+     - low
+     - Release 3.0's clean run is of one commit, which its record and the
+       README name, and ``make signoff`` now builds every release in one
+       target from that checkout.
+     - Run ``release_3_0``
+   * - R12-3
+     - Release 2.2 review. M1 is held by the project's mask comparison, not by
+       sign-off's frozen check, and the README did not say so.
+     - low
+     - The README's release 2.2 section names the check that holds each
+       unchanged layer.
+     - README, section "Release 2.2"; ``make grade-eco-masks`` with its case
+   * - R12-4
+     - Release 2.2 review. The error log's arming and clearing writes are aimed
+       only on a walk that ``FAIL_SET`` starts on an idle block.
+     - low
+     - None in release 2.2 or 3.0, whose testbench is locked. It stays listed
+       under the README's known limitations.
+     - Not covered
+   * - R13-1
+     - Release 3.0 plan. The planned outline gives 64.6% utilization, while
+       the requirements' 56% and the project's checks would fail release 3.0.
+     - medium
+     - The specification states release 3.0's 64.6% before the first
+       placement. The floorplan check holds release 3.0 to 55.4 to 64.6% at
+       global placement and the utilization check to at most 65.1%, for
+       release 3.0 alone; releases 1.0 to 2.2 keep 48 to 56% and 56.5%.
+     - ``make compact-checks`` (floorplan and utilization with their cases);
+       run ``compact_trial``, where release 1.0's band fails the trial
+   * - R13-2
+     - Release 3.0 plan. A trial of release 2.2's netlist, repaired at 0.833
+       ns, over release 1.0's straps, would hide the 1.0 GHz paths and measure
+       a grid that release 3.0 does not build.
+     - medium
+     - The trial synthesizes release 2.2's RTL at 1.0 ns with release 1.0's
+       script and constraints, and its grid is the one that the floorplan IR
+       analysis with the new bumps keeps.
+     - Run ``compact_trial``
+   * - R13-3
+     - Release 3.0 plan. Its sources were named in two ways, which would differ
+       if the grade had its own RTL change.
+     - low
+     - ``make compact-src`` copies release 2.2's patched sources (the copy
+       that ``grade-eco-src`` writes) and only resets the design file's core
+       period and flow.
+     - Equivalence of release 3.0's routed netlist with release 2.2's RTL, and
+       its refusal against release 2.0's (``make compact-final-equiv-case``)
+   * - R13-4
+     - Release 3.0 plan. The port list gives 260 pins on the west edge and 149
+       on the north, against 261 and 150.
+     - not a fault
+     - None. The specification's pin table counts ``hp_rst_n`` on the west
+       edge and 131 ``link_*`` pins (``link_rst_n`` among them) on the north,
+       which the plan's port summary leaves out. The counts stay as the
+       specification gives them.
+     - Floorplan check ``pin_sides`` and ``pin_order`` on release 3.0's
+       placement (598 signal pins)
    * - L-1
      - The first outline left out scan flip-flops and hold buffers, and did not
        say whether 56% applied before or after placement.

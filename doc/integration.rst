@@ -88,8 +88,7 @@ No cell is added, removed, moved, resized or swapped, and only the metal and
 via masks that BOLIDE-VCU runs, record release_2_2, lists differ from release
 2.0's. It is a drop-in part for release 2.0: the outline, the pins, the bumps,
 the grid and the clock tree are release 2.0's, its LEF equals the pin contract
-as release 2.0's does (``make grade-eco-checks`` runs ``pin-contract-check`` and
-``views-dropin`` on it), and every net but the 43 that the edit touched has
+as release 2.0's does (``make grade-eco-checks`` runs ``views-dropin`` on it), and every net but the 43 that the edit touched has
 release 2.0's wiring, clock nets included (``make grade-eco-wiring``). Its
 views are written by ``make grade-eco-views`` into ``build/grade_eco/views/``
 in the same way as release 2.0's. Take the netlist, timing models and SPEF
@@ -105,6 +104,68 @@ then writes ``32'h12`` to ``ERR_STATUS`` clears dir_uncorr and dir_uncorr_over
 and arms the log for the next word. A driver written for release 2.0, which
 never writes ``ERR_STATUS[1]`` after the first word, keeps seeing that first
 word.
+
+Release 3.0
+-----------
+
+Release 3.0 is release 2.2's function at 1.0 GHz in a smaller outline,
+182.412 by 152.01 um (27,728 um2 against release 1.0's 31,703 um2). It is not
+a drop-in for releases 1.0 to 2.2: its LEF, pin positions and bump map are its
+own, and its views are written by ``make compact-views`` into
+``build/compact/views/``, in the same set and form as release 1.0's. The
+clocks, modes, resets, port budgets and test ports are release 1.0's, and
+software sees release 2.2 (``ID`` reads ``32'h5643_0202``), so a driver for
+release 2.2 serves unchanged.
+
+Along each edge the pins keep release 1.0's order, layer and size, so the
+parent's routing order at the block does not change. Each pin's position is
+release 1.0's scaled by 0.9352 along its edge and moved to a routing track.
+The table gives the pin centres from the lower-left corner on release 3.0's
+build (run compact_1).
+
+.. table:: Release 3.0 pin map (run compact_1)
+
+   =======================================================  ====  =====  =====  ======================
+   Ports                                                    Pins  Edge   Layer  Span (um)
+   =======================================================  ====  =====  =====  ======================
+   ``link_*``                                                131  North  M5     x 10.620 to 86.796
+   ``clk_core``                                                1  North  M5     x 91.212
+   ``rst_core_n``                                              1  North  M5     x 92.172
+   ``viral_*``                                                17  North  M5     x 155.148 to 162.972
+   ``hp_req_*``                                              130  West   M4     y 4.668 to 147.324
+   ``hp_rsp_*``                                              130  West   M4     y 71.724 to 141.084
+   ``hp_rst_n``                                                1  West   M4     y 50.460
+   ``poison_valid``, ``poison_data``, ``poison_credit``       66  South  M5     x 78.588 to 110.700
+   ``poison_rst_n``                                            1  South  M5     x 50.988
+   ``apb_*``                                                  81  East   M4     y 4.764 to 144.156
+   ``clk_apb``                                                 1  East   M4     y 74.412
+   ``rst_apb_n``                                               1  East   M4     y 74.988
+   ``test_si``                                                16  East   M4     y 144.252 to 147.324
+   ``test_so``                                                16  East   M4     y 67.500 to 87.900
+   ``test_mode``, ``test_se``, ``test_mbist``                  3  East   M4     y 73.260 to 84.588
+   ``test_mbist_done``, ``test_mbist_fail``                    2  East   M4     y 66.444 to 67.404
+   =======================================================  ====  =====  =====  ======================
+
+The bumps keep release 1.0's sixteen points and nets (section "Power grid and
+bumps"), since the grid from the lower-left corner still has four columns and
+four rows. The north row at y = 150 um now stands 2.0 um inside the edge, so
+its pads reach 6.0 um beyond the north edge, as those of the west column and
+the south row reach 8 um beyond theirs. The block's supply pins are the M9
+strap segments under the parts of the pads inside the outline. The grid's
+straps are release 1.0's, and the M8 and M9 straps end inside the new outline
+in the same way.
+
+What the parent changes for release 3.0:
+
+* The footprint: reserve 182.412 by 152.01 um, with the lower-left corner on a
+  VDD point of the chip's 50 um bump grid, as before.
+* The pin positions: take them from release 3.0's LEF. The order along each
+  edge is release 1.0's, so the parent's channels keep their order and only
+  their positions move.
+* The top metal plan: leave room for the north row's pads, which now straddle
+  the north edge, besides the west and south halves.
+* The views: release 3.0's timing models, netlist and SPEF, since its cells,
+  tree and parasitics are its own.
 
 Hand-off views
 --------------

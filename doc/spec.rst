@@ -434,50 +434,65 @@ Derived sizes and margins
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 48 22
+   :widths: 20 44 18 18
 
    * - Quantity
      - Derivation
-     - Value
+     - Release 1.0
+     - Release 3.0
    * - Standard cells
-     - 8,200 um2 estimated with scan flip-flops, plus 500 um2 of hold
-       buffers
+     - Release 1.0: 8,200 um2 estimated with scan flip-flops, plus 500 um2
+       of hold buffers. Release 3.0: release 1.1's placed cells (10,888 um2)
+       plus the error log (7 um2) and the spare cells (71 um2)
      - 8,700 um2
+     - 10,966 um2
    * - Macros
      - 8 x 16.72 x 42.0 + 2 x 16.72 x 21.6 = 5,617.9 + 722.3
      - 6,340 um2
+     - 6,340 um2
    * - Core area, plan estimate
-     - (8,700 + 6,340) / 0.56
+     - Cells, taps and macros over the planned utilization (56% or 64.6%)
      - 26,860 um2
+     - 27,011 um2
    * - Width and height, plan estimate
-     - 1.2 to 1 over 26,860 um2
+     - 1.2 to 1 over the core estimate, or over 7/8 of release 1.0's die
      - 179.5 x 149.6 um
+     - 182.4 x 152.0 um
    * - Outline as frozen
-     - Die of 3,612 sites by 602 rows, 1.2 to 1, sized so that the placed
-       cells, taps and macros of the final pass fill 56% of the core
-     - 195.048 x 162.54 um (31,703 um2)
+     - Sites by rows of the die, 1.2 to 1
+     - 3,612 x 602: 195.048 x 162.54 um (31,703 um2)
+     - 3,378 x 563: 182.412 x 152.01 um (27,728 um2)
    * - Lane channel
      - 14 um of rows + 2 x 2 um row halos
      - 18 um
+     - 18 um
    * - Bumps
-     - 50 um grid over the frozen outline, x and y = 0, 50, 100 and 150 um
+     - 50 um grid from the lower-left corner, x and y = 0, 50, 100 and 150 um
+     - 16 (8 per rail)
      - 16 (8 per rail)
    * - IR limit at workload power
      - 3% / 1.25
      - 2.4%
+     - 2.4%
    * - Macro power at peak, plan estimate
      - 8 x 2 mW + 2 x 1.5 mW
      - 19 mW
+     - 19 mW
    * - Peak power, plan estimate
-     - Macros plus an estimate of the cells
+     - Release 1.0: macros plus an estimate of the cells. Release 3.0:
+       release 1.1's measured peak window
      - 35 to 40 mW
+     - 72.2 mW
    * - Peak power, measured
      - Sign-off's power check over the workload run's peak window, with the
-       macros' own Liberty power plus 2 or 1.5 mW each (run bump_pads)
+       macros' own Liberty power plus 2 or 1.5 mW each (runs bump_pads and
+       compact_1)
      - 72.0 mW, 47.3 mW of it in the macros (estimate)
+     - 72.7 mW, 47.4 mW of it in the macros (estimate)
    * - Bump pad
-     - Square pad over the M9 straps of its net
+     - Square pad over the M9 straps of its net, cut by the outline
      - 16 um across
+     - 16 um across, 10.0 um tall in the north row
 
 The utilization of 56% is the final placed figure (cells, taps and macros over
 the core). The outline was set from the final pass, where the cells of the
@@ -696,6 +711,125 @@ BOLIDE-VCU interface, section "Error log". A core reset clears the log,
 dir_uncorr and dir_uncorr_over as before, and every other register keeps its
 behaviour. How the change is made on the routed layout is given in BOLIDE-VCU
 integration notes, section "Release 2.2".
+
+Release 3.0: the compact derivative
+-----------------------------------
+
+Release 3.0 is a new layout of release 2.2's function at 1.0 GHz in an outline
+of 182.412 by 152.01 um (27,728 um2), 1.2 wide to 1 tall and 12.5% smaller
+than release 1.0's. The RTL is release 2.2's, unchanged, so ``ID`` reads
+``32'h5643_0202`` and every port and register behaves as in release 2.2. The
+clocks, modes, constraints, port budgets, corners, layers and drop limit are
+release 1.0's. The part has its own LEF, pin positions and bump map, so it is
+not a drop-in for releases 1.0 to 2.2. Along each edge the pins keep release
+1.0's order.
+
+Release 3.0's utilization is 64.6%, the figure that its outline gives for the
+placed area below. The 56% of the requirements belongs to release 1.0's
+outline and to the releases that keep it. The floorplan check holds release
+3.0 between 55.4 and 64.6% at global placement (release 1.0's band of 48 to 56%
+scaled by 64.6 / 56), and the utilization check holds its final layout to at
+most 65.1%, the same half point of room that release 2.0 has over 56%.
+
+The sizes below were derived before the outline was set, from release 1.1's
+routed layout (run release_1_1), release 2.0's spare cells (run release_2_0)
+and the synthesis of release 2.2's RTL.
+
+.. list-table:: Release 3.0 sizes
+   :header-rows: 1
+   :widths: 30 46 24
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - Placed area
+     - Release 1.1's cells, taps and macros (17,363 um2), the error log's
+       synthesized area (7 um2) and 65 spare clusters (715 instances, 71 um2)
+     - 17,441 um2
+   * - Core
+     - Die less 1.08 um on each side
+     - 180.252 x 149.85 um (27,011 um2)
+   * - Utilization
+     - 17,441 / 27,011
+     - 64.6%
+   * - Macro field
+     - Release 1.0's rules by query from the outline: the rows end at the
+       last bump column (x = 150 um) and stand over the bump rows at y = 0
+       and y = 100, so every macro keeps its place of release 1.0
+     - 8 + 2 macros, 18 um lane channels
+   * - Rows for standard cells
+     - Core less the macros, their 2 um halos and rows under 14 um
+     - 18,332 um2 (22,256 in release 1.0)
+   * - Cells and taps in those rows
+     - (17,441 - 6,340) / 18,332
+     - 60.6% (49.5% in release 1.0)
+   * - Band north of the macro field
+     - From the north row's halo (y = 122.86 um) to the core's top edge
+     - 28.1 um of rows (38.6 um in release 1.0)
+   * - Strip east of the macro field
+     - From the last bank's halo (x = 151.99 um) to the core's east edge
+     - 29.3 um of rows (42.0 um in release 1.0)
+
+The link intake, the race window and the pending map place 2,975 um2 of cells
+(run compact_trial, where each unnamed gate of the flat netlist counts with
+the unit that its nets reach first). At the placement density of 0.62 they
+need 4,800 um2 of rows, and the band north of the macro field holds 5,060 um2,
+with the rows west of the tracker stack beside it. The macro field therefore
+does not move, and the 131 link pins on the north edge stay above these
+units.
+
+The bump grid keeps four columns (x = 0, 50, 100 and 150 um) and four rows (y
+= 0, 50, 100 and 150 um), eight bumps for each net. The north row now lies 2.0
+um inside the edge, so its pads are cut to 10.0 um of their 16, as the pads of
+the west column and the south row are cut to 8 um. The pad area inside the die
+is 1,408 um2 for VDD and 1,392 um2 for VSS (1,600 and 1,536 um2 in release
+1.0), and the block's M9 supply pins under the pads give 193 feed points on
+VDD and 180 on VSS (200 each in release 1.0).
+
+.. list-table:: Release 3.0 pin edges
+   :header-rows: 1
+   :widths: 12 10 14 30 34
+
+   * - Edge
+     - Pins
+     - Layer
+     - Span (um)
+     - Mean and least pitch (um)
+   * - North
+     - 150
+     - M5
+     - 10.62 to 162.97
+     - 1.02 and 0.096
+   * - West
+     - 261
+     - M4
+     - 4.67 to 147.32
+     - 0.55 and 0.096
+   * - South
+     - 67
+     - M5
+     - 50.99 to 110.70
+     - 0.91 and 0.096
+   * - East
+     - 120
+     - M4
+     - 4.76 to 147.32
+     - 1.20 and 0.096
+
+Each pin keeps its layer and size of release 1.0. Its position along the edge
+is release 1.0's scaled by the edge's new length (0.9352 on every edge, since
+both outlines are 1.2 to 1) and moved to the nearest
+routing track, with at least one free track between neighbours, as release
+1.0 has. The M4 and M5 tracks are 0.048 um apart, so the least pitch is 0.096
+um on every edge, as in release 1.0.
+
+The grid keeps release 1.0's straps. The floorplan analysis at 1.25 times
+release 1.1's peak window (72.2 mW: 47.3 mW in the macros and 24.9 mW in the
+cells), fed at the new pads only, gives 1.12% on VDD and 1.41% on VSS, against
+1.07% and 1.38% for release 1.0's outline and the limit of 3% (run
+compact_trial). A smaller grid was not tried, since the drop limit holds with
+room and the trial's global route found enough M5 to M7 tracks for the lane
+buses over it.
 
 Timing budgets
 --------------
