@@ -157,3 +157,43 @@ bolide_vcu_1200mhz-eco,sweep_full_cycles_per_entry,1
 bolide_vcu_1200mhz-eco,synth_cells,51846
 bolide_vcu_1200mhz-eco,timed_endpoints,103013
 bolide_vcu_1200mhz-eco,wire_length_um,549698
+bolide_vcu_compact,bench_directory_entries,2048
+bolide_vcu_compact,bench_directory_share_least,1
+bolide_vcu_compact,bench_failure_to_response_cycles,10
+bolide_vcu_compact,bench_hp_requests,923
+bolide_vcu_compact,bench_hp_responses,507
+bolide_vcu_compact,bench_link_messages,923
+bolide_vcu_compact,bench_link_share,1
+bolide_vcu_compact,bench_macro_accesses_0,923
+bolide_vcu_compact,bench_macro_accesses_1,923
+bolide_vcu_compact,bench_macro_accesses_2,923
+bolide_vcu_compact,bench_macro_accesses_3,923
+bolide_vcu_compact,bench_macro_accesses_4,923
+bolide_vcu_compact,bench_macro_accesses_5,923
+bolide_vcu_compact,bench_macro_accesses_6,923
+bolide_vcu_compact,bench_macro_accesses_7,923
+bolide_vcu_compact,bench_macro_accesses_8,923
+bolide_vcu_compact,bench_macro_accesses_9,923
+bolide_vcu_compact,bench_poison_busy_cycles,923
+bolide_vcu_compact,bench_poison_busy_share,1
+bolide_vcu_compact,bench_sweep_clean_cycles,256
+bolide_vcu_compact,bench_sweep_full_cycles,2048
+bolide_vcu_compact,bench_tracker_share_least,1
+bolide_vcu_compact,bench_workload_cycles,923
+bolide_vcu_compact,bench_workload_end_ns,3382.5
+bolide_vcu_compact,bench_workload_start_ns,2459.5
+bolide_vcu_compact,cell_area_um2,10976.1
+bolide_vcu_compact,core_area_um2,27010.8
+bolide_vcu_compact,die_area_um2,27728.4
+bolide_vcu_compact,die_aspect,1.2
+bolide_vcu_compact,excepted_endpoints,580
+bolide_vcu_compact,exceptions,14
+bolide_vcu_compact,hold_slack_ns,0.007296
+bolide_vcu_compact,max_delays_ns,11
+bolide_vcu_compact,period_ns,1
+bolide_vcu_compact,power_mw,72.6968
+bolide_vcu_compact,setup_slack_ns,0.103333
+bolide_vcu_compact,sweep_full_cycles_per_entry,1
+bolide_vcu_compact,synth_cells,49226
+bolide_vcu_compact,timed_endpoints,103010
+bolide_vcu_compact,wire_length_um,572303
