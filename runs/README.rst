@@ -368,6 +368,23 @@ rest on the macros' typical-only views are estimates.
      - 27 (M2 5, M4 4, M6 18)
      - not routed
      - 17,444 (64.6%)
+   * - `compact_1 <release_3_0.rst>`_ (release 3.0's first whole sign-off run, on the working build
+       of the sources of 7878b61)
+     - To GDS and views; every check passed but the record, which had no rows yet; own checks 0 failed
+     - +103.3
+     - 0
+     - +7.3
+     - 86 (M2 18, M4 37, M6 31)
+     - 0
+     - 17,445 (64.58%)
+   * - `compact_record <release_3_0.rst>`_ (the same build, sign-off with ``--record``)
+     - SIGNOFF PASS for ``bolide_vcu_compact`` (28 checks), 40 rows written to ``signoff.csv``
+     - +103.3
+     - 0
+     - +7.3
+     - 86
+     - 0
+     - 17,445 (64.58%)
 
 The ``*.report.json`` files are excerpts of sign-off's own ``report.json`` of the run that names
 them: its verdict, the main figures and each check's status (``make run-excerpt`` writes them). ``routed_units.png``,
@@ -378,4 +395,6 @@ clean build, then cut to 64 colours (and the full one to 1,200 pixels wide) with
 ``convert`` to keep them small. ``compact_trial.png`` is written by ``make compact-trial-picture
 IMAGE_DEF=build/compact_trial/3_place.def IMAGE_WIDTH=600`` and cut to 400 pixels. ``release_2_2_eco.png`` and ``release_2_2_eco_full.png`` are written by ``make
 grade-eco-picture RUN_NAME=release_2_2`` on release 2.2's working build (run ``release_2_2_full2``),
-then cut the same way.
+then cut the same way. ``routed_units_3_0.png`` and ``routed_units_3_0_full.png`` are written by
+``make compact-unit-picture UNIT_RUN="run compact_1"`` on release 3.0's working build, then cut to 64
+colours (the full one to 1,200 pixels wide).

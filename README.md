@@ -16,22 +16,32 @@ outline, pins and bumps, with spare cells for later metal-only ECOs. Release
 testbench judges all three configurations. Release 2.2 keeps the first
 uncorrectable word in `ERR_LOG` and flags the others, made on release 2.0's
 routed layout with 17 of its spare cells, so only metal and via masks change.
+Release 3.0 is the compact derivative: release 2.2's function at 1.0 GHz in
+an outline 12.5% smaller (182.412 by 152.01 um), with its own pins and bump
+map.
 
-![Routed layout of release 2.0, standard cells coloured by unit](runs/routed_units_2_0.png)
+![Routed layout of release 3.0, standard cells coloured by unit](runs/routed_units_3_0.png)
 
-The picture shows the routed layout of release 2.0 (run `release_2_0`), which
-release 2.1 rebuilds unchanged, with
-the macros named and the standard cells coloured by unit (`make
-unit-picture` on the grade's build; full size in
-[runs/routed_units_2_0_full.png](runs/routed_units_2_0_full.png)). Release
-1.1's layout is in [runs/routed_units.png](runs/routed_units.png), and its IR
+The picture shows the routed layout of release 3.0 (run `compact_1`, which
+run `release_3_0` rebuilds), with the macros named and the standard cells
+coloured by unit (`make compact-unit-picture`; full size in
+[runs/routed_units_3_0_full.png](runs/routed_units_3_0_full.png)). Release
+2.0's layout is in [runs/routed_units_2_0.png](runs/routed_units_2_0.png),
+release 1.1's in [runs/routed_units.png](runs/routed_units.png), and its IR
 maps in [runs/ir_map_VDD.png](runs/ir_map_VDD.png) and
 [runs/ir_map_VSS.png](runs/ir_map_VSS.png).
 
 The picture of release 2.2 below shows its ECO alone. The layout is release
 2.0's, and release 2.2 rebuilds the three earlier layouts byte for byte.
 
-Sign-off: `make signoff` from a clean clone of release 2.2 (run `release_2_2`,
+Sign-off: release 3.0 passed sign-off on its working build (run
+`compact_record`, SIGNOFF PASS with 28 checks and the record written) with
+every own check passing (`make compact-checks`). `make signoff` from a clean
+clone of commit 7878b61 (run `release_3_0`), which rebuilds all five releases,
+had not ended when this was written; its record is
+[runs/release_3_0.rst](runs/release_3_0.rst).
+
+Release 2.2's sign-off: `make signoff` from a clean clone of release 2.2 (run `release_2_2`,
 record in [runs/release_2_2.rst](runs/release_2_2.rst)) rebuilt releases 1.0,
 1.1 and 2.0 with DEFs equal to release 2.1's and gave SIGNOFF PASS for
 `bolide_vcu` (29 checks), `bolide_vcu-eco` (30) and `bolide_vcu_1200mhz` (29,
@@ -44,6 +54,50 @@ signoff/bolide_vcu_1200mhz_eco.toml --release` on the same build then passed
 with nothing pending (run `release_2_2_bars`). `--release` was not run again
 for releases 1.0, 1.1 and 2.0, whose layouts equal release 2.1's, where it
 passed with release 2.1's testbench (run `release_2_1_bars`).
+
+## Release 3.0
+
+Release 3.0's figures come from run `release_3_0` (record in
+[runs/release_3_0.rst](runs/release_3_0.rst)), `make signoff` from a clean
+clone of commit 7878b61, and from its working-build runs `compact_1` and
+`compact_record` of the same sources. Figures that rest on the SRAM macros'
+typical-only views are estimates.
+
+What changed: the outline, from release 1.0's 31,703 um2 to 27,728 um2, at the
+same 1.2 to 1. The RTL is release 2.2's (`ID` reads `32'h5643_0202`), the
+constraints and clocks are release 1.0's, and the layout is new, in its own
+flow variant (`flow/compact/`, `compact/compact.mk`). The sizes were derived
+before the outline was set (specification, section "Release 3.0: the compact
+derivative"), and a trial of release 2.2's RTL synthesized at 1.0 ns in the
+new outline with release 1.0's floorplan rules (run `compact_trial`) showed no
+reason to move the macro field, the density or the straps. The floorplan
+scripts find every macro, channel and band from the outline, so releases 1.0
+to 2.2 rebuild unchanged. The pins keep release 1.0's order along each edge,
+scaled to the new edges, and the bumps keep their sixteen points, the north
+row now cut by the outline. The layout carries 53 spare clusters of the
+grade's mix, and repair swaps threshold voltage before it sizes up. Release
+3.0 is not a drop-in for releases 1.0 to 2.2 (integration notes, section
+"Release 3.0").
+
+| Target | Specification | Release 3.0 (compact, 1.0 GHz) | Release 1.1 (1.0 GHz) |
+| --- | --- | --- | --- |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks with the record written (run `compact_record`) | SIGNOFF PASS, 30 checks |
+| Die area, aspect | at most 27,740.3 um2, 1.2 to 1 | 27,728.4 um2 (182.412 x 152.01 um), 1.200 | 31,703.1 um2, 1.200 |
+| Utilization | 64.6% planned for release 3.0 (56% for releases 1.0 to 2.2) | 64.58% | 56.13% |
+| Setup at SS, 5% OCV, 30 ps uncertainty | at least 0 | +103.3 ps, +5.80 ns in shift | +79.9 ps |
+| Hold at FF, TT and SS | at least 0 | +7.3 / +14.3 / +22.5 ps | +7.0 / +14.4 / +24.8 ps |
+| Static IR drop at the peak window | 2.4% at the workload's own power | 1.06% / 1.30% at 72.7 mW | 1.04% / 1.27% at 72.2 mW |
+| SLVT | at most 32% | 0.85% | 0.47% |
+| Spare cells | about 1% of instances | 583 in 53 clusters (0.95%) | none |
+| Testbench, coverage, mutants | every run; 90% lines and branches | 12 of 12 runs on the RTL at 1.0 ns, 24 of 24 on both netlists; 100%, 99.73%; 29 of 30, 20 of 20 | the same on release 1.1's RTL |
+| Wirelength, overflow after global routing | routes clean | 572,303 um, 86 (DRC clean) | 546,040 um, 46 (DRC clean) |
+| Instances | about 50,000 | 61,642 placed; 49,226 at synthesis | 61,020 placed; 50,532 at synthesis |
+
+Closed in release 3.0: the compact outline at its die-area goal, its sizes,
+trial, floorplan, flow, sign-off configuration, own checks, views and
+integration notes; review findings R12-1 (traced, in run `release_2_2`'s
+record), R12-2, R12-3 and R13-1 to R13-4. Open: R12-4 and the weaknesses under
+"Known limitations".
 
 ## Release 2.2
 
@@ -152,7 +206,7 @@ is created by the build, and may be a link to a cache folder.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command, run by `.ci/run`: the sign-off command's lock, design and bench checks of releases 2.0 and 2.2 and its lock, design, bench, mutant and coverage checks of releases 1.0 and 1.1, all with nothing open, side by side with the testbench's APB phase case, release 2.0's twelve runs at 0.9 ns, and release 2.0's flow through global placement and its checks, the equivalence check, the early sign-off run and the floorplan check |
+| `make ci` | The test command, run by `.ci/run`: the sign-off command's lock, design and bench checks of releases 2.0 and 2.2, its lock and design checks of release 3.0, and its lock, design, bench, mutant and coverage checks of releases 1.0 and 1.1, all with nothing open, side by side with the testbench's APB phase case, release 2.0's twelve runs at 0.9 ns, and the flows of releases 2.0 and 3.0 through global placement with their checks, the equivalence check, the early sign-off run and the floorplan check (release 3.0's with its pin order case) |
 | `make bench` | Every testbench run in Verilator, as sign-off builds it |
 | `make bench-design BENCH_DESIGN=FILE BENCH_PERIOD=NS` | The runs of another design file's sources (such as `build/grade/src/design.json`) at a chosen core period |
 | `make bench-phase-case`, `make bench-hand-changes` | The testbench refusing an APB clock phase on a core edge, and the hand changes of release 1.1's RTL in `tests/cases/bench/` that it must catch |
@@ -165,7 +219,10 @@ is created by the build, and may be a link to a cache folder.
 | `make views-lef-compare VIEW_LEF_REFERENCE=FILE` | The built LEF held line by line to a reference, such as release 1.0's |
 | `make ir-map` | Maps of the static drop of VDD and VSS from sign-off's IR check, delivered in `build/flow/views/ir_map` |
 | `make unit-picture` | The routed layout with the standard cells coloured by unit |
-| `make signoff` | Everything from a clean checkout: release 1.0 to GDS and its views, its whole sign-off run and the project's own checks, then release 1.1's ECO, its views, its whole sign-off run and its own checks, then release 2.0's layout, views, whole sign-off run and own checks, then release 2.2's ECO, views, whole sign-off run and own checks |
+| `make signoff` | Everything from a clean checkout: the sources and syntheses of every release, then the layouts, views and equivalence checks in two lanes side by side (releases 1.0, 1.1 and 3.0; releases 2.0 and 2.2), then the five whole sign-off runs one at a time, each release's own checks running beside the next release's run; logs of the lanes and checks in `build/signoff/logs` |
+| `make compact-final`, `make compact-views` | Release 3.0: release 2.2's patched sources copied to `build/compact/src` at 1.0 ns, synthesized and laid out to GDS in the flow variant `compact`, and its hand-off views in `build/compact/views` |
+| `make compact-signoff`, `make compact-checks` | Release 3.0's whole sign-off run (`signoff/bolide_vcu_compact.toml`) after its views and equivalence check, and its own checks: netlist checks, SLVT trace, utilization, floorplan and pin order with their cases, spares, clock report, IR maps, unit picture, floorplan IR drop and views read-back |
+| `make compact-trial`, `make compact-final-equiv-case` | Release 3.0's trial in its outline with release 1.0's floorplan rules, through global routing; and its routed netlist proved equal to release 2.2's RTL and refused against release 2.0's |
 | `make grade-final`, `make grade-views` | Release 2.0: release 1.1's sources copied to `build/grade/src`, synthesized at 833 ps and laid out to GDS in the flow variant `1200mhz`, and its hand-off views in `build/grade/views` |
 | `make grade-signoff`, `make grade-checks` | Release 2.0's whole sign-off run (`signoff/bolide_vcu_1200mhz.toml`) after its views and equivalence check, and its own checks: netlist checks, utilization, spare listing, leakage and power at each corner against release 1.1's, clock report, IR maps, floorplan IR drop at 1.2 GHz, views read-back and the drop-in comparison with release 1.0's LEF |
 | `make grade-eco-final`, `make grade-eco-views` | Release 2.2: the patches in `grade_eco/` applied to a copy of the grade's sources in `build/grade_eco/src`, its synthesis and changed registers, the edit of the spare cells on a copy of release 2.0's routed database, the routing of the touched nets with every other net held, and GDS and views |
@@ -250,7 +307,18 @@ in for one of its checks.
   gained a pin run on M5 near the new pins (run `release_2_2`). Equivalence
   pairs the spare flip-flop with its RTL register by renaming it in the checked
   copy of the netlist only. Its setup figure moved by 0.7 ps on a path that the
-  edit does not touch, for a cause not traced.
+  edit does not touch, because the port budgets' reference register moved
+  (run `release_2_2`, section "Setup outside the touched nets"); a later
+  metal-only ECO can move every port budget by such a step.
+- The error log's arming and clearing writes are aimed on one kind of walk only
+  (review finding R12-4), and release 3.0 keeps that testbench unchanged.
+- Release 3.0 routes 4.8% more wire than release 1.1 in its smaller outline,
+  all of the increase on M3 and M5 to M7, for a cause not traced (run
+  `release_3_0`). Its CI runs only the lock and design checks of the sign-off
+  command, with its flow through global placement; its bench, coverage and
+  mutant checks run in `make signoff`. Release 3.0's density by unit counts
+  each unnamed gate of the flat netlist with the unit that its nets reach
+  first, an approximation.
 
 ## Documents
 
