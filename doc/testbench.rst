@@ -1589,3 +1589,17 @@ by index is exact only for walks whose lanes run in step, which is why every
 walk of the error log cases starts on an idle block with no hits. Not run: the
 four-state simulator, seeds other than 1, mutants, coverage and the bench on
 a netlist.
+
+Release 3.0: the compact derivative
+-----------------------------------
+
+Release 3.0 has release 2.2's RTL in a new layout at 1.0 ns, and the testbench
+is release 2.2's, unchanged. Sign-off ran its twelve runs on release 3.0's RTL
+at 1.0 ns and on both netlists (24 runs), with coverage of 100% of lines and
+99.73% of branches and 29 of 30 and 20 of 20 mutants caught (run
+compact_record). The survivor is the reset term of a hit FIFO entry's clock
+gate, as in every earlier release. The netlist checks ran scan shift through
+16 chains, the four-state check after reset and BIST on release 3.0's routed
+netlist (``make compact-checks``). The hand changes of releases 1.1 and 2.2
+were not run again on release 3.0, since its RTL and testbench are release
+2.2's, where they ran.
