@@ -105,10 +105,62 @@ Setup improved by 23 ps, since the buses across the macro field and the north ba
 and the worst paths, the home pipeline's request check and the clock gate enables of the hit FIFOs,
 lie in the same places. The total wire did not shrink: release 3.0 has 4.8% more, all of it on
 M3 and M5 to M7 (27,700 um more on M5 to M7), while M2 and M4 carry less. The global route reached
-86 overflows against 46, most on M4 and M6, and detailed routing cleared them. The cause of the
-longer wire was not traced further; the likeliest is the router taking more detours to upper
-layers at the higher density. The drop rose by 0.02 and 0.03 points with the cut north pads and the
-0.5 mW more power, and the wire capacitance rose from 92.2 to 98.4 pF with the wire.
+86 overflows against 46, most on M4 and M6, and detailed routing cleared them. The drop rose by 0.02
+and 0.03 points with the cut north pads and the 0.5 mW more power, and the wire capacitance rose
+from 92.2 to 98.4 pF with the wire.
+
+Where the longer wire comes from
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The placement logs of this run's clean build (release 1.0's layout, which release 1.1 keeps, and
+release 3.0's, each from its flow's global and detailed placement) were read for the half-perimeter
+wirelength (HPWL) before any routing:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Stage (run release_3_0)
+     - Release 3.0
+     - Release 1.0 and 1.1
+     - Change
+   * - Global placement, final HPWL
+     - 406,839 um
+     - 385,773 um
+     - +5.5%
+   * - Detailed placement, HPWL after
+     - 454,703 um
+     - 430,967 um
+     - +5.5%
+   * - of it horizontal (x), vertical (y), from the placement optimizer's last report
+     - 215,406 um, 239,608 um
+     - 216,515 um, 214,694 um
+     - -0.5%, +11.6%
+   * - Global route, total wirelength
+     - 722,283 um
+     - 691,789 um
+     - +4.4%
+   * - Detailed route, wirelength (sign-off; release 1.1's routing)
+     - 572,303 um
+     - 546,040 um
+     - +4.8%
+   * - Routed wire per um of placed HPWL
+     - 1.259
+     - 1.267
+     -
+
+The growth starts in placement, and the router adds none of its own: routed wire per unit of placed
+HPWL is slightly lower in release 3.0. The outline is 6.5% smaller in each direction, and a
+placement scaled with it would lose about that much in both; instead the horizontal HPWL stays
+within 0.5% and the vertical HPWL grows by 11.6%, which is the whole increase. The macros keep their
+size, so the macro field and its channels take a larger share of both the width and the height, and
+the bands of logic between and around the macros are thinner, which keeps the horizontal HPWL from
+shrinking. In the two layout pictures (``runs/routed_units_3_0.png`` and ``runs/routed_units.png``)
+the link intake's cells on the east edge reach below the upper macro row, about two thirds of the
+way down, where release 1.1's end beside it: nets between the north band and the logic below the
+upper macro row run further up and down. That reading of the pictures is the likeliest cause; it was
+not measured net by net (the flat netlist's gates carry no unit in their names), and no per-unit
+split of the vertical HPWL was made.
 
 Own checks
 ----------

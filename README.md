@@ -313,8 +313,10 @@ in for one of its checks.
 - The error log's arming and clearing writes are aimed on one kind of walk only
   (review finding R12-4), and release 3.0 keeps that testbench unchanged.
 - Release 3.0 routes 4.8% more wire than release 1.1 in its smaller outline,
-  all of the increase on M3 and M5 to M7, for a cause not traced (run
-  `release_3_0`). Its CI runs only the lock and design checks of the sign-off
+  all of the increase on M3 and M5 to M7. It starts in placement (5.5% more
+  half-perimeter wirelength, all of it vertical) and not in the router; the
+  likeliest cause, the macro field's larger share of the smaller outline, was
+  read from the layout pictures and not measured net by net (run `release_3_0`). Its CI runs only the lock and design checks of the sign-off
   command, with its flow through global placement; its bench, coverage and
   mutant checks run in `make signoff`. Release 3.0's density by unit counts
   each unnamed gate of the flat netlist with the unit that its nets reach
