@@ -1600,6 +1600,10 @@ at 1.0 ns and on both netlists (24 runs), with coverage of 100% of lines and
 compact_record). The survivor is the reset term of a hit FIFO entry's clock
 gate, as in every earlier release. The netlist checks ran scan shift through
 16 chains, the four-state check after reset and BIST on release 3.0's routed
-netlist (``make compact-checks``). The hand changes of releases 1.1 and 2.2
-were not run again on release 3.0, since its RTL and testbench are release
-2.2's, where they ran.
+netlist (``make compact-checks``). The clean run of all five releases (run
+release_3_0) gave the same figures. The nine hand changes (the five in
+``tests/cases/bench`` and release 2.2's four) ran on release 3.0's sources at
+1.0 ns, and the bench failed each of them (run compact_hand, with the failing
+runs of each in run release_3_0's record): ``make bench-hand-changes
+HAND_SRC=build/compact/src HAND_PERIODS=1``, and again with
+``HAND_CHANGES`` set to the patches in ``tests/cases/bench/release_2_2``.

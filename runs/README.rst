@@ -385,6 +385,35 @@ rest on the macros' typical-only views are estimates.
      - 86
      - 0
      - 17,445 (64.58%)
+   * - `release_3_0_first <release_3_0.rst>`_ (make signoff from a clean clone of 7878b61)
+     - Cut off by the machine's shutdown during release 3.0's own checks and ``--release``; build and
+       logs lost; SIGNOFF PASS for all five had been seen; no figure used
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+   * - `release_3_0 <release_3_0.rst>`_ (make signoff from a clean clone of f9b6aed: releases 1.0,
+       1.1, 2.0, 2.2 and 3.0; a second attempt of the same commit was lost during its layouts)
+     - All five to GDS and views; SIGNOFF PASS for all five (28, 29, 29, 30 and 29 checks), every
+       record check and own check passing, 0 steps failed, 187 minutes; ``--release`` on release 3.0
+       passes with nothing pending (run release_3_0_bars)
+     - +103.3 for release 3.0 (2.2: +17.0 at 0.833 ns; 1.0 and 1.1: +79, +80)
+     - 0
+     - +7.3
+     - 86
+     - 0
+     - 17,445 (64.58%)
+   * - `release_2_2_rebuild <release_3_0.rst>`_ (layouts of release 2.2's commit 27edb3c from a
+       clean clone, for comparison)
+     - GDS of releases 1.0, 1.1, 2.0 and 2.2; all 16 DEFs equal to run release_3_0's
+     - not signed off
+     -
+     -
+     -
+     -
+     - as release_2_2
 
 The ``*.report.json`` files are excerpts of sign-off's own ``report.json`` of the run that names
 them: its verdict, the main figures and each check's status (``make run-excerpt`` writes them). ``routed_units.png``,

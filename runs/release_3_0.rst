@@ -1,15 +1,85 @@
 Run release_3_0: release 3.0 and the clean run of all five releases
 ===================================================================
 
-``make signoff THREADS=8`` ran from a clean clone of commit 7878b61, with a new empty home and
+``make signoff THREADS=8`` ran from a clean clone of commit f9b6aed, with a new empty home and
 nothing built, and was not changed or restarted while it ran. It rebuilt releases 1.0, 1.1, 2.0 and
 2.2 and built release 3.0, the compact derivative, in one target. Sources and syntheses came first,
 one at a time; the layouts then built in two lanes side by side (release 1.0 with release 1.1's ECO
 and then release 3.0, and the 1.2 GHz grade with release 2.2's ECO); the five whole sign-off runs
 followed one at a time, each release's own checks running beside the next release's sign-off run.
+Commit f9b6aed differs from 7878b61, whose sources made release 3.0's working build, in documents
+only.
 
-The run had not ended when this record was first written; its results are added below when it
-ends.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Step (start)
+     - Verdict
+     - Own checks
+   * - Sources, syntheses, layouts (14:05)
+     - all built, both lanes exit 0 (14:21)
+     -
+   * - ``bolide_vcu`` (14:21)
+     - SIGNOFF PASS, 28 checks (lock not applicable, see below), record 42 of 42
+     - ``make base-checks``: 0 steps failed
+   * - ``bolide_vcu-eco`` (14:42)
+     - SIGNOFF PASS, 29 checks (lock not applicable), record 42 of 42
+     - ``make eco-checks``: 0 steps failed
+   * - ``bolide_vcu_1200mhz`` (15:13)
+     - SIGNOFF PASS, 29 checks, record 41 of 41
+     - ``make grade-checks``: 0 steps failed
+   * - ``bolide_vcu_1200mhz-eco`` (15:46)
+     - SIGNOFF PASS, 30 checks, record 41 of 41
+     - ``make grade-eco-checks``: 0 steps failed
+   * - ``bolide_vcu_compact`` (16:29)
+     - SIGNOFF PASS, 29 checks, record 42 of 42
+     - ``make compact-checks``: 0 steps failed
+
+The run ended with ``signoff: 0 steps failed`` at 17:12 and exit 0 (187 minutes). ``signoff run
+signoff/bolide_vcu_compact.toml --release`` on the same build then gave SIGNOFF PASS with 29 checks
+and nothing pending (run ``release_3_0_bars``, 17:12 to 17:40, exit 0).
+
+The lock check. Sign-off compares the project with the locked files beside it. The clone had no
+locked files beside it when the run started, so the first two sign-off runs (``bolide_vcu`` and
+``bolide_vcu-eco``) counted the lock check as not applicable; the locked files were put beside the
+clone at 14:45, from when the last three runs held the lock check and passed it. After the run,
+``signoff run signoff/bolide_vcu.toml --only lock`` and the same for ``bolide_vcu_eco.toml``, each
+with its own output folder, passed on the same clone (3 of 3 and 2 of 2 items), and ``signoff
+lock`` gave LOCK PASS (0 of 21 locked files missing or changed, no pending row off the locked
+list) (run ``release_3_0_lock``).
+
+Release 3.0's figures. The sign-off of ``bolide_vcu_compact`` in this run gave every figure of run
+``compact_record`` on the working build (excerpt ``runs/release_3_0.report.json`` against
+``runs/compact_record.report.json``: only the simulator's run time differs), with its record check
+passing where ``compact_record`` wrote the rows.
+
+Releases 1.0 to 2.2 rebuilt unchanged. The layouts of release 2.2's commit 27edb3c were built on the
+same machine in a second clean clone, with its own empty home and the same thread count (run
+``release_2_2_rebuild``: ``make THREADS=8 final eco-final grade-eco-final``, 15:25 to 15:39). All 16
+DEFs that both builds wrote (release 1.0's, 1.1's, 2.0's and 2.2's final DEFs, each flow's own
+results and the ECOs' start and in-between DEFs) have equal SHA-256 sums: releases 1.0, 1.1, 2.0
+and 2.2 rebuild byte for byte from commit f9b6aed. Their record checks passed in this run.
+
+Two earlier clean runs were cut off when their machine was shut down, and the machine was replaced
+with its build folder and logs. The first, of commit 7878b61 (run ``release_3_0_first``), stopped
+while release 3.0's own checks and the ``--release`` run were running; as seen before it stopped,
+it had given SIGNOFF PASS for all five configurations, 0 failed steps in the own checks of releases
+1.0 to 2.2, and DEFs of releases 1.0 to 2.2 equal to release 2.2's clean build. The second, of
+commit f9b6aed, stopped during its layouts, before any result was read. None of their figures is
+used here, and this run replaces both.
+
+Hand changes on release 3.0. The testbench's own hand changes ran on release 3.0's sources
+(``make compact-src``) at its 1.0 ns period (run ``compact_hand``): ``make bench-hand-changes
+HAND_SRC=build/compact/src HAND_PERIODS=1`` for the five in ``tests/cases/bench`` (of releases 2.1
+and 2.2), and the same with ``HAND_CHANGES="tests/cases/bench/release_2_2/hand_*.patch"`` for
+release 2.2's four error log changes. The bench
+failed each of the nine: ``hand_core_refuses_after_reset`` (core_reset, ecc, counters),
+``hand_poison_counted_late`` (counters), ``hand_walk_bit_falls_early`` (11 runs),
+``hand_walk_ends_with_entries_left`` (race, core_reset, ecc, second_failure, counters),
+``hand_walk_falls_on_first_start`` (workload, alloc_mask, ecc, second_failure, counters),
+``hand_arming_write_wins`` (ecc), ``hand_log_keeps_last_word`` (ecc, counters),
+``hand_overflow_clear_wins`` (ecc) and ``hand_overflow_missed_beside_logged_word`` (ecc).
 
 Release 3.0 was first built and signed off on the working build of the same sources (run
 ``compact_1``, record ``runs/compact_1.report.json``), where every check passed but the record, since
@@ -177,5 +247,6 @@ release 3.0's own placement (1.12% and 1.41% at 1.25 times 72.2 mW), and the vie
 its cases. Equivalence proves the routed netlist equal to release 2.2's RTL and refuses it against
 release 2.0's (``make compact-final-equiv-case``).
 
-Not run: the ``--release`` bars on releases 1.0, 1.1, 2.0 and 2.2 in this release; the testbench's
-own hand changes on release 3.0 (its RTL and testbench are release 2.2's, where they ran).
+Not run: the ``--release`` bars on releases 1.0, 1.1, 2.0 and 2.2 in this release (their layouts
+equal release 2.2's clean build, where ``--release`` passed on release 2.2 and, in release 2.1, on
+releases 1.0, 1.1 and 2.0).

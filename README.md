@@ -34,12 +34,19 @@ maps in [runs/ir_map_VDD.png](runs/ir_map_VDD.png) and
 The picture of release 2.2 below shows its ECO alone. The layout is release
 2.0's, and release 2.2 rebuilds the three earlier layouts byte for byte.
 
-Sign-off: release 3.0 passed sign-off on its working build (run
-`compact_record`, SIGNOFF PASS with 28 checks and the record written) with
-every own check passing (`make compact-checks`). `make signoff` from a clean
-clone of commit 7878b61 (run `release_3_0`), which rebuilds all five releases,
-had not ended when this was written; its record is
-[runs/release_3_0.rst](runs/release_3_0.rst).
+Sign-off: `make signoff THREADS=8` from a clean clone of commit f9b6aed
+(run `release_3_0`, record in [runs/release_3_0.rst](runs/release_3_0.rst))
+rebuilt releases 1.0, 1.1, 2.0 and 2.2 with DEFs equal byte for byte to those
+of release 2.2's commit, built release 3.0, and gave SIGNOFF PASS for all five
+configurations: `bolide_vcu` (28 checks), `bolide_vcu-eco` (29),
+`bolide_vcu_1200mhz` (29), `bolide_vcu_1200mhz-eco` (30) and
+`bolide_vcu_compact` (29), each record check passing. The first two counted
+the lock check as not applicable, since the clone had no locked files beside
+it when they ran; run alone on the same clone afterwards, it passed for both
+(run `release_3_0_lock`). Every own check of the five releases passed; the run
+ended with `signoff: 0 steps failed` after 187 minutes. `signoff run
+signoff/bolide_vcu_compact.toml --release` on the same build then gave
+SIGNOFF PASS (29 checks) with nothing pending (run `release_3_0_bars`).
 
 Release 2.2's sign-off: `make signoff` from a clean clone of release 2.2 (run `release_2_2`,
 record in [runs/release_2_2.rst](runs/release_2_2.rst)) rebuilt releases 1.0,
@@ -59,8 +66,9 @@ passed with release 2.1's testbench (run `release_2_1_bars`).
 
 Release 3.0's figures come from run `release_3_0` (record in
 [runs/release_3_0.rst](runs/release_3_0.rst)), `make signoff` from a clean
-clone of commit 7878b61, and from its working-build runs `compact_1` and
-`compact_record` of the same sources. Figures that rest on the SRAM macros'
+clone of commit f9b6aed, which gave the same figures as the working-build runs
+`compact_1` and `compact_record` of commit 7878b61's sources (the two commits
+differ in documents only). Figures that rest on the SRAM macros'
 typical-only views are estimates.
 
 What changed: the outline, from release 1.0's 31,703 um2 to 27,728 um2, at the
@@ -81,7 +89,7 @@ grade's mix, and repair swaps threshold voltage before it sizes up. Release
 
 | Target | Specification | Release 3.0 (compact, 1.0 GHz) | Release 1.1 (1.0 GHz) |
 | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks with the record written (run `compact_record`) | SIGNOFF PASS, 30 checks |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with the lock and the record (run `release_3_0`); `--release` passes with nothing pending (run `release_3_0_bars`) | SIGNOFF PASS, 30 checks |
 | Die area, aspect | at most 27,740.3 um2, 1.2 to 1 | 27,728.4 um2 (182.412 x 152.01 um), 1.200 | 31,703.1 um2, 1.200 |
 | Utilization | 64.6% planned for release 3.0 (56% for releases 1.0 to 2.2) | 64.58% | 56.13% |
 | Setup at SS, 5% OCV, 30 ps uncertainty | at least 0 | +103.3 ps, +5.80 ns in shift | +79.9 ps |
@@ -95,8 +103,11 @@ grade's mix, and repair swaps threshold voltage before it sizes up. Release
 
 Closed in release 3.0: the compact outline at its die-area goal, its sizes,
 trial, floorplan, flow, sign-off configuration, own checks, views and
-integration notes; review findings R12-1 (traced, in run `release_2_2`'s
-record), R12-2, R12-3 and R13-1 to R13-4. Open: R12-4 and the weaknesses under
+integration notes; the clean run of one commit that signs off all five
+configurations (run `release_3_0`); the testbench's nine hand changes, each
+failed by the bench on release 3.0's sources at 1.0 ns (run `compact_hand`);
+review findings R12-1 (traced, in run `release_2_2`'s record), R12-2, R12-3
+and R13-1 to R13-4. Open: R12-4 and the weaknesses under
 "Known limitations".
 
 ## Release 2.2
