@@ -405,6 +405,16 @@ rest on the macros' typical-only views are estimates.
      - 86
      - 0
      - 17,445 (64.58%)
+   * - `release_3_0_bars_old <release_3_0.rst>`_ (``--release`` on releases 1.0, 1.1 and 2.0 on run
+       release_3_0's clean build, one at a time)
+     - SIGNOFF PASS for ``bolide_vcu`` (29 checks), ``bolide_vcu-eco`` (30) and
+       ``bolide_vcu_1200mhz`` (29), nothing pending
+     - as release_3_0
+     - 0
+     - as release_3_0
+     - as release_3_0
+     - 0
+     - as release_3_0
    * - `release_2_2_rebuild <release_3_0.rst>`_ (layouts of release 2.2's commit 27edb3c from a
        clean clone, for comparison)
      - GDS of releases 1.0, 1.1, 2.0 and 2.2; all 16 DEFs equal to run release_3_0's

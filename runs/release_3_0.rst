@@ -247,6 +247,13 @@ release 3.0's own placement (1.12% and 1.41% at 1.25 times 72.2 mW), and the vie
 its cases. Equivalence proves the routed netlist equal to release 2.2's RTL and refuses it against
 release 2.0's (``make compact-final-equiv-case``).
 
-Not run: the ``--release`` bars on releases 1.0, 1.1, 2.0 and 2.2 in this release (their layouts
-equal release 2.2's clean build, where ``--release`` passed on release 2.2 and, in release 2.1, on
-releases 1.0, 1.1 and 2.0).
+The ``--release`` bars on the older releases. After the run, ``signoff run ... --release`` ran on
+the same clean build, one at a time, each into its own output folder (run ``release_3_0_bars_old``):
+``bolide_vcu`` SIGNOFF PASS with 29 checks (17:50 to 18:23), ``bolide_vcu-eco`` SIGNOFF PASS with
+30 checks (18:23 to 18:49) and ``bolide_vcu_1200mhz`` SIGNOFF PASS with 29 checks (18:49 to 19:19), each with nothing pending
+and the lock check held. Not run again: ``--release`` on release 2.2, whose layout equals release
+2.2's clean build, where it passed (run ``release_2_2_bars``).
+
+CI. ``.ci/run`` from a fresh clone of commit febcd62 with an empty home, beside the first of those
+runs: 8 passed, 0 failed, in 1,118 seconds (the lock checks not applicable, since no locked files
+stand beside a CI clone).

@@ -46,7 +46,10 @@ it when they ran; run alone on the same clone afterwards, it passed for both
 (run `release_3_0_lock`). Every own check of the five releases passed; the run
 ended with `signoff: 0 steps failed` after 187 minutes. `signoff run
 signoff/bolide_vcu_compact.toml --release` on the same build then gave
-SIGNOFF PASS (29 checks) with nothing pending (run `release_3_0_bars`).
+SIGNOFF PASS (29 checks) with nothing pending (run `release_3_0_bars`), and
+after it on releases 1.0, 1.1 and 2.0 (`bolide_vcu`, `bolide_vcu-eco`,
+`bolide_vcu_1200mhz`): SIGNOFF PASS with 29, 30 and 29 checks, nothing pending
+(run `release_3_0_bars_old`).
 
 Release 2.2's sign-off: `make signoff` from a clean clone of release 2.2 (run `release_2_2`,
 record in [runs/release_2_2.rst](runs/release_2_2.rst)) rebuilt releases 1.0,
