@@ -59,11 +59,12 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ab
         WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(THREADS) $(ORFS_TOOL_VARS) \
         VCU_FLOW_SDC=$(RESULTS)/1_2_yosys.sdc
 STAGE := flow/stage.sh
-FLOORPLAN_SCRIPTS := $(FLOW_CONFIG) $(FLOW_EXTRA_CONFIG) flow/geometry.tcl flow/pins.tcl flow/macros.tcl flow/scan_swap.tcl \
-                     flow/taps.tcl flow/pdn.tcl flow/bumps.tcl flow/bump_pins.tcl
+# Each stage's stamp holds the settings and every script that its steps run, as the layout settings
+# name them (flow/stage_scripts.py), with any extra files that a variant names
+STAGE_SCRIPTS = python3 flow/stage_scripts.py $(FLOW_CONFIG)
 SIGNOFF_CONFIG := signoff/bolide_vcu.toml
 
-.PHONY: all ci synth floorplan place place-global cts grt route eco final views ci-flow early equiv \
+.PHONY: all ci stamp-check synth floorplan place place-global cts grt route eco final views ci-flow early equiv \
         floorplan-check ir-floorplan signoff clean-flow
 
 all: final
@@ -79,34 +80,40 @@ do-synth:
 	(echo "set vcu_mode flow"; cat $(SDC_PREAMBLE) $(SDC_DIR)/bolide_vcu.sdc) > $(RESULTS)/1_2_yosys.sdc
 
 floorplan: synth
-	@$(STAGE) $(STAMPS)/floorplan.sha $(STAMPS)/synth.sha $(FLOORPLAN_SCRIPTS) -- \
+	@scripts=$$($(STAGE_SCRIPTS) floorplan) && \
+	$(STAGE) $(STAMPS)/floorplan.sha $(STAMPS)/synth.sha $$scripts $(FLOW_EXTRA_CONFIG) -- \
 	  sh -c '$(ORFS) do-1_synth do-floorplan && $(MAKE) --no-print-directory stage-def STAGE_NAME=2_floorplan'
 
 # Global placement and scan stitching, the end of the CI flow
 place-global: floorplan
-	@$(STAGE) $(STAMPS)/place_global.sha $(STAMPS)/floorplan.sha flow/scan_stitch.tcl -- \
+	@scripts=$$($(STAGE_SCRIPTS) place_global) && \
+	$(STAGE) $(STAMPS)/place_global.sha $(STAMPS)/floorplan.sha $$scripts -- \
 	  sh -c '$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && \
 	         $(MAKE) --no-print-directory stage-def STAGE_NAME=3_3_place_gp STAGE_SDC=2_floorplan.sdc && \
 	         $(MAKE) --no-print-directory stage-timing STAGE_NAME=3_3_place_gp STAGE_SDC=2_floorplan.sdc'
 
 place: place-global
-	@$(STAGE) $(STAMPS)/place.sha $(STAMPS)/place_global.sha -- \
+	@scripts=$$($(STAGE_SCRIPTS) place) && \
+	$(STAGE) $(STAMPS)/place.sha $(STAMPS)/place_global.sha $$scripts -- \
 	  sh -c '$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && \
 	         $(MAKE) --no-print-directory stage-def STAGE_NAME=3_place && \
 	         $(MAKE) --no-print-directory stage-timing STAGE_NAME=3_place'
 
 cts: place
-	@$(STAGE) $(STAMPS)/cts.sha $(STAMPS)/place.sha flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl -- \
+	@scripts=$$($(STAGE_SCRIPTS) cts) && \
+	$(STAGE) $(STAMPS)/cts.sha $(STAMPS)/place.sha $$scripts -- \
 	  sh -c '$(ORFS) do-cts && $(MAKE) --no-print-directory stage-timing STAGE_NAME=4_cts'
 
 # Global route with repair at both corners, judged before detailed routing
 grt: cts
-	@$(STAGE) $(STAMPS)/grt.sha $(STAMPS)/cts.sha -- \
+	@scripts=$$($(STAGE_SCRIPTS) grt) && \
+	$(STAGE) $(STAMPS)/grt.sha $(STAMPS)/cts.sha $$scripts -- \
 	  sh -c '$(ORFS) do-5_1_grt && \
 	         $(MAKE) --no-print-directory stage-timing STAGE_NAME=5_1_grt VCU_PARASITICS=global_routing'
 
 route: grt
-	@$(STAGE) $(STAMPS)/route.sha $(STAMPS)/grt.sha -- \
+	@scripts=$$($(STAGE_SCRIPTS) route) && \
+	$(STAGE) $(STAMPS)/route.sha $(STAMPS)/grt.sha $$scripts -- \
 	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 eco: route
@@ -114,7 +121,8 @@ eco: route
 	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
 
 final: eco
-	@$(STAGE) $(STAMPS)/final.sha $(STAMPS)/eco.sha flow/layer_rc.tcl -- \
+	@scripts=$$($(STAGE_SCRIPTS) final) && \
+	$(STAGE) $(STAMPS)/final.sha $(STAMPS)/eco.sha $$scripts -- \
 	  sh -c '$(ORFS) do-final do-gds && $(MAKE) --no-print-directory stage-def STAGE_NAME=6_final STAGE_SDC=6_final.sdc'
 
 # Hand-off views: GDS, LEF, Liberty of the func and shift modes at each corner, netlist, SPEF and
@@ -200,6 +208,23 @@ slvt-trace-case:
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# Stamp check: each release's stages hash every hook script that the layout flow runs in them, and
+# the stage list refuses settings with a hook that no stage is known to read
+STAMP_CHECKS := final:flow/config.mk:base grade-final:flow/1200mhz/config.mk:1200mhz \
+  compact-final:flow/compact/config.mk:compact
+stamp-check:
+	@mkdir -p $(BUILD)
+	@for entry in $(STAMP_CHECKS); do \
+	  python3 scripts/stages/check_hooks.py $$(echo $$entry | tr ':' ' ') || exit 1; \
+	done
+	@if python3 flow/stage_scripts.py tests/cases/stage_hook_unknown.mk cts > /dev/null 2> $(BUILD)/stamp_case.log; then \
+	  echo "stamp check case: settings with an unknown hook passed"; exit 1; \
+	elif grep -q "POST_UNKNOWN_STEP_TCL" $(BUILD)/stamp_case.log; then \
+	  echo "stamp check case: caught ($$(cat $(BUILD)/stamp_case.log))"; \
+	else \
+	  cat $(BUILD)/stamp_case.log; echo "stamp check case: failed without the expected message"; exit 1; \
+	fi
 
 # Layout picture, for runs/ and the README
 IMAGE_DEF ?= $(BUILD)/3_place.def

@@ -104,7 +104,8 @@ eco-route: eco-fill
 
 # Final report, parasitics and GDS of the ECO's layout, as release 1.0's final stage makes them
 eco-final: eco-route
-	@$(STAGE) $(ECO_STAMPS)/final.sha $(ECO_STAMPS)/route.sha flow/layer_rc.tcl -- $(ECO_MAKE) do-eco-final
+	@scripts=$$($(STAGE_SCRIPTS) final) && \
+	$(STAGE) $(ECO_STAMPS)/final.sha $(ECO_STAMPS)/route.sha $$scripts -- $(ECO_MAKE) do-eco-final
 
 do-eco-final:
 	$(ORFS) do-final do-gds

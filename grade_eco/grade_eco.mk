@@ -134,7 +134,8 @@ do-grade-eco-route:
 
 # The flow's final report, parasitics and GDS of the routed ECO, and its DEF for sign-off
 grade-eco-final: grade-eco-route
-	@$(STAGE) $(GECO_STAMPS)/final.sha $(GECO_STAMPS)/route.sha flow/layer_rc.tcl -- $(GECO_MAKE) do-grade-eco-final
+	@scripts=$$(python3 flow/stage_scripts.py $(GRADE_FLOW_CONFIG) final) && \
+	$(STAGE) $(GECO_STAMPS)/final.sha $(GECO_STAMPS)/route.sha $$scripts -- $(GECO_MAKE) do-grade-eco-final
 
 do-grade-eco-final:
 	cp $(GECO_RESULTS)/6_1_fill.sdc $(GECO_RESULTS)/6_final.sdc
