@@ -35,9 +35,11 @@ if {$vcu_mode eq "func"} {
   set_case_analysis 0 [get_ports test_se]
   set_case_analysis 0 [get_ports test_mbist]
 } elseif {$vcu_mode eq "shift"} {
-  # Shift with the reset synchronizers bypassed, as the tester drives both resets.
+  # Shift with the reset synchronizers bypassed, as the tester drives both resets. The scan enable
+  # stays free: held at 1, it leaves the conditional fall arc as the only arc from CLK to GCLK of
+  # every ASAP7 clock gate, so the timer would lose the rising edge behind each gate and with it
+  # the checks of every gated register.
   set_case_analysis 1 [get_ports test_mode]
-  set_case_analysis 1 [get_ports test_se]
 } elseif {$vcu_mode eq "mbist"} {
   # Run BIST at core speed with scan off.
   set_case_analysis 1 [get_ports test_mbist]
