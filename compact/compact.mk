@@ -1,7 +1,7 @@
 # Release 3.0: the compact derivative, release 2.2's function at 1.0 GHz in a smaller outline
 #
-# Built from release 2.2's patched sources (the copy that grade-eco-src writes) in its own build
-# folder and flow variant, with release 1.0's constraints and the layout settings of
+# Built from release 2.2's patched sources (the copy that grade-eco-src writes), with release 3.0's
+# repairs and their tests (compact/*.patch), in its own build folder and flow variant, with release 1.0's constraints and the layout settings of
 # flow/compact/config.mk. The release 1.0 targets run there through a sub-make.
 
 COMPACT_BUILD ?= build/compact
@@ -9,6 +9,7 @@ COMPACT_SRC := $(COMPACT_BUILD)/src
 COMPACT_STAMPS := $(COMPACT_BUILD)/stamps
 COMPACT_VARIANT := compact
 COMPACT_FLOW_CONFIG ?= flow/compact/config.mk
+COMPACT_PATCHES := $(sort $(wildcard compact/*.patch))
 COMPACT_CONFIG := signoff/bolide_vcu_compact.toml
 COMPACT_LIMITS := signoff/bolide_vcu_compact.limits.toml
 COMPACT_SIGNOFF := build/signoff/bolide_vcu_compact
@@ -30,16 +31,19 @@ COMPACT_CHECK_ENV = VCU_UTIL_LOW=55.4 VCU_UTIL_HIGH=64.6 VCU_PIN_ORDER=$(PIN_CON
 .PHONY: compact-src compact-synth compact-floorplan compact-place-global compact-place compact-cts compact-grt \
         compact-route compact-final compact-trial
 
-# Release 2.2's patched sources, with a design file whose core clock is back at 1.0 ns and whose
-# flow is release 3.0's
+# Release 2.2's patched sources with release 3.0's patches, and a design file whose core clock is
+# back at 1.0 ns and whose flow is release 3.0's
 compact-src: grade-eco-src
-	@$(STAGE) $(COMPACT_STAMPS)/src.sha $(GECO_STAMPS)/src.sha compact/compact.mk -- \
+	@$(STAGE) $(COMPACT_STAMPS)/src.sha $(GECO_STAMPS)/src.sha $(COMPACT_PATCHES) compact/compact.mk -- \
 	  $(MAKE) --no-print-directory do-compact-src
 
 do-compact-src:
 	rm -rf $(COMPACT_SRC)
 	mkdir -p $(COMPACT_SRC)
 	cp -r $(GECO_SRC)/rtl $(GECO_SRC)/tb $(COMPACT_SRC)/
+	for patch in $(COMPACT_PATCHES); do \
+	  echo "Applying $$patch"; patch -p1 -s -d $(COMPACT_SRC) < $$patch || exit 1; \
+	done
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
 	  fix = lambda p: p.replace(sys.argv[2] + "/", sys.argv[3] + "/"); \
 	  d["files"] = [fix(p) for p in d["files"]]; d["bench"]["files"] = [fix(p) for p in d["bench"]["files"]]; \
