@@ -64,7 +64,7 @@ STAGE := flow/stage.sh
 STAGE_SCRIPTS = python3 flow/stage_scripts.py $(FLOW_CONFIG)
 SIGNOFF_CONFIG := signoff/bolide_vcu.toml
 
-.PHONY: all ci stamp-check synth floorplan place place-global cts grt route eco final views ci-flow early equiv \
+.PHONY: all ci stamp-check shift-check shift-check-case synth floorplan place place-global cts grt route eco final views ci-flow early equiv \
         floorplan-check ir-floorplan signoff clean-flow
 
 all: final
@@ -208,6 +208,31 @@ slvt-trace-case:
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# Shift-mode endpoints: with the shift-mode constraints every register input of the netlist must
+# be timed, the ones behind clock gates included, and the case that holds test_se at 1 must fail
+SHIFT_NETLIST ?= $(NETLIST)
+SHIFT_CHECK = VCU_PLATFORM=$(PLATFORM_DIR) VCU_NETLIST=$(SHIFT_NETLIST) sta -no_init -exit scripts/timing/shift_endpoints.tcl
+shift-check:
+	@mkdir -p $(REPORTS)
+	@VCU_SDC=$(SDC_DIR)/shift.sdc $(SHIFT_CHECK) > $(REPORTS)/shift_check.log 2>&1; \
+	if ! grep -q "^shift check: done" $(REPORTS)/shift_check.log || grep -q "^Error" $(REPORTS)/shift_check.log; then \
+	  grep -v "^Warning 1212" $(REPORTS)/shift_check.log | tail -5; echo "shift check: FAIL, the timer did not finish"; exit 1; \
+	elif grep -q "unconstrained endpoints" $(REPORTS)/shift_check.log; then \
+	  echo "shift check: FAIL, $$(grep -m1 'unconstrained endpoints' $(REPORTS)/shift_check.log | sed 's/Warning: //')"; exit 1; \
+	else \
+	  echo "shift check: pass, every endpoint of $(SHIFT_NETLIST) is timed in shift mode"; \
+	fi
+
+shift-check-case:
+	@mkdir -p $(REPORTS)
+	@VCU_SDC=tests/cases/shift_se_held.sdc VCU_SHIFT_SDC=$(abspath $(SDC_DIR)/shift.sdc) $(SHIFT_CHECK) \
+	  > $(REPORTS)/shift_check_case.log 2>&1; \
+	if grep -q "^shift check: done" $(REPORTS)/shift_check_case.log && grep -q "unconstrained endpoints" $(REPORTS)/shift_check_case.log; then \
+	  echo "shift check case: caught ($$(grep -m1 'unconstrained endpoints' $(REPORTS)/shift_check_case.log | sed 's/Warning: //'))"; \
+	else \
+	  grep -v "^Warning 1212" $(REPORTS)/shift_check_case.log | tail -5; echo "shift check case: FAIL, test_se held at 1 was not caught"; exit 1; \
+	fi
 
 # Stamp check: each release's stages hash every hook script that the layout flow runs in them, and
 # the stage list refuses settings with a hook that no stage is known to read
@@ -379,7 +404,7 @@ ci:
 	else \
 	  tail -20 $(BUILD)/ci_flow.log; failed=$$((failed + 1)); echo "ci: flow checks failed"; \
 	fi; \
-	grep -E "^(flow check|check |equiv|floorplan|PASS|FAIL|ERROR|SIGNOFF)" $(BUILD)/ci_compact_flow.log; \
+	grep -E "^(flow check|check |equiv|floorplan|shift check|stamp check|PASS|FAIL|ERROR|SIGNOFF)" $(BUILD)/ci_compact_flow.log; \
 	if [ "$$(cat $(BUILD)/ci_compact_flow.status)" = 0 ]; then \
 	  passed=$$((passed + 1)); echo "ci: release 3.0's flow checks passed"; \
 	else \

@@ -89,8 +89,10 @@ compact-clock-report: compact-src
 compact-ci-flow: compact-src
 	@$(COMPACT_MAKE) ci-flow
 	@$(COMPACT_MAKE) floorplan-order-case
+	@$(COMPACT_MAKE) shift-check shift-check-case
+	@$(MAKE) --no-print-directory stamp-check
 
-# Equivalence of the routed netlist with release 2.2's RTL, and with release 2.0's, which must refuse it
+# Equivalence of the routed netlist with release 3.0's RTL, and with release 2.0's, which must refuse it
 COMPACT_LOGIC_NETLIST := $(COMPACT_BUILD)/6_final_logic.v
 compact-final-equiv: compact-final
 	@$(STAGE) $(COMPACT_STAMPS)/final_netlist.sha $(COMPACT_STAMPS)/final.sha flow/write_netlist.tcl -- \
@@ -140,6 +142,9 @@ COMPACT_CHECK_STEPS = "$(COMPACT_MAKE) netlist-checks NETLIST_WORK=$(COMPACT_BUI
      NETLIST_RTL='$(COMPACT_RTL_FILES)' CHECK_SYNTH_NETLIST=$(COMPACT_NETLIST) \
      CHECK_FINAL_DEF=$(COMPACT_BUILD)/6_final.def CHECK_FINAL_NETLIST=$(COMPACT_RESULTS)/6_final.v" \
   "$(MAKE) --no-print-directory compact-slvt-trace" \
+  "$(COMPACT_MAKE) shift-check SHIFT_NETLIST=$(COMPACT_RESULTS)/6_final.v" \
+  "$(COMPACT_MAKE) shift-check-case SHIFT_NETLIST=$(COMPACT_RESULTS)/6_final.v" \
+  "$(MAKE) --no-print-directory stamp-check" \
   "$(COMPACT_MAKE) utilization UTIL_MAX=65.1" \
   "$(COMPACT_MAKE) utilization-case UTIL_MAX=65.1" \
   "$(COMPACT_MAKE) floorplan-check" \
