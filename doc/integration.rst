@@ -439,8 +439,8 @@ After ``rst_core_n`` rises, the block comes out of reset in this order:
    solid background (5,632 cycles).
 #. The initialization sweep writes every directory entry and tracker record
    invalid in 256 cycles.
-#. The block returns the 16 link credits, one per cycle, and raises
-   ``hp_req_ready``.
+#. The block raises ``hp_req_ready`` and, from the next cycle, returns its 16
+   link credits one per cycle.
 
 Connect each channel reset as the reset of its partner's channel logic on
 ``clk_core``. Each is driven from one register and has the output budget of
@@ -459,6 +459,10 @@ snoop outstanding while the block is in reset.
    ``poison_rst_n``  The memory controller's poison channel, whose credits       550 ps
                      count from the first cycle after it rises
    ================  ==========================================================  ======
+
+The memory controller must grant poison credits whatever the home pipeline
+does, because ``hp_req_ready`` stays low while a directory write that names a
+failed owner waits for room in the poison path.
 
 Every credit pulse after a channel reset rises is counted, and no credit
 pulse leaves while a channel reset is low.

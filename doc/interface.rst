@@ -182,8 +182,13 @@ follows it, and while BIST runs.
 
 The home pipeline must accept responses whether or not its own request is
 being accepted. A tracker allocation is accepted only when a response queue
-slot is free for the response that it may need, so ``hp_req_ready`` can fall
-while ``hp_rsp_ready`` is low.
+slot is free for the response that it may need. In release 3.0 each accepted
+allocation holds one slot from its transfer to its pending-map write, and
+``hp_req_ready`` is high only while a slot is free beyond those held, so it
+falls while ``hp_rsp_ready`` is low and the queue fills. ``hp_req_ready`` also
+stays low while a directory write that names a failed owner waits for room in
+the poison path, so the memory controller must grant poison credits whatever
+the home pipeline does.
 
 Poison port
 ~~~~~~~~~~~
@@ -239,13 +244,17 @@ Bits 127:124 of ``link_data`` give the type. Fields not listed are ignored.
 
 A message leaves the intake buffer into the intake stage register (edge L) when
 the stage can take it. A snoop response needs a free response queue slot. A
-failure or viral message always leaves at once. In the cycle after L the
-message is decoded and acted on.
+failure or viral message always leaves at once. Messages leave the buffer in
+order, so a failure or viral message waits behind a snoop response that waits
+for a slot. In the cycle after L the message is decoded and acted on.
 
 * A snoop response reads and clears its socket's live pending bit of its
   tracker entry. If the bit was set, the response is forwarded. If it was
   already clear, the walk has answered that socket, so the response is dropped
-  and ``CNT_RSP_DROPPED`` counts it.
+  and ``CNT_RSP_DROPPED`` counts it. In release 3.0 a response that reached
+  ``link_valid`` before the edge that carries out a ``FAIL_CLR`` of its socket,
+  and leaves the buffer after that edge, is dropped and counted whatever its
+  bit, because it answers a snoop that the walk has already answered.
 * A failure message adds its socket to the failed-socket mask and starts a
   walk, or extends a running one (see `Walks`_).
 * A viral message sets the socket's viral flag.
@@ -265,8 +274,9 @@ ignored.
      - Fields
    * - Directory write
      - ``4'h1``
-     - ``[123:121]`` bank, ``[120:113]`` index, ``[112:111]`` state,
-       ``[110:103]`` owner vector, ``[46:0]`` line address
+     - ``[123:121]`` bank, and ``[102]`` as bank bit 3 when ``WALK_LANES``
+       is 10, ``[120:113]`` index, ``[112:111]`` state, ``[110:103]`` owner
+       vector, ``[46:0]`` line address
    * - Tracker allocation
      - ``4'h2``
      - ``[123:116]`` tracker entry, ``[115:104]`` transaction ID,
@@ -277,7 +287,9 @@ ignored.
      - Accepted and dropped. Sets ``ERR_STATUS.hp_bad``.
 
 A directory entry is addressed by bank and index (``WALK_LANES`` banks of 256
-entries). Its state is ``2'b00`` invalid, ``2'b01`` valid or ``2'b10``
+entries). A write whose bank field is ``WALK_LANES`` or more is dropped and sets
+``ERR_STATUS.hp_bad``. Releases 1.0 to 2.2 read only ``[123:121]``, which
+addresses every bank once only at 6 or 8 lanes. Its state is ``2'b00`` invalid, ``2'b01`` valid or ``2'b10``
 poisoned. A write of state ``2'b11`` is stored as invalid and sets
 ``ERR_STATUS.hp_bad``.
 
@@ -286,8 +298,9 @@ A tracker entry is numbered 0 to 255. Bit 7 selects the tracker lane and bits
 pending bit of its previous snoop has been answered. An allocation's pending
 bits are live within eight cycles of its transfer, so a snoop response must not
 reach ``link_valid`` earlier than eight cycles after the transfer of the
-allocation that it answers. The round trip of a real snoop is far longer. A
-response that arrives while an accepted allocation of its entry has not yet
+allocation that it answers. Release 3.0 keeps this bound also while responses
+are held back, which releases 1.0 to 2.2 do not. The round trip of a real snoop
+is far longer. A response that arrives while an accepted allocation of its entry has not yet
 reached the pending map waits in the intake buffer until it has.
 
 Directory write
@@ -392,7 +405,7 @@ and write-backs in flight. Count ``clk_core`` rising edges, and take a pulse to
 be at the edge at which a register clocked by ``clk_core`` samples it high. The
 bit is set at
 the edge after the one at which the link intake takes a failure message that
-gains the mask (two edges before that message's credit pulse on
+gains the mask (one edge before that message's credit pulse on
 ``link_credit``), or at the edge after the one that carries out a ``FAIL_SET``
 write that gains it. The first walk read follows two edges later, and the last
 one ``SWEEP_CYCLES`` minus one edges after the first. The bit falls at the
@@ -453,7 +466,12 @@ Meeting on one address or resource
        so neither starves.
    * - BIST and traffic
      - BIST starts only while the block is idle (see ``STATUS.idle``), and is
-       refused with PSLVERR otherwise. While it runs, ``hp_req_ready`` is low.
+       refused with PSLVERR otherwise. ``hp_req_ready`` falls at the second edge
+       after the one that carries out the BIST start, and every request taken
+       before then is carried out, before BIST or after it and its
+       initialization sweep. In releases 1.0 to 2.2 an allocation transferred
+       one or four edges before the start can be lost. While BIST runs,
+       ``hp_req_ready`` is low.
        Link messages are still taken. Failure messages set the mask, and their
        walk runs after BIST and the initialization sweep that follows it.
    * - APB access and core reset
@@ -471,8 +489,8 @@ A core reset clears the failed-socket mask, the viral flags, the counters, the
 error log, the BIST result, every queue and the pending map. It holds the
 partners in reset through the channel reset outputs. After it ends, the block
 runs its initialization sweep, which writes every directory entry invalid and
-every tracker record invalid in 256 cycles, then returns its 16 link credits and
-raises ``hp_req_ready``. If ``test_mbist`` is high when the core reset ends, BIST
+every tracker record invalid in 256 cycles, then raises ``hp_req_ready`` and,
+from the next cycle, returns its 16 link credits one per cycle. If ``test_mbist`` is high when the core reset ends, BIST
 runs first with the solid background.
 
 An APB reset ends any access in progress and leaves every core register as it
@@ -614,14 +632,17 @@ written back.
      - ``FAIL_CLR``
      - W1C
      - ``[7:0]`` failed mask; writing a one removes that socket. Refused with
-       PSLVERR while a walk or the initialization sweep runs. Clear a socket
-       only when no message that it sent before it failed can still arrive,
+       PSLVERR while ``STATUS.walk_busy`` or ``STATUS.init_busy`` is set, a
+       walk deferred by BIST included. Clear a socket only when no message
+       that it sent before it failed can still arrive on ``link_valid``,
        because a late response would otherwise be taken as an answer from a
        live socket
    * - ``0x014``
      - ``VIRAL``
      - W1C
-     - ``[7:0]`` viral flags
+     - ``[7:0]`` viral flags. A viral message whose credit pulse comes two or
+       more edges after the edge that carries out the clear sets the flag
+       again
    * - ``0x018``
      - ``ERR_STATUS``
      - W1C
@@ -631,7 +652,8 @@ written back.
    * - ``0x01C``
      - ``ERR_LOG``
      - RO
-     - ``[2:0]`` bank, ``[15:8]`` index, ``[31]`` valid. The last
+     - ``[3:0]`` bank (``[2:0]`` in releases 1.0 to 2.2), ``[15:8]`` index,
+       ``[31]`` valid. The last
        uncorrectable word in releases 1.0 to 2.0, the first since the log
        was armed in release 2.2 (see Error log)
    * - ``0x020``
@@ -664,14 +686,16 @@ written back.
      - ``[15:0]`` cycles from the first to the last walk read of the last
        completed walk, both included (saturating). A walk with no hits reads
        256. Write-backs of hits take read slots, so a walk with hits reads
-       more
+       more. A walk with one hit in every bank reads 257 or 258 cycles
    * - ``0x040``
      - ``INJECT``
      - RW
      - ``[5:0]`` bit A, ``[13:8]`` bit B, ``[16]`` flip A, ``[17]`` flip B,
-       ``[18]`` armed. While armed, the next directory write from the home
-       pipeline is stored with the chosen bits of its 64-bit word inverted,
-       and armed clears.
+       ``[18]`` armed. While armed, the next directory write that the block
+       passes to its bank after the arming write is carried out (a write
+       transferred before it that still waits for its bank takes it) is
+       stored with the chosen bits of its 64-bit word inverted, and armed
+       clears. A bit chosen as both A and B is inverted once.
    * - ``0x050``
      - ``BIST_CTRL``
      - RW
@@ -681,8 +705,11 @@ written back.
    * - ``0x054``
      - ``BIST_STATUS``
      - RO
-     - ``[0]`` running, ``[1]`` done, ``[2]`` fail, ``[25:16]`` failing
-       macros (bits 0 to 7 the directory banks, 8 and 9 the tracker banks)
+     - ``[0]`` running, ``[1]`` done, ``[2]`` fail, ``[27:16]`` failing
+       macros (bits 0 to 7 directory banks 0 to 7, 8 and 9 the tracker banks,
+       10 and 11 directory banks 8 and 9). Releases 1.0 to 2.2 give
+       ``[25:16]`` in the order of the lanes, which matches this only at 8
+       lanes
    * - ``0x060``
      - ``CNT_CORR_RC``
      - RC
@@ -866,7 +893,8 @@ The solid background never puts two bits of one word at different values, so
 it does not sensitize coupling faults between bits of one word. Run a pass
 with each other background to cover them. After BIST the initialization sweep
 runs, so the directory, tracker records and pending map are as after a core
-reset, while the failed mask, viral flags and counters are kept.
+reset, while the failed mask, viral flags, counters and every other register
+are kept.
 ``test_mbist_done`` and ``test_mbist_fail`` copy ``BIST_STATUS.done`` and
 ``BIST_STATUS.fail``.
 

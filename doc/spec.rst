@@ -284,7 +284,8 @@ eight does not fill the port. A lane then needs 256 + 32 = 288 cycles for its
 89% of cycles.
 
 Each directory bank gives one access a cycle to a walk read, a write-back or a
-home write. The poison port takes one write a cycle, so the eight lanes must
+home write. A bank takes a home write at most every second cycle, so writes to
+one bank go in at half the port's rate. The poison port takes one write a cycle, so the eight lanes must
 make one hit a cycle between them, and each hit's write-back takes 1/8 of its
 lane's cycles. The home pipeline port takes one request a cycle. An allocation
 is held until its tracker lane grants it, and the next one is taken a cycle
@@ -717,8 +718,12 @@ Release 3.0: the compact derivative
 
 Release 3.0 is a new layout of release 2.2's function at 1.0 GHz in an outline
 of 182.412 by 152.01 um (27,728 um2), 1.2 wide to 1 tall and 12.5% smaller
-than release 1.0's. The RTL is release 2.2's, unchanged, so ``ID`` reads
-``32'h5643_0202`` and every port and register behaves as in release 2.2. The
+than release 1.0's. Its RTL is release 2.2's with five repairs, and ``ID``
+reads ``32'h5643_0202`` as in release 2.2. An accepted allocation holds a
+response queue slot until its map write, a response buffered across a
+``FAIL_CLR`` of its socket is dropped, a request taken just before a BIST start
+gets the start refused, and ``CONFIG``, the bank field, ``ERR_LOG`` and
+``BIST_STATUS`` follow ``WALK_LANES`` at 6, 8 and 10 (interface guide). The
 clocks, modes, constraints, port budgets, corners, layers and drop limit are
 release 1.0's. The part has its own LEF, pin positions and bump map, so it is
 not a drop-in for releases 1.0 to 2.2. Along each edge the pins keep release

@@ -272,7 +272,9 @@ in for one of its checks.
   (run `peak_window`).
 - The hit FIFO is five entries deep, the least that a clean sweep needs. A hit
   whose poison write waits in the pair merge can cost a read slot, so a walk
-  with one hit in every bank reads for 258 cycles.
+  with one hit in every bank reads 257 or 258 cycles (258 with the hits at one
+  index in every bank, 257 with them at different indices, on the 8-lane
+  build).
 - The APB crossing's ordering argument assumes that the `clk_core` period is no
   longer than the `clk_apb` period, which holds in every mode.
 - The pipeline protocol model runs at two lanes of one record, and the models
