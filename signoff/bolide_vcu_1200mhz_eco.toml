@@ -91,6 +91,14 @@ to = ["u_core_reset_sync.stage", "u_apb_reset_sync.stage"]
 modes = ["func", "mbist"]
 reason = "the resets are asserted and released asynchronously, and each passes a two-stage synchronizer in its own domain"
 
+# In shift mode the scan enable is free, so the synchronizers' data paths count there too
+[[crossing]]
+scheme = "reset"
+from = ["rst_apb_n"]
+to = ["u_apb.u_sync_core.stage"]
+modes = ["shift"]
+reason = "in shift mode the reset bypass gives the tester's rst_apb_n to the APB registers, and it enters the core domain only through the two-stage u_apb.u_sync_core, as the synchronized APB reset does in the functional mode"
+
 # Synthesis builds each reset bypass (test_mode ? rst : synchronized) as one OA222 with the
 # consensus term (rst | synchronized), so the raw reset reaches the core's reset register and the
 # APB registers through a term that test_mode = 0 leaves redundant. The gate's output then equals
