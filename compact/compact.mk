@@ -10,6 +10,7 @@ COMPACT_STAMPS := $(COMPACT_BUILD)/stamps
 COMPACT_VARIANT := compact
 COMPACT_FLOW_CONFIG ?= flow/compact/config.mk
 COMPACT_PATCHES := $(sort $(wildcard compact/*.patch))
+COMPACT_REPAIR_TESTS := alloc_slot bist_request lanes
 COMPACT_CONFIG := signoff/bolide_vcu_compact.toml
 COMPACT_LIMITS := signoff/bolide_vcu_compact.limits.toml
 COMPACT_SIGNOFF := build/signoff/bolide_vcu_compact
@@ -49,9 +50,10 @@ do-compact-src:
 	  d["files"] = [fix(p) for p in d["files"]]; d["bench"]["files"] = [fix(p) for p in d["bench"]["files"]]; \
 	  core = [c for c in d["clocks"] if c["port"] == "clk_core"][0]; \
 	  core["period_ns"] = 1.0; core["target_ns"] = 1.0; \
+	  d["bench"]["plusargs"] += ["+test=" + t for t in sys.argv[6].split()]; \
 	  d["flow"] = {"config": sys.argv[4], "sdc": ["constraints/" + m + ".sdc" for m in ("func", "shift", "mbist")]}; \
 	  json.dump(d, open(sys.argv[5], "w"), indent=2)' $(GECO_SRC)/design.json $(GECO_SRC) $(COMPACT_SRC) \
-	  $(COMPACT_FLOW_CONFIG) $(COMPACT_SRC)/design.json
+	  $(COMPACT_FLOW_CONFIG) $(COMPACT_SRC)/design.json "$(COMPACT_REPAIR_TESTS)"
 	@grep -q '"period_ns": 1.0' $(COMPACT_SRC)/design.json || { echo "compact-src: no 1.0 ns core period in the design file"; exit 1; }
 
 # The flow's stages in release 3.0's folder
@@ -145,6 +147,8 @@ COMPACT_CHECK_STEPS = "$(COMPACT_MAKE) netlist-checks NETLIST_WORK=$(COMPACT_BUI
   "$(COMPACT_MAKE) shift-check SHIFT_NETLIST=$(COMPACT_RESULTS)/6_final.v" \
   "$(COMPACT_MAKE) shift-check-case SHIFT_NETLIST=$(COMPACT_RESULTS)/6_final.v" \
   "$(MAKE) --no-print-directory stamp-check" \
+  "$(MAKE) --no-print-directory compact-bench-lanes TB_THREADS=2" \
+  "$(MAKE) --no-print-directory compact-faults-kept TB_THREADS=2" \
   "$(COMPACT_MAKE) utilization UTIL_MAX=65.1" \
   "$(COMPACT_MAKE) utilization-case UTIL_MAX=65.1" \
   "$(COMPACT_MAKE) floorplan-check" \
@@ -166,4 +170,44 @@ compact-checks:
 	  eval "$$step" || { failed=$$((failed + 1)); echo "compact-checks: step failed: $$step"; }; \
 	done; \
 	echo "compact-checks: $$failed steps failed"; \
+	test $$failed -eq 0
+
+# Release 3.0's tests of its repairs, on its RTL at 6 and 10 lanes (the bench's own runs cover 8)
+COMPACT_LANE_COUNTS := 6 10
+compact_json = $(shell python3 -c 'import json; d = json.load(open("$(1)")); print(" ".join($(2)))' 2>/dev/null)
+COMPACT_TB_FILES = $(call compact_json,$(COMPACT_SRC)/design.json,[f for f in d["bench"]["files"] if "/models/" not in f])
+compact-bench-lanes: compact-src
+	@failed=0; \
+	for lanes in $(COMPACT_LANE_COUNTS); do \
+	  echo "compact-bench-lanes: +test=lanes at WALK_LANES $$lanes"; \
+	  $(MAKE) --no-print-directory bench TB_BUILD=$(COMPACT_BUILD)/tb_lanes_$$lanes TB_RUNS=lanes \
+	    TB_VFLAGS=-GWALK_LANES=$$lanes RTL_FILES='$(COMPACT_RTL_FILES)' TB_FILES='$(COMPACT_TB_FILES)' || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+# The same tests on the RTL of releases 1.0 to 2.2, which keep the faults: each must fail there,
+# alloc_slot and bist_request at 8 lanes and lanes at 10
+COMPACT_OLD_RELEASES := 1.0:design.json 1.1:$(ECO_SRC)/design.json 2.0:$(GRADE_SRC)/design.json \
+  2.2:$(GECO_SRC)/design.json
+compact-faults-kept: compact-src
+	@failed=0; \
+	for entry in $(COMPACT_OLD_RELEASES); do \
+	  release=$${entry%%:*}; design=$${entry#*:}; \
+	  rtl=$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $$design) || exit 1; \
+	  for lanes in 8 10; do \
+	    runs="$(filter-out lanes,$(COMPACT_REPAIR_TESTS))"; [ $$lanes = 8 ] || runs=lanes; \
+	    dir=$(COMPACT_BUILD)/faults_kept/$$release-$$lanes; mkdir -p $(COMPACT_BUILD)/faults_kept; \
+	    $(MAKE) --no-print-directory bench TB_BUILD=$$dir TB_RUNS="$$runs" TB_VFLAGS=-GWALK_LANES=$$lanes \
+	      RTL_FILES="$$rtl" TB_FILES='$(COMPACT_TB_FILES)' > $$dir.log 2>&1; \
+	    for run in $$runs; do \
+	      if grep -q "^$$run  *FAIL" $$dir.log; then \
+	        echo "compact-faults-kept: release $$release, $$lanes lanes: $$run fails, as the fault is kept ($$(grep -m1 "^$$run " $$dir.log | sed 's/.*BENCH FAIL //' | cut -c1-90))"; \
+	      elif grep -q "^$$run  *pass" $$dir.log; then \
+	        echo "compact-faults-kept: FAIL, release $$release, $$lanes lanes: $$run passes"; failed=1; \
+	      else \
+	        tail -5 $$dir.log; echo "compact-faults-kept: FAIL, release $$release, $$lanes lanes: $$run did not run"; failed=1; \
+	      fi; \
+	    done; \
+	  done; \
+	done; \
 	test $$failed -eq 0
