@@ -376,6 +376,9 @@ ci:
 	( $(MAKE) --no-print-directory bench-phase-case TB_THREADS=2 > $(BUILD)/ci_bench.log 2>&1 && \
 	  $(MAKE) --no-print-directory bench-design BENCH_DESIGN=$(GRADE_SRC)/design.json BENCH_PERIOD=0.9 TB_THREADS=2 \
 	    >> $(BUILD)/ci_bench.log 2>&1; echo $$? > $(BUILD)/ci_bench.status ) & \
+	echo "ci: make compact-ci-bench"; \
+	( $(MAKE) --no-print-directory compact-ci-bench TB_THREADS=2 > $(BUILD)/ci_compact_bench.log 2>&1; \
+	  echo $$? > $(BUILD)/ci_compact_bench.status ) & \
 	echo "ci: make compact-ci-flow"; \
 	( $(MAKE) --no-print-directory compact-ci-flow > $(BUILD)/ci_compact_flow.log 2>&1; \
 	  echo $$? > $(BUILD)/ci_compact_flow.status ) & \
@@ -403,6 +406,12 @@ ci:
 	  passed=$$((passed + 1)); echo "ci: flow checks passed"; \
 	else \
 	  tail -20 $(BUILD)/ci_flow.log; failed=$$((failed + 1)); echo "ci: flow checks failed"; \
+	fi; \
+	grep -E "^(compact-ci-bench|compact-bench-lanes|alloc_slot|bist_request|lanes)" $(BUILD)/ci_compact_bench.log; \
+	if [ "$$(cat $(BUILD)/ci_compact_bench.status)" = 0 ]; then \
+	  passed=$$((passed + 1)); echo "ci: release 3.0's repair tests passed"; \
+	else \
+	  tail -20 $(BUILD)/ci_compact_bench.log; failed=$$((failed + 1)); echo "ci: release 3.0's repair tests failed"; \
 	fi; \
 	grep -E "^(flow check|check |equiv|floorplan|shift check|stamp check|PASS|FAIL|ERROR|SIGNOFF)" $(BUILD)/ci_compact_flow.log; \
 	if [ "$$(cat $(BUILD)/ci_compact_flow.status)" = 0 ]; then \

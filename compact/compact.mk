@@ -30,7 +30,8 @@ COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT_BUILD) FLOW_VARIANT=
 COMPACT_CHECK_ENV = VCU_UTIL_LOW=55.4 VCU_UTIL_HIGH=64.6 VCU_PIN_ORDER=$(PIN_CONTRACT)
 
 .PHONY: compact-src compact-synth compact-floorplan compact-place-global compact-place compact-cts compact-grt \
-        compact-route compact-final compact-trial
+        compact-route compact-final compact-trial compact-signoff compact-checks compact-bench-lanes \
+        compact-faults-kept compact-ci-bench
 
 # Release 2.2's patched sources with release 3.0's patches, and a design file whose core clock is
 # back at 1.0 ns and whose flow is release 3.0's
@@ -50,10 +51,9 @@ do-compact-src:
 	  d["files"] = [fix(p) for p in d["files"]]; d["bench"]["files"] = [fix(p) for p in d["bench"]["files"]]; \
 	  core = [c for c in d["clocks"] if c["port"] == "clk_core"][0]; \
 	  core["period_ns"] = 1.0; core["target_ns"] = 1.0; \
-	  d["bench"]["plusargs"] += ["+test=" + t for t in sys.argv[6].split()]; \
 	  d["flow"] = {"config": sys.argv[4], "sdc": ["constraints/" + m + ".sdc" for m in ("func", "shift", "mbist")]}; \
 	  json.dump(d, open(sys.argv[5], "w"), indent=2)' $(GECO_SRC)/design.json $(GECO_SRC) $(COMPACT_SRC) \
-	  $(COMPACT_FLOW_CONFIG) $(COMPACT_SRC)/design.json "$(COMPACT_REPAIR_TESTS)"
+	  $(COMPACT_FLOW_CONFIG) $(COMPACT_SRC)/design.json
 	@grep -q '"period_ns": 1.0' $(COMPACT_SRC)/design.json || { echo "compact-src: no 1.0 ns core period in the design file"; exit 1; }
 
 # The flow's stages in release 3.0's folder
@@ -172,7 +172,8 @@ compact-checks:
 	echo "compact-checks: $$failed steps failed"; \
 	test $$failed -eq 0
 
-# Release 3.0's tests of its repairs, on its RTL at 6 and 10 lanes (the bench's own runs cover 8)
+# Release 3.0's tests of its repairs: alloc_slot, bist_request and lanes also run inside the bench's
+# backpressure, bist and ecc runs at 8 lanes; lanes runs again here at 6 and 10 lanes
 COMPACT_LANE_COUNTS := 6 10
 compact_json = $(shell python3 -c 'import json; d = json.load(open("$(1)")); print(" ".join($(2)))' 2>/dev/null)
 COMPACT_TB_FILES = $(call compact_json,$(COMPACT_SRC)/design.json,[f for f in d["bench"]["files"] if "/models/" not in f])
@@ -180,8 +181,10 @@ compact-bench-lanes: compact-src
 	@failed=0; \
 	for lanes in $(COMPACT_LANE_COUNTS); do \
 	  echo "compact-bench-lanes: +test=lanes at WALK_LANES $$lanes"; \
-	  $(MAKE) --no-print-directory bench TB_BUILD=$(COMPACT_BUILD)/tb_lanes_$$lanes TB_RUNS=lanes \
-	    TB_VFLAGS=-GWALK_LANES=$$lanes RTL_FILES='$(COMPACT_RTL_FILES)' TB_FILES='$(COMPACT_TB_FILES)' || failed=1; \
+	  dir=$(COMPACT_BUILD)/tb_lanes_$$lanes; \
+	  rtl=$$(scripts/bench/lane_rtl.sh $(COMPACT_SRC)/design.json $$lanes $$dir/rtl) || exit 1; \
+	  $(MAKE) --no-print-directory bench TB_BUILD=$$dir TB_RUNS=lanes TB_VFLAGS=-GWALK_LANES=$$lanes \
+	    RTL_FILES="$$rtl" TB_FILES='$(COMPACT_TB_FILES)' || failed=1; \
 	done; \
 	test $$failed -eq 0
 
@@ -190,24 +193,54 @@ compact-bench-lanes: compact-src
 COMPACT_OLD_RELEASES := 1.0:design.json 1.1:$(ECO_SRC)/design.json 2.0:$(GRADE_SRC)/design.json \
   2.2:$(GECO_SRC)/design.json
 compact-faults-kept: compact-src
-	@failed=0; \
-	for entry in $(COMPACT_OLD_RELEASES); do \
+	@mkdir -p $(COMPACT_BUILD)/faults_kept
+	@for entry in $(COMPACT_OLD_RELEASES); do \
 	  release=$${entry%%:*}; design=$${entry#*:}; \
-	  rtl=$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $$design) || exit 1; \
 	  for lanes in 8 10; do \
 	    runs="$(filter-out lanes,$(COMPACT_REPAIR_TESTS))"; [ $$lanes = 8 ] || runs=lanes; \
-	    dir=$(COMPACT_BUILD)/faults_kept/$$release-$$lanes; mkdir -p $(COMPACT_BUILD)/faults_kept; \
+	    dir=$(COMPACT_BUILD)/faults_kept/$$release-$$lanes; \
+	    rtl=$$(scripts/bench/lane_rtl.sh $$design $$lanes $$dir/rtl) || exit 1; \
 	    $(MAKE) --no-print-directory bench TB_BUILD=$$dir TB_RUNS="$$runs" TB_VFLAGS=-GWALK_LANES=$$lanes \
-	      RTL_FILES="$$rtl" TB_FILES='$(COMPACT_TB_FILES)' > $$dir.log 2>&1; \
+	      RTL_FILES="$$rtl" TB_FILES='$(COMPACT_TB_FILES)' > $$dir.log 2>&1 & \
+	  done; \
+	done; \
+	wait
+	@failed=0; \
+	for entry in $(COMPACT_OLD_RELEASES); do \
+	  release=$${entry%%:*}; \
+	  for lanes in 8 10; do \
+	    runs="$(filter-out lanes,$(COMPACT_REPAIR_TESTS))"; [ $$lanes = 8 ] || runs=lanes; \
+	    log=$(COMPACT_BUILD)/faults_kept/$$release-$$lanes.log; \
 	    for run in $$runs; do \
-	      if grep -q "^$$run  *FAIL" $$dir.log; then \
-	        echo "compact-faults-kept: release $$release, $$lanes lanes: $$run fails, as the fault is kept ($$(grep -m1 "^$$run " $$dir.log | sed 's/.*BENCH FAIL //' | cut -c1-90))"; \
-	      elif grep -q "^$$run  *pass" $$dir.log; then \
+	      if grep -q "^$$run  *FAIL" $$log; then \
+	        echo "compact-faults-kept: release $$release, $$lanes lanes: $$run fails, as the fault is kept ($$(grep -m1 "^$$run " $$log | sed 's/.*BENCH FAIL //' | cut -c1-100))"; \
+	      elif grep -q "^$$run  *pass" $$log; then \
 	        echo "compact-faults-kept: FAIL, release $$release, $$lanes lanes: $$run passes"; failed=1; \
 	      else \
-	        tail -5 $$dir.log; echo "compact-faults-kept: FAIL, release $$release, $$lanes lanes: $$run did not run"; failed=1; \
+	        tail -5 $$log; echo "compact-faults-kept: FAIL, release $$release, $$lanes lanes: $$run did not run"; failed=1; \
 	      fi; \
 	    done; \
 	  done; \
 	done; \
+	test $$failed -eq 0
+
+# The repair tests for CI: release 3.0's bench at 8 lanes, then lanes at 6 and 10
+compact-ci-bench: compact-src
+	@echo "compact-ci-bench: $(COMPACT_REPAIR_TESTS) at WALK_LANES 8"
+	@$(MAKE) --no-print-directory bench TB_BUILD=$(COMPACT_BUILD)/tb_ci TB_RUNS="$(COMPACT_REPAIR_TESTS)" \
+	  RTL_FILES='$(COMPACT_RTL_FILES)' TB_FILES='$(COMPACT_TB_FILES)'
+	@$(MAKE) --no-print-directory compact-bench-lanes
+
+# Release 3.0's whole sign-off alone: its sources and the grade's synthesis (for the refused
+# equivalence), its layout and views, the sign-off run, then its own checks. Every step runs even
+# after one fails, and the target fails if any did.
+compact-signoff:
+	@failed=0; \
+	for step in "$(MAKE) --no-print-directory compact-src compact-synth grade-synth" \
+	    "$(MAKE) --no-print-directory compact-views compact-final-equiv-case" \
+	    "signoff run $(COMPACT_CONFIG)" "$(MAKE) --no-print-directory compact-checks"; do \
+	  echo "compact-signoff: $$step ($$(date +%H:%M))"; \
+	  eval "$$step" || { failed=$$((failed + 1)); echo "compact-signoff: step failed: $$step"; }; \
+	done; \
+	echo "compact-signoff: $$failed steps failed ($$(date +%H:%M))"; \
 	test $$failed -eq 0

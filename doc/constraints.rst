@@ -32,7 +32,7 @@ Modes
      - ``test_mode`` = 0, ``test_se`` = 0, ``test_mbist`` = 0
      - ``clk_core`` 1.0 ns, ``clk_apb`` 10 ns
    * - ``shift``
-     - ``test_mode`` = 1, ``test_se`` = 1
+     - ``test_mode`` = 1, ``test_se`` free
      - both 10 ns
    * - ``mbist``
      - ``test_mbist`` = 1, ``test_se`` = 0, ``test_mode`` = 0
@@ -42,7 +42,13 @@ Modes
      - as ``func``
 
 The layout flow leaves ``test_se`` and ``test_mbist`` free, so that the shift paths are repaired
-for hold and the BIST start is timed.
+for hold and the BIST start is timed. The ``shift`` mode leaves ``test_se`` free as well. Held at 1,
+it leaves the conditional arc for a falling output as the only arc from ``CLK`` to ``GCLK`` of every
+ASAP7 clock gate (``ICGx*``), so the timer finds no rising edge at the registers behind a gate and
+drops their checks without an error. Free, it times both the scan and the functional inputs of
+every register at the 10 ns shift period. ``make shift-check`` fails on any endpoint that the
+shift-mode constraints leave untimed. On release 3.0's routed netlist it finds none, and 14,331
+with ``test_se`` held at 1 (its case).
 
 Port budgets
 ------------
@@ -103,13 +109,10 @@ latency out, and because the functional bound ends at the bypass mux that case a
 which no arc of a model can stand for.
 
 The shift-mode timing models are written from ``constraints/views_shift.sdc``, which is the
-``shift`` mode without port drivers and with ``test_se`` left free. Held at 1, ``test_se`` leaves
-the conditional arc for a falling output as the only arc from ``CLK`` to ``GCLK`` of every ASAP7
-clock gate (``ICGx*``), so the timer finds no rising edge at the registers behind a gate and drops
-their checks. On release 1.0's routed block at SS, 239 ports then had a timed path, 4 of the 16
-scan inputs among them, against 532 with ``test_se`` free. Left free, ``test_se`` gets its own setup and hold arcs to
-the scan flip-flops and clock gates at the 10 ns shift period, and the functional paths are timed
-at that period with their budgets in ps, as in ``shift``.
+``shift`` mode without port drivers. With ``test_se`` held at 1, release 1.0's routed block at SS
+had a timed path at only 239 ports, 4 of the 16 scan inputs among them, against 532 with it free
+(run views_shift_1). Free, ``test_se`` gets its own setup and hold arcs to the scan flip-flops and
+clock gates at the 10 ns shift period.
 
 Every input is driven by ``BUFx2_ASAP7_75t_L`` and both clock ports by ``BUFx4_ASAP7_75t_L``,
 which stand for the neighbouring block's output register and the leaf of the parent's clock tree.

@@ -144,8 +144,13 @@ below. A run written as ``+test=NAME`` is a run of the top-level testbench.
        for its request before taking responses then deadlocks.
      - medium
      - The home pipeline must accept responses independently of its requests,
-       and an allocation is accepted only with a response slot free.
-     - ``+test=backpressure``
+       and an allocation is accepted only with a response slot free. Release
+       3.0 holds a slot for each accepted allocation until its map write and
+       keeps ``hp_req_ready`` low while none is free beyond those held.
+       Releases 1.0 to 2.2 accept an allocation with no slot free, and it can
+       then reach the pending map hundreds of cycles after its transfer.
+     - ``+test=backpressure``; in release 3.0 also ``+test=alloc_slot``, which
+       fails on the RTL of releases 1.0 to 2.2 (``make compact-faults-kept``)
    * - R2-1
      - A directory write whose owner vector was checked before a mask change
        could be stored after the walk had passed its index, so a line owned by
