@@ -31,7 +31,7 @@ COMPACT_CHECK_ENV = VCU_UTIL_LOW=55.4 VCU_UTIL_HIGH=64.6 VCU_PIN_ORDER=$(PIN_CON
 
 .PHONY: compact-src compact-synth compact-floorplan compact-place-global compact-place compact-cts compact-grt \
         compact-route compact-final compact-trial compact-signoff compact-checks compact-bench-lanes \
-        compact-faults-kept compact-ci-bench
+        compact-faults-kept compact-faults-kept-judge compact-ci-bench
 
 # Release 2.2's patched sources with release 3.0's patches, and a design file whose core clock is
 # back at 1.0 ns and whose flow is release 3.0's
@@ -130,15 +130,6 @@ compact-slvt-trace: compact-src
 compact-unit-picture: compact-src
 	@$(COMPACT_MAKE) unit-picture UNIT_RUN="$(UNIT_RUN)"
 
-# Release 3.0's sign-off and the project's own checks on its build
-compact-signoff: compact-views compact-final-equiv-case
-	@failed=0; \
-	for step in "signoff run $(COMPACT_CONFIG)" "$(MAKE) --no-print-directory compact-checks"; do \
-	  echo "compact-signoff: $$step"; \
-	  eval "$$step" || { failed=$$((failed + 1)); echo "compact-signoff: step failed: $$step"; }; \
-	done; \
-	test $$failed -eq 0
-
 # Utilization is held to the planned 64.6% with release 1.0's half point of room, as 56% was
 COMPACT_CHECK_STEPS = "$(COMPACT_MAKE) netlist-checks NETLIST_WORK=$(COMPACT_BUILD)/netlist_checks \
      NETLIST_RTL='$(COMPACT_RTL_FILES)' CHECK_SYNTH_NETLIST=$(COMPACT_NETLIST) \
@@ -188,8 +179,9 @@ compact-bench-lanes: compact-src
 	done; \
 	test $$failed -eq 0
 
-# The same tests on the RTL of releases 1.0 to 2.2, which keep the faults: each must fail there,
-# alloc_slot and bist_request at 8 lanes and lanes at 10
+# The same tests on the RTL of releases 1.0 to 2.2, which keep the faults: each must fail there on
+# its fault's own mismatch (other mismatches, such as ID, differ by release), alloc_slot and
+# bist_request at 8 lanes and lanes at 10
 COMPACT_OLD_RELEASES := 1.0:design.json 1.1:$(ECO_SRC)/design.json 2.0:$(GRADE_SRC)/design.json \
   2.2:$(GECO_SRC)/design.json
 compact-faults-kept: compact-src
@@ -205,6 +197,9 @@ compact-faults-kept: compact-src
 	  done; \
 	done; \
 	wait
+	@$(MAKE) --no-print-directory compact-faults-kept-judge
+
+compact-faults-kept-judge:
 	@failed=0; \
 	for entry in $(COMPACT_OLD_RELEASES); do \
 	  release=$${entry%%:*}; \
@@ -212,8 +207,16 @@ compact-faults-kept: compact-src
 	    runs="$(filter-out lanes,$(COMPACT_REPAIR_TESTS))"; [ $$lanes = 8 ] || runs=lanes; \
 	    log=$(COMPACT_BUILD)/faults_kept/$$release-$$lanes.log; \
 	    for run in $$runs; do \
-	      if grep -q "^$$run  *FAIL" $$log; then \
-	        echo "compact-faults-kept: release $$release, $$lanes lanes: $$run fails, as the fault is kept ($$(grep -m1 "^$$run " $$log | sed 's/.*BENCH FAIL //' | cut -c1-100))"; \
+	      case $$run in \
+	        alloc_slot) sign="pending bits not live within 8 edges";; \
+	        bist_request) sign="carried out with the allocation of edge";; \
+	        *) sign="CONFIG reads";; \
+	      esac; \
+	      runlog=$(COMPACT_BUILD)/faults_kept/$$release-$$lanes/$$run.log; \
+	      if grep -q "^$$run  *FAIL" $$log && grep -q "MISMATCH.*$$sign" $$runlog; then \
+	        echo "compact-faults-kept: release $$release, $$lanes lanes: $$run fails, as the fault is kept ($$(grep -m1 "MISMATCH.*$$sign" $$runlog | sed 's/.*MISMATCH //' | cut -c1-100))"; \
+	      elif grep -q "^$$run  *FAIL" $$log; then \
+	        echo "compact-faults-kept: FAIL, release $$release, $$lanes lanes: $$run fails, but not on its fault ($$sign)"; failed=1; \
 	      elif grep -q "^$$run  *pass" $$log; then \
 	        echo "compact-faults-kept: FAIL, release $$release, $$lanes lanes: $$run passes"; failed=1; \
 	      else \
@@ -233,12 +236,14 @@ compact-ci-bench: compact-src
 
 # Release 3.0's whole sign-off alone: its sources and the grade's synthesis (for the refused
 # equivalence), its layout and views, the sign-off run, then its own checks. Every step runs even
-# after one fails, and the target fails if any did.
+# after one fails, and the target fails if any did. SIGNOFF_ARGS adds options to the sign-off run,
+# such as --record after a change that moves its figures.
+SIGNOFF_ARGS ?=
 compact-signoff:
 	@failed=0; \
 	for step in "$(MAKE) --no-print-directory compact-src compact-synth grade-synth" \
 	    "$(MAKE) --no-print-directory compact-views compact-final-equiv-case" \
-	    "signoff run $(COMPACT_CONFIG)" "$(MAKE) --no-print-directory compact-checks"; do \
+	    "signoff run $(COMPACT_CONFIG) $(SIGNOFF_ARGS)" "$(MAKE) --no-print-directory compact-checks"; do \
 	  echo "compact-signoff: $$step ($$(date +%H:%M))"; \
 	  eval "$$step" || { failed=$$((failed + 1)); echo "compact-signoff: step failed: $$step"; }; \
 	done; \
