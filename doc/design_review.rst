@@ -568,7 +568,7 @@ below. A run written as ``+test=NAME`` is a run of the top-level testbench.
      - Release 3.0's clean run is of one commit, which its record and the
        README name, and ``make signoff`` now builds every release in one
        target from that checkout.
-     - Run ``release_3_0``
+     - Runs ``release_3_0`` and ``release_3_0_repair``
    * - R12-3
      - Release 2.2 review. M1 is held by the project's mask comparison, not by
        sign-off's frozen check, and the README did not say so.

@@ -108,7 +108,8 @@ word.
 Release 3.0
 -----------
 
-Release 3.0 is release 2.2's function at 1.0 GHz in a smaller outline,
+Release 3.0 is release 2.2's function, with the repairs that the interface
+guide states for it, at 1.0 GHz in a smaller outline,
 182.412 by 152.01 um (27,728 um2 against release 1.0's 31,703 um2). It is not
 a drop-in for releases 1.0 to 2.2: its LEF, pin positions and bump map are its
 own, and its views are written by ``make compact-views`` into

@@ -1593,17 +1593,72 @@ a netlist.
 Release 3.0: the compact derivative
 -----------------------------------
 
-Release 3.0 has release 2.2's RTL in a new layout at 1.0 ns, and the testbench
-is release 2.2's, unchanged. Sign-off ran its twelve runs on release 3.0's RTL
-at 1.0 ns and on both netlists (24 runs), with coverage of 100% of lines and
-99.73% of branches and 29 of 30 and 20 of 20 mutants caught (run
-compact_record). The survivor is the reset term of a hit FIFO entry's clock
-gate, as in every earlier release. The netlist checks ran scan shift through
-16 chains, the four-state check after reset and BIST on release 3.0's routed
-netlist (``make compact-checks``). The clean run of all five releases (run
-release_3_0) gave the same figures. The nine hand changes (the five in
-``tests/cases/bench`` and release 2.2's four) ran on release 3.0's sources at
-1.0 ns, and the bench failed each of them (run compact_hand, with the failing
-runs of each in run release_3_0's record): ``make bench-hand-changes
-HAND_SRC=build/compact/src HAND_PERIODS=1``, and again with
-``HAND_CHANGES`` set to the patches in ``tests/cases/bench/release_2_2``.
+Release 3.0 has release 2.2's RTL with the repairs of three of its faults (``compact/rtl.patch``)
+in a new layout at 1.0 ns, and release 2.2's testbench with three tests of those repairs
+(``compact/tb.patch``). The bench keeps twelve runs, the most that sign-off takes. Each new test runs after a core reset at the
+end of a related run, and can also run alone with its own ``+test`` name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Test
+     - Run
+     - What it checks
+   * - ``alloc_slot``
+     - ``backpressure``
+     - Allocations pushed while ``hp_rsp_ready`` is low, each carrying a probe socket that fails
+       later: a socket whose failure comes eight or more edges after the transfer must be answered
+       by the walk, never by the allocation. Then 17 allocation answers fill the queue and the
+       ``hp_rsp`` register, after which no request may be transferred. A late response of a failed
+       socket reaches ``link_valid``, its socket is cleared, and the response must be dropped and
+       counted once, never taken as the answer to the entry's new snoop
+   * - ``bist_request``
+     - ``bist``
+     - One allocation transferred at each offset from five edges before the edge X that carries
+       out a BIST start to one edge after it. Before X the start must be refused. At X and X + 1 it
+       is carried out, ``hp_req_ready`` is low from X + 2, and the allocation is carried out after
+       BIST and its sweep. Every pair is answered exactly once
+   * - ``lanes``
+     - ``ecc``
+     - One line per bank and a ``FAIL_SET`` give one poison write per bank, bank fields of
+       ``WALK_LANES`` or more set ``hp_bad``, ``CONFIG``, ``ERR_LOG`` of a word in the highest bank,
+       and ``BIST_STATUS`` from a coupling fault set through the macro models' own fault hook
+
+The model follows the repaired rules in every run. A kind-3 answer of a socket whose failure came
+eight or more edges after the allocation's transfer is a mismatch, and a response of a socket that
+had failed when its snoop was transferred is not taken as that snoop's answer. The bench top takes
+``WALK_LANES`` for the model only. ``make compact-bench-lanes`` builds the bench on a copy of the
+top whose default is 6, then 10 (``scripts/bench/lane_rtl.sh``), and runs ``+test=lanes``.
+
+On release 2.2's RTL the tests fail on the faults that they were written for:
+``alloc_slot`` with entry 85's socket answered by its allocation 213 edges after its transfer,
+``bist_request`` with a start carried out four and one edges after an allocation, and ``lanes``
+with ``CONFIG`` reading ``32'h0800_0208`` at 6 and 10 lanes, duplicate and missing poison writes,
+and wrong ``ERR_LOG`` and ``BIST_STATUS`` fields at 10. ``lanes`` passes there at 8 lanes, where
+the fault does not show. ``make compact-faults-kept`` runs ``alloc_slot`` and ``bist_request`` at 8
+lanes and ``lanes`` at 10 on the RTL of releases 1.0 to 2.2, and fails unless each test fails
+there on its own fault's mismatch.
+
+Weaknesses: a queue filled with forwarded responses is not visible at the ports, because the
+repaired block leaves them waiting in the intake buffer, so ``alloc_slot`` fills it with allocation
+answers and judges held forwarded responses by the eight-edge rule only. The eight-edge rule is
+seen only where a socket fails between the eighth edge after a transfer and a late map write. For
+a failure message the model takes the intake's shortest path (``link_valid`` + 3) as the mask
+change. ``bist_request`` aims allocations only, with background 0, and judges the held case by its
+outcome, not by the edge of its map write. ``lanes`` relies on the macro instance paths that the
+fault hook matches, and the other runs ran at 8 lanes only. A partly held queue phase of
+``alloc_slot`` also passes on release 2.2's RTL and stays as a regression check.
+
+Sign-off ran the twelve runs on release 3.0's repaired RTL at 1.0 ns and on both netlists (24
+runs), with coverage of 100% of lines and 99.74% of branches, and caught 30 of 30 and 20 of 20
+mutants (run repair_record; the clean run release_3_0_repair gave the same). The reset term of a hit
+FIFO entry's clock gate, the survivor of every earlier release, was drawn again and set aside by
+sign-off's own rule, and its redraw was caught. ``make compact-faults-kept`` found each test failing
+on its own fault on the RTL of releases 1.0, 1.1, 2.0 and 2.2, and ``make compact-bench-lanes``
+passed ``lanes`` at 6 and 10 lanes (run repair_record). The nine hand changes (the five in
+``tests/cases/bench`` and release 2.2's four) ran on release 3.0's repaired sources at 1.0 ns, and
+the bench failed each of them (run repair_hand, with the failing runs of each in its record):
+``make bench-hand-changes HAND_SRC=build/compact/src HAND_PERIODS=1``, and again with
+``HAND_CHANGES`` set to the patches in ``tests/cases/bench/release_2_2``. No hand change was
+written for the repairs themselves; their tests were seen to fail on the unrepaired RTL instead.

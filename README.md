@@ -22,8 +22,8 @@ map.
 
 ![Routed layout of release 3.0, standard cells coloured by unit](runs/routed_units_3_0.png)
 
-The picture shows the routed layout of release 3.0 (run `compact_1`, which
-run `release_3_0` rebuilds), with the macros named and the standard cells
+The picture shows the routed layout of release 3.0 with its repairs (run
+`release_3_0_repair`), with the macros named and the standard cells
 coloured by unit (`make compact-unit-picture`; full size in
 [runs/routed_units_3_0_full.png](runs/routed_units_3_0_full.png)). Release
 2.0's layout is in [runs/routed_units_2_0.png](runs/routed_units_2_0.png),
@@ -34,22 +34,23 @@ maps in [runs/ir_map_VDD.png](runs/ir_map_VDD.png) and
 The picture of release 2.2 below shows its ECO alone. The layout is release
 2.0's, and release 2.2 rebuilds the three earlier layouts byte for byte.
 
-Sign-off: `make signoff THREADS=8` from a clean clone of commit f9b6aed
-(run `release_3_0`, record in [runs/release_3_0.rst](runs/release_3_0.rst))
-rebuilt releases 1.0, 1.1, 2.0 and 2.2 with DEFs equal byte for byte to those
-of release 2.2's commit, built release 3.0, and gave SIGNOFF PASS for all five
-configurations: `bolide_vcu` (28 checks), `bolide_vcu-eco` (29),
-`bolide_vcu_1200mhz` (29), `bolide_vcu_1200mhz-eco` (30) and
-`bolide_vcu_compact` (29), each record check passing. The first two counted
-the lock check as not applicable, since the clone had no locked files beside
-it when they ran; run alone on the same clone afterwards, it passed for both
-(run `release_3_0_lock`). Every own check of the five releases passed; the run
-ended with `signoff: 0 steps failed` after 187 minutes. `signoff run
+Sign-off: `make signoff THREADS=8` from a clean clone of commit 5889497,
+with the locked files beside it (run `release_3_0_repair`, record in
+[runs/release_3_0_repair.rst](runs/release_3_0_repair.rst)), rebuilt
+releases 1.0, 1.1, 2.0 and 2.2 with DEFs equal byte for byte to those of
+commit 2b9fb1a, the last before release 3.0's repairs (run
+`repair_rebuild`), built release 3.0 with its repairs, and gave SIGNOFF PASS
+for all five configurations: `bolide_vcu` (29 checks), `bolide_vcu-eco`
+(30), `bolide_vcu_1200mhz` (29), `bolide_vcu_1200mhz-eco` (30) and
+`bolide_vcu_compact` (29), each with its lock and record checks passing.
+Every own check of the five releases passed; the run ended with `signoff: 0
+steps failed` after 144 minutes. `signoff run
 signoff/bolide_vcu_compact.toml --release` on the same build then gave
-SIGNOFF PASS (29 checks) with nothing pending (run `release_3_0_bars`), and
-after it on releases 1.0, 1.1 and 2.0 (`bolide_vcu`, `bolide_vcu-eco`,
-`bolide_vcu_1200mhz`): SIGNOFF PASS with 29, 30 and 29 checks, nothing pending
-(run `release_3_0_bars_old`).
+SIGNOFF PASS (29 checks) with nothing pending (run `repair_bars`).
+`--release` was not run again for releases 1.0 to 2.2 after the repairs; it
+passed for them before (runs `release_3_0_bars_old` and `release_2_2_bars`).
+CI (`.ci/run`) from a fresh clone of commit 5889497 with an empty home: 9
+passed, 0 failed, in 22 minutes, beside the last steps of the clean run.
 
 Release 2.2's sign-off: `make signoff` from a clean clone of release 2.2 (run `release_2_2`,
 record in [runs/release_2_2.rst](runs/release_2_2.rst)) rebuilt releases 1.0,
@@ -67,51 +68,75 @@ passed with release 2.1's testbench (run `release_2_1_bars`).
 
 ## Release 3.0
 
-Release 3.0's figures come from run `release_3_0` (record in
-[runs/release_3_0.rst](runs/release_3_0.rst)), `make signoff` from a clean
-clone of commit f9b6aed, which gave the same figures as the working-build runs
-`compact_1` and `compact_record` of commit 7878b61's sources (the two commits
-differ in documents only). Figures that rest on the SRAM macros'
-typical-only views are estimates.
+Release 3.0's figures come from run `release_3_0_repair` (record in
+[runs/release_3_0_repair.rst](runs/release_3_0_repair.rst)), `make signoff
+THREADS=8` from a clean clone of commit 5889497, which gave the same figures
+as the working-build run `repair_record` of the same sources. Figures that
+rest on the SRAM macros' typical-only views are estimates.
 
 What changed: the outline, from release 1.0's 31,703 um2 to 27,728 um2, at the
-same 1.2 to 1. The RTL is release 2.2's (`ID` reads `32'h5643_0202`), the
-constraints and clocks are release 1.0's, and the layout is new, in its own
-flow variant (`flow/compact/`, `compact/compact.mk`). The sizes were derived
-before the outline was set (specification, section "Release 3.0: the compact
-derivative"), and a trial of release 2.2's RTL synthesized at 1.0 ns in the
-new outline with release 1.0's floorplan rules (run `compact_trial`) showed no
-reason to move the macro field, the density or the straps. The floorplan
-scripts find every macro, channel and band from the outline, so releases 1.0
-to 2.2 rebuild unchanged. The pins keep release 1.0's order along each edge,
-scaled to the new edges, and the bumps keep their sixteen points, the north
-row now cut by the outline. The layout carries 53 spare clusters of the
-grade's mix, and repair swaps threshold voltage before it sizes up. Release
-3.0 is not a drop-in for releases 1.0 to 2.2 (integration notes, section
-"Release 3.0").
+same 1.2 to 1, and five repairs, listed below. The RTL is release 2.2's with
+the repairs of its faults 1 to 3 (`compact/rtl.patch`; `ID` reads
+`32'h5643_0202`), the constraints and clocks are release 1.0's, and the
+layout is new, in its own flow variant (`flow/compact/`,
+`compact/compact.mk`). The sizes were derived before the outline was set
+(specification, section "Release 3.0: the compact derivative"), and a trial
+of release 2.2's RTL synthesized at 1.0 ns in the new outline with release
+1.0's floorplan rules (run `compact_trial`) showed no reason to move the macro
+field, the density or the straps. The floorplan scripts find every macro,
+channel and band from the outline, so releases 1.0 to 2.2 rebuild unchanged.
+The pins keep release 1.0's order along each edge, scaled to the new edges,
+and the bumps keep their sixteen points, the north row now cut by the
+outline. The layout carries 53 spare clusters of the grade's mix, and repair
+swaps threshold voltage before it sizes up. Release 3.0 is not a drop-in for
+releases 1.0 to 2.2 (integration notes, section "Release 3.0").
 
-| Target | Specification | Release 3.0 (compact, 1.0 GHz) | Release 1.1 (1.0 GHz) |
+The repairs. Each was laid out anew with the rest of release 3.0, which had
+no ECO and no metal change, so no script or patch of one is retired. The RTL
+repairs and their tests are patches on release 2.2's sources
+(`compact/rtl.patch`, `compact/tb.patch`), which `make compact-src` applies.
+The constraint and flow repairs are in files that every release reads. The
+interface guide states each repaired rule, with what releases 1.0 to 2.2 do
+instead.
+
+| Fault | Repair | Test: fails before, passes after | Releases 1.0 to 2.2 |
 | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with the lock and the record (run `release_3_0`); `--release` passes with nothing pending (run `release_3_0_bars`) | SIGNOFF PASS, 30 checks |
-| Die area, aspect | at most 27,740.3 um2, 1.2 to 1 | 27,728.4 um2 (182.412 x 152.01 um), 1.200 | 31,703.1 um2, 1.200 |
-| Utilization | 64.6% planned for release 3.0 (56% for releases 1.0 to 2.2) | 64.58% | 56.13% |
-| Setup at SS, 5% OCV, 30 ps uncertainty | at least 0 | +103.3 ps, +5.80 ns in shift | +79.9 ps |
-| Hold at FF, TT and SS | at least 0 | +7.3 / +14.3 / +22.5 ps | +7.0 / +14.4 / +24.8 ps |
-| Static IR drop at the peak window | 2.4% at the workload's own power | 1.06% / 1.30% at 72.7 mW | 1.04% / 1.27% at 72.2 mW |
-| SLVT | at most 32% | 0.85% | 0.47% |
-| Spare cells | about 1% of instances | 583 in 53 clusters (0.95%) | none |
-| Testbench, coverage, mutants | every run; 90% lines and branches | 12 of 12 runs on the RTL at 1.0 ns, 24 of 24 on both netlists; 100%, 99.73%; 29 of 30, 20 of 20 | the same on release 1.1's RTL |
-| Wirelength, overflow after global routing | routes clean | 572,303 um, 86 (DRC clean) | 546,040 um, 46 (DRC clean) |
-| Instances | about 50,000 | 61,642 placed; 49,226 at synthesis | 61,020 placed; 50,532 at synthesis |
+| 1. An allocation accepted while the response queue is full reaches the pending map late, and a response that waited across a `FAIL_CLR` answers a new snoop | `hp_req_ready` also needs a free queue slot that no accepted allocation holds; a response that waited in the intake buffer across a `FAIL_CLR` of its socket is dropped and counted | `alloc_slot`, inside run `backpressure` | keep the fault: `alloc_slot` fails on their RTL (`make compact-faults-kept`) |
+| 2. An allocation transferred one or four edges before the edge that carries out a BIST start is lost | `STATUS.idle` counts a request from its transfer edge, and an allocation through the cycle of its map write, so the start is refused | `bist_request`, inside run `bist` | keep the fault: `bist_request` fails on their RTL |
+| 3. At `WALK_LANES` 6 or 10 a bank loads writes of another, and `CONFIG`, `ERR_LOG` and `BIST_STATUS` read as at 8 | the bank field takes bit 102 as its bit 3 at 10 lanes, and each lane compares all four bits; `CONFIG`, `ERR_LOG`'s four-bit bank and `BIST_STATUS`'s twelve failing-macro bits follow `WALK_LANES` | `lanes`, inside run `ecc`, and alone at 6 and 10 lanes (`make compact-bench-lanes`) | keep the fault, which shows at 6 and 10 lanes: `lanes` fails at 10 on their RTL, and at 6 on release 2.2's (run `repair_record`); they are built at 8, where it does not show |
+| 4. Shift-mode sign-off left the registers behind the 153 clock gates untimed | the shift mode leaves `test_se` free, so every clock gate passes its rising edge | `make shift-check`: no unconstrained endpoint in shift mode; with `test_se` held at 1 again (its case), 14,331 on the routed netlist | mended: every release reads these constraints; with every register timed, shift-mode setup is +5.80, +5.80, +5.75 and +5.75 ns for releases 1.0, 1.1, 2.0 and 2.2, and shift-mode hold equals the functional mode's (run `release_3_0_repair`) |
+| 5. Release 3.0's clock tree stage was kept after an edit of its hook | each stage's stamp holds every script that the stage runs, found from the layout settings (`flow/stage_scripts.py`) | `make stamp-check`, which failed on the earlier stage rules for release 3.0's clock tree stage | mended: one set of stage rules builds every release, and releases 1.0 to 2.2 rebuild byte for byte |
+
+| Target | Specification | Release 3.0 | Release 3.0 before the repairs (run `release_3_0`) |
+| --- | --- | --- | --- |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with the lock and the record (run `release_3_0_repair`); `--release` passes with nothing pending (run `repair_bars`) | SIGNOFF PASS, 29 checks |
+| Die area, aspect | at most 27,740.3 um2, 1.2 to 1 | 27,728.4 um2 (182.412 x 152.01 um), 1.200 | the same |
+| Utilization | 64.6% planned for release 3.0 (56% for releases 1.0 to 2.2) | 64.88% | 64.58% |
+| Setup at SS, 5% OCV, 30 ps uncertainty | at least 0 | +72.6 ps, +5.81 ns in shift with every register timed | +103.3 ps, +5.80 ns in shift without the registers behind clock gates |
+| Hold at FF, TT and SS | at least 0 | +5.1 / +11.9 / +19.0 ps, the same in shift | +7.3 / +14.3 / +22.5 ps |
+| Static IR drop at the peak window | 2.4% at the workload's own power | 1.05% / 1.29% at 72.6 mW | 1.06% / 1.30% at 72.7 mW |
+| SLVT | at most 32% | 0.37% | 0.85% |
+| Spare cells | about 1% of instances | 583 in 53 clusters (0.94%) | 583 in 53 clusters (0.95%) |
+| Testbench | every run | 12 of 12 runs with the three new tests on the RTL at 1.0 ns, 24 of 24 on both netlists; `lanes` also at 6 and 10 lanes | 12 of 12, 24 of 24 |
+| Coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100%, 99.74%; 30 of 30, 20 of 20 | 100%, 99.73%; 29 of 30, 20 of 20 |
+| Wirelength, overflow after global routing | routes clean | 577,836 um, 73 (DRC clean) | 572,303 um, 86 (DRC clean) |
+| Instances | about 50,000 | 61,907 placed; 49,633 at synthesis | 61,642 placed; 49,226 at synthesis |
+
+Setup is 30.7 ps lower than before the repairs. The worst path is again the
+home pipeline's request check, from `hp_req_data[40]` to
+`u_hp_req.head_check[0]`, and four hold buffers that the hold repair put on
+that input take 87 ps of it. Sign-off drew one mutant that
+earlier releases left alive, the reset term of a hit FIFO entry's clock gate,
+and set it aside by its own rule, so all 30 that it kept were caught.
 
 Closed in release 3.0: the compact outline at its die-area goal, its sizes,
 trial, floorplan, flow, sign-off configuration, own checks, views and
-integration notes; the clean run of one commit that signs off all five
-configurations (run `release_3_0`); the testbench's nine hand changes, each
-failed by the bench on release 3.0's sources at 1.0 ns (run `compact_hand`);
-review findings R12-1 (traced, in run `release_2_2`'s record), R12-2, R12-3
-and R13-1 to R13-4. Open: R12-4 and the weaknesses under
-"Known limitations".
+integration notes; the five repairs above with their tests; the clean run of
+one commit that signs off all five configurations (run `release_3_0_repair`);
+the testbench's nine hand changes, each failed by the bench on release 3.0's
+repaired sources at 1.0 ns (run `repair_hand`); review findings R12-1, R12-2,
+R12-3, R13-1 to R13-4 and DR-14. Open: R12-4 and the weaknesses under "Known
+limitations".
 
 ## Release 2.2
 
@@ -220,7 +245,7 @@ is created by the build, and may be a link to a cache folder.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command, run by `.ci/run`: the sign-off command's lock, design and bench checks of releases 2.0 and 2.2, its lock and design checks of release 3.0, and its lock, design, bench, mutant and coverage checks of releases 1.0 and 1.1, all with nothing open, side by side with the testbench's APB phase case, release 2.0's twelve runs at 0.9 ns, and the flows of releases 2.0 and 3.0 through global placement with their checks, the equivalence check, the early sign-off run and the floorplan check (release 3.0's with its pin order case) |
+| `make ci` | The test command, run by `.ci/run`: the sign-off command's lock, design and bench checks of releases 2.0 and 2.2, its lock and design checks of release 3.0, and its lock, design, bench, mutant and coverage checks of releases 1.0 and 1.1, all with nothing open, side by side with the testbench's APB phase case, release 2.0's twelve runs at 0.9 ns, release 3.0's tests of its repairs (`make compact-ci-bench`), and the flows of releases 2.0 and 3.0 through global placement with their checks, the equivalence check, the early sign-off run and the floorplan check (release 3.0's with its pin order case) |
 | `make bench` | Every testbench run in Verilator, as sign-off builds it |
 | `make bench-design BENCH_DESIGN=FILE BENCH_PERIOD=NS` | The runs of another design file's sources (such as `build/grade/src/design.json`) at a chosen core period |
 | `make bench-phase-case`, `make bench-hand-changes` | The testbench refusing an APB clock phase on a core edge, and the hand changes of release 1.1's RTL in `tests/cases/bench/` that it must catch |
@@ -235,7 +260,7 @@ is created by the build, and may be a link to a cache folder.
 | `make unit-picture` | The routed layout with the standard cells coloured by unit |
 | `make signoff` | Everything from a clean checkout: the sources and syntheses of every release, then the layouts, views and equivalence checks in two lanes side by side (releases 1.0, 1.1 and 3.0; releases 2.0 and 2.2), then the five whole sign-off runs one at a time, each release's own checks running beside the next release's run; logs of the lanes and checks in `build/signoff/logs` |
 | `make compact-final`, `make compact-views` | Release 3.0: release 2.2's patched sources copied to `build/compact/src` at 1.0 ns, synthesized and laid out to GDS in the flow variant `compact`, and its hand-off views in `build/compact/views` |
-| `make compact-signoff`, `make compact-checks` | Release 3.0's whole sign-off run (`signoff/bolide_vcu_compact.toml`) after its views and equivalence check, and its own checks: netlist checks, SLVT trace, utilization, floorplan and pin order with their cases, spares, clock report, IR maps, unit picture, floorplan IR drop and views read-back |
+| `make compact-signoff`, `make compact-checks` | Release 3.0 alone from its sources: synthesis, layout, views, equivalence check, its whole sign-off run (`signoff/bolide_vcu_compact.toml`; `SIGNOFF_ARGS=--record` renews its record rows), and its own checks: netlist checks, SLVT trace, shift-mode endpoint check and stamp check with their cases, the tests of its repairs at 6 and 10 lanes and on the RTL of releases 1.0 to 2.2 (`make compact-bench-lanes`, `make compact-faults-kept`), utilization, floorplan and pin order with their cases, spares, clock report, IR maps, unit picture, floorplan IR drop and views read-back |
 | `make compact-trial`, `make compact-final-equiv-case` | Release 3.0's trial in its outline with release 1.0's floorplan rules, through global routing; and its routed netlist proved equal to release 2.2's RTL and refused against release 2.0's |
 | `make grade-final`, `make grade-views` | Release 2.0: release 1.1's sources copied to `build/grade/src`, synthesized at 833 ps and laid out to GDS in the flow variant `1200mhz`, and its hand-off views in `build/grade/views` |
 | `make grade-signoff`, `make grade-checks` | Release 2.0's whole sign-off run (`signoff/bolide_vcu_1200mhz.toml`) after its views and equivalence check, and its own checks: netlist checks, utilization, spare listing, leakage and power at each corner against release 1.1's, clock report, IR maps, floorplan IR drop at 1.2 GHz, views read-back and the drop-in comparison with release 1.0's LEF |
@@ -279,9 +304,10 @@ in for one of its checks.
   longer than the `clk_apb` period, which holds in every mode.
 - The pipeline protocol model runs at two lanes of one record, and the models
   leave out the directory lane, the intake buffer, resets and BIST (see the
-  protocol models document). One mutant survives, the reset term of a hit
-  FIFO entry's clock gate, which no port can show (testbench document). The
-  netlist checks run without delays.
+  protocol models document). In releases 1.0 to 2.2 one mutant survives, the
+  reset term of a hit FIFO entry's clock gate, which no port can show
+  (testbench document); in release 3.0's draw sign-off set that mutant aside
+  by its own rule. The netlist checks run without delays.
 - The typical corner is not a sign-off corner. The shift-mode timing models
   leave out, as the read-back does, the delay that the router's timer adds
   where two inputs of a gate on one net switch together. That is some 13 ps at
@@ -327,14 +353,20 @@ in for one of its checks.
   (run `release_2_2`, section "Setup outside the touched nets"); a later
   metal-only ECO can move every port budget by such a step.
 - The error log's arming and clearing writes are aimed on one kind of walk only
-  (review finding R12-4), and release 3.0 keeps that testbench unchanged.
+  (review finding R12-4), and release 3.0's tests add nothing there.
+- Release 3.0's tests of its repairs judge held responses by the eight-edge
+  rule only, aim BIST starts at allocations with background 0 only, and run
+  every run but `lanes` at 8 lanes only (testbench document, section
+  "Release 3.0: the compact derivative"). The bench's reference model takes a
+  failure message's mask change at the intake's shortest path.
 - Release 3.0 routes 4.8% more wire than release 1.1 in its smaller outline,
   all of the increase on M3 and M5 to M7. It starts in placement (5.5% more
   half-perimeter wirelength, all of it vertical) and not in the router; the
   likeliest cause, the macro field's larger share of the smaller outline, was
-  read from the layout pictures and not measured net by net (run `release_3_0`). Its CI runs only the lock and design checks of the sign-off
-  command, with its flow through global placement; its bench, coverage and
-  mutant checks run in `make signoff`. Release 3.0's density by unit counts
+  read from the layout pictures and not measured net by net (run `release_3_0`). Its CI runs the lock and design checks of the sign-off
+  command, its flow through global placement and its three new tests
+  (`make compact-ci-bench`); its bench, coverage and mutant checks in the
+  sign-off command run in `make signoff`. Release 3.0's density by unit counts
   each unnamed gate of the flat netlist with the unit that its nets reach
   first, an approximation.
 
