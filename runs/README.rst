@@ -424,6 +424,66 @@ rest on the macros' typical-only views are estimates.
      -
      -
      - as release_2_2
+   * - `repair_record <release_3_0_repair.rst>`_ (release 3.0's repaired sources on the working
+       build from nothing: ``make compact-signoff SIGNOFF_ARGS=--record``)
+     - To GDS and views; SIGNOFF PASS for ``bolide_vcu_compact`` (28 checks), 40 rows written to
+       ``signoff.csv``; own checks 0 failed
+     - +72.6
+     - 0
+     - +5.1
+     - 73 (M2 10, M4 47, M6 16)
+     - 0
+     - 17,526 (64.88%)
+   * - `repair_hand <release_3_0_repair.rst>`_ (the nine hand changes on release 3.0's repaired
+       sources at 1.0 ns)
+     - The bench failed all nine, each in the runs that the record lists
+     -
+     -
+     -
+     -
+     -
+     - as repair_record
+   * - `repair_rebuild <release_3_0_repair.rst>`_ (layouts of commit 2b9fb1a, before the repairs,
+       from a clean clone, for comparison)
+     - GDS of releases 1.0, 1.1, 2.0, 2.2 and of release 3.0 before the repairs; the 23 DEFs of
+       releases 1.0 to 2.2 equal to those of the repaired sources' build
+     - not signed off
+     -
+     -
+     -
+     -
+     - as release_3_0
+   * - `release_3_0_repair <release_3_0_repair.rst>`_ (make signoff from a clean clone of 5889497:
+       releases 1.0, 1.1, 2.0, 2.2 and the repaired 3.0)
+     - All five to GDS and views; SIGNOFF PASS for all five (29, 30, 29, 30 and 29 checks), every
+       lock, record and own check passing, 0 steps failed, 144 minutes; ``--release`` on release 3.0 passes with
+       nothing pending (run repair_bars)
+     - +72.6
+     - 0
+     - +5.1
+     - 73
+     - 0
+     - 17,526 (64.88%)
+   * - `repair_bars <release_3_0_repair.rst>`_ (``--release`` on release 3.0 on run
+       release_3_0_repair's clean build)
+     - SIGNOFF PASS for ``bolide_vcu_compact`` (29 checks), nothing pending
+     - as release_3_0_repair
+     - 0
+     - as release_3_0_repair
+     - as release_3_0_repair
+     - 0
+     - as release_3_0_repair
+   * - `repair_lost <release_3_0_repair.rst>`_ (the repairs' first sign-off attempts, on a machine
+       that was then shut down)
+     - The first ``--record`` run refused by sign-off (a bench of fifteen runs, a parameter passed
+       to the design); the rest cut off; build and logs lost; no figure used but three releases'
+       recorded rows
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
 
 The ``*.report.json`` files are excerpts of sign-off's own ``report.json`` of the run that names
 them: its verdict, the main figures and each check's status (``make run-excerpt`` writes them). ``routed_units.png``,
@@ -435,5 +495,5 @@ clean build, then cut to 64 colours (and the full one to 1,200 pixels wide) with
 IMAGE_DEF=build/compact_trial/3_place.def IMAGE_WIDTH=600`` and cut to 400 pixels. ``release_2_2_eco.png`` and ``release_2_2_eco_full.png`` are written by ``make
 grade-eco-picture RUN_NAME=release_2_2`` on release 2.2's working build (run ``release_2_2_full2``),
 then cut the same way. ``routed_units_3_0.png`` and ``routed_units_3_0_full.png`` are written by
-``make compact-unit-picture UNIT_RUN="run compact_1"`` on release 3.0's working build, then cut to 64
-colours (the full one to 1,200 pixels wide).
+``make compact-unit-picture UNIT_RUN="run release_3_0_repair"`` on run release_3_0_repair's clean
+build, then cut to 64 colours (the full one to 1,200 pixels wide).
