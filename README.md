@@ -34,8 +34,9 @@ maps in [runs/ir_map_VDD.png](runs/ir_map_VDD.png) and
 The picture of release 2.2 below shows its ECO alone. The layout is release
 2.0's, and release 2.2 rebuilds the three earlier layouts byte for byte.
 
-Sign-off: `make signoff THREADS=8` from a clean clone of commit 5889497,
-with the locked files beside it (run `release_3_0_repair`, record in
+Sign-off: `make signoff THREADS=8` from a clean clone of commit 5889497
+(later commits change documents and run records only), with the locked
+files beside it (run `release_3_0_repair`, record in
 [runs/release_3_0_repair.rst](runs/release_3_0_repair.rst)), rebuilt
 releases 1.0, 1.1, 2.0 and 2.2 with DEFs equal byte for byte to those of
 commit 2b9fb1a, the last before release 3.0's repairs (run
@@ -359,11 +360,13 @@ in for one of its checks.
   every run but `lanes` at 8 lanes only (testbench document, section
   "Release 3.0: the compact derivative"). The bench's reference model takes a
   failure message's mask change at the intake's shortest path.
-- Release 3.0 routes 4.8% more wire than release 1.1 in its smaller outline,
-  all of the increase on M3 and M5 to M7. It starts in placement (5.5% more
+- Release 3.0 routes 5.8% more wire than release 1.1 in its smaller outline
+  (run `release_3_0_repair`). Before the repairs it routed 4.8% more, all of
+  the increase on M3 and M5 to M7, starting in placement (5.5% more
   half-perimeter wirelength, all of it vertical) and not in the router; the
   likeliest cause, the macro field's larger share of the smaller outline, was
-  read from the layout pictures and not measured net by net (run `release_3_0`). Its CI runs the lock and design checks of the sign-off
+  read from the layout pictures and not measured net by net (run
+  `release_3_0`). That split was not measured again after the repairs. Its CI runs the lock and design checks of the sign-off
   command, its flow through global placement and its three new tests
   (`make compact-ci-bench`); its bench, coverage and mutant checks in the
   sign-off command run in `make signoff`. Release 3.0's density by unit counts
