@@ -10,7 +10,7 @@ COMPACT_STAMPS := $(COMPACT_BUILD)/stamps
 COMPACT_VARIANT := compact
 COMPACT_FLOW_CONFIG ?= flow/compact/config.mk
 COMPACT_PATCHES := $(sort $(wildcard compact/*.patch))
-COMPACT_REPAIR_TESTS := alloc_slot bist_request lanes
+COMPACT_REPAIR_TESTS := alloc_slot bist_request lanes poison_room clear_live
 COMPACT_CONFIG := signoff/bolide_vcu_compact.toml
 COMPACT_LIMITS := signoff/bolide_vcu_compact.limits.toml
 COMPACT_SIGNOFF := build/signoff/bolide_vcu_compact
@@ -31,7 +31,7 @@ COMPACT_CHECK_ENV = VCU_UTIL_LOW=55.4 VCU_UTIL_HIGH=64.6 VCU_PIN_ORDER=$(PIN_CON
 
 .PHONY: compact-src compact-synth compact-floorplan compact-place-global compact-place compact-cts compact-grt \
         compact-route compact-final compact-trial compact-signoff compact-checks compact-bench-lanes \
-        compact-faults-kept compact-faults-kept-judge compact-ci-bench
+        compact-faults-kept compact-faults-kept-judge compact-ci-bench compact-mends-undone
 
 # Release 2.2's patched sources with release 3.0's patches, and a design file whose core clock is
 # back at 1.0 ns and whose flow is release 3.0's
@@ -140,6 +140,7 @@ COMPACT_CHECK_STEPS = "$(COMPACT_MAKE) netlist-checks NETLIST_WORK=$(COMPACT_BUI
   "$(MAKE) --no-print-directory stamp-check" \
   "$(MAKE) --no-print-directory compact-bench-lanes TB_THREADS=2" \
   "$(MAKE) --no-print-directory compact-faults-kept TB_THREADS=2" \
+  "$(MAKE) --no-print-directory compact-mends-undone TB_THREADS=2" \
   "$(COMPACT_MAKE) utilization UTIL_MAX=65.1" \
   "$(COMPACT_MAKE) utilization-case UTIL_MAX=65.1" \
   "$(COMPACT_MAKE) floorplan-check" \
@@ -164,7 +165,8 @@ compact-checks:
 	test $$failed -eq 0
 
 # Release 3.0's tests of its repairs: alloc_slot, bist_request and lanes also run inside the bench's
-# backpressure, bist and ecc runs at 8 lanes; lanes runs again here at 6 and 10 lanes
+# backpressure, bist and ecc runs at 8 lanes, as poison_room and clear_live do inside backpressure;
+# lanes runs again here at 6 and 10 lanes
 COMPACT_LANE_COUNTS := 6 10
 compact_json = $(shell python3 -c 'import json; d = json.load(open("$(1)")); print(" ".join($(2)))' 2>/dev/null)
 COMPACT_TB_FILES = $(call compact_json,$(COMPACT_SRC)/design.json,[f for f in d["bench"]["files"] if "/models/" not in f])
@@ -180,8 +182,9 @@ compact-bench-lanes: compact-src
 	test $$failed -eq 0
 
 # The same tests on the RTL of releases 1.0 to 2.2, which keep the faults: each must fail there on
-# its fault's own mismatch (other mismatches, such as ID, differ by release), alloc_slot and
-# bist_request at 8 lanes and lanes at 10
+# its fault's own mismatch (other mismatches, such as ID, differ by release), alloc_slot,
+# bist_request and poison_room at 8 lanes and lanes at 10. clear_live must show no mismatch of its
+# own there, since its fault came with release 3.0's count of responses buffered at a clear.
 COMPACT_OLD_RELEASES := 1.0:design.json 1.1:$(ECO_SRC)/design.json 2.0:$(GRADE_SRC)/design.json \
   2.2:$(GECO_SRC)/design.json
 compact-faults-kept: compact-src
@@ -208,12 +211,20 @@ compact-faults-kept-judge:
 	    log=$(COMPACT_BUILD)/faults_kept/$$release-$$lanes.log; \
 	    for run in $$runs; do \
 	      case $$run in \
-	        alloc_slot) sign="pending bits not live within 8 edges";; \
+	        alloc_slot|poison_room) sign="pending bits not live within 8 edges";; \
 	        bist_request) sign="carried out with the allocation of edge";; \
 	        *) sign="CONFIG reads";; \
 	      esac; \
 	      runlog=$(COMPACT_BUILD)/faults_kept/$$release-$$lanes/$$run.log; \
-	      if grep -q "^$$run  *FAIL" $$log && grep -q "MISMATCH.*$$sign" $$runlog; then \
+	      if [ $$run = clear_live ]; then \
+	        if grep -q "^$$run  *pass" $$log; then \
+	          echo "compact-faults-kept: release $$release, $$lanes lanes: $$run passes, as the fault is release 3.0's own"; \
+	        elif grep -q "^$$run  *FAIL" $$log && grep -q "MISMATCH" $$runlog && ! grep -q "MISMATCH.*FAIL_CLR of live socket" $$runlog; then \
+	          echo "compact-faults-kept: release $$release, $$lanes lanes: $$run shows no fault of its own, as the fault is release 3.0's ($$(grep -m1 MISMATCH $$runlog | sed 's/.*MISMATCH //' | cut -c1-60) differs by release)"; \
+	        else \
+	          tail -5 $$log; echo "compact-faults-kept: FAIL, release $$release, $$lanes lanes: $$run fails on its fault or did not run"; failed=1; \
+	        fi; \
+	      elif grep -q "^$$run  *FAIL" $$log && grep -q "MISMATCH.*$$sign" $$runlog; then \
 	        echo "compact-faults-kept: release $$release, $$lanes lanes: $$run fails, as the fault is kept ($$(grep -m1 "MISMATCH.*$$sign" $$runlog | sed 's/.*MISMATCH //' | cut -c1-100))"; \
 	      elif grep -q "^$$run  *FAIL" $$log; then \
 	        echo "compact-faults-kept: FAIL, release $$release, $$lanes lanes: $$run fails, but not on its fault ($$sign)"; failed=1; \
@@ -226,6 +237,12 @@ compact-faults-kept-judge:
 	  done; \
 	done; \
 	test $$failed -eq 0
+
+# Each repair of the second pass undone on a copy of release 3.0's sources, which the bench must fail
+COMPACT_HAND_CHANGES := $(sort $(wildcard tests/cases/bench/release_3_0/hand_*.patch))
+compact-mends-undone: compact-src
+	@$(MAKE) --no-print-directory bench-hand-changes HAND_SRC=$(COMPACT_SRC) HAND_CHANGES='$(COMPACT_HAND_CHANGES)' \
+	  HAND_PERIODS=1
 
 # The repair tests for CI: release 3.0's bench at 8 lanes, then lanes at 6 and 10
 compact-ci-bench: compact-src
