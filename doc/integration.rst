@@ -462,8 +462,10 @@ snoop outstanding while the block is in reset.
    ================  ==========================================================  ======
 
 The memory controller must grant poison credits whatever the home pipeline
-does, because ``hp_req_ready`` stays low while a directory write that names a
-failed owner waits for room in the poison path.
+does. In release 3.0 ``hp_req_ready`` stays low while a directory write that
+names a failed owner waits for room in the poison path, and in releases 1.0 to
+2.2 an allocation taken behind such a write waits for poison credits to reach
+the pending map.
 
 Every credit pulse after a channel reset rises is counted, and no credit
 pulse leaves while a channel reset is low.

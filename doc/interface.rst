@@ -185,10 +185,19 @@ being accepted. A tracker allocation is accepted only when a response queue
 slot is free for the response that it may need. In release 3.0 each accepted
 allocation holds one slot from its transfer to its pending-map write, and
 ``hp_req_ready`` is high only while a slot is free beyond those held, so it
-falls while ``hp_rsp_ready`` is low and the queue fills. ``hp_req_ready`` also
-stays low while a directory write that names a failed owner waits for room in
-the poison path, so the memory controller must grant poison credits whatever
-the home pipeline does.
+falls while ``hp_rsp_ready`` is low and the queue fills. In release 3.0
+``hp_req_ready`` also stays low while a directory write that names a failed
+owner waits for room in the poison path: it is low from the edge after the one
+at which the write starts to wait until the edge after the one at which it
+stops. The block also takes no request behind a directory write that waits for
+its bank's home register: ``hp_req_ready`` is low in the cycle after an edge
+that leaves such a write at the head of the request buffer, so an allocation
+never waits inside the block behind it, and writes to one bank go in every
+second cycle, as the bank takes them. In releases 1.0 to 2.2 the port goes on
+taking requests while such a write waits, until one waits behind a write to
+the same bank, and an allocation taken there reaches the pending map only when
+poison credits return. In every release the memory controller must grant
+poison credits whatever the home pipeline does.
 
 Poison port
 ~~~~~~~~~~~
@@ -252,9 +261,11 @@ for a slot. In the cycle after L the message is decoded and acted on.
   tracker entry. If the bit was set, the response is forwarded. If it was
   already clear, the walk has answered that socket, so the response is dropped
   and ``CNT_RSP_DROPPED`` counts it. In release 3.0 a response that reached
-  ``link_valid`` before the edge that carries out a ``FAIL_CLR`` of its socket,
-  and leaves the buffer after that edge, is dropped and counted whatever its
-  bit, because it answers a snoop that the walk has already answered.
+  ``link_valid`` before the edge that carries out a ``FAIL_CLR`` that removes
+  its socket from the mask, and leaves the buffer after that edge, is dropped
+  and counted whatever its bit, because it answers a snoop that the walk has
+  already answered. A ``FAIL_CLR`` that names a socket not in the mask changes
+  nothing, and that socket's buffered responses are forwarded.
 * A failure message adds its socket to the failed-socket mask and starts a
   walk, or extends a running one (see `Walks`_).
 * A viral message sets the socket's viral flag.
@@ -631,7 +642,8 @@ written back.
    * - ``0x010``
      - ``FAIL_CLR``
      - W1C
-     - ``[7:0]`` failed mask; writing a one removes that socket. Refused with
+     - ``[7:0]`` failed mask; writing a one removes that socket, and a one for
+       a socket that is not in the mask has no effect. Refused with
        PSLVERR while ``STATUS.walk_busy`` or ``STATUS.init_busy`` is set, a
        walk deferred by BIST included. Clear a socket only when no message
        that it sent before it failed can still arrive on ``link_valid``,

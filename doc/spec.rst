@@ -720,8 +720,10 @@ Release 3.0 is a new layout of release 2.2's function at 1.0 GHz in an outline
 of 182.412 by 152.01 um (27,728 um2), 1.2 wide to 1 tall and 12.5% smaller
 than release 1.0's. Its RTL is release 2.2's with five repairs, and ``ID``
 reads ``32'h5643_0202`` as in release 2.2. An accepted allocation holds a
-response queue slot until its map write, a response buffered across a
-``FAIL_CLR`` of its socket is dropped, a request taken just before a BIST start
+response queue slot until its map write, the request buffer takes nothing
+behind a directory write that waits for its bank and nothing while a write
+waits for poison room, a response buffered across a ``FAIL_CLR`` that removes
+its socket from the mask is dropped, a request taken just before a BIST start
 gets the start refused, and ``CONFIG``, the bank field, ``ERR_LOG`` and
 ``BIST_STATUS`` follow ``WALK_LANES`` at 6, 8 and 10 (interface guide). The
 clocks, modes, constraints, port budgets, corners, layers and drop limit are

@@ -1593,8 +1593,8 @@ a netlist.
 Release 3.0: the compact derivative
 -----------------------------------
 
-Release 3.0 has release 2.2's RTL with the repairs of three of its faults (``compact/rtl.patch``)
-in a new layout at 1.0 ns, and release 2.2's testbench with three tests of those repairs
+Release 3.0 has release 2.2's RTL with the repairs of five faults (``compact/rtl.patch``) in a
+new layout at 1.0 ns, and release 2.2's testbench with five tests of those repairs
 (``compact/tb.patch``). The bench keeps twelve runs, the most that sign-off takes. Each new test runs after a core reset at the
 end of a related run, and can also run alone with its own ``+test`` name.
 
@@ -1624,6 +1624,24 @@ end of a related run, and can also run alone with its own ``+test`` name.
      - One line per bank and a ``FAIL_SET`` give one poison write per bank, bank fields of
        ``WALK_LANES`` or more set ``hp_bad``, ``CONFIG``, ``ERR_LOG`` of a word in the highest bank,
        and ``BIST_STATUS`` from a coupling fault set through the macro models' own fault hook
+   * - ``poison_room``
+     - ``backpressure``
+     - With no poison credit granted, socket 0 fails, then 40 pairs of a directory write of a
+       socket 0 line to bank 0 and an allocation pending on sockets 3 and 5 go in back to back
+       until the poison path is full and the port stops. ``hp_req_ready`` must be low for 40
+       edges from 150 edges after the last transfer, and for 100 edges after the failure or the
+       clear. In the first case socket 3 fails 218 edges after the last transfer: every
+       allocation transferred eight or more edges before the failure must be answered for socket
+       3 by the walk, the rest by their allocation. In the second, sockets 0 and 3 fail first and
+       socket 3 is cleared: allocations transferred before the clear must be answered for socket 3
+       by their allocation, and those after it by socket 3's response. Credits are then granted,
+       and every pair must be answered exactly once
+   * - ``clear_live``
+     - ``backpressure``
+     - With ``hp_rsp_ready`` low, 24 allocations pending on live socket 2, which answers each eight
+       cycles after its transfer, until responses wait in the intake buffer. A ``FAIL_CLR`` write
+       of socket 2, which is not failed, must change nothing: every response is forwarded and
+       ``CNT_RSP_DROPPED`` does not move
 
 The model follows the repaired rules in every run. A kind-3 answer of a socket whose failure came
 eight or more edges after the allocation's transfer is a mismatch, and a response of a socket that
@@ -1638,7 +1656,14 @@ with ``CONFIG`` reading ``32'h0800_0208`` at 6 and 10 lanes, duplicate and missi
 and wrong ``ERR_LOG`` and ``BIST_STATUS`` fields at 10. ``lanes`` passes there at 8 lanes, where
 the fault does not show. ``make compact-faults-kept`` runs ``alloc_slot`` and ``bist_request`` at 8
 lanes and ``lanes`` at 10 on the RTL of releases 1.0 to 2.2, and fails unless each test fails
-there on its own fault's mismatch.
+there on its own fault's mismatch. ``poison_room`` fails there with entry 123, transferred at
+edge 1191 behind a write that waits for poison room, answered for socket 3 by its allocation
+after the failure at edge 1408, and in the second case left unanswered for socket 3 for ever.
+``clear_live`` shows no mismatch of its own on their RTL, since its fault came with release 3.0's
+count of responses buffered at a clear; on release 3.0's RTL before its mend it fails with 8
+responses of socket 2 dropped and counted. Each mend of these two faults, undone on a copy of
+the repaired sources (``tests/cases/bench/release_3_0``), fails the bench:
+``make compact-mends-undone``.
 
 Weaknesses: a queue filled with forwarded responses is not visible at the ports, because the
 repaired block leaves them waiting in the intake buffer, so ``alloc_slot`` fills it with allocation
@@ -1648,10 +1673,17 @@ a failure message the model takes the intake's shortest path (``link_valid`` + 3
 change. ``bist_request`` aims allocations only, with background 0, and judges the held case by its
 outcome, not by the edge of its map write. ``lanes`` relies on the macro instance paths that the
 fault hook matches, and the other runs ran at 8 lanes only. A partly held queue phase of
-``alloc_slot`` also passes on release 2.2's RTL and stays as a regression check.
+``alloc_slot`` also passes on release 2.2's RTL and stays as a regression check. ``poison_room``
+holds one bank's home register with the poison credits withheld; a write held for other reasons,
+or writes to several banks, are not aimed at, and ``clear_live`` clears one live socket at one
+depth of the intake buffer.
 
-Sign-off ran the twelve runs on release 3.0's repaired RTL at 1.0 ns and on both netlists (24
-runs), with coverage of 100% of lines and 99.74% of branches, and caught 30 of 30 and 20 of 20
+Sign-off ran the twelve runs, with the five tests inside them, on release 3.0's RTL after its
+second pass of repairs at 1.0 ns and on both netlists (24 runs), with coverage of 100% of lines
+and 99.74% of branches, and caught 29 of 30 and 20 of 20 mutants; the survivor is the reset term
+of the clock gate of hit FIFO entry 0 of lane 0 (run repair2_record; the clean run
+release_3_0_repair2 built the same layout and passed). The rest of this paragraph is of the first
+pass's sources: sign-off there caught 30 of 30 and 20 of 20
 mutants (run repair_record; the clean run release_3_0_repair gave the same). The reset term of a hit
 FIFO entry's clock gate, the survivor of every earlier release, was drawn again and set aside by
 sign-off's own rule, and its redraw was caught. ``make compact-faults-kept`` found each test failing

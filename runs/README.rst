@@ -484,6 +484,35 @@ rest on the macros' typical-only views are estimates.
      - not kept
      - not kept
      - not kept
+   * - `repair2_bench <release_3_0_repair2.rst>`_ (``poison_room`` and ``clear_live`` on release
+       3.0's RTL before and after the second pass, and on release 2.2's)
+     - Both tests fail before the mends and pass after; ``poison_room`` fails on release 2.2's RTL
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `repair2_record <release_3_0_repair2.rst>`_ (release 3.0 after the second pass on the
+       working build: layout from synthesis, then ``signoff run --record``)
+     - To GDS and views; SIGNOFF PASS for ``bolide_vcu_compact`` (28 checks), 40 rows written to
+       ``signoff.csv``
+     - +97.6
+     - 0
+     - +6.8
+     - 84
+     - 0
+     - 17,568 (65.04%)
+   * - `release_3_0_repair2 <release_3_0_repair2.rst>`_ (``make compact-signoff`` from a clean
+       clone of 436c39b: release 3.0 alone)
+     - DEF equal to repair2_record's; SIGNOFF PASS for ``bolide_vcu_compact`` (29 checks, lock and
+       record passing); own checks in the record
+     - +97.6
+     - 0
+     - +6.8
+     - 84
+     - 0
+     - 17,568 (65.04%)
 
 The ``*.report.json`` files are excerpts of sign-off's own ``report.json`` of the run that names
 them: its verdict, the main figures and each check's status (``make run-excerpt`` writes them). ``routed_units.png``,

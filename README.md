@@ -22,8 +22,9 @@ map.
 
 ![Routed layout of release 3.0, standard cells coloured by unit](runs/routed_units_3_0.png)
 
-The picture shows the routed layout of release 3.0 with its repairs (run
-`release_3_0_repair`), with the macros named and the standard cells
+The picture shows the routed layout of release 3.0 before its second pass of
+repairs (run `release_3_0_repair`; the second pass's layout differs in its cells'
+positions only, and was not drawn again), with the macros named and the standard cells
 coloured by unit (`make compact-unit-picture`; full size in
 [runs/routed_units_3_0_full.png](runs/routed_units_3_0_full.png)). Release
 2.0's layout is in [runs/routed_units_2_0.png](runs/routed_units_2_0.png),
@@ -34,24 +35,25 @@ maps in [runs/ir_map_VDD.png](runs/ir_map_VDD.png) and
 The picture of release 2.2 below shows its ECO alone. The layout is release
 2.0's, and release 2.2 rebuilds the three earlier layouts byte for byte.
 
-Sign-off: `make signoff THREADS=8` from a clean clone of commit 5889497
-(later commits change documents and run records only), with the locked
-files beside it (run `release_3_0_repair`, record in
-[runs/release_3_0_repair.rst](runs/release_3_0_repair.rst)), rebuilt
-releases 1.0, 1.1, 2.0 and 2.2 with DEFs equal byte for byte to those of
-commit 2b9fb1a, the last before release 3.0's repairs (run
-`repair_rebuild`), built release 3.0 with its repairs, and gave SIGNOFF PASS
-for all five configurations: `bolide_vcu` (29 checks), `bolide_vcu-eco`
-(30), `bolide_vcu_1200mhz` (29), `bolide_vcu_1200mhz-eco` (30) and
-`bolide_vcu_compact` (29), each with its lock and record checks passing.
-Every own check of the five releases passed; the run ended with `signoff: 0
-steps failed` after 144 minutes. `signoff run
-signoff/bolide_vcu_compact.toml --release` on the same build then gave
-SIGNOFF PASS (29 checks) with nothing pending (run `repair_bars`).
-`--release` was not run again for releases 1.0 to 2.2 after the repairs; it
-passed for them before (runs `release_3_0_bars_old` and `release_2_2_bars`).
-CI (`.ci/run`) from a fresh clone of commit 5889497 with an empty home: 9
-passed, 0 failed, in 22 minutes, beside the last steps of the clean run.
+Sign-off of release 3.0 after its second pass of repairs: `make compact-signoff
+THREADS=8` from a clean clone of commit 436c39b, with an empty home and the
+locked files beside it (run `release_3_0_repair2`, record in
+[runs/release_3_0_repair2.rst](runs/release_3_0_repair2.rst)), built release
+3.0 from nothing to a DEF equal byte for byte to the working build's (run
+`repair2_record`) and gave SIGNOFF PASS for `bolide_vcu_compact` with its lock
+and record checks passing; its own checks are stated in the record. Releases
+1.0 to 2.2 were not built again: commit 436c39b changes release 3.0's patches,
+its make file and its test cases only, which they do not read, so their
+sign-off stands on the clean run of commit 5889497 (run `release_3_0_repair`:
+`make signoff THREADS=8`, SIGNOFF PASS for all five configurations,
+`bolide_vcu` 29 checks, `bolide_vcu-eco` 30, `bolide_vcu_1200mhz` 29,
+`bolide_vcu_1200mhz-eco` 30, with every own check passing, in 144 minutes;
+record in [runs/release_3_0_repair.rst](runs/release_3_0_repair.rst)).
+`--release` was not run after the second pass; it passed on release 3.0 after
+the first (run `repair_bars`), and for releases 1.0 to 2.2 before (runs
+`release_3_0_bars_old` and `release_2_2_bars`). CI (`.ci/run`) from a fresh
+clone of commit 436c39b with no home ran beside the clean run; its outcome is
+in the record.
 
 Release 2.2's sign-off: `make signoff` from a clean clone of release 2.2 (run `release_2_2`,
 record in [runs/release_2_2.rst](runs/release_2_2.rst)) rebuilt releases 1.0,
@@ -69,15 +71,15 @@ passed with release 2.1's testbench (run `release_2_1_bars`).
 
 ## Release 3.0
 
-Release 3.0's figures come from run `release_3_0_repair` (record in
-[runs/release_3_0_repair.rst](runs/release_3_0_repair.rst)), `make signoff
-THREADS=8` from a clean clone of commit 5889497, which gave the same figures
-as the working-build run `repair_record` of the same sources. Figures that
-rest on the SRAM macros' typical-only views are estimates.
+Release 3.0's figures come from the working-build run `repair2_record`
+(`make compact-signoff` with `--record`) of the sources of commit 436c39b, whose
+clean run `release_3_0_repair2` built the same DEF byte for byte (records in
+[runs/release_3_0_repair2.rst](runs/release_3_0_repair2.rst)). Figures that rest
+on the SRAM macros' typical-only views are estimates.
 
 What changed: the outline, from release 1.0's 31,703 um2 to 27,728 um2, at the
-same 1.2 to 1, and five repairs, listed below. The RTL is release 2.2's with
-the repairs of its faults 1 to 3 (`compact/rtl.patch`; `ID` reads
+same 1.2 to 1, and seven repairs, listed below. The RTL is release 2.2's with
+the repairs of faults 1 to 3, 6 and 7 (`compact/rtl.patch`; `ID` reads
 `32'h5643_0202`), the constraints and clocks are release 1.0's, and the
 layout is new, in its own flow variant (`flow/compact/`,
 `compact/compact.mk`). The sizes were derived before the outline was set
@@ -93,7 +95,9 @@ swaps threshold voltage before it sizes up. Release 3.0 is not a drop-in for
 releases 1.0 to 2.2 (integration notes, section "Release 3.0").
 
 The repairs. Each was laid out anew with the rest of release 3.0, which had
-no ECO and no metal change, so no script or patch of one is retired. The RTL
+no ECO and no metal change, so no script or patch of one is retired. Faults 6
+and 7 were found after faults 1 to 5 had been mended and signed off, and
+release 3.0 was laid out again with their repairs. The RTL
 repairs and their tests are patches on release 2.2's sources
 (`compact/rtl.patch`, `compact/tb.patch`), which `make compact-src` applies.
 The constraint and flow repairs are in files that every release reads. The
@@ -107,37 +111,36 @@ instead.
 | 3. At `WALK_LANES` 6 or 10 a bank loads writes of another, and `CONFIG`, `ERR_LOG` and `BIST_STATUS` read as at 8 | the bank field takes bit 102 as its bit 3 at 10 lanes, and each lane compares all four bits; `CONFIG`, `ERR_LOG`'s four-bit bank and `BIST_STATUS`'s twelve failing-macro bits follow `WALK_LANES` | `lanes`, inside run `ecc`, and alone at 6 and 10 lanes (`make compact-bench-lanes`) | keep the fault, which shows at 6 and 10 lanes: `lanes` fails at 10 on their RTL, and at 6 on release 2.2's (run `repair_record`); they are built at 8, where it does not show |
 | 4. Shift-mode sign-off left the registers behind the 153 clock gates untimed | the shift mode leaves `test_se` free, so every clock gate passes its rising edge | `make shift-check`: no unconstrained endpoint in shift mode; with `test_se` held at 1 again (its case), 14,331 on the routed netlist | mended: every release reads these constraints; with every register timed, shift-mode setup is +5.80, +5.80, +5.75 and +5.75 ns for releases 1.0, 1.1, 2.0 and 2.2, and shift-mode hold equals the functional mode's (run `release_3_0_repair`) |
 | 5. Release 3.0's clock tree stage was kept after an edit of its hook | each stage's stamp holds every script that the stage runs, found from the layout settings (`flow/stage_scripts.py`) | `make stamp-check`, which failed on the earlier stage rules for release 3.0's clock tree stage | mended: one set of stage rules builds every release, and releases 1.0 to 2.2 rebuild byte for byte |
+| 6. An allocation transferred behind a directory write that waits for poison room reaches the pending map only when poison credits return, so a socket that fails meanwhile is answered by the allocation, or, cleared meanwhile, never | the request buffer takes no request behind a directory write whose bank's home register is busy in the next cycle, and `hp_req_ready` is low while a home register holds a write that waits for poison room | `poison_room`, inside run `backpressure`: before the repair entry 123, transferred at edge 1191, is answered for socket 3 by its allocation after the failure at edge 1408, and in the clear case never | keep the fault: `poison_room` fails on their RTL (`make compact-faults-kept`) |
+| 7. A `FAIL_CLR` write that names a live socket drops that socket's responses waiting in the intake buffer (release 3.0's own, from fault 1's repair) | only the sockets that the write removes from the mask load the count of buffered responses that are dropped | `clear_live`, inside run `backpressure`: before the repair 8 of 24 responses of socket 2 are dropped and counted | do not have the fault: `clear_live` shows no mismatch of its own on their RTL |
 
-| Target | Specification | Release 3.0 | Release 3.0 before the repairs (run `release_3_0`) |
-| --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with the lock and the record (run `release_3_0_repair`); `--release` passes with nothing pending (run `repair_bars`) | SIGNOFF PASS, 29 checks |
-| Die area, aspect | at most 27,740.3 um2, 1.2 to 1 | 27,728.4 um2 (182.412 x 152.01 um), 1.200 | the same |
-| Utilization | 64.6% planned for release 3.0 (56% for releases 1.0 to 2.2) | 64.88% | 64.58% |
-| Setup at SS, 5% OCV, 30 ps uncertainty | at least 0 | +72.6 ps, +5.81 ns in shift with every register timed | +103.3 ps, +5.80 ns in shift without the registers behind clock gates |
-| Hold at FF, TT and SS | at least 0 | +5.1 / +11.9 / +19.0 ps, the same in shift | +7.3 / +14.3 / +22.5 ps |
-| Static IR drop at the peak window | 2.4% at the workload's own power | 1.05% / 1.29% at 72.6 mW | 1.06% / 1.30% at 72.7 mW |
-| SLVT | at most 32% | 0.37% | 0.85% |
-| Spare cells | about 1% of instances | 583 in 53 clusters (0.94%) | 583 in 53 clusters (0.95%) |
-| Testbench | every run | 12 of 12 runs with the three new tests on the RTL at 1.0 ns, 24 of 24 on both netlists; `lanes` also at 6 and 10 lanes | 12 of 12, 24 of 24 |
-| Coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100%, 99.74%; 30 of 30, 20 of 20 | 100%, 99.73%; 29 of 30, 20 of 20 |
-| Wirelength, overflow after global routing | routes clean | 577,836 um, 73 (DRC clean) | 572,303 um, 86 (DRC clean) |
-| Instances | about 50,000 | 61,907 placed; 49,633 at synthesis | 61,642 placed; 49,226 at synthesis |
+| Target | Specification | Release 3.0 (run `repair2_record`) | After the first pass of repairs (run `release_3_0_repair`) | Before the repairs (run `release_3_0`) |
+| --- | --- | --- | --- | --- |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks with the record, and again from a clean clone (run `release_3_0_repair2`) | SIGNOFF PASS, 29 checks; `--release` passes with nothing pending (run `repair_bars`) | SIGNOFF PASS, 29 checks |
+| Die area, aspect | at most 27,740.3 um2, 1.2 to 1 | 27,728.4 um2 (182.412 x 152.01 um), 1.200 | the same | the same |
+| Utilization | 64.6% planned for release 3.0 (56% for releases 1.0 to 2.2) | 65.04% | 64.88% | 64.58% |
+| Setup at SS, 5% OCV, 30 ps uncertainty | at least 0 | +97.6 ps, +5.80 ns in shift with every register timed | +72.6 ps, +5.81 ns in shift | +103.3 ps, +5.80 ns in shift without the registers behind clock gates |
+| Hold at FF, TT and SS | at least 0 | +6.8 / +11.5 / +20.2 ps, the same in shift | +5.1 / +11.9 / +19.0 ps | +7.3 / +14.3 / +22.5 ps |
+| Static IR drop at the peak window | 2.4% at the workload's own power | 1.05% / 1.28% at 72.8 mW | 1.05% / 1.29% at 72.6 mW | 1.06% / 1.30% at 72.7 mW |
+| Testbench | every run | 12 of 12 runs with the five new tests on the RTL at 1.0 ns, 24 of 24 on both netlists; `lanes` also at 6 and 10 lanes | 12 of 12, 24 of 24 | 12 of 12, 24 of 24 |
+| Coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100%, 99.74%; 29 of 30, 20 of 20 | 100%, 99.74%; 30 of 30, 20 of 20 | 100%, 99.73%; 29 of 30, 20 of 20 |
+| Wirelength, overflow after global routing | routes clean | 574,344 um, 84 (DRC clean) | 577,836 um, 73 (DRC clean) | 572,303 um, 86 (DRC clean) |
+| Instances | about 50,000 | 62,863 placed; 49,672 at synthesis | 61,907 placed; 49,633 at synthesis | 61,642 placed; 49,226 at synthesis |
 
-Setup is 30.7 ps lower than before the repairs. The worst path is again the
-home pipeline's request check, from `hp_req_data[40]` to
-`u_hp_req.head_check[0]`, and four hold buffers that the hold repair put on
-that input take 87 ps of it. Sign-off drew one mutant that
-earlier releases left alive, the reset term of a hit FIFO entry's clock gate,
-and set it aside by its own rule, so all 30 that it kept were caught.
+The second pass moved setup from +72.6 to +97.6 ps and fast-corner hold from
++5.1 to +6.8 ps; the worst paths were not traced. SLVT and spare-cell figures
+of the second pass are in the record (`make compact-checks`). The one mutant
+that survives is the reset term of a hit FIFO entry's clock gate, the survivor
+of every earlier release, which no port can show (testbench document); after
+the first pass sign-off had set it aside by its own rule.
 
 Closed in release 3.0: the compact outline at its die-area goal, its sizes,
 trial, floorplan, flow, sign-off configuration, own checks, views and
-integration notes; the five repairs above with their tests; the clean run of
-one commit that signs off all five configurations (run `release_3_0_repair`);
-the testbench's nine hand changes, each failed by the bench on release 3.0's
-repaired sources at 1.0 ns (run `repair_hand`); review findings R12-1, R12-2,
-R12-3, R13-1 to R13-4 and DR-14. Open: R12-4 and the weaknesses under "Known
-limitations".
+integration notes; the seven repairs above with their tests; the testbench's
+nine hand changes, each failed by the bench on release 3.0's sources after the
+first pass at 1.0 ns (run `repair_hand`; not run again after the second);
+review findings R12-1, R12-2, R12-3, R13-1 to R13-4 and DR-14. Open: R12-4 and
+the weaknesses under "Known limitations".
 
 ## Release 2.2
 
@@ -307,8 +310,8 @@ in for one of its checks.
   leave out the directory lane, the intake buffer, resets and BIST (see the
   protocol models document). In releases 1.0 to 2.2 one mutant survives, the
   reset term of a hit FIFO entry's clock gate, which no port can show
-  (testbench document); in release 3.0's draw sign-off set that mutant aside
-  by its own rule. The netlist checks run without delays.
+  (testbench document); in release 3.0's draw it survives too (29 of 30, run
+  `repair2_record`). The netlist checks run without delays.
 - The typical corner is not a sign-off corner. The shift-mode timing models
   leave out, as the read-back does, the delay that the router's timer adds
   where two inputs of a gate on one net switch together. That is some 13 ps at
