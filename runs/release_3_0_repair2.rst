@@ -68,17 +68,22 @@ home, nothing built and the locked files beside the clone, from 14:34. Its layou
 signoff/bolide_vcu_compact.toml`` (14:38 to 14:59) gave SIGNOFF PASS with 29 checks, lock 3 of 3
 and record 42 of 42 (excerpt in ``release_3_0_repair2.report.json``), with the figures of run
 repair2_record. Release 3.0's own checks (``make compact-checks``) then ran from 14:59:
-at the time of this record they were still running (``make compact-bench-lanes`` after the
-netlist checks, the SLVT trace, ``shift-check`` with its case and ``stamp-check``); their outcome
-is not recorded here.
+by 15:39 the netlist checks, the SLVT trace, ``shift-check`` and its case, ``stamp-check``
+(its case caught), ``make compact-bench-lanes`` (``lanes`` at 6 and 10 lanes) and ``make
+compact-faults-kept`` had run with no step failed; ``compact-faults-kept`` gave the verdicts of
+run repair2_bench on all four earlier releases. ``make compact-mends-undone`` was then building
+the bench on its first undone mend, and the remaining own checks (utilization, floorplan, spares,
+clock report, IR map, pictures, views) had not started. The session ended before they did, so
+their outcome, and ``compact-mends-undone``'s, is not recorded: they are open. The SLVT and
+spare-cell figures of the second pass were therefore not read.
 
 Releases 1.0 to 2.2 were not built in this run. Commit 436c39b changes release 3.0's patches,
 make file, test cases and recorded rows only, which their builds do not read; their sign-off is
 that of run release_3_0_repair (commit 5889497). ``--release`` was not run after the second pass.
 
 CI: ``.ci/run`` from a fresh clone of commit 436c39b with no home, beside the clean run:
-at the time of this record it was still running, in its flow steps after ``make
-compact-ci-bench``; its outcome is not recorded here.
+9 passed, 0 failed, exit 0, from 14:41 to 15:17 (36 minutes, over the 20-minute aim, on a
+machine shared with the clean run's sign-off and own checks).
 
 An earlier start of ``make signoff THREADS=8`` for all five configurations on the same clone was
 stopped by hand in its synthesis step at 14:28, since it could not end within the session; its

@@ -40,8 +40,11 @@ THREADS=8` from a clean clone of commit 436c39b, with an empty home and the
 locked files beside it (run `release_3_0_repair2`, record in
 [runs/release_3_0_repair2.rst](runs/release_3_0_repair2.rst)), built release
 3.0 from nothing to a DEF equal byte for byte to the working build's (run
-`repair2_record`) and gave SIGNOFF PASS for `bolide_vcu_compact` with its lock
-and record checks passing; its own checks are stated in the record. Releases
+`repair2_record`) and gave SIGNOFF PASS for `bolide_vcu_compact` (29 checks)
+with its lock and record checks passing. Of its own checks, the netlist
+checks, SLVT trace, `shift-check`, `stamp-check`, `compact-bench-lanes` and
+`compact-faults-kept` passed; `compact-mends-undone` and the later own checks
+had not ended when the session closed, so they are open (record). Releases
 1.0 to 2.2 were not built again: commit 436c39b changes release 3.0's patches,
 its make file and its test cases only, which they do not read, so their
 sign-off stands on the clean run of commit 5889497 (run `release_3_0_repair`:
@@ -52,8 +55,8 @@ record in [runs/release_3_0_repair.rst](runs/release_3_0_repair.rst)).
 `--release` was not run after the second pass; it passed on release 3.0 after
 the first (run `repair_bars`), and for releases 1.0 to 2.2 before (runs
 `release_3_0_bars_old` and `release_2_2_bars`). CI (`.ci/run`) from a fresh
-clone of commit 436c39b with no home ran beside the clean run; its outcome is
-in the record.
+clone of commit 436c39b with no home, beside the clean run: 9 passed, 0
+failed, in 36 minutes, over the 20-minute aim on the shared machine.
 
 Release 2.2's sign-off: `make signoff` from a clean clone of release 2.2 (run `release_2_2`,
 record in [runs/release_2_2.rst](runs/release_2_2.rst)) rebuilt releases 1.0,
@@ -129,7 +132,7 @@ instead.
 
 The second pass moved setup from +72.6 to +97.6 ps and fast-corner hold from
 +5.1 to +6.8 ps; the worst paths were not traced. SLVT and spare-cell figures
-of the second pass are in the record (`make compact-checks`). The one mutant
+of the second pass were not read, since `make compact-checks` had not ended. The one mutant
 that survives is the reset term of a hit FIFO entry's clock gate, the survivor
 of every earlier release, which no port can show (testbench document); after
 the first pass sign-off had set it aside by its own rule.
@@ -361,16 +364,22 @@ in for one of its checks.
 - Release 3.0's tests of its repairs judge held responses by the eight-edge
   rule only, aim BIST starts at allocations with background 0 only, and run
   every run but `lanes` at 8 lanes only (testbench document, section
-  "Release 3.0: the compact derivative"). The bench's reference model takes a
-  failure message's mask change at the intake's shortest path.
+  "Release 3.0: the compact derivative"). `poison_room` holds one bank's home
+  register with the poison credits withheld and aims at no other cause of a
+  held write, and `clear_live` clears one live socket at one depth of the
+  intake buffer. The bench's reference model takes a failure message's mask
+  change at the intake's shortest path. After the second pass the nine hand
+  changes were not run again, and the worst setup and hold paths were not
+  read.
 - Release 3.0 routes 5.8% more wire than release 1.1 in its smaller outline
-  (run `release_3_0_repair`). Before the repairs it routed 4.8% more, all of
+  (run `release_3_0_repair`; 5.2% more after the second pass, run
+  `repair2_record`). Before the repairs it routed 4.8% more, all of
   the increase on M3 and M5 to M7, starting in placement (5.5% more
   half-perimeter wirelength, all of it vertical) and not in the router; the
   likeliest cause, the macro field's larger share of the smaller outline, was
   read from the layout pictures and not measured net by net (run
   `release_3_0`). That split was not measured again after the repairs. Its CI runs the lock and design checks of the sign-off
-  command, its flow through global placement and its three new tests
+  command, its flow through global placement and its five new tests
   (`make compact-ci-bench`); its bench, coverage and mutant checks in the
   sign-off command run in `make signoff`. Release 3.0's density by unit counts
   each unnamed gate of the flat netlist with the unit that its nets reach
