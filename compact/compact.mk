@@ -10,7 +10,7 @@ COMPACT_STAMPS := $(COMPACT_BUILD)/stamps
 COMPACT_VARIANT := compact
 COMPACT_FLOW_CONFIG ?= flow/compact/config.mk
 COMPACT_PATCHES := $(sort $(wildcard compact/*.patch))
-COMPACT_REPAIR_TESTS := alloc_slot bist_request lanes poison_room clear_live
+COMPACT_REPAIR_TESTS := alloc_slot bist_request lanes poison_room clear_live lane_turn
 COMPACT_CONFIG := signoff/bolide_vcu_compact.toml
 COMPACT_LIMITS := signoff/bolide_vcu_compact.limits.toml
 COMPACT_SIGNOFF := build/signoff/bolide_vcu_compact
@@ -165,8 +165,8 @@ compact-checks:
 	test $$failed -eq 0
 
 # Release 3.0's tests of its repairs: alloc_slot, bist_request and lanes also run inside the bench's
-# backpressure, bist and ecc runs at 8 lanes, as poison_room and clear_live do inside backpressure;
-# lanes runs again here at 6 and 10 lanes
+# backpressure, bist and ecc runs at 8 lanes, as poison_room, clear_live and lane_turn do inside
+# backpressure; lanes runs again here at 6 and 10 lanes
 COMPACT_LANE_COUNTS := 6 10
 compact_json = $(shell python3 -c 'import json; d = json.load(open("$(1)")); print(" ".join($(2)))' 2>/dev/null)
 COMPACT_TB_FILES = $(call compact_json,$(COMPACT_SRC)/design.json,[f for f in d["bench"]["files"] if "/models/" not in f])
@@ -183,8 +183,10 @@ compact-bench-lanes: compact-src
 
 # The same tests on the RTL of releases 1.0 to 2.2, which keep the faults: each must fail there on
 # its fault's own mismatch (other mismatches, such as ID, differ by release), alloc_slot,
-# bist_request and poison_room at 8 lanes and lanes at 10. clear_live must show no mismatch of its
-# own there, since its fault came with release 3.0's count of responses buffered at a clear.
+# bist_request and poison_room at 8 lanes and lanes at 10. clear_live and lane_turn must show no
+# mismatch of their own there: clear_live's fault came with release 3.0's count of responses buffered
+# at a clear, and lane_turn's with its slot reserved at transfer, as releases 1.0 to 2.2 reserve none
+# and do not keep the eight-edge bound while responses are held back.
 COMPACT_OLD_RELEASES := 1.0:design.json 1.1:$(ECO_SRC)/design.json 2.0:$(GRADE_SRC)/design.json \
   2.2:$(GECO_SRC)/design.json
 compact-faults-kept: compact-src
@@ -213,13 +215,15 @@ compact-faults-kept-judge:
 	      case $$run in \
 	        alloc_slot|poison_room) sign="pending bits not live within 8 edges";; \
 	        bist_request) sign="carried out with the allocation of edge";; \
+	        clear_live) sign="FAIL_CLR of live socket";; \
+	        lane_turn) sign="pending bits not live within 8 edges|walk read with no slot";; \
 	        *) sign="CONFIG reads";; \
 	      esac; \
 	      runlog=$(COMPACT_BUILD)/faults_kept/$$release-$$lanes/$$run.log; \
-	      if [ $$run = clear_live ]; then \
+	      if [ $$run = clear_live ] || [ $$run = lane_turn ]; then \
 	        if grep -q "^$$run  *pass" $$log; then \
 	          echo "compact-faults-kept: release $$release, $$lanes lanes: $$run passes, as the fault is release 3.0's own"; \
-	        elif grep -q "^$$run  *FAIL" $$log && grep -q "MISMATCH" $$runlog && ! grep -q "MISMATCH.*FAIL_CLR of live socket" $$runlog; then \
+	        elif grep -q "^$$run  *FAIL" $$log && grep -q "MISMATCH" $$runlog && ! grep -qE "MISMATCH.*($$sign)" $$runlog; then \
 	          echo "compact-faults-kept: release $$release, $$lanes lanes: $$run shows no fault of its own, as the fault is release 3.0's ($$(grep -m1 MISMATCH $$runlog | sed 's/.*MISMATCH //' | cut -c1-60) differs by release)"; \
 	        else \
 	          tail -5 $$log; echo "compact-faults-kept: FAIL, release $$release, $$lanes lanes: $$run fails on its fault or did not run"; failed=1; \
@@ -238,7 +242,8 @@ compact-faults-kept-judge:
 	done; \
 	test $$failed -eq 0
 
-# Each repair of the second pass undone on a copy of release 3.0's sources, which the bench must fail
+# Each mend of the second and third passes undone on a copy of release 3.0's sources, which the bench
+# must fail
 COMPACT_HAND_CHANGES := $(sort $(wildcard tests/cases/bench/release_3_0/hand_*.patch))
 compact-mends-undone: compact-src
 	@$(MAKE) --no-print-directory bench-hand-changes HAND_SRC=$(COMPACT_SRC) HAND_CHANGES='$(COMPACT_HAND_CHANGES)' \

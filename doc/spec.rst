@@ -295,7 +295,11 @@ directory writes, one in 16 cycles for each bank. A lane then reads in
 must hit. The peak workload therefore hits two entries in thirteen reads. For
 another lane count L the rate is 2 hits in 2L - 3 reads.
 
-A tracker bank gives one access a cycle to a walk read or an allocation. Snoop
+A tracker bank gives one access a cycle to a walk read or an allocation, in
+turn. In release 3.0 a walk read that the lane offers hands the next turn to a
+waiting allocation whether or not the read found a response slot, since the
+allocation's slot was reserved at its transfer, so an allocation waits behind
+at most one offered walk read however long responses are held back. Snoop
 responses read and clear the pending map in flip-flops and never access a
 tracker macro. With allocations spread over both banks, each bank takes one in
 four cycles, so a walk of its 128 records lasts about 128 / (3/4) = 171 cycles.

@@ -1593,8 +1593,8 @@ a netlist.
 Release 3.0: the compact derivative
 -----------------------------------
 
-Release 3.0 has release 2.2's RTL with the repairs of five faults (``compact/rtl.patch``) in a
-new layout at 1.0 ns, and release 2.2's testbench with five tests of those repairs
+Release 3.0 has release 2.2's RTL with the repairs of six faults (``compact/rtl.patch``) in a
+new layout at 1.0 ns, and release 2.2's testbench with six tests of those repairs
 (``compact/tb.patch``). The bench keeps twelve runs, the most that sign-off takes. Each new test runs after a core reset at the
 end of a related run, and can also run alone with its own ``+test`` name.
 
@@ -1642,6 +1642,16 @@ end of a related run, and can also run alone with its own ``+test`` name.
        cycles after its transfer, until responses wait in the intake buffer. A ``FAIL_CLR`` write
        of socket 2, which is not failed, must change nothing: every response is forwarded and
        ``CNT_RSP_DROPPED`` does not move
+   * - ``lane_turn``
+     - ``backpressure``
+     - Socket 0 fails, ``hp_rsp_ready`` goes low, and 16 allocations of entries 0 to 15 (tracker
+       lane 0), pending on socket 0 alone, fill the response queue with their answers. Socket 1
+       then fails, and its walk needs response slots that are not open. Entry 56, in the same lane
+       and pending on sockets 3 and 5, is transferred into the slot that is left, socket 3 fails
+       about 100 edges later, and ``hp_rsp_ready`` rises about 300 edges after that. The
+       allocation's bits must have been live within eight edges of its transfer: socket 3 must be
+       answered by the walk (kind 2) and socket 5 by its response, and each of entries 0 to 15 by
+       its allocation
 
 The model follows the repaired rules in every run. A kind-3 answer of a socket whose failure came
 eight or more edges after the allocation's transfer is a mismatch, and a response of a socket that
