@@ -17,6 +17,8 @@ export FOOTPRINT_TCL = $(COMPACT_FLOW_DIR)pins.tcl
 export VCU_PIN_CONTRACT = $(COMPACT_FLOW_DIR)../1200mhz/pin_contract.txt
 
 # Placement
+# Port buffers inserted ahead of global placement and kept from removal by the repairs
+export PRE_GLOBAL_PLACE_TCL = $(COMPACT_FLOW_DIR)port_buffers.tcl
 # Spare clusters of the speed grade's mix, 1% of the instances, ahead of scan stitching
 export POST_GLOBAL_PLACE_TCL = $(COMPACT_FLOW_DIR)../1200mhz/post_global_place.tcl
 export VCU_SPARE_SHARE ?= 1.0
