@@ -26,3 +26,7 @@ export VCU_SPARE_SHARE ?= 1.0
 # Clock tree
 # Threshold-voltage swaps ahead of the stock repair, as in the speed grade
 export POST_CTS_TCL = $(COMPACT_FLOW_DIR)../1200mhz/cts_post.tcl
+
+# Global routing
+# Cells sized down on paths with slack first, in a session of its own
+export PRE_GLOBAL_ROUTE_TCL = $(COMPACT_FLOW_DIR)grt_pre.tcl
