@@ -117,12 +117,13 @@ compact-final-equiv-case: compact-final-equiv grade-synth
 compact-final-equiv-case-run:
 	$(call equiv_check,$(COMPACT_BUILD)/equiv_final_case,$(COMPACT_LOGIC_NETLIST),$(GRADE_BUILD)/synth/stages)
 
-# SLVT count after each repair step; the swap pass runs inside the clock tree stage's session, whose
-# hook writes its DEF into the flow's results
+# SLVT count after each repair step; the swap pass runs inside the clock tree stage's session, and the
+# area recovery inside the routing stage's, whose hooks write their DEFs into the flow's results
 COMPACT_STEP_DEFS = $(patsubst $(COMPACT_BUILD)/%,%,$(COMPACT_RESULTS))
 COMPACT_SLVT_STEPS = synthesis=synth/$(DESIGN_TOP).v floorplan=2_floorplan.def global_placement=3_3_place_gp.def \
   placement_repair=3_place.def vt_swap_pass=$(COMPACT_STEP_DEFS)/4_1_vt_swap_pass.def clock_tree_repair=4_cts.def \
-  global_route_repair=5_1_grt.def detailed_route=5_route.def final=6_final.def
+  power_recovery=$(COMPACT_STEP_DEFS)/5_1_power_recovery.def global_route_repair=5_1_grt.def \
+  detailed_route=5_route.def final=6_final.def
 compact-slvt-trace: compact-src
 	@$(COMPACT_MAKE) slvt-trace SLVT_TRACE_STEPS='$(COMPACT_SLVT_STEPS)'
 

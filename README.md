@@ -116,6 +116,7 @@ instead.
 | 5. Release 3.0's clock tree stage was kept after an edit of its hook | each stage's stamp holds every script that the stage runs, found from the layout settings (`flow/stage_scripts.py`) | `make stamp-check`, which failed on the earlier stage rules for release 3.0's clock tree stage | mended: one set of stage rules builds every release, and releases 1.0 to 2.2 rebuild byte for byte |
 | 6. An allocation transferred behind a directory write that waits for poison room reaches the pending map only when poison credits return, so a socket that fails meanwhile is answered by the allocation, or, cleared meanwhile, never | the request buffer takes no request behind a directory write whose bank's home register is busy in the next cycle, and `hp_req_ready` is low while a home register holds a write that waits for poison room | `poison_room`, inside run `backpressure`: before the repair entry 123, transferred at edge 1191, is answered for socket 3 by its allocation after the failure at edge 1408, and in the clear case never | keep the fault: `poison_room` fails on their RTL (`make compact-faults-kept`) |
 | 7. A `FAIL_CLR` write that names a live socket drops that socket's responses waiting in the intake buffer (release 3.0's own, from fault 1's repair) | only the sockets that the write removes from the mask load the count of buffered responses that are dropped | `clear_live`, inside run `backpressure`: before the repair 8 of 24 responses of socket 2 are dropped and counted | do not have the fault: `clear_live` shows no mismatch of its own on their RTL |
+| 8. An allocation transferred while responses are held back waits in its tracker lane while the lane offers its turns to a walk read that gets no response slot, so its pending bits are not live within eight cycles (release 3.0's own: its bound holds while responses are held back) | a walk read that the lane offers hands the next turn to a waiting allocation, whether or not the read found a slot | `lane_turn`, inside run `backpressure`: before the repair entry 56, transferred at edge 935, is answered for socket 3 by its allocation after the failure at edge 1038 | do not keep the bound while responses are held back, and reserve no slot: `lane_turn` shows no mismatch of its own on their RTL |
 
 | Target | Specification | Release 3.0 (run `repair2_record`) | After the first pass of repairs (run `release_3_0_repair`) | Before the repairs (run `release_3_0`) |
 | --- | --- | --- | --- | --- |
