@@ -117,13 +117,12 @@ compact-final-equiv-case: compact-final-equiv grade-synth
 compact-final-equiv-case-run:
 	$(call equiv_check,$(COMPACT_BUILD)/equiv_final_case,$(COMPACT_LOGIC_NETLIST),$(GRADE_BUILD)/synth/stages)
 
-# SLVT count after each repair step; the swap pass runs inside the clock tree stage's session, and the
-# area recovery inside the routing stage's, whose hooks write their DEFs into the flow's results
+# SLVT count after each repair step; the swap pass runs inside the clock tree stage's session, whose
+# hook writes its DEF into the flow's results
 COMPACT_STEP_DEFS = $(patsubst $(COMPACT_BUILD)/%,%,$(COMPACT_RESULTS))
 COMPACT_SLVT_STEPS = synthesis=synth/$(DESIGN_TOP).v floorplan=2_floorplan.def global_placement=3_3_place_gp.def \
   placement_repair=3_place.def vt_swap_pass=$(COMPACT_STEP_DEFS)/4_1_vt_swap_pass.def clock_tree_repair=4_cts.def \
-  power_recovery=$(COMPACT_STEP_DEFS)/5_1_power_recovery.def global_route_repair=5_1_grt.def \
-  detailed_route=5_route.def final=6_final.def
+  global_route_repair=5_1_grt.def detailed_route=5_route.def final=6_final.def
 compact-slvt-trace: compact-src
 	@$(COMPACT_MAKE) slvt-trace SLVT_TRACE_STEPS='$(COMPACT_SLVT_STEPS)'
 
@@ -132,6 +131,7 @@ compact-unit-picture: compact-src
 	@$(COMPACT_MAKE) unit-picture UNIT_RUN="$(UNIT_RUN)"
 
 # Utilization is held to the planned 64.6% with release 1.0's half point of room, as 56% was
+# The spare listing's case reads release 3.0's own floorplan, which has no spare cells yet
 COMPACT_CHECK_STEPS = "$(COMPACT_MAKE) netlist-checks NETLIST_WORK=$(COMPACT_BUILD)/netlist_checks \
      NETLIST_RTL='$(COMPACT_RTL_FILES)' CHECK_SYNTH_NETLIST=$(COMPACT_NETLIST) \
      CHECK_FINAL_DEF=$(COMPACT_BUILD)/6_final.def CHECK_FINAL_NETLIST=$(COMPACT_RESULTS)/6_final.v" \
@@ -148,7 +148,7 @@ COMPACT_CHECK_STEPS = "$(COMPACT_MAKE) netlist-checks NETLIST_WORK=$(COMPACT_BUI
   "$(COMPACT_MAKE) floorplan-check-case" \
   "$(COMPACT_MAKE) floorplan-order-case" \
   "$(COMPACT_MAKE) spares-list" \
-  "$(COMPACT_MAKE) spares-list-case" \
+  "$(COMPACT_MAKE) spares-list-case SPARES_CASE_DEF=$(COMPACT_BUILD)/2_floorplan.def" \
   "$(COMPACT_MAKE) clock-report" \
   "$(COMPACT_MAKE) clock-report-case" \
   "$(COMPACT_MAKE) ir-map IR_SIGNOFF=$(COMPACT_SIGNOFF)" \

@@ -17,16 +17,13 @@ export FOOTPRINT_TCL = $(COMPACT_FLOW_DIR)pins.tcl
 export VCU_PIN_CONTRACT = $(COMPACT_FLOW_DIR)../1200mhz/pin_contract.txt
 
 # Placement
-# Port buffers inserted ahead of global placement and kept from removal by the repairs
+# Port buffers that the repairs keep, by a setting made ahead of global placement
 export PRE_GLOBAL_PLACE_TCL = $(COMPACT_FLOW_DIR)port_buffers.tcl
-# Spare clusters of the speed grade's mix, 1% of the instances, ahead of scan stitching
-export POST_GLOBAL_PLACE_TCL = $(COMPACT_FLOW_DIR)../1200mhz/post_global_place.tcl
+# A repeater on each long net behind an input buffer, then spare clusters of the speed grade's
+# mix, 1% of the instances, ahead of scan stitching
+export POST_GLOBAL_PLACE_TCL = $(COMPACT_FLOW_DIR)post_global_place.tcl
 export VCU_SPARE_SHARE ?= 1.0
 
 # Clock tree
 # Threshold-voltage swaps ahead of the stock repair, as in the speed grade
 export POST_CTS_TCL = $(COMPACT_FLOW_DIR)../1200mhz/cts_post.tcl
-
-# Global routing
-# Cells sized down on paths with slack first, in a session of its own
-export PRE_GLOBAL_ROUTE_TCL = $(COMPACT_FLOW_DIR)grt_pre.tcl
