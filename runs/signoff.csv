@@ -182,18 +182,18 @@ bolide_vcu_compact,bench_tracker_share_least,1
 bolide_vcu_compact,bench_workload_cycles,923
 bolide_vcu_compact,bench_workload_end_ns,3382.5
 bolide_vcu_compact,bench_workload_start_ns,2459.5
-bolide_vcu_compact,cell_area_um2,11046.8
+bolide_vcu_compact,cell_area_um2,11053.9
 bolide_vcu_compact,core_area_um2,27010.8
 bolide_vcu_compact,die_area_um2,27728.4
 bolide_vcu_compact,die_aspect,1.2
 bolide_vcu_compact,excepted_endpoints,732
 bolide_vcu_compact,exceptions,13
-bolide_vcu_compact,hold_slack_ns,0.00567
+bolide_vcu_compact,hold_slack_ns,0.004992
 bolide_vcu_compact,max_delays_ns,11
 bolide_vcu_compact,period_ns,1
-bolide_vcu_compact,power_mw,72.5257
-bolide_vcu_compact,setup_slack_ns,0.066615
+bolide_vcu_compact,power_mw,72.5383
+bolide_vcu_compact,setup_slack_ns,0.12308
 bolide_vcu_compact,sweep_full_cycles_per_entry,1
 bolide_vcu_compact,synth_cells,51535
 bolide_vcu_compact,timed_endpoints,120181
-bolide_vcu_compact,wire_length_um,575873
+bolide_vcu_compact,wire_length_um,571172
