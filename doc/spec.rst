@@ -491,9 +491,9 @@ Derived sizes and margins
    * - Peak power, measured
      - Sign-off's power check over the workload run's peak window, with the
        macros' own Liberty power plus 2 or 1.5 mW each (runs bump_pads and
-       release_3_0_repair)
+       repair3_record)
      - 72.0 mW, 47.3 mW of it in the macros (estimate)
-     - 72.6 mW, 47.4 mW of it in the macros (estimate)
+     - 72.5 mW, 47.3 mW of it in the macros (estimate)
    * - Bump pad
      - Square pad over the M9 straps of its net, cut by the outline
      - 16 um across

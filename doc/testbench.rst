@@ -1671,7 +1671,11 @@ edge 1191 behind a write that waits for poison room, answered for socket 3 by it
 after the failure at edge 1408, and in the second case left unanswered for socket 3 for ever.
 ``clear_live`` shows no mismatch of its own on their RTL, since its fault came with release 3.0's
 count of responses buffered at a clear; on release 3.0's RTL before its mend it fails with 8
-responses of socket 2 dropped and counted. Each mend of these two faults, undone on a copy of
+responses of socket 2 dropped and counted. ``lane_turn`` also shows no mismatch of its own on
+their RTL: they reserve no response slot at a transfer, entry 56 is answered by the walk there,
+and they do not claim the eight-edge bound while responses are held back. On release 3.0's RTL
+before its mend it fails with entry 56, transferred at edge 935, answered for socket 3 by its
+allocation after the failure at edge 1038. Each mend of these three faults, undone on a copy of
 the repaired sources (``tests/cases/bench/release_3_0``), fails the bench:
 ``make compact-mends-undone``.
 
@@ -1686,13 +1690,16 @@ fault hook matches, and the other runs ran at 8 lanes only. A partly held queue 
 ``alloc_slot`` also passes on release 2.2's RTL and stays as a regression check. ``poison_room``
 holds one bank's home register with the poison credits withheld; a write held for other reasons,
 or writes to several banks, are not aimed at, and ``clear_live`` clears one live socket at one
-depth of the intake buffer.
+depth of the intake buffer. ``lane_turn`` holds one allocation in tracker lane 0 while the queue
+holds allocation answers; an allocation held while the other lane's reads take each freed slot,
+or in random traffic with responses held back, is not aimed at, and the bench has no check of
+the time from a transfer to its map write other than the eight-edge rule at a failure.
 
-Sign-off ran the twelve runs, with the five tests inside them, on release 3.0's RTL after its
-second pass of repairs at 1.0 ns and on both netlists (24 runs), with coverage of 100% of lines
+Sign-off ran the twelve runs, with the six tests inside them, on release 3.0's RTL after its
+third pass of repairs at 1.0 ns and on both netlists (24 runs), with coverage of 100% of lines
 and 99.74% of branches, and caught 29 of 30 and 20 of 20 mutants; the survivor is the reset term
-of the clock gate of hit FIFO entry 0 of lane 0 (run repair2_record; the clean run
-release_3_0_repair2 built the same layout and passed). The rest of this paragraph is of the first
+of the clock gate of hit FIFO entry 0 of lane 0 (run repair3_record; the clean run
+release_3_0_repair3 built the same layout and passed). The rest of this paragraph is of the first
 pass's sources: sign-off there caught 30 of 30 and 20 of 20
 mutants (run repair_record; the clean run release_3_0_repair gave the same). The reset term of a hit
 FIFO entry's clock gate, the survivor of every earlier release, was drawn again and set aside by

@@ -513,6 +513,82 @@ rest on the macros' typical-only views are estimates.
      - 84
      - 0
      - 17,568 (65.04%)
+   * - `repair3_bench <release_3_0_repair3.rst>`_ (``lane_turn`` on release 3.0's RTL before and
+       after the third pass, and ``make compact-faults-kept``)
+     - The test fails before the mend and passes after; on releases 1.0 to 2.2 it shows no
+       mismatch of its own
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `repair3_ports <release_3_0_repair3.rst>`_ (release 3.0 after the third pass, first layout)
+     - SIGNOFF FAIL: electrical, ``hp_req_valid`` on logic with no port buffer; stopped
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+   * - `repair3_util <release_3_0_repair3.rst>`_ (with the port buffers kept)
+     - SIGNOFF PASS (28 checks), but ``make utilization`` over 65.1%; stopped
+     - +107.2
+     - 0
+     - +6.9
+     - not read
+     - 0
+     - 17,614 (65.21%)
+   * - `repair3_recover <release_3_0_repair3.rst>`_ (with area recovery before global routing, on
+       the working build, and a clean run of 689aff4)
+     - SIGNOFF PASS (28 checks; 29 in the clean run, DEF equal), but ``views-check-timing`` failed
+       (the slow model 12.96 ps optimistic at ``hp_rsp_ready``) and ``spares-list-case`` did not
+       run; both stopped, rows superseded
+     - +66.6
+     - 0
+     - +5.7
+     - 47
+     - 0
+     - 17,515 (64.85%)
+   * - `repair3_trials <release_3_0_repair3.rst>`_ (seven layouts from global placement: port
+       buffers and long input nets)
+     - The router's port-buffer setting and one repeater on each of six long input nets: views
+       read-back within 1.35 ps, ``signoff run --only electrical,slack,routing`` passing
+     - +123.1
+     - 0
+     - +5.0
+     - not read
+     - 0
+     - 17,522 (64.87%)
+   * - `repair3_record <release_3_0_repair3.rst>`_ (release 3.0 after the third pass on the
+       working build of fcfad14: layout from synthesis, then ``signoff run --record``)
+     - To GDS and views; SIGNOFF PASS for ``bolide_vcu_compact`` (28 checks), five rows of
+       ``signoff.csv`` changed; every own check passed
+     - +123.1
+     - 0
+     - +5.0
+     - 34
+     - 0
+     - 17,522 (64.87%)
+   * - `repair3_bars <release_3_0_repair3.rst>`_ (``signoff run --release`` on repair3_record's
+       working build)
+     - SIGNOFF PASS for ``bolide_vcu_compact`` (29 checks) with nothing pending
+     - +123.1
+     - 0
+     - +5.0
+     - 34
+     - 0
+     - 17,522 (64.87%)
+   * - `release_3_0_repair3 <release_3_0_repair3.rst>`_ (``make compact-signoff`` from a clean
+       clone of f19bc68: release 3.0 alone)
+     - DEF equal to repair3_record's; SIGNOFF PASS for ``bolide_vcu_compact`` (29 checks, lock and
+       record passing); every own check passed
+     - +123.1
+     - 0
+     - +5.0
+     - 34
+     - 0
+     - 17,522 (64.87%)
 
 The ``*.report.json`` files are excerpts of sign-off's own ``report.json`` of the run that names
 them: its verdict, the main figures and each check's status (``make run-excerpt`` writes them). ``routed_units.png``,
@@ -524,5 +600,5 @@ clean build, then cut to 64 colours (and the full one to 1,200 pixels wide) with
 IMAGE_DEF=build/compact_trial/3_place.def IMAGE_WIDTH=600`` and cut to 400 pixels. ``release_2_2_eco.png`` and ``release_2_2_eco_full.png`` are written by ``make
 grade-eco-picture RUN_NAME=release_2_2`` on release 2.2's working build (run ``release_2_2_full2``),
 then cut the same way. ``routed_units_3_0.png`` and ``routed_units_3_0_full.png`` are written by
-``make compact-unit-picture UNIT_RUN="run release_3_0_repair"`` on run release_3_0_repair's clean
+``make compact-unit-picture UNIT_RUN="run release_3_0_repair3"`` on run release_3_0_repair3's clean
 build, then cut to 64 colours (the full one to 1,200 pixels wide).

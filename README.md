@@ -22,9 +22,8 @@ map.
 
 ![Routed layout of release 3.0, standard cells coloured by unit](runs/routed_units_3_0.png)
 
-The picture shows the routed layout of release 3.0 before its second pass of
-repairs (run `release_3_0_repair`; the second pass's layout differs in its cells'
-positions only, and was not drawn again), with the macros named and the standard cells
+The picture shows the routed layout of release 3.0 after its third pass of
+repairs (run `release_3_0_repair3`), with the macros named and the standard cells
 coloured by unit (`make compact-unit-picture`; full size in
 [runs/routed_units_3_0_full.png](runs/routed_units_3_0_full.png)). Release
 2.0's layout is in [runs/routed_units_2_0.png](runs/routed_units_2_0.png),
@@ -35,28 +34,27 @@ maps in [runs/ir_map_VDD.png](runs/ir_map_VDD.png) and
 The picture of release 2.2 below shows its ECO alone. The layout is release
 2.0's, and release 2.2 rebuilds the three earlier layouts byte for byte.
 
-Sign-off of release 3.0 after its second pass of repairs: `make compact-signoff
-THREADS=8` from a clean clone of commit 436c39b, with an empty home and the
-locked files beside it (run `release_3_0_repair2`, record in
-[runs/release_3_0_repair2.rst](runs/release_3_0_repair2.rst)), built release
+Sign-off of release 3.0 after its third pass of repairs: `make compact-signoff
+THREADS=8` from a clean clone of commit f19bc68, with an empty home and the
+locked files beside it (run `release_3_0_repair3`, record in
+[runs/release_3_0_repair3.rst](runs/release_3_0_repair3.rst)), built release
 3.0 from nothing to a DEF equal byte for byte to the working build's (run
-`repair2_record`) and gave SIGNOFF PASS for `bolide_vcu_compact` (29 checks)
-with its lock and record checks passing. Of its own checks, the netlist
-checks, SLVT trace, `shift-check`, `stamp-check`, `compact-bench-lanes` and
-`compact-faults-kept` passed; `compact-mends-undone` and the later own checks
-had not ended when the session closed, so they are open (record). Releases
-1.0 to 2.2 were not built again: commit 436c39b changes release 3.0's patches,
-its make file and its test cases only, which they do not read, so their
-sign-off stands on the clean run of commit 5889497 (run `release_3_0_repair`:
-`make signoff THREADS=8`, SIGNOFF PASS for all five configurations,
-`bolide_vcu` 29 checks, `bolide_vcu-eco` 30, `bolide_vcu_1200mhz` 29,
-`bolide_vcu_1200mhz-eco` 30, with every own check passing, in 144 minutes;
-record in [runs/release_3_0_repair.rst](runs/release_3_0_repair.rst)).
-`--release` was not run after the second pass; it passed on release 3.0 after
-the first (run `repair_bars`), and for releases 1.0 to 2.2 before (runs
-`release_3_0_bars_old` and `release_2_2_bars`). CI (`.ci/run`) from a fresh
-clone of commit 436c39b with no home, beside the clean run: 9 passed, 0
-failed, in 36 minutes, over the 20-minute aim on the shared machine.
+`repair3_record`) and gave SIGNOFF PASS for `bolide_vcu_compact` (29 checks)
+with its lock and record checks passing. Every own check of release 3.0
+passed, and the run ended with `compact-signoff: 0 steps failed` after 127
+minutes. Releases 1.0 to 2.2 were not
+built again: the second and third passes change release 3.0's patches, make
+file, flow variant and test cases, and add one tool hook that only release
+3.0's flow reads, so their sign-off stands on the clean run of commit 5889497
+(run `release_3_0_repair`: `make signoff THREADS=8`, SIGNOFF PASS for all five
+configurations, `bolide_vcu` 29 checks, `bolide_vcu-eco` 30,
+`bolide_vcu_1200mhz` 29, `bolide_vcu_1200mhz-eco` 30, with every own check
+passing, in 144 minutes; record in
+[runs/release_3_0_repair.rst](runs/release_3_0_repair.rst)). `signoff run signoff/bolide_vcu_compact.toml --release` on the working build
+then passed with nothing pending (run `repair3_bars`). CI
+(`.ci/run`) from a fresh clone of commit f19bc68 with no home, beside the
+clean run's own checks: 9 passed, 0 failed, in 42 minutes, over the
+20-minute aim on the shared machine.
 
 Release 2.2's sign-off: `make signoff` from a clean clone of release 2.2 (run `release_2_2`,
 record in [runs/release_2_2.rst](runs/release_2_2.rst)) rebuilt releases 1.0,
@@ -74,15 +72,15 @@ passed with release 2.1's testbench (run `release_2_1_bars`).
 
 ## Release 3.0
 
-Release 3.0's figures come from the working-build run `repair2_record`
-(`make compact-signoff` with `--record`) of the sources of commit 436c39b, whose
-clean run `release_3_0_repair2` built the same DEF byte for byte (records in
-[runs/release_3_0_repair2.rst](runs/release_3_0_repair2.rst)). Figures that rest
+Release 3.0's figures come from the working-build run `repair3_record`
+(`make compact-signoff` with `--record`) of the sources of commit fcfad14, whose
+clean run `release_3_0_repair3` from commit f19bc68 built the same DEF byte for
+byte (records in [runs/release_3_0_repair3.rst](runs/release_3_0_repair3.rst)). Figures that rest
 on the SRAM macros' typical-only views are estimates.
 
 What changed: the outline, from release 1.0's 31,703 um2 to 27,728 um2, at the
-same 1.2 to 1, and seven repairs, listed below. The RTL is release 2.2's with
-the repairs of faults 1 to 3, 6 and 7 (`compact/rtl.patch`; `ID` reads
+same 1.2 to 1, and eight repairs, listed below. The RTL is release 2.2's with
+the repairs of faults 1 to 3 and 6 to 8 (`compact/rtl.patch`; `ID` reads
 `32'h5643_0202`), the constraints and clocks are release 1.0's, and the
 layout is new, in its own flow variant (`flow/compact/`,
 `compact/compact.mk`). The sizes were derived before the outline was set
@@ -93,14 +91,14 @@ field, the density or the straps. The floorplan scripts find every macro,
 channel and band from the outline, so releases 1.0 to 2.2 rebuild unchanged.
 The pins keep release 1.0's order along each edge, scaled to the new edges,
 and the bumps keep their sixteen points, the north row now cut by the
-outline. The layout carries 53 spare clusters of the grade's mix, and repair
-swaps threshold voltage before it sizes up. Release 3.0 is not a drop-in for
+outline. The layout carries 55 spare clusters (605 cells) of the grade's mix, every port
+keeps its buffer through the repairs, each net behind an input buffer that
+spans over 80 um gets one repeater, and repair swaps threshold voltage before
+it sizes up. Release 3.0 is not a drop-in for
 releases 1.0 to 2.2 (integration notes, section "Release 3.0").
 
-The repairs. Each was laid out anew with the rest of release 3.0, which had
-no ECO and no metal change, so no script or patch of one is retired. Faults 6
-and 7 were found after faults 1 to 5 had been mended and signed off, and
-release 3.0 was laid out again with their repairs. The RTL
+The repairs. Each is laid out with the rest of release 3.0, which has no ECO
+and no metal change, so no script or patch of one is retired. The RTL
 repairs and their tests are patches on release 2.2's sources
 (`compact/rtl.patch`, `compact/tb.patch`), which `make compact-src` applies.
 The constraint and flow repairs are in files that every release reads. The
@@ -118,31 +116,34 @@ instead.
 | 7. A `FAIL_CLR` write that names a live socket drops that socket's responses waiting in the intake buffer (release 3.0's own, from fault 1's repair) | only the sockets that the write removes from the mask load the count of buffered responses that are dropped | `clear_live`, inside run `backpressure`: before the repair 8 of 24 responses of socket 2 are dropped and counted | do not have the fault: `clear_live` shows no mismatch of its own on their RTL |
 | 8. An allocation transferred while responses are held back waits in its tracker lane while the lane offers its turns to a walk read that gets no response slot, so its pending bits are not live within eight cycles (release 3.0's own: its bound holds while responses are held back) | a walk read that the lane offers hands the next turn to a waiting allocation, whether or not the read found a slot | `lane_turn`, inside run `backpressure`: before the repair entry 56, transferred at edge 935, is answered for socket 3 by its allocation after the failure at edge 1038 | do not keep the bound while responses are held back, and reserve no slot: `lane_turn` shows no mismatch of its own on their RTL |
 
-| Target | Specification | Release 3.0 (run `repair2_record`) | After the first pass of repairs (run `release_3_0_repair`) | Before the repairs (run `release_3_0`) |
-| --- | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks with the record, and again from a clean clone (run `release_3_0_repair2`) | SIGNOFF PASS, 29 checks; `--release` passes with nothing pending (run `repair_bars`) | SIGNOFF PASS, 29 checks |
-| Die area, aspect | at most 27,740.3 um2, 1.2 to 1 | 27,728.4 um2 (182.412 x 152.01 um), 1.200 | the same | the same |
-| Utilization | 64.6% planned for release 3.0 (56% for releases 1.0 to 2.2) | 65.04% | 64.88% | 64.58% |
-| Setup at SS, 5% OCV, 30 ps uncertainty | at least 0 | +97.6 ps, +5.80 ns in shift with every register timed | +72.6 ps, +5.81 ns in shift | +103.3 ps, +5.80 ns in shift without the registers behind clock gates |
-| Hold at FF, TT and SS | at least 0 | +6.8 / +11.5 / +20.2 ps, the same in shift | +5.1 / +11.9 / +19.0 ps | +7.3 / +14.3 / +22.5 ps |
-| Static IR drop at the peak window | 2.4% at the workload's own power | 1.05% / 1.28% at 72.8 mW | 1.05% / 1.29% at 72.6 mW | 1.06% / 1.30% at 72.7 mW |
-| Testbench | every run | 12 of 12 runs with the five new tests on the RTL at 1.0 ns, 24 of 24 on both netlists; `lanes` also at 6 and 10 lanes | 12 of 12, 24 of 24 | 12 of 12, 24 of 24 |
-| Coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100%, 99.74%; 29 of 30, 20 of 20 | 100%, 99.74%; 30 of 30, 20 of 20 | 100%, 99.73%; 29 of 30, 20 of 20 |
-| Wirelength, overflow after global routing | routes clean | 574,344 um, 84 (DRC clean) | 577,836 um, 73 (DRC clean) | 572,303 um, 86 (DRC clean) |
-| Instances | about 50,000 | 62,863 placed; 49,672 at synthesis | 61,907 placed; 49,633 at synthesis | 61,642 placed; 49,226 at synthesis |
+| Target | Specification | Release 3.0 (run `repair3_record`) |
+| --- | --- | --- |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks with the record, and again from a clean clone (run `release_3_0_repair3`) with every own check passing; `--release` passes with nothing pending (run `repair3_bars`) |
+| Die area, aspect | at most 27,740.3 um2, 1.2 to 1 | 27,728.4 um2 (182.412 x 152.01 um), 1.200 |
+| Utilization | 64.6% planned for release 3.0 (56% for releases 1.0 to 2.2) | 64.87% |
+| Setup at SS, 5% OCV, 30 ps uncertainty | at least 0 | +123.1 ps, +5.81 ns in shift with every register timed |
+| Hold at FF, TT and SS | at least 0 | +5.0 / +13.8 / +21.7 ps, the same in shift |
+| Static IR drop at the peak window | 2.4% at the workload's own power | 1.06% / 1.28% at 72.5 mW |
+| Testbench | every run | 12 of 12 runs with the six new tests on the RTL at 1.0 ns, 24 of 24 on both netlists; `lanes` also at 6 and 10 lanes |
+| Coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100%, 99.74%; 29 of 30, 20 of 20 |
+| Wirelength, overflow after global routing | routes clean | 571,172 um, 34 (DRC clean) |
+| SLVT share of logic cells | at most 32% | 0.98% (631 cells) |
+| Instances | about 50,000 | 64,152 placed; 51,535 at synthesis |
 
-The second pass moved setup from +72.6 to +97.6 ps and fast-corner hold from
-+5.1 to +6.8 ps; the worst paths were not traced. SLVT and spare-cell figures
-of the second pass were not read, since `make compact-checks` had not ended. The one mutant
+The figures of earlier layouts of release 3.0 are in the runs' table
+([runs/README.rst](runs/README.rst)). The worst setup path (+123.1 ps) runs
+from input `link_valid`, through its input buffer and the repeater behind it,
+to the intake's count of queued messages (`u_intake.queued[4]`); the worst
+fast-corner hold path (+5.0 ps) runs from directory lane 0's address register
+to its macro's `addr_in[6]`. The one mutant
 that survives is the reset term of a hit FIFO entry's clock gate, the survivor
-of every earlier release, which no port can show (testbench document); after
-the first pass sign-off had set it aside by its own rule.
+of every earlier release, which no port can show (testbench document).
 
 Closed in release 3.0: the compact outline at its die-area goal, its sizes,
 trial, floorplan, flow, sign-off configuration, own checks, views and
-integration notes; the seven repairs above with their tests; the testbench's
+integration notes; the eight repairs above with their tests; the testbench's
 nine hand changes, each failed by the bench on release 3.0's sources after the
-first pass at 1.0 ns (run `repair_hand`; not run again after the second);
+first pass at 1.0 ns (run `repair_hand`; not run again after the later passes);
 review findings R12-1, R12-2, R12-3, R13-1 to R13-4 and DR-14. Open: R12-4 and
 the weaknesses under "Known limitations".
 
@@ -315,7 +316,7 @@ in for one of its checks.
   protocol models document). In releases 1.0 to 2.2 one mutant survives, the
   reset term of a hit FIFO entry's clock gate, which no port can show
   (testbench document); in release 3.0's draw it survives too (29 of 30, run
-  `repair2_record`). The netlist checks run without delays.
+  `repair3_record`). The netlist checks run without delays.
 - The typical corner is not a sign-off corner. The shift-mode timing models
   leave out, as the read-back does, the delay that the router's timer adds
   where two inputs of a gate on one net switch together. That is some 13 ps at
@@ -368,19 +369,25 @@ in for one of its checks.
   "Release 3.0: the compact derivative"). `poison_room` holds one bank's home
   register with the poison credits withheld and aims at no other cause of a
   held write, and `clear_live` clears one live socket at one depth of the
-  intake buffer. The bench's reference model takes a failure message's mask
-  change at the intake's shortest path. After the second pass the nine hand
-  changes were not run again, and the worst setup and hold paths were not
-  read.
-- Release 3.0 routes 5.8% more wire than release 1.1 in its smaller outline
-  (run `release_3_0_repair`; 5.2% more after the second pass, run
-  `repair2_record`). Before the repairs it routed 4.8% more, all of
+  intake buffer. `lane_turn` holds one allocation in tracker lane 0 behind
+  allocation answers; an allocation held while the other lane's reads take the
+  freed slots, or in random traffic with responses held back, is not aimed at,
+  and the bench times a transfer to its map write only by the eight-edge rule
+  at a failure. The bench's reference model takes a failure message's mask
+  change at the intake's shortest path. After the first pass the nine hand
+  changes were not run again.
+- The 1.2 GHz grade's area recovery before global routing
+  (`flow/1200mhz/grt_pre.tcl`) runs before the flow's routing stage bars its
+  weak cells, so it may have used them; releases 2.0 and 2.2 were not checked
+  for barred cells, nor rebuilt (run `repair3_recover`).
+- Release 3.0 routes 4.6% more wire than release 1.1 in its smaller outline
+  (run `repair3_record`). Before its repairs it routed 4.8% more, all of
   the increase on M3 and M5 to M7, starting in placement (5.5% more
   half-perimeter wirelength, all of it vertical) and not in the router; the
   likeliest cause, the macro field's larger share of the smaller outline, was
   read from the layout pictures and not measured net by net (run
   `release_3_0`). That split was not measured again after the repairs. Its CI runs the lock and design checks of the sign-off
-  command, its flow through global placement and its five new tests
+  command, its flow through global placement and its six new tests
   (`make compact-ci-bench`); its bench, coverage and mutant checks in the
   sign-off command run in `make signoff`. Release 3.0's density by unit counts
   each unnamed gate of the flat netlist with the unit that its nets reach
