@@ -1706,8 +1706,8 @@ FIFO entry's clock gate, the survivor of every earlier release, was drawn again 
 sign-off's own rule, and its redraw was caught. ``make compact-faults-kept`` found each test failing
 on its own fault on the RTL of releases 1.0, 1.1, 2.0 and 2.2, and ``make compact-bench-lanes``
 passed ``lanes`` at 6 and 10 lanes (run repair_record). The nine hand changes (the five in
-``tests/cases/bench`` and release 2.2's four) ran on release 3.0's repaired sources at 1.0 ns, and
-the bench failed each of them (run repair_hand, with the failing runs of each in its record):
-``make bench-hand-changes HAND_SRC=build/compact/src HAND_PERIODS=1``, and again with
-``HAND_CHANGES`` set to the patches in ``tests/cases/bench/release_2_2``. No hand change was
-written for the repairs themselves; their tests were seen to fail on the unrepaired RTL instead.
+``tests/cases/bench`` and release 2.2's four) ran on release 3.0's sources after its third pass of
+repairs at 1.0 ns, and the bench failed each of them (run repair3_hand, with the failing runs of
+each in its record): ``make bench-hand-changes HAND_SRC=build/compact/src HAND_PERIODS=1`` with
+``HAND_CHANGES`` set to one patch at a time. No hand change was written for the repairs of faults
+1 to 3; their tests were seen to fail on the unrepaired RTL instead.

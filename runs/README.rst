@@ -589,6 +589,15 @@ rest on the macros' typical-only views are estimates.
      - 34
      - 0
      - 17,522 (64.87%)
+   * - `repair3_hand <release_3_0_repair3.rst>`_ (the testbench's nine hand changes on release
+       3.0's sources after the third pass, at 1.0 ns)
+     - The bench failed each of the nine
+     -
+     -
+     -
+     -
+     -
+     -
 
 The ``*.report.json`` files are excerpts of sign-off's own ``report.json`` of the run that names
 them: its verdict, the main figures and each check's status (``make run-excerpt`` writes them). ``routed_units.png``,

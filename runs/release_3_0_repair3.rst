@@ -2,7 +2,7 @@ Runs of release 3.0's third pass of repairs
 ===========================================
 
 Runs repair3_bench, repair3_ports, repair3_util, repair3_recover, repair3_trials, repair3_record,
-repair3_bars and release_3_0_repair3.
+repair3_bars, release_3_0_repair3 and repair3_hand.
 
 The third pass mends fault 8: a tracker lane offered its turn to a walk read until the read
 was granted, and a walk read takes only an open response slot. While responses were held
@@ -237,3 +237,19 @@ took the load to 40 on 15 cores.
 Releases 1.0 to 2.2 were not built in this run. Since their clean run (commit 5889497, run
 release_3_0_repair), the commits change release 3.0's patches, make file, flow variant, test
 cases and documents, and add one tool hook that only release 3.0's flow variant reads.
+
+Run repair3_hand: the hand changes on the sources of the third pass
+-------------------------------------------------------------------
+
+The testbench's nine hand changes (the five in ``tests/cases/bench`` and release 2.2's four in
+``tests/cases/bench/release_2_2``) ran on release 3.0's sources after the third pass
+(``build/compact/src`` of run repair3_record's working build) at the 1.0 ns period, from 23:43 to
+00:19, four at a time: ``make bench-hand-changes HAND_SRC=build/compact/src HAND_PERIODS=1
+TB_THREADS=2 HAND_CHANGES=<one patch>``, each exiting 0. The bench failed each of the nine, in
+these runs: ``hand_core_refuses_after_reset`` (backpressure, bist, core_reset, counters, ecc),
+``hand_poison_counted_late`` (counters), ``hand_walk_bit_falls_early`` (11 runs),
+``hand_walk_ends_with_entries_left`` (core_reset, counters, ecc, race, second_failure),
+``hand_walk_falls_on_first_start`` (alloc_mask, backpressure, counters, ecc, second_failure,
+workload; backpressure is new against the first pass), ``hand_arming_write_wins`` (ecc),
+``hand_log_keeps_last_word`` (counters, ecc), ``hand_overflow_clear_wins`` (ecc) and
+``hand_overflow_missed_beside_logged_word`` (ecc).

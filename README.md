@@ -143,7 +143,7 @@ Closed in release 3.0: the compact outline at its die-area goal, its sizes,
 trial, floorplan, flow, sign-off configuration, own checks, views and
 integration notes; the eight repairs above with their tests; the testbench's
 nine hand changes, each failed by the bench on release 3.0's sources after the
-first pass at 1.0 ns (run `repair_hand`; not run again after the later passes);
+third pass at 1.0 ns (run `repair3_hand`);
 review findings R12-1, R12-2, R12-3, R13-1 to R13-4 and DR-14. Open: R12-4 and
 the weaknesses under "Known limitations".
 
@@ -374,8 +374,7 @@ in for one of its checks.
   freed slots, or in random traffic with responses held back, is not aimed at,
   and the bench times a transfer to its map write only by the eight-edge rule
   at a failure. The bench's reference model takes a failure message's mask
-  change at the intake's shortest path. After the first pass the nine hand
-  changes were not run again.
+  change at the intake's shortest path.
 - The 1.2 GHz grade's area recovery before global routing
   (`flow/1200mhz/grt_pre.tcl`) runs before the flow's routing stage bars its
   weak cells, so it may have used them; releases 2.0 and 2.2 were not checked
